@@ -1,0 +1,26 @@
+# Keszthely-TFB lane partition: the specification's limits.
+kind = "block"
+kit = "sky130hd"
+
+# Planned 16,500 cells; the ceiling allows twice that, since synthesis settings move the count.
+cells = 33000
+
+[limits]
+# The partition's share of the 3% per rail.
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "met4"
+top_supply_layer = "met4"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.316
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
