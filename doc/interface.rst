@@ -1,0 +1,302 @@
+===================
+Keszthely-TFB ports
+===================
+
+This page gives what is seen at the ports and registers of ``tfb_top`` and of the lane partition, fully enough to verify from. Behaviour behind the ports is in ``specification.rst``.
+
+Top ports
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - edge
+     - clock
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - north
+     -
+     - main clock, 120.24 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - main reset, active low
+   * - ``sc_clk``
+     - in
+     - 1
+     - north
+     -
+     - slow-control clock, 10 MHz
+   * - ``sc_rst_n``
+     - in
+     - 1
+     - north
+     - async
+     - slow-control reset, active low
+   * - ``lane_data``
+     - in
+     - 288
+     - west
+     - ``clk``
+     - lane n in bits 12n+11:12n, lane 0 at the north end
+   * - ``link_data``
+     - out
+     - 288
+     - east
+     - ``clk``
+     - link n in bits 48n+47:48n, link 0 at the north end, byte 0 of a word in the top bits
+   * - ``reg_req``, ``reg_write``, ``reg_addr[11:0]``, ``reg_wdata[31:0]``
+     - in
+     - 46
+     - north
+     - ``sc_clk``
+     - register request
+   * - ``reg_ack``, ``reg_error``, ``reg_rdata[31:0]``
+     - out
+     - 34
+     - north
+     - ``sc_clk``
+     - register acknowledge
+   * - ``fast_capture``, ``fast_playback``, ``fast_realign``
+     - in
+     - 3
+     - north
+     - ``clk``
+     - fast commands, one-clock pulses
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 2
+     - north
+     - static
+     - 0 in function, 1 in scan shift
+   * - ``scan_in[23:0]``, ``scan_out[23:0]``
+     - in, out
+     - 48
+     - north
+     - ``clk``, chain 23 ``sc_clk``
+     - scan chains
+
+Timing budgets at the top, counted from the mean clock arrival at the port registers: lane inputs 3.3 ns, fast commands 4.2 ns, link outputs 3.7 ns, register port 50 ns on ``sc_clk``. Every input is registered at its first flop and every output comes from a register.
+
+Lane partition ports
+====================
+
+``tfb_lane_partition`` holds ``LANES`` = 6 lanes. Lane pins are on its west edge, all others on its east edge, and every port is registered inside the partition next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``, ``rst_n``
+     - in
+     - 2
+     - main clock and the top's synchronized main reset
+   * - ``lane_data``
+     - in
+     - 72
+     - lane n in bits 12n+11:12n
+   * - ``cell_data``
+     - out
+     - 192
+     - lane n, cell c in bits 32n+8c+7:32n+8c, held for three clocks from each strobe
+   * - ``cell_marker``
+     - out
+     - 6
+     - aligned crossing-zero marker of each lane, with ``cell_data``
+   * - ``lane_enable``
+     - in
+     - 6
+     - a disabled lane sends zero cells and no marker and is left out of deskew
+   * - ``align_restart``
+     - in
+     - 1
+     - pulse: every aligner drops lock and searches
+   * - ``deskew_arm``
+     - in
+     - 1
+     - level: lanes record their next marker entry
+   * - ``deskew_set``
+     - in
+     - 1
+     - pulse: lanes load their read pointers
+   * - ``crossing_strobe``
+     - in
+     - 1
+     - pulse once per crossing; ``cell_data`` loads in the clock after the one in which the registered strobe is high
+   * - ``lane_locked``
+     - out
+     - 6
+     - aligner locked
+   * - ``marker_seen``
+     - out
+     - 6
+     - level: marker recorded since ``deskew_arm`` rose
+   * - ``parity_error``
+     - out
+     - 6
+     - pulse: parity mismatch on a locked lane's frame
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 2
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 + 4
+     - four scan chains
+
+Register port
+=============
+
+Protocol
+--------
+
+The host raises ``reg_req`` together with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four until it samples ``reg_ack`` high. ``reg_ack`` is a registered one-cycle pulse, exactly one per request, at most 8 ``sc_clk`` cycles after the edge that first samples ``reg_req`` high, while ``clk`` runs. ``reg_rdata`` and ``reg_error`` are valid in the cycle of ``reg_ack`` and are 0 otherwise. The host then lowers ``reg_req`` for at least one cycle before the next request. A read of a write-only register returns 0.
+
+``reg_error`` is set with the acknowledge when:
+
+* the address is not in the map, or a write goes to a read-only register (nothing changes);
+* a ``COMMAND`` write sets more than one of bits 3 to 6 (nothing happens);
+* an ``SRAM_DATA`` access comes while capture or playback runs (the address does not advance);
+* a command is refused by the rules in the specification (capture or playback start during a realign, capture start while playback runs, playback start from the trigger until capture stops);
+* the main domain is in reset, or ``rst_n`` asserted while the request was pending.
+
+Registers
+---------
+
+Addresses are 12-bit word addresses. Fields not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x000``
+     - ``ID``
+     - R
+     - ``0x5446_4201``
+     - block identifier and version
+   * - ``0x001``
+     - ``COMMAND``
+     - W
+     -
+     - write 1 to issue: [0] realign, [1] align restart, [2] slot map commit, [3] capture start, [4] capture stop, [5] playback start, [6] playback stop
+   * - ``0x002``
+     - ``STATUS``
+     - R, W1C
+     - 0
+     - [0] aligned, [1] realign running, [2] commit pending, [3] capture running, [4] capture triggered, [5] capture done, [6] playback running, [7] deskew error, [8] agreement error, [9] playback refused (7 to 9 sticky, write 1 to clear), [10] any parity error
+   * - ``0x004``
+     - ``LANE_ENABLE``
+     - RW
+     - ``0xFF_FFFF``
+     - [23:0] lane enables
+   * - ``0x005``
+     - ``LANE_LOCKED``
+     - R
+     - 0
+     - [23:0] aligner locked per lane
+   * - ``0x006``
+     - ``PARITY_ERROR``
+     - R, W1C
+     - 0
+     - [23:0] sticky parity error per lane
+   * - ``0x007``
+     - ``CROSSING_COUNT``
+     - R
+     - 0
+     - [11:0] crossing counter
+   * - ``0x008``
+     - ``DESKEW_SPREAD``
+     - R
+     - 0
+     - [4:0] spread in clocks of the last successful collection
+   * - ``0x010``
+     - ``CAPTURE_POST``
+     - RW
+     - 85
+     - [7:0] crossings captured after the trigger crossing; values above 169 act as 169
+   * - ``0x011``
+     - ``CAPTURE_OLDEST``
+     - R
+     - 0
+     - [7:0] oldest slot after capture stops, [8] buffer wrapped
+   * - ``0x012``
+     - ``MARKER_ROW``
+     - RW
+     - 0
+     - [7:0] slot of the marker crossing, [8] valid
+   * - ``0x013``
+     - ``PLAYBACK_START``
+     - RW
+     - 0
+     - [7:0] first slot played; values above 169 act as 0
+   * - ``0x014``
+     - ``PLAYBACK_LENGTH``
+     - RW
+     - 170
+     - [7:0] slots per loop; 0 acts as 1 and values above 170 as 170
+   * - ``0x018``
+     - ``SRAM_ADDR``
+     - RW
+     - 0
+     - [8:0] row, [11:9] SRAM; advances by one row after each ``SRAM_DATA`` access, from row 511 to row 0 of the next SRAM and from SRAM 7 to SRAM 0
+   * - ``0x019``
+     - ``SRAM_DATA``
+     - RW
+     -
+     - [31:0] the addressed row
+   * - ``0x100`` to ``0x15F``
+     - ``SLOT_MAP``
+     - RW
+     - 16l+s
+     - [6:0] shadow entry of link l = (address - ``0x100``) / 16, slot s = address mod 16
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - register-port SRAM access while capture or playback runs
+     - refused with ``reg_error``, address unchanged
+   * - slot-map write during traffic
+     - changes only the shadow map; frames keep the active map
+   * - commit during traffic
+     - the whole shadow map becomes active between two crossings, at most five clocks later; every frame uses one whole map
+   * - slot-map write after a commit that is still pending
+     - cannot happen through the port, since a commit is taken within five clocks and the next request needs more than two ``sc_clk`` cycles
+   * - realign while capture or playback runs
+     - both stop; capture sets ``CAPTURE_OLDEST``
+   * - fast capture or playback during a realign
+     - ignored
+   * - ``fast_realign`` during a realign
+     - the collection starts again
+   * - ``fast_playback`` from the trigger until capture stops
+     - ignored, playback refused bit set
+   * - ``fast_playback`` while capture runs untriggered
+     - capture stops, playback starts
+   * - ``fast_capture`` while playback runs, or without capture running
+     - ignored
+   * - ``fast_capture`` and ``fast_playback`` together while capture runs
+     - capture is triggered, playback refused bit set
+   * - fast commands while ``rst_n`` is asserted
+     - ignored
+   * - register request while the main domain is in reset
+     - ``reg_ack`` with ``reg_error``
+   * - register request in flight when ``sc_rst_n`` asserts
+     - performed or not; no acknowledge

@@ -1,0 +1,268 @@
+======================================
+Keszthely-TFB trigger-link frame builder
+======================================
+
+Keszthely-TFB is the trigger-link frame builder of the calorimeter concentrator ASIC. It takes 24 trigger lanes from the front-end deserializers, aligns and deskews them so that every lane presents the same bunch crossing, routes the 96 trigger cells of each crossing into 16 slots on each of six output links, and frames every link with a header byte and a CRC byte. Eight SRAMs capture the aligned cell stream around a fast command, or play a stored stream back into the crossbar. A request and acknowledge register port on the slow-control clock configures the block.
+
+The block is built in sky130 (sky130_fd_sc_hd cells and eight sky130_sram_2kbyte_1rw1r_32x512_8 macros) and runs at 120.24 MHz, three clocks per 40.079 MHz bunch crossing. Ports and registers are specified in ``interface.rst``. The findings of the design review and their fixes are in ``design_review.rst``.
+
+Data flow
+=========
+
+Lane format
+-----------
+
+A lane delivers one 12-bit word per clock, so one crossing takes three words, or one 36-bit frame. The frame's bit 35 is sent first, as bit 11 of the first word. The stream reaches the block at an unknown bit offset (0 to 11) and frame phase (0 to 2).
+
+.. list-table:: Lane frame
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 35:34
+     - sync, always ``10``
+   * - 33
+     - crossing-zero marker (BC0)
+   * - 32
+     - parity, the XOR of bits 33 and 31:0 (even parity over bits 33:0)
+   * - 31:0
+     - four 8-bit cell energies, cell c in bits 8c+7:8c
+
+Cell c of lane n is trigger cell 4n+c, so the block carries cells 0 to 95. Partition p holds lanes 6p to 6p+5.
+
+Before data, a front end sends the training frame ``36'h8_3C96_A50F`` continuously. It is a valid frame (sync ``10``, no marker, parity 0, cells ``3C96A50F``), and it differs from each of its 35 rotations in at least 12 bits, so only one of the 36 offset and phase positions can match it.
+
+Lane path
+---------
+
+Each of the six lanes of a partition has the units below. One register stage each, counted in clock edges from the edge that samples the last word of a crossing (E0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - operation
+   * - E0
+     - input register
+     - port register on ``lane_data``
+   * - E1
+     - word aligner
+     - shifts each word out of the 24-bit window of the previous and current word, at the locked bit offset
+   * - E2
+     - gearbox
+     - assembles three aligned words into one frame at the locked frame phase, checks sync and parity, and reports the marker
+   * - E3
+     - deskew line
+     - writes the frame's cells and marker (33 bits) into one of nine entries, at the lane's own frame phase
+   * - E4
+     - output register
+     - loads ``cell_data`` and ``cell_marker`` from the entry chosen by the read pointer, at the common crossing strobe, and holds them for three clocks
+
+Word aligner
+------------
+
+While searching, the aligner compares the training frame with the 36-bit window at each of the 12 bit offsets of the last four input words, in every clock, so all 36 positions are compared once per crossing. The window at offset o is bits o+35:o of the 48-bit concatenation of the last four words, oldest first. A match at offset o in some clock fixes the bit offset o and the frame phase (that clock modulo 3).
+
+The lane locks after four consecutive training frames match at the same offset and phase (a match in four clocks three apart). Any clock at the candidate phase without a match at the candidate offset restarts the count. Once locked, the aligned word is bits o+11:o of the previous and current word, and the gearbox loads a frame at the locked phase.
+
+A locked lane loses lock after four consecutive frames whose sync bits are not ``10``, and then searches again. ``align_restart`` (from the align restart command) makes every aligner of the block drop lock and search again. Reset does the same. An unlocked lane writes frames of zero cells and no marker into its deskew line and reports no parity error.
+
+Gearbox checks
+--------------
+
+A locked lane's frame with a parity mismatch pulses that lane's ``parity_error`` for one clock. The data passes unchanged. The top keeps a sticky bit per lane (register ``PARITY_ERROR``).
+
+Deskew
+------
+
+The deskew line of a lane is nine entries of 33 bits. The lane writes one entry per crossing, in the clock after its gearbox completes a frame, and advances its write pointer. The output register reads one entry per crossing, at the common crossing strobe, through a read pointer that advances after each read. An entry lives 27 clocks, so the line covers a spread of the lanes' frame ends of up to eight crossings (24 clocks) and the phase difference.
+
+The deskew controller in the top sets the read pointers once per realign from the crossing-zero marker:
+
+1. It raises ``deskew_arm`` to every partition. Each enabled lane records the write pointer of the first marker frame that it writes while armed, and raises its ``marker_seen`` (a level, until the arm drops).
+2. The controller waits for ``marker_seen`` from every enabled lane. It counts clocks from the first one. If every enabled lane has shown its marker within 24 clocks of the first (a spread of at most 24 clocks), it sends one ``deskew_set`` pulse to all partitions.
+3. On ``deskew_set`` each lane loads its read pointer with its recorded marker entry plus two. At the same time the common crossing strobe is rephased so that it comes one clock after the latest lane's marker write, plus a whole number of crossings.
+
+The fixed round trip is ``DESKEW_ROUND_TRIP`` = 4 clocks in the RTL package, from the latest lane's marker write (edge W) to the edge at which the lanes load their read pointers (W+4): the partition's ``marker_seen`` register loads at W, the top's input register at W+1, its ``deskew_set`` register at W+2 and the partition's input register at W+3. The first strobe of the new phase is therefore at W+7, two crossings after the one-clock point W+1, and every lane reads the crossing two after its marker crossing there. The latest lane reads in the clock after its write, whatever the spread.
+
+The strobe only moves later. The strobe that was due in the controller's clock of step 3 still comes, and the next one comes three clocks after that clock, so one crossing is held for three, four or five clocks. During the extra clocks the links send idle words (all zero).
+
+A spread above 24 clocks fails the collection. The controller then drops the arm for one clock and collects once more, because an arm that falls between two lanes' markers sees one lane's marker a whole orbit late. If the second collection also fails, the controller sets the sticky deskew error and ends the realign, with the read pointers and the strobe unchanged. A realign that was started between two lanes' markers therefore succeeds on the second collection. The marker must recur no more often than every 16 crossings for this to hold, which is far below the LHC orbit of 3,564 crossings.
+
+A realign starts on ``fast_realign``, on the realign command, and when every enabled lane is locked (and at least one is enabled) where this was not so in the previous clock, for example after reset or after ``LANE_ENABLE`` drops a lane that never locks. A realign started while another runs restarts the collection. While a realign runs, every frame is marked invalid, capture and playback stop, and fast capture and playback commands are ignored. The first valid frame after a successful realign is the frame of the crossing two after the marker crossing that the realign used (the first crossing at the new strobe phase), and it carries crossing count 2. After a failed realign, frames stay invalid until a realign succeeds.
+
+Top data path
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - operation
+   * - E5
+     - source register
+     - 96 cells (768 bits) and 24 markers, loaded one clock after the partitions' strobe, from the partitions or from playback
+   * - E6
+     - crossbar
+     - 36 byte selectors, six per link. In word w of a frame, selector k of link l drives byte 6w+k of that link's frame
+   * - E7
+     - link register
+     - the crossbar's 288 bits registered again at the east end, after the SRAM field
+   * - E8
+     - framer and ``link_data``
+     - inserts the header, accumulates the CRC, appends it, and drives ``link_data`` from a port register
+   * - E9
+     - receiver
+     - samples the first word of the frame
+
+The latency, from the edge that samples the last word of a crossing on the latest lane to the edge at which the receiver samples the first word of its frame, is exactly 9 clocks against a limit of 12. It is the same for every lane, frame phase and spread, so the back end sees a fixed latency. The three spare clocks are held in reserve.
+
+Crossbar
+--------
+
+A frame is 18 bytes in three 48-bit words. Byte 0 is the header, bytes 1 to 16 carry slots 0 to 15, and byte 17 is the CRC. Byte 0 of a word is in the word's top bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bytes
+   * - 0
+     - header, slots 0 to 4
+   * - 1
+     - slots 5 to 10
+   * - 2
+     - slots 11 to 15, CRC
+
+The slot map has 96 entries of 7 bits, one per slot of each link. An entry holds the cell index (0 to 95) that fills the slot. A value from 96 to 127 leaves the slot empty (``8'h00``). A selector resolves each slot once per crossing, in the clock that sends it, so the block needs 36 selectors instead of 96, and each source bit drives 36 selector inputs instead of 96.
+
+The register port writes a shadow map. A commit copies the whole shadow map into the active map between two crossings, so a frame never mixes two maps. The commit is taken at the next crossing boundary, at most five clocks after the commit command, and ``STATUS.commit_pending`` reads 1 until then. The reset value of entry s of link l, in both maps, is 16l+s, so after reset each cell appears once.
+
+Framer
+------
+
+.. list-table:: Header byte
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 7
+     - valid (0 during a realign and until the first valid frame after it)
+   * - 6:4
+     - link ID (0 to 5)
+   * - 3:0
+     - crossing count, bits 3:0
+
+The CRC is CRC-8 with the polynomial x^8+x^2+x+1 (``0x07``), initial value ``0xFF``, no reflection and no final XOR, over bytes 0 to 16 in order, most significant bit first. Idle words and the clocks of a stretched crossing carry all zeros.
+
+The crossing counter is 12 bits. For each crossing loaded from the partitions while the block is aligned, it restarts at 0 if more than half of the enabled lanes carry the aligned marker, and otherwise counts up by one, wrapping at 4,096. Any other mix of markers among the enabled lanes sets the sticky agreement error and does not restart the counter, so one bad lane only raises the error. A successful realign loads the count 2 for its first valid crossing. Playback regenerates the marker of every lane at the stored marker crossing, and the counter restarts there.
+
+Invalid frames carry unspecified slots and crossing count, the right link ID, and a correct CRC.
+
+Capture and playback
+====================
+
+SRAM m stores lanes 3m to 3m+2. A crossing takes one row per lane, so crossing slot k (0 to 169) is rows 3k to 3k+2, and lane 3m+j of that crossing is row 3k+j of SRAM m. A row holds the lane's four cells in the ``cell_data`` order (cell c in bits 8c+7:8c). Rows 510 and 511 are reached only from the register port.
+
+Capture
+-------
+
+The capture start command starts capture at slot 0. Capture writes the crossing of every source register load into the next slot, as a circular buffer of 170 crossings. The first crossing loaded at an edge after the one that samples ``fast_capture`` is the trigger crossing. Capture writes it and ``CAPTURE_POST`` further crossings (0 to 169), then stops. ``CAPTURE_OLDEST`` then gives the oldest slot and whether the buffer wrapped.
+
+Capture records the slot of each crossing whose marker restarts the crossing counter in ``MARKER_ROW`` with its valid bit set, and clears that valid bit when it writes the recorded slot with a crossing that has no marker. The register port can write ``MARKER_ROW`` for a stream that it loaded itself.
+
+Playback
+--------
+
+The playback start command or ``fast_playback`` starts playback. The source register is then loaded from the SRAMs, from slot ``PLAYBACK_START`` on, looping over ``PLAYBACK_LENGTH`` slots (1 to 170) until the playback stop command, a realign or a reset. The first played crossing is the one loaded at the first source register load that is six or more clocks after the edge that samples ``fast_playback``. At the slot in ``MARKER_ROW``, if its valid bit is set, every lane's marker is set. Frames sent during playback are valid.
+
+The sequencer reads three rows per crossing from each SRAM, one per clock, stages two of them and loads the source register with the whole crossing at the strobe. SRAM read data leaves the macro after the falling edge of its clock and is registered beside the macro at the next rising edge, so this path has about half a period.
+
+Commands that meet on the SRAMs
+-------------------------------
+
+Capture, playback and the register port share port 0 of every SRAM.
+
+* A register-port SRAM access while capture or playback runs is refused with ``reg_error``.
+* ``fast_playback`` from the trigger until capture stops is ignored and sets the sticky playback-refused bit. While capture runs untriggered, ``fast_playback`` stops capture (as if its count had ended) and starts playback.
+* ``fast_capture`` while playback runs is ignored.
+* ``fast_capture`` and ``fast_playback`` in the same clock while capture runs: ``fast_capture`` wins, and playback is refused as above.
+* A realign stops capture (``CAPTURE_OLDEST`` is set as for a normal stop) and playback. Fast capture and playback commands during a realign are ignored.
+* The register-port commands (capture start, capture stop, playback start, playback stop) follow the same rules as the fast commands. A command while the main reset is asserted is refused.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - main
+     - ``clk``
+     - 8.316 ns (120.24 MHz)
+     - all but the register port front end
+   * - slow control
+     - ``sc_clk``
+     - 100 ns (10 MHz), asynchronous to ``clk``
+     - register port front end
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - use
+   * - ``func``
+     - 0
+     - 0
+     - functional
+   * - ``shift``
+     - 1
+     - 1
+     - scan shift at 25 MHz (40 ns) on both clocks
+
+Both resets are active low, asserted asynchronously and released through ``tfb_reset_sync`` (two flops), one per domain. The partitions take the synchronized main reset at their ``rst_n`` pin. ``test_mode`` bypasses the reset synchronizers so that scan controls every reset.
+
+Register port handshake
+-----------------------
+
+The front end in the ``sc_clk`` domain registers ``reg_req`` and the request fields. A new request (``reg_req`` high, and low since the last acknowledge) latches the fields into holding registers and toggles the request toggle. The toggle crosses into the ``clk`` domain through three flops. The ``clk`` side compares it with its last-seen copy, performs the access on the register file, holds the read data and error in registers, and toggles the acknowledge toggle, which crosses back through three flops. The front end then raises ``reg_ack`` for one ``sc_clk`` cycle with ``reg_rdata`` and ``reg_error`` from registers. The fields stay stable in the holding registers from the toggle to the acknowledge, so the ``clk`` side reads them without a synchronizer.
+
+Each reset also reaches the other domain through a two-flop synchronizer, both for assertion and release. In each domain, that synchronized copy of the other domain's reset is a synchronous clear of the handshake registers and blocks the access and acknowledge strobes. The toggle paths have one flop more than the reset paths, so a toggle that the other side's reset clears asynchronously never reaches the compare before the clear does. The holding registers of the fields and data have no reset.
+
+What each reset does
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - ``clk`` domain
+     - ``sc_clk`` domain
+   * - ``rst_n`` alone
+     - everything returns to its reset state: aligners search, frames are invalid, configuration registers and both slot maps take their reset values, capture and playback stop. SRAM contents are kept.
+     - a request pending when ``rst_n`` asserts is answered with ``reg_ack`` and ``reg_error``, and so is every request while the main domain is in reset (``rst_n`` asserted or not yet seen released). Whether the refused access took effect is not specified; a register write is overwritten by the reset, an SRAM write may have happened.
+   * - ``sc_rst_n`` alone
+     - traffic and configuration are not disturbed. A request in flight is either performed or not, and is not acknowledged. The handshake registers clear.
+     - the front end returns to idle, and no acknowledge is given while ``sc_rst_n`` is asserted. ``reg_req`` still high at release is taken as a new request.
+   * - both
+     - as ``rst_n`` alone
+     - as ``sc_rst_n`` alone
+
+Each reset must be held for at least three ``sc_clk`` periods (300 ns, 36 ``clk`` periods), so that its synchronized copy clears the handshake on both sides. Any port ignores input while the logic behind it is in reset: lane data and fast commands are ignored in the main reset, and the register port refuses requests as above.
+
+Clock gating
+------------
+
+Clock gates are ``tfb_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``, test enable from ``scan_en``) on the deskew line entries, the aligner search state, the slot maps, the register file and the SRAM staging registers.
+
+Scan
+----
+
+Every flop is on a scan chain. Each partition has four chains (``scan_in[c]`` to ``scan_out[c]``). At the top, chain 4p+c of ``scan_in`` and ``scan_out`` is chain c of partition p, chains 16 to 22 are the top's ``clk`` chains and chain 23 holds the ``sc_clk`` domain. No chain ends on the first stage of a synchronizer.
