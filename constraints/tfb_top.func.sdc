@@ -1,0 +1,3 @@
+# Top level, functional mode
+set ::sdc_mode func
+source [file join [file dirname [info script]] tfb_top.sdc]

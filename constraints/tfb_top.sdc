@@ -1,0 +1,114 @@
+# Top-level constraints, shared by its modes
+# ::sdc_mode picks the mode: func, shift, flow (the layout flow, scan inputs left free so that shift
+# paths get hold repair) or abstract (flow without driving cells).
+
+if {![info exists ::sdc_mode]} {
+    set ::sdc_mode flow
+}
+set shift [expr {$::sdc_mode eq "shift"}]
+
+# Clocks
+# clk and sc_clk come from separate oscillators. Scan shift runs both at 25 MHz.
+create_clock -name clk -period [expr {$shift ? 40.0 : 8.316}] [get_ports clk]
+create_clock -name sc_clk -period [expr {$shift ? 40.0 : 100.0}] [get_ports sc_clk]
+set_clock_uncertainty -setup 0.25 [get_clocks {clk sc_clk}]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk sc_clk}]
+
+# Mode
+if {$::sdc_mode eq "func"} {
+    # Functional mode holds scan shift and test logic off.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode holds scan shift and test logic off.
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$shift} {
+    # Scan shift mode: the chains shift and clock gates are held open.
+    set_case_analysis 1 [get_ports scan_en]
+    # Scan shift mode: the chains shift and clock gates are held open.
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# Drivers and loads
+if {$::sdc_mode ne "abstract"} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+# Slew limit
+# The SRAM views ask for 0.04 ns on address and mask pins, which no cell can drive. The flow reads a
+# copy of the view without that limit, and this design-wide limit holds those pins instead.
+set_max_transition 1.0 [current_design]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM view is characterized at the typical corner only, so its delays get 10% either way.
+set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early 0.90 -cell_delay $sram
+set_timing_derate -late 1.10 -cell_delay $sram
+
+# Port budgets
+# Budgets count from the mean clock arrival at the port registers.
+source /opt/signoff/sdc.tcl
+set main [at_mean_arrival clk]
+set slow [at_mean_arrival sc_clk]
+
+set lanes [get_ports lane_data*]
+set_input_delay {*}$main -max 3.3 $lanes
+set_input_delay {*}$main -min 0.0 $lanes
+
+set fast_commands [get_ports fast_*]
+set_input_delay {*}$main -max 4.2 $fast_commands
+set_input_delay {*}$main -min 0.0 $fast_commands
+
+set links [get_ports link_data*]
+set_output_delay {*}$main -max 3.7 $links
+set_output_delay {*}$main -min 0.0 $links
+
+set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
+set_input_delay {*}$slow -max 50.0 $register_inputs
+set_input_delay {*}$slow -min 0.0 $register_inputs
+
+set register_outputs [get_ports {reg_ack reg_error reg_rdata*}]
+set_output_delay {*}$slow -max 50.0 $register_outputs
+set_output_delay {*}$slow -min 0.0 $register_outputs
+
+# Scan ports
+# Chains 0 to 22 run on clk and chain 23 on sc_clk. The tester gets 4.0 ns, as the top does at
+# the partition ports, which is small against the 40 ns shift period.
+set main_scan_in {}
+set main_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+    lappend main_scan_in "scan_in\[$chain\]"
+    lappend main_scan_out "scan_out\[$chain\]"
+}
+set main_test [get_ports [concat $main_scan_in scan_en test_mode]]
+set_input_delay {*}$main -max 4.0 $main_test
+set_input_delay {*}$main -min 0.0 $main_test
+set_input_delay {*}$slow -max 4.0 [get_ports {scan_in[23]}]
+set_input_delay {*}$slow -min 0.0 [get_ports {scan_in[23]}]
+
+set_output_delay {*}$main -max 4.0 [get_ports $main_scan_out]
+set_output_delay {*}$main -min 0.0 [get_ports $main_scan_out]
+set_output_delay {*}$slow -max 4.0 [get_ports {scan_out[23]}]
+set_output_delay {*}$slow -min 0.0 [get_ports {scan_out[23]}]
+
+# Asynchronous resets
+# rst_n and sc_rst_n are asynchronous and reach only the reset synchronizers, which assert at once
+# and release on their own clock. Their delay of 0 only gives the ports a clock. The bound keeps
+# the reset wire short, and hold (removal) has no meaning for an asynchronous input.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock sc_clk 0.0 [get_ports sc_rst_n]
+set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_n sc_rst_n}]
+set_false_path -hold -from [get_ports {rst_n sc_rst_n}]
+
+# Clock-domain crossings
+# Every crossing between clk and sc_clk passes a synchronizer or a word held stable by a toggle
+# handshake. The bound keeps each word's bits within one clk period of each other, so the word has
+# settled before its synchronized toggle is seen; hold has no meaning between unrelated clocks.
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to [get_clocks sc_clk]
+set_max_delay -ignore_clock_latency 8.0 -from [get_clocks sc_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks sc_clk]
+set_false_path -hold -from [get_clocks sc_clk] -to [get_clocks clk]
