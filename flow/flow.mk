@@ -1,0 +1,203 @@
+# Synthesis and layout of each level, stage by stage
+#
+#   make LEVEL=tfb_lane_partition synth floorplan place cts route final abstract layout
+#
+# A stage runs again only when the content of its inputs changed: each stage keeps a checksum of
+# its inputs in build/LEVEL/stamps, and its database (odb and DEF) in build/LEVEL.
+
+ifndef FLOW_MK
+FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+FLOW_DIR := $(dir $(FLOW_MK))
+include $(FLOW_DIR)../tools/tools.mk
+
+LEVEL ?= tfb_lane_partition
+PARTITION := tfb_lane_partition
+TOP := tfb_top
+RTL_DIR ?= $(REPO_DIR)/rtl
+CONSTRAINTS_DIR := $(REPO_DIR)/constraints
+FLOW_SCRIPTS := $(FLOW_DIR)scripts
+LEVEL_DIR := $(BUILD_DIR)/$(LEVEL)
+STAMPS := $(LEVEL_DIR)/stamps
+VIEWS := $(BUILD_DIR)/views
+SYNTH_DIR := $(BUILD_DIR)/synth/$(LEVEL)
+
+# Sources
+# The package goes first; every other module has a file of its own.
+RTL_SOURCES = $(wildcard $(RTL_DIR)/tfb_pkg.sv) $(filter-out %/tfb_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+# Views
+SRAM_PDK_DIR := $(PDK_DIR)/libs.ref/sky130_sram_macros
+SRAM_PDK_LIB := $(SRAM_PDK_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+SRAM_PDK_LEF := $(SRAM_PDK_DIR)/lef/$(SRAM_NAME).lef
+SRAM_FLOW_LEF := $(VIEWS)/$(SRAM_NAME).lef
+PARTITION_VIEWS := $(BUILD_DIR)/$(PARTITION)/abstract
+PARTITION_SLOW_LIB := $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
+
+# Layout
+ORFS_WORK := $(LEVEL_DIR)/orfs
+RESULTS := $(ORFS_WORK)/results/sky130hd/$(LEVEL)/base
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(FLOW_DIR)$(LEVEL)/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
+    FLOW_REPO_DIR=$(REPO_DIR) FLOW_BUILD_DIR=$(BUILD_DIR)
+LEVEL_FILES = $(wildcard $(FLOW_DIR)$(LEVEL)/*) $(wildcard $(CONSTRAINTS_DIR)/$(LEVEL)*.sdc)
+SHARED_HOOKS = $(wildcard $(FLOW_SCRIPTS)/*)
+
+.PHONY: synth floorplan place cts route final abstract layout views timing
+
+# Content checks
+# $(1) stage, $(2) inputs, $(3) result. The recipe line that calls it ends the shell when nothing changed.
+define stage_check
+mkdir -p $(STAMPS); \
+sum=$$(for file in $(2); do [ -f $$file ] && sha256sum $$file || echo "missing $$file"; done | sha256sum | cut -c1-64); \
+if [ -f $(3) ] && [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$sum" ]; then \
+    echo "$(LEVEL) $(1): inputs unchanged"; exit 0; fi; \
+rm -f $(STAMPS)/$(1); \
+echo "$(LEVEL) $(1): running"
+endef
+define stage_done
+echo $$sum > $(STAMPS)/$(1)
+endef
+
+# $(1) stage name in build/LEVEL, $(2) database in the flow's results
+define save_stage
+cp $(RESULTS)/$(2).odb $(LEVEL_DIR)/$(1).odb; \
+cp $(RESULTS)/$(2).sdc $(LEVEL_DIR)/$(1).sdc 2>/dev/null || true; \
+STAGE_ODB=$(LEVEL_DIR)/$(1).odb STAGE_DEF=$(LEVEL_DIR)/$(1).def \
+    $(PNR_SCRIPT) $(FLOW_SCRIPTS)/save_def.tcl > $(LEVEL_DIR)/$(1).def.log 2>&1 \
+    || { tail $(LEVEL_DIR)/$(1).def.log; exit 1; }
+endef
+
+# SRAM views for the flow
+# The flow reads the SRAM's Liberty without its 0.04 ns slew limit on address and mask pins, which
+# no cell meets; the SDC's design-wide limit holds them instead. Its LEF gets antenna gate area on
+# the inputs, which it lacks, so that the router protects the nets into it.
+views: $(SRAM_FLOW_LIB) $(SRAM_FLOW_LEF)
+
+$(SRAM_FLOW_LIB): $(SRAM_PDK_LIB)
+	mkdir -p $(VIEWS)
+	sed -e '/max_transition *: *0\.04 *;/d' $< > $@
+
+$(SRAM_FLOW_LEF): $(SRAM_PDK_LEF)
+	mkdir -p $(VIEWS)
+	awk '/^ *PIN / { pin = $$2 } \
+	     /^ *DIRECTION INPUT/ { print; print "    ANTENNAGATEAREA 0.06 ;"; next } \
+	     { print }' $< > $@
+
+# Synthesis
+SYNTH_SDC := $(SYNTH_DIR)/$(LEVEL).func.sdc
+ifeq ($(LEVEL),$(TOP))
+SYNTH_MACRO_LIBS = $(SRAM_FLOW_LIB) $(wildcard $(PARTITION_SLOW_LIB))
+SYNTH_BOXES = $(if $(wildcard $(PARTITION_SLOW_LIB)),,$(PARTITION))
+SYNTH_PREREQUISITES = $(SRAM_FLOW_LIB)
+TIMING_MACRO_LIBS = $(SRAM_FLOW_LIB) $(wildcard $(PARTITION_VIEWS)/$(PARTITION)_$(CORNER).lib)
+else
+SYNTH_MACRO_LIBS =
+SYNTH_BOXES =
+SYNTH_PREREQUISITES =
+TIMING_MACRO_LIBS =
+endif
+SYNTH_INPUTS = $(RTL_SOURCES) $(wildcard $(CONSTRAINTS_DIR)/$(LEVEL)*.sdc) $(SYNTH_SCRIPT) $(TOOLS_MK) \
+    $(SYNTH_MACRO_LIBS)
+
+synth: $(SYNTH_PREREQUISITES)
+	@$(call stage_check,synth,$(SYNTH_INPUTS),$(SYNTH_DIR)/synth.v); \
+	set -e; \
+	test -n "$(RTL_SOURCES)" || { echo "no RTL in $(RTL_DIR)"; exit 1; }; \
+	mkdir -p $(SYNTH_DIR); \
+	cp $(CONSTRAINTS_DIR)/$(LEVEL)*.sdc $(SYNTH_DIR)/; \
+	$(if $(SYNTH_BOXES),echo "$(LEVEL): $(SYNTH_BOXES) is a black box until its views exist";) \
+	$(call synth_command,$(LEVEL),$(RTL_SOURCES),$(SYNTH_MACRO_LIBS),$(SYNTH_SDC),$(SYNTH_BOXES),$(SYNTH_DIR)); \
+	$(call stage_done,synth)
+
+# Floorplan: netlist into the database, floorplan, scan flops, taps and grid
+floorplan: synth
+	@$(call stage_check,floorplan,$(SYNTH_DIR)/synth.v $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/floorplan.odb); \
+	set -e; \
+	mkdir -p $(RESULTS); \
+	cp $(SYNTH_DIR)/synth.v $(RESULTS)/1_2_yosys.v; \
+	cp $(CONSTRAINTS_DIR)/$(LEVEL).sdc $(RESULTS)/1_2_yosys.sdc; \
+	$(ORFS) do-1_synth do-floorplan; \
+	$(call save_stage,floorplan,2_floorplan); \
+	$(call stage_done,floorplan)
+
+# Placement: global placement, scan stitching, repair, detailed placement
+place: floorplan
+	@$(call stage_check,place,$(LEVEL_DIR)/floorplan.odb $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/place.odb); \
+	set -e; \
+	$(ORFS) do-place; \
+	$(call save_stage,place,3_place); \
+	$(call stage_done,place)
+
+cts: place
+	@$(call stage_check,cts,$(LEVEL_DIR)/place.odb $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/cts.odb); \
+	set -e; \
+	$(ORFS) do-cts; \
+	$(call save_stage,cts,4_cts); \
+	$(call stage_done,cts)
+
+route: cts
+	@$(call stage_check,route,$(LEVEL_DIR)/cts.odb $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/route.odb); \
+	set -e; \
+	$(ORFS) do-route; \
+	$(call save_stage,route,5_route); \
+	$(call stage_done,route)
+
+final: route
+	@$(call stage_check,final,$(LEVEL_DIR)/route.odb $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/final.odb); \
+	set -e; \
+	$(ORFS) do-finish do-gds; \
+	$(call save_stage,final,6_final); \
+	cp $(RESULTS)/6_final.gds $(LEVEL_DIR)/final.gds; \
+	cp $(RESULTS)/6_final.v $(LEVEL_DIR)/final.v 2>/dev/null || true; \
+	$(call stage_done,final)
+
+# Abstract: LEF and one Liberty per corner, each corner in a session of its own
+# It is taken from the latest database there is, so a top can start from a placed partition.
+ABSTRACT_SOURCE = $(firstword $(wildcard $(addprefix $(LEVEL_DIR)/,final.odb route.odb cts.odb place.odb)))
+ABSTRACT_DIR := $(LEVEL_DIR)/abstract
+abstract:
+	@test -n "$(ABSTRACT_SOURCE)" || { echo "$(LEVEL): no placed database for the abstract"; exit 1; }; \
+	$(call stage_check,abstract,$(ABSTRACT_SOURCE) $(FLOW_SCRIPTS)/abstract.tcl $(CONSTRAINTS_DIR)/$(LEVEL).sdc,$(ABSTRACT_DIR)/$(LEVEL).lef); \
+	set -e; \
+	mkdir -p $(ABSTRACT_DIR); \
+	for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(SLOW_CELL_LIB)"; else libs="$(FAST_CELL_LIB)"; fi; \
+	    ABSTRACT_ODB=$(ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" \
+	    ABSTRACT_DESIGN=$(LEVEL) ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_SDC=$(CONSTRAINTS_DIR)/$(LEVEL).sdc \
+	    ABSTRACT_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	    ABSTRACT_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	        $(PNR_SCRIPT) $(FLOW_SCRIPTS)/abstract.tcl > $(ABSTRACT_DIR)/$$corner.log 2>&1 \
+	        || { tail -20 $(ABSTRACT_DIR)/$$corner.log; exit 1; }; \
+	done; \
+	echo "$(LEVEL): abstract from $(notdir $(ABSTRACT_SOURCE))" > $(ABSTRACT_DIR)/source.txt; \
+	$(call stage_done,abstract)
+
+# Timing of a saved stage
+# make LEVEL=... timing STAGE=place CORNER=slow MODE=func writes build/LEVEL/timing_STAGE_CORNER_MODE.rpt
+STAGE ?= place
+CORNER ?= slow
+MODE ?= func
+TIMING_REPORT = $(LEVEL_DIR)/timing_$(STAGE)_$(CORNER)_$(MODE).rpt
+timing:
+	@test -f $(LEVEL_DIR)/$(STAGE).odb || { echo "$(LEVEL): no $(STAGE) database"; exit 1; }
+	TIMING_ODB=$(LEVEL_DIR)/$(STAGE).odb TIMING_CORNER=$(CORNER) TIMING_MODE=$(MODE) TIMING_PATHS=30 \
+	    TIMING_LIBS="$(if $(filter slow,$(CORNER)),$(SLOW_CELL_LIB),$(FAST_CELL_LIB)) $(TIMING_MACRO_LIBS)" \
+	    TIMING_SDC=$(CONSTRAINTS_DIR)/$(LEVEL).sdc \
+	    TIMING_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	    TIMING_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	    $(PNR_SCRIPT) $(FLOW_SCRIPTS)/timing.tcl > $(TIMING_REPORT) 2>&1 \
+	    || { tail -20 $(TIMING_REPORT); exit 1; }
+	@grep -A1 -E "^stage|worst slack|tns" $(TIMING_REPORT) | grep -v "^--" | head -12
+	@echo "report: $(TIMING_REPORT)"
+
+# Picture of the latest layout
+LAYOUT_DEF = $(firstword $(wildcard $(addprefix $(LEVEL_DIR)/,final.def route.def cts.def place.def floorplan.def)))
+layout:
+	@test -n "$(LAYOUT_DEF)" || { echo "$(LEVEL): no layout yet"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=$(LEVEL_DIR)/layout.png \
+	    PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_PDK_LEF) $(wildcard $(PARTITION_VIEWS)/$(PARTITION).lef)" \
+	    openroad -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl > $(LEVEL_DIR)/layout.log 2>&1 \
+	    || { tail $(LEVEL_DIR)/layout.log; exit 1; }
+	@echo "$(LEVEL_DIR)/layout.png from $(notdir $(LAYOUT_DEF))"
+
+endif

@@ -1,0 +1,25 @@
+# Setup and hold of a saved stage, at one corner, in one mode
+set stage [file rootname [file tail $::env(TIMING_ODB)]]
+foreach lib $::env(TIMING_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(TIMING_ODB)
+
+set ::clock_tree_built [expr {$stage ni {floorplan place}}]
+set ::sdc_mode $::env(TIMING_MODE)
+source $::env(TIMING_SDC)
+source $::env(TIMING_SETRC)
+if {$stage in {route final}} {
+    extract_parasitics -ext_model_file $::env(TIMING_RCX)
+} else {
+    estimate_parasitics -placement
+}
+
+puts "stage $stage, corner $::env(TIMING_CORNER), mode $::sdc_mode"
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -group_path_count $::env(TIMING_PATHS) -format end -digits 3
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 3
+report_checks -path_delay min -group_path_count 5 -format end -digits 3
