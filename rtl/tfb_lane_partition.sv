@@ -29,8 +29,8 @@ module tfb_lane_partition #(
   logic             deskew_arm_q;
   logic             deskew_set_q;
   logic             crossing_strobe_q;
-  logic [1:0]       phase;
-  logic [1:0]       phase_next;
+  logic [2:0]       phase;
+  logic [2:0]       phase_next;
 
   // Control port registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -49,12 +49,12 @@ module tfb_lane_partition #(
     end
   end
 
-  // Frame phase, clock count modulo three
-  assign phase_next = (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+  // Frame phase, a one-hot ring of three clocks
+  assign phase_next = {phase[1:0], phase[2]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= '0;
+      phase <= 3'b001;
     end else begin
       phase <= phase_next;
     end

@@ -12,8 +12,8 @@ module tfb_word_aligner
   input  logic                 scan_en,
   input  logic [WORD_BITS-1:0] lane_data,
   input  logic                 restart,
-  input  logic [1:0]           phase,
-  input  logic [1:0]           phase_next,
+  input  logic [2:0]           phase,
+  input  logic [2:0]           phase_next,
   input  logic                 sync_bad,
   output logic [WORD_BITS-1:0] aligned_word,
   output logic                 frame_tick,
@@ -21,7 +21,6 @@ module tfb_word_aligner
 );
 
   localparam int OFFSETS = WORD_BITS;
-  localparam int OFFSET_BITS = $clog2(OFFSETS);
   localparam int HISTORY_BITS = FRAME_BITS + OFFSETS - 1;
   localparam int OLDEST_BITS = HISTORY_BITS - 3 * WORD_BITS;
   localparam int MATCH_COUNT_BITS = $clog2(LOCK_MATCHES);
@@ -37,15 +36,15 @@ module tfb_word_aligner
   logic                        search_clk;
   logic [OFFSETS-1:0]          window_match;
   logic [OFFSETS-1:0]          match;
-  logic [OFFSET_BITS-1:0]      match_offset;
   logic                        match_any;
-  logic [OFFSET_BITS-1:0]      candidate_offset;
-  logic [1:0]                  candidate_phase;
+  logic [OFFSETS-1:0]          candidate;
+  logic [2:0]                  candidate_phase;
   logic [MATCH_COUNT_BITS-1:0] match_count;
   logic                        search_tick;
   logic                        candidate_hit;
   logic                        lock_now;
   logic [LOSS_COUNT_BITS-1:0]  loss_count;
+  logic [WORD_BITS-1:0]        shifted_word;
 
   // Input register and word history
   // The history is reset so that no word sampled during reset takes part in a match.
@@ -73,24 +72,16 @@ module tfb_word_aligner
     end
   end
 
-  // The training frame overlaps no shift of itself, so at most one offset matches at a time.
-  always_comb begin
-    match_offset = '0;
-    for (int offset = 0; offset < OFFSETS; offset++) begin
-      if (match[offset]) begin
-        match_offset = match_offset | OFFSET_BITS'(offset);
-      end
-    end
-  end
-
   assign match_any = |match;
 
   // Candidate check
+  // Candidate offset and phase are one-hot. The training frame overlaps no shift of itself, so
+  // at most one offset matches at a time and the match vector serves as the new candidate as it is.
   // The match register trails the history by one clock, so the candidate phase is stored as the
   // phase of the following clock, the one in which the gearbox holds the matching frame.
-  assign search_tick = phase_next == candidate_phase;
-  assign candidate_hit = match[candidate_offset];
-  assign frame_tick = phase == candidate_phase;
+  assign search_tick = |(phase_next & candidate_phase);
+  assign candidate_hit = |(match & candidate);
+  assign frame_tick = |(phase & candidate_phase);
   assign lock_now = !restart && search_tick && candidate_hit
                     && match_count == MATCH_COUNT_BITS'(LOCK_MATCHES - 1);
 
@@ -116,8 +107,8 @@ module tfb_word_aligner
   always_ff @(posedge search_clk or negedge rst_n) begin
     if (!rst_n) begin
       match_count <= '0;
-      candidate_offset <= '0;
-      candidate_phase <= '0;
+      candidate <= '0;
+      candidate_phase <= 3'b001;
     end else if (restart) begin
       match_count <= '0;
     end else if (match_count != '0 && search_tick && candidate_hit) begin
@@ -125,7 +116,7 @@ module tfb_word_aligner
     end else if (match_count == '0 || search_tick) begin
       match_count <= MATCH_COUNT_BITS'(match_any);
       if (match_any) begin
-        candidate_offset <= match_offset;
+        candidate <= match;
         candidate_phase <= phase_next;
       end
     end
@@ -154,8 +145,17 @@ module tfb_word_aligner
   end
 
   // Aligned word (E1)
+  always_comb begin
+    shifted_word = '0;
+    for (int offset = 0; offset < OFFSETS; offset++) begin
+      if (candidate[offset]) begin
+        shifted_word = shifted_word | word_pair[offset +: WORD_BITS];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
-    aligned_word <= WORD_BITS'(word_pair >> candidate_offset);
+    aligned_word <= shifted_word;
   end
 
 endmodule
