@@ -1,39 +1,34 @@
-# tfb_top layout settings
+# tfb_top layout settings, by stage
 
-FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
-REPO_DIR ?= $(abspath $(FLOW_DIR)/../..)
-include $(REPO_DIR)/tools/tools.mk
+FLOW_REPO_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+include $(FLOW_REPO_DIR)/tools/tools.mk
+HOOKS := $(FLOW_REPO_DIR)/flow/scripts
+HERE := $(FLOW_REPO_DIR)/flow/tfb_top
 
-export DESIGN_NAME = tfb_top
+export OPENROAD_EXE := $(PNR_EXE)
+export FLOW_REPO_DIR
 export PLATFORM = sky130hd
-export WORK_HOME ?= $(BUILD_DIR)/tfb_top
-export OPENROAD_EXE
+export DESIGN_NAME = tfb_top
+export DESIGN_NICKNAME = tfb_top
 
-# The netlist comes from synthesis ahead of the flow. Its script variable in tools.mk has the name of
-# the flow's own, which only copies the netlist in.
-export SYNTH_SCRIPT = $(SCRIPTS_DIR)/synth.tcl
-export NUM_CORES ?= 4
-
-# Views of the hardened partition and the SRAM
-PARTITION_VIEWS ?= $(BUILD_DIR)/tfb_lane_partition/views
+# Partition and SRAM views
+# The SRAM has a typical view only, so it stands in at both corners; the constraints derate it.
+PARTITION_VIEWS ?= $(BUILD_DIR)/tfb_lane_partition/abstract
 PARTITION_LEF ?= $(PARTITION_VIEWS)/tfb_lane_partition.lef
 PARTITION_SLOW_LIB ?= $(PARTITION_VIEWS)/tfb_lane_partition_slow.lib
 PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/tfb_lane_partition_fast.lib
-SRAM_LEF ?= $(PDK_DIR)/libs.ref/sky130_sram_macros/lef/$(SRAM_NAME).lef
-
-export ADDITIONAL_LEFS = $(SRAM_LEF) $(PARTITION_LEF)
+SRAM_FLOW_LEF ?= $(BUILD_DIR)/views/$(SRAM_NAME).lef
+export ADDITIONAL_LEFS = $(SRAM_FLOW_LEF) $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(SRAM_FLOW_LIB) $(PARTITION_SLOW_LIB)
 export ADDITIONAL_GDS = $(PDK_DIR)/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
 
-# The SRAM has a typical view only, so it stands in at both corners.
+# Netlist, constraints and corners
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth/tfb_top/synth.v
+export SDC_FILE ?= $(FLOW_REPO_DIR)/constraints/tfb_top.sdc
+export FLOW_SDC = $(SDC_FILE)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(SLOW_CELL_LIB) $(SRAM_FLOW_LIB) $(PARTITION_SLOW_LIB)
 export FAST_LIB_FILES = $(FAST_CELL_LIB) $(SRAM_FLOW_LIB) $(PARTITION_FAST_LIB)
-
-# Netlist and constraints
-export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/tfb_top/synth/synth.v
-export SDC_FILE ?= $(REPO_DIR)/constraints/tfb_top.sdc
-export TOP_SDC_FILE := $(SDC_FILE)
 
 # Floorplan
 # Height: two rows of SRAMs on their side (683.1 um each) and a 193.2 um middle channel, inside a
@@ -46,18 +41,41 @@ export TOP_SDC_FILE := $(SDC_FILE)
 # 4.96 mm2.
 export DIE_AREA = 0 0 3150 1574.88
 export CORE_AREA = 5.52 5.44 3144.48 1569.44
-export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
-export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
-export PRE_TAPCELL_TCL = $(FLOW_DIR)/regions.tcl
-export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_PDN_TCL = $(FLOW_DIR)/pdn_pins.tcl
+export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(HERE)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(HERE)/pins.tcl
+export TAPCELL_TCL = $(HERE)/regions.tcl
+export PDN_TCL = $(HERE)/pdn.tcl
+export POST_PDN_TCL = $(HERE)/pdn_pins.tcl
 export MACRO_PLACE_HALO = 4 4
+export CROSSBAR_SLICE_PATTERN ?= u_crossbar.*cell_byte.*\[([0-7])\]
 
 # Placement
-export PLACE_DENSITY = 0.60
-export GPL_ROUTABILITY_DRIVEN = 1
-export GPL_TIMING_DRIVEN = 1
+# The blockages leave only the placement regions, sized for 55%, so the density target sits a
+# little above that.
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+export SCAN_CHAINS ?= {clk 16 7} {sc_clk 23 1}
+export PRE_DETAIL_PLACE_TCL = $(HOOKS)/padding.tcl
+export TNS_END_PERCENT = 100
+
+# Clock tree
+# The SRAM clock pins and the partition clock pins stay off the tree builder. Afterwards each SRAM
+# hangs on the leaf of its own data registers, and each partition on the tree net that arrives one
+# partition insertion delay ahead of the top's registers.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.3
+export PRE_CTS_TCL = $(HERE)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HERE)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 0.15
+export SETUP_SLACK_MARGIN = 0.05
+
+# Insertion delay of the partition's own tree at the slow corner, from its clock tree report
+export PARTITION_CLOCK_LATENCY ?= 1.2
 
 # Routing
 export MIN_ROUTING_LAYER = met1
+export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met5
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/antennas.tcl

@@ -1,7 +1,7 @@
-# Placement regions and blockages
+# Placement regions, blockages and taps
 # Top cells go in the logic column, the SRAM pin channels and the east strip. Everything else is
-# blocked: hard between the partitions, soft (buffers only) over the middle channel and the gap
-# between the SRAM pairs, where the wires cross the field.
+# blocked with soft blockages (buffers only): between the partitions, over the middle channel and
+# the gap between the SRAM pairs, where the wires cross the field.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -41,8 +41,10 @@ set partitions [lsort -integer -decreasing -index 1 $partitions]
 set srams [lsort -integer -index 0 $srams]
 
 # Keep-outs
-# A 4 um ring round every macro keeps cells off their pins and supply strips.
-set keep_out [expr {4 * $units}]
+# A 4 um ring round every macro keeps cells off their pins and supply strips. The taps below cut
+# the rows by the same margin, so that no tap lies under a ring.
+set keep_out_um 4
+set keep_out [expr {$keep_out_um * $units}]
 foreach box [concat $partitions $srams] {
     lassign $box x0 y0 x1 y1
     blockage [expr {$x0 - $keep_out}] [expr {$y0 - $keep_out}] [expr {$x1 + $keep_out}] [expr {$y1 + $keep_out}] 0
@@ -52,10 +54,10 @@ foreach box [concat $partitions $srams] {
 set column_left [lindex $partitions 0 2]
 set previous_bottom [$core yMax]
 foreach box $partitions {
-    blockage [$core xMin] [lindex $box 3] $column_left $previous_bottom 0
+    blockage [$core xMin] [lindex $box 3] $column_left $previous_bottom 1
     set previous_bottom [lindex $box 1]
 }
-blockage [$core xMin] [$core yMin] $column_left $previous_bottom 0
+blockage [$core xMin] [$core yMin] $column_left $previous_bottom 1
 
 # SRAM field
 set field_left [lindex $srams 0 0]
@@ -184,3 +186,6 @@ if {[dict size $members] != 8} {
             [expr {$area / $units / $units}] [expr {double($width) / $units}]]
     }
 }
+
+# Taps
+tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x $keep_out_um -halo_width_y $keep_out_um
