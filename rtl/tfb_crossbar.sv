@@ -1,0 +1,111 @@
+// Time-shared crossbar
+//
+// Six selectors per link resolve one frame word per clock: in word w, selector k of link l fills
+// frame byte 6w+k with the cell that the active map names for slot 6w+k-1. Select registers load from
+// the active map one clock ahead of the byte registers, word 0 at the source register's load. A word
+// tag runs beside the selects, so that clocks past word 2 of a stretched crossing select nothing and
+// send idle words. The header and CRC bytes are left empty here and filled by the framer.
+module tfb_crossbar
+  import tfb_pkg::*;
+(
+  input  logic                                          clk,
+  input  logic                                          rst_n,
+  input  logic                                          source_load,
+  input  logic [CELL_COUNT*8-1:0]                       cells,
+  input  logic [SLOT_MAP_ENTRIES*CELL_INDEX_BITS-1:0]   active_map,
+  output logic                                          commit_window,
+  output logic [LINKS*LINK_WORD_BITS-1:0]               link_words,
+  output logic                                          word_first,
+  output logic                                          word_last
+);
+
+  localparam logic [CELL_INDEX_BITS-1:0] EMPTY = '1;
+
+  typedef enum logic [1:0] {
+    WORD_0,
+    WORD_1,
+    WORD_2,
+    IDLE
+  } word_t;
+
+  // Word tag of the select registers
+  word_t select_word;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_word <= IDLE;
+    end else if (source_load) begin
+      select_word <= WORD_0;
+    end else begin
+      case (select_word)
+        WORD_0:  select_word <= WORD_1;
+        WORD_1:  select_word <= WORD_2;
+        default: select_word <= IDLE;
+      endcase
+    end
+  end
+
+  // The active map may change at the edge that loads the word 2 selects.
+  assign commit_window = (select_word == WORD_1);
+
+  // Word tag of the byte registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_first <= 1'b0;
+      word_last <= 1'b0;
+    end else begin
+      word_first <= (select_word == WORD_0);
+      word_last <= (select_word == WORD_2);
+    end
+  end
+
+  // Selectors
+  for (genvar link = 0; link < LINKS; link++) begin : g_link
+    for (genvar k = 0; k < SELECTORS_PER_LINK; k++) begin : g_selector
+      localparam int BASE = link * SLOTS;
+      logic [CELL_INDEX_BITS-1:0] select_next;
+      logic [7:0]                 cell_byte;
+
+      // Selector 0 carries the header in word 0, selector 5 the CRC in word 2.
+      logic [CELL_INDEX_BITS-1:0] word_0_select;
+      logic [CELL_INDEX_BITS-1:0] word_1_select;
+      logic [CELL_INDEX_BITS-1:0] word_2_select;
+
+      if (k == 0) begin : g_header
+        assign word_0_select = EMPTY;
+      end else begin : g_word_0
+        assign word_0_select = active_map[(BASE + k - 1)*CELL_INDEX_BITS +: CELL_INDEX_BITS];
+      end
+
+      assign word_1_select = active_map[(BASE + k + 5)*CELL_INDEX_BITS +: CELL_INDEX_BITS];
+
+      if (k == SELECTORS_PER_LINK - 1) begin : g_crc
+        assign word_2_select = EMPTY;
+      end else begin : g_word_2
+        assign word_2_select = active_map[(BASE + k + 11)*CELL_INDEX_BITS +: CELL_INDEX_BITS];
+      end
+
+      always_comb begin
+        if (source_load) begin
+          select_next = word_0_select;
+        end else if (select_word == WORD_0) begin
+          select_next = word_1_select;
+        end else if (select_word == WORD_1) begin
+          select_next = word_2_select;
+        end else begin
+          select_next = EMPTY;
+        end
+      end
+
+      tfb_byte_selector u_selector (
+        .clk        (clk),
+        .select_next(select_next),
+        .cells      (cells),
+        .cell_byte  (cell_byte)
+      );
+
+      assign link_words[link*LINK_WORD_BITS + (SELECTORS_PER_LINK - 1 - k)*8 +: 8] = cell_byte;
+    end
+  end
+
+endmodule

@@ -1,0 +1,630 @@
+// Keszthely-TFB trigger-link frame builder
+module tfb_top
+  import tfb_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           sc_clk,
+  input  logic                           sc_rst_n,
+  input  logic [LANE_COUNT*WORD_BITS-1:0] lane_data,
+  output logic [LINKS*LINK_WORD_BITS-1:0] link_data,
+  input  logic                           reg_req,
+  input  logic                           reg_write,
+  input  logic [11:0]                    reg_addr,
+  input  logic [31:0]                    reg_wdata,
+  output logic                           reg_ack,
+  output logic                           reg_error,
+  output logic [31:0]                    reg_rdata,
+  input  logic                           fast_capture,
+  input  logic                           fast_playback,
+  input  logic                           fast_realign,
+  input  logic                           scan_en,
+  input  logic                           test_mode,
+  // The top's own chains are stitched after placement, so their inputs have no load here.
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [SCAN_CHAINS-1:0]         scan_in,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic [SCAN_CHAINS-1:0]         scan_out
+);
+
+  localparam int PARTITION_LANE_BITS = LANES * WORD_BITS;
+  localparam int PARTITION_CELL_BITS = LANES * CELLS_PER_LANE * 8;
+  localparam int CELL_BITS = CELL_COUNT * 8;
+  localparam int MAP_BITS = SLOT_MAP_ENTRIES * CELL_INDEX_BITS;
+
+  // Resets
+  logic main_rst_n;
+  logic control_rst_n;
+
+  tfb_reset_sync u_reset_sync_main (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(main_rst_n)
+  );
+
+  tfb_reset_sync u_reset_sync_control (
+    .clk      (sc_clk),
+    .rst_n    (sc_rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(control_rst_n)
+  );
+
+  // Fast command input registers
+  logic fast_capture_q;
+  logic fast_playback_q;
+  logic fast_realign_q;
+
+  always_ff @(posedge clk or negedge main_rst_n) begin
+    if (!main_rst_n) begin
+      fast_capture_q <= 1'b0;
+      fast_playback_q <= 1'b0;
+      fast_realign_q <= 1'b0;
+    end else begin
+      fast_capture_q <= fast_capture;
+      fast_playback_q <= fast_playback;
+      fast_realign_q <= fast_realign;
+    end
+  end
+
+  // Partitions
+  logic [CELL_BITS-1:0]  partition_cells;
+  logic [LANE_COUNT-1:0] partition_markers;
+  logic [LANE_COUNT-1:0] lane_locked_pin;
+  logic [LANE_COUNT-1:0] marker_seen_pin;
+  logic [LANE_COUNT-1:0] parity_error_pin;
+  logic [LANE_COUNT-1:0] lane_enable;
+  logic                  align_restart;
+  logic                  deskew_arm;
+  logic                  deskew_set;
+  logic                  crossing_strobe;
+
+  tfb_lane_partition u_partition_0 (
+    .clk            (clk),
+    .rst_n          (main_rst_n),
+    .lane_data      (lane_data[0*PARTITION_LANE_BITS +: PARTITION_LANE_BITS]),
+    .cell_data      (partition_cells[0*PARTITION_CELL_BITS +: PARTITION_CELL_BITS]),
+    .cell_marker    (partition_markers[0*LANES +: LANES]),
+    .lane_enable    (lane_enable[0*LANES +: LANES]),
+    .align_restart  (align_restart),
+    .deskew_arm     (deskew_arm),
+    .deskew_set     (deskew_set),
+    .crossing_strobe(crossing_strobe),
+    .lane_locked    (lane_locked_pin[0*LANES +: LANES]),
+    .marker_seen    (marker_seen_pin[0*LANES +: LANES]),
+    .parity_error   (parity_error_pin[0*LANES +: LANES]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in[0*PARTITION_CHAINS +: PARTITION_CHAINS]),
+    .scan_out       (scan_out[0*PARTITION_CHAINS +: PARTITION_CHAINS])
+  );
+
+  tfb_lane_partition u_partition_1 (
+    .clk            (clk),
+    .rst_n          (main_rst_n),
+    .lane_data      (lane_data[1*PARTITION_LANE_BITS +: PARTITION_LANE_BITS]),
+    .cell_data      (partition_cells[1*PARTITION_CELL_BITS +: PARTITION_CELL_BITS]),
+    .cell_marker    (partition_markers[1*LANES +: LANES]),
+    .lane_enable    (lane_enable[1*LANES +: LANES]),
+    .align_restart  (align_restart),
+    .deskew_arm     (deskew_arm),
+    .deskew_set     (deskew_set),
+    .crossing_strobe(crossing_strobe),
+    .lane_locked    (lane_locked_pin[1*LANES +: LANES]),
+    .marker_seen    (marker_seen_pin[1*LANES +: LANES]),
+    .parity_error   (parity_error_pin[1*LANES +: LANES]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in[1*PARTITION_CHAINS +: PARTITION_CHAINS]),
+    .scan_out       (scan_out[1*PARTITION_CHAINS +: PARTITION_CHAINS])
+  );
+
+  tfb_lane_partition u_partition_2 (
+    .clk            (clk),
+    .rst_n          (main_rst_n),
+    .lane_data      (lane_data[2*PARTITION_LANE_BITS +: PARTITION_LANE_BITS]),
+    .cell_data      (partition_cells[2*PARTITION_CELL_BITS +: PARTITION_CELL_BITS]),
+    .cell_marker    (partition_markers[2*LANES +: LANES]),
+    .lane_enable    (lane_enable[2*LANES +: LANES]),
+    .align_restart  (align_restart),
+    .deskew_arm     (deskew_arm),
+    .deskew_set     (deskew_set),
+    .crossing_strobe(crossing_strobe),
+    .lane_locked    (lane_locked_pin[2*LANES +: LANES]),
+    .marker_seen    (marker_seen_pin[2*LANES +: LANES]),
+    .parity_error   (parity_error_pin[2*LANES +: LANES]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in[2*PARTITION_CHAINS +: PARTITION_CHAINS]),
+    .scan_out       (scan_out[2*PARTITION_CHAINS +: PARTITION_CHAINS])
+  );
+
+  tfb_lane_partition u_partition_3 (
+    .clk            (clk),
+    .rst_n          (main_rst_n),
+    .lane_data      (lane_data[3*PARTITION_LANE_BITS +: PARTITION_LANE_BITS]),
+    .cell_data      (partition_cells[3*PARTITION_CELL_BITS +: PARTITION_CELL_BITS]),
+    .cell_marker    (partition_markers[3*LANES +: LANES]),
+    .lane_enable    (lane_enable[3*LANES +: LANES]),
+    .align_restart  (align_restart),
+    .deskew_arm     (deskew_arm),
+    .deskew_set     (deskew_set),
+    .crossing_strobe(crossing_strobe),
+    .lane_locked    (lane_locked_pin[3*LANES +: LANES]),
+    .marker_seen    (marker_seen_pin[3*LANES +: LANES]),
+    .parity_error   (parity_error_pin[3*LANES +: LANES]),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in[3*PARTITION_CHAINS +: PARTITION_CHAINS]),
+    .scan_out       (scan_out[3*PARTITION_CHAINS +: PARTITION_CHAINS])
+  );
+
+  // The top's chains are stitched after placement.
+  assign scan_out[SCAN_CHAINS-1:PARTITIONS*PARTITION_CHAINS] = '0;
+
+  // Partition status input registers
+  logic [LANE_COUNT-1:0] lane_locked;
+  logic [LANE_COUNT-1:0] marker_seen;
+  logic [LANE_COUNT-1:0] parity_error;
+
+  always_ff @(posedge clk or negedge main_rst_n) begin
+    if (!main_rst_n) begin
+      lane_locked <= '0;
+      marker_seen <= '0;
+      parity_error <= '0;
+    end else begin
+      lane_locked <= lane_locked_pin;
+      marker_seen <= marker_seen_pin;
+      parity_error <= parity_error_pin;
+    end
+  end
+
+  // Register port
+  logic        access_valid;
+  logic        access_write;
+  logic [11:0] access_address;
+  logic [31:0] access_write_data;
+  logic        access_done;
+  logic        access_error;
+  logic [31:0] access_read_data;
+
+  tfb_register_port u_register_port (
+    .sc_clk           (sc_clk),
+    .sc_rst_n         (control_rst_n),
+    .clk              (clk),
+    .rst_n            (main_rst_n),
+    .scan_en          (scan_en),
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_error        (reg_error),
+    .reg_rdata        (reg_rdata),
+    .access_valid     (access_valid),
+    .access_write     (access_write),
+    .access_address   (access_address),
+    .access_write_data(access_write_data),
+    .access_done      (access_done),
+    .access_error     (access_error),
+    .access_read_data (access_read_data)
+  );
+
+  // Register file
+  logic [SLOT_BITS-1:0]       capture_post;
+  logic [SLOT_BITS-1:0]       playback_start_slot;
+  logic [SLOT_BITS-1:0]       playback_length;
+  logic                       realign_command;
+  logic                       commit_request;
+  logic                       capture_start;
+  logic                       capture_stop;
+  logic                       playback_start;
+  logic                       playback_stop;
+  logic                       marker_row_write;
+  logic [SLOT_BITS:0]         marker_row_value;
+  logic [SLOT_BITS:0]         marker_row;
+  logic                       map_write;
+  logic [CELL_INDEX_BITS-1:0] map_index;
+  logic [CELL_INDEX_BITS-1:0] map_value;
+  logic [CELL_INDEX_BITS-1:0] map_read_value;
+  logic                       sram_request;
+  logic                       sram_write;
+  logic [2:0]                 sram_select;
+  logic [8:0]                 sram_row;
+  logic [31:0]                sram_write_data;
+  logic                       sram_done;
+  logic [31:0]                sram_read_data;
+  logic                       aligned;
+  logic                       realigning;
+  logic                       deskew_error;
+  logic [4:0]                 spread;
+  logic                       commit_pending;
+  logic                       capture_running;
+  logic                       capture_triggered;
+  logic                       capture_done;
+  logic                       playback_running;
+  logic                       agreement_error;
+  logic                       playback_refused;
+  logic [SLOT_BITS:0]         capture_oldest;
+  logic [COUNT_BITS-1:0]      crossing_count;
+
+  tfb_register_file u_register_file (
+    .clk                (clk),
+    .rst_n              (main_rst_n),
+    .scan_en            (scan_en),
+    .access_valid       (access_valid),
+    .access_write       (access_write),
+    .access_address     (access_address),
+    .access_write_data  (access_write_data),
+    .access_done        (access_done),
+    .access_error       (access_error),
+    .access_read_data   (access_read_data),
+    .lane_enable        (lane_enable),
+    .capture_post       (capture_post),
+    .playback_start_slot(playback_start_slot),
+    .playback_length    (playback_length),
+    .realign_command    (realign_command),
+    .align_restart      (align_restart),
+    .commit_request     (commit_request),
+    .capture_start      (capture_start),
+    .capture_stop       (capture_stop),
+    .playback_start     (playback_start),
+    .playback_stop      (playback_stop),
+    .marker_row_write   (marker_row_write),
+    .marker_row_value   (marker_row_value),
+    .marker_row         (marker_row),
+    .map_write          (map_write),
+    .map_index          (map_index),
+    .map_value          (map_value),
+    .map_read_value     (map_read_value),
+    .sram_request       (sram_request),
+    .sram_write         (sram_write),
+    .sram_select        (sram_select),
+    .sram_row           (sram_row),
+    .sram_write_data    (sram_write_data),
+    .sram_done          (sram_done),
+    .sram_read_data     (sram_read_data),
+    .aligned            (aligned),
+    .realigning         (realigning),
+    .deskew_error       (deskew_error),
+    .spread             (spread),
+    .commit_pending     (commit_pending),
+    .capture_running    (capture_running),
+    .capture_triggered  (capture_triggered),
+    .capture_done       (capture_done),
+    .playback_running   (playback_running),
+    .agreement_error    (agreement_error),
+    .playback_refused   (playback_refused),
+    .capture_oldest     (capture_oldest),
+    .crossing_count     (crossing_count),
+    .lane_locked        (lane_locked),
+    .parity_error       (parity_error)
+  );
+
+  // Deskew controller
+  logic source_load;
+  logic crossing_valid;
+  logic crossing_first;
+
+  tfb_deskew_controller u_deskew_controller (
+    .clk            (clk),
+    .rst_n          (main_rst_n),
+    .lane_enable    (lane_enable),
+    .lane_locked    (lane_locked),
+    .marker_seen    (marker_seen),
+    .realign_request(fast_realign_q || realign_command),
+    .deskew_arm     (deskew_arm),
+    .deskew_set     (deskew_set),
+    .crossing_strobe(crossing_strobe),
+    .source_load    (source_load),
+    .crossing_valid (crossing_valid),
+    .crossing_first (crossing_first),
+    .aligned        (aligned),
+    .realigning     (realigning),
+    .deskew_error   (deskew_error),
+    .spread         (spread)
+  );
+
+  // Source register
+  logic [CELL_BITS-1:0]  cells;
+  logic [CELL_BITS-1:0]  play_cells;
+  logic                  play_load;
+  logic                  play_marker;
+  logic                  header_valid;
+  logic                  crossing_restart;
+
+  tfb_source_register u_source_register (
+    .clk              (clk),
+    .rst_n            (main_rst_n),
+    .source_load      (source_load),
+    .crossing_valid   (crossing_valid),
+    .crossing_first   (crossing_first),
+    .lane_enable      (lane_enable),
+    .partition_cells  (partition_cells),
+    .partition_markers(partition_markers),
+    .play_load        (play_load),
+    .play_marker      (play_marker),
+    .play_cells       (play_cells),
+    .cells            (cells),
+    .header_valid     (header_valid),
+    .crossing_count   (crossing_count),
+    .crossing_restart (crossing_restart),
+    .agreement_error  (agreement_error)
+  );
+
+  // Slot maps and crossbar
+  logic [MAP_BITS-1:0]                 active_map;
+  logic                                commit_window;
+  logic [LINKS*LINK_WORD_BITS-1:0]     link_words;
+  logic                                word_first;
+  logic                                word_last;
+
+  tfb_slot_map u_slot_map (
+    .clk           (clk),
+    .rst_n         (main_rst_n),
+    .scan_en       (scan_en),
+    .map_write     (map_write),
+    .map_index     (map_index),
+    .map_value     (map_value),
+    .map_read_value(map_read_value),
+    .commit_request(commit_request),
+    .commit_window (commit_window),
+    .commit_pending(commit_pending),
+    .active_map    (active_map)
+  );
+
+  tfb_crossbar u_crossbar (
+    .clk          (clk),
+    .rst_n        (main_rst_n),
+    .source_load  (source_load),
+    .cells        (cells),
+    .active_map   (active_map),
+    .commit_window(commit_window),
+    .link_words   (link_words),
+    .word_first   (word_first),
+    .word_last    (word_last)
+  );
+
+  // Framers
+  for (genvar link = 0; link < LINKS; link++) begin : g_framer
+    tfb_framer #(
+      .LINK(link)
+    ) u_framer (
+      .clk         (clk),
+      .rst_n       (main_rst_n),
+      .word_in     (link_words[link*LINK_WORD_BITS +: LINK_WORD_BITS]),
+      .word_first  (word_first),
+      .word_last   (word_last),
+      .header_valid(header_valid),
+      .header_count(crossing_count[3:0]),
+      .link_data   (link_data[link*LINK_WORD_BITS +: LINK_WORD_BITS])
+    );
+  end
+
+  // Capture and playback
+  logic [1:0]           phase;
+  logic                 playback_begin;
+  logic                 playback_end;
+  logic                 fetch;
+  logic [SLOT_BITS-1:0] fetch_slot;
+  logic [1:0]           stage_load;
+  logic [SRAMS-1:0]     sram_enable;
+  logic                 sram_write_enable;
+  logic [8:0]           sram_address;
+  logic [SRAMS-1:0]     write_load;
+  logic [1:0]           write_lane;
+  logic [31:0]          port_data;
+  logic                 read_load;
+  logic [SRAMS*32-1:0]  read_data;
+
+  tfb_capture u_capture (
+    .clk              (clk),
+    .rst_n            (main_rst_n),
+    .source_load      (source_load),
+    .realigning       (realigning),
+    .crossing_restart (crossing_restart),
+    .fast_capture     (fast_capture_q),
+    .fast_playback    (fast_playback_q),
+    .capture_start    (capture_start),
+    .capture_stop     (capture_stop),
+    .playback_start   (playback_start),
+    .playback_stop    (playback_stop),
+    .capture_post     (capture_post),
+    .marker_row_write (marker_row_write),
+    .marker_row_value (marker_row_value),
+    .marker_row       (marker_row),
+    .sram_request     (sram_request),
+    .sram_write       (sram_write),
+    .sram_select      (sram_select),
+    .sram_row         (sram_row),
+    .sram_write_data  (sram_write_data),
+    .sram_done        (sram_done),
+    .sram_read_data   (sram_read_data),
+    .playback_running (playback_running),
+    .fetch            (fetch),
+    .fetch_slot       (fetch_slot),
+    .phase            (phase),
+    .playback_begin   (playback_begin),
+    .playback_end     (playback_end),
+    .capture_running  (capture_running),
+    .capture_triggered(capture_triggered),
+    .capture_done     (capture_done),
+    .playback_refused (playback_refused),
+    .capture_oldest   (capture_oldest),
+    .sram_enable      (sram_enable),
+    .sram_write_enable(sram_write_enable),
+    .sram_address     (sram_address),
+    .write_load       (write_load),
+    .write_lane       (write_lane),
+    .port_data        (port_data),
+    .read_load        (read_load),
+    .read_data        (read_data)
+  );
+
+  tfb_playback u_playback (
+    .clk                (clk),
+    .rst_n              (main_rst_n),
+    .phase              (phase),
+    .source_load        (source_load),
+    .playback_begin     (playback_begin),
+    .playback_end       (playback_end),
+    .playback_start_slot(playback_start_slot),
+    .playback_length    (playback_length),
+    .marker_row         (marker_row),
+    .playback_running   (playback_running),
+    .fetch              (fetch),
+    .fetch_slot         (fetch_slot),
+    .stage_load         (stage_load),
+    .play_load          (play_load),
+    .play_marker        (play_marker)
+  );
+
+  // SRAMs, lanes 3m to 3m+2 each
+  localparam int ROW_LANES = 3;
+  localparam int SRAM_LANE_BITS = ROW_LANES * 32;
+
+  logic [SRAMS*32-1:0] stage_0;
+  logic [SRAMS*32-1:0] stage_1;
+
+  tfb_sram_port u_sram_0 (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .select    (sram_enable[0]),
+    .write     (sram_write_enable),
+    .address   (sram_address),
+    .write_load(write_load[0]),
+    .write_lane(write_lane),
+    .lane_cells(cells[0*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
+    .port_data (port_data),
+    .read_load (read_load),
+    .stage_load(stage_load),
+    .read_data (read_data[0*32 +: 32]),
+    .stage_0   (stage_0[0*32 +: 32]),
+    .stage_1   (stage_1[0*32 +: 32])
+  );
+
+  tfb_sram_port u_sram_1 (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .select    (sram_enable[1]),
+    .write     (sram_write_enable),
+    .address   (sram_address),
+    .write_load(write_load[1]),
+    .write_lane(write_lane),
+    .lane_cells(cells[1*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
+    .port_data (port_data),
+    .read_load (read_load),
+    .stage_load(stage_load),
+    .read_data (read_data[1*32 +: 32]),
+    .stage_0   (stage_0[1*32 +: 32]),
+    .stage_1   (stage_1[1*32 +: 32])
+  );
+
+  tfb_sram_port u_sram_2 (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .select    (sram_enable[2]),
+    .write     (sram_write_enable),
+    .address   (sram_address),
+    .write_load(write_load[2]),
+    .write_lane(write_lane),
+    .lane_cells(cells[2*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
+    .port_data (port_data),
+    .read_load (read_load),
+    .stage_load(stage_load),
+    .read_data (read_data[2*32 +: 32]),
+    .stage_0   (stage_0[2*32 +: 32]),
+    .stage_1   (stage_1[2*32 +: 32])
+  );
+
+  tfb_sram_port u_sram_3 (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .select    (sram_enable[3]),
+    .write     (sram_write_enable),
+    .address   (sram_address),
+    .write_load(write_load[3]),
+    .write_lane(write_lane),
+    .lane_cells(cells[3*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
+    .port_data (port_data),
+    .read_load (read_load),
+    .stage_load(stage_load),
+    .read_data (read_data[3*32 +: 32]),
+    .stage_0   (stage_0[3*32 +: 32]),
+    .stage_1   (stage_1[3*32 +: 32])
+  );
+
+  tfb_sram_port u_sram_4 (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .select    (sram_enable[4]),
+    .write     (sram_write_enable),
+    .address   (sram_address),
+    .write_load(write_load[4]),
+    .write_lane(write_lane),
+    .lane_cells(cells[4*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
+    .port_data (port_data),
+    .read_load (read_load),
+    .stage_load(stage_load),
+    .read_data (read_data[4*32 +: 32]),
+    .stage_0   (stage_0[4*32 +: 32]),
+    .stage_1   (stage_1[4*32 +: 32])
+  );
+
+  tfb_sram_port u_sram_5 (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .select    (sram_enable[5]),
+    .write     (sram_write_enable),
+    .address   (sram_address),
+    .write_load(write_load[5]),
+    .write_lane(write_lane),
+    .lane_cells(cells[5*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
+    .port_data (port_data),
+    .read_load (read_load),
+    .stage_load(stage_load),
+    .read_data (read_data[5*32 +: 32]),
+    .stage_0   (stage_0[5*32 +: 32]),
+    .stage_1   (stage_1[5*32 +: 32])
+  );
+
+  tfb_sram_port u_sram_6 (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .select    (sram_enable[6]),
+    .write     (sram_write_enable),
+    .address   (sram_address),
+    .write_load(write_load[6]),
+    .write_lane(write_lane),
+    .lane_cells(cells[6*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
+    .port_data (port_data),
+    .read_load (read_load),
+    .stage_load(stage_load),
+    .read_data (read_data[6*32 +: 32]),
+    .stage_0   (stage_0[6*32 +: 32]),
+    .stage_1   (stage_1[6*32 +: 32])
+  );
+
+  tfb_sram_port u_sram_7 (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .select    (sram_enable[7]),
+    .write     (sram_write_enable),
+    .address   (sram_address),
+    .write_load(write_load[7]),
+    .write_lane(write_lane),
+    .lane_cells(cells[7*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
+    .port_data (port_data),
+    .read_load (read_load),
+    .stage_load(stage_load),
+    .read_data (read_data[7*32 +: 32]),
+    .stage_0   (stage_0[7*32 +: 32]),
+    .stage_1   (stage_1[7*32 +: 32])
+  );
+
+  // Played crossing: row 2 from the read registers, rows 0 and 1 from staging
+  for (genvar m = 0; m < SRAMS; m++) begin : g_play
+    assign play_cells[m*SRAM_LANE_BITS +: SRAM_LANE_BITS] = {read_data[m*32 +: 32], stage_1[m*32 +: 32], stage_0[m*32 +: 32]};
+  end
+
+endmodule
