@@ -1,0 +1,22 @@
+# Lane partition, hardened and placed four times at the top
+include = "signoff/tfb_lane_partition.limits.toml"
+design = "designs/tfb_lane_partition.json"
+
+[files]
+synth = "build/synth/tfb_lane_partition/synth.v"
+def = "build/tfb_lane_partition/final.def"
+gds = "build/tfb_lane_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tfb_lane_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfb_lane_partition.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -1,0 +1,33 @@
+# Top level with four hardened lane partitions and eight capture SRAMs
+include = "signoff/tfb_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/synth/tfb_top/synth.v"
+def = "build/tfb_top/final.def"
+gds = "build/tfb_top/final.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "tfb_lane_partition"
+lef = "build/tfb_lane_partition/abstract/tfb_lane_partition.lef"
+gds = "build/tfb_lane_partition/final.gds"
+lib = { slow = "build/tfb_lane_partition/abstract/tfb_lane_partition_slow.lib", fast = "build/tfb_lane_partition/abstract/tfb_lane_partition_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tfb_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfb_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
