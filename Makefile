@@ -1,0 +1,29 @@
+# Keszthely-TFB: build, checks and hand-off
+#
+#   make ci          what CI runs on every landing
+#   make sim TEST=workload
+#   make LEVEL=tfb_lane_partition place     (stages: synth floorplan place cts route final abstract)
+#   make signoff     every level from a clean checkout to GDS, then sign-off
+
+all: ci
+
+include flow/flow.mk
+
+SIGNOFF ?= signoff
+LEVELS := tfb_lane_partition tfb_top
+TEST ?= workload
+
+.PHONY: all ci sim signoff
+
+ci:
+	bash scripts/ci.sh
+
+sim:
+	$(call sim_command,$(TEST))
+
+# Own checks against inputs that must fail
+.PHONY: check-scripts
+check-scripts:
+	@! PENDING=/dev/null bash scripts/check_slack.sh tfb_top place tests/cases/timing_negative_setup.rpt > /dev/null
+	@! bash scripts/check_slack.sh tfb_top place tests/cases/timing_no_figures.rpt > /dev/null
+	@echo "check_slack.sh fails on both bad reports"

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Landing checks: function, full-size flow, early sign-off, equivalence and floorplan, at each level
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOGS=build/ci
+mkdir -p "$LOGS"
+passed=0
+failed=0
+summary=()
+
+record() {
+    if [ "$2" -eq 0 ]; then
+        passed=$((passed + 1))
+        summary+=("PASS  $1")
+    else
+        failed=$((failed + 1))
+        summary+=("FAIL  $1")
+    fi
+}
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    "$@"
+    record "$name" $?
+}
+
+# Function checks
+# They need only the sources, so they run beside the flow.
+function_checks="lock,design,bench"
+if [ -f signoff/ci_mutants ]; then
+    function_checks="$function_checks,mutants"
+fi
+for level in tfb_lane_partition tfb_top; do
+    signoff run signoff/$level.toml --only $function_checks -j 4 --out build/signoff/ci_function_$level \
+        > "$LOGS/function_$level.log" 2>&1 &
+    eval "function_pid_$level=$!"
+done
+
+# Flow at full size, as far as it goes
+step "flow tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS synth floorplan place abstract
+step "early tfb_lane_partition" signoff run signoff/tfb_lane_partition.toml --early build/tfb_lane_partition/place.def \
+    --out build/signoff/ci_early_tfb_lane_partition
+step "placed slack tfb_lane_partition" bash scripts/check_slack.sh tfb_lane_partition place
+step "floorplan tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition check-floorplan
+step "equivalence tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS equiv NETLIST=place
+
+step "flow tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS synth floorplan place
+step "early tfb_top" signoff run signoff/tfb_top.toml --early build/tfb_top/place.def --out build/signoff/ci_early_tfb_top
+step "placed slack tfb_top" bash scripts/check_slack.sh tfb_top place
+step "floorplan tfb_top" make --no-print-directory LEVEL=tfb_top check-floorplan
+step "equivalence tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS equiv NETLIST=place
+
+for level in tfb_lane_partition tfb_top; do
+    eval "pid=\$function_pid_$level"
+    wait "$pid"
+    status=$?
+    echo "== function $level"
+    tail -25 "$LOGS/function_$level.log"
+    record "function $level" $status
+done
+
+echo
+printf '%s\n' "${summary[@]}"
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
