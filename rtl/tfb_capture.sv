@@ -38,7 +38,7 @@ module tfb_capture
   // playback sequencer
   input  logic                          playback_running,
   input  logic                          fetch,
-  input  logic [SLOT_BITS-1:0]          fetch_slot,
+  input  logic [8:0]                    fetch_row,
   output logic [1:0]                    phase,
   output logic                          playback_begin,
   output logic                          playback_end,
@@ -97,13 +97,13 @@ module tfb_capture
                            && !capture_stop;
   assign play_request = (fast_playback || playback_start) && !realigning && !playback_running
                         && !playback_stop;
-  assign play_blocked = (capture_running && (capture_triggered || capture_trigger)) || port_busy;
+  assign play_blocked = (capture_running && (capture_triggered || capture_trigger)) || capture_start || port_busy;
   assign playback_begin = play_request && !play_blocked;
   assign playback_refused = play_request && play_blocked;
   assign playback_end = playback_running && (playback_stop || realigning);
 
   assign capture_end = capture_running && (capture_stop || realigning || playback_begin);
-  assign capture_begin = capture_start && !realigning && !playback_running && !playback_begin;
+  assign capture_begin = capture_start && !realigning && !playback_running;
 
   assign take = (phase == 2'd0) && capture_running && !capture_end;
   assign take_last = take && capture_triggered && (post_remaining == SLOT_BITS'(1));
@@ -136,20 +136,26 @@ module tfb_capture
     end
   end
 
-  // Slot of the crossing being written, advanced after its last row
+  // Slot and first row of the crossing being written, advanced after its last row
+  logic [8:0] capture_row;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_slot <= '0;
+      capture_row <= '0;
       capture_full <= 1'b0;
     end else if (capture_begin) begin
       capture_slot <= '0;
+      capture_row <= '0;
       capture_full <= 1'b0;
     end else if (write_active && (phase == 2'd2)) begin
       if (capture_slot == SLOT_BITS'(CAPTURE_SLOTS - 1)) begin
         capture_slot <= '0;
+        capture_row <= '0;
         capture_full <= 1'b1;
       end else begin
         capture_slot <= capture_slot + 1'b1;
+        capture_row <= capture_row + 9'd3;
       end
     end
   end
@@ -172,10 +178,8 @@ module tfb_capture
   end
 
   // SRAM sequencer
-  logic [8:0] slot_row;
-  logic       port_issue;
+  logic port_issue;
 
-  assign slot_row = 9'(take ? capture_slot : fetch_slot) * 9'd3;
   assign port_issue = port_pending && !write_active && !read_active && !take && !fetch;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,7 +192,7 @@ module tfb_capture
     end else if (take || fetch) begin
       sram_enable <= '1;
       sram_write_enable <= take;
-      sram_address <= slot_row;
+      sram_address <= take ? capture_row : fetch_row;
       write_active <= take;
       read_active <= !take;
     end else if (write_active || read_active) begin

@@ -19,23 +19,59 @@ module tfb_framer
 );
 
   localparam int TAIL_BITS = LINK_WORD_BITS - 8;
+  localparam int WORD_TERMS = 8 + LINK_WORD_BITS;
+  localparam int TAIL_TERMS = 8 + TAIL_BITS;
 
-  function automatic logic [7:0] crc_word(input logic [7:0] crc_in, input logic [LINK_WORD_BITS-1:0] data);
+  // CRC as XOR masks over {state, data}, so that each bit becomes one balanced XOR tree
+  function automatic logic [7:0] crc_serial(input logic [7:0] crc_in, input logic [LINK_WORD_BITS-1:0] data,
+                                            input int bits);
     logic [7:0] crc;
     crc = crc_in;
-    for (int i = LINK_WORD_BITS - 1; i >= 0; i--) begin
+    for (int i = LINK_WORD_BITS - 1; i >= LINK_WORD_BITS - bits; i--) begin
       crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ data[i]) ? CRC_POLY : 8'h00);
     end
     return crc;
   endfunction
 
-  function automatic logic [7:0] crc_tail(input logic [7:0] crc_in, input logic [TAIL_BITS-1:0] data);
-    logic [7:0] crc;
-    crc = crc_in;
-    for (int i = TAIL_BITS - 1; i >= 0; i--) begin
-      crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ data[i]) ? CRC_POLY : 8'h00);
+  function automatic logic [7:0][WORD_TERMS-1:0] crc_masks(input int bits);
+    logic [7:0][WORD_TERMS-1:0] masks;
+    logic [7:0]                 state;
+    logic [LINK_WORD_BITS-1:0]  data;
+    logic [7:0]                 result;
+    masks = '0;
+    for (int t = 0; t < 8 + bits; t++) begin
+      state = '0;
+      data = '0;
+      if (t < bits) begin
+        data[t + LINK_WORD_BITS - bits] = 1'b1;
+      end else begin
+        state[t - bits] = 1'b1;
+      end
+      result = crc_serial(state, data, bits);
+      for (int b = 0; b < 8; b++) begin
+        masks[b][t] = result[b];
+      end
     end
-    return crc;
+    return masks;
+  endfunction
+
+  localparam logic [7:0][WORD_TERMS-1:0] WORD_MASKS = crc_masks(LINK_WORD_BITS);
+  localparam logic [7:0][WORD_TERMS-1:0] TAIL_MASKS = crc_masks(TAIL_BITS);
+
+  function automatic logic [7:0] crc_word(input logic [7:0] crc, input logic [LINK_WORD_BITS-1:0] data);
+    logic [7:0] result;
+    for (int b = 0; b < 8; b++) begin
+      result[b] = ^({crc, data} & WORD_MASKS[b]);
+    end
+    return result;
+  endfunction
+
+  function automatic logic [7:0] crc_tail(input logic [7:0] crc, input logic [TAIL_BITS-1:0] data);
+    logic [7:0] result;
+    for (int b = 0; b < 8; b++) begin
+      result[b] = ^({crc, data} & TAIL_MASKS[b][TAIL_TERMS-1:0]);
+    end
+    return result;
   endfunction
 
   // Link register

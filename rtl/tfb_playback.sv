@@ -18,13 +18,16 @@ module tfb_playback
   input  logic [SLOT_BITS:0]    marker_row,
   output logic                  playback_running,
   output logic                  fetch,
-  output logic [SLOT_BITS-1:0]  fetch_slot,
+  output logic [8:0]            fetch_row,
   output logic [1:0]            stage_load,
   output logic                  play_load,
   output logic                  play_marker
 );
 
   logic [SLOT_BITS-1:0] slot;
+  logic [SLOT_BITS-1:0] fetch_slot;
+  logic [8:0]           row;
+  logic [8:0]           start_row;
   logic [SLOT_BITS-1:0] remaining;
   logic [SLOT_BITS-1:0] fetch_remaining;
   logic                 fetched;
@@ -35,14 +38,19 @@ module tfb_playback
   // Fetch decision, in the clock after a source load
   assign fetch = (phase == 2'd0) && (playback_running || playback_begin) && !playback_end;
   assign fetch_slot = playback_running ? slot : playback_start_slot;
+  assign fetch_row = playback_running ? row : start_row;
   assign fetch_remaining = playback_running ? remaining : playback_length;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       playback_running <= 1'b0;
       slot <= '0;
+      row <= '0;
+      start_row <= '0;
       remaining <= '0;
     end else begin
+      start_row <= 9'(playback_start_slot) * 9'd3;
+
       if (playback_end) begin
         playback_running <= 1'b0;
       end else if (playback_begin) begin
@@ -52,13 +60,20 @@ module tfb_playback
       if (fetch) begin
         if (fetch_remaining == SLOT_BITS'(1)) begin
           slot <= playback_start_slot;
+          row <= start_row;
           remaining <= playback_length;
+        end else if (fetch_slot == SLOT_BITS'(CAPTURE_SLOTS - 1)) begin
+          slot <= '0;
+          row <= '0;
+          remaining <= fetch_remaining - 1'b1;
         end else begin
-          slot <= (fetch_slot == SLOT_BITS'(CAPTURE_SLOTS - 1)) ? '0 : fetch_slot + 1'b1;
+          slot <= fetch_slot + 1'b1;
+          row <= fetch_row + 9'd3;
           remaining <= fetch_remaining - 1'b1;
         end
       end else if (playback_begin) begin
         slot <= playback_start_slot;
+        row <= start_row;
         remaining <= playback_length;
       end
     end

@@ -406,7 +406,7 @@ module tfb_top
   logic                 playback_begin;
   logic                 playback_end;
   logic                 fetch;
-  logic [SLOT_BITS-1:0] fetch_slot;
+  logic [8:0]           fetch_row;
   logic [1:0]           stage_load;
   logic [SRAMS-1:0]     sram_enable;
   logic                 sram_write_enable;
@@ -442,7 +442,7 @@ module tfb_top
     .sram_read_data   (sram_read_data),
     .playback_running (playback_running),
     .fetch            (fetch),
-    .fetch_slot       (fetch_slot),
+    .fetch_row        (fetch_row),
     .phase            (phase),
     .playback_begin   (playback_begin),
     .playback_end     (playback_end),
@@ -473,7 +473,7 @@ module tfb_top
     .marker_row         (marker_row),
     .playback_running   (playback_running),
     .fetch              (fetch),
-    .fetch_slot         (fetch_slot),
+    .fetch_row          (fetch_row),
     .stage_load         (stage_load),
     .play_load          (play_load),
     .play_marker        (play_marker)
