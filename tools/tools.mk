@@ -72,6 +72,7 @@ GATE_SIM_OPTIONS = -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
 EQUIV_BUDGET_S ?= 1800
 
 EQUIV_CONSTANTS ?= {scan_en: 0, test_mode: 0}
+EQUIV_RESET ?= {rst_n: 0}
 
 # $(1) level, $(2) sources, $(3) libraries after the slow cells, $(4) netlist, $(5) black boxes,
 # $(6) clocks, $(7) folder, $(8) outputs left out (scan outputs of a stitched netlist), $(9) stages of synthesis
@@ -83,17 +84,22 @@ define equiv_command
 	    || { tail -20 $(7)/ref.log; exit 1; }
 	python3 $(TOOLS_DIR)drop_ports.py $(4) $(1) $(7)/in/netlist.v $(8)
 	touch $(7)/in/ref.v.boxes
-	{ echo "input_paths: [[in/ref.v, in/ref.v.boxes], [in/netlist.v, in/ref.v.boxes]]"; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: $(1)"; \
 	  echo "verilog_design2_top: $(1)"; \
-	  echo "liberty_files: [$(SLOW_CELL_LIB)$(foreach lib,$(3),, $(lib))]"; \
+	  echo "liberty_files: ['$(SLOW_CELL_LIB)'$(foreach lib,$(3),, '$(lib)')]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(6)))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: $(EQUIV_CONSTANTS)"; \
-	  $(if $(9),echo "hints: [$(abspath $(9))]";) \
+	  echo "reset: $(EQUIV_RESET)"; \
+	  echo "reset_cycles: 4"; \
+	  echo "threads: $(THREADS)"; \
+	  $(if $(9),echo "hints: ['$(abspath $(9))']";) \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: equiv.log"; } > $(7)/job.yaml
