@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LEVEL_FILES = $(wildcard $(FLOW_DIR)$(LEVEL)/*) $(wildcard $(CONSTRAINTS_DIR)/$(LEVEL)*.sdc)
 SHARED_HOOKS = $(wildcard $(FLOW_SCRIPTS)/*)
 
-.PHONY: synth floorplan place cts route final abstract layout views timing
+.PHONY: synth floorplan place cts route final abstract layout views timing equiv
 
 # Content checks
 # $(1) stage, $(2) inputs, $(3) result. The recipe line that calls it ends the shell when nothing changed.
@@ -189,6 +189,23 @@ timing:
 	    || { tail -20 $(TIMING_REPORT); exit 1; }
 	@grep -A1 -E "^stage|worst slack|tns" $(TIMING_REPORT) | grep -v "^--" | head -12
 	@echo "report: $(TIMING_REPORT)"
+
+# Equivalence of a netlist with the RTL
+# make LEVEL=... equiv NETLIST=synth (the synthesized netlist) or NETLIST=final (the routed one, whose
+# scan outputs are left out because the RTL ties them low)
+NETLIST ?= synth
+EQUIV_DIR = $(LEVEL_DIR)/equiv_$(NETLIST)
+EQUIV_NETLIST = $(if $(filter synth,$(NETLIST)),$(SYNTH_DIR)/synth.v,$(LEVEL_DIR)/$(NETLIST).v)
+ifeq ($(LEVEL),$(TOP))
+EQUIV_CLOCKS = clk sc_clk
+EQUIV_RESET = {rst_n: 0, sc_rst_n: 0}
+else
+EQUIV_CLOCKS = clk
+EQUIV_RESET = {rst_n: 0}
+endif
+equiv: $(SYNTH_PREREQUISITES)
+	@test -f $(EQUIV_NETLIST) || { echo "$(LEVEL): no netlist $(EQUIV_NETLIST)"; exit 1; }
+	$(call equiv_command,$(LEVEL),$(RTL_SOURCES),$(SYNTH_MACRO_LIBS),$(EQUIV_NETLIST),$(SYNTH_BOXES),$(EQUIV_CLOCKS),$(EQUIV_DIR),$(if $(filter synth,$(NETLIST)),,scan_out),$(if $(filter synth,$(NETLIST)),$(SYNTH_DIR)/stages))
 
 # Picture of the latest layout
 LAYOUT_DEF = $(firstword $(wildcard $(addprefix $(LEVEL_DIR)/,final.def route.def cts.def place.def floorplan.def)))

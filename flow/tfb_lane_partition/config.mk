@@ -41,7 +41,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.3
 export PRE_CTS_TCL = $(HOOKS)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HOOKS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.1
+export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.05
 
 # Routing
