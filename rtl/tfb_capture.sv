@@ -119,7 +119,6 @@ module tfb_capture
       capture_running <= 1'b0;
       capture_triggered <= 1'b0;
       capture_done <= 1'b0;
-      post_remaining <= '0;
     end else if (capture_begin) begin
       capture_running <= 1'b1;
       capture_triggered <= 1'b0;
@@ -130,8 +129,16 @@ module tfb_capture
       capture_done <= 1'b1;
     end else if (capture_trigger) begin
       capture_triggered <= 1'b1;
+    end
+  end
+
+  // Crossings still to take after the trigger, the trigger crossing included
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      post_remaining <= '0;
+    end else if (capture_trigger) begin
       post_remaining <= capture_post + 1'b1;
-    end else if (take && capture_triggered) begin
+    end else if (capture_triggered && (phase == 2'd0)) begin
       post_remaining <= post_remaining - 1'b1;
     end
   end
@@ -180,7 +187,8 @@ module tfb_capture
   // SRAM sequencer
   logic port_issue;
 
-  assign port_issue = port_pending && !write_active && !read_active && !take && !fetch;
+  // Capture and playback never start while an access waits, so only rows in flight hold it back.
+  assign port_issue = port_pending && !write_active && !read_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,7 +218,7 @@ module tfb_capture
     end
   end
 
-  assign write_lane = port_issue ? PORT_LANE : phase;
+  assign write_lane = (port_pending && !write_active) ? PORT_LANE : phase;
 
   for (genvar m = 0; m < SRAMS; m++) begin : g_write_load
     assign write_load[m] = take || write_active || (port_issue && port_write && (port_select == 3'(m)));
