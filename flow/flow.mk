@@ -96,6 +96,7 @@ SYNTH_BOXES =
 SYNTH_PREREQUISITES =
 TIMING_MACRO_LIBS =
 endif
+ABSTRACT_MACRO_LIBS = $(if $(filter $(TOP),$(LEVEL)),$(SRAM_FLOW_LIB))
 SYNTH_INPUTS = $(RTL_SOURCES) $(wildcard $(CONSTRAINTS_DIR)/$(LEVEL)*.sdc) $(SYNTH_SCRIPT) $(TOOLS_MK) \
     $(SYNTH_MACRO_LIBS)
 
@@ -147,21 +148,25 @@ final: route
 	set -e; \
 	$(ORFS) do-finish do-gds; \
 	$(call save_stage,final,6_final); \
-	cp $(RESULTS)/6_final.gds $(LEVEL_DIR)/final.gds; \
+	klayout -zz -rd source=$(RESULTS)/6_final.gds -rd target=$(LEVEL_DIR)/final.gds -r $(FLOW_SCRIPTS)/pin_shapes.py; \
 	cp $(RESULTS)/6_final.v $(LEVEL_DIR)/final.v 2>/dev/null || true; \
 	$(call stage_done,final)
 
-# Abstract: LEF and one Liberty per corner, each corner in a session of its own
+# Abstract: LEF and one Liberty per corner (slow, fast and typical), each in a session of its own
 # It is taken from the latest database there is, so a top can start from a placed partition.
 ABSTRACT_SOURCE = $(firstword $(wildcard $(addprefix $(LEVEL_DIR)/,final.odb route.odb cts.odb place.odb)))
 ABSTRACT_DIR := $(LEVEL_DIR)/abstract
 abstract:
 	@test -n "$(ABSTRACT_SOURCE)" || { echo "$(LEVEL): no placed database for the abstract"; exit 1; }; \
-	$(call stage_check,abstract,$(ABSTRACT_SOURCE) $(FLOW_SCRIPTS)/abstract.tcl $(CONSTRAINTS_DIR)/$(LEVEL).sdc,$(ABSTRACT_DIR)/$(LEVEL).lef); \
+	$(call stage_check,abstract,$(ABSTRACT_SOURCE) $(FLOW_SCRIPTS)/abstract.tcl $(CONSTRAINTS_DIR)/$(LEVEL).sdc,$(ABSTRACT_DIR)/$(LEVEL)_typical.lib); \
 	set -e; \
 	mkdir -p $(ABSTRACT_DIR); \
-	for corner in slow fast; do \
-	    if [ $$corner = slow ]; then libs="$(SLOW_CELL_LIB)"; else libs="$(FAST_CELL_LIB)"; fi; \
+	for corner in slow fast typical; do \
+	    case $$corner in \
+	        slow) libs="$(SLOW_CELL_LIB) $(ABSTRACT_MACRO_LIBS)";; \
+	        fast) libs="$(FAST_CELL_LIB) $(ABSTRACT_MACRO_LIBS)";; \
+	        typical) libs="$(TYPICAL_CELL_LIB) $(ABSTRACT_MACRO_LIBS)";; \
+	    esac; \
 	    ABSTRACT_ODB=$(ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" \
 	    ABSTRACT_DESIGN=$(LEVEL) ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_SDC=$(CONSTRAINTS_DIR)/$(LEVEL).sdc \
 	    ABSTRACT_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
