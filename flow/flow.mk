@@ -79,9 +79,7 @@ $(SRAM_FLOW_LIB): $(SRAM_PDK_LIB)
 
 $(SRAM_FLOW_LEF): $(SRAM_PDK_LEF)
 	mkdir -p $(VIEWS)
-	awk '/^ *PIN / { pin = $$2 } \
-	     /^ *DIRECTION INPUT/ { print; print "    ANTENNAGATEAREA 0.06 ;"; next } \
-	     { print }' $< > $@
+	awk '/^ *DIRECTION INPUT/ { print; print "      ANTENNAGATEAREA 0.06 ;"; next } { print }' $< > $@
 
 # Synthesis
 SYNTH_SDC := $(SYNTH_DIR)/$(LEVEL).func.sdc
@@ -89,11 +87,13 @@ ifeq ($(LEVEL),$(TOP))
 SYNTH_MACRO_LIBS = $(SRAM_FLOW_LIB) $(wildcard $(PARTITION_SLOW_LIB))
 SYNTH_BOXES = $(if $(wildcard $(PARTITION_SLOW_LIB)),,$(PARTITION))
 SYNTH_PREREQUISITES = $(SRAM_FLOW_LIB)
+LAYOUT_PREREQUISITES = $(SRAM_FLOW_LIB) $(SRAM_FLOW_LEF)
 TIMING_MACRO_LIBS = $(SRAM_FLOW_LIB) $(wildcard $(PARTITION_VIEWS)/$(PARTITION)_$(CORNER).lib)
 else
 SYNTH_MACRO_LIBS =
 SYNTH_BOXES =
 SYNTH_PREREQUISITES =
+LAYOUT_PREREQUISITES =
 TIMING_MACRO_LIBS =
 endif
 ABSTRACT_MACRO_LIBS = $(if $(filter $(TOP),$(LEVEL)),$(SRAM_FLOW_LIB))
@@ -111,7 +111,7 @@ synth: $(SYNTH_PREREQUISITES)
 	$(call stage_done,synth)
 
 # Floorplan: netlist into the database, floorplan, scan flops, taps and grid
-floorplan: synth
+floorplan: synth $(LAYOUT_PREREQUISITES)
 	@$(call stage_check,floorplan,$(SYNTH_DIR)/synth.v $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/floorplan.odb); \
 	set -e; \
 	mkdir -p $(RESULTS); \
