@@ -27,3 +27,6 @@ check-scripts:
 	@! PENDING=/dev/null bash scripts/check_slack.sh tfb_top place tests/cases/timing_negative_setup.rpt > /dev/null
 	@! bash scripts/check_slack.sh tfb_top place tests/cases/timing_no_figures.rpt > /dev/null
 	@echo "check_slack.sh fails on both bad reports"
+	@! PENDING=/dev/null bash scripts/check_route.sh tfb_top tests/cases/route_drc_markers.rpt > /dev/null
+	@! bash scripts/check_route.sh tfb_top tests/cases/route_drc_unreadable.rpt > /dev/null
+	@echo "check_route.sh fails on both bad reports"

@@ -41,12 +41,15 @@ for level in tfb_lane_partition tfb_top; do
 done
 
 # Flow at full size, as far as it goes
-step "flow tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS synth floorplan place abstract
+step "flow tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS \
+    synth floorplan place cts route final abstract
 step "early tfb_lane_partition" signoff run signoff/tfb_lane_partition.toml --early build/tfb_lane_partition/place.def \
     --out build/signoff/ci_early_tfb_lane_partition
 step "placed slack tfb_lane_partition" bash scripts/check_slack.sh tfb_lane_partition place
+step "routed slack tfb_lane_partition" bash scripts/check_slack.sh tfb_lane_partition final
+step "router DRC tfb_lane_partition" bash scripts/check_route.sh tfb_lane_partition
 step "floorplan tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition check-floorplan
-step "equivalence tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS equiv NETLIST=place
+step "equivalence tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS equiv NETLIST=final
 
 step "flow tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS synth floorplan place
 step "early tfb_top" signoff run signoff/tfb_top.toml --early build/tfb_top/place.def --out build/signoff/ci_early_tfb_top

@@ -20,3 +20,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Port budgets
+# Lanes come straight from the top's lane pins and keep the top's budget. Every other port faces a
+# register at the top, so each side gets about half of the period less uncertainty: 4.0 ns.
+[[timing.port]]
+name = "lane_*"
+input_ns = [0.0, 3.3]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
