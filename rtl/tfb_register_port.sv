@@ -3,7 +3,8 @@
 // clk side performs the access when the synchronized toggle differs from its
 // acknowledge toggle, and that toggle flips back once the response is held.
 // Each domain's reset reaches the other through two flops and clears the handshake
-// there, one flop ahead of the three-flop toggle paths.
+// there, one flop ahead of the three-flop toggle paths. The fields are copied into
+// clk registers in the clock that raises access_valid.
 // Latency at 100 ns sc_clk and 8.316 ns clk, counted from the edge that first
 // samples reg_req high to the edge that raises reg_ack: 5 cycles for a plain
 // register, at most 6 for SRAM_DATA while sram_done comes within 16 clocks of
@@ -84,6 +85,10 @@ module tfb_register_port
   logic        acknowledge_toggle;
   logic        hold_enable;
   logic        hold_clk;
+  logic        request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_write_data;
+  logic        capture_clk;
 
   tfb_sync #(
     .STAGES     (TOGGLE_STAGES),
@@ -105,9 +110,9 @@ module tfb_register_port
   // reg_req, so the last load equals the first sample.
   always_ff @(posedge sc_clk) begin
     if (!request_pending) begin
-      access_write <= reg_write;
-      access_address <= reg_addr;
-      access_write_data <= reg_wdata;
+      request_write <= reg_write;
+      request_address <= reg_addr;
+      request_write_data <= reg_wdata;
     end
   end
 
@@ -177,6 +182,21 @@ module tfb_register_port
         access_busy <= 1'b1;
       end
     end
+  end
+
+  // The held fields are copied into the clk domain with access_valid, so the
+  // register file decodes them from clk registers and the crossing is one wire.
+  tfb_clock_gate u_capture_gate (
+    .clk        (clk),
+    .enable     (request_new),
+    .test_enable(scan_en),
+    .gated_clk  (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    access_write <= request_write;
+    access_address <= request_address;
+    access_write_data <= request_write_data;
   end
 
   // Response held for the sc_clk side
