@@ -1,0 +1,1749 @@
+// Self-checking top-level testbench of Keszthely-TFB
+`timescale 1ns / 1ps
+
+module tfb_tb;
+  import tfb_model::*;
+
+  localparam int HISTORY = 1 << 16;
+  localparam int ORBIT = 32;
+  localparam real SC_PERIOD_NS = 100.0;
+  localparam real RESET_NS = 300.0;
+
+  // Lane views in the frame prediction
+  localparam int VIEW_OFF = 0;
+  localparam int VIEW_ON = 1;
+  localparam int VIEW_EITHER = 2;
+  localparam int VIEW_ANY = 3;
+
+  // Lane stream faults
+  localparam int FAULT_PARITY = 1;
+  localparam int FAULT_SYNC = 2;
+  localparam int FAULT_MARKER = 4;
+
+  // Clocks and ports
+  real period_ns = 8.316;
+  logic clk = 1'b0;
+  logic sc_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic sc_rst_n = 1'b0;
+  logic [287:0] lane_data = '0;
+  logic [287:0] link_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [11:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic reg_error;
+  logic [31:0] reg_rdata;
+  logic fast_capture = 1'b0;
+  logic fast_playback = 1'b0;
+  logic fast_realign = 1'b0;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
+
+  tfb_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sc_clk       (sc_clk),
+    .sc_rst_n     (sc_rst_n),
+    .lane_data    (lane_data),
+    .link_data    (link_data),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_error    (reg_error),
+    .reg_rdata    (reg_rdata),
+    .fast_capture (fast_capture),
+    .fast_playback(fast_playback),
+    .fast_realign (fast_realign),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  logic armed = 1'b0;
+
+  tfb_register_checker u_register_checker (
+    .sc_clk   (sc_clk),
+    .sc_rst_n (sc_rst_n),
+    .rst_n    (rst_n),
+    .armed    (armed),
+    .reg_req  (reg_req),
+    .reg_write(reg_write),
+    .reg_addr (reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack  (reg_ack),
+    .reg_error(reg_error),
+    .reg_rdata(reg_rdata)
+  );
+
+  // Run state
+  string test_name = "workload";
+  int seed = 1;
+  logic verbose = 1'b0;
+  int errors = 0;
+  string first_error = "";
+  longint cycle = 0;
+  tfb_reference reference;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors == 1) first_error = message;
+    if (errors <= 20) $display("ERROR %0t ns cycle %0d: %s", $time, cycle, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("errors: %0d", errors);
+      $display("BENCH FAIL %s", first_error);
+    end
+    $finish;
+  endtask
+
+  // Clocks
+  real sc_phase_ns;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(sc_phase_ns + 0.5);
+    forever begin
+      #(SC_PERIOD_NS / 2.0) sc_clk = ~sc_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Watchdog
+  initial begin
+    #2ms;
+    fail("watchdog: run did not finish");
+    finish_run();
+  end
+
+  // Lane streams
+  int bit_delay [LANE_COUNT];
+  longint train_from [LANE_COUNT];
+  longint train_until [LANE_COUNT];
+  logic silent [LANE_COUNT];
+  int fault [longint];
+  logic random_drive = 1'b1;
+  int ended_crossing [LANE_COUNT][HISTORY];
+  logic [31:0] stream_seed;
+
+  function automatic logic [31:0] mix(logic [31:0] a, logic [31:0] b);
+    logic [31:0] x;
+    x = a ^ (b * 32'h9E37_79B1);
+    x = x ^ (x >> 16);
+    x = x * 32'h85EB_CA6B;
+    x = x ^ (x >> 13);
+    x = x * 32'hC2B2_AE35;
+    x = x ^ (x >> 16);
+    return x;
+  endfunction
+
+  function automatic logic [31:0] lane_cells(int lane, longint crossing);
+    return mix(stream_seed ^ (32'(lane) * 32'h0100_0193), 32'(crossing));
+  endfunction
+
+  function automatic longint fault_key(int lane, longint crossing);
+    return crossing * 32 + lane;
+  endfunction
+
+  function automatic logic is_marker_crossing(longint crossing);
+    return crossing >= 0 && crossing % ORBIT == 0;
+  endfunction
+
+  function automatic logic is_training(int lane, longint crossing);
+    return crossing < 0 || (crossing >= train_from[lane] && crossing < train_until[lane]);
+  endfunction
+
+  function automatic logic stream_marker(int lane, longint crossing);
+    logic marker;
+    marker = is_marker_crossing(crossing);
+    if (fault.exists(fault_key(lane, crossing)) && (fault[fault_key(lane, crossing)] & FAULT_MARKER) != 0) begin
+      marker = !marker;
+    end
+    return marker;
+  endfunction
+
+  function automatic logic [35:0] stream_frame(int lane, longint crossing);
+    logic [35:0] frame;
+    int kind;
+    if (silent[lane]) return 36'd0;
+    if (is_training(lane, crossing)) return TRAINING_FRAME;
+    frame = lane_frame(stream_marker(lane, crossing), lane_cells(lane, crossing));
+    kind = fault.exists(fault_key(lane, crossing)) ? fault[fault_key(lane, crossing)] : 0;
+    if ((kind & FAULT_PARITY) != 0) frame[32] = !frame[32];
+    if ((kind & FAULT_SYNC) != 0) frame[35:34] = 2'b01;
+    return frame;
+  endfunction
+
+  function automatic longint floor_div(longint value, longint divisor);
+    if (value >= 0) return value / divisor;
+    return -((-value + divisor - 1) / divisor);
+  endfunction
+
+  // Clock delay of a lane: crossing k ends at edge 3k + lane_clock_delay
+  function automatic int lane_clock_delay(int lane);
+    return (35 + bit_delay[lane]) / 12;
+  endfunction
+
+  function automatic longint end_edge(int lane, longint crossing);
+    return 3 * crossing + lane_clock_delay(lane);
+  endfunction
+
+  function automatic int bits_for(int clock_delay, int offset);
+    return 12 * (clock_delay - 2 - (offset > 0 ? 1 : 0)) + offset;
+  endfunction
+
+  // Crossing whose last word is sampled at the given edge on a lane
+  function automatic longint crossing_ending(int lane, longint at_edge);
+    if (at_edge < 0 || at_edge >= HISTORY) return -1;
+    return ended_crossing[lane][at_edge];
+  endfunction
+
+  // Latest crossing a lane has started to send
+  function automatic longint crossing_in_flight(int lane);
+    return floor_div(12 * (cycle + 1) + 11 - bit_delay[lane], 36);
+  endfunction
+
+  function automatic longint newest_crossing();
+    longint newest;
+    newest = crossing_in_flight(0);
+    for (int n = 1; n < LANE_COUNT; n++) begin
+      if (crossing_in_flight(n) > newest) newest = crossing_in_flight(n);
+    end
+    return newest;
+  endfunction
+
+  // Random drive before the first reset
+  logic [31:0] drive_random;
+
+  always @(negedge clk) begin
+    longint next_edge;
+    longint start_bit;
+    longint first;
+    int position;
+    logic [71:0] window;
+    next_edge = cycle + 1;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (random_drive) begin
+        lane_data[12 * n +: 12] <= 12'($urandom);
+        if (next_edge < HISTORY) ended_crossing[n][next_edge] = -1;
+      end else begin
+        start_bit = 12 * next_edge - bit_delay[n];
+        first = floor_div(start_bit, 36);
+        position = int'(start_bit - 36 * first);
+        window = {stream_frame(n, first), stream_frame(n, first + 1)};
+        lane_data[12 * n +: 12] <= window[71 - position -: 12];
+        if (next_edge < HISTORY) ended_crossing[n][next_edge] = position >= 24 ? int'(first) : -1;
+      end
+    end
+    if (random_drive) begin
+      drive_random = $urandom;
+      fast_capture <= drive_random[0];
+      fast_playback <= drive_random[1];
+      fast_realign <= drive_random[2];
+    end
+  end
+
+  // Lane configuration
+  function automatic void set_lane(int lane, int clock_delay, int offset);
+    bit_delay[lane] = bits_for(clock_delay, offset);
+  endfunction
+
+  function automatic int spread_of(logic [23:0] lanes);
+    int low;
+    int high;
+    low = 1 << 20;
+    high = -1;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (lanes[n]) begin
+        if (lane_clock_delay(n) < low) low = lane_clock_delay(n);
+        if (lane_clock_delay(n) > high) high = lane_clock_delay(n);
+      end
+    end
+    return high - low;
+  endfunction
+
+  function automatic int latest_of(logic [23:0] lanes);
+    int best;
+    best = -1;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (lanes[n] && (best < 0 || lane_clock_delay(n) > lane_clock_delay(best))) best = n;
+    end
+    return best;
+  endfunction
+
+  // Random lanes: offsets 0..11, clock delays within the spread
+  function automatic void randomize_lanes(int spread, int latest);
+    int top;
+    int low_lane;
+    top = 30 + $urandom_range(0, 2);
+    low_lane = (latest + 1 + $urandom_range(0, LANE_COUNT - 2)) % LANE_COUNT;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (n == latest) set_lane(n, top, $urandom_range(0, 11));
+      else if (n == low_lane) set_lane(n, top - spread, $urandom_range(0, 11));
+      else set_lane(n, top - $urandom_range(1, spread), $urandom_range(0, 11));
+    end
+  endfunction
+
+  // Switch every lane from training to data at a marker crossing
+  function automatic longint start_data();
+    longint marker;
+    marker = ORBIT * (floor_div(newest_crossing() + 4, ORBIT) + 1);
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      train_until[n] = marker;
+    end
+    return marker;
+  endfunction
+
+  function automatic void start_training(int lane, longint from);
+    train_from[lane] = from;
+    train_until[lane] = 64'h7FFF_FFFF_FFFF;
+  endfunction
+
+  // Model view of the lanes
+  int lane_view [LANE_COUNT];
+  int enable_view [LANE_COUNT];
+  int lag [LANE_COUNT];
+  int latest_lane = 0;
+  logic [23:0] enabled_lanes = 24'hFF_FFFF;
+
+  // Enabled lanes take their cells from a read pointer that only the next realign sets
+  logic content_any [LANE_COUNT];
+
+  task automatic lane_enable_write(logic [23:0] value);
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (value[n] && !enabled_lanes[n]) begin
+        enable_view[n] = VIEW_EITHER;
+        content_any[n] = 1'b1;
+      end else if (!value[n] && enabled_lanes[n]) begin
+        enable_view[n] = VIEW_EITHER;
+      end
+    end
+    enabled_lanes = value;
+    reg_write_check(ADDR_LANE_ENABLE, 32'(value));
+    clocks(16);
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      enable_view[n] = enabled_lanes[n] ? VIEW_ON : VIEW_OFF;
+    end
+  endtask
+
+  // Lags are taken from the lane delays at the realign that aligned the block
+  function automatic void take_lags();
+    latest_lane = latest_of(enabled_lanes);
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      lag[n] = lane_clock_delay(latest_lane) - lane_clock_delay(n);
+    end
+  endfunction
+
+  // Monitor state
+  localparam int MON_IDLE = 0;
+  localparam int MON_HUNT = 1;
+  localparam int MON_TRACK = 2;
+
+  int monitor_state = MON_IDLE;
+  longint hunt_deadline;
+  longint frame_start;
+  longint next_start;
+  int idle_run;
+  int idle_since_realign;
+  logic [47:0] words [LINKS][3];
+  logic [47:0] recent [LINKS][3];
+  logic aligned = 1'b0;
+  logic last_valid = 1'b0;
+  logic [11:0] model_count;
+  longint valid_frames = 0;
+  longint frames_seen = 0;
+  longint first_valid_start [LINKS];
+  longint last_valid_start [LINKS];
+  longint valid_count [LINKS];
+  int measured_latency = -1;
+  int last_stretch = -1;
+  logic agreement_seen = 1'b0;
+  logic lanes_in_flux = 1'b0;
+
+  // Realign expectations
+  logic realign_expected = 1'b0;
+  longint invalid_deadline = -1;
+  longint expected_first_valid = -1;
+  logic saw_invalid = 1'b0;
+  longint alignments = 0;
+  longint last_first_valid = -1;
+
+  // Slot maps
+  slot_map_t old_map;
+  logic map_window = 1'b0;
+  logic map_switched = 1'b0;
+  longint map_window_end = -1;
+
+  // Playback and capture
+  logic [31:0] row_image [8][512];
+  logic row_known [8][512];
+  logic playback_on = 1'b0;
+  logic playback_stopping = 1'b0;
+  longint playback_first_load = -1;
+  longint playback_stop_end = -1;
+  int playback_index = 0;
+  int playback_start_slot = 0;
+  int playback_slots = 170;
+  int playback_marker_slot = -1;
+  longint played_frames = 0;
+  logic [767:0] source_cells [longint];
+  logic source_restart [longint];
+
+  function automatic void expect_realign(longint deadline, longint first_valid);
+    realign_expected = 1'b1;
+    invalid_deadline = deadline;
+    expected_first_valid = first_valid;
+    saw_invalid = 1'b0;
+    idle_since_realign = 0;
+  endfunction
+
+  // Prediction of the cells the lanes deliver for the frame starting at edge start
+  function automatic logic live_source(longint start, output logic [767:0] cells, output logic [95:0] maybe_zero,
+                                       output logic [95:0] unchecked, output int markers_low,
+                                       output int markers_high, output int enabled_low, output int enabled_high,
+                                       output longint crossing);
+    longint k;
+    logic [31:0] lane_value;
+    logic marker;
+    cells = '0;
+    maybe_zero = '0;
+    unchecked = '0;
+    markers_low = 0;
+    markers_high = 0;
+    enabled_low = 0;
+    enabled_high = 0;
+    crossing = crossing_ending(latest_lane, start - LATENCY);
+    if (crossing < 0) return 1'b0;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      k = crossing_ending(n, start - LATENCY - lag[n]);
+      if (enable_view[n] != VIEW_OFF) enabled_high++;
+      if (enable_view[n] == VIEW_ON) enabled_low++;
+      if (k < 0 || lane_view[n] == VIEW_ANY || content_any[n]) begin
+        unchecked[4 * n +: 4] = 4'hF;
+        if (enable_view[n] != VIEW_OFF) markers_high++;
+        continue;
+      end
+      if (is_training(n, k) || silent[n]) begin
+        lane_value = silent[n] ? 32'd0 : TRAINING_FRAME[31:0];
+        marker = 1'b0;
+      end else begin
+        lane_value = lane_cells(n, k);
+        marker = stream_marker(n, k);
+      end
+      if (enable_view[n] == VIEW_OFF || lane_view[n] == VIEW_OFF) begin
+        lane_value = 32'd0;
+        marker = 1'b0;
+      end else if (enable_view[n] == VIEW_EITHER || lane_view[n] == VIEW_EITHER) begin
+        maybe_zero[4 * n +: 4] = 4'hF;
+        if (marker) markers_high++;
+        marker = 1'b0;
+      end
+      cells[32 * n +: 32] = lane_value;
+      if (marker) begin
+        markers_low++;
+        markers_high++;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [767:0] played_cells(int slot);
+    logic [767:0] cells;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      cells[32 * n +: 32] = row_image[n / 3][3 * slot + n % 3];
+    end
+    return cells;
+  endfunction
+
+  function automatic logic played_known(int slot);
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (!row_known[n / 3][3 * slot + n % 3]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Slot comparison against one map; returns the number of mismatching slots
+  function automatic int compare_slots(frame_bytes_t observed [LINKS], logic [767:0] cells, logic [95:0] maybe_zero,
+                                       logic [95:0] unchecked, slot_map_t map, logic report);
+    int bad;
+    logic [6:0] entry;
+    logic [7:0] expected;
+    bad = 0;
+    for (int l = 0; l < LINKS; l++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        entry = map[l][s];
+        expected = slot_value(cells, entry);
+        if (entry < 7'd96 && unchecked[entry]) continue;
+        if (observed[l][1 + s] === expected) continue;
+        if (entry < 7'd96 && maybe_zero[entry] && observed[l][1 + s] === 8'h00) continue;
+        bad++;
+        if (report && bad <= 4) begin
+          $display("  link %0d slot %0d entry %0d: got %02h expected %02h", l, s, entry, observed[l][1 + s], expected);
+        end
+      end
+    end
+    return bad;
+  endfunction
+
+  // Count check shared by live and played frames
+  function automatic void check_count(logic [3:0] observed, logic restart_low, logic restart_high, longint start);
+    logic [11:0] counted;
+    counted = model_count + 12'd1;
+    if (restart_low && observed === 4'd0) begin
+      model_count = 12'd0;
+    end else if (!restart_high && observed === counted[3:0]) begin
+      model_count = counted;
+    end else if (restart_high && !restart_low && (observed === 4'd0 || observed === counted[3:0])) begin
+      model_count = observed == 4'd0 ? 12'd0 : counted;
+    end else begin
+      fail($sformatf("frame at %0d carries count %0d, expected %0d", start, observed,
+                     restart_low ? 0 : counted[3:0]));
+      model_count = {model_count[11:4], observed};
+    end
+  endfunction
+
+  function automatic void check_first_valid(longint start, frame_bytes_t observed [LINKS], logic [3:0] count);
+    logic [767:0] cells;
+    logic [95:0] maybe_zero;
+    logic [95:0] unchecked;
+    int markers_low;
+    int markers_high;
+    int enabled_low;
+    int enabled_high;
+    longint crossing;
+    int found;
+    take_lags();
+    for (int n = 0; n < LANE_COUNT; n++) content_any[n] = 1'b0;
+    found = -1;
+    for (int latency = 1; latency <= 30 && found < 0; latency++) begin
+      crossing = crossing_ending(latest_lane, start - latency);
+      if (crossing < 0) continue;
+      if (!live_source(start - latency + LATENCY, cells, maybe_zero, unchecked, markers_low, markers_high,
+                       enabled_low, enabled_high, crossing)) continue;
+      if (compare_slots(observed, cells, maybe_zero, unchecked, reference.active_map, 1'b0) == 0) found = latency;
+    end
+    alignments++;
+    if (found < 0) begin
+      fail($sformatf("first valid frame at %0d matches no crossing of the lanes", start));
+      crossing = crossing_ending(latest_lane, start - LATENCY);
+      void'(live_source(start, cells, maybe_zero, unchecked, markers_low, markers_high, enabled_low,
+                        enabled_high, crossing));
+      void'(compare_slots(observed, cells, maybe_zero, unchecked, reference.active_map, 1'b1));
+      measured_latency = 0;
+      model_count = {8'd0, count};
+      return;
+    end
+    measured_latency = found;
+    crossing = crossing_ending(latest_lane, start - found);
+    $display("aligned: first valid frame at %0d carries crossing %0d, latency %0d clocks, stretch %0d",
+             start, crossing, found, idle_since_realign);
+    last_stretch = idle_since_realign;
+    last_first_valid = crossing;
+    if (found != LATENCY) fail($sformatf("latency %0d clocks, expected %0d", found, LATENCY));
+    if (crossing % ORBIT != 2) fail($sformatf("first valid crossing %0d is not two after a marker", crossing));
+    if (expected_first_valid >= 0 && crossing != expected_first_valid) begin
+      fail($sformatf("first valid crossing %0d, expected %0d", crossing, expected_first_valid));
+    end
+    if (count !== 4'd2) fail($sformatf("first valid frame carries count %0d, expected 2", count));
+    if (idle_since_realign > 2) fail($sformatf("crossing stretched by %0d clocks", idle_since_realign));
+    model_count = 12'd2;
+  endfunction
+
+  function automatic void check_valid_frame(longint start, frame_bytes_t observed [LINKS], logic [3:0] count);
+    logic [767:0] cells;
+    logic [95:0] maybe_zero;
+    logic [95:0] unchecked;
+    int markers_low;
+    int markers_high;
+    int enabled_low;
+    int enabled_high;
+    longint crossing;
+    logic live_ok;
+    logic played;
+    logic played_ok;
+    int bad_active;
+    int bad_old;
+    logic restart_low;
+    logic restart_high;
+    int slot;
+
+    // Source of this frame
+    played = 1'b0;
+    if (playback_on && start - SOURCE_TO_FRAME >= playback_first_load) played = 1'b1;
+    live_ok = live_source(start, cells, maybe_zero, unchecked, markers_low, markers_high, enabled_low,
+                          enabled_high, crossing);
+
+    if (played) begin
+      slot = (playback_start_slot + playback_index % playback_slots) % CAPTURE_SLOTS;
+      played_ok = played_known(slot);
+      if (playback_stopping && start - SOURCE_TO_FRAME > playback_stop_end) begin
+        played = 1'b0;
+        playback_on = 1'b0;
+      end else if (playback_stopping && live_ok &&
+                   compare_slots(observed, cells, maybe_zero, unchecked, reference.active_map, 1'b0) == 0 &&
+                   !(played_ok && compare_slots(observed, played_cells(slot), '0, '0, reference.active_map, 1'b0) == 0)) begin
+        played = 1'b0;
+        playback_on = 1'b0;
+      end
+    end
+
+    if (played) begin
+      playback_index++;
+      played_frames++;
+      if (played_ok) begin
+        cells = played_cells(slot);
+        if (compare_slots(observed, cells, '0, '0, reference.active_map, 1'b1) != 0) begin
+          fail($sformatf("played frame at %0d does not carry slot %0d", start, slot));
+        end
+      end
+      restart_low = slot == playback_marker_slot;
+      restart_high = restart_low;
+      source_cells[start] = cells;
+      source_restart[start] = restart_low;
+      check_count(count, restart_low, restart_high, start);
+      return;
+    end
+
+    if (lanes_in_flux) return;
+    if (!live_ok) begin
+      fail($sformatf("valid frame at %0d: latest lane %0d ended no crossing at %0d", start, latest_lane,
+                     start - LATENCY));
+      return;
+    end
+
+    // Slots against the active map, or the old one while a commit may be pending
+    bad_active = compare_slots(observed, cells, maybe_zero, unchecked, reference.active_map, 1'b0);
+    if (map_window && !map_switched) begin
+      bad_old = compare_slots(observed, cells, maybe_zero, unchecked, old_map, 1'b0);
+      if (bad_active == 0 && bad_old != 0) map_switched = 1'b1;
+      if (bad_active != 0 && bad_old != 0) begin
+        fail($sformatf("frame at %0d matches neither the old nor the new slot map", start));
+        void'(compare_slots(observed, cells, maybe_zero, unchecked, reference.active_map, 1'b1));
+      end
+    end else if (bad_active != 0) begin
+      fail($sformatf("frame at %0d (crossing %0d) has %0d wrong slots", start, crossing, bad_active));
+      void'(compare_slots(observed, cells, maybe_zero, unchecked, reference.active_map, 1'b1));
+    end
+    if (map_window && start > map_window_end) begin
+      map_window = 1'b0;
+      if (!map_switched) fail("commit not taken within its window");
+    end
+
+    // Counter and lane agreement
+    restart_low = 2 * markers_low > enabled_high;
+    restart_high = 2 * markers_high > enabled_low;
+    if (markers_high > 0 && markers_low < enabled_high) begin
+      if (markers_low > 0 || markers_high < enabled_low) agreement_seen = 1'b1;
+    end
+    source_cells[start] = cells;
+    source_restart[start] = restart_low;
+    check_count(count, restart_low, restart_high, start);
+  endfunction
+
+  function automatic void check_frame(longint start, int idle_before);
+    frame_bytes_t observed [LINKS];
+    logic valid;
+    logic [3:0] count;
+    frames_seen++;
+    if (verbose) $display("frame %0d: %012h %012h %012h", start, words[1][0], words[1][1], words[1][2]);
+    for (int l = 0; l < LINKS; l++) begin
+      observed[l] = words_to_bytes(words[l][0], words[l][1], words[l][2]);
+      if (observed[l][17] !== frame_crc(observed[l])) begin
+        fail($sformatf("link %0d frame at %0d: CRC %02h, expected %02h", l, start, observed[l][17],
+                       frame_crc(observed[l])));
+      end
+      if (observed[l][0][6:4] !== 3'(l)) begin
+        fail($sformatf("link %0d frame at %0d carries link ID %0d", l, start, observed[l][0][6:4]));
+      end
+      if (observed[l][0][7] !== observed[0][0][7] || observed[l][0][3:0] !== observed[0][0][3:0]) begin
+        fail($sformatf("link %0d frame at %0d: header %02h differs from link 0 (%02h)", l, start,
+                       observed[l][0], observed[0][0]));
+      end
+    end
+    valid = observed[0][0][7];
+    count = observed[0][0][3:0];
+
+    if (valid !== 1'b1) begin
+      if (aligned && !realign_expected) fail($sformatf("frame at %0d invalid without a realign", start));
+      if (playback_on && !realign_expected) fail($sformatf("frame at %0d invalid during playback", start));
+      if (aligned) saw_invalid = 1'b1;
+      aligned = 1'b0;
+      last_valid = 1'b0;
+      playback_on = 1'b0;
+      return;
+    end
+
+    if (last_valid && idle_before != 0) fail($sformatf("idle words between two valid frames at %0d", start));
+    if (realign_expected && invalid_deadline >= 0 && start > invalid_deadline && aligned) begin
+      fail($sformatf("frame at %0d still valid after the realign", start));
+      invalid_deadline = -1;
+    end
+
+    if (!aligned) begin
+      lanes_in_flux = 1'b0;
+      check_first_valid(start, observed, count);
+      aligned = 1'b1;
+      realign_expected = 1'b0;
+      expected_first_valid = -1;
+      invalid_deadline = -1;
+      source_restart[start] = 1'b0;
+    end else begin
+      check_valid_frame(start, observed, count);
+    end
+    last_valid = 1'b1;
+    valid_frames++;
+    for (int l = 0; l < LINKS; l++) begin
+      if (valid_count[l] == 0) first_valid_start[l] = start;
+      last_valid_start[l] = start;
+      valid_count[l]++;
+    end
+  endfunction
+
+  function automatic logic all_idle(logic [287:0] data);
+    return data === 288'd0;
+  endfunction
+
+  function automatic logic looks_like_frame(logic [47:0] candidate [LINKS][3]);
+    frame_bytes_t bytes;
+    for (int l = 0; l < LINKS; l++) begin
+      bytes = words_to_bytes(candidate[l][0], candidate[l][1], candidate[l][2]);
+      if ($isunknown(candidate[l][0]) || $isunknown(candidate[l][1]) || $isunknown(candidate[l][2])) return 1'b0;
+      if (bytes[0][6:4] != 3'(l) || bytes[17] != frame_crc(bytes)) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Link monitor
+  always @(posedge clk) begin
+    logic [287:0] sample;
+    longint edge_now;
+    sample = link_data;
+    edge_now = cycle + 1;
+    for (int l = 0; l < LINKS; l++) begin
+      recent[l][0] = recent[l][1];
+      recent[l][1] = recent[l][2];
+      recent[l][2] = sample[48 * l +: 48];
+    end
+    case (monitor_state)
+      MON_HUNT: begin
+        if (looks_like_frame(recent)) begin
+          monitor_state = MON_TRACK;
+          words = recent;
+          if (verbose) $display("monitor found frames at %0d", edge_now - 2);
+          aligned = 1'b0;
+          last_valid = 1'b0;
+          idle_run = 0;
+          check_frame(edge_now - 2, 0);
+          next_start = edge_now + 1;
+        end else if (edge_now > hunt_deadline) begin
+          fail("no frame on the links after reset");
+          monitor_state = MON_IDLE;
+        end
+      end
+      MON_TRACK: begin
+        if (edge_now == next_start) begin
+          if (all_idle(sample)) begin
+            idle_run++;
+            idle_since_realign++;
+            if (idle_run > 2) fail("more than two idle words in a row");
+            if (last_valid) fail("idle word after a valid frame");
+            next_start = edge_now + 1;
+          end else begin
+            frame_start = edge_now;
+            for (int l = 0; l < LINKS; l++) words[l][0] = sample[48 * l +: 48];
+          end
+        end else if (edge_now == frame_start + 1) begin
+          for (int l = 0; l < LINKS; l++) words[l][1] = sample[48 * l +: 48];
+        end else if (edge_now == frame_start + 2) begin
+          for (int l = 0; l < LINKS; l++) words[l][2] = sample[48 * l +: 48];
+          check_frame(frame_start, idle_run);
+          idle_run = 0;
+          next_start = edge_now + 1;
+        end
+      end
+      default: ;
+    endcase
+  end
+
+  task automatic restart_monitor(int hunt_clocks);
+    monitor_state = MON_HUNT;
+    hunt_deadline = cycle + hunt_clocks;
+    aligned = 1'b0;
+    last_valid = 1'b0;
+    frame_start = -10;
+    realign_expected = 1'b1;
+    invalid_deadline = -1;
+    expected_first_valid = -1;
+    playback_on = 1'b0;
+  endtask
+
+  // Edges
+  task automatic clocks(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_edge(longint at_edge);
+    while (cycle < at_edge) @(posedge clk);
+  endtask
+
+  task automatic sc_cycles(int count);
+    repeat (count) @(posedge sc_clk);
+  endtask
+
+  // Fast commands: pulse sampled at the given edge
+  task automatic fast_pulse(int which, longint at_edge);
+    while (cycle < at_edge - 1) @(negedge clk);
+    @(negedge clk);
+    case (which)
+      0: fast_capture = 1'b1;
+      1: fast_playback = 1'b1;
+      2: fast_realign = 1'b1;
+      default: begin
+        fast_capture = 1'b1;
+        fast_playback = 1'b1;
+      end
+    endcase
+    @(negedge clk);
+    fast_capture = 1'b0;
+    fast_playback = 1'b0;
+    fast_realign = 1'b0;
+  endtask
+
+  // Register host
+  longint request_edge;
+  longint ack_edge;
+  longint transfers = 0;
+
+  task automatic reg_access(input logic write, input logic [11:0] addr, input logic [31:0] data,
+                            output logic [31:0] rdata, output logic error, output logic acked);
+    int waited;
+    acked = 1'b0;
+    rdata = '0;
+    error = 1'b0;
+    @(negedge sc_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = data;
+    request_edge = cycle;
+    waited = 0;
+    forever begin
+      @(posedge sc_clk);
+      if (!sc_rst_n) break;
+      if (reg_ack === 1'b1) begin
+        acked = 1'b1;
+        rdata = reg_rdata;
+        error = reg_error;
+        break;
+      end
+      waited++;
+      if (waited > 12) begin
+        fail($sformatf("no reg_ack for %s of %03h", write ? "write" : "read", addr));
+        break;
+      end
+    end
+    ack_edge = cycle;
+    @(negedge sc_clk);
+    reg_req = 1'b0;
+    if (acked) transfers++;
+    @(negedge sc_clk);
+  endtask
+
+  task automatic reg_write_check(logic [11:0] addr, logic [31:0] data, logic expect_error = 1'b0);
+    logic [31:0] rdata;
+    logic error;
+    logic acked;
+    reg_access(1'b1, addr, data, rdata, error, acked);
+    if (acked && error !== expect_error) begin
+      fail($sformatf("write of %08h to %03h: reg_error %b, expected %b", data, addr, error, expect_error));
+    end
+    if (acked && !error) reference.register_write(addr, data);
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] rdata);
+    logic error;
+    logic acked;
+    reg_access(1'b0, addr, '0, rdata, error, acked);
+    if (acked && error) fail($sformatf("read of %03h refused", addr));
+  endtask
+
+  task automatic reg_read_check(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] rdata;
+    reg_read(addr, rdata);
+    if ((rdata & mask) !== (expected & mask)) begin
+      fail($sformatf("read of %03h gave %08h, expected %08h (mask %08h)", addr, rdata, expected, mask));
+    end
+  endtask
+
+  task automatic command(int bit_index, logic expect_error = 1'b0);
+    reg_write_check(ADDR_COMMAND, 32'd1 << bit_index, expect_error);
+  endtask
+
+  task automatic status_check(int bit_index, logic expected, string what);
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status[bit_index] !== expected) fail($sformatf("STATUS bit %0d (%s) is %b, expected %b", bit_index, what,
+                                                        status[bit_index], expected));
+  endtask
+
+  // Bring-up: random start, both resets at their minimum length, training, data
+  task automatic random_start();
+    int clocks_random;
+    clocks_random = $urandom_range(20, 200);
+    random_drive = 1'b1;
+    fork
+      begin
+        repeat (clocks_random / 12 + 1) begin
+          @(negedge sc_clk);
+          reg_req = $urandom_range(0, 1);
+          reg_write = $urandom_range(0, 1);
+          reg_addr = 12'($urandom);
+          reg_wdata = $urandom;
+        end
+      end
+    join
+    rst_n = 1'b1;
+    sc_rst_n = 1'b1;
+    clocks($urandom_range(1, 12));
+    #($urandom_range(0, 8000) / 1000.0);
+    both_resets(RESET_NS);
+  endtask
+
+  task automatic both_resets(real length_ns);
+    rst_n = 1'b0;
+    sc_rst_n = 1'b0;
+    armed = 1'b1;
+    #(length_ns - 100.0);
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+    random_drive = 1'b0;
+    fast_capture = 1'b0;
+    fast_playback = 1'b0;
+    fast_realign = 1'b0;
+    for (int n = 0; n < LANE_COUNT; n++) start_training(n, -1000000);
+    #100.0;
+    rst_n = 1'b1;
+    sc_rst_n = 1'b1;
+    if (verbose) $display("both resets released at cycle %0d", cycle);
+    after_main_reset();
+  endtask
+
+  function automatic void after_main_reset();
+    reference.reset();
+    enabled_lanes = 24'hFF_FFFF;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      enable_view[n] = VIEW_ON;
+      lane_view[n] = VIEW_ON;
+      content_any[n] = 1'b0;
+    end
+    map_window = 1'b0;
+    monitor_state = MON_HUNT;
+    hunt_deadline = cycle + 200;
+    aligned = 1'b0;
+    last_valid = 1'b0;
+    frame_start = -10;
+    realign_expected = 1'b1;
+    invalid_deadline = -1;
+    expected_first_valid = -1;
+    playback_on = 1'b0;
+  endfunction
+
+  // Training until every lane locks, then data from a marker crossing
+  task automatic align_lanes(int train_crossings = 12);
+    longint marker;
+    longint limit;
+    clocks(3 * train_crossings);
+    marker = start_data();
+    expect_realign(-1, marker + 2);
+    limit = cycle + 3 * ORBIT * 3 + 200;
+    while (!aligned && cycle < limit) @(posedge clk);
+    if (!aligned) begin
+      fail($sformatf("block did not align on marker crossing %0d", marker));
+      dump_status();
+    end
+  endtask
+
+  task automatic dump_status();
+    logic [31:0] value;
+    reg_read(ADDR_STATUS, value);
+    $display("  STATUS %08h", value);
+    reg_read(ADDR_LANE_LOCKED, value);
+    $display("  LANE_LOCKED %08h", value);
+    reg_read(ADDR_LANE_ENABLE, value);
+    $display("  LANE_ENABLE %08h", value);
+    reg_read(ADDR_DESKEW_SPREAD, value);
+    $display("  DESKEW_SPREAD %08h", value);
+  endtask
+
+  task automatic wait_aligned(int limit_clocks, string what);
+    longint limit;
+    limit = cycle + limit_clocks;
+    while (!aligned && cycle < limit) @(posedge clk);
+    if (!aligned) begin
+      fail($sformatf("block did not align: %s", what));
+      dump_status();
+    end
+  endtask
+
+  // Marker write edges of the enabled lanes for a marker crossing
+  function automatic longint first_write(longint crossing);
+    longint best;
+    best = -1;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (enabled_lanes[n] && (best < 0 || end_edge(n, crossing) < best)) best = end_edge(n, crossing);
+    end
+    return best + 3;
+  endfunction
+
+  function automatic longint last_write(longint crossing);
+    longint best;
+    best = -1;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (enabled_lanes[n] && end_edge(n, crossing) > best) best = end_edge(n, crossing);
+    end
+    return best + 3;
+  endfunction
+
+  function automatic longint next_marker_after(longint at_edge);
+    longint marker;
+    marker = ORBIT * floor_div(newest_crossing(), ORBIT);
+    while (first_write(marker) <= at_edge) marker += ORBIT;
+    return marker;
+  endfunction
+
+  // Realign by fast_realign well before a marker: that marker is used
+  task automatic fast_realign_clean(output longint marker);
+    longint at_edge;
+    marker = next_marker_after(cycle + 30);
+    at_edge = first_write(marker) - 14;
+    expect_realign(at_edge + 30, marker + 2);
+    fast_pulse(2, at_edge);
+  endtask
+
+  // Steady traffic for a number of crossings
+  task automatic traffic(int crossings);
+    clocks(3 * crossings);
+  endtask
+
+  // Figures
+  function automatic void print_latency();
+    if (measured_latency >= 0) $display("FIGURE latency_clocks %0d", measured_latency);
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    logic [6:0] entry;
+    longint steady_from;
+    real worst;
+    real value;
+    randomize_lanes($urandom_range(1, 24), $urandom_range(0, LANE_COUNT - 1));
+    random_start();
+
+    // Random slot map, written while the lanes train
+    for (int i = 0; i < 24; i++) begin
+      entry = 7'($urandom_range(0, 127));
+      reg_write_check(ADDR_SLOT_MAP + 12'($urandom_range(0, 95)), 32'(entry));
+    end
+    command(CMD_COMMIT);
+    reference.commit();
+    align_lanes(4);
+    reg_read_check(ADDR_DESKEW_SPREAD, 32'(spread_of(enabled_lanes)), 32'h1F);
+
+    // Steady traffic window
+    for (int l = 0; l < LINKS; l++) valid_count[l] = 0;
+    steady_from = cycle;
+    traffic(400);
+    print_latency();
+    worst = 0.0;
+    for (int l = 0; l < LINKS; l++) begin
+      if (valid_count[l] < 2) begin
+        fail($sformatf("link %0d sent %0d valid frames", l, valid_count[l]));
+        continue;
+      end
+      value = real'(last_valid_start[l] - first_valid_start[l]) / real'(valid_count[l] - 1);
+      if (value > worst) worst = value;
+    end
+    $display("FIGURE clocks_per_frame %0.3f", worst);
+    if (worst != 3.0) fail($sformatf("clocks per frame %0.4f", worst));
+  endtask
+
+  // Each lane in turn as the latest, at each frame phase
+  task automatic test_latency();
+    longint marker;
+    int phase;
+    random_start();
+    align_lanes();
+    for (int config_index = 0; config_index < 3 * LANE_COUNT; config_index++) begin
+      int latest;
+      latest = config_index % LANE_COUNT;
+      phase = (config_index / LANE_COUNT + latest) % 3;
+      for (int n = 0; n < LANE_COUNT; n++) begin
+        if (n == latest) set_lane(n, 33 + phase, $urandom_range(0, 11));
+        else set_lane(n, 33 + phase - $urandom_range(1, 24), $urandom_range(0, 11));
+      end
+      for (int n = 0; n < LANE_COUNT; n++) start_training(n, newest_crossing() - 2);
+      lanes_in_flux = 1'b1;
+      expect_realign(-1, -1);
+      command(CMD_ALIGN_RESTART);
+      clocks(30);
+      marker = start_data();
+      expected_first_valid = marker + 2;
+      wait_aligned(3 * 3 * ORBIT + 200, $sformatf("lane %0d latest", latest));
+      if (latest_lane != latest) fail($sformatf("lane %0d was meant to be the latest", latest));
+      traffic(6);
+      $display("lane %0d latest at phase %0d: latency %0d", latest, phase, measured_latency);
+    end
+    print_latency();
+  endtask
+
+  task automatic test_deskew();
+    longint marker;
+    logic [31:0] spread;
+    int a;
+    int b;
+    int c;
+    // Lanes a, b and c sit 23, 24 and 25 clocks before the latest lane
+    a = 3;
+    b = 11;
+    c = 19;
+    for (int n = 0; n < LANE_COUNT; n++) set_lane(n, 40 - $urandom_range(0, 20), $urandom_range(0, 11));
+    set_lane(0, 40, $urandom_range(0, 11));
+    set_lane(a, 17, $urandom_range(0, 11));
+    set_lane(b, 16, $urandom_range(0, 11));
+    set_lane(c, 15, $urandom_range(0, 11));
+    random_start();
+    lane_enable_write(24'hFF_FFFF & ~(24'd1 << b) & ~(24'd1 << c));
+    align_lanes();
+    reg_read_check(ADDR_DESKEW_SPREAD, 32'd23, 32'h1F);
+    traffic(10);
+
+    // 24 clocks
+    lane_enable_write(24'hFF_FFFF & ~(24'd1 << c));
+    fast_realign_clean(marker);
+    wait_aligned(3 * 3 * ORBIT + 200, "spread 24");
+    reg_read_check(ADDR_DESKEW_SPREAD, 32'd24, 32'h1F);
+    status_check(ST_DESKEW_ERROR, 1'b0, "deskew error");
+    traffic(10);
+
+    // Armed between two lanes' markers: the second collection succeeds
+    marker = next_marker_after(cycle + 30);
+    expect_realign(first_write(marker) + 30, marker + ORBIT + 2);
+    fast_pulse(2, first_write(marker) + 2);
+    wait_aligned(3 * 4 * ORBIT + 200, "realign armed between markers");
+    status_check(ST_DESKEW_ERROR, 1'b0, "deskew error");
+    reg_read_check(ADDR_DESKEW_SPREAD, 32'd24, 32'h1F);
+    traffic(10);
+
+    // 25 clocks: deskew error, strobe and spread kept
+    lane_enable_write(24'hFF_FFFF);
+    marker = next_marker_after(cycle + 30);
+    expect_realign(first_write(marker) + 16, -1);
+    fast_pulse(2, first_write(marker) - 14);
+    traffic(3 * ORBIT + 40);
+    if (aligned) fail("block aligned with a spread of 25 clocks");
+    if (idle_since_realign != 0) fail($sformatf("failed realign moved the strobe by %0d clocks", idle_since_realign));
+    status_check(ST_DESKEW_ERROR, 1'b1, "deskew error");
+    reg_read_check(ADDR_DESKEW_SPREAD, 32'd24, 32'h1F);
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_DESKEW_ERROR);
+    status_check(ST_DESKEW_ERROR, 1'b0, "deskew error after clear");
+
+    // Recovery without lane c
+    lane_enable_write(24'hFF_FFFF & ~(24'd1 << c));
+    fast_realign_clean(marker);
+    wait_aligned(3 * 3 * ORBIT + 200, "recovery after the deskew error");
+    traffic(10);
+    print_latency();
+  endtask
+
+  // Strobe moves of 2, 1, 0 and 2 clocks by changing the latest enabled lane
+  task automatic test_realign();
+    longint marker;
+    int moves [4];
+    logic [23:0] masks [4];
+    for (int n = 0; n < LANE_COUNT; n++) set_lane(n, 20 + $urandom_range(0, 7), $urandom_range(0, 11));
+    set_lane(5, 30, $urandom_range(0, 11));
+    set_lane(6, 29, $urandom_range(0, 11));
+    set_lane(7, 28, $urandom_range(0, 11));
+    random_start();
+    align_lanes();
+    traffic(10);
+
+    // Enable sets and the strobe move that each gives
+    masks[0] = 24'hFF_FFFF & ~(24'd1 << 5);
+    moves[0] = 2;
+    masks[1] = masks[0] & ~(24'd1 << 6);
+    moves[1] = 2;
+    masks[2] = 24'hFF_FFFF;
+    moves[2] = 2;
+    masks[3] = 24'hFF_FFFF;
+    moves[3] = 0;
+    for (int step = 0; step < 4; step++) begin
+      if (masks[step] != enabled_lanes) begin
+        lane_enable_write(masks[step]);
+      end
+      fast_realign_clean(marker);
+      wait_aligned(3 * 3 * ORBIT + 200, $sformatf("realign step %0d", step));
+      if (last_stretch != moves[step]) fail($sformatf("realign step %0d moved the strobe by %0d, expected %0d",
+                                                     step, last_stretch, moves[step]));
+      traffic(8);
+    end
+
+    // Strobe move of 1: drop lanes 5 and 6 together
+    lane_enable_write(24'hFF_FFFF & ~(24'd3 << 5));
+    fast_realign_clean(marker);
+    wait_aligned(3 * 3 * ORBIT + 200, "realign with a move of one");
+    if (last_stretch != 1) fail($sformatf("strobe moved by %0d, expected 1", last_stretch));
+    traffic(8);
+
+    // Register-port realign
+    expect_realign(-1, -1);
+    command(CMD_REALIGN);
+    wait_aligned(3 * 3 * ORBIT + 200, "register realign");
+    traffic(8);
+    print_latency();
+  endtask
+
+  task automatic test_remap();
+    logic [6:0] saved;
+    logic [31:0] rdata;
+    randomize_lanes($urandom_range(1, 24), $urandom_range(0, LANE_COUNT - 1));
+    random_start();
+    align_lanes();
+    traffic(4);
+
+    // Swap two cells between slots 2 and 9 of link 1, and scatter others
+    saved = reference.shadow_map[1][2];
+    reg_write_check(ADDR_SLOT_MAP + 12'd18, 32'(reference.shadow_map[1][9]));
+    traffic(5);
+    reg_write_check(ADDR_SLOT_MAP + 12'd25, 32'(saved));
+    for (int i = 0; i < 6; i++) begin
+      reg_write_check(ADDR_SLOT_MAP + 12'($urandom_range(0, 95)), 32'($urandom_range(0, 127)));
+      traffic($urandom_range(0, 3));
+    end
+    reg_read_check(ADDR_SLOT_MAP + 12'd18, 32'(reference.shadow_map[1][2]), 32'h7F);
+    status_check(ST_COMMIT_PENDING, 1'b0, "commit pending before commit");
+
+    // Commit: every frame uses one whole map
+    repeat (3) begin
+      old_map = reference.active_map;
+      reference.commit();
+      map_window = 1'b1;
+      map_switched = 1'b0;
+      map_window_end = 64'h7FFF_FFFF_FFFF;
+      command(CMD_COMMIT);
+      map_window_end = ack_edge + 5 + 9 + 3;
+      traffic(8);
+      if (map_window) fail("commit window still open");
+      status_check(ST_COMMIT_PENDING, 1'b0, "commit pending after commit");
+      for (int i = 0; i < 8; i++) begin
+        reg_write_check(ADDR_SLOT_MAP + 12'($urandom_range(0, 95)), 32'($urandom_range(0, 127)));
+      end
+    end
+    traffic(8);
+    print_latency();
+  endtask
+
+  // Capture, playback and the commands that meet on the SRAMs
+  task automatic sram_read_rows(int sram, int row, int count, output logic [31:0] values [$]);
+    logic [31:0] value;
+    values.delete();
+    reg_write_check(ADDR_SRAM_ADDR, {20'd0, 3'(sram), 9'(row)});
+    for (int i = 0; i < count; i++) begin
+      reg_read(ADDR_SRAM_DATA, value);
+      values.push_back(value);
+    end
+  endtask
+
+  // Loads of the source register, by frame start edge, from first to last
+  function automatic longint load_after(longint at_edge);
+    longint start;
+    start = at_edge + 1;
+    while (!source_cells.exists(start) && start < at_edge + 60) start++;
+    return start;
+  endfunction
+
+  task automatic check_capture(longint trigger_start, int post, longint earliest, longint latest_start,
+                               output longint first_captured);
+    logic [31:0] values [$];
+    logic [31:0] oldest;
+    logic [31:0] marker_row;
+    longint loads [$];
+    longint start;
+    int trigger_index;
+    int last_index;
+    int slot;
+    int expected_marker;
+    logic wrapped;
+
+    // Row 0 of SRAM 0 names the first captured crossing
+    sram_read_rows(0, 0, 1, values);
+    first_captured = -1;
+    for (start = earliest; start <= latest_start; start++) begin
+      if (source_cells.exists(start) && source_cells[start][31:0] == values[0]) begin
+        first_captured = start;
+        break;
+      end
+    end
+    if (first_captured < 0) begin
+      fail($sformatf("row 0 of SRAM 0 (%08h) holds no crossing loaded while capture started", values[0]));
+      return;
+    end
+    for (start = first_captured; loads.size() < 2000 && start < first_captured + 6000; start++) begin
+      if (source_cells.exists(start)) loads.push_back(start);
+      if (start == trigger_start) break;
+    end
+    trigger_index = loads.size() - 1;
+    if (loads[trigger_index] != trigger_start) begin
+      fail("trigger crossing not found among the captured loads");
+      return;
+    end
+    while (loads.size() < trigger_index + 1 + post) begin
+      start++;
+      if (source_cells.exists(start)) loads.push_back(start);
+      if (start > trigger_start + 3 * post + 60) break;
+    end
+    last_index = trigger_index + post;
+    wrapped = last_index >= CAPTURE_SLOTS;
+
+    // Image of what capture wrote, and the marker row it recorded
+    expected_marker = -1;
+    for (int i = 0; i <= last_index && i < loads.size(); i++) begin
+      slot = i % CAPTURE_SLOTS;
+      for (int n = 0; n < LANE_COUNT; n++) begin
+        row_image[n / 3][3 * slot + n % 3] = source_cells[loads[i]][32 * n +: 32];
+        row_known[n / 3][3 * slot + n % 3] = 1'b1;
+      end
+      if (source_restart[loads[i]]) expected_marker = slot;
+      else if (slot == expected_marker) expected_marker = -2 - slot;
+    end
+
+    reg_read(ADDR_CAPTURE_OLDEST, oldest);
+    if (oldest[8] !== wrapped) fail($sformatf("CAPTURE_OLDEST wrapped bit %b, expected %b", oldest[8], wrapped));
+    if (oldest[7:0] !== 8'(wrapped ? (last_index + 1) % CAPTURE_SLOTS : 0)) begin
+      fail($sformatf("CAPTURE_OLDEST slot %0d, expected %0d", oldest[7:0],
+                     wrapped ? (last_index + 1) % CAPTURE_SLOTS : 0));
+    end
+    reg_read(ADDR_MARKER_ROW, marker_row);
+    if (expected_marker >= 0 && marker_row[8:0] !== {1'b1, 8'(expected_marker)}) begin
+      fail($sformatf("MARKER_ROW %03h, expected slot %0d valid", marker_row[8:0], expected_marker));
+    end
+    if (expected_marker < -1 && marker_row[8] !== 1'b0) begin
+      fail($sformatf("MARKER_ROW %03h still valid after slot %0d was overwritten", marker_row[8:0],
+                     -2 - expected_marker));
+    end
+
+    // Pre-trigger, trigger and last post-trigger slots on two SRAMs
+    foreach (loads[i]) begin
+      if (!(i == trigger_index - 1 || i == trigger_index || i == last_index)) continue;
+      slot = i % CAPTURE_SLOTS;
+      for (int sram = 0; sram < 8; sram += 7) begin
+        sram_read_rows(sram, 3 * slot, 3, values);
+        for (int j = 0; j < 3; j++) begin
+          if (values[j] !== row_image[sram][3 * slot + j]) begin
+            fail($sformatf("SRAM %0d row %0d (slot %0d, load %0d of the trigger): %08h, expected %08h", sram,
+                           3 * slot + j, slot, i - trigger_index, values[j], row_image[sram][3 * slot + j]));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic start_playback_fast(longint at_edge, int start_slot, int slots, int marker_slot);
+    playback_start_slot = start_slot;
+    playback_slots = slots;
+    playback_marker_slot = marker_slot;
+    playback_index = 0;
+    playback_first_load = at_edge + PLAYBACK_START_DELAY;
+    playback_stopping = 1'b0;
+    playback_on = 1'b1;
+    fast_pulse(1, at_edge);
+  endtask
+
+  task automatic stop_playback_command();
+    playback_stopping = 1'b1;
+    playback_stop_end = 64'h7FFF_FFFF_FFFF;
+    command(CMD_PLAYBACK_STOP);
+    playback_stop_end = ack_edge + 12;
+    traffic(8);
+    playback_on = 1'b0;
+    playback_stopping = 1'b0;
+  endtask
+
+  task automatic test_capture();
+    longint trigger_edge;
+    longint trigger_start;
+    longint start_request;
+    longint first_captured;
+    longint played_before;
+    logic [31:0] rdata;
+    logic [31:0] values [$];
+    logic [31:0] oldest;
+    logic error;
+    logic acked;
+    int post;
+    randomize_lanes($urandom_range(1, 24), $urandom_range(0, LANE_COUNT - 1));
+    random_start();
+    align_lanes();
+    traffic(4);
+
+    // Register-port SRAM rows 510 and 511 and the address roll-over
+    reg_write_check(ADDR_SRAM_ADDR, {20'd0, 3'd2, 9'd510});
+    reg_write_check(ADDR_SRAM_DATA, 32'hA5A5_0510);
+    reg_write_check(ADDR_SRAM_DATA, 32'h5A5A_0511);
+    reg_read_check(ADDR_SRAM_ADDR, {20'd0, 3'd3, 9'd0});
+    sram_read_rows(2, 510, 2, values);
+    if (values[0] !== 32'hA5A5_0510 || values[1] !== 32'h5A5A_0511) fail("SRAM rows 510 and 511 read back wrong");
+
+    // Capture around fast_capture, with a marker crossing after the trigger
+    post = 20;
+    reg_write_check(ADDR_CAPTURE_POST, post);
+    start_request = cycle;
+    command(CMD_CAPTURE_START);
+    status_check(ST_CAPTURE_RUNNING, 1'b1, "capture running");
+    traffic(20);
+    trigger_edge = cycle + 4;
+    fork
+      fast_pulse(0, trigger_edge);
+    join
+    clocks(20);
+    trigger_start = load_after(trigger_edge + SOURCE_TO_FRAME);
+
+    // fast_playback from the trigger until capture stops is refused
+    fast_pulse(1, cycle + 3);
+    traffic(post + 6);
+    status_check(ST_CAPTURE_RUNNING, 1'b0, "capture running after its count");
+    status_check(ST_CAPTURE_DONE, 1'b1, "capture done");
+    status_check(ST_PLAYBACK_REFUSED, 1'b1, "playback refused");
+    status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback running");
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+    check_capture(trigger_start, post, start_request, trigger_start, first_captured);
+
+    // Playback over the captured slots, with the marker regenerated
+    begin
+      logic [31:0] marker_row;
+      int length;
+      int first_slot;
+      reg_read(ADDR_MARKER_ROW, marker_row);
+      first_slot = 10;
+      length = 30;
+      reg_write_check(ADDR_PLAYBACK_START, first_slot);
+      reg_write_check(ADDR_PLAYBACK_LENGTH, length);
+      played_before = played_frames;
+      start_playback_fast(cycle + 5, first_slot, length, marker_row[8] ? int'(marker_row[7:0]) : -1);
+      traffic(6);
+      status_check(ST_PLAYBACK_RUNNING, 1'b1, "playback running");
+
+      // Requests refused while playback runs
+      reg_access(1'b0, ADDR_SRAM_DATA, '0, rdata, error, acked);
+      if (!error) fail("SRAM_DATA read during playback not refused");
+      reg_read_check(ADDR_SRAM_ADDR, 32'd0 | reference.sram_addr, 32'hFFF);
+      command(CMD_CAPTURE_START, 1'b1);
+      fast_pulse(0, cycle + 3);
+      traffic(length + 4);
+      status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after fast_capture in playback");
+      stop_playback_command();
+      if (played_frames - played_before < length) fail($sformatf("only %0d frames played", played_frames - played_before));
+    end
+
+    // fast_playback while capture runs untriggered: capture stops, playback starts
+    command(CMD_CAPTURE_START);
+    traffic(10);
+    start_playback_fast(cycle + 5, 0, 4, -1);
+    for (int slot = 0; slot < 4; slot++) begin
+      for (int n = 0; n < LANE_COUNT; n++) row_known[n / 3][3 * slot + n % 3] = 1'b0;
+    end
+    traffic(8);
+    status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after fast_playback");
+    status_check(ST_PLAYBACK_RUNNING, 1'b1, "playback after fast_playback");
+    reg_access(1'b1, ADDR_SRAM_DATA, 32'h1234_5678, rdata, error, acked);
+    if (!error) fail("SRAM_DATA write during playback not refused");
+    stop_playback_command();
+
+    // Both fast commands in one clock while capture runs
+    reg_write_check(ADDR_CAPTURE_POST, 2);
+    command(CMD_CAPTURE_START);
+    traffic(6);
+    reg_access(1'b0, ADDR_SRAM_DATA, '0, rdata, error, acked);
+    if (!error) fail("SRAM_DATA read during capture not refused");
+    fast_pulse(3, cycle + 3);
+    traffic(10);
+    status_check(ST_CAPTURE_TRIGGERED, 1'b1, "capture triggered by the joint command");
+    status_check(ST_PLAYBACK_REFUSED, 1'b1, "playback refused by the joint command");
+    status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback after the joint command");
+
+    // Marker row written by the port and overwritten by capture
+    reg_write_check(ADDR_CAPTURE_POST, 3);
+    reg_write_check(ADDR_MARKER_ROW, {23'd0, 1'b1, 8'd1});
+
+    command(CMD_CAPTURE_START);
+    traffic(3);
+    fast_pulse(0, cycle + 3);
+    traffic(10);
+    reg_read(ADDR_MARKER_ROW, rdata);
+    if (rdata[8] !== 1'b0 && !(rdata[7:0] != 8'd1)) fail("MARKER_ROW valid bit kept after slot 1 was overwritten");
+    print_latency();
+  endtask
+
+  // Register port: requests in flight across a reset of one domain
+  task automatic reset_request(logic main_domain, int offset_clocks, int parity);
+    logic [31:0] rdata;
+    logic [31:0] address;
+    logic error;
+    logic acked;
+    logic [11:0] base;
+    base = 12'($urandom_range(0, 1000));
+    reg_write_check(ADDR_SRAM_ADDR, 32'(base));
+    if (parity) reg_read_check(ADDR_ID, BLOCK_ID);
+    fork
+      begin
+        reg_access(1'b1, ADDR_SRAM_DATA, 32'hC0DE_0000 | offset_clocks, rdata, error, acked);
+        if (main_domain && acked && !error && cycle > request_edge + 2 * 12 + offset_clocks) begin
+          // acknowledged before the reset reached it
+        end
+      end
+      begin
+        @(posedge sc_clk);
+        clocks(offset_clocks);
+        #1.0;
+        if (main_domain) rst_n = 1'b0;
+        else sc_rst_n = 1'b0;
+        #(RESET_NS);
+        if (main_domain) rst_n = 1'b1;
+        else sc_rst_n = 1'b1;
+      end
+    join
+    if (main_domain) begin
+      after_main_reset();
+      restart_monitor(200);
+    end
+    while (!(main_domain ? rst_n : sc_rst_n)) @(posedge sc_clk);
+
+    // Access in the first sc_clk cycle after the reset ends
+    reg_access(1'b0, ADDR_SRAM_ADDR, '0, address, error, acked);
+    if (!acked) fail("no acknowledge for the first access after reset");
+    if (!main_domain && error) fail("first access after sc_rst_n refused");
+    if (main_domain) begin
+      while (error) reg_access(1'b0, ADDR_SRAM_ADDR, '0, address, error, acked);
+      if (address[11:0] !== 12'd0) fail($sformatf("SRAM_ADDR %03h after the main reset, expected 0", address[11:0]));
+      reg_read_check(ADDR_LANE_ENABLE, 32'hFF_FFFF);
+      reg_read_check(ADDR_CAPTURE_POST, 32'd85);
+    end else begin
+      if (address[11:0] !== base && address[11:0] !== base + 12'd1) begin
+        fail($sformatf("SRAM_ADDR %03h after sc_rst_n at offset %0d, expected %03h or %03h", address[11:0],
+                       offset_clocks, base, base + 12'd1));
+      end
+      reg_read_check(ADDR_ID, BLOCK_ID);
+    end
+  endtask
+
+  task automatic test_sc_reset();
+    randomize_lanes($urandom_range(1, 24), $urandom_range(0, LANE_COUNT - 1));
+    random_start();
+    align_lanes();
+    reg_write_check(ADDR_CAPTURE_POST, 32'd33);
+    for (int offset = 0; offset < 80; offset += (offset < 16 ? 1 : 5)) begin
+      reset_request(1'b0, offset, offset % 2);
+    end
+    reg_read_check(ADDR_CAPTURE_POST, 32'd33);
+    reg_read_check(ADDR_LANE_ENABLE, 32'hFF_FFFF);
+    if (!aligned) fail("traffic disturbed by sc_rst_n");
+    print_latency();
+  endtask
+
+  task automatic test_main_reset();
+    randomize_lanes($urandom_range(1, 24), $urandom_range(0, LANE_COUNT - 1));
+    random_start();
+    align_lanes();
+    reg_write_check(ADDR_CAPTURE_POST, 32'd33);
+    for (int offset = 0; offset < 80; offset += (offset < 16 ? 1 : 5)) begin
+      reset_request(1'b1, offset, offset % 2);
+    end
+    // Realign from training once more
+    for (int n = 0; n < LANE_COUNT; n++) start_training(n, newest_crossing() + 1);
+    align_lanes(8);
+    traffic(10);
+    print_latency();
+  endtask
+
+  // Both resets at their minimum length at each sc_clk cycle of a transfer
+  task automatic test_both_reset();
+    logic [31:0] rdata;
+    logic error;
+    logic acked;
+    randomize_lanes($urandom_range(1, 24), $urandom_range(0, LANE_COUNT - 1));
+    random_start();
+    align_lanes();
+    for (int step = 0; step < 10; step++) begin
+      reg_write_check(ADDR_CAPTURE_POST, 32'd40 + step);
+      if (step % 2) reg_read_check(ADDR_ID, BLOCK_ID);
+      fork
+        reg_access(1'b1, ADDR_SRAM_ADDR, 32'h155, rdata, error, acked);
+        begin
+          @(posedge sc_clk);
+          sc_cycles(step);
+          #($urandom_range(1, 90) * 1.0);
+          rst_n = 1'b0;
+          sc_rst_n = 1'b0;
+          #(RESET_NS);
+          rst_n = 1'b1;
+          sc_rst_n = 1'b1;
+        end
+      join
+      after_main_reset();
+      while (!sc_rst_n) @(posedge sc_clk);
+      reg_access(1'b0, ADDR_CAPTURE_POST, '0, rdata, error, acked);
+      if (!acked) fail("no acknowledge for the first access after both resets");
+      while (acked && error) reg_access(1'b0, ADDR_CAPTURE_POST, '0, rdata, error, acked);
+      if (rdata !== 32'd85) fail($sformatf("CAPTURE_POST %0d after both resets, expected 85", rdata));
+      reg_read_check(ADDR_SRAM_ADDR, 32'd0);
+    end
+    for (int n = 0; n < LANE_COUNT; n++) start_training(n, newest_crossing() + 1);
+    align_lanes(8);
+    traffic(10);
+    print_latency();
+  endtask
+
+  // Parity, loss of lock, a lane that never locks and a wrong marker
+  task automatic test_errors();
+    longint k;
+    logic [31:0] rdata;
+    int bad_lane;
+    int silent_lane;
+    randomize_lanes($urandom_range(1, 24), $urandom_range(0, LANE_COUNT - 1));
+
+    // Lane that never locks
+    silent_lane = $urandom_range(0, LANE_COUNT - 1);
+    silent[silent_lane] = 1'b1;
+    random_start();
+    clocks(3 * 40);
+    reg_read_check(ADDR_LANE_LOCKED, 32'hFF_FFFF & ~(32'd1 << silent_lane), 32'hFF_FFFF);
+    void'(start_data());
+    traffic(2 * ORBIT);
+    if (aligned) fail("block aligned with a lane that never locks");
+    expect_realign(-1, -1);
+    lane_enable_write(24'hFF_FFFF & ~(24'd1 << silent_lane));
+    wait_aligned(3 * 3 * ORBIT + 300, "after disabling the lane that never locks");
+    traffic(4);
+
+    // Parity errors: sticky bits, data unchanged
+    bad_lane = (silent_lane + 1 + $urandom_range(0, 22)) % LANE_COUNT;
+    k = newest_crossing() + 3;
+    fault[fault_key(bad_lane, k)] = FAULT_PARITY;
+    fault[fault_key(bad_lane, k + 5)] = FAULT_PARITY;
+    traffic(12);
+    reg_read_check(ADDR_PARITY_ERROR, 32'd1 << bad_lane, 32'hFF_FFFF);
+    status_check(ST_PARITY_ANY, 1'b1, "any parity error");
+    reg_write_check(ADDR_PARITY_ERROR, 32'd1 << bad_lane);
+    reg_read_check(ADDR_PARITY_ERROR, 32'd0, 32'hFF_FFFF);
+    status_check(ST_PARITY_ANY, 1'b0, "any parity error after clear");
+
+    // Three bad sync headers keep the lock, four lose it
+    k = newest_crossing() + 3;
+    for (int i = 0; i < 3; i++) fault[fault_key(bad_lane, k + i)] = FAULT_SYNC;
+    lane_view[bad_lane] = VIEW_ANY;
+    traffic(10);
+    reg_read_check(ADDR_LANE_LOCKED, 32'hFF_FFFF & ~(32'd1 << silent_lane), 32'hFF_FFFF);
+    lane_view[bad_lane] = VIEW_ON;
+    traffic(4);
+    k = newest_crossing() + 3;
+    if (k % ORBIT > ORBIT - 8) k += 8;
+    for (int i = 0; i < 4; i++) fault[fault_key(bad_lane, k + i)] = FAULT_SYNC;
+    lane_view[bad_lane] = VIEW_ANY;
+    traffic(12);
+    lane_view[bad_lane] = VIEW_OFF;
+    reg_read_check(ADDR_LANE_LOCKED, 32'hFF_FFFF & ~(32'd1 << silent_lane) & ~(32'd1 << bad_lane), 32'hFF_FFFF);
+    traffic(ORBIT + 4);
+    status_check(ST_AGREEMENT_ERROR, 1'b1, "agreement error with an unlocked lane");
+
+    // Relock on training: the block realigns by itself
+    lane_view[bad_lane] = VIEW_ANY;
+    start_training(bad_lane, newest_crossing() + 2);
+    expect_realign(-1, -1);
+    traffic(12);
+    train_until[bad_lane] = ORBIT * (floor_div(newest_crossing() + 4, ORBIT) + 1);
+    lane_view[bad_lane] = VIEW_ON;
+    wait_aligned(3 * 3 * ORBIT + 300, "after the lane relocked");
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_AGREEMENT_ERROR);
+    traffic(ORBIT + 4);
+    status_check(ST_AGREEMENT_ERROR, 1'b0, "agreement error on clean traffic");
+
+    // One lane with its marker on the wrong crossing
+    k = ORBIT * (floor_div(newest_crossing(), ORBIT) + 1);
+    for (int i = 0; i < 3; i++) begin
+      fault[fault_key(bad_lane, k + i * ORBIT)] = FAULT_MARKER;
+      fault[fault_key(bad_lane, k + i * ORBIT + 7)] = FAULT_MARKER;
+    end
+    traffic(3 * ORBIT);
+    status_check(ST_AGREEMENT_ERROR, 1'b1, "agreement error with one wrong marker");
+    print_latency();
+  endtask
+
+  //--------------------------------------------------------------------------
+
+  initial begin
+    int model_errors;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    stream_seed = mix(32'(seed), 32'h5446_4201);
+    sc_phase_ns = $urandom_range(0, 99);
+    reference = new();
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      bit_delay[n] = bits_for(30, 0);
+      train_from[n] = -1000000;
+      train_until[n] = 64'h7FFF_FFFF_FFFF;
+      silent[n] = 1'b0;
+      lane_view[n] = VIEW_ON;
+      enable_view[n] = VIEW_ON;
+      content_any[n] = 1'b0;
+      lag[n] = 0;
+    end
+    for (int m = 0; m < 8; m++) begin
+      for (int r = 0; r < 512; r++) row_known[m][r] = 1'b0;
+    end
+    for (int l = 0; l < LINKS; l++) valid_count[l] = 0;
+
+    model_errors = self_check();
+    if (model_errors != 0) fail("reference model self-check");
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "deskew": test_deskew();
+      "realign": test_realign();
+      "remap": test_remap();
+      "capture": test_capture();
+      "sc_reset": test_sc_reset();
+      "main_reset": test_main_reset();
+      "both_reset": test_both_reset();
+      "errors": test_errors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    clocks(12);
+    finish_run();
+  end
+
+endmodule
