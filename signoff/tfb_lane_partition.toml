@@ -36,3 +36,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# The testbench runs the partition inside the top, whose capture SRAMs need their model.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset already synchronized and bypassed by the top, so scan needs no test control inside it; the pin stays for a uniform scan interface"

@@ -16,7 +16,7 @@ lef = "build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = "tfb_lane_partition"
 lef = "build/tfb_lane_partition/abstract/tfb_lane_partition.lef"
 gds = "build/tfb_lane_partition/final.gds"
-lib = { slow = "build/tfb_lane_partition/abstract/tfb_lane_partition_slow.lib", fast = "build/tfb_lane_partition/abstract/tfb_lane_partition_fast.lib" }
+lib = { slow = "build/tfb_lane_partition/abstract/tfb_lane_partition_slow.lib", typical = "build/tfb_lane_partition/abstract/tfb_lane_partition_typical.lib", fast = "build/tfb_lane_partition/abstract/tfb_lane_partition_fast.lib" }
 
 [[mode]]
 name = "func"
@@ -31,3 +31,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The SRAM's view asks for a 0.04 ns slew on its address and mask pins, which no cell of the kit
+# drives; the SDC's 1.0 ns design limit holds them instead.
+[[timing.macro_pin]]
+name = ["u_sram_*.u_sram.u_macro/addr0[*]", "u_sram_*.u_sram.u_macro/wmask0[*]", "u_sram_*.u_sram.u_macro/addr1[*]"]
+reason = "the SRAM view's 0.04 ns input slew limit is below what any sky130_fd_sc_hd cell drives"
