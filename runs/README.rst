@@ -1,0 +1,27 @@
+====
+Runs
+====
+
+Every run that decided something has a record beside this page. Figures are from the run named in the first column. Slack is at ss 1.60 V 100 C (setup) and ff 1.95 V -40 C (hold) with extracted parasitics where the stage is routed, and from placement estimates before that. Area is the standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - GR overflow
+     - router DRC
+     - cell area (um2)
+   * - `P1 <p1_partition_first_signoff.rst>`_
+     - ``tfb_lane_partition``
+     - GDS, whole sign-off
+     - +0.584
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 111,891
