@@ -19,6 +19,8 @@ module tfb_register_checker (
   logic pending = 1'b0;
   logic low_since_ack = 1'b1;
   logic main_reset_seen = 1'b0;
+  logic main_reset_near = 1'b0;
+  logic main_reset_known = 1'b0;
   int age = 0;
   int acks = 0;
   int requests = 0;
@@ -30,8 +32,12 @@ module tfb_register_checker (
       pending <= 1'b0;
       low_since_ack <= 1'b1;
       main_reset_seen <= 1'b0;
+      main_reset_near <= 1'b0;
+      main_reset_known <= 1'b0;
       age <= 0;
     end else if (armed) begin
+      main_reset_near <= main_reset_seen && !reg_ack;
+      main_reset_known <= main_reset_near && !reg_ack;
       if (reg_ack) begin
         acks <= acks + 1;
         pending <= 1'b0;
@@ -49,11 +55,6 @@ module tfb_register_checker (
         if (pending && !rst_n) main_reset_seen <= 1'b1;
       end
     end
-  end
-
-  // A main reset that starts while a request waits must be answered with an error.
-  always @(negedge rst_n) begin
-    if (pending) main_reset_seen <= 1'b1;
   end
 
   // Acknowledge
@@ -77,8 +78,11 @@ module tfb_register_checker (
     !reg_ack |-> (reg_rdata == 32'd0 && !reg_error))
     else $error("reg_rdata or reg_error not 0 without reg_ack");
 
+  // The sc_clk side learns of rst_n through two flops, so an acknowledge
+  // launched at either of the first two sc_clk edges after rst_n asserts may
+  // still be clean. From the third edge on it must carry reg_error.
   a_error_after_main_reset: assert property (@(posedge sc_clk) disable iff (!armed || !sc_rst_n)
-    reg_ack && main_reset_seen |-> reg_error)
+    reg_ack && main_reset_known |-> reg_error)
     else $error("request pending in the main reset acknowledged without reg_error");
 
   // Host rule

@@ -317,7 +317,28 @@ module tfb_tb;
   endfunction
 
   // Model view of the lanes
-  int lane_view [LANE_COUNT];
+  localparam int VIEW_CHANGES = 32;
+  longint view_from [LANE_COUNT][VIEW_CHANGES];
+  int view_value [LANE_COUNT][VIEW_CHANGES];
+  int view_changes [LANE_COUNT];
+
+  // Lane views change at a crossing, so a change reaches the frames with that crossing
+  function automatic void set_lane_view(int lane, longint from, int view);
+    if (view_changes[lane] == VIEW_CHANGES) begin
+      fail("too many lane view changes");
+      return;
+    end
+    view_from[lane][view_changes[lane]] = from;
+    view_value[lane][view_changes[lane]] = view;
+    view_changes[lane]++;
+  endfunction
+
+  function automatic int lane_view_at(int lane, longint crossing);
+    for (int i = view_changes[lane] - 1; i >= 0; i--) begin
+      if (crossing >= view_from[lane][i]) return view_value[lane][i];
+    end
+    return VIEW_ON;
+  endfunction
   int enable_view [LANE_COUNT];
   int lag [LANE_COUNT];
   int latest_lane = 0;
@@ -406,7 +427,10 @@ module tfb_tb;
   logic [767:0] source_cells [longint];
   logic source_restart [longint];
 
+  longint alignments_before = 0;
+
   function automatic void expect_realign(longint deadline, longint first_valid);
+    alignments_before = alignments;
     realign_expected = 1'b1;
     invalid_deadline = deadline;
     expected_first_valid = first_valid;
@@ -435,7 +459,7 @@ module tfb_tb;
       k = crossing_ending(n, start - LATENCY - lag[n]);
       if (enable_view[n] != VIEW_OFF) enabled_high++;
       if (enable_view[n] == VIEW_ON) enabled_low++;
-      if (k < 0 || lane_view[n] == VIEW_ANY || content_any[n]) begin
+      if (k < 0 || lane_view_at(n, k) == VIEW_ANY || content_any[n]) begin
         unchecked[4 * n +: 4] = 4'hF;
         if (enable_view[n] != VIEW_OFF) markers_high++;
         continue;
@@ -447,10 +471,10 @@ module tfb_tb;
         lane_value = lane_cells(n, k);
         marker = stream_marker(n, k);
       end
-      if (enable_view[n] == VIEW_OFF || lane_view[n] == VIEW_OFF) begin
+      if (enable_view[n] == VIEW_OFF || lane_view_at(n, k) == VIEW_OFF) begin
         lane_value = 32'd0;
         marker = 1'b0;
-      end else if (enable_view[n] == VIEW_EITHER || lane_view[n] == VIEW_EITHER) begin
+      end else if (enable_view[n] == VIEW_EITHER || lane_view_at(n, k) == VIEW_EITHER) begin
         maybe_zero[4 * n +: 4] = 4'hF;
         if (marker) markers_high++;
         marker = 1'b0;
@@ -613,11 +637,13 @@ module tfb_tb;
           fail($sformatf("played frame at %0d does not carry slot %0d", start, slot));
         end
       end
+      if (verbose) $display("played frame %0d: slot %0d count %0d", start, slot, count);
       restart_low = slot == playback_marker_slot;
       restart_high = restart_low;
       source_cells[start] = cells;
       source_restart[start] = restart_low;
-      check_count(count, restart_low, restart_high, start);
+      if (played_ok) check_count(count, restart_low, restart_high, start);
+      else model_count = {model_count[11:4], count};
       return;
     end
 
@@ -782,6 +808,14 @@ module tfb_tb;
     endcase
   end
 
+  always @(negedge rst_n) begin
+    if (armed) monitor_state = MON_IDLE;
+  end
+
+  always @(posedge rst_n) begin
+    if (armed) after_main_reset();
+  end
+
   task automatic restart_monitor(int hunt_clocks);
     monitor_state = MON_HUNT;
     hunt_deadline = cycle + hunt_clocks;
@@ -860,6 +894,9 @@ module tfb_tb;
       end
     end
     ack_edge = cycle;
+    if (verbose) $display("transfer %s %03h %08h: rdata %08h error %b ack %b, %0d to %0d", write ? "write" : "read",
+                          addr, data, rdata, error, acked, request_edge, ack_edge);
+    if (acked && !error && addr == ADDR_SRAM_DATA) reference.sram_addr = reference.sram_addr + 12'd1;
     @(negedge sc_clk);
     reg_req = 1'b0;
     if (acked) transfers++;
@@ -944,7 +981,7 @@ module tfb_tb;
     rst_n = 1'b1;
     sc_rst_n = 1'b1;
     if (verbose) $display("both resets released at cycle %0d", cycle);
-    after_main_reset();
+    clocks(2);
   endtask
 
   function automatic void after_main_reset();
@@ -952,7 +989,7 @@ module tfb_tb;
     enabled_lanes = 24'hFF_FFFF;
     for (int n = 0; n < LANE_COUNT; n++) begin
       enable_view[n] = VIEW_ON;
-      lane_view[n] = VIEW_ON;
+      view_changes[n] = 0;
       content_any[n] = 1'b0;
     end
     map_window = 1'b0;
@@ -975,8 +1012,8 @@ module tfb_tb;
     marker = start_data();
     expect_realign(-1, marker + 2);
     limit = cycle + 3 * ORBIT * 3 + 200;
-    while (!aligned && cycle < limit) @(posedge clk);
-    if (!aligned) begin
+    while (alignments == alignments_before && cycle < limit) @(posedge clk);
+    if (alignments == alignments_before) begin
       fail($sformatf("block did not align on marker crossing %0d", marker));
       dump_status();
     end
@@ -997,8 +1034,8 @@ module tfb_tb;
   task automatic wait_aligned(int limit_clocks, string what);
     longint limit;
     limit = cycle + limit_clocks;
-    while (!aligned && cycle < limit) @(posedge clk);
-    if (!aligned) begin
+    while (alignments == alignments_before && cycle < limit) @(posedge clk);
+    if (alignments == alignments_before) begin
       fail($sformatf("block did not align: %s", what));
       dump_status();
     end
@@ -1445,6 +1482,7 @@ module tfb_tb;
       int length;
       int first_slot;
       reg_read(ADDR_MARKER_ROW, marker_row);
+      if (verbose) $display("MARKER_ROW %03h", marker_row);
       first_slot = 10;
       length = 30;
       reg_write_check(ADDR_PLAYBACK_START, first_slot);
@@ -1469,10 +1507,10 @@ module tfb_tb;
     // fast_playback while capture runs untriggered: capture stops, playback starts
     command(CMD_CAPTURE_START);
     traffic(10);
-    start_playback_fast(cycle + 5, 0, 4, -1);
-    for (int slot = 0; slot < 4; slot++) begin
+    for (int slot = 0; slot < CAPTURE_SLOTS; slot++) begin
       for (int n = 0; n < LANE_COUNT; n++) row_known[n / 3][3 * slot + n % 3] = 1'b0;
     end
+    start_playback_fast(cycle + 5, 10, 30, -1);
     traffic(8);
     status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after fast_playback");
     status_check(ST_PLAYBACK_RUNNING, 1'b1, "playback after fast_playback");
@@ -1481,7 +1519,7 @@ module tfb_tb;
     stop_playback_command();
 
     // Both fast commands in one clock while capture runs
-    reg_write_check(ADDR_CAPTURE_POST, 2);
+    reg_write_check(ADDR_CAPTURE_POST, 150);
     command(CMD_CAPTURE_START);
     traffic(6);
     reg_access(1'b0, ADDR_SRAM_DATA, '0, rdata, error, acked);
@@ -1491,6 +1529,10 @@ module tfb_tb;
     status_check(ST_CAPTURE_TRIGGERED, 1'b1, "capture triggered by the joint command");
     status_check(ST_PLAYBACK_REFUSED, 1'b1, "playback refused by the joint command");
     status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback after the joint command");
+    status_check(ST_CAPTURE_RUNNING, 1'b1, "capture running after the joint command");
+    command(CMD_PLAYBACK_START, 1'b1);
+    command(CMD_CAPTURE_STOP);
+    status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after the stop command");
 
     // Marker row written by the port and overwritten by capture
     reg_write_check(ADDR_CAPTURE_POST, 3);
@@ -1528,15 +1570,12 @@ module tfb_tb;
         #1.0;
         if (main_domain) rst_n = 1'b0;
         else sc_rst_n = 1'b0;
+        if (verbose) $display("%s asserted at %0t, offset %0d", main_domain ? "rst_n" : "sc_rst_n", $time, offset_clocks);
         #(RESET_NS);
         if (main_domain) rst_n = 1'b1;
         else sc_rst_n = 1'b1;
       end
     join
-    if (main_domain) begin
-      after_main_reset();
-      restart_monitor(200);
-    end
     while (!(main_domain ? rst_n : sc_rst_n)) @(posedge sc_clk);
 
     // Access in the first sc_clk cycle after the reset ends
@@ -1610,7 +1649,6 @@ module tfb_tb;
           sc_rst_n = 1'b1;
         end
       join
-      after_main_reset();
       while (!sc_rst_n) @(posedge sc_clk);
       reg_access(1'b0, ADDR_CAPTURE_POST, '0, rdata, error, acked);
       if (!acked) fail("no acknowledge for the first access after both resets");
@@ -1661,28 +1699,30 @@ module tfb_tb;
     // Three bad sync headers keep the lock, four lose it
     k = newest_crossing() + 3;
     for (int i = 0; i < 3; i++) fault[fault_key(bad_lane, k + i)] = FAULT_SYNC;
-    lane_view[bad_lane] = VIEW_ANY;
-    traffic(10);
+    if (verbose) $display("three bad sync headers on lane %0d from crossing %0d", bad_lane, k);
+    set_lane_view(bad_lane, k, VIEW_ANY);
+    set_lane_view(bad_lane, k + 3, VIEW_ON);
+    traffic(20);
     reg_read_check(ADDR_LANE_LOCKED, 32'hFF_FFFF & ~(32'd1 << silent_lane), 32'hFF_FFFF);
-    lane_view[bad_lane] = VIEW_ON;
-    traffic(4);
     k = newest_crossing() + 3;
     if (k % ORBIT > ORBIT - 8) k += 8;
     for (int i = 0; i < 4; i++) fault[fault_key(bad_lane, k + i)] = FAULT_SYNC;
-    lane_view[bad_lane] = VIEW_ANY;
-    traffic(12);
-    lane_view[bad_lane] = VIEW_OFF;
+    if (verbose) $display("four bad sync headers on lane %0d from crossing %0d", bad_lane, k);
+    set_lane_view(bad_lane, k, VIEW_ANY);
+    set_lane_view(bad_lane, k + 5, VIEW_OFF);
+    traffic(20);
     reg_read_check(ADDR_LANE_LOCKED, 32'hFF_FFFF & ~(32'd1 << silent_lane) & ~(32'd1 << bad_lane), 32'hFF_FFFF);
     traffic(ORBIT + 4);
     status_check(ST_AGREEMENT_ERROR, 1'b1, "agreement error with an unlocked lane");
 
     // Relock on training: the block realigns by itself
-    lane_view[bad_lane] = VIEW_ANY;
-    start_training(bad_lane, newest_crossing() + 2);
+    k = newest_crossing() + 2;
+    start_training(bad_lane, k);
+    set_lane_view(bad_lane, k, VIEW_ANY);
     expect_realign(-1, -1);
     traffic(12);
     train_until[bad_lane] = ORBIT * (floor_div(newest_crossing() + 4, ORBIT) + 1);
-    lane_view[bad_lane] = VIEW_ON;
+    set_lane_view(bad_lane, train_until[bad_lane], VIEW_ON);
     wait_aligned(3 * 3 * ORBIT + 300, "after the lane relocked");
     reg_write_check(ADDR_STATUS, 32'd1 << ST_AGREEMENT_ERROR);
     traffic(ORBIT + 4);
@@ -1715,9 +1755,9 @@ module tfb_tb;
       train_from[n] = -1000000;
       train_until[n] = 64'h7FFF_FFFF_FFFF;
       silent[n] = 1'b0;
-      lane_view[n] = VIEW_ON;
       enable_view[n] = VIEW_ON;
       content_any[n] = 1'b0;
+      view_changes[n] = 0;
       lag[n] = 0;
     end
     for (int m = 0; m < 8; m++) begin
