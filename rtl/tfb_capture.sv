@@ -1,11 +1,12 @@
 // Capture controller and SRAM port arbiter
 //
 // Phases count clocks from the source register's load (phase 0 is the clock after the load edge L).
-// Capture decides in phase 0 whether it takes the crossing loaded at L. It then loads the address
-// register and the write-data registers at L+1, L+2 and L+3 with rows 3k to 3k+2 of slot k, so the
-// SRAMs write at L+2, L+3 and L+4, and the slot advances at L+3. Playback uses the same three address
-// loads to fetch the crossing that the source register takes at L+6. A register-port access waits
-// until no row is in flight, and its read data is in the read register three clocks after issue.
+// Capture decides in phase 0 whether it takes the crossing loaded at L. The lane words beside the
+// source register take rows 3k to 3k+2 of slot k at L, L+1 and L+2, the address register and the
+// write-data registers at the macros load at L+1, L+2 and L+3, so the SRAMs write at L+2, L+3 and
+// L+4, and the slot advances at L+3. Playback uses the same three address loads to fetch the
+// crossing that the source register takes at L+6. A register-port access waits until no row is in
+// flight, and its read data is in the read register three clocks after issue.
 // Fast commands and their register-port twins are resolved here by the same rules.
 module tfb_capture
   import tfb_pkg::*;
@@ -32,7 +33,6 @@ module tfb_capture
   input  logic                          sram_write,
   input  logic [2:0]                    sram_select,
   input  logic [8:0]                    sram_row,
-  input  logic [31:0]                   sram_write_data,
   output logic                          sram_done,
   output logic [31:0]                   sram_read_data,
   // playback sequencer
@@ -53,13 +53,11 @@ module tfb_capture
   output logic                          sram_write_enable,
   output logic [8:0]                    sram_address,
   output logic [SRAMS-1:0]              write_load,
-  output logic [1:0]                    write_lane,
-  output logic [31:0]                   port_data,
+  output logic                          lane_load,
+  output logic [1:0]                    lane_select,
   output logic                          read_load,
   input  logic [SRAMS*32-1:0]           read_data
 );
-
-  localparam logic [1:0] PORT_LANE = 2'd3;
 
   // Phase after the source load
   always_ff @(posedge clk or negedge rst_n) begin
@@ -80,6 +78,7 @@ module tfb_capture
   logic [8:0] port_row;
   logic [2:0] port_select;
   logic       port_write;
+  logic       port_filled;
 
   assign port_busy = sram_request || port_pending || port_issued || port_sampled;
 
@@ -188,7 +187,7 @@ module tfb_capture
   logic port_issue;
 
   // Capture and playback never start while an access waits, so only rows in flight hold it back.
-  assign port_issue = port_pending && !write_active && !read_active;
+  assign port_issue = port_pending && (port_filled || !port_write) && !write_active && !read_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -218,7 +217,31 @@ module tfb_capture
     end
   end
 
-  assign write_lane = (port_pending && !write_active) ? PORT_LANE : phase;
+  // Lane words: row 0 with the source load, rows 1 and 2 after it, else a port write's data
+  logic row_0_load;
+  logic row_1_load;
+  logic row_2_load;
+  logic port_fill;
+
+  assign row_0_load = source_load && (capture_running || capture_begin);
+  assign row_1_load = take;
+  assign row_2_load = write_active && (phase == 2'd1);
+  assign port_fill = ((sram_request && sram_write) || (port_pending && port_write && !port_filled))
+                     && !row_0_load && !row_1_load && !row_2_load;
+
+  assign lane_load = row_0_load || row_1_load || row_2_load || port_fill;
+
+  always_comb begin
+    if (row_0_load) begin
+      lane_select = 2'd0;
+    end else if (row_1_load) begin
+      lane_select = 2'd1;
+    end else if (row_2_load) begin
+      lane_select = 2'd2;
+    end else begin
+      lane_select = 2'd3;
+    end
+  end
 
   for (genvar m = 0; m < SRAMS; m++) begin : g_write_load
     assign write_load[m] = take || write_active || (port_issue && port_write && (port_select == 3'(m)));
@@ -239,9 +262,11 @@ module tfb_capture
       port_pending <= 1'b0;
       port_issued <= 1'b0;
       port_sampled <= 1'b0;
+      port_filled <= 1'b0;
       sram_done <= 1'b0;
     end else begin
       port_pending <= sram_request || (port_pending && !port_issue);
+      port_filled <= (port_filled || port_fill) && !port_issue;
       port_issued <= port_issue;
       port_sampled <= port_issued;
       sram_done <= port_sampled;
@@ -253,7 +278,6 @@ module tfb_capture
       port_row <= sram_row;
       port_select <= sram_select;
       port_write <= sram_write;
-      port_data <= sram_write_data;
     end
   end
 

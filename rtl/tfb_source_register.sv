@@ -1,24 +1,33 @@
-// Source register, crossing counter and lane agreement check
+// Source register, capture lane words, playback staging, crossing counter and lane agreement check
 //
 // The source register takes one crossing per source_load, from the partitions or from playback, and
-// holds it for the crossbar and the capture path. Two stages behind it settle the crossing count: the
+// holds it for the crossbar. Beside it, one lane word per SRAM carries capture rows and register-port
+// data towards the write-data registers at the macros, and two staging registers per SRAM keep rows 0
+// and 1 of a played crossing. Two stages behind the source register settle the crossing count: the
 // first counts marked and unmarked enabled lanes in each half of the block, the second restarts,
-// reloads or advances the counter. The count and valid bit are therefore ready one clock before the
-// framer sends word 0 of the crossing.
+// reloads or advances the counter, so the count is ready one clock before the framer sends word 0.
 module tfb_source_register
   import tfb_pkg::*;
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         source_load,
   input  logic                         crossing_valid,
   input  logic                         crossing_first,
   input  logic [LANE_COUNT-1:0]        lane_enable,
   input  logic [CELL_COUNT*8-1:0]      partition_cells,
   input  logic [LANE_COUNT-1:0]        partition_markers,
+  // capture lane words
+  input  logic                         lane_load,
+  input  logic [1:0]                   lane_select,
+  input  logic [31:0]                  port_data,
+  output logic [SRAMS*32-1:0]          lane_words,
+  // playback
+  input  logic [SRAMS*32-1:0]          read_data,
+  input  logic [1:0]                   stage_load,
   input  logic                         play_load,
   input  logic                         play_marker,
-  input  logic [CELL_COUNT*8-1:0]      play_cells,
   output logic [CELL_COUNT*8-1:0]      cells,
   output logic                         header_valid,
   output logic [COUNT_BITS-1:0]        crossing_count,
@@ -27,6 +36,7 @@ module tfb_source_register
 );
 
   localparam int HALF = LANE_COUNT / 2;
+  localparam int SRAM_BITS = CELL_COUNT * 8 / SRAMS;
 
   function automatic logic [3:0] count_ones(input logic [HALF-1:0] bits);
     logic [3:0] total;
@@ -36,6 +46,64 @@ module tfb_source_register
     end
     return total;
   endfunction
+
+  // Capture lane words
+  // Row 0 is taken from the partitions at the source register's own load, so that the SRAMs write at
+  // the same edges as without this stage. Capture never runs while a played crossing is loaded.
+  logic lane_clk;
+
+  tfb_clock_gate u_lane_gate (
+    .clk        (clk),
+    .enable     (lane_load),
+    .test_enable(scan_en),
+    .gated_clk  (lane_clk)
+  );
+
+  for (genvar m = 0; m < SRAMS; m++) begin : g_lane_word
+    always_ff @(posedge lane_clk) begin
+      case (lane_select)
+        2'd0:    lane_words[m*32 +: 32] <= partition_cells[m*SRAM_BITS +: 32];
+        2'd1:    lane_words[m*32 +: 32] <= cells[m*SRAM_BITS + 32 +: 32];
+        2'd2:    lane_words[m*32 +: 32] <= cells[m*SRAM_BITS + 64 +: 32];
+        default: lane_words[m*32 +: 32] <= port_data;
+      endcase
+    end
+  end
+
+  // Playback staging of rows 0 and 1
+  logic [SRAMS*32-1:0] stage_0;
+  logic [SRAMS*32-1:0] stage_1;
+  logic                stage_0_clk;
+  logic                stage_1_clk;
+
+  tfb_clock_gate u_stage_0_gate (
+    .clk        (clk),
+    .enable     (stage_load[0]),
+    .test_enable(scan_en),
+    .gated_clk  (stage_0_clk)
+  );
+
+  tfb_clock_gate u_stage_1_gate (
+    .clk        (clk),
+    .enable     (stage_load[1]),
+    .test_enable(scan_en),
+    .gated_clk  (stage_1_clk)
+  );
+
+  always_ff @(posedge stage_0_clk) begin
+    stage_0 <= read_data;
+  end
+
+  always_ff @(posedge stage_1_clk) begin
+    stage_1 <= read_data;
+  end
+
+  // Played crossing, row 2 straight from the read registers
+  logic [CELL_COUNT*8-1:0] play_cells;
+
+  for (genvar m = 0; m < SRAMS; m++) begin : g_play
+    assign play_cells[m*SRAM_BITS +: SRAM_BITS] = {read_data[m*32 +: 32], stage_1[m*32 +: 32], stage_0[m*32 +: 32]};
+  end
 
   // Source register
   logic [LANE_COUNT-1:0] markers;
@@ -66,6 +134,7 @@ module tfb_source_register
       end
     end
   end
+
 
   // Marked lanes per half
   logic [LANE_COUNT-1:0] marked;

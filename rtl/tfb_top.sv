@@ -325,9 +325,13 @@ module tfb_top
     .spread         (spread)
   );
 
-  // Source register
+  // Source register, lane words and playback staging
   logic [CELL_BITS-1:0]  cells;
-  logic [CELL_BITS-1:0]  play_cells;
+  logic                  lane_load;
+  logic [1:0]            lane_select;
+  logic [SRAMS*32-1:0]   lane_words;
+  logic [SRAMS*32-1:0]   read_data;
+  logic [1:0]            stage_load;
   logic                  play_load;
   logic                  play_marker;
   logic                  header_valid;
@@ -336,15 +340,21 @@ module tfb_top
   tfb_source_register u_source_register (
     .clk              (clk),
     .rst_n            (main_rst_n),
+    .scan_en          (scan_en),
     .source_load      (source_load),
     .crossing_valid   (crossing_valid),
     .crossing_first   (crossing_first),
     .lane_enable      (lane_enable),
     .partition_cells  (partition_cells),
     .partition_markers(partition_markers),
+    .lane_load        (lane_load),
+    .lane_select      (lane_select),
+    .port_data        (sram_write_data),
+    .lane_words       (lane_words),
+    .read_data        (read_data),
+    .stage_load       (stage_load),
     .play_load        (play_load),
     .play_marker      (play_marker),
-    .play_cells       (play_cells),
     .cells            (cells),
     .header_valid     (header_valid),
     .crossing_count   (crossing_count),
@@ -407,15 +417,11 @@ module tfb_top
   logic                 playback_end;
   logic                 fetch;
   logic [8:0]           fetch_row;
-  logic [1:0]           stage_load;
   logic [SRAMS-1:0]     sram_enable;
   logic                 sram_write_enable;
   logic [8:0]           sram_address;
   logic [SRAMS-1:0]     write_load;
-  logic [1:0]           write_lane;
-  logic [31:0]          port_data;
   logic                 read_load;
-  logic [SRAMS*32-1:0]  read_data;
 
   tfb_capture u_capture (
     .clk              (clk),
@@ -437,7 +443,6 @@ module tfb_top
     .sram_write       (sram_write),
     .sram_select      (sram_select),
     .sram_row         (sram_row),
-    .sram_write_data  (sram_write_data),
     .sram_done        (sram_done),
     .sram_read_data   (sram_read_data),
     .playback_running (playback_running),
@@ -455,8 +460,8 @@ module tfb_top
     .sram_write_enable(sram_write_enable),
     .sram_address     (sram_address),
     .write_load       (write_load),
-    .write_lane       (write_lane),
-    .port_data        (port_data),
+    .lane_load        (lane_load),
+    .lane_select      (lane_select),
     .read_load        (read_load),
     .read_data        (read_data)
   );
@@ -480,12 +485,6 @@ module tfb_top
   );
 
   // SRAMs, lanes 3m to 3m+2 each
-  localparam int ROW_LANES = 3;
-  localparam int SRAM_LANE_BITS = ROW_LANES * 32;
-
-  logic [SRAMS*32-1:0] stage_0;
-  logic [SRAMS*32-1:0] stage_1;
-
   tfb_sram_port u_sram_0 (
     .clk       (clk),
     .scan_en   (scan_en),
@@ -493,14 +492,9 @@ module tfb_top
     .write     (sram_write_enable),
     .address   (sram_address),
     .write_load(write_load[0]),
-    .write_lane(write_lane),
-    .lane_cells(cells[0*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
-    .port_data (port_data),
+    .lane_word (lane_words[0*32 +: 32]),
     .read_load (read_load),
-    .stage_load(stage_load),
-    .read_data (read_data[0*32 +: 32]),
-    .stage_0   (stage_0[0*32 +: 32]),
-    .stage_1   (stage_1[0*32 +: 32])
+    .read_data (read_data[0*32 +: 32])
   );
 
   tfb_sram_port u_sram_1 (
@@ -510,14 +504,9 @@ module tfb_top
     .write     (sram_write_enable),
     .address   (sram_address),
     .write_load(write_load[1]),
-    .write_lane(write_lane),
-    .lane_cells(cells[1*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
-    .port_data (port_data),
+    .lane_word (lane_words[1*32 +: 32]),
     .read_load (read_load),
-    .stage_load(stage_load),
-    .read_data (read_data[1*32 +: 32]),
-    .stage_0   (stage_0[1*32 +: 32]),
-    .stage_1   (stage_1[1*32 +: 32])
+    .read_data (read_data[1*32 +: 32])
   );
 
   tfb_sram_port u_sram_2 (
@@ -527,14 +516,9 @@ module tfb_top
     .write     (sram_write_enable),
     .address   (sram_address),
     .write_load(write_load[2]),
-    .write_lane(write_lane),
-    .lane_cells(cells[2*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
-    .port_data (port_data),
+    .lane_word (lane_words[2*32 +: 32]),
     .read_load (read_load),
-    .stage_load(stage_load),
-    .read_data (read_data[2*32 +: 32]),
-    .stage_0   (stage_0[2*32 +: 32]),
-    .stage_1   (stage_1[2*32 +: 32])
+    .read_data (read_data[2*32 +: 32])
   );
 
   tfb_sram_port u_sram_3 (
@@ -544,14 +528,9 @@ module tfb_top
     .write     (sram_write_enable),
     .address   (sram_address),
     .write_load(write_load[3]),
-    .write_lane(write_lane),
-    .lane_cells(cells[3*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
-    .port_data (port_data),
+    .lane_word (lane_words[3*32 +: 32]),
     .read_load (read_load),
-    .stage_load(stage_load),
-    .read_data (read_data[3*32 +: 32]),
-    .stage_0   (stage_0[3*32 +: 32]),
-    .stage_1   (stage_1[3*32 +: 32])
+    .read_data (read_data[3*32 +: 32])
   );
 
   tfb_sram_port u_sram_4 (
@@ -561,14 +540,9 @@ module tfb_top
     .write     (sram_write_enable),
     .address   (sram_address),
     .write_load(write_load[4]),
-    .write_lane(write_lane),
-    .lane_cells(cells[4*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
-    .port_data (port_data),
+    .lane_word (lane_words[4*32 +: 32]),
     .read_load (read_load),
-    .stage_load(stage_load),
-    .read_data (read_data[4*32 +: 32]),
-    .stage_0   (stage_0[4*32 +: 32]),
-    .stage_1   (stage_1[4*32 +: 32])
+    .read_data (read_data[4*32 +: 32])
   );
 
   tfb_sram_port u_sram_5 (
@@ -578,14 +552,9 @@ module tfb_top
     .write     (sram_write_enable),
     .address   (sram_address),
     .write_load(write_load[5]),
-    .write_lane(write_lane),
-    .lane_cells(cells[5*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
-    .port_data (port_data),
+    .lane_word (lane_words[5*32 +: 32]),
     .read_load (read_load),
-    .stage_load(stage_load),
-    .read_data (read_data[5*32 +: 32]),
-    .stage_0   (stage_0[5*32 +: 32]),
-    .stage_1   (stage_1[5*32 +: 32])
+    .read_data (read_data[5*32 +: 32])
   );
 
   tfb_sram_port u_sram_6 (
@@ -595,14 +564,9 @@ module tfb_top
     .write     (sram_write_enable),
     .address   (sram_address),
     .write_load(write_load[6]),
-    .write_lane(write_lane),
-    .lane_cells(cells[6*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
-    .port_data (port_data),
+    .lane_word (lane_words[6*32 +: 32]),
     .read_load (read_load),
-    .stage_load(stage_load),
-    .read_data (read_data[6*32 +: 32]),
-    .stage_0   (stage_0[6*32 +: 32]),
-    .stage_1   (stage_1[6*32 +: 32])
+    .read_data (read_data[6*32 +: 32])
   );
 
   tfb_sram_port u_sram_7 (
@@ -612,19 +576,9 @@ module tfb_top
     .write     (sram_write_enable),
     .address   (sram_address),
     .write_load(write_load[7]),
-    .write_lane(write_lane),
-    .lane_cells(cells[7*SRAM_LANE_BITS +: SRAM_LANE_BITS]),
-    .port_data (port_data),
+    .lane_word (lane_words[7*32 +: 32]),
     .read_load (read_load),
-    .stage_load(stage_load),
-    .read_data (read_data[7*32 +: 32]),
-    .stage_0   (stage_0[7*32 +: 32]),
-    .stage_1   (stage_1[7*32 +: 32])
+    .read_data (read_data[7*32 +: 32])
   );
-
-  // Played crossing: row 2 from the read registers, rows 0 and 1 from staging
-  for (genvar m = 0; m < SRAMS; m++) begin : g_play
-    assign play_cells[m*SRAM_LANE_BITS +: SRAM_LANE_BITS] = {read_data[m*32 +: 32], stage_1[m*32 +: 32], stage_0[m*32 +: 32]};
-  end
 
 endmodule
