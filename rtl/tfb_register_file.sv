@@ -1,6 +1,6 @@
 // Register file behind the register port.
 // An access is decoded and checked in the clock of access_valid. Plain registers
-// answer in the next clock, SRAM_DATA after the capture unit's sram_done, and a
+// answer two clocks later, SRAM_DATA after the capture unit's sram_done, and a
 // refused access changes nothing. Configuration registers sit on clock gates that
 // open only for their own writes.
 module tfb_register_file
@@ -334,8 +334,17 @@ module tfb_register_file
   end
 
   // Read data
+  // The shadow map's read mux spans the crossbar, so its output is registered
+  // and plain accesses answer one clock later, from the held value.
   logic [10:0] status;
   logic [31:0] read_value;
+  logic [6:0]  map_read_held;
+  logic        read_stage;
+  logic        read_stage_error;
+
+  always_ff @(posedge clk) begin
+    map_read_held <= map_read_value;
+  end
 
   assign status = {
     |parity_flags,
@@ -369,7 +378,7 @@ module tfb_register_file
       ADDR_SRAM_ADDR: read_value[11:0] = sram_address;
       default: begin
         if (select_slot_map) begin
-          read_value[6:0] = map_read_value;
+          read_value[6:0] = map_read_held;
         end
       end
     endcase
@@ -378,18 +387,22 @@ module tfb_register_file
   // Response
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_stage <= 1'b0;
+      read_stage_error <= 1'b0;
       access_done <= 1'b0;
       access_error <= 1'b0;
     end else begin
-      access_done <= (access_valid & ~(accepted & select_sram_data)) | sram_done;
-      access_error <= access_valid & refused;
+      read_stage <= access_valid & ~(accepted & select_sram_data);
+      read_stage_error <= access_valid & refused;
+      access_done <= read_stage | sram_done;
+      access_error <= read_stage & read_stage_error;
     end
   end
 
   // Read data goes out only with access_done, so it needs no reset. A write
   // returns zero.
   always_ff @(posedge clk) begin
-    if (access_valid || sram_done) begin
+    if (read_stage || sram_done) begin
       access_read_data <= access_write ? '0 : sram_done ? sram_read_data : read_value;
     end
   end
