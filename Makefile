@@ -30,3 +30,11 @@ check-scripts:
 	@! PENDING=/dev/null bash scripts/check_route.sh tfb_top tests/cases/route_drc_markers.rpt > /dev/null
 	@! bash scripts/check_route.sh tfb_top tests/cases/route_drc_unreadable.rpt > /dev/null
 	@echo "check_route.sh fails on both bad reports"
+
+# Floorplan and scan targets on the placed DEF
+FLOORPLAN_DEF ?= $(LEVEL_DIR)/place.def
+FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_FLOW_LEF) $(wildcard $(PARTITION_VIEWS)/$(PARTITION).lef)
+.PHONY: check-floorplan
+check-floorplan: views
+	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_LEFS="$(FLOORPLAN_LEFS)" \
+	    openroad -no_splash -exit scripts/check_floorplan.tcl

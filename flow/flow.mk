@@ -62,7 +62,7 @@ endef
 define save_stage
 cp $(RESULTS)/$(2).odb $(LEVEL_DIR)/$(1).odb; \
 cp $(RESULTS)/$(2).sdc $(LEVEL_DIR)/$(1).sdc 2>/dev/null || true; \
-STAGE_ODB=$(LEVEL_DIR)/$(1).odb STAGE_DEF=$(LEVEL_DIR)/$(1).def \
+STAGE_ODB=$(LEVEL_DIR)/$(1).odb STAGE_DEF=$(LEVEL_DIR)/$(1).def STAGE_VERILOG=$(LEVEL_DIR)/$(1).v \
     $(PNR_SCRIPT) $(FLOW_SCRIPTS)/save_def.tcl > $(LEVEL_DIR)/$(1).def.log 2>&1 \
     || { tail $(LEVEL_DIR)/$(1).def.log; exit 1; }
 endef

@@ -37,3 +37,27 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[timing.macro_pin]]
 name = ["u_sram_*.u_sram.u_macro/addr0[*]", "u_sram_*.u_sram.u_macro/wmask0[*]", "u_sram_*.u_sram.u_macro/addr1[*]"]
 reason = "the SRAM view's 0.04 ns input slew limit is below what any sky130_fd_sc_hd cell drives"
+
+# Lanes and links keep their functional budgets in shift mode.
+[[timing.port]]
+name = "lane_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "link_*"
+modes = ["shift"]
+output_ns = [0.0, 3.7]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+# Scan, clock and reset ports, and the other ports in shift mode: the tester's share of a shift cycle,
+# as the constraints derive it
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
