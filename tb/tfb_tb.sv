@@ -89,10 +89,29 @@ module tfb_tb;
   longint cycle = 0;
   tfb_reference reference;
 
+  int error_kinds [string];
+  string error_first [string];
+
+  // Errors are grouped by the text before the first number, and each group prints its first few.
   function automatic void fail(string message);
+    string kind;
+    int cut;
     errors++;
     if (errors == 1) first_error = message;
-    if (errors <= 20) $display("ERROR %0t ns cycle %0d: %s", $time, cycle, message);
+    cut = message.len();
+    for (int i = 0; i < message.len(); i++) begin
+      if (message[i] >= "0" && message[i] <= "9") begin
+        cut = i;
+        break;
+      end
+    end
+    kind = message.substr(0, cut - 1);
+    if (!error_kinds.exists(kind)) begin
+      error_kinds[kind] = 0;
+      error_first[kind] = message;
+    end
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 5 || verbose) $display("ERROR %0t ns cycle %0d: %s", $time, cycle, message);
   endfunction
 
   task automatic finish_run();
@@ -100,6 +119,7 @@ module tfb_tb;
       $display("BENCH PASS");
     end else begin
       $display("errors: %0d", errors);
+      foreach (error_kinds[kind]) $display("  %0d x %s", error_kinds[kind], error_first[kind]);
       $display("BENCH FAIL %s", first_error);
     end
     $finish;
@@ -866,12 +886,13 @@ module tfb_tb;
   longint transfers = 0;
 
   task automatic reg_access(input logic write, input logic [11:0] addr, input logic [31:0] data,
-                            output logic [31:0] rdata, output logic error, output logic acked);
+                            output logic [31:0] rdata, output logic error, output logic acked,
+                            input logic at_once = 1'b0);
     int waited;
     acked = 1'b0;
     rdata = '0;
     error = 1'b0;
-    @(negedge sc_clk);
+    if (!at_once) @(negedge sc_clk);
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = addr;
@@ -1414,6 +1435,8 @@ module tfb_tb;
     playback_first_load = at_edge + PLAYBACK_START_DELAY;
     playback_stopping = 1'b0;
     playback_on = 1'b1;
+    if (verbose) $display("fast_playback sampled at %0d, first played load at %0d or later", at_edge,
+                          playback_first_load);
     fast_pulse(1, at_edge);
   endtask
 
@@ -1476,32 +1499,47 @@ module tfb_tb;
     reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
     check_capture(trigger_start, post, start_request, trigger_start, first_captured);
 
-    // Playback over the captured slots, with the marker regenerated
+    // Playback over the captured slots around the marker row, started at each
+    // phase of the strobe against fast_playback
     begin
       logic [31:0] marker_row;
       int length;
       int first_slot;
+      int marker_slot;
+      longint load;
       reg_read(ADDR_MARKER_ROW, marker_row);
       if (verbose) $display("MARKER_ROW %03h", marker_row);
-      first_slot = 10;
-      length = 30;
+      if (marker_row[8] !== 1'b1) fail("no marker row recorded by capture");
+      marker_slot = marker_row[8] ? int'(marker_row[7:0]) : -1;
+      first_slot = marker_slot >= 4 ? marker_slot - 4 : 0;
+      length = 0;
+      while (length < 12 && played_known((first_slot + length) % CAPTURE_SLOTS)) length++;
+      if (length < 8) fail($sformatf("only %0d captured slots from slot %0d", length, first_slot));
       reg_write_check(ADDR_PLAYBACK_START, first_slot);
       reg_write_check(ADDR_PLAYBACK_LENGTH, length);
-      played_before = played_frames;
-      start_playback_fast(cycle + 5, first_slot, length, marker_row[8] ? int'(marker_row[7:0]) : -1);
-      traffic(6);
-      status_check(ST_PLAYBACK_RUNNING, 1'b1, "playback running");
+      for (int phase = 0; phase < 3; phase++) begin
+        played_before = played_frames;
+        load = frame_start - SOURCE_TO_FRAME + 3 * 12;
+        start_playback_fast(load - PLAYBACK_START_DELAY - phase, first_slot, length, marker_slot);
+        traffic(6);
+        status_check(ST_PLAYBACK_RUNNING, 1'b1, "playback running");
 
-      // Requests refused while playback runs
-      reg_access(1'b0, ADDR_SRAM_DATA, '0, rdata, error, acked);
-      if (!error) fail("SRAM_DATA read during playback not refused");
-      reg_read_check(ADDR_SRAM_ADDR, 32'd0 | reference.sram_addr, 32'hFFF);
-      command(CMD_CAPTURE_START, 1'b1);
-      fast_pulse(0, cycle + 3);
-      traffic(length + 4);
-      status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after fast_capture in playback");
-      stop_playback_command();
-      if (played_frames - played_before < length) fail($sformatf("only %0d frames played", played_frames - played_before));
+        // Requests refused while playback runs
+        if (phase == 0) begin
+          reg_access(1'b0, ADDR_SRAM_DATA, '0, rdata, error, acked);
+          if (!error) fail("SRAM_DATA read during playback not refused");
+          reg_read_check(ADDR_SRAM_ADDR, 32'd0 | reference.sram_addr, 32'hFFF);
+          command(CMD_CAPTURE_START, 1'b1);
+          fast_pulse(0, cycle + 3);
+          traffic(length + 4);
+          status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after fast_capture in playback");
+        end
+        traffic(length + 2);
+        stop_playback_command();
+        if (played_frames - played_before < length) begin
+          fail($sformatf("only %0d frames played", played_frames - played_before));
+        end
+      end
     end
 
     // fast_playback while capture runs untriggered: capture stops, playback starts
@@ -1579,7 +1617,7 @@ module tfb_tb;
     while (!(main_domain ? rst_n : sc_rst_n)) @(posedge sc_clk);
 
     // Access in the first sc_clk cycle after the reset ends
-    reg_access(1'b0, ADDR_SRAM_ADDR, '0, address, error, acked);
+    reg_access(1'b0, ADDR_SRAM_ADDR, '0, address, error, acked, 1'b1);
     if (!acked) fail("no acknowledge for the first access after reset");
     if (!main_domain && error) fail("first access after sc_rst_n refused");
     if (main_domain) begin
@@ -1650,7 +1688,7 @@ module tfb_tb;
         end
       join
       while (!sc_rst_n) @(posedge sc_clk);
-      reg_access(1'b0, ADDR_CAPTURE_POST, '0, rdata, error, acked);
+      reg_access(1'b0, ADDR_CAPTURE_POST, '0, rdata, error, acked, 1'b1);
       if (!acked) fail("no acknowledge for the first access after both resets");
       while (acked && error) reg_access(1'b0, ADDR_CAPTURE_POST, '0, rdata, error, acked);
       if (rdata !== 32'd85) fail($sformatf("CAPTURE_POST %0d after both resets, expected 85", rdata));
