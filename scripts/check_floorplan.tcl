@@ -412,7 +412,7 @@ proc next_steps {net} {
             lappend steps [list flop [[$inst findITerm Q] getNet]]
         } elseif {[$master getType] eq "BLOCK" && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
             lappend steps [list block [[$inst findITerm "scan_out\[$index\]"] getNet]]
-        } elseif {[regexp {__(buf|inv|clkbuf|dlygate)} [$master getName]]} {
+        } elseif {[regexp {__(buf|inv|clkbuf|clkinv|dlygate)} [$master getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
                     lappend steps [list buffer [$output getNet]]

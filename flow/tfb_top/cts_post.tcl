@@ -24,6 +24,29 @@ proc distance {iterm net} {
     return [expr {abs([$box xCenter] - [$driver xCenter]) + abs([$box yCenter] - [$driver yCenter])}]
 }
 
+# Insertion delay of a partition's own tree: its Liberty's max_clock_tree_path on clk (rise), at the
+# slew that the pin sees
+proc partition_insertion {liberty slew} {
+    set handle [open $liberty]
+    set text [read $handle]
+    close $handle
+    set table {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}
+    if {![regexp {pin\("?clk"?\)\s*\{(.*?)\n    \}} $text -> clock_pin]
+        || ![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $clock_pin -> template values]
+        || ![regexp [string map [list TEMPLATE $template] $table] $text -> slews]} {
+        error "no clock tree path on clk in $liberty"
+    }
+    set slews [split $slews ,]
+    set values [split $values ,]
+    for {set index 1} {$index < [llength $slews] - 1} {incr index} {
+        if {$slew <= [lindex $slews $index]} break
+    }
+    set low [lindex $slews [expr {$index - 1}]]
+    set high [lindex $slews $index]
+    set fraction [expr {($slew - $low) / ($high - $low)}]
+    return [expr {[lindex $values [expr {$index - 1}]] * (1 - $fraction) + [lindex $values $index] * $fraction}]
+}
+
 # Registers that an SRAM exchanges data with, through at most one buffer
 proc data_registers {inst} {
     set found {}
@@ -98,7 +121,9 @@ foreach held $::held_clock_pins {
     if {[[$inst getMaster] getName] eq "tfb_lane_partition"} {
         # The tree net that arrives closest to, and not after, the partition's own insertion delay
         # ahead of the top's registers
-        set target [expr {$register_arrival - $::env(PARTITION_CLOCK_LATENCY)}]
+        set insertion [partition_insertion $::env(PARTITION_SLOW_LIB) 0.15]
+        set target [expr {$register_arrival - $insertion}]
+        puts [format "clock: partition insertion %.3f ns, target arrival %.3f ns" $insertion $target]
         set best_cost {}
         foreach net $tree_nets arrival $arrivals {
             if {$arrival > $target} {

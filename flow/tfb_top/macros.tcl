@@ -70,7 +70,7 @@ puts "partitions: $partition_width x $partition_height um, channels $channel um"
 # the end toward the middle channel:
 #   north row  west of channel R90    east of channel MXR90
 #   south row  west of channel MYR90  east of channel R270
-set logic_column_width 220.0
+set logic_column_width 400.0
 set pin_channel_width 80.0
 set pair_gap 30.0
 set orientations {{R90 MXR90} {MYR90 R270}}

@@ -98,9 +98,11 @@ puts [format "placement regions: %.3f mm2, cells %.3f mm2, utilization %.1f%%" \
     [expr {100.0 * $cell_area / $region_area}]]
 
 # Crossbar bit slices
-# Slice b holds bit b of every byte selector: the slice registers and the logic cone that feeds
-# only them. The slices stack north to south against the east side of the logic column, each
-# sized for the target utilization.
+# Slice b holds bit b of every byte selector, bit b of all 96 source register cells and of the
+# capture lane words, and the logic cones that feed only these. The slices stack north to south
+# against the east side of the logic column, each sized for the target utilization. A cell bit then
+# crosses the column once, from its partition pin to its source flop, and fans out to its 36
+# selector inputs inside one slice.
 proc fan_in_cone {inst limit} {
     set cone {}
     set pending [list $inst]
@@ -133,6 +135,25 @@ proc fan_in_cone {inst limit} {
     return $cone
 }
 
+proc cell_area {cells} {
+    set area 0.0
+    foreach cell $cells {
+        set master [$cell getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    return $area
+}
+
+proc fence {name x0 y0 x1 y1 cells} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach cell $cells {
+        $group addInst $cell
+    }
+}
+
 set slice_pattern [expr {[info exists ::env(CROSSBAR_SLICE_PATTERN)] ? $::env(CROSSBAR_SLICE_PATTERN) : ""}]
 set members [dict create]
 if {$slice_pattern ne ""} {
@@ -141,6 +162,12 @@ if {$slice_pattern ne ""} {
         if {[[$inst getMaster] isSequential] && [regexp $slice_pattern $name -> bit]} {
             dict lappend members $bit $inst
         }
+    }
+}
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regexp {^u_source_register\.(cells|lane_words)\[(\d+)\]} $name -> kind bit]} {
+        dict lappend members [expr {$bit % 8}] $inst
     }
 }
 if {[dict size $members] != 8} {
@@ -163,25 +190,16 @@ if {[dict size $members] != 8} {
     set slice_height [expr {($slice_top - [$core yMin]) / 8}]
     for {set bit 0} {$bit < 8} {incr bit} {
         set cells {}
-        set area 0.0
         dict for {name slice} $owner {
             if {$slice eq $bit} {
-                set cell [$block findInst $name]
-                lappend cells $cell
-                set master [$cell getMaster]
-                set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+                lappend cells [$block findInst $name]
             }
         }
-        set width [expr {min($column_width - 20 * $units, round($area / $target_utilization / $slice_height))}]
+        set area [cell_area $cells]
+        set width [expr {min($column_width - 60 * $units, round($area / $target_utilization / $slice_height))}]
         set y1 [expr {$slice_top - $bit * $slice_height}]
-        set region [odb::dbRegion_create $block crossbar_slice_$bit]
-        $region setRegionType EXCLUSIVE
-        odb::dbBox_create $region [expr {$field_left - 4 * $units - $width}] [expr {$y1 - $slice_height}] \
-            [expr {$field_left - 4 * $units}] $y1
-        set group [odb::dbGroup_create $region crossbar_slice_$bit]
-        foreach cell $cells {
-            $group addInst $cell
-        }
+        fence crossbar_slice_$bit [expr {$field_left - $keep_out - $width}] [expr {$y1 - $slice_height}] \
+            [expr {$field_left - $keep_out}] $y1 $cells
         puts [format "crossbar slice %d: %d cells, %.0f um2, %.1f um wide" $bit [llength $cells] \
             [expr {$area / $units / $units}] [expr {double($width) / $units}]]
     }
