@@ -6,7 +6,8 @@
 // write-data registers at the macros load at L+1, L+2 and L+3, so the SRAMs write at L+2, L+3 and
 // L+4, and the slot advances at L+3. Playback uses the same three address loads to fetch the
 // crossing that the source register takes at L+6. A register-port access waits until no row is in
-// flight, and its read data is in the read register three clocks after issue.
+// flight, its read data is in the read register three clocks after issue, and it is passed on
+// to the register file one clock later.
 // Fast commands and their register-port twins are resolved here by the same rules.
 module tfb_capture
   import tfb_pkg::*;
@@ -77,10 +78,11 @@ module tfb_capture
   logic       port_busy;
   logic [8:0] port_row;
   logic [2:0] port_select;
+  logic       port_read;
   logic       port_write;
   logic       port_filled;
 
-  assign port_busy = sram_request || port_pending || port_issued || port_sampled;
+  assign port_busy = sram_request || port_pending || port_issued || port_sampled || port_read;
 
   // Commands
   logic capture_trigger;
@@ -263,13 +265,15 @@ module tfb_capture
       port_issued <= 1'b0;
       port_sampled <= 1'b0;
       port_filled <= 1'b0;
+      port_read <= 1'b0;
       sram_done <= 1'b0;
     end else begin
       port_pending <= sram_request || (port_pending && !port_issue);
       port_filled <= (port_filled || port_fill) && !port_issue;
       port_issued <= port_issue;
       port_sampled <= port_issued;
-      sram_done <= port_sampled;
+      port_read <= port_sampled;
+      sram_done <= port_read;
     end
   end
 
@@ -281,6 +285,12 @@ module tfb_capture
     end
   end
 
-  assign sram_read_data = read_data[port_select*32 +: 32];
+  // The read registers lie across the SRAM field, so the selected word is held
+  // here for a clock before it goes on to the register file.
+  always_ff @(posedge clk) begin
+    if (port_read) begin
+      sram_read_data <= read_data[port_select*32 +: 32];
+    end
+  end
 
 endmodule

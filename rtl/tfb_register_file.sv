@@ -1,6 +1,6 @@
 // Register file behind the register port.
 // An access is decoded and checked in the clock of access_valid. Plain registers
-// answer two clocks later, SRAM_DATA after the capture unit's sram_done, and a
+// answer three clocks later, SRAM_DATA after the capture unit's sram_done, and a
 // refused access changes nothing. Configuration registers sit on clock gates that
 // open only for their own writes.
 module tfb_register_file
@@ -167,8 +167,14 @@ module tfb_register_file
 
   // The request fields stay held until the port acknowledges, so these pass straight through.
   assign marker_row_value = access_write_data[8:0];
-  assign map_index = access_address[6:0];
-  assign map_value = access_write_data[6:0];
+  // The slot map lies in the logic column, away from the register port, so its
+  // index and write value are registered, beside map_write.
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      map_index <= access_address[6:0];
+      map_value <= access_write_data[6:0];
+    end
+  end
   assign sram_write = access_write;
   assign sram_write_data = access_write_data;
 
@@ -334,13 +340,15 @@ module tfb_register_file
   end
 
   // Read data
-  // The shadow map's read mux spans the crossbar, so its output is registered
-  // and plain accesses answer one clock later, from the held value.
+  // The shadow map's read mux spans the crossbar, so its index and its output
+  // are registered and plain accesses answer two clocks later, from the held value.
   logic [10:0] status;
   logic [31:0] read_value;
   logic [6:0]  map_read_held;
   logic        read_stage;
   logic        read_stage_error;
+  logic        read_ready;
+  logic        read_ready_error;
 
   always_ff @(posedge clk) begin
     map_read_held <= map_read_value;
@@ -389,20 +397,24 @@ module tfb_register_file
     if (!rst_n) begin
       read_stage <= 1'b0;
       read_stage_error <= 1'b0;
+      read_ready <= 1'b0;
+      read_ready_error <= 1'b0;
       access_done <= 1'b0;
       access_error <= 1'b0;
     end else begin
       read_stage <= access_valid & ~(accepted & select_sram_data);
       read_stage_error <= access_valid & refused;
-      access_done <= read_stage | sram_done;
-      access_error <= read_stage & read_stage_error;
+      read_ready <= read_stage;
+      read_ready_error <= read_stage_error;
+      access_done <= read_ready | sram_done;
+      access_error <= read_ready & read_ready_error;
     end
   end
 
   // Read data goes out only with access_done, so it needs no reset. A write
   // returns zero.
   always_ff @(posedge clk) begin
-    if (read_stage || sram_done) begin
+    if (read_ready || sram_done) begin
       access_read_data <= access_write ? '0 : sram_done ? sram_read_data : read_value;
     end
   end
