@@ -64,8 +64,9 @@ set field_left [lindex $srams 0 0]
 set field_right [lindex $srams end 2]
 set north_bottom [$core yMax]
 set south_top [$core yMin]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 foreach box $srams {
-    if {[lindex $box 3] == [$core yMax]} {
+    if {[lindex $box 1] > $middle} {
         set north_bottom [expr {min($north_bottom, [lindex $box 1])}]
     } else {
         set south_top [expr {max($south_top, [lindex $box 3])}]
