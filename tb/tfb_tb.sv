@@ -193,8 +193,8 @@ module tfb_tb;
   function automatic logic stream_marker(int lane, longint crossing);
     logic marker;
     marker = is_marker_crossing(crossing);
-    if (fault.exists(fault_key(lane, crossing)) && (fault[fault_key(lane, crossing)] & FAULT_MARKER) != 0) begin
-      marker = !marker;
+    if (fault.exists(fault_key(lane, crossing))) begin
+      if ((fault[fault_key(lane, crossing)] & FAULT_MARKER) != 0) marker = !marker;
     end
     return marker;
   endfunction
@@ -1342,7 +1342,7 @@ module tfb_tb;
   endfunction
 
   task automatic check_capture(longint trigger_start, int post, longint earliest, longint latest_start,
-                               output longint first_captured);
+                               output longint first_captured, input int marker_before = -1);
     logic [31:0] values [$];
     logic [31:0] oldest;
     logic [31:0] marker_row;
@@ -1354,18 +1354,33 @@ module tfb_tb;
     int expected_marker;
     logic wrapped;
 
-    // Row 0 of SRAM 0 names the first captured crossing
+    // Row 0 of SRAM 0 names the first captured crossing, or one 170 loads later after a wrap
     sram_read_rows(0, 0, 1, values);
     first_captured = -1;
-    for (start = earliest; start <= latest_start; start++) begin
-      if (source_cells.exists(start) && source_cells[start][31:0] == values[0]) begin
-        first_captured = start;
-        break;
+    for (start = earliest; start <= latest_start + 3 * 2 * CAPTURE_SLOTS; start++) begin
+      // Nested so that no entry is read, and created, for an edge without a load
+      if (source_cells.exists(start)) begin
+        if (source_cells[start][31:0] == values[0]) begin
+          first_captured = start;
+          break;
+        end
       end
     end
     if (first_captured < 0) begin
-      fail($sformatf("row 0 of SRAM 0 (%08h) holds no crossing loaded while capture started", values[0]));
+      fail($sformatf("row 0 of SRAM 0 (%08h) holds no crossing loaded while capture ran", values[0]));
       return;
+    end
+    forever begin
+      int back;
+      longint earlier;
+      back = 0;
+      earlier = first_captured;
+      while (back < CAPTURE_SLOTS && earlier > earliest) begin
+        earlier--;
+        if (source_cells.exists(earlier)) back++;
+      end
+      if (back < CAPTURE_SLOTS) break;
+      first_captured = earlier;
     end
     for (start = first_captured; loads.size() < 2000 && start < first_captured + 6000; start++) begin
       if (source_cells.exists(start)) loads.push_back(start);
@@ -1385,7 +1400,7 @@ module tfb_tb;
     wrapped = last_index >= CAPTURE_SLOTS;
 
     // Image of what capture wrote, and the marker row it recorded
-    expected_marker = -1;
+    expected_marker = marker_before;
     for (int i = 0; i <= last_index && i < loads.size(); i++) begin
       slot = i % CAPTURE_SLOTS;
       for (int n = 0; n < LANE_COUNT; n++) begin
@@ -1425,6 +1440,20 @@ module tfb_tb;
         end
       end
     end
+
+    // Capture stops after the last post-trigger crossing, so the next load is not written
+    if (!wrapped) begin
+      longint next_load;
+      next_load = loads[last_index] + 1;
+      while (!source_cells.exists(next_load) && next_load < loads[last_index] + 12) next_load++;
+      if (source_cells.exists(next_load)) begin
+        slot = (last_index + 1) % CAPTURE_SLOTS;
+        sram_read_rows(0, 3 * slot, 1, values);
+        if (values[0] === source_cells[next_load][31:0]) begin
+          fail($sformatf("capture wrote the crossing after its last post-trigger crossing into slot %0d", slot));
+        end
+      end
+    end
   endtask
 
   task automatic start_playback_fast(longint at_edge, int start_slot, int slots, int marker_slot);
@@ -1450,18 +1479,121 @@ module tfb_tb;
     playback_stopping = 1'b0;
   endtask
 
-  task automatic test_capture();
+  // Capture with a trigger, returning the trigger load
+  task automatic capture_around_trigger(int post, int untriggered, output longint trigger_start,
+                                        output longint start_request);
     longint trigger_edge;
+    reg_write_check(ADDR_CAPTURE_POST, post);
+    start_request = cycle;
+    command(CMD_CAPTURE_START);
+    traffic(untriggered);
+    trigger_edge = cycle + 4;
+    fast_pulse(0, trigger_edge);
+    clocks(20);
+    trigger_start = load_after(trigger_edge + SOURCE_TO_FRAME);
+  endtask
+
+  task automatic test_capture();
     longint trigger_start;
     longint start_request;
     longint first_captured;
     longint played_before;
     logic [31:0] rdata;
+    logic [31:0] marker_row;
+    int length;
+    int first_slot;
+    int marker_slot;
+    longint load;
+    randomize_lanes($urandom_range(1, 24), $urandom_range(0, LANE_COUNT - 1));
+    random_start();
+    align_lanes();
+    traffic(4);
+
+    // Capture around fast_capture, with a marker crossing in the window
+    capture_around_trigger(20, 24, trigger_start, start_request);
+    status_check(ST_CAPTURE_TRIGGERED, 1'b1, "capture triggered");
+    traffic(26);
+    status_check(ST_CAPTURE_RUNNING, 1'b0, "capture running after its count");
+    status_check(ST_CAPTURE_DONE, 1'b1, "capture done");
+    check_capture(trigger_start, 20, start_request, trigger_start, first_captured);
+
+    // Playback around the marker row, started at each strobe phase against fast_playback
+    reg_read(ADDR_MARKER_ROW, marker_row);
+    if (verbose) $display("MARKER_ROW %03h", marker_row);
+    if (marker_row[8] !== 1'b1) fail("no marker row recorded by capture");
+    marker_slot = marker_row[8] ? int'(marker_row[7:0]) : -1;
+    first_slot = marker_slot >= 4 ? marker_slot - 4 : 0;
+    length = 0;
+    while (length < 12 && played_known((first_slot + length) % CAPTURE_SLOTS)) length++;
+    if (length < 8) fail($sformatf("only %0d captured slots from slot %0d", length, first_slot));
+    reg_write_check(ADDR_PLAYBACK_START, first_slot);
+    reg_write_check(ADDR_PLAYBACK_LENGTH, length);
+    for (int phase = 0; phase < 3; phase++) begin
+      played_before = played_frames;
+      load = frame_start - SOURCE_TO_FRAME + 3 * 12;
+      start_playback_fast(load - PLAYBACK_START_DELAY - phase, first_slot, length, marker_slot);
+      traffic(2 * length + 4);
+      status_check(ST_PLAYBACK_RUNNING, 1'b1, "playback running");
+      stop_playback_command();
+      status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback after the stop command");
+      if (played_frames - played_before < 2 * length) begin
+        fail($sformatf("only %0d frames played", played_frames - played_before));
+      end
+    end
+
+    // The port writes MARKER_ROW for a stream it loaded itself
+    reg_write_check(ADDR_MARKER_ROW, {23'd0, 1'b1, 8'd77});
+    reg_read_check(ADDR_MARKER_ROW, {23'd0, 1'b1, 8'd77});
+
+    // Marker row overwritten by a later crossing: markers are left out of the
+    // stream until capture has wrapped past the recorded slot
+    begin
+      longint marker;
+      longint limit;
+      for (int slot = 0; slot < CAPTURE_SLOTS; slot++) begin
+        for (int n = 0; n < LANE_COUNT; n++) row_known[n / 3][3 * slot + n % 3] = 1'b0;
+      end
+      marker = ORBIT * (floor_div(newest_crossing(), ORBIT) + 2);
+      for (longint crossing = marker + ORBIT; crossing < marker + 7 * ORBIT; crossing += ORBIT) begin
+        for (int n = 0; n < LANE_COUNT; n++) fault[fault_key(n, crossing)] = FAULT_MARKER;
+      end
+      reg_write_check(ADDR_CAPTURE_POST, 169);
+      start_request = cycle;
+      command(CMD_CAPTURE_START);
+      limit = end_edge(latest_lane, marker + 4);
+      while (cycle < limit) @(posedge clk);
+      limit = cycle + 3;
+      fast_pulse(0, limit);
+      clocks(20);
+      trigger_start = load_after(limit + SOURCE_TO_FRAME);
+      traffic(180);
+      status_check(ST_CAPTURE_DONE, 1'b1, "capture done after wrapping");
+      check_capture(trigger_start, 169, start_request, trigger_start, first_captured, 77);
+      reg_read(ADDR_MARKER_ROW, marker_row);
+      if (marker_row[8] !== 1'b0) fail($sformatf("MARKER_ROW %03h still valid after its slot was overwritten", marker_row));
+      marker_slot = int'(marker_row[7:0]);
+    end
+
+    // Playback over the overwritten marker slot regenerates no marker
+    first_slot = marker_slot >= 2 ? marker_slot - 2 : 0;
+    reg_write_check(ADDR_PLAYBACK_START, first_slot);
+    reg_write_check(ADDR_PLAYBACK_LENGTH, 5);
+    start_playback_fast(frame_start - SOURCE_TO_FRAME + 3 * 12 - PLAYBACK_START_DELAY - 1, first_slot, 5, -1);
+    traffic(20);
+    stop_playback_command();
+    print_latency();
+  endtask
+
+  // Commands that meet on the SRAMs
+  task automatic test_sram_rules();
+    longint trigger_start;
+    longint start_request;
+    logic [31:0] rdata;
     logic [31:0] values [$];
     logic [31:0] oldest;
+    logic [11:0] address;
     logic error;
     logic acked;
-    int post;
     randomize_lanes($urandom_range(1, 24), $urandom_range(0, LANE_COUNT - 1));
     random_start();
     align_lanes();
@@ -1474,114 +1606,77 @@ module tfb_tb;
     reg_read_check(ADDR_SRAM_ADDR, {20'd0, 3'd3, 9'd0});
     sram_read_rows(2, 510, 2, values);
     if (values[0] !== 32'hA5A5_0510 || values[1] !== 32'h5A5A_0511) fail("SRAM rows 510 and 511 read back wrong");
+    reg_write_check(ADDR_SRAM_ADDR, {20'd0, 3'd7, 9'd511});
+    reg_write_check(ADDR_SRAM_DATA, 32'h0000_7511);
+    reg_read_check(ADDR_SRAM_ADDR, 32'd0);
 
-    // Capture around fast_capture, with a marker crossing after the trigger
-    post = 20;
-    reg_write_check(ADDR_CAPTURE_POST, post);
-    start_request = cycle;
-    command(CMD_CAPTURE_START);
-    status_check(ST_CAPTURE_RUNNING, 1'b1, "capture running");
-    traffic(20);
-    trigger_edge = cycle + 4;
-    fork
-      fast_pulse(0, trigger_edge);
-    join
-    clocks(20);
-    trigger_start = load_after(trigger_edge + SOURCE_TO_FRAME);
-
-    // fast_playback from the trigger until capture stops is refused
+    // fast_playback from the trigger until capture stops is refused, and so is the
+    // register playback start; SRAM access is refused while capture runs
+    reg_write_check(ADDR_SRAM_ADDR, 32'h123);
+    capture_around_trigger(169, 6, trigger_start, start_request);
     fast_pulse(1, cycle + 3);
-    traffic(post + 6);
-    status_check(ST_CAPTURE_RUNNING, 1'b0, "capture running after its count");
-    status_check(ST_CAPTURE_DONE, 1'b1, "capture done");
-    status_check(ST_PLAYBACK_REFUSED, 1'b1, "playback refused");
-    status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback running");
+    traffic(4);
+    status_check(ST_PLAYBACK_REFUSED, 1'b1, "playback refused after the trigger");
+    status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback after fast_playback past the trigger");
     reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
-    check_capture(trigger_start, post, start_request, trigger_start, first_captured);
-
-    // Playback over the captured slots around the marker row, started at each
-    // phase of the strobe against fast_playback
-    begin
-      logic [31:0] marker_row;
-      int length;
-      int first_slot;
-      int marker_slot;
-      longint load;
-      reg_read(ADDR_MARKER_ROW, marker_row);
-      if (verbose) $display("MARKER_ROW %03h", marker_row);
-      if (marker_row[8] !== 1'b1) fail("no marker row recorded by capture");
-      marker_slot = marker_row[8] ? int'(marker_row[7:0]) : -1;
-      first_slot = marker_slot >= 4 ? marker_slot - 4 : 0;
-      length = 0;
-      while (length < 12 && played_known((first_slot + length) % CAPTURE_SLOTS)) length++;
-      if (length < 8) fail($sformatf("only %0d captured slots from slot %0d", length, first_slot));
-      reg_write_check(ADDR_PLAYBACK_START, first_slot);
-      reg_write_check(ADDR_PLAYBACK_LENGTH, length);
-      for (int phase = 0; phase < 3; phase++) begin
-        played_before = played_frames;
-        load = frame_start - SOURCE_TO_FRAME + 3 * 12;
-        start_playback_fast(load - PLAYBACK_START_DELAY - phase, first_slot, length, marker_slot);
-        traffic(6);
-        status_check(ST_PLAYBACK_RUNNING, 1'b1, "playback running");
-
-        // Requests refused while playback runs
-        if (phase == 0) begin
-          reg_access(1'b0, ADDR_SRAM_DATA, '0, rdata, error, acked);
-          if (!error) fail("SRAM_DATA read during playback not refused");
-          reg_read_check(ADDR_SRAM_ADDR, 32'd0 | reference.sram_addr, 32'hFFF);
-          command(CMD_CAPTURE_START, 1'b1);
-          fast_pulse(0, cycle + 3);
-          traffic(length + 4);
-          status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after fast_capture in playback");
-        end
-        traffic(length + 2);
-        stop_playback_command();
-        if (played_frames - played_before < length) begin
-          fail($sformatf("only %0d frames played", played_frames - played_before));
-        end
-      end
-    end
+    reg_access(1'b1, ADDR_SRAM_DATA, 32'hDEAD_0001, rdata, error, acked);
+    if (!error) fail("SRAM_DATA write during capture not refused");
+    reg_read_check(ADDR_SRAM_ADDR, 32'h123);
+    command(CMD_PLAYBACK_START, 1'b1);
+    status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback after the register start past the trigger");
+    status_check(ST_CAPTURE_RUNNING, 1'b1, "capture after the refused playback start");
+    command(CMD_CAPTURE_STOP);
+    status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after the stop command");
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
 
     // fast_playback while capture runs untriggered: capture stops, playback starts
-    command(CMD_CAPTURE_START);
-    traffic(10);
     for (int slot = 0; slot < CAPTURE_SLOTS; slot++) begin
       for (int n = 0; n < LANE_COUNT; n++) row_known[n / 3][3 * slot + n % 3] = 1'b0;
     end
-    start_playback_fast(cycle + 5, 10, 30, -1);
+    reg_write_check(ADDR_PLAYBACK_START, 0);
+    reg_write_check(ADDR_PLAYBACK_LENGTH, 4);
+    command(CMD_CAPTURE_START);
+    traffic(10);
+    start_playback_fast(cycle + 5, 0, 4, -1);
     traffic(8);
     status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after fast_playback");
     status_check(ST_PLAYBACK_RUNNING, 1'b1, "playback after fast_playback");
-    reg_access(1'b1, ADDR_SRAM_DATA, 32'h1234_5678, rdata, error, acked);
-    if (!error) fail("SRAM_DATA write during playback not refused");
+    status_check(ST_PLAYBACK_REFUSED, 1'b0, "playback refused after fast_playback");
+
+    // While playback runs: SRAM access and capture start refused, fast_capture ignored
+    reg_access(1'b0, ADDR_SRAM_DATA, '0, rdata, error, acked);
+    if (!error) fail("SRAM_DATA read during playback not refused");
+    reg_read_check(ADDR_SRAM_ADDR, 32'h123);
+    command(CMD_CAPTURE_START, 1'b1);
+    fast_pulse(0, cycle + 3);
+    traffic(4);
+    status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after fast_capture in playback");
+    status_check(ST_PLAYBACK_RUNNING, 1'b1, "playback after fast_capture");
     stop_playback_command();
 
     // Both fast commands in one clock while capture runs
     reg_write_check(ADDR_CAPTURE_POST, 150);
     command(CMD_CAPTURE_START);
     traffic(6);
-    reg_access(1'b0, ADDR_SRAM_DATA, '0, rdata, error, acked);
-    if (!error) fail("SRAM_DATA read during capture not refused");
     fast_pulse(3, cycle + 3);
-    traffic(10);
+    traffic(6);
     status_check(ST_CAPTURE_TRIGGERED, 1'b1, "capture triggered by the joint command");
     status_check(ST_PLAYBACK_REFUSED, 1'b1, "playback refused by the joint command");
     status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback after the joint command");
-    status_check(ST_CAPTURE_RUNNING, 1'b1, "capture running after the joint command");
-    command(CMD_PLAYBACK_START, 1'b1);
-    command(CMD_CAPTURE_STOP);
-    status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after the stop command");
 
-    // Marker row written by the port and overwritten by capture
-    reg_write_check(ADDR_CAPTURE_POST, 3);
-    reg_write_check(ADDR_MARKER_ROW, {23'd0, 1'b1, 8'd1});
-
-    command(CMD_CAPTURE_START);
-    traffic(3);
-    fast_pulse(0, cycle + 3);
-    traffic(10);
-    reg_read(ADDR_MARKER_ROW, rdata);
-    if (rdata[8] !== 1'b0 && !(rdata[7:0] != 8'd1)) fail("MARKER_ROW valid bit kept after slot 1 was overwritten");
+    // A realign stops capture and sets CAPTURE_OLDEST, and refuses starts while it runs
+    begin
+      longint marker;
+      fast_realign_clean(marker);
+      traffic(12);
+      status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after fast_realign");
+      status_check(ST_CAPTURE_DONE, 1'b1, "capture done after fast_realign");
+      command(CMD_CAPTURE_START, 1'b1);
+      wait_aligned(3 * 3 * ORBIT + 200, "realign during capture");
+    end
+    reg_read(ADDR_CAPTURE_OLDEST, oldest);
+    if (oldest[8] !== 1'b0 || oldest[7:0] !== 8'd0) fail($sformatf("CAPTURE_OLDEST %03h after a short capture", oldest));
+    traffic(8);
     print_latency();
   endtask
 
@@ -1814,6 +1909,7 @@ module tfb_tb;
       "realign": test_realign();
       "remap": test_remap();
       "capture": test_capture();
+      "sram_rules": test_sram_rules();
       "sc_reset": test_sc_reset();
       "main_reset": test_main_reset();
       "both_reset": test_both_reset();
