@@ -47,43 +47,40 @@ proc partition_insertion {liberty slew} {
     return [expr {[lindex $values [expr {$index - 1}]] * (1 - $fraction) + [lindex $values $index] * $fraction}]
 }
 
-# Registers that an SRAM exchanges data with, through at most one buffer
-proc data_registers {inst} {
-    set found {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        set pin [[$iterm getMTerm] getName]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![regexp {^(din0|dout0|addr0|csb0|web0)} $pin]} {
-            continue
+# A tree net is free-running when only buffers and inverters lie between it and the clock port's
+# net. Nets behind a clock gate are never used, so a held pin keeps an ungated clock.
+proc free_running {net root} {
+    for {set level 0} {$level < 64} {incr level} {
+        if {$net eq $root} {
+            return 1
         }
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {$neighbour eq $inst} {
-                continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {![regexp {__(clkbuf|clkinv|buf|inv)_} [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set net NULL
+        foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+                set net [$input getNet]
             }
-            if {[is_flop $neighbour]} {
-                lappend found $neighbour
-            } elseif {[llength [$neighbour getITerms]] <= 6 && [[$neighbour getMaster] getType] eq "CORE"} {
-                foreach far [$neighbour getITerms] {
-                    set far_net [$far getNet]
-                    if {$far_net eq "NULL" || $far_net eq $net || [$far_net getSigType] ne "SIGNAL"} {
-                        continue
-                    }
-                    foreach last [$far_net getITerms] {
-                        if {[is_flop [$last getInst]]} {
-                            lappend found [$last getInst]
-                        }
-                    }
-                }
-            }
+        }
+        if {$net eq "NULL"} {
+            return 0
         }
     }
-    return [lsort -unique $found]
+    return 0
 }
 
 # Clock tree nets and the arrival at their drivers
+set root [$block findNet [lindex $::held_clock_pins 0 2]]
 set tree_nets {}
 set arrivals {}
+set free_nets {}
+set free_arrivals {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
@@ -91,6 +88,10 @@ foreach net [$block getNets] {
     }
     lappend tree_nets $net
     lappend arrivals [rise_arrival $driver]
+    if {[free_running $net $root]} {
+        lappend free_nets $net
+        lappend free_arrivals [lindex $arrivals end]
+    }
 }
 
 # Mean arrival at the top's own registers on the main clock
@@ -125,7 +126,7 @@ foreach held $::held_clock_pins {
         set target [expr {$register_arrival - $insertion}]
         puts [format "clock: partition insertion %.3f ns, target arrival %.3f ns" $insertion $target]
         set best_cost {}
-        foreach net $tree_nets arrival $arrivals {
+        foreach net $free_nets arrival $free_arrivals {
             if {$arrival > $target} {
                 continue
             }
@@ -136,19 +137,19 @@ foreach held $::held_clock_pins {
             }
         }
     } else {
-        # The leaf net that clocks most of the SRAM's own data registers
-        set votes [dict create]
-        foreach register [data_registers $inst] {
-            set clock_net [[$register findITerm CLK] getNet]
-            if {$clock_net ne "NULL"} {
-                dict incr votes [$clock_net getName]
+        # The free-running leaf net within 300 um of the pin whose driver arrives closest to the
+        # registers' mean, so that the SRAM stays level with the registers it exchanges data with
+        # (most of those sit behind clock gates and cannot lend their own leaf)
+        set best_cost {}
+        foreach net $free_nets arrival $free_arrivals {
+            set gap [expr {[distance $iterm $net] / $units}]
+            if {![string match *leaf* [$net getName]] || $gap > 300} {
+                continue
             }
-        }
-        set most 0
-        dict for {name votes_for} $votes {
-            if {$votes_for > $most} {
-                set most $votes_for
-                set choice [$block findNet $name]
+            set cost [expr {abs($register_arrival - 0.1 - $arrival) + $gap * 1e-4}]
+            if {$best_cost eq "" || $cost < $best_cost} {
+                set best_cost $cost
+                set choice $net
             }
         }
     }
