@@ -33,7 +33,7 @@ module tfb_register_file
   output logic                  map_write,
   output logic [6:0]            map_index,
   output logic [6:0]            map_value,
-  input  logic [6:0]            map_read_value,
+  input  logic [6:0]            map_read_value,        // registered in the slot map, one clock after map_index
   output logic                  sram_request,
   output logic                  sram_write,
   output logic [2:0]            sram_select,
@@ -340,19 +340,15 @@ module tfb_register_file
   end
 
   // Read data
-  // The shadow map's read mux spans the crossbar, so its index and its output
-  // are registered and plain accesses answer two clocks later, from the held value.
+  // The slot map registers its index and its read word, so plain accesses
+  // answer two clocks after access_valid.
   logic [10:0] status;
   logic [31:0] read_value;
-  logic [6:0]  map_read_held;
   logic        read_stage;
   logic        read_stage_error;
   logic        read_ready;
   logic        read_ready_error;
 
-  always_ff @(posedge clk) begin
-    map_read_held <= map_read_value;
-  end
 
   assign status = {
     |parity_flags,
@@ -386,7 +382,7 @@ module tfb_register_file
       ADDR_SRAM_ADDR: read_value[11:0] = sram_address;
       default: begin
         if (select_slot_map) begin
-          read_value[6:0] = map_read_held;
+          read_value[6:0] = map_read_value;
         end
       end
     endcase

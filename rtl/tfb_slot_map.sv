@@ -41,7 +41,11 @@ module tfb_slot_map
     assign shadow[entry] = value;
   end
 
-  assign map_read_value = (map_index < CELL_INDEX_BITS'(SLOT_MAP_ENTRIES)) ? shadow[map_index] : '0;
+  // The read word is registered here, beside the map, so that the register file
+  // sees a register across the logic column.
+  always_ff @(posedge clk) begin
+    map_read_value <= (map_index < CELL_INDEX_BITS'(SLOT_MAP_ENTRIES)) ? shadow[map_index] : '0;
+  end
 
   // Commit
   logic commit;
