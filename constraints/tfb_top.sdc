@@ -76,8 +76,11 @@ set_output_delay {*}$slow -max 50.0 $register_outputs
 set_output_delay {*}$slow -min 0.0 $register_outputs
 
 # Scan ports
-# Chains 0 to 22 run on clk and chain 23 on sc_clk. The tester gets 4.0 ns, as the top does at
-# the partition ports, which is small against the 40 ns shift period.
+# Chains 0 to 22 run on clk and chain 23 on sc_clk. In shift the tester gets 4.0 ns, as the top
+# does at the partition ports, which is small against the 40 ns shift period. In function the scan
+# pins only hold their chip-level value while scan_en is 0, so they get 1.0 ns: a partition's chain
+# runs from a north pin to the south partition, and 4.0 ns at both ends leaves nothing for that wire.
+set scan_budget [expr {$shift ? 4.0 : 1.0}]
 set main_scan_in {}
 set main_scan_out {}
 for {set chain 0} {$chain < 23} {incr chain} {
@@ -85,14 +88,14 @@ for {set chain 0} {$chain < 23} {incr chain} {
     lappend main_scan_out "scan_out\[$chain\]"
 }
 set main_test [get_ports [concat $main_scan_in scan_en test_mode]]
-set_input_delay {*}$main -max 4.0 $main_test
+set_input_delay {*}$main -max $scan_budget $main_test
 set_input_delay {*}$main -min 0.0 $main_test
-set_input_delay {*}$slow -max 4.0 [get_ports {scan_in[23]}]
+set_input_delay {*}$slow -max $scan_budget [get_ports {scan_in[23]}]
 set_input_delay {*}$slow -min 0.0 [get_ports {scan_in[23]}]
 
-set_output_delay {*}$main -max 4.0 [get_ports $main_scan_out]
+set_output_delay {*}$main -max $scan_budget [get_ports $main_scan_out]
 set_output_delay {*}$main -min 0.0 [get_ports $main_scan_out]
-set_output_delay {*}$slow -max 4.0 [get_ports {scan_out[23]}]
+set_output_delay {*}$slow -max $scan_budget [get_ports {scan_out[23]}]
 set_output_delay {*}$slow -min 0.0 [get_ports {scan_out[23]}]
 
 # Asynchronous resets

@@ -53,6 +53,16 @@ output_ns = [0.0, 3.7]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
+# In function the scan pins only hold their value, and a partition's chain crosses the block from
+# the north edge, so they get 1.0 ns there; shift mode gives them 4.0 ns below.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
 # Scan, clock and reset ports, and the other ports in shift mode: the tester's share of a shift cycle,
 # as the constraints derive it
 [[timing.port]]
