@@ -56,7 +56,7 @@ export CROSSBAR_SLICE_PATTERN ?= u_crossbar.*g_slice\[([0-7])\]
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS ?= {clk 16 7} {sc_clk 23 1}
-export PRE_DETAIL_PLACE_TCL = $(HOOKS)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(HERE)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree
