@@ -49,7 +49,17 @@
     "seconds": 40,
     "instance": "dut.u_partition_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=deskew",
+      "+test=realign",
+      "+test=remap",
+      "+test=capture",
+      "+test=sram_rules",
+      "+test=sc_reset",
+      "+test=main_reset",
+      "+test=both_reset",
+      "+test=errors"
     ],
     "timescale": "1ns/1ps"
   },
