@@ -266,3 +266,55 @@ Scan
 ----
 
 Every flop is on a scan chain. Each partition has four chains (``scan_in[c]`` to ``scan_out[c]``). At the top, chain 4p+c of ``scan_in`` and ``scan_out`` is chain c of partition p, chains 16 to 22 are the top's ``clk`` chains and chain 23 holds the ``sc_clk`` domain. No chain ends on the first stage of a synchronizer.
+
+Size
+====
+
+``LANES`` is 6, the largest accepted value. The first synthesis gave 6,300 cells for a partition (2,839 flops and 60 clock gates) against a planned 16,500, and 34,000 cells for the top against a planned 34,000. Six lanes cannot bring the partition nearer its plan, so its planned size is corrected to 6,300 cells. A lane is about 1,050 cells: 12 comparators of 36 bits for the search, the 36-bit frame, 297 bits of deskew storage and the output register. The plan's 16,500 was an estimate made before these units were designed. The top came out at its plan although its crossbar has 36 selectors instead of 96, because the two slot maps (1,344 flops), the capture and playback registers and the register port make up the difference.
+
+Giving every crossbar bit slice its own copy of each selector's select register (1,764 flops), so that each copy drives only its own bit's multiplexer, took the top to about 41,000 cells. The locked limits allow twice each level's planned size.
+
+Floorplan
+=========
+
+The partition is 639.4 x 285.6 um. Its core is sized for 60% from the synthesized area, with every flop counted at the size of its scan twin. Lane pins are on its west edge in lane order and every other pin on its east edge, with ``cell_data`` grouped by bit within the byte, north to south, to meet the top's crossbar slices. It routes on met1 to met4, and its met4 power straps are its supply pins.
+
+The top is 3,016.6 x 1,574.88 um (1.92:1, 4.75 mm2). The height is set by the SRAM field: two rows of SRAMs on their side (683.1 um each) and a 193.2 um middle channel, 1,564 um of core. The SRAM height is exactly 99 times 6.9 um, so with the south row at 7.7 um and the north row ending at 1,567.1 um every SRAM top edge lies 0.8 um above a multiple of 6.9 um, where the SRAM pins route cleanly. From west to east the width holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - width (um)
+     - contents
+   * - partition column
+     - 639.4
+     - four partitions stacked in lane order from the south core edge, R0, with 38.08 um channels
+   * - logic column
+     - 400
+     - eight crossbar bit slices, the source register, the control at the north end
+   * - SRAM field
+     - 1,856.2
+     - four SRAMs (416.54 um each), two 80 um pin channels and a 30 um gap between the pairs
+   * - east strip
+     - 110
+     - link registers, framers and ``link_data`` port registers
+
+Slice b of the crossbar is a fenced region that holds bit b of every byte selector with its select copy, bit b of all 96 source register cells and of the capture lane words, and the logic that feeds only these. The slices stack north to south against the SRAM field. A cell bit therefore crosses the logic column once, from its partition pin to its source flop, and then fans out to its 36 selector inputs inside one slice. The slices are sized for 55%, and the column width follows from their area (about 35,000 um2 each).
+
+Each pair of SRAMs is mirrored so that the pin edges face their shared channel, and the turn puts clk0, csb0, web0 and the upper address bits at the end toward the middle channel: R90 and MXR90 in the north row, MYR90 and R270 in the south row. Top cells are confined to the logic column, the pin channels and the east strip by blockages. The middle channel and the gaps between the partitions carry only buffers. The top's utilization is taken over those regions (target 55%), and the whole-core figure is reported beside it.
+
+Power grid
+==========
+
+Both levels have met1 rails. The partition adds met4 straps, which are its supply pins. The top adds met4 vertical straps on a 27.14 um pitch and met5 horizontal straps, and joins the partitions from met5 onto their met4 straps. The SRAMs' only supply pins are full-length met4 strips at each end, which run parallel to met5 once the macros are turned. A pair of 3.0 um met5 straps (VSS and VDD) lies over the strips at each end of every SRAM row, and the regular 3.2 um met5 straps repeat in the gaps between those pairs. The grid is fed at the die edge, at both ends of every met4 and met5 strap, where the chip grid joins it. The static IR drop budget is 1.0% inside a partition and 2.0% at the top, each SRAM taken at 5 mW.
+
+Clock tree
+==========
+
+The partition builds its own tree from its ``clk`` pin. At the top, the SRAM and partition clock pins are held off the tree builder. Once the tree is built, each partition's clock pin is hung on the free-running tree net whose arrival comes closest to, and not after, the top's mean register arrival less the partition's own insertion delay (its Liberty's clock tree path), so that the partition's flops are clocked level with the top's. Each SRAM's clock pin is hung on the free-running leaf near its own data registers. The capture-late skew across a boundary (partition to source register, top to SRAM, logic column to link register) is budgeted at 0.4 ns at ss, which lets hold close at ff by balancing rather than by delay cells.
+
+Port budgets
+============
+
+The top's budgets are the specification's (lane inputs 3.3 ns, fast commands 4.2 ns, link outputs 3.7 ns, register port 50 ns on ``sc_clk``), counted from the mean clock arrival at the port registers. The partition's lanes keep 3.3 ns. Every other partition port faces a register at the top, so the period less uncertainty (8.07 ns) is split about in half and each side gets 4.0 ns. In shift mode the scan ports get 4.0 ns of the 40 ns period. In function the scan pins only hold their value, and a partition's chain crosses the top from the north edge, so they get 1.0 ns there.
