@@ -863,8 +863,8 @@ module tfb_tb;
 
   // Fast commands: pulse sampled at the given edge
   task automatic fast_pulse(int which, longint at_edge);
-    while (cycle < at_edge - 1) @(negedge clk);
     @(negedge clk);
+    while (cycle < at_edge - 1) @(negedge clk);
     case (which)
       0: fast_capture = 1'b1;
       1: fast_playback = 1'b1;
@@ -1616,15 +1616,15 @@ module tfb_tb;
     capture_around_trigger(169, 6, trigger_start, start_request);
     fast_pulse(1, cycle + 3);
     traffic(4);
+    command(CMD_PLAYBACK_START, 1'b1);
+    reg_access(1'b1, ADDR_SRAM_DATA, 32'hDEAD_0001, rdata, error, acked);
+    if (!error) fail("SRAM_DATA write during capture not refused");
+    status_check(ST_CAPTURE_RUNNING, 1'b1, "capture after the refused playback start");
     status_check(ST_PLAYBACK_REFUSED, 1'b1, "playback refused after the trigger");
     status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback after fast_playback past the trigger");
     reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
-    reg_access(1'b1, ADDR_SRAM_DATA, 32'hDEAD_0001, rdata, error, acked);
-    if (!error) fail("SRAM_DATA write during capture not refused");
     reg_read_check(ADDR_SRAM_ADDR, 32'h123);
-    command(CMD_PLAYBACK_START, 1'b1);
     status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback after the register start past the trigger");
-    status_check(ST_CAPTURE_RUNNING, 1'b1, "capture after the refused playback start");
     command(CMD_CAPTURE_STOP);
     status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after the stop command");
     reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
