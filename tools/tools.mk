@@ -63,6 +63,10 @@ SIM_SEED ?= 1
 SIM_RUN = $(SIM_EXE) sim --seed $(SIM_SEED)
 SIM_RUN_RANDOM_START = $(SIM_RUN) --two-state=random:$(SIM_SEED)
 SIM_VERILATE = $(SIM_EXE) verilate
+# $(1) file list, $(2) testbench top, $(3) plusargs
+define sim_command
+	$(SIM_EXE) sim -f $(1) --timescale 1ns/1ps --top $(2) --seed $(SIM_SEED) $(3)
+endef
 GATE_SIM_OPTIONS = -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
     $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
     $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
