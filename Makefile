@@ -18,8 +18,17 @@ TEST ?= workload
 ci:
 	bash scripts/ci.sh
 
+# Testbench in the simulator, from the kit's cell and SRAM models, the RTL and the bench
+SIM_LIST = $(BUILD_DIR)/sim/files.f
+BENCH_FILES = model/tfb_model.sv tb/tfb_register_checker.sv tb/tfb_tb.sv
 sim:
-	$(call sim_command,$(TEST))
+	mkdir -p $(dir $(SIM_LIST))
+	{ echo -DFUNCTIONAL; echo -DUNIT_DELAY=; \
+	  echo $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/verilog/primitives.v; \
+	  echo $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v; \
+	  echo $(PDK_DIR)/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v; \
+	  for file in $(RTL_SOURCES) $(BENCH_FILES); do echo $$file; done; } > $(SIM_LIST)
+	$(call sim_command,$(SIM_LIST),tfb_tb,+test=$(TEST) +period_ns=8.316)
 
 # Own checks against inputs that must fail
 .PHONY: check-scripts

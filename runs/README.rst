@@ -25,3 +25,30 @@ Every run that decided something has a record beside this page. Figures are from
      - 0
      - 0
      - 111,891
+   * - `T1 <t1_top_first_placement.rst>`_
+     - ``tfb_top``
+     - placement
+     - -2.407
+     - -94.0
+     - +0.301 (ideal clocks)
+     - not routed
+     - not routed
+     - 550,073
+   * - `T2 <t2_top_slices_and_repair.rst>`_
+     - ``tfb_top``
+     - clock tree
+     - -0.933 placed, +0.442 after the tree
+     - -3.3 placed, 0 after the tree
+     - +0.149
+     - not routed
+     - not routed
+     - 569,000
+   * - `T3 <t3_top_global_route.rst>`_
+     - ``tfb_top``
+     - global route, failed
+     - 
+     - 
+     - 
+     - 457,684 tracks
+     - not routed
+     - 
