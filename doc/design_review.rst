@@ -25,7 +25,7 @@ First review
      - After an odd number of transfers, a reset of one domain alone leaves the handshake toggles out of step, giving a phantom acknowledge or a repeated access.
      - high
      - Each reset reaches the other domain through a synchronizer and clears the handshake on both sides, a request pending at a main reset is answered with ``reg_error``, and each reset lasts at least three ``sc_clk`` periods.
-     - ``reset_main``, ``reset_sc``, ``reset_both``
+     - ``main_reset``, ``sc_reset``, ``both_reset``
    * - R3
      - The SRAMs' met4 supply strips run parallel to met5 once the macros are turned, so a regular grid cannot reach both nets.
      - high
@@ -98,7 +98,7 @@ Second review
      - A reset of one domain clears the other domain's toggle and last-seen flops asynchronously. Reset skew opens the compare for a moment, so the register file, not in reset, performs an access that nobody requested.
      - high
      - The other domain's reset is synchronized (assertion too) and acts as a synchronous clear that blocks the strobes. The toggle path has one flop more than that clear, and the holding registers have no reset.
-     - ``reset_main``, ``reset_sc``
+     - ``main_reset``, ``sc_reset``
    * - S2
      - A realign armed between two lanes' markers sees one lane's marker an orbit late and reports a deskew error although the lanes are good.
      - medium
@@ -113,9 +113,9 @@ Second review
      - The plan did not say which lanes' markers restart the counter, so one bad lane could misnumber every link.
      - medium
      - The counter restarts when more than half of the enabled lanes carry the marker. Any other mix only sets the agreement error.
-     - ``lane_errors``
+     - ``errors``
    * - S5
      - Capture and playback could both claim the SRAM port, with no outcome given.
      - medium
      - ``fast_playback`` is refused from the trigger until capture stops, and otherwise stops capture. ``fast_capture`` is ignored during playback, and wins if both come in one clock.
-     - ``capture``
+     - ``sram_rules`` (listed in signoff/pending: its realign case does not yet reach the block inside the realign)
