@@ -1664,15 +1664,18 @@ module tfb_tb;
     status_check(ST_PLAYBACK_REFUSED, 1'b1, "playback refused by the joint command");
     status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback after the joint command");
 
-    // A realign stops capture and sets CAPTURE_OLDEST, and refuses starts while it runs
+    // A realign stops capture and sets CAPTURE_OLDEST, and refuses starts while it runs.
+    // It is armed just after every lane's marker, so that it collects the next orbit's markers
+    // and stays open long enough for a register request to reach it.
     begin
       longint marker;
-      fast_realign_clean(marker);
-      traffic(12);
+      marker = next_marker_after(cycle + 30);
+      expect_realign(last_write(marker) + 30, marker + ORBIT + 2);
+      fast_pulse(2, last_write(marker) + 2);
+      command(CMD_CAPTURE_START, 1'b1);
       status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after fast_realign");
       status_check(ST_CAPTURE_DONE, 1'b1, "capture done after fast_realign");
-      command(CMD_CAPTURE_START, 1'b1);
-      wait_aligned(3 * 3 * ORBIT + 200, "realign during capture");
+      wait_aligned(3 * 4 * ORBIT + 200, "realign during capture");
     end
     reg_read(ADDR_CAPTURE_OLDEST, oldest);
     if (oldest[8] !== 1'b0 || oldest[7:0] !== 8'd0) fail($sformatf("CAPTURE_OLDEST %03h after a short capture", oldest));
