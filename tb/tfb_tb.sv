@@ -1588,9 +1588,13 @@ module tfb_tb;
   task automatic test_sram_rules();
     longint trigger_start;
     longint start_request;
+    longint trigger_edge;
+    longint realign_edge;
+    longint first_captured;
+    int post;
+    int captured_post;
     logic [31:0] rdata;
     logic [31:0] values [$];
-    logic [31:0] oldest;
     logic [11:0] address;
     logic error;
     logic acked;
@@ -1655,11 +1659,15 @@ module tfb_tb;
     stop_playback_command();
 
     // Both fast commands in one clock while capture runs
-    reg_write_check(ADDR_CAPTURE_POST, 150);
+    post = 150;
+    reg_write_check(ADDR_CAPTURE_POST, post);
+    start_request = cycle;
     command(CMD_CAPTURE_START);
     traffic(6);
-    fast_pulse(3, cycle + 3);
+    trigger_edge = cycle + 3;
+    fast_pulse(3, trigger_edge);
     traffic(6);
+    trigger_start = load_after(trigger_edge + SOURCE_TO_FRAME);
     status_check(ST_CAPTURE_TRIGGERED, 1'b1, "capture triggered by the joint command");
     status_check(ST_PLAYBACK_REFUSED, 1'b1, "playback refused by the joint command");
     status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback after the joint command");
@@ -1670,15 +1678,60 @@ module tfb_tb;
     begin
       longint marker;
       marker = next_marker_after(cycle + 30);
+      realign_edge = last_write(marker) + 2;
       expect_realign(last_write(marker) + 30, marker + ORBIT + 2);
-      fast_pulse(2, last_write(marker) + 2);
+      fast_pulse(2, realign_edge);
       command(CMD_CAPTURE_START, 1'b1);
       status_check(ST_CAPTURE_RUNNING, 1'b0, "capture after fast_realign");
       status_check(ST_CAPTURE_DONE, 1'b1, "capture done after fast_realign");
       wait_aligned(3 * 4 * ORBIT + 200, "realign during capture");
     end
-    reg_read(ADDR_CAPTURE_OLDEST, oldest);
-    if (oldest[8] !== 1'b0 || oldest[7:0] !== 8'd0) fail($sformatf("CAPTURE_OLDEST %03h after a short capture", oldest));
+
+    // The realign ends the capture as its count would: the last crossing written is the one
+    // loaded at the edge that samples fast_realign, since the realign runs from that edge on,
+    // unless the count ended first. CAPTURE_OLDEST then follows from the number of crossings
+    // written since the capture start, wrapped or not.
+    captured_post = 0;
+    for (longint start = trigger_start + 1; start <= realign_edge + SOURCE_TO_FRAME; start++) begin
+      if (source_cells.exists(start)) captured_post++;
+    end
+    if (captured_post > post) captured_post = post;
+    if (verbose) $display("capture stopped %0d crossings after the trigger at %0d, %s", captured_post, trigger_start,
+                          captured_post < post ? "by the realign" : "by its count");
+    check_capture(trigger_start, captured_post, start_request, trigger_start, first_captured);
+
+    // The crossing loaded after the edge that samples fast_realign is not written. The strobe keeps
+    // its phase until the realign collects, so that load comes three clocks after the last one written.
+    if (captured_post < post) begin
+      logic [767:0] cells;
+      logic [95:0] maybe_zero;
+      logic [95:0] unchecked;
+      int markers_low;
+      int markers_high;
+      int enabled_low;
+      int enabled_high;
+      longint crossing;
+      longint written;
+      longint next_start;
+      written = 0;
+      next_start = -1;
+      for (longint start = first_captured; start <= realign_edge + SOURCE_TO_FRAME; start++) begin
+        if (source_cells.exists(start)) begin
+          written++;
+          next_start = start + 3;
+        end
+      end
+      if (live_source(next_start, cells, maybe_zero, unchecked, markers_low, markers_high, enabled_low,
+                      enabled_high, crossing) && unchecked[3:0] == 4'h0 && maybe_zero[3:0] == 4'h0) begin
+        sram_read_rows(0, 3 * int'(written % CAPTURE_SLOTS), 1, values);
+        if (values[0] === cells[31:0]) begin
+          fail($sformatf("capture wrote the crossing loaded after fast_realign into slot %0d",
+                         written % CAPTURE_SLOTS));
+        end
+      end else begin
+        fail($sformatf("no crossing known for the load after fast_realign at %0d", next_start));
+      end
+    end
     traffic(8);
     print_latency();
   endtask
