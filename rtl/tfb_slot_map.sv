@@ -17,6 +17,8 @@ module tfb_slot_map
 
   // Shadow map
   // Each entry has its own clock gate, which replaces the write-enable mux on its seven flops.
+  // Every gate of the maps also opens during reset. A simulation that starts with reset already
+  // low sees no falling edge, so the reset value is taken at a clock.
   logic [CELL_INDEX_BITS-1:0] shadow [SLOT_MAP_ENTRIES];
 
   for (genvar entry = 0; entry < SLOT_MAP_ENTRIES; entry++) begin : g_shadow
@@ -25,7 +27,7 @@ module tfb_slot_map
 
     tfb_clock_gate u_gate (
       .clk        (clk),
-      .enable     (map_write && (map_index == CELL_INDEX_BITS'(entry))),
+      .enable     ((map_write && (map_index == CELL_INDEX_BITS'(entry))) || !rst_n),
       .test_enable(scan_en),
       .gated_clk  (gated_clk)
     );
@@ -64,7 +66,7 @@ module tfb_slot_map
   // Active map
   tfb_clock_gate u_active_gate (
     .clk        (clk),
-    .enable     (commit),
+    .enable     (commit || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (active_clk)
   );
