@@ -70,6 +70,14 @@ endef
 GATE_SIM_OPTIONS = -nospecify -DFUNCTIONAL -DUNIT_DELAY= \
     $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
     $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_SIM_MODEL = $(PDK_DIR)/libs.ref/sky130_sram_macros/verilog/$(SRAM_NAME).v
+
+# Four-state run of a file list, for the reset and scan checks
+# Every register starts unknown, so this run takes no two-state, -initreg or --x-initial option.
+# $(1) file list, $(2) testbench top, $(3) log
+define sim_four_state_command
+$(SIM_EXE) sim -f $(1) --timescale 1ns/1ps --top $(2) --seed $(SIM_SEED) > $(3) 2>&1
+endef
 
 # Equivalence
 # The reference is the RTL as read by synthesis; the checker refuses inputs in its own folder and
