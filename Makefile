@@ -47,3 +47,6 @@ FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_FLOW_LEF) $(wildcard $(PARTITION
 check-floorplan: views
 	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_LEFS="$(FLOORPLAN_LEFS)" \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# Own checks of the simulations and of the layout
+include $(wildcard scripts/*.mk)
