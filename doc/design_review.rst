@@ -118,4 +118,39 @@ Second review
      - Capture and playback could both claim the SRAM port, with no outcome given.
      - medium
      - ``fast_playback`` is refused from the trigger until capture stops, and otherwise stops capture. ``fast_capture`` is ignored during playback, and wins if both come in one clock.
-     - ``sram_rules`` (listed in signoff/pending: its realign case does not yet reach the block inside the realign)
+     - ``sram_rules``
+
+Changes after the first layout
+==============================
+
+These rows come from the top's placement and global routing (runs T2 to T4) and change the floorplan or the control pipelines. Each was worked through against the runs before it was adopted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - At 3,016.6 x 1,574.88 um the top does not route. About 830 wires cross the SRAM field through a 193 um channel, and the crossbar slices fill a 400 um column at 55%.
+     - high
+     - The outline grows to 3,634.0 x 1,816.96 um (2.0:1, 6.60 mm2) with a 434.7 um middle channel and a 977 um logic column. Every group of cells gets a region sized for 55% of its placed area, with routing channels between the slices.
+     - runs T3 and T4, ``make check-floorplan``
+   * - L2
+     - Each slice's select registers loaded from the slot map through a 3:1 multiplexer and wires across the whole column in one clock, -0.93 ns at placement.
+     - medium
+     - Each selector reads the map into an early select register a clock ahead, and the slices copy it. The commit moves one clock earlier in the crossing, so it still falls between word 2 and the next word 0.
+     - ``remap``, ``latency``, ``workload``
+   * - L3
+     - The synchronized main reset reached the framers at the east end and the partitions at the west edge in one clock, -3.7 ns of recovery at placement.
+     - medium
+     - The framers and the partitions take it from registers of their own, one clock later. Nothing they hold is read in that clock, and in test mode the pin drives them as before.
+     - ``main_reset``, ``both_reset``, ``make check-four-state``
+   * - L4
+     - The slot map's read word gathered all 672 shadow bits in one place, which kept the map from being placed beside the selects that it feeds.
+     - low
+     - Each link's entry is read into a register beside it, and the link is chosen a clock later. Slot-map reads answer one clock later, far inside the port's bound.
+     - ``remap``

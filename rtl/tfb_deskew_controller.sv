@@ -16,6 +16,7 @@ module tfb_deskew_controller
   output logic                  deskew_set,
   output logic                  crossing_strobe,
   output logic                  source_load,
+  output logic                  source_load_next,
   output logic                  crossing_valid,
   output logic                  crossing_first,
   output logic                  aligned,
@@ -164,5 +165,8 @@ module tfb_deskew_controller
   end
 
   assign crossing_valid = valid_delay[2];
+
+  // The crossbar reads its selects one clock ahead of the source register load.
+  assign source_load_next = strobe_delay;
 
 endmodule

@@ -1,6 +1,6 @@
 // Register file behind the register port.
 // An access is decoded and checked in the clock of access_valid. Plain registers
-// answer three clocks later, SRAM_DATA after the capture unit's sram_done, and a
+// answer four clocks later, SRAM_DATA after the capture unit's sram_done, and a
 // refused access changes nothing. Configuration registers sit on clock gates that
 // open only for their own writes.
 module tfb_register_file
@@ -33,7 +33,7 @@ module tfb_register_file
   output logic                  map_write,
   output logic [6:0]            map_index,
   output logic [6:0]            map_value,
-  input  logic [6:0]            map_read_value,        // registered in the slot map, one clock after map_index
+  input  logic [6:0]            map_read_value,        // registered in the slot map, two clocks after map_index
   output logic                  sram_request,
   output logic                  sram_write,
   output logic [2:0]            sram_select,
@@ -340,12 +340,14 @@ module tfb_register_file
   end
 
   // Read data
-  // The slot map registers its index and its read word, so plain accesses
-  // answer two clocks after access_valid.
+  // The slot map registers its index, each link's entry and its read word, so the
+  // read value is taken three clocks after access_valid.
   logic [10:0] status;
   logic [31:0] read_value;
   logic        read_stage;
   logic        read_stage_error;
+  logic        read_link_stage;
+  logic        read_link_stage_error;
   logic        read_ready;
   logic        read_ready_error;
 
@@ -393,6 +395,8 @@ module tfb_register_file
     if (!rst_n) begin
       read_stage <= 1'b0;
       read_stage_error <= 1'b0;
+      read_link_stage <= 1'b0;
+      read_link_stage_error <= 1'b0;
       read_ready <= 1'b0;
       read_ready_error <= 1'b0;
       access_done <= 1'b0;
@@ -400,8 +404,10 @@ module tfb_register_file
     end else begin
       read_stage <= access_valid & ~(accepted & select_sram_data);
       read_stage_error <= access_valid & refused;
-      read_ready <= read_stage;
-      read_ready_error <= read_stage_error;
+      read_link_stage <= read_stage;
+      read_link_stage_error <= read_stage_error;
+      read_ready <= read_link_stage;
+      read_ready_error <= read_link_stage_error;
       access_done <= read_ready | sram_done;
       access_error <= read_ready & read_ready_error;
     end

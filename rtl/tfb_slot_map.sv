@@ -43,10 +43,30 @@ module tfb_slot_map
     assign shadow[entry] = value;
   end
 
-  // The read word is registered here, beside the map, so that the register file
-  // sees a register across the logic column.
+  // Read word
+  // Each link's entries are read into a register beside them, and the link is chosen a clock
+  // later, so that only seven bits a link travel to the read word. The index is held for the
+  // whole access.
+  localparam int ENTRY_BITS = $clog2(SLOTS);
+  localparam int LINK_BITS = CELL_INDEX_BITS - ENTRY_BITS;
+
+  logic [CELL_INDEX_BITS-1:0] link_read [LINKS];
+  logic [LINK_BITS-1:0]       read_link;
+
+  assign read_link = map_index[CELL_INDEX_BITS-1:ENTRY_BITS];
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_link_read
+    logic [CELL_INDEX_BITS-1:0] value;
+
+    always_ff @(posedge clk) begin
+      value <= shadow[link * SLOTS + int'(map_index[ENTRY_BITS-1:0])];
+    end
+
+    assign link_read[link] = value;
+  end
+
   always_ff @(posedge clk) begin
-    map_read_value <= (map_index < CELL_INDEX_BITS'(SLOT_MAP_ENTRIES)) ? shadow[map_index] : '0;
+    map_read_value <= (read_link < LINK_BITS'(LINKS)) ? link_read[read_link] : '0;
   end
 
   // Commit

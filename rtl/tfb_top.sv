@@ -50,6 +50,29 @@ module tfb_top
     .rst_out_n(control_rst_n)
   );
 
+  // Reset copies for the framers and the partitions
+  // The framers at the east end and the partitions at the west edge take the main reset from
+  // registers of their own, one clock later, so that its release crosses the die through a
+  // register and reaches them on short nets. Nothing they hold is read in that clock.
+  logic framer_rst_q;
+  logic partition_rst_q;
+  logic framer_rst_n;
+  logic partition_rst_n;
+
+  always_ff @(posedge clk or negedge main_rst_n) begin
+    if (!main_rst_n) begin
+      framer_rst_q <= 1'b0;
+      partition_rst_q <= 1'b0;
+    end else begin
+      framer_rst_q <= 1'b1;
+      partition_rst_q <= 1'b1;
+    end
+  end
+
+  // Scan takes these resets straight from the pin, as it takes the synchronized ones.
+  assign framer_rst_n = test_mode ? rst_n : framer_rst_q;
+  assign partition_rst_n = test_mode ? rst_n : partition_rst_q;
+
   // Fast command input registers
   logic fast_capture_q;
   logic fast_playback_q;
@@ -81,7 +104,7 @@ module tfb_top
 
   tfb_lane_partition u_partition_0 (
     .clk            (clk),
-    .rst_n          (main_rst_n),
+    .rst_n          (partition_rst_n),
     .lane_data      (lane_data[0*PARTITION_LANE_BITS +: PARTITION_LANE_BITS]),
     .cell_data      (partition_cells[0*PARTITION_CELL_BITS +: PARTITION_CELL_BITS]),
     .cell_marker    (partition_markers[0*LANES +: LANES]),
@@ -101,7 +124,7 @@ module tfb_top
 
   tfb_lane_partition u_partition_1 (
     .clk            (clk),
-    .rst_n          (main_rst_n),
+    .rst_n          (partition_rst_n),
     .lane_data      (lane_data[1*PARTITION_LANE_BITS +: PARTITION_LANE_BITS]),
     .cell_data      (partition_cells[1*PARTITION_CELL_BITS +: PARTITION_CELL_BITS]),
     .cell_marker    (partition_markers[1*LANES +: LANES]),
@@ -121,7 +144,7 @@ module tfb_top
 
   tfb_lane_partition u_partition_2 (
     .clk            (clk),
-    .rst_n          (main_rst_n),
+    .rst_n          (partition_rst_n),
     .lane_data      (lane_data[2*PARTITION_LANE_BITS +: PARTITION_LANE_BITS]),
     .cell_data      (partition_cells[2*PARTITION_CELL_BITS +: PARTITION_CELL_BITS]),
     .cell_marker    (partition_markers[2*LANES +: LANES]),
@@ -141,7 +164,7 @@ module tfb_top
 
   tfb_lane_partition u_partition_3 (
     .clk            (clk),
-    .rst_n          (main_rst_n),
+    .rst_n          (partition_rst_n),
     .lane_data      (lane_data[3*PARTITION_LANE_BITS +: PARTITION_LANE_BITS]),
     .cell_data      (partition_cells[3*PARTITION_CELL_BITS +: PARTITION_CELL_BITS]),
     .cell_marker    (partition_markers[3*LANES +: LANES]),
@@ -303,26 +326,28 @@ module tfb_top
 
   // Deskew controller
   logic source_load;
+  logic source_load_next;
   logic crossing_valid;
   logic crossing_first;
 
   tfb_deskew_controller u_deskew_controller (
-    .clk            (clk),
-    .rst_n          (main_rst_n),
-    .lane_enable    (lane_enable),
-    .lane_locked    (lane_locked),
-    .marker_seen    (marker_seen),
-    .realign_request(fast_realign_q || realign_command),
-    .deskew_arm     (deskew_arm),
-    .deskew_set     (deskew_set),
-    .crossing_strobe(crossing_strobe),
-    .source_load    (source_load),
-    .crossing_valid (crossing_valid),
-    .crossing_first (crossing_first),
-    .aligned        (aligned),
-    .realigning     (realigning),
-    .deskew_error   (deskew_error),
-    .spread         (spread)
+    .clk             (clk),
+    .rst_n           (main_rst_n),
+    .lane_enable     (lane_enable),
+    .lane_locked     (lane_locked),
+    .marker_seen     (marker_seen),
+    .realign_request (fast_realign_q || realign_command),
+    .deskew_arm      (deskew_arm),
+    .deskew_set      (deskew_set),
+    .crossing_strobe (crossing_strobe),
+    .source_load     (source_load),
+    .source_load_next(source_load_next),
+    .crossing_valid  (crossing_valid),
+    .crossing_first  (crossing_first),
+    .aligned         (aligned),
+    .realigning      (realigning),
+    .deskew_error    (deskew_error),
+    .spread          (spread)
   );
 
   // Source register, lane words and playback staging
@@ -384,15 +409,16 @@ module tfb_top
   );
 
   tfb_crossbar u_crossbar (
-    .clk          (clk),
-    .rst_n        (main_rst_n),
-    .source_load  (source_load),
-    .cells        (cells),
-    .active_map   (active_map),
-    .commit_window(commit_window),
-    .link_words   (link_words),
-    .word_first   (word_first),
-    .word_last    (word_last)
+    .clk             (clk),
+    .rst_n           (main_rst_n),
+    .source_load     (source_load),
+    .source_load_next(source_load_next),
+    .cells           (cells),
+    .active_map      (active_map),
+    .commit_window   (commit_window),
+    .link_words      (link_words),
+    .word_first      (word_first),
+    .word_last       (word_last)
   );
 
   // Framers
@@ -401,7 +427,7 @@ module tfb_top
       .LINK(link)
     ) u_framer (
       .clk         (clk),
-      .rst_n       (main_rst_n),
+      .rst_n       (framer_rst_n),
       .word_in     (link_words[link*LINK_WORD_BITS +: LINK_WORD_BITS]),
       .word_first  (word_first),
       .word_last   (word_last),
