@@ -39,6 +39,10 @@ check-scripts:
 	@! PENDING=/dev/null bash scripts/check_route.sh tfb_top tests/cases/route_drc_markers.rpt > /dev/null
 	@! bash scripts/check_route.sh tfb_top tests/cases/route_drc_unreadable.rpt > /dev/null
 	@echo "check_route.sh fails on both bad reports"
+	@! $(MAKE) --no-print-directory LEVEL=tfb_lane_partition check-floorplan \
+	    FLOORPLAN_DEF=tests/cases/floorplan_bad_partition.def > $(BUILD_DIR)/check_floorplan_bad.log 2>&1
+	@grep -q "check_floorplan: 5 miss(es)" $(BUILD_DIR)/check_floorplan_bad.log
+	@echo "check_floorplan.tcl fails on the bad partition"
 
 # Floorplan and scan targets on the placed DEF
 FLOORPLAN_DEF ?= $(LEVEL_DIR)/place.def
