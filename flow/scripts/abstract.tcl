@@ -25,7 +25,10 @@ set_clock_latency -source 0 [all_clocks]
 # Parasitics
 source $::env(ABSTRACT_SETRC)
 if {$stage in {route final}} {
+    # Timing sees the extracted wires once they are read back from SPEF.
     extract_parasitics -ext_model_file $::env(ABSTRACT_RCX)
+    write_spef $::env(ABSTRACT_DIR)/$::env(ABSTRACT_CORNER).spef
+    read_spef $::env(ABSTRACT_DIR)/$::env(ABSTRACT_CORNER).spef
 } else {
     estimate_parasitics -placement
 }
