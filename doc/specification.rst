@@ -138,6 +138,8 @@ A frame is 18 bytes in three 48-bit words. Byte 0 is the header, bytes 1 to 16 c
 
 The slot map has 96 entries of 7 bits, one per slot of each link. An entry holds the cell index (0 to 95) that fills the slot. A value from 96 to 127 leaves the slot empty (``8'h00``). A selector resolves each slot once per crossing, in the clock that sends it, so the block needs 36 selectors instead of 96, and each source bit drives 36 selector inputs instead of 96.
 
+Each selector reads the active map into an early select register two clocks before its byte register loads. The select register of each bit slice copies it one clock later, so the wires from the slot map out to the eight slices have a whole clock (run T2 had them at -0.93 ns with the map read and the wires in one clock).
+
 The register port writes a shadow map. A commit copies the whole shadow map into the active map between two crossings, so a frame never mixes two maps. The commit is taken at the next crossing boundary, at most five clocks after the commit command, and ``STATUS.commit_pending`` reads 1 until then. The reset value of entry s of link l, in both maps, is 16l+s, so after reset each cell appears once.
 
 Framer
@@ -227,7 +229,7 @@ Clocks, resets and modes
      - 1
      - scan shift at 25 MHz (40 ns) on both clocks
 
-Both resets are active low, asserted asynchronously and released through ``tfb_reset_sync`` (two flops), one per domain. The partitions take the synchronized main reset at their ``rst_n`` pin. ``test_mode`` bypasses the reset synchronizers so that scan controls every reset.
+Both resets are active low, asserted asynchronously and released through ``tfb_reset_sync`` (two flops), one per domain. The framers and the partitions take the synchronized main reset from two registers of their own, one clock later, so that its release reaches the east end and the west edge of the die through a register rather than across the die in one clock. Nothing they hold is read in that clock. The partitions get it at their ``rst_n`` pin. ``test_mode`` bypasses the reset synchronizers and these registers, so that scan controls every reset.
 
 Register port handshake
 -----------------------
@@ -272,14 +274,14 @@ Size
 
 ``LANES`` is 6, the largest accepted value. The first synthesis gave 6,300 cells for a partition (2,839 flops and 60 clock gates) against a planned 16,500, and 34,000 cells for the top against a planned 34,000. Six lanes cannot bring the partition nearer its plan, so its planned size is corrected to 6,300 cells. A lane is about 1,050 cells: 12 comparators of 36 bits for the search, the 36-bit frame, 297 bits of deskew storage and the output register. The plan's 16,500 was an estimate made before these units were designed. The top came out at its plan although its crossbar has 36 selectors instead of 96, because the two slot maps (1,344 flops), the capture and playback registers and the register port make up the difference.
 
-Giving every crossbar bit slice its own copy of each selector's select register (1,764 flops), so that each copy drives only its own bit's multiplexer, took the top to about 41,000 cells. The locked limits allow twice each level's planned size.
+Giving every crossbar bit slice its own copy of each selector's select register (1,764 flops), so that each copy drives only its own bit's multiplexer, and the early select registers (252 flops) took the top to 41,420 cells. The locked limits allow twice each level's planned size.
 
 Floorplan
 =========
 
 The partition is 639.4 x 285.6 um. Its core is sized for 60% from the synthesized area, with every flop counted at the size of its scan twin. Lane pins are on its west edge in lane order and every other pin on its east edge, with ``cell_data`` grouped by bit within the byte, north to south, to meet the top's crossbar slices. It routes on met1 to met4, and its met4 power straps are its supply pins.
 
-The top is 3,016.6 x 1,574.88 um (1.92:1, 4.75 mm2). The height is set by the SRAM field: two rows of SRAMs on their side (683.1 um each) and a 193.2 um middle channel, 1,564 um of core. The SRAM height is exactly 99 times 6.9 um, so with the south row at 7.7 um and the north row ending at 1,567.1 um every SRAM top edge lies 0.8 um above a multiple of 6.9 um, where the SRAM pins route cleanly. From west to east the width holds:
+The top is 3,634.0 x 1,816.96 um (2.0:1, 6.60 mm2). The height is set by the SRAM field: two rows of SRAMs on their side (683.1 um each) and a 434.7 um middle channel, 1,806.08 um of core (664 rows). The SRAM height is exactly 99 times 6.9 um, so with the south row at 7.7 um and the north row ending at 1,808.6 um every SRAM top edge lies 0.8 um above a multiple of 6.9 um, where the SRAM pins route cleanly. The rows stand 162 times 6.9 um apart, which leaves the met5 straps room between the SRAM strip straps. From west to east the width holds:
 
 .. list-table::
    :header-rows: 1
@@ -288,21 +290,47 @@ The top is 3,016.6 x 1,574.88 um (1.92:1, 4.75 mm2). The height is set by the SR
      - width (um)
      - contents
    * - partition column
-     - 639.4
-     - four partitions stacked in lane order from the south core edge, R0, with 38.08 um channels
+     - 659.6
+     - four partitions stacked in lane order, centred on the core height, R0, with 38.08 um channels, 20.24 um in from the core edge
    * - logic column
-     - 400
-     - eight crossbar bit slices, the source register, the control at the north end
+     - 957.2
+     - eight crossbar bit slices, six select boxes and the open band
    * - SRAM field
-     - 1,856.2
-     - four SRAMs (416.54 um each), two 80 um pin channels and a 30 um gap between the pairs
+     - 1,946.2
+     - four SRAMs (416.54 um each), two 110 um pin channels and a 60 um gap between the pairs
    * - east strip
-     - 110
+     - 60
      - link registers, framers and ``link_data`` port registers
 
-Slice b of the crossbar is a fenced region that holds bit b of every byte selector with its select copy, bit b of all 96 source register cells and of the capture lane words, and the logic that feeds only these. The slices stack north to south against the SRAM field. A cell bit therefore crosses the logic column once, from its partition pin to its source flop, and then fans out to its 36 selector inputs inside one slice. The slices are sized for 55%, and the column width follows from their area (about 35,000 um2 each).
+The first outline (3,016.6 x 1,574.88 um, 4.75 mm2, with a 400 um logic column and a 193 um middle channel) did not route (run T3). About 830 wires must cross the SRAM field (288 crossbar outputs, 256 capture words, 256 playback read bits and the SRAM controls), and the router counted 1,148 tracks across its west edge with spilled logic included. The crossbar slices filled the column. The middle channel now has about 1,000 horizontal tracks of its own besides met5 over the SRAMs, and the column more than doubled.
 
-Each pair of SRAMs is mirrored so that the pin edges face their shared channel, and the turn puts clk0, csb0, web0 and the upper address bits at the end toward the middle channel: R90 and MXR90 in the north row, MYR90 and R270 in the south row. Top cells are confined to the logic column, the pin channels and the east strip by blockages. The middle channel and the gaps between the partitions carry only buffers. The top's utilization is taken over those regions (target 55%), and the whole-core figure is reported beside it.
+Every group of the top's cells has a region of its own, found by query from its registers and the logic that feeds only them, and sized for 55% of the cell area expected at placement (38% above the area at the floorplan in run T2, for taps, repair buffers and resizing). Everything outside the regions is blocked to all but buffers. The top's utilization is taken over the regions (target 55%), and the whole-core figure is reported beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - contents
+   * - crossbar slice b (8)
+     - across the logic column, about 870 x 107 um each, from the partitions to an 80 um channel along the field
+     - bit b of every byte selector with its select copy, bit b of all 96 source register cells, of the capture lane words and of the playback staging
+   * - select boxes (6)
+     - two bands of three across the column, between slices 1 and 2 and between slices 5 and 6
+     - one link's shadow and active map entries, its read register and its six early selects
+   * - open band
+     - the north end of the logic column, about 950 x 90 um
+     - register port and file, deskew controller, capture and playback control, reset synchronizers
+   * - SRAM data registers (4)
+     - a 94 x 93 um block at the mouth of each pin channel half on the middle channel
+     - the write-data and read-data registers and clock gates of the channel's two SRAMs
+   * - framers
+     - the east end of the middle channel and the east strip, 160 x 435 um
+     - link registers, framers and ``link_data`` port registers
+
+A cell bit crosses the column once, from its partition pin to its source flop, and fans out to its 36 selector inputs inside its slice, and a played bit comes from its SRAM's read register straight into its slice. Each early select sends its seven bits to all eight slices, so the 252 select wires run up and down from six places spread over the column's width instead of one. The middle of the column, level with the middle channel, is left to the crossbar outputs and the capture and playback words, which gather in the channel along the field and cross the field through the middle channel to the framers and to the SRAM data registers at the pin channels' mouths. The link pins share the middle channel's height, so the crossbar outputs run straight to their framers. The lanes run 20 um from their pins into the partitions' port registers, with no input buffers.
+
+Each pair of SRAMs is mirrored so that the pin edges face their shared channel, and the turn puts clk0, csb0, web0 and the upper address bits at the end toward the middle channel: R90 and MXR90 in the north row, MYR90 and R270 in the south row.
 
 Power grid
 ==========

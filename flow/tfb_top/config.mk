@@ -31,16 +31,18 @@ export SLOW_LIB_FILES = $(SLOW_CELL_LIB) $(SRAM_FLOW_LIB) $(PARTITION_SLOW_LIB)
 export FAST_LIB_FILES = $(FAST_CELL_LIB) $(SRAM_FLOW_LIB) $(PARTITION_FAST_LIB)
 
 # Floorplan
-# Height: two rows of SRAMs on their side (683.1 um each) and a 193.2 um middle channel, inside a
-# core of 1,564 um (575 rows). The SRAM height is exactly 99 x 6.9 um, so with the south row at
-# 7.7 um and the north row ending at 1,567.1 um every SRAM top edge lies 0.8 um above a multiple of
-# 6.9 um. Width: the partitions (639.4 um), the logic column (400 um, which holds the source
-# registers, the eight crossbar slices at 55% and the control at its north end), four SRAMs
-# (4 x 416.54 um), two pin channels (2 x 80 um), a 30 um gap between the SRAM pairs and a 110 um
-# east strip for the link registers and framers, 3,016.6 um in all with the core margins. That is
-# 1.92:1 and 4.75 mm2, and the placement regions come to about 1.0 mm2 for 0.55 mm2 of placed cells.
-export DIE_AREA = 0 0 3016.6 1574.88
-export CORE_AREA = 5.52 5.44 3011.08 1569.44
+# Height: two rows of SRAMs on their side (683.1 um each) and a 434.7 um middle channel, inside a
+# core of 1,806.1 um (664 rows). The SRAM height is exactly 99 x 6.9 um, so with the south row at
+# 7.7 um and the north row ending at 1,808.6 um every SRAM top edge lies 0.8 um above a multiple of
+# 6.9 um. The rows stand 162 x 6.9 um apart, which leaves the met5 straps room between the SRAM
+# strip straps (pdn.tcl). The channel carries the crossbar outputs, the capture words and the
+# playback read data across the field, about 830 wires, which overflowed the 193 um channel of
+# run T3. Width: twice the height. The partitions (639.4 um), the logic column, four SRAMs
+# (4 x 416.54 um), two pin channels (2 x 110 um), a 60 um gap between the SRAM pairs and a 60 um
+# east strip for the link registers and framers. The logic column takes the rest, 977.4 um. That
+# is 2.0:1 and 6.60 mm2.
+export DIE_AREA = 0 0 3634.0 1816.96
+export CORE_AREA = 5.52 5.44 3628.48 1811.52
 export POST_FLOORPLAN_TCL = $(HOOKS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HERE)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(HERE)/pins.tcl
@@ -51,18 +53,24 @@ export MACRO_PLACE_HALO = 4 4
 export CROSSBAR_SLICE_PATTERN ?= u_crossbar.*g_slice\[([0-7])\]
 
 # Placement
+# Only outputs get port buffers. Each lane input runs 20 um into its partition's port register, and
+# input buffers, legalized into the blocked channels beside the partitions, turned the lane wires
+# into detours across the partitions (run T4).
+export BUFFER_PORTS_ARGS = -outputs
 # The blockages leave only the placement regions, sized for 55%, so the density target sits a
 # little above that.
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS ?= {clk 16 7} {sc_clk 23 1}
-export PRE_DETAIL_PLACE_TCL = $(HERE)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(HERE)/place_repair.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# The SRAM clock pins and the partition clock pins stay off the tree builder. Afterwards each SRAM
-# hangs on the leaf of its own data registers, and each partition on the tree net that arrives one
-# partition insertion delay (the clock tree path of its slow Liberty) ahead of the top's registers.
+# The tree builder takes the SRAM and partition clock pins as sinks of the one tree and balances
+# them with the registers, each partition by the insertion delay of its Liberty view, so that the
+# partition clock pins are fed that much earlier. Holding them off the tree and hanging them on
+# chosen tree nets afterwards (runs T2 to T4) loaded the root with far SRAMs and left the
+# partitions 2.4 ns off their target.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.3
 export PRE_CTS_TCL = $(HERE)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

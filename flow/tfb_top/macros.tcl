@@ -43,8 +43,8 @@ if {[llength $partitions] != 4 || [llength $srams] != 8} {
 
 # Partition column
 # The four partitions stack north to south in lane order against the west core edge, so that their
-# lane pins face the die edge. The channels are whole rows and at most 40 um, and the stack sits on
-# the south core edge so that every partition edge lands on a row boundary.
+# lane pins face the die edge. The channels are whole rows and at most 40 um, and the stack is
+# centred on the core height, on a row boundary, level with the middle channel of the SRAM field.
 set partition_master [[lindex $partitions 0] getMaster]
 set partition_width [um [$partition_master getWidth]]
 set partition_height [um [$partition_master getHeight]]
@@ -54,12 +54,20 @@ if {$channel < 0} {
     error "four partitions of $partition_height um do not fit in the core height"
 }
 set pitch [expr {$partition_height + $channel}]
+
+# The partitions stand 20.24 um (44 sites) in from the core edge, so that the lane wires run into
+# their pins through a channel of their own rather than inside the edge's global routing cells,
+# which the partitions' blockages fill.
+set lane_gap 20.24
+set stack_height [expr {4 * $pitch - $channel}]
+set stack_bottom [expr {$core_bottom + floor(($core_top - $core_bottom - $stack_height) / 2 / $row_height) * $row_height}]
 foreach inst $partitions {
     set index [expr {3 - [lsearch $partitions $inst]}]
-    set y [expr {$core_bottom + $index * $pitch}]
-    place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation R0 -exact
+    set y [expr {$stack_bottom + $index * $pitch}]
+    place_macro -macro_name [$inst getName] -location [list [expr {$core_left + $lane_gap}] $y] \
+        -orientation R0 -exact
 }
-set partition_right [expr {$core_left + $partition_width}]
+set partition_right [expr {$core_left + $lane_gap + $partition_width}]
 puts "partitions: $partition_width x $partition_height um, channels $channel um"
 
 # SRAM field
@@ -70,16 +78,18 @@ puts "partitions: $partition_width x $partition_height um, channels $channel um"
 # the end toward the middle channel:
 #   north row  west of channel R90    east of channel MXR90
 #   south row  west of channel MYR90  east of channel R270
-set logic_column_width 400.0
-set pin_channel_width 80.0
-set pair_gap 30.0
+set pin_channel_width 110.0
+set pair_gap 60.0
+set east_strip_width 60.0
 set orientations {{R90 MXR90} {MYR90 R270}}
 
 set sram_master [[lindex $srams 0] getMaster]
 set sram_width [um [$sram_master getHeight]]
 set sram_height [um [$sram_master getWidth]]
-set field_left [expr {$partition_right + $logic_column_width}]
+set field_width [expr {4 * $sram_width + 2 * $pin_channel_width + $pair_gap}]
+set field_left [expr {$core_right - $east_strip_width - $field_width}]
 set grid [um [[ord::get_db_tech] getManufacturingGrid]]
+set field_left [expr {round($field_left / $grid) * $grid}]
 foreach inst $srams {
     set index [lsearch $srams $inst]
     set row [expr {$index / 4}]
@@ -98,5 +108,6 @@ foreach inst $srams {
     place_macro -macro_name [$inst getName] -location [list $x $y] \
         -orientation [lindex $orientations $row $side] -exact
 }
-set field_right [expr {$field_left + 4 * $sram_width + 2 * $pin_channel_width + $pair_gap}]
-puts "SRAM field: x $field_left to $field_right, east strip [expr {$core_right - $field_right}] um"
+set field_right [expr {$field_left + $field_width}]
+puts "SRAM field: x $field_left to $field_right, logic column [expr {$field_left - $partition_right}] um,\
+    east strip [expr {$core_right - $field_right}] um"

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Strap positions
 # Turned on its side, an SRAM has its supply strips along its north and south ends, parallel to met5:
 # VSS centred 2.23 um and VDD 5.63 um in from each end. Each end gets a VSS and a VDD strap over its
-# strips, 3.0 um wide and widened away from each other. The regular met5 straps repeat every 1/25
+# strips, 3.0 um wide and widened away from each other. The regular straps are as wide. The regular met5 straps repeat every 1/25
 # of the SRAM height, so that they meet the strip straps of each row at the same place.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -25,7 +25,7 @@ set core_top [expr {double([$core yMax]) / $units}]
 set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
 set sram_height [expr {double([$sram_master getWidth]) / $units}]
 set strap_step [expr {$sram_height / 25}]
-set strap_width 3.2
+set strap_width 3.0
 set strip_width 3.0
 
 set strip_straps [dict create]

@@ -29,30 +29,52 @@ foreach port [lsort -dictionary [get_ports lane_data*]] {
 }
 
 # East edge: link_data
-# Link 0 at the north end, and within a link the top bit (byte 0 of the word) first. Links are
-# spread over the core height with one empty pitch between them.
+# Link 0 at the north end, and within a link the top bit (byte 0 of the word) first. The links
+# share the height of the SRAM field's middle channel, with one empty pitch between them, so that
+# the crossbar outputs run straight through the channel to their framers.
 set links 6
 set link_bits 48
-set core_bottom [expr {double([$core yMin]) / $units}]
-set core_top [expr {double([$core yMax]) / $units}]
+set sram_master [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set channel_bottom [$core yMin]
+set channel_top [$core yMax]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $sram_master} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box yMin] > $middle} {
+        set channel_top [expr {min($channel_top, [$box yMin])}]
+    } else {
+        set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
+    }
+}
+set channel_bottom [expr {double($channel_bottom) / $units}]
+set channel_top [expr {double($channel_top) / $units}]
 set slots [expr {$links * $link_bits + $links - 1}]
-set step [expr {($core_top - $core_bottom - 20.0) / $slots}]
+set step [expr {($channel_top - $channel_bottom - 20.0) / $slots}]
 for {set link 0} {$link < $links} {incr link} {
     for {set position 0} {$position < $link_bits} {incr position} {
         set bit [expr {$link * $link_bits + $link_bits - 1 - $position}]
         set slot [expr {$link * ($link_bits + 1) + $position}]
-        set y [expr {$core_top - 10.0 - $slot * $step}]
+        set y [expr {$channel_top - 10.0 - $slot * $step}]
         place_pin -pin_name "link_data\[$bit\]" -layer met3 \
             -location [list $die_right [on_track $y 0.34 0.68]] -pin_size {1.0 0.3} -force_to_die_boundary
     }
 }
 
 # North edge: everything else
-# The pins sit above the logic column and the east end of the partitions. Partition scan chains come
-# first (west), then the register port, clocks and resets, fast commands and the top's own chains.
-set partition [$block findInst u_partition_0]
-set column_left [expr {double([[$partition getBBox] xMax]) / $units - 200.0}]
-set column_right [expr {$column_left + 520.0}]
+# The pins sit above the east end of the logic column, where the register port, the register file
+# and the deskew controller are placed. Partition scan chains come first (west), then the register
+# port, clocks and resets, fast commands and the top's own chains.
+set field_left [expr {double([$core xMax]) / $units}]
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $sram_master} {
+        set field_left [expr {min($field_left, double([[$inst getBBox] xMin]) / $units)}]
+    }
+}
+set column_right [expr {$field_left - 20.0}]
+set column_left [expr {$column_right - 520.0}]
 set north {}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend north "scan_in\[$chain\]" "scan_out\[$chain\]"

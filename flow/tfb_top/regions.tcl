@@ -1,12 +1,13 @@
 # Placement regions, blockages and taps
-# Top cells go in the logic column, the SRAM pin channels and the east strip. Everything else is
-# blocked with soft blockages (buffers only): between the partitions, over the middle channel and
-# the gap between the SRAM pairs, where the wires cross the field.
+# Top cells go in the logic column, strips down the SRAM pin channels and the east end of the
+# middle channel. Everything else is blocked with soft blockages (buffers only): between the
+# partitions, between the crossbar slices, over the middle channel and in the pin channels beside
+# their strips, where the wires run.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set target_utilization 0.55
+set ::target_utilization 0.55
 
 proc box_of {inst} {
     set box [$inst getBBox]
@@ -58,6 +59,7 @@ foreach box $partitions {
     set previous_bottom [lindex $box 1]
 }
 blockage [$core xMin] [$core yMin] $column_left $previous_bottom 1
+blockage [$core xMin] [$core yMin] [lindex $partitions 0 0] [$core yMax] 1
 
 # SRAM field
 set field_left [lindex $srams 0 0]
@@ -72,7 +74,6 @@ foreach box $srams {
         set south_top [expr {max($south_top, [lindex $box 3])}]
     }
 }
-blockage $field_left $south_top $field_right $north_bottom 1
 
 # Gap between the pairs: the second and third SRAM of each row face each other back to back.
 set xs [lsort -integer -unique [lmap box $srams {lindex $box 0}]]
@@ -80,30 +81,11 @@ set rights [lsort -integer -unique [lmap box $srams {lindex $box 2}]]
 blockage [lindex $rights 1] [$core yMin] [lindex $xs 2] $south_top 1
 blockage [lindex $rights 1] $north_bottom [lindex $xs 2] [$core yMax] 1
 
-# Region area
-set height [expr {[$core yMax] - [$core yMin]}]
-set column_width [expr {$field_left - $column_left}]
-set strip_width [expr {[$core xMax] - $field_right}]
-set channel_width [expr {[lindex $xs 1] - [lindex $rights 0]}]
-set channel_area [expr {4.0 * $channel_width * ($south_top - [$core yMin])}]
-set region_area [expr {(double($column_width) + $strip_width) * $height + $channel_area}]
-set cell_area 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "CORE"} {
-        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-    }
-}
-puts [format "placement regions: %.3f mm2, cells %.3f mm2, utilization %.1f%%" \
-    [expr {$region_area / $units / $units / 1e6}] [expr {$cell_area / $units / $units / 1e6}] \
-    [expr {100.0 * $cell_area / $region_area}]]
+# Cell area at placement
+# From the floorplan to placement the cell area grew by 38% in run T2 (taps, repair buffers and
+# resizing), so every region is sized for its share of that.
+set ::placed_growth 1.38
 
-# Crossbar bit slices
-# Slice b holds bit b of every byte selector, bit b of all 96 source register cells and of the
-# capture lane words, and the logic cones that feed only these. The slices stack north to south
-# against the east side of the logic column, each sized for the target utilization. A cell bit then
-# crosses the column once, from its partition pin to its source flop, and fans out to its 36
-# selector inputs inside one slice.
 proc fan_in_cone {inst limit} {
     set cone {}
     set pending [list $inst]
@@ -155,6 +137,42 @@ proc fence {name x0 y0 x1 y1 cells} {
     }
 }
 
+proc region_area {cells} {
+    return [expr {[cell_area $cells] * $::placed_growth / $::target_utilization}]
+}
+
+proc fence {name type x0 y0 x1 y1 cells} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType $type
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+    set group [odb::dbGroup_create $region $name]
+    foreach cell $cells {
+        $group addInst $cell
+    }
+}
+
+# Owners: each register and the logic cone that feeds only it go with its group
+set ::owner [dict create]
+proc claim {group registers} {
+    global owner
+    foreach register $registers {
+        foreach cell [concat [list $register] [fan_in_cone $register 2000]] {
+            set name [$cell getName]
+            if {[dict exists $owner $name] && [dict get $owner $name] ne $group} {
+                dict set owner $name shared
+            } else {
+                dict set owner $name $group
+            }
+        }
+    }
+}
+
+# Crossbar slices
+# Slice b holds bit b of every byte selector, bit b of all 96 source register cells, of the capture
+# lane words and of the playback staging, and the logic cones that feed only these. A cell bit then
+# crosses the column once, from its partition pin to its source flop, and fans out to its 36
+# selector inputs inside one slice, and a played bit comes from its SRAM's read register straight
+# into its slice.
 set slice_pattern [expr {[info exists ::env(CROSSBAR_SLICE_PATTERN)] ? $::env(CROSSBAR_SLICE_PATTERN) : ""}]
 set members [dict create]
 if {$slice_pattern ne ""} {
@@ -167,44 +185,216 @@ if {$slice_pattern ne ""} {
 }
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^u_source_register\.(cells|lane_words)\[(\d+)\]} $name -> kind bit]} {
+    if {[regexp {^u_source_register\.(cells|lane_words|stage_0|stage_1)\[(\d+)\]} $name -> kind bit]} {
         dict lappend members [expr {$bit % 8}] $inst
     }
 }
 if {[dict size $members] != 8} {
-    puts "crossbar slices: [dict size $members] found by '$slice_pattern', no slice regions"
-} else {
-    set owner [dict create]
-    dict for {bit registers} $members {
-        foreach register $registers {
-            foreach cell [concat [list $register] [fan_in_cone $register 2000]] {
-                set name [$cell getName]
-                if {[dict exists $owner $name] && [dict get $owner $name] != $bit} {
-                    dict set owner $name shared
-                } else {
-                    dict set owner $name $bit
-                }
-            }
-        }
+    error "crossbar slices: [dict size $members] found by '$slice_pattern'"
+}
+dict for {bit registers} $members {
+    claim slice_$bit $registers
+}
+
+set sram_registers [dict create]
+set framer_registers {}
+set select_registers [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || (![$master isSequential] && ![string match *sdlclkp* [$master getName]])} {
+        continue
     }
-    set slice_top [expr {[$core yMax] - 120 * $units}]
-    set slice_height [expr {($slice_top - [$core yMin]) / 8}]
-    for {set bit 0} {$bit < 8} {incr bit} {
-        set cells {}
-        dict for {name slice} $owner {
-            if {$slice eq $bit} {
-                lappend cells [$block findInst $name]
-            }
-        }
-        set area [cell_area $cells]
-        set width [expr {min($column_width - 60 * $units, round($area / $target_utilization / $slice_height))}]
-        set y1 [expr {$slice_top - $bit * $slice_height}]
-        fence crossbar_slice_$bit [expr {$field_left - $keep_out - $width}] [expr {$y1 - $slice_height}] \
-            [expr {$field_left - $keep_out}] $y1 $cells
-        puts [format "crossbar slice %d: %d cells, %.0f um2, %.1f um wide" $bit [llength $cells] \
-            [expr {$area / $units / $units}] [expr {double($width) / $units}]]
+    if {[regexp {^u_sram_(\d+)\.} $name -> index]} {
+        dict lappend sram_registers [expr {$index % 4 / 2}]_[expr {$index / 4}] $inst
+    } elseif {[string match g_framer* $name] || [string match framer_rst_q* $name]} {
+        lappend framer_registers $inst
+    } elseif {[regexp {^u_crossbar\.g_link\[(\d)\]\.g_selector\[\d\]\.select_early} $name -> link]
+              || [regexp {^u_slot_map\.g_link_read\[(\d)\]} $name -> link]} {
+        dict lappend select_registers $link $inst
+    } elseif {[regexp {^u_slot_map\.g_shadow\[(\d+)\]} $name -> entry]} {
+        dict lappend select_registers [expr {$entry / 16}] $inst
+    } elseif {[regexp {^u_slot_map\.active_map\[(\d+)\]} $name -> bit]} {
+        dict lappend select_registers [expr {$bit / 7 / 16}] $inst
     }
 }
+if {[dict size $sram_registers] != 4 || [llength $framer_registers] == 0} {
+    error "SRAM ports in [dict size $sram_registers] channels, [llength $framer_registers] framer registers"
+}
+dict for {channel registers} $sram_registers {
+    claim sram_$channel $registers
+}
+claim framers $framer_registers
+if {[dict size $select_registers] != 6} {
+    error "slot map and early selects of [dict size $select_registers] links found, 6 expected"
+}
+dict for {link registers} $select_registers {
+    claim link_$link $registers
+}
+
+set members_of [dict create]
+dict for {name group} $::owner {
+    if {$group ne "shared"} {
+        dict lappend members_of $group [$block findInst $name]
+    }
+}
+set cell_total 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+        set cell_total [expr {$cell_total + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+    }
+}
+set region_target [expr {$cell_total * $::placed_growth / $::target_utilization}]
+set region_total 0.0
+
+# Pin channels
+# The SRAM data registers of each pin channel half take a block at its mouth on the middle
+# channel, as wide as the channel allows and sized for them, so that the wires from the logic
+# column reach them through the middle channel rather than over the SRAMs. The rest of the pin
+# channel is left to the wires from the registers to the SRAM pins.
+set channel_lefts [list [lindex $rights 0] [lindex $rights 2]]
+set channel_rights [list [lindex $xs 1] [lindex $xs 3]]
+foreach pair {0 1} {
+    set left [lindex $channel_lefts $pair]
+    set right [lindex $channel_rights $pair]
+    set block_left [expr {$left + 2 * $keep_out}]
+    set block_right [expr {$right - 2 * $keep_out}]
+    foreach row {0 1} {
+        set cells [dict get $members_of sram_${pair}_$row]
+        set length [expr {max(20 * $units, round([region_area $cells] / ($block_right - $block_left)))}]
+        if {$row == 0} {
+            set y0 $north_bottom
+            set y1 [expr {$north_bottom + $length}]
+            blockage $left $y1 $right [$core yMax] 1
+        } else {
+            set y0 [expr {$south_top - $length}]
+            set y1 $south_top
+            blockage $left [$core yMin] $right $y0 1
+        }
+        fence sram_${pair}_$row INCLUSIVE $block_left $y0 $block_right $y1 $cells
+        blockage $left $y0 $block_left $y1 1
+        blockage $block_right $y0 $right $y1 1
+        set region_total [expr {$region_total + double($block_right - $block_left) * $length}]
+        puts [format "SRAM channel %d %s: %d cells, block %.1f x %.1f um" $pair [lindex {north south} $row] \
+            [llength $cells] [expr {double($block_right - $block_left) / $units}] [expr {double($length) / $units}]]
+    }
+}
+
+# Framers
+# The link registers and framers take the east end of the middle channel, level with the link pins,
+# and the east strip beside it. The rest of the channel carries only buffers.
+set cells [dict get $members_of framers]
+set channel_height [expr {$north_bottom - $south_top}]
+set framer_width [expr {max([$core xMax] - $field_right, round([region_area $cells] / $channel_height))}]
+set framer_left [expr {[$core xMax] - $framer_width}]
+fence framers INCLUSIVE $framer_left $south_top [$core xMax] $north_bottom $cells
+blockage $field_left $south_top $framer_left $north_bottom 1
+blockage [expr {$field_right + $keep_out}] [$core yMin] [$core xMax] $south_top 1
+blockage [expr {$field_right + $keep_out}] $north_bottom [$core xMax] [$core yMax] 1
+set region_total [expr {$region_total + double($framer_width) * $channel_height}]
+puts [format "framers: %d cells, %.1f x %.1f um" [llength $cells] [expr {double($framer_width) / $units}] \
+    [expr {double($channel_height) / $units}]]
+
+# Logic column
+# Capture and playback, the register port and file, the deskew controller and the read side of
+# the slot map take an open band across the north end of the column, below their pins. The eight
+# crossbar slices and the two bands of select boxes lie below it, each slice an exclusive fence
+# sized for its cells, from the partitions' keep-out to a channel along the field's edge. The
+# wires into the middle channel gather in that channel, and the gaps between the slices are
+# routing channels for the source bits and the crossbar outputs. Both are blocked for all but
+# buffers.
+set height [expr {[$core yMax] - [$core yMin]}]
+set column_left [expr {$column_left + $keep_out}]
+set column_right [expr {$field_left - $keep_out}]
+set edge_channel [expr {80 * $units}]
+set open_left $column_left
+set open_right $column_right
+set slice_total 0.0
+for {set bit 0} {$bit < 8} {incr bit} {
+    set slice_total [expr {$slice_total + [region_area [dict get $members_of slice_$bit]]}]
+}
+set link_total 0.0
+for {set link 0} {$link < 6} {incr link} {
+    set link_total [expr {$link_total + [region_area [dict get $members_of link_$link]]}]
+}
+set open_height [expr {round(($region_target - $region_total - $slice_total - $link_total) / ($open_right - $open_left))}]
+set open_height [expr {max(60 * $units, $open_height)}]
+set open_bottom [expr {[$core yMax] - $open_height}]
+set region_total [expr {$region_total + double($open_right - $open_left) * $open_height}]
+puts [format "open band: %.1f x %.1f um" [expr {double($open_right - $open_left) / $units}] [expr {double($open_height) / $units}]]
+
+set slice_right [expr {$column_right - $edge_channel}]
+set slice_width [expr {$slice_right - $column_left}]
+set height [expr {$open_bottom - [$core yMin]}]
+blockage $slice_right [$core yMin] $column_right $open_bottom 1
+
+# Slot map and early selects
+# Each link's share of the slot map, its read register and its six early select registers stand
+# in a box of their own. Links 0 to 2 stand in a band between slices 1 and 2, links 3 to 5 in a
+# band between slices 5 and 6, each band's boxes spread over the column width. Each early select
+# sends its seven bits to all eight slices, so the 252 select wires run up and down from six
+# places across the column, and the middle of the column, level with the middle channel, is left
+# to the crossbar outputs and the capture and playback words.
+set link_width [expr {$slice_width / 3}]
+set band_height 0
+for {set link 0} {$link < 6} {incr link} {
+    set band_height [expr {max($band_height, round([region_area [dict get $members_of link_$link]] / ($link_width - 10 * $units)))}]
+}
+set slice_heights {}
+set slice_sum 0
+for {set bit 0} {$bit < 8} {incr bit} {
+    set slice_height [expr {round([region_area [dict get $members_of slice_$bit]] / $slice_width)}]
+    lappend slice_heights $slice_height
+    set slice_sum [expr {$slice_sum + $slice_height}]
+}
+
+# Rows from north to south: slices 0 and 1, band 0, slices 2 to 5, band 1, slices 6 and 7, with
+# equal gaps between all of them and at both ends
+set rows [list slice_0 slice_1 band_0 slice_2 slice_3 slice_4 slice_5 band_1 slice_6 slice_7]
+set gap [expr {($height - $slice_sum - 2 * $band_height) / double([llength $rows] + 1)}]
+set y [expr {$open_bottom - $gap}]
+set previous_bottom $open_bottom
+foreach row $rows {
+    if {[string match slice_* $row]} {
+        set bit [string range $row 6 end]
+        set row_height [lindex $slice_heights $bit]
+    } else {
+        set row_height $band_height
+    }
+    set y1 [expr {round($y)}]
+    set y0 [expr {$y1 - $row_height}]
+    blockage $column_left $y1 $slice_right $previous_bottom 1
+    if {[string match slice_* $row]} {
+        set cells [dict get $members_of $row]
+        fence crossbar_$row EXCLUSIVE $column_left $y0 $slice_right $y1 $cells
+        puts [format "crossbar slice %d: %d cells, %.0f um2, %.1f x %.1f um" $bit [llength $cells] \
+            [expr {[cell_area $cells] / $units / $units}] [expr {double($slice_width) / $units}] \
+            [expr {double($row_height) / $units}]]
+    } else {
+        set band [string range $row 5 end]
+        set x $column_left
+        for {set position 0} {$position < 3} {incr position} {
+            set link [expr {3 * $band + $position}]
+            set x0 [expr {$column_left + $position * $link_width + 5 * $units}]
+            set x1 [expr {$x0 + $link_width - 10 * $units}]
+            fence link_$link INCLUSIVE $x0 $y0 $x1 $y1 [dict get $members_of link_$link]
+            blockage $x $y0 $x0 $y1 1
+            set x $x1
+            set region_total [expr {$region_total + double($x1 - $x0) * $row_height}]
+        }
+        blockage $x $y0 $slice_right $y1 1
+        puts [format "slot map and early selects, band %d: three boxes of %.1f x %.1f um" $band \
+            [expr {double($link_width - 10 * $units) / $units}] [expr {double($row_height) / $units}]]
+    }
+    set previous_bottom $y0
+    set y [expr {$y0 - $gap}]
+}
+blockage $column_left [$core yMin] $slice_right $previous_bottom 1
+set region_total [expr {$region_total + $slice_total}]
+
+puts [format "placement regions: %.3f mm2 for %.3f mm2 of cells at the floorplan (%.3f mm2 expected at placement)" \
+    [expr {$region_total / $units / $units / 1e6}] [expr {$cell_total / $units / $units / 1e6}] \
+    [expr {$cell_total * $::placed_growth / $units / $units / 1e6}]]
 
 # Taps
 tapcell -distance 14 -tapcell_master $::env(TAP_CELL_NAME) -halo_width_x $keep_out_um -halo_width_y $keep_out_um
