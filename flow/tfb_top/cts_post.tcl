@@ -1,4 +1,4 @@
-# Held clock pins back onto the tree, then timing repair
+# Clock report of the partition and SRAM clock pins, then timing repair
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -16,12 +16,6 @@ proc rise_arrival {iterm} {
 proc is_flop {inst} {
     set master [$inst getMaster]
     return [expr {[$master getType] eq "CORE" && [$master isSequential] && [$inst findITerm CLK] ne "NULL"}]
-}
-
-proc distance {iterm net} {
-    set box [$iterm getBBox]
-    set driver [[$net getFirstOutput] getBBox]
-    return [expr {abs([$box xCenter] - [$driver xCenter]) + abs([$box yCenter] - [$driver yCenter])}]
 }
 
 # Insertion delay of a partition's own tree: its Liberty's max_clock_tree_path on clk (rise), at the
@@ -47,65 +41,22 @@ proc partition_insertion {liberty slew} {
     return [expr {[lindex $values [expr {$index - 1}]] * (1 - $fraction) + [lindex $values $index] * $fraction}]
 }
 
-# A tree net is free-running when only buffers and inverters lie between it and the clock port's
-# net. Nets behind a clock gate are never used, so a held pin keeps an ungated clock.
-proc free_running {net root} {
-    for {set level 0} {$level < 64} {incr level} {
-        if {$net eq $root} {
-            return 1
-        }
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return 0
-        }
-        set inst [$driver getInst]
-        if {![regexp {__(clkbuf|clkinv|buf|inv)_} [[$inst getMaster] getName]]} {
-            return 0
-        }
-        set net NULL
-        foreach input [$inst getITerms] {
-            if {[$input isInputSignal]} {
-                set net [$input getNet]
-            }
-        }
-        if {$net eq "NULL"} {
-            return 0
-        }
-    }
-    return 0
-}
-
-# Clock tree nets and the arrival at their drivers
-set root [$block findNet [lindex $::held_clock_pins 0 2]]
-set tree_nets {}
-set arrivals {}
-set free_nets {}
-set free_arrivals {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
-        continue
-    }
-    lappend tree_nets $net
-    lappend arrivals [rise_arrival $driver]
-    if {[free_running $net $root]} {
-        lappend free_nets $net
-        lappend free_arrivals [lindex $arrivals end]
-    }
-}
-
-# Mean arrival at the top's own registers on the main clock
+# Mean arrival at the top's own registers on the main clock, behind clock gates too
 set total 0.0
 set count 0
 foreach inst [$block getInsts] {
     if {![is_flop $inst]} {
         continue
     }
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL" || [lsearch -exact $tree_nets $clock_net] < 0} {
+    set iterm [$inst findITerm CLK]
+    if {[$iterm getNet] eq "NULL"} {
         continue
     }
-    set total [expr {$total + [rise_arrival [$inst findITerm CLK]]}]
+    set arrival [rise_arrival $iterm]
+    if {$arrival eq "" || $arrival > 1e9} {
+        continue
+    }
+    set total [expr {$total + $arrival}]
     incr count
 }
 if {$count == 0} {
@@ -114,54 +65,25 @@ if {$count == 0} {
 set register_arrival [expr {$total / $count}]
 puts [format "clock: mean arrival at %d registers %.3f ns" $count $register_arrival]
 
-foreach held $::held_clock_pins {
-    lassign $held inst pin root_name
-    set iterm [$inst findITerm $pin]
-    set choice [$block findNet $root_name]
-
-    if {[[$inst getMaster] getName] eq "tfb_lane_partition"} {
-        # The tree net that arrives closest to, and not after, the partition's own insertion delay
-        # ahead of the top's registers
-        set insertion [partition_insertion $::env(PARTITION_SLOW_LIB) 0.15]
-        set target [expr {$register_arrival - $insertion}]
-        puts [format "clock: partition insertion %.3f ns, target arrival %.3f ns" $insertion $target]
-        set best_cost {}
-        foreach net $free_nets arrival $free_arrivals {
-            if {$arrival > $target} {
-                continue
-            }
-            set cost [expr {$target - $arrival + [distance $iterm $net] / $units * 1e-4}]
-            if {$best_cost eq "" || $cost < $best_cost} {
-                set best_cost $cost
-                set choice $net
-            }
+# Partition and SRAM clock pins against the registers
+# The tree builder takes each partition's insertion delay from its Liberty, so a partition's flops
+# should come level with the top's registers, and each SRAM clock pin level with the registers
+# around it.
+set insertion [partition_insertion $::env(PARTITION_SLOW_LIB) 0.15]
+foreach inst [$block getInsts] {
+    switch [[$inst getMaster] getName] {
+        tfb_lane_partition {
+            set arrival [rise_arrival [$inst findITerm clk]]
+            puts [format "clock: %s/clk %.3f ns, its flops about %.3f ns (insertion %.3f ns), %+.3f ns from the registers" \
+                [$inst getName] $arrival [expr {$arrival + $insertion}] $insertion \
+                [expr {$arrival + $insertion - $register_arrival}]]
         }
-    } else {
-        # The free-running leaf net within 300 um of the pin whose driver arrives closest to the
-        # registers' mean, so that the SRAM stays level with the registers it exchanges data with
-        # (most of those sit behind clock gates and cannot lend their own leaf)
-        set best_cost {}
-        foreach net $free_nets arrival $free_arrivals {
-            set gap [expr {[distance $iterm $net] / $units}]
-            if {![string match *leaf* [$net getName]] || $gap > 300} {
-                continue
-            }
-            set cost [expr {abs($register_arrival - 0.1 - $arrival) + $gap * 1e-4}]
-            if {$best_cost eq "" || $cost < $best_cost} {
-                set best_cost $cost
-                set choice $net
-            }
+        sky130_sram_2kbyte_1rw1r_32x512_8 {
+            set arrival [rise_arrival [$inst findITerm clk0]]
+            puts [format "clock: %s/clk0 %.3f ns, %+.3f ns from the registers" [$inst getName] $arrival \
+                [expr {$arrival - $register_arrival}]]
         }
     }
-    $iterm connect $choice
-}
-
-estimate_parasitics -placement
-foreach held $::held_clock_pins {
-    lassign $held inst pin
-    set iterm [$inst findITerm $pin]
-    puts [format "clock: %s/%s on %s, arrival %.3f ns" [$inst getName] $pin [[$iterm getNet] getName] \
-        [rise_arrival $iterm]]
 }
 
 source $::env(FLOW_REPO_DIR)/flow/scripts/post_cts.tcl
