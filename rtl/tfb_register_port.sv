@@ -215,9 +215,28 @@ module tfb_register_port
   end
 
   // Handshake invariants
-  assert property (@(posedge sc_clk) disable iff (!sc_rst_n) reg_ack || (reg_rdata == '0 && !reg_error));
-  assert property (@(posedge sc_clk) disable iff (!sc_rst_n) !(reg_ack && request_pending));
-  assert property (@(posedge sc_clk) disable iff (!sc_rst_n) !(request_taken && request_pending));
-  assert property (@(posedge clk) disable iff (!rst_n) !(access_valid && !access_busy));
+  // They hold from each domain's first reset on. A simulation may start from a random state and
+  // run before that reset, so each domain notes when it has seen its reset.
+`ifndef SYNTHESIS
+  logic control_reset_seen = 1'b0;
+  logic main_reset_seen = 1'b0;
+
+  always @(posedge sc_clk) begin
+    if (!sc_rst_n) begin
+      control_reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      main_reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge sc_clk) disable iff (!sc_rst_n || !control_reset_seen) reg_ack || (reg_rdata == '0 && !reg_error));
+  assert property (@(posedge sc_clk) disable iff (!sc_rst_n || !control_reset_seen) !(reg_ack && request_pending));
+  assert property (@(posedge sc_clk) disable iff (!sc_rst_n || !control_reset_seen) !(request_taken && request_pending));
+  assert property (@(posedge clk) disable iff (!rst_n || !main_reset_seen) !(access_valid && !access_busy));
+`endif
 
 endmodule
