@@ -59,8 +59,13 @@ set lanes [get_ports lane_data*]
 set_input_delay {*}$main -max 3.3 $lanes
 set_input_delay {*}$main -min 0.0 $lanes
 
+# In shift the fast commands and the register port only hold their value, and the tester gets the
+# 4.0 ns that it gets at every other port.
+set fast_budget [expr {$shift ? 4.0 : 4.2}]
+set register_budget [expr {$shift ? 4.0 : 50.0}]
+
 set fast_commands [get_ports fast_*]
-set_input_delay {*}$main -max 4.2 $fast_commands
+set_input_delay {*}$main -max $fast_budget $fast_commands
 set_input_delay {*}$main -min 0.0 $fast_commands
 
 set links [get_ports link_data*]
@@ -68,11 +73,11 @@ set_output_delay {*}$main -max 3.7 $links
 set_output_delay {*}$main -min 0.0 $links
 
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
-set_input_delay {*}$slow -max 50.0 $register_inputs
+set_input_delay {*}$slow -max $register_budget $register_inputs
 set_input_delay {*}$slow -min 0.0 $register_inputs
 
 set register_outputs [get_ports {reg_ack reg_error reg_rdata*}]
-set_output_delay {*}$slow -max 50.0 $register_outputs
+set_output_delay {*}$slow -max $register_budget $register_outputs
 set_output_delay {*}$slow -min 0.0 $register_outputs
 
 # Scan ports
