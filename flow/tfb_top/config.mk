@@ -20,7 +20,8 @@ PARTITION_FAST_LIB ?= $(PARTITION_VIEWS)/tfb_lane_partition_fast.lib
 SRAM_FLOW_LEF ?= $(BUILD_DIR)/views/$(SRAM_NAME).lef
 export ADDITIONAL_LEFS = $(SRAM_FLOW_LEF) $(PARTITION_LEF)
 export ADDITIONAL_LIBS = $(SRAM_FLOW_LIB) $(PARTITION_SLOW_LIB)
-export ADDITIONAL_GDS = $(PDK_DIR)/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
+PARTITION_GDS ?= $(BUILD_DIR)/tfb_lane_partition/final.gds
+export ADDITIONAL_GDS = $(PDK_DIR)/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds $(PARTITION_GDS)
 
 # Netlist, constraints and corners
 export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/synth/tfb_top/synth.v
