@@ -54,3 +54,8 @@ check-floorplan: views
 
 # Own checks of the simulations and of the layout
 include $(wildcard scripts/*.mk)
+
+# Feed points of the top's supplies for the sign-off's IR drop run, from the final layout
+.PHONY: power-sources
+power-sources:
+	python3 scripts/power_sources.py $(BUILD_DIR)/tfb_top/final.def signoff/tfb_top.sources.toml

@@ -1,5 +1,5 @@
 # Top level with four hardened lane partitions and eight capture SRAMs
-include = "signoff/tfb_top.limits.toml"
+include = ["signoff/tfb_top.limits.toml", "signoff/tfb_top.sources.toml"]
 design = "design.json"
 patience = 3
 
