@@ -103,16 +103,23 @@ set_output_delay {*}$main -min 0.0 [get_ports $main_scan_out]
 set_output_delay {*}$slow -max $scan_budget [get_ports {scan_out[23]}]
 set_output_delay {*}$slow -min 0.0 [get_ports {scan_out[23]}]
 
-# Asynchronous resets
-# rst_n and sc_rst_n are asynchronous and reach the reset synchronizers, which assert at once and
-# release on their own clock, and the test-mode bypass multiplexers of the resets. Their delay of 0
-# only gives the ports a clock. The bound keeps the wire to the synchronizers short. It ends at
-# registers, since a bypass takes the pin only in test mode, where shift times it, and hold
-# (removal) has no meaning for an asynchronous input.
-set_input_delay -clock clk 0.0 [get_ports rst_n]
-set_input_delay -clock sc_clk 0.0 [get_ports sc_rst_n]
-set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_n sc_rst_n}] -to [all_registers]
-set_false_path -hold -from [get_ports {rst_n sc_rst_n}]
+# Resets
+# In function rst_n and sc_rst_n are asynchronous and reach only the reset synchronizers, which
+# assert at once and release on their own clock. Their delay of 0 only gives the ports a clock.
+# The bound, which ends at registers, keeps the wire to the synchronizers short, and hold
+# (removal) has no meaning for an asynchronous input. In shift the bypasses give the pins to every
+# reset, and the tester drives them as it drives the other ports, within 4.0 ns.
+if {$shift} {
+    set_input_delay {*}$main -max 4.0 [get_ports rst_n]
+    set_input_delay {*}$main -min 0.0 [get_ports rst_n]
+    set_input_delay {*}$slow -max 4.0 [get_ports sc_rst_n]
+    set_input_delay {*}$slow -min 0.0 [get_ports sc_rst_n]
+} else {
+    set_input_delay -clock clk 0.0 [get_ports rst_n]
+    set_input_delay -clock sc_clk 0.0 [get_ports sc_rst_n]
+    set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_n sc_rst_n}] -to [all_registers]
+    set_false_path -hold -from [get_ports {rst_n sc_rst_n}]
+}
 
 # Clock-domain crossings
 # Every crossing between clk and sc_clk passes a synchronizer or a word held stable by a toggle
