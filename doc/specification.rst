@@ -328,7 +328,7 @@ Every group of the top's cells has a region of its own, found by query from its 
      - the east end of the middle channel and the east strip, 160 x 435 um
      - link registers, framers and ``link_data`` port registers
 
-A cell bit crosses the column once, from its partition pin to its source flop, and fans out to its 36 selector inputs inside its slice, and a played bit comes from its SRAM's read register straight into its slice. Each early select sends its seven bits to all eight slices, so the 252 select wires run up and down from six places spread over the column's width instead of one. The middle of the column, level with the middle channel, is left to the crossbar outputs and the capture and playback words, which gather in the channel along the field and cross the field through the middle channel to the framers and to the SRAM data registers at the pin channels' mouths. The link pins share the middle channel's height, so the crossbar outputs run straight to their framers. The lanes run 20 um from their pins into the partitions' port registers, with no input buffers.
+A cell bit crosses the column once, from its partition pin to its source flop, and fans out to its 36 selector inputs inside its slice, and a played bit comes from its SRAM's read register straight into its slice. Each early select sends its seven bits to all eight slices, so the 252 select wires run up and down from six places spread over the column's width instead of one. The middle of the column, level with the middle channel, is left to the crossbar outputs and the capture and playback words, which gather in the channel along the field and cross the field through the middle channel to the framers and to the SRAM data registers at the pin channels' mouths. The link pins share the middle channel's height, so the crossbar outputs run straight to their framers. Each lane runs from its pin through a port buffer in the 20 um strip beside its partition into the partition's port register.
 
 Each pair of SRAMs is mirrored so that the pin edges face their shared channel, and the turn puts clk0, csb0, web0 and the upper address bits at the end toward the middle channel: R90 and MXR90 in the north row, MYR90 and R270 in the south row.
 

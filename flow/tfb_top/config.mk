@@ -54,13 +54,13 @@ export MACRO_PLACE_HALO = 4 4
 export CROSSBAR_SLICE_PATTERN ?= u_crossbar.*g_slice\[([0-7])\]
 
 # Placement
-# Only outputs get port buffers. Each lane input runs 20 um into its partition's port register, and
-# input buffers, legalized into the blocked channels beside the partitions, turned the lane wires
-# into detours across the partitions (run T4).
-export BUFFER_PORTS_ARGS = -outputs
 # The blockages leave only the placement regions, sized for 55%, so the density target sits a
 # little above that.
 export PLACE_DENSITY = 0.62
+
+# Repair aims 30% below the slew limit: after routing, wires across the field and the antenna
+# repair's buffers left 42 pins up to 24% over it (run T5).
+export SLEW_MARGIN = 30
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS ?= {clk 16 7} {sc_clk 23 1}
 export POST_DETAIL_PLACE_TCL = $(HERE)/place_repair.tcl
@@ -72,7 +72,9 @@ export TNS_END_PERCENT = 100
 # partition clock pins are fed that much earlier. Holding them off the tree and hanging them on
 # chosen tree nets afterwards (runs T2 to T4) loaded the root with far SRAMs and left the
 # partitions 2.4 ns off their target.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.3
+# The register clock pins aim at 0.15 ns of slew at ss: with the builder's own aim the slot map's
+# gated nets reached 0.20 ns at ss and 0.164 ns at tt, over sign-off's 0.15 ns (run T5).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.3 -max_sink_slew 0.15
 export PRE_CTS_TCL = $(HERE)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HERE)/cts_post.tcl
@@ -85,3 +87,8 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/antennas.tcl
+# Long met5 wires across the SRAM field into the SRAM data registers kept 11 antenna violations
+# after the repair at global routing (run T5), and three more rounds after detailed routing left
+# the same 11. The repair at global routing keeps 60% below the rule instead of 30%.
+export ANTENNA_RATIO_MARGIN = 60
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

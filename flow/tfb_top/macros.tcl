@@ -55,9 +55,9 @@ if {$channel < 0} {
 }
 set pitch [expr {$partition_height + $channel}]
 
-# The partitions stand 20.24 um (44 sites) in from the core edge, so that the lane wires run into
-# their pins through a channel of their own rather than inside the edge's global routing cells,
-# which the partitions' blockages fill.
+# The partitions stand 20.24 um (44 sites) in from the core edge, so that the lane wires and their
+# port buffers have a strip of their own rather than the edge's global routing cells, which the
+# partitions' blockages fill.
 set lane_gap 20.24
 set stack_height [expr {4 * $pitch - $channel}]
 set stack_bottom [expr {$core_bottom + floor(($core_top - $core_bottom - $stack_height) / 2 / $row_height) * $row_height}]

@@ -52,6 +52,7 @@ foreach box [concat $partitions $srams] {
 }
 
 # Partition column
+# The channels between the partitions and the column's ends above and below the stack are blocked.
 set column_left [lindex $partitions 0 2]
 set previous_bottom [$core yMax]
 foreach box $partitions {
@@ -59,7 +60,7 @@ foreach box $partitions {
     set previous_bottom [lindex $box 1]
 }
 blockage [$core xMin] [$core yMin] $column_left $previous_bottom 1
-blockage [$core xMin] [$core yMin] [lindex $partitions 0 0] [$core yMax] 1
+# The 20 um strip between the lane pins and each partition stays open for the lane ports' buffers.
 
 # SRAM field
 set field_left [lindex $srams 0 0]
