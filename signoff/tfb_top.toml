@@ -71,3 +71,41 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+
+# Crossings between clk and sc_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.acknowledge_toggle", "u_register_port.request_toggle"]
+reason = "the register port's request and acknowledge toggles, each into a two-flop tfb_sync of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync_main.stage"]
+modes = ["func"]
+reason = "the asynchronous main reset into its reset synchronizer, which asserts at once and releases on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["sc_rst_n"]
+to = ["u_reset_sync_control.stage"]
+modes = ["func"]
+reason = "the asynchronous slow-control reset into its reset synchronizer, which asserts at once and releases on sc_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_control.stage[1]", "u_reset_sync_main.stage[1]"]
+modes = ["func"]
+reason = "each domain's synchronized reset reaches the other domain through a synchronizer that asserts asynchronously"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_read_data", "u_register_port.held_error"]
+to = ["u_register_port.reg_rdata", "u_register_port.reg_error"]
+reason = "read word and error held in clk registers until the acknowledge toggle, synchronized into sc_clk, loads them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.request_write_data", "u_register_port.request_write", "u_register_port.request_address"]
+to = ["u_register_port.access_write_data", "u_register_port.access_write", "u_register_port.access_address"]
+reason = "request fields held in sc_clk registers until the request toggle, synchronized into clk, loads them"
