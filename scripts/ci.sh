@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: function, full-size flow, early sign-off, equivalence and floorplan, at each level
+# Landing checks: function, full-size flow, early sign-off, equivalence, floorplan and the own checks
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -51,11 +51,19 @@ step "router DRC tfb_lane_partition" bash scripts/check_route.sh tfb_lane_partit
 step "floorplan tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition check-floorplan
 step "equivalence tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS equiv NETLIST=final
 
-step "flow tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS synth floorplan place
+step "flow tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS synth floorplan place cts route
 step "early tfb_top" signoff run signoff/tfb_top.toml --early build/tfb_top/place.def --out build/signoff/ci_early_tfb_top
 step "placed slack tfb_top" bash scripts/check_slack.sh tfb_top place
+step "routed slack tfb_top" bash scripts/check_slack.sh tfb_top route
+step "router DRC tfb_top" bash scripts/check_route.sh tfb_top
 step "floorplan tfb_top" make --no-print-directory LEVEL=tfb_top check-floorplan
-step "equivalence tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS equiv NETLIST=place
+step "equivalence tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS equiv NETLIST=route
+
+# Own simulations and the own checks on their bad inputs
+step "four-state reset" make --no-print-directory check-four-state
+step "scan shift tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition check-scan-shift NETLIST=final
+step "scan shift tfb_top" make --no-print-directory LEVEL=tfb_top check-scan-shift NETLIST=route
+step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts
 
 for level in tfb_lane_partition tfb_top; do
     eval "pid=\$function_pid_$level"
