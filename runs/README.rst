@@ -52,3 +52,21 @@ Every run that decided something has a record beside this page. Figures are from
      - 457,684 tracks
      - not routed
      - 
+   * - `P2 <p2_partition_second_signoff.rst>`_
+     - ``tfb_lane_partition``
+     - GDS, whole sign-off with the bench
+     - +0.584
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 111,891
+   * - `T4 <t4_top_floorplan_revision.rst>`_
+     - ``tfb_top``
+     - routing (T4i)
+     - +0.097
+     - 0
+     - +0.111
+     - 0 over the tracks
+     - 0
+     - 

@@ -2,29 +2,29 @@
 
 Keszthely-TFB is the trigger-link frame builder of a calorimeter concentrator ASIC in sky130. It takes 24 trigger lanes from the front-end deserializers, aligns and deskews them so that every lane presents the same bunch crossing, routes the 96 trigger cells of each crossing into 16 slots on each of six output links, and frames every link with a header and a CRC-8. Eight 512 x 32 SRAMs capture the aligned cell stream around a fast command or play it back. A request and acknowledge register port on a 10 MHz slow-control clock configures it. The main clock is 120.24 MHz, three clocks per crossing. The block is built as four copies of a hardened lane partition (`tfb_lane_partition`, six lanes each) and a top (`tfb_top`) with the crossbar, framers, SRAMs and control.
 
-![tfb_top after the clock tree (run T2)](runs/img/t2_top_cts.png)
+![tfb_top routed (run T5)](runs/img/t5_top_final.png)
 
-The design is **not signed off**. The partition is routed to GDS and passes every layout, timing, DRC and LVS check of sign-off (run P1). The top is placed and through its clock tree, but does not yet route (run T3).
+The design is **not signed off**. Both levels are routed to GDS. The partition passes every layout, timing, DRC and LVS check of sign-off (runs P1 and P2). The top routes with no router DRC marker and meets setup and hold at ss and ff in function (run T5); its first whole sign-off run is recorded in T5 with what it failed.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, setup at ss 1.60 V 100 C | 120.24 MHz | partition +0.584 ns (sign-off, routed); top +0.442 ns after the tree, -0.933 ns after placement | P1, T2 |
-| hold at ff | 0 ns | partition +0.128 ns (sign-off); top +0.149 ns after the tree | P1, T2 |
+| main clock, setup at ss 1.60 V 100 C, function | 120.24 MHz | partition +0.584 ns (sign-off); top +0.354 ns routed, +0.73 ns placed | P2, T5, T4i |
+| hold at ff, function | 0 ns | partition +0.128 ns (sign-off); top +0.098 ns routed | P2, T5 |
 | latency, last word of the latest lane to the first word of its frame | at most 12 clocks | 9 clocks | testbench, every traffic run |
 | clocks per frame, sustained workload | 3 | 3.000 | testbench `+test=workload` |
-| clock insertion, pin to any flop or SRAM clock pin | at most 6.8 ns | partition 1.31 ns at ss; top not measured on a routed layout | P1 |
-| skew within a partition | at most 0.5 ns | 0.106 ns | P1 |
-| skew across the block, SRAM clock pins included | at most 0.8 ns | not measured | |
-| hold buffers | under 2% of cell area | not measured (634 hold buffers at the top after the tree) | T2 |
-| utilization | 60% partition, 55% top regions | 63.8% placed, 66.5% routed; top regions 57.4% (whole core 75.9%) | P1, T2 |
-| outline | about 2:1, at most 7 mm2 | 3,016.6 x 1,574.88 um, 1.92:1, 4.75 mm2 | T2 |
-| channels between partitions | at most 40 um | 38.08 um | T2 |
-| static IR drop | 1.0% partition, 2.0% top | not measured (P1's power run needed the bench) | |
-| cells | planned 16,500 and 34,000 | partition 6,300; top about 41,000 | P1, T2 |
+| clock insertion, pin to any flop or SRAM clock pin | at most 6.8 ns | partition 1.38 ns, top 3.69 ns at ss (`make clock-report`) | P2, T5 |
+| skew within a partition | at most 0.5 ns | 0.111 ns in the partition; 0.339 ns at the top's partition port registers | P2, T5 |
+| skew across the block, SRAM clock pins included | at most 0.8 ns | 0.468 ns over the port registers and SRAM clock pins, 0.677 ns over every sink | T5 |
+| hold buffers | under 2% of cell area | partition 0.57%, top 0.91% (`make check-hold-share`) | P2, T5 |
+| utilization | 60% partition, 55% top regions | partition 63.8% placed; top regions 55.5% placed (whole core 55.1% with macros, 17.0% without) | P2, T5 |
+| outline | about 2:1, at most 7 mm2 | 3,634.0 x 1,816.96 um, 2.0:1, 6.60 mm2 | T4, T5 |
+| channels between partitions | at most 40 um | 38.08 um | T5 |
+| static IR drop | 1.0% partition, 2.0% top | see the runs' sign-off lines | P2, T5 |
+| cells | planned 16,500 and 34,000 | partition 6,300; top 41,520 | P2, T5 |
 
-The figures come from commit `816b3f5` and the runs recorded in [runs/](runs/README.rst). Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are estimates. What is still open stands in [signoff/pending](signoff/pending).
+Figures from the layout flow's own timing (`make timing`) use extracted wires; sign-off's are marked. Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are estimates. The runs behind each figure are recorded in [runs/](runs/README.rst), and what is still open stands in [signoff/pending](signoff/pending) and in the runs' records.
 
 ## Building and testing
 
@@ -32,12 +32,17 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels, the partition from RTL to GDS and views, the top to placement, the early sign-off on each placed DEF, the placed and routed slack, router DRC and floorplan checks, and equivalence of each level's last netlist with the RTL. Other targets:
+It runs the sign-off command's lock, design and bench checks at both levels, the partition from RTL to GDS and views, the top through detailed routing, the early sign-off on each placed DEF, the placed and routed slack, router DRC and floorplan checks, equivalence of each level's last netlist with the RTL, the four-state reset simulation, the scan shift simulation of both levels' netlists, and the project's own checks on inputs that must fail. Other targets:
 
     make sim TEST=workload                          one testbench run in the simulator
     make LEVEL=tfb_lane_partition synth floorplan place cts route final abstract layout
     make LEVEL=tfb_top check-floorplan
-    make check-scripts                              the project's own checks on inputs that must fail
+    make check-scripts check-sim-scripts check-layout-scripts   own checks on inputs that must fail
+    make check-four-state                           no output unknown after reset
+    make LEVEL=tfb_top check-scan-shift NETLIST=route
+    make LEVEL=tfb_top clock-report STAGE=final     insertion and skew at port registers and SRAM clock pins
+    make LEVEL=tfb_top check-hold-share STAGE=final
+    make power-sources                              the top's supply feed points for sign-off's IR drop run
 
 The project needs the installed sign-off command `signoff` (its configurations are in [signoff/](signoff/)), OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130 PDK in `$PDK_ROOT`, OpenROAD, Verilator and Yosys. The synthesis, place-and-route, simulation and equivalence tools and the step each one runs are listed in [tools/README.rst](tools/README.rst). Only a SIGNOFF PASS of `signoff` signs the design off.
 
