@@ -2,7 +2,7 @@
 T4: the top's outline, regions and control pipelines anew
 ==========================================================
 
-Runs T4a to T4i, ``make LEVEL=tfb_top synth floorplan place cts`` in ``build/`` at 8 threads, each followed by a global route of the tree's database with the flow's layer adjustments (``flow/scripts/global_route.tcl``) and the congestion report binned into 250 um squares. The partition views are those of P1. T4i is the state of commit ``TAG_T4I``; the earlier runs are its working tree on the way there.
+Runs T4a to T4i, ``make LEVEL=tfb_top synth floorplan place cts`` in ``build/`` at 8 threads, each followed by a global route of the tree's database with the flow's layer adjustments (``flow/scripts/global_route.tcl``) and the congestion report binned into 250 um squares. The partition views are those of P1. T4i is the state of commit ``1f7fda9``; the earlier runs are its working tree on the way there.
 
 T3 failed global routing with 457,684 tracks of overflow. Counting the nets that cross the SRAM field's west edge, traced back through their buffers to the register that drives them, gave the cause: 288 crossbar outputs, 256 capture words and 256 playback read bits must cross, but the slot map, the playback staging and the SRAM data registers had also spilled into the field from a full logic column, and 3,290 nets met 1,148 tracks. The die then grew and every group of cells got a region of its own.
 
