@@ -3,7 +3,8 @@
 #   make ci          what CI runs on every landing
 #   make sim TEST=workload
 #   make LEVEL=tfb_lane_partition place     (stages: synth floorplan place cts route final abstract)
-#   make signoff     every level from a clean checkout to GDS, then sign-off
+#   make signoff     every level from a clean checkout to GDS, then sign-off and the own checks
+#   make handoff     GDS, LEF, Liberty, SPEF, netlist and SDC of each level in build/handoff
 
 all: ci
 
@@ -13,10 +14,26 @@ SIGNOFF ?= signoff
 LEVELS := tfb_lane_partition tfb_top
 TEST ?= workload
 
-.PHONY: all ci sim signoff
+.PHONY: all ci sim signoff handoff
 
 ci:
 	bash scripts/ci.sh
+
+# Every level from its sources to GDS, sign-off at each level and the own checks
+signoff:
+	bash scripts/signoff.sh
+
+# Hand-off views of each level: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+handoff:
+	@for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory LEVEL=$$level abstract || exit 1; \
+	    mkdir -p $(HANDOFF_DIR)/$$level; \
+	    cp $(BUILD_DIR)/$$level/final.gds $(BUILD_DIR)/$$level/final.v $(BUILD_DIR)/$$level/final.sdc \
+	        $(BUILD_DIR)/$$level/abstract/$$level.lef $(BUILD_DIR)/$$level/abstract/$${level}_*.lib \
+	        $(BUILD_DIR)/$$level/abstract/*.spef $(HANDOFF_DIR)/$$level/ || exit 1; \
+	    echo "$(HANDOFF_DIR)/$$level: $$(ls $(HANDOFF_DIR)/$$level | tr '\n' ' ')"; \
+	done
 
 # Testbench in the simulator, from the kit's cell and SRAM models, the RTL and the bench
 SIM_LIST = $(BUILD_DIR)/sim/files.f

@@ -97,6 +97,7 @@ LAYOUT_PREREQUISITES =
 TIMING_MACRO_LIBS =
 endif
 ABSTRACT_MACRO_LIBS = $(if $(filter $(TOP),$(LEVEL)),$(SRAM_FLOW_LIB))
+ABSTRACT_PARTITION = $(if $(filter $(TOP),$(LEVEL)),$(PARTITION_VIEWS)/$(PARTITION))
 SYNTH_INPUTS = $(RTL_SOURCES) $(wildcard $(CONSTRAINTS_DIR)/$(LEVEL)*.sdc) $(SYNTH_SCRIPT) $(TOOLS_MK) \
     $(SYNTH_MACRO_LIBS)
 
@@ -167,6 +168,7 @@ abstract:
 	        fast) libs="$(FAST_CELL_LIB) $(ABSTRACT_MACRO_LIBS)";; \
 	        typical) libs="$(TYPICAL_CELL_LIB) $(ABSTRACT_MACRO_LIBS)";; \
 	    esac; \
+	    $(if $(ABSTRACT_PARTITION),libs="$$libs $(ABSTRACT_PARTITION)_$$corner.lib";) \
 	    ABSTRACT_ODB=$(ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" \
 	    ABSTRACT_DESIGN=$(LEVEL) ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_SDC=$(CONSTRAINTS_DIR)/$(LEVEL).sdc \
 	    ABSTRACT_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \

@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# Every level from its sources to GDS, the sign-off command at each, and the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+LOGS=build/signoff_logs
+mkdir -p "$LOGS"
+passed=0
+failed=0
+summary=()
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    "$@" > "$LOGS/${name// /_}.log" 2>&1
+    local status=$?
+    tail -15 "$LOGS/${name// /_}.log"
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        summary+=("PASS  $name")
+    else
+        failed=$((failed + 1))
+        summary+=("FAIL  $name")
+    fi
+}
+
+# Layout to GDS and views
+step "flow tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS \
+    synth floorplan place cts route final abstract
+step "flow tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS synth floorplan place cts route final
+step "power sources" make --no-print-directory power-sources
+step "hand-off views" make --no-print-directory THREADS=$THREADS handoff
+
+# Sign-off, one level at a time
+for level in tfb_lane_partition tfb_top; do
+    step "signoff $level" signoff run signoff/$level.toml --out build/signoff/$level
+done
+
+# Own checks
+for level in tfb_lane_partition tfb_top; do
+    step "floorplan $level" make --no-print-directory LEVEL=$level check-floorplan FLOORPLAN_DEF=build/$level/place.def
+    step "clock report $level" make --no-print-directory LEVEL=$level clock-report STAGE=final
+    step "hold buffers $level" make --no-print-directory LEVEL=$level check-hold-share STAGE=final
+    step "scan shift $level" make --no-print-directory LEVEL=$level check-scan-shift NETLIST=final
+done
+step "four-state reset" make --no-print-directory check-four-state
+step "flat timing" make --no-print-directory flat-timing
+step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts
+
+echo
+printf '%s\n' "${summary[@]}"
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -43,6 +43,8 @@ It runs the sign-off command's lock, design and bench checks at both levels, the
     make LEVEL=tfb_top clock-report STAGE=final     insertion and skew at port registers and SRAM clock pins
     make LEVEL=tfb_top check-hold-share STAGE=final
     make power-sources                              the top's supply feed points for sign-off's IR drop run
+    make signoff                                    both levels to GDS, sign-off at each, and every own check
+    make handoff                                    GDS, LEF, Liberty, SPEF, netlist and SDC of each level
 
 The project needs the installed sign-off command `signoff` (its configurations are in [signoff/](signoff/)), OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130 PDK in `$PDK_ROOT`, OpenROAD, Verilator and Yosys. The synthesis, place-and-route, simulation and equivalence tools and the step each one runs are listed in [tools/README.rst](tools/README.rst). Only a SIGNOFF PASS of `signoff` signs the design off.
 
