@@ -108,24 +108,40 @@ set_output_delay {*}$slow -min 0.0 [get_ports {scan_out[23]}]
 # assert at once and release on their own clock. Their delay of 0 only gives the ports a clock.
 # The bound, which ends at registers, keeps the wire to the synchronizers short, and hold
 # (removal) has no meaning for an asynchronous input. In shift the bypasses give the pins to every
-# reset, and the tester drives them as it drives the other ports, within 4.0 ns.
+# reset, and the tester drives them as it drives the other ports, within 4.0 ns and hold timed.
+# The layout flow keeps the function's bound and times the shift's hold, so that its repair pads
+# the short way from the pins to the synchronizers.
 if {$shift} {
     set_input_delay {*}$main -max 4.0 [get_ports rst_n]
     set_input_delay {*}$main -min 0.0 [get_ports rst_n]
     set_input_delay {*}$slow -max 4.0 [get_ports sc_rst_n]
     set_input_delay {*}$slow -min 0.0 [get_ports sc_rst_n]
 } else {
-    set_input_delay -clock clk 0.0 [get_ports rst_n]
-    set_input_delay -clock sc_clk 0.0 [get_ports sc_rst_n]
+    set_input_delay -clock clk -max 0.0 [get_ports rst_n]
+    set_input_delay -clock sc_clk -max 0.0 [get_ports sc_rst_n]
     set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_n sc_rst_n}] -to [all_registers]
-    set_false_path -hold -from [get_ports {rst_n sc_rst_n}]
+    if {$::sdc_mode eq "func"} {
+        set_input_delay -clock clk -min 0.0 [get_ports rst_n]
+        set_input_delay -clock sc_clk -min 0.0 [get_ports sc_rst_n]
+        set_false_path -hold -from [get_ports {rst_n sc_rst_n}]
+    } else {
+        set_input_delay {*}$main -min 0.0 [get_ports rst_n]
+        set_input_delay {*}$slow -min 0.0 [get_ports sc_rst_n]
+    }
 }
 
 # Clock-domain crossings
 # Every crossing between clk and sc_clk passes a synchronizer or a word held stable by a toggle
 # handshake. The bound keeps each word's bits within one clk period of each other, so the word has
 # settled before its synchronized toggle is seen; hold has no meaning between unrelated clocks.
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to [get_clocks sc_clk]
-set_max_delay -ignore_clock_latency 8.0 -from [get_clocks sc_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks sc_clk]
-set_false_path -hold -from [get_clocks sc_clk] -to [get_clocks clk]
+# In shift every flop takes its scan input and the handshake is idle, so nothing crosses: the
+# paths between the clocks are cut there.
+if {$shift} {
+    set_false_path -from [get_clocks clk] -to [get_clocks sc_clk]
+    set_false_path -from [get_clocks sc_clk] -to [get_clocks clk]
+} else {
+    set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to [get_clocks sc_clk]
+    set_max_delay -ignore_clock_latency 8.0 -from [get_clocks sc_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks sc_clk]
+    set_false_path -hold -from [get_clocks sc_clk] -to [get_clocks clk]
+}
