@@ -8,6 +8,7 @@ module tfb_tb;
   localparam int ORBIT = 32;
   localparam real SC_PERIOD_NS = 100.0;
   localparam real RESET_NS = 300.0;
+  localparam int SELECTORS = 6;
 
   // Lane views in the frame prediction
   localparam int VIEW_OFF = 0;
@@ -19,6 +20,7 @@ module tfb_tb;
   localparam int FAULT_PARITY = 1;
   localparam int FAULT_SYNC = 2;
   localparam int FAULT_MARKER = 4;
+  localparam int FAULT_DEAD = 8;
 
   // Clocks and ports
   real period_ns = 8.316;
@@ -162,6 +164,9 @@ module tfb_tb;
   logic random_drive = 1'b1;
   int ended_crossing [LANE_COUNT][HISTORY];
   logic [31:0] stream_seed;
+  logic slip_training = 1'b0;
+  longint marker_pause_from = -1;
+  longint marker_pause_until = -1;
 
   function automatic logic [31:0] mix(logic [31:0] a, logic [31:0] b);
     logic [31:0] x;
@@ -183,6 +188,7 @@ module tfb_tb;
   endfunction
 
   function automatic logic is_marker_crossing(longint crossing);
+    if (crossing >= marker_pause_from && crossing < marker_pause_until) return 1'b0;
     return crossing >= 0 && crossing % ORBIT == 0;
   endfunction
 
@@ -203,9 +209,15 @@ module tfb_tb;
     logic [35:0] frame;
     int kind;
     if (silent[lane]) return 36'd0;
-    if (is_training(lane, crossing)) return TRAINING_FRAME;
-    frame = lane_frame(stream_marker(lane, crossing), lane_cells(lane, crossing));
     kind = fault.exists(fault_key(lane, crossing)) ? fault[fault_key(lane, crossing)] : 0;
+    if ((kind & FAULT_DEAD) != 0) return 36'd0;
+    if (is_training(lane, crossing)) begin
+      // Every other frame comes one bit late after a 0 and shares its last bit with the first bit
+      // of the next frame, both 1. The matches then alternate between two neighbouring offsets.
+      if (slip_training && crossing % 2 != 0) return {1'b0, TRAINING_FRAME[35:1]};
+      return TRAINING_FRAME;
+    end
+    frame = lane_frame(stream_marker(lane, crossing), lane_cells(lane, crossing));
     if ((kind & FAULT_PARITY) != 0) frame[32] = !frame[32];
     if ((kind & FAULT_SYNC) != 0) frame[35:34] = 2'b01;
     return frame;
@@ -231,8 +243,8 @@ module tfb_tb;
 
   // Crossing whose last word is sampled at the given edge on a lane
   function automatic longint crossing_ending(int lane, longint at_edge);
-    if (at_edge < 0 || at_edge >= HISTORY) return -1;
-    return ended_crossing[lane][at_edge];
+    if (at_edge < 0 || at_edge > cycle + 1 || at_edge <= cycle + 1 - HISTORY) return -1;
+    return ended_crossing[lane][at_edge % HISTORY];
   endfunction
 
   // Latest crossing a lane has started to send
@@ -262,14 +274,14 @@ module tfb_tb;
     for (int n = 0; n < LANE_COUNT; n++) begin
       if (random_drive) begin
         lane_data[12 * n +: 12] <= 12'($urandom);
-        if (next_edge < HISTORY) ended_crossing[n][next_edge] = -1;
+        ended_crossing[n][next_edge % HISTORY] = -1;
       end else begin
         start_bit = 12 * next_edge - bit_delay[n];
         first = floor_div(start_bit, 36);
         position = int'(start_bit - 36 * first);
         window = {stream_frame(n, first), stream_frame(n, first + 1)};
         lane_data[12 * n +: 12] <= window[71 - position -: 12];
-        if (next_edge < HISTORY) ended_crossing[n][next_edge] = position >= 24 ? int'(first) : -1;
+        ended_crossing[n][next_edge % HISTORY] = position >= 24 ? int'(first) : -1;
       end
     end
     if (random_drive) begin
@@ -924,27 +936,30 @@ module tfb_tb;
     @(negedge sc_clk);
   endtask
 
-  task automatic reg_write_check(logic [11:0] addr, logic [31:0] data, logic expect_error = 1'b0);
+  task automatic reg_write_check(logic [11:0] addr, logic [31:0] data, logic expect_error = 1'b0,
+                                 logic at_once = 1'b0);
     logic [31:0] rdata;
     logic error;
     logic acked;
-    reg_access(1'b1, addr, data, rdata, error, acked);
+    reg_access(1'b1, addr, data, rdata, error, acked, at_once);
     if (acked && error !== expect_error) begin
       fail($sformatf("write of %08h to %03h: reg_error %b, expected %b", data, addr, error, expect_error));
     end
     if (acked && !error) reference.register_write(addr, data);
   endtask
 
-  task automatic reg_read(logic [11:0] addr, output logic [31:0] rdata);
+  // A read may carry any reg_wdata, which the block must ignore
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] rdata, input logic [31:0] wdata = '0);
     logic error;
     logic acked;
-    reg_access(1'b0, addr, '0, rdata, error, acked);
+    reg_access(1'b0, addr, wdata, rdata, error, acked);
     if (acked && error) fail($sformatf("read of %03h refused", addr));
   endtask
 
-  task automatic reg_read_check(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+  task automatic reg_read_check(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
+                                logic [31:0] wdata = '0);
     logic [31:0] rdata;
-    reg_read(addr, rdata);
+    reg_read(addr, rdata, wdata);
     if ((rdata & mask) !== (expected & mask)) begin
       fail($sformatf("read of %03h gave %08h, expected %08h (mask %08h)", addr, rdata, expected, mask));
     end
@@ -1282,9 +1297,40 @@ module tfb_tb;
     print_latency();
   endtask
 
+  // Commit, with each frame on one whole map
+  task automatic commit_map();
+    old_map = reference.active_map;
+    reference.commit();
+    map_window = 1'b1;
+    map_switched = 1'b0;
+    map_window_end = 64'h7FFF_FFFF_FFFF;
+    command(CMD_COMMIT);
+    map_window_end = ack_edge + 5 + 9 + 3;
+    traffic(8);
+    if (map_window) fail("commit window still open");
+  endtask
+
+  // Map entry of the crossbar sweep
+  // In word w, selector k of a link sends slot 6w+k-1. In map j of maps 0 to 7, selectors 1 to 4 read
+  // lanes j, j+8 and j+16, rotated per link and selector. Selectors 0 and 5 send only two slots, and
+  // maps 8 to 11 give them the eight lanes they still miss. Every selector thus reads a cell of every lane.
+  function automatic logic [6:0] sweep_entry(int map_index, int link, int slot);
+    int selector;
+    int word;
+    int lane;
+    selector = (slot + 1) % SELECTORS;
+    word = (slot + 1) / SELECTORS;
+    if (map_index < 8) lane = map_index + 8 * word;
+    else if (selector == 0) lane = 2 * (map_index - 8) + word - 1;
+    else lane = 16 + 2 * (map_index - 8) + word;
+    lane = (lane + 3 * link + 5 * selector) % LANE_COUNT;
+    return 7'(4 * lane + (map_index + word + link + selector) % 4);
+  endfunction
+
   task automatic test_remap();
     logic [6:0] saved;
     logic [31:0] rdata;
+    logic [6:0] entry;
     randomize_lanes($urandom_range(1, 24), $urandom_range(0, LANE_COUNT - 1));
     random_start();
     align_lanes();
@@ -1304,21 +1350,33 @@ module tfb_tb;
 
     // Commit: every frame uses one whole map
     repeat (3) begin
-      old_map = reference.active_map;
-      reference.commit();
-      map_window = 1'b1;
-      map_switched = 1'b0;
-      map_window_end = 64'h7FFF_FFFF_FFFF;
-      command(CMD_COMMIT);
-      map_window_end = ack_edge + 5 + 9 + 3;
-      traffic(8);
-      if (map_window) fail("commit window still open");
+      commit_map();
       status_check(ST_COMMIT_PENDING, 1'b0, "commit pending after commit");
       for (int i = 0; i < 8; i++) begin
         reg_write_check(ADDR_SLOT_MAP + 12'($urandom_range(0, 95)), 32'($urandom_range(0, 127)));
       end
     end
     traffic(8);
+
+    // Crossbar sweep over twelve maps
+    // The reads of the first map carry the complement of each entry as reg_wdata, which must not
+    // reach the map.
+    for (int map_index = 0; map_index < 12; map_index++) begin
+      for (int l = 0; l < LINKS; l++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          if (map_index >= 8 && (s + 1) % SELECTORS != 0 && (s + 1) % SELECTORS != SELECTORS - 1) continue;
+          reg_write_check(ADDR_SLOT_MAP + 12'(SLOTS * l + s), 32'(sweep_entry(map_index, l, s)), 1'b0, 1'b1);
+        end
+      end
+      if (map_index == 0) begin
+        for (int i = 0; i < LINKS * SLOTS; i++) begin
+          entry = reference.shadow_map[i / SLOTS][i % SLOTS];
+          reg_read_check(ADDR_SLOT_MAP + 12'(i), 32'(entry), 32'h7F, ~32'(entry));
+        end
+      end
+      commit_map();
+      traffic(4);
+    end
     print_latency();
   endtask
 
@@ -1851,9 +1909,62 @@ module tfb_tb;
     print_latency();
   endtask
 
-  // Parity, loss of lock, a lane that never locks and a wrong marker
+  // Markers on the given lanes at a crossing away from the orbit markers
+  task automatic extra_markers(logic [23:0] lanes);
+    longint k;
+    k = newest_crossing() + 4;
+    if (k % ORBIT < 2 || k % ORBIT > ORBIT - 2) k += 4;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (lanes[n]) fault[fault_key(n, k)] = FAULT_MARKER;
+    end
+    traffic(int'(k - newest_crossing()) + 10);
+  endtask
+
+  // Two crossings with markers on runs of (enabled + 1) / 2 enabled lanes. With an odd number of
+  // enabled lanes every lane is once a marked lane without which the counter would not restart,
+  // and with an even number once an unmarked lane without which it would.
+  task automatic marker_majority();
+    logic [23:0] lanes;
+    int size;
+    int lane;
+    size = ($countones(enabled_lanes) + 1) / 2;
+    lane = 0;
+    repeat (2) begin
+      lanes = '0;
+      while ($countones(lanes) < size) begin
+        if (enabled_lanes[lane]) lanes[lane] = 1'b1;
+        lane = (lane + 1) % LANE_COUNT;
+      end
+      extra_markers(lanes);
+    end
+  endtask
+
+  // Read CROSSING_COUNT while a realign holds the counter
+  // The realign starts the given number of crossings after a marker crossing of count 0. Markers are
+  // held back for three orbits from there, so that the count stands until the read is done.
+  task automatic read_held_count(longint marker, int distance, output longint resumed);
+    longint at_edge;
+    longint limit;
+    logic [31:0] value;
+    resumed = ORBIT * (floor_div(marker + distance, ORBIT) + 3);
+    marker_pause_from = marker + 1;
+    marker_pause_until = resumed;
+    at_edge = end_edge(latest_lane, marker + distance);
+    expect_realign(at_edge + 30, resumed + 2);
+    fast_pulse(2, at_edge);
+    limit = cycle + 60;
+    while (aligned && cycle < limit) @(posedge clk);
+    reg_read(ADDR_CROSSING_COUNT, value);
+    if (value !== 32'(model_count)) begin
+      fail($sformatf("CROSSING_COUNT %03h while a realign holds it, expected %03h", value, model_count));
+    end
+    wait_aligned(3 * 4 * ORBIT + 200, $sformatf("after holding count %0d", model_count));
+  endtask
+
+  // Parity, loss of lock, a lane that never locks, wrong markers, the marker majority and the counter
   task automatic test_errors();
     longint k;
+    longint marker;
     logic [31:0] rdata;
     int bad_lane;
     int silent_lane;
@@ -1925,6 +2036,71 @@ module tfb_tb;
     end
     traffic(3 * ORBIT);
     status_check(ST_AGREEMENT_ERROR, 1'b1, "agreement error with one wrong marker");
+
+    // Marker majority with the silent lane disabled
+    marker_majority();
+
+    // The silent lane comes up and joins
+    silent[silent_lane] = 1'b0;
+    start_training(silent_lane, newest_crossing() + 1);
+    traffic(12);
+    train_until[silent_lane] = ORBIT * (floor_div(newest_crossing() + 4, ORBIT) + 1);
+    while (newest_crossing() < train_until[silent_lane] + 2) @(posedge clk);
+    lane_enable_write(24'hFF_FFFF);
+    fast_realign_clean(marker);
+    wait_aligned(3 * 3 * ORBIT + 200, "with every lane enabled");
+    marker_majority();
+
+    // Three dead frames on every lane keep every lock
+    k = newest_crossing() + 3;
+    if (k % ORBIT < 2 || k % ORBIT > ORBIT - 8) k += 8;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      for (int i = 0; i < 3; i++) fault[fault_key(n, k + i)] = FAULT_DEAD;
+      set_lane_view(n, k, VIEW_ANY);
+      set_lane_view(n, k + 3, VIEW_ON);
+    end
+    traffic(16);
+    reg_read_check(ADDR_LANE_LOCKED, 32'hFF_FFFF, 32'hFF_FFFF);
+
+    // Marker majority once more with another lane disabled
+    lane_enable_write(24'hFF_FFFF & ~(24'd1 << ((silent_lane + 12) % LANE_COUNT)));
+    marker_majority();
+    lane_enable_write(24'hFF_FFFF);
+
+    // Four dead frames on every lane drop every lock
+    lanes_in_flux = 1'b1;
+    expect_realign(-1, -1);
+    k = newest_crossing() + 3;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      for (int i = 0; i < 4; i++) fault[fault_key(n, k + i)] = FAULT_DEAD;
+    end
+    traffic(16);
+    reg_read_check(ADDR_LANE_LOCKED, 32'd0, 32'hFF_FFFF);
+    reg_read_check(ADDR_PARITY_ERROR, 32'd0, 32'hFF_FFFF);
+
+    // Training that slips by one bit every other frame never locks
+    // Lane offsets 11, 9 and so on down to 1 put the matches at window offsets 1 and 0, 3 and 2, up to
+    // 11 and 10. From window offset 0 the slipped frame would match in the next clock instead.
+    slip_training = 1'b1;
+    for (int n = 0; n < LANE_COUNT; n++) start_training(n, newest_crossing() + 1);
+    for (int pair = 0; pair < 6; pair++) begin
+      for (int n = 0; n < LANE_COUNT; n++) set_lane(n, lane_clock_delay(n), 11 - 2 * pair);
+      traffic(10);
+    end
+    reg_read_check(ADDR_LANE_LOCKED, 32'd0, 32'hFF_FFFF);
+    reg_read_check(ADDR_PARITY_ERROR, 32'd0, 32'hFF_FFFF);
+    slip_training = 1'b0;
+    clocks(30);
+    marker = start_data();
+    expected_first_valid = marker + 2;
+    wait_aligned(3 * 3 * ORBIT + 200, "after the slipping training");
+    traffic(4);
+
+    // Crossing counter held near zero, then near the top of its twelve bits
+    marker = next_marker_after(cycle + 30);
+    read_held_count(marker, 4, marker);
+    read_held_count(marker, 4090, marker);
+    traffic(8);
     print_latency();
   endtask
 
