@@ -47,7 +47,8 @@ for level in tfb_lane_partition tfb_top; do
 done
 step "four-state reset" make --no-print-directory check-four-state
 step "flat timing" make --no-print-directory flat-timing
-step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts
+step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
+    check-flat-timing-scripts
 
 echo
 printf '%s\n' "${summary[@]}"
