@@ -332,17 +332,50 @@ A cell bit crosses the column once, from its partition pin to its source flop, a
 
 Each pair of SRAMs is mirrored so that the pin edges face their shared channel, and the turn puts clk0, csb0, web0 and the upper address bits at the end toward the middle channel: R90 and MXR90 in the north row, MYR90 and R270 in the south row.
 
+Outline from the targets
+------------------------
+
+The utilization targets give the placement area, and the routing gives the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - area (mm2)
+     - from
+   * - partition core at 60%
+     - 0.186 each
+     - 111,891 um2 of cells after routing (run P2); the partition's core is 0.173 mm2, 63.8% placed
+   * - top placement regions at 55%
+     - 1.06
+     - 585,350 um2 of cells after routing (run T5); the regions come to 1.08 mm2, 55.5% placed
+   * - four partitions and eight SRAMs
+     - 3.01
+     - 4 x 0.183 and 8 x 0.285 mm2
+   * - routing channels and keep-outs
+     - 2.51
+     - the middle channel (434.7 um), the pin channels, the gaps between the slices, the channel along the field and the lane strip
+
+Regions and macros alone would fill 4.07 mm2, 2,853 x 1,427 um at 2:1, which is too short for two rows of SRAMs on their side (1,366 um) with any channel between them. The outline is therefore set by the SRAM field's height and the crossings of the field, and its width by 2:1: 3,634.0 x 1,816.96 um, 6.60 mm2, against the limit of 7 mm2. The floorplan is this outline.
+
 Power grid
 ==========
 
-Both levels have met1 rails. The partition adds met4 straps, which are its supply pins. The top adds met4 vertical straps on a 27.14 um pitch and met5 horizontal straps, and joins the partitions from met5 onto their met4 straps. The SRAMs' only supply pins are full-length met4 strips at each end, which run parallel to met5 once the macros are turned. A pair of 3.0 um met5 straps (VSS and VDD) lies over the strips at each end of every SRAM row, and the regular 3.2 um met5 straps repeat in the gaps between those pairs. The grid is fed at the die edge, at both ends of every met4 and met5 strap, where the chip grid joins it. The static IR drop budget is 1.0% inside a partition and 2.0% at the top, each SRAM taken at 5 mW.
+Both levels have met1 rails. The partition adds met4 straps, which are its supply pins. The top adds met4 vertical straps on a 27.14 um pitch and met5 horizontal straps, and joins the partitions from met5 onto their met4 straps. The SRAMs' only supply pins are full-length met4 strips at each end, which run parallel to met5 once the macros are turned. A pair of 3.0 um met5 straps (VSS and VDD) lies over the strips at each end of every SRAM row, and the regular 3.0 um met5 straps repeat in the gaps between those pairs. The grid is fed at the die edge, at both ends of every met4 and met5 strap, where the chip grid joins it (``make power-sources`` lists these 426 points for sign-off's IR drop run). The static IR drop budget is 1.0% inside a partition and 2.0% at the top, each SRAM taken at 5 mW.
 
 Clock tree
 ==========
 
-The partition builds its own tree from its ``clk`` pin. At the top, the SRAM and partition clock pins are held off the tree builder. Once the tree is built, each partition's clock pin is hung on the free-running tree net whose arrival comes closest to, and not after, the top's mean register arrival less the partition's own insertion delay (its Liberty's clock tree path), so that the partition's flops are clocked level with the top's. Each SRAM's clock pin is hung on the free-running leaf near its own data registers. The capture-late skew across a boundary (partition to source register, top to SRAM, logic column to link register) is budgeted at 0.4 ns at ss, which lets hold close at ff by balancing rather than by delay cells.
+The partition builds its own tree from its ``clk`` pin. At the top one tree from the ``clk`` pin takes the registers, the SRAM clock pins and the partition clock pins as its sinks. The tree builder reads each partition's insertion delay from its Liberty view (its clock tree path, 1.28 ns at ss with the partition's extracted wires) and feeds the partition's clock pin that much earlier, so that the partition's flops come level with the top's registers. The SRAM clock pins are balanced with the registers around them. The register clock pins aim at 0.15 ns of slew at ss. The capture-late skew across a boundary (partition to source register, top to SRAM, logic column to link register) is budgeted at 0.4 ns at ss, which lets hold close at ff by balancing rather than by delay cells. In run T5 the partitions' flops came 0.06 to 0.17 ns after the mean of the top's registers and the SRAM clock pins within 0.18 ns of it.
 
 Port budgets
 ============
 
-The top's budgets are the specification's (lane inputs 3.3 ns, fast commands 4.2 ns, link outputs 3.7 ns, register port 50 ns on ``sc_clk``), counted from the mean clock arrival at the port registers. The partition's lanes keep 3.3 ns. Every other partition port faces a register at the top, so the period less uncertainty (8.07 ns) is split about in half and each side gets 4.0 ns. In shift mode the scan ports get 4.0 ns of the 40 ns period. In function the scan pins only hold their value, and a partition's chain crosses the top from the north edge, so they get 1.0 ns there.
+The top's budgets are the specification's (lane inputs 3.3 ns, fast commands 4.2 ns, link outputs 3.7 ns, register port 50 ns on ``sc_clk``), counted from the mean clock arrival at the port registers. The partition's lanes keep 3.3 ns. Every other partition port faces a register at the top, so the period less uncertainty (8.07 ns) is split about in half and each side gets 4.0 ns. In shift mode the scan ports, the fast commands, the register port and the reset pins get 4.0 ns of the 40 ns period, since they only hold their value there, and the paths between the two clocks are cut. In function the scan pins only hold their value, and a partition's chain crosses the top from the north edge, so they get 1.0 ns there.
+
+The partition budgets were checked once against flat timing with extracted wires at both levels (``make flat-timing`` on the layout of run T6). At ss in function the worst partition-to-top path had 0.670 ns of slack and the worst top-to-partition path 1.043 ns, and at ff their hold slacks were 0.301 and 0.162 ns. Both sides of the 4.0 ns split keep slack, so the split stands.
+
+RTL freeze
+==========
+
+The RTL is frozen as of commit ``7e5fdce``, after the last changes that the first full pass called for: the early select registers, the reset copies for the framers and partitions and the per-link read of the slot map (review rows L2 to L4), the slot-map gates that open in reset, and the register port's invariants that hold from each domain's first reset. Every testbench run passes, coverage is above 90% of lines and branches at both levels, and the mutant check passes at both levels. From here on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage on every landing. The outline above (3,634.0 x 1,816.96 um) is the one to join the limits.

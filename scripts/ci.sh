@@ -30,7 +30,7 @@ step() {
 
 # Function checks
 # They need only the sources, so they run beside the flow.
-function_checks="lock,design,bench"
+function_checks="lock,design,bench,coverage"
 if [ -f signoff/ci_mutants ]; then
     function_checks="$function_checks,mutants"
 fi

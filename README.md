@@ -4,7 +4,7 @@ Keszthely-TFB is the trigger-link frame builder of a calorimeter concentrator AS
 
 ![tfb_top routed (run T5)](runs/img/t5_top_final.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The partition passes every layout, timing, DRC and LVS check of sign-off (runs P1 and P2). The top routes with no router DRC marker and meets setup and hold at ss and ff in function (run T5); its first whole sign-off run is recorded in T5 with what it failed.
+The RTL is frozen (see the specification's section on it), and the design is **not signed off**. Both levels are routed to GDS. The partition passes every layout, timing, DRC and LVS check of sign-off (runs P1 and P2). The top routes with no router DRC marker and meets setup and hold at ss and ff in function (run T5); its first whole sign-off run is recorded in T5 with what it failed.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design and bench checks at both levels, the partition from RTL to GDS and views, the top through detailed routing, the early sign-off on each placed DEF, the placed and routed slack, router DRC and floorplan checks, equivalence of each level's last netlist with the RTL, the four-state reset simulation, the scan shift simulation of both levels' netlists, and the project's own checks on inputs that must fail. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the partition from RTL to GDS and views, the top through detailed routing, the early sign-off on each placed DEF, the placed and routed slack, router DRC and floorplan checks, equivalence of each level's last netlist with the RTL, the four-state reset simulation, the scan shift simulation of both levels' netlists, and the project's own checks on inputs that must fail. Other targets:
 
     make sim TEST=workload                          one testbench run in the simulator
     make LEVEL=tfb_lane_partition synth floorplan place cts route final abstract layout
