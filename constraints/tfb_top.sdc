@@ -134,14 +134,11 @@ if {$shift} {
 # Every crossing between clk and sc_clk passes a synchronizer or a word held stable by a toggle
 # handshake. The bound keeps each word's bits within one clk period of each other, so the word has
 # settled before its synchronized toggle is seen; hold has no meaning between unrelated clocks.
-# In shift every flop takes its scan input and the handshake is idle, so nothing crosses: the
-# paths between the clocks are cut there.
-if {$shift} {
-    set_false_path -from [get_clocks clk] -to [get_clocks sc_clk]
-    set_false_path -from [get_clocks sc_clk] -to [get_clocks clk]
-} else {
-    set_max_delay -ignore_clock_latency 8.0 -from [get_clocks clk] -to [get_clocks sc_clk]
-    set_max_delay -ignore_clock_latency 8.0 -from [get_clocks sc_clk] -to [get_clocks clk]
-    set_false_path -hold -from [get_clocks clk] -to [get_clocks sc_clk]
-    set_false_path -hold -from [get_clocks sc_clk] -to [get_clocks clk]
-}
+# In shift, where clk runs at 40 ns, the bound is that period. Nothing crosses there, as every
+# flop takes its scan input, but the reset pins' way through the bypass into the other domain's
+# synchronizer starts 4.0 ns after the mean clock arrival and would not fit in 8.0 ns.
+set crossing_bound [expr {$shift ? 40.0 : 8.0}]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks clk] -to [get_clocks sc_clk]
+set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks sc_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks sc_clk]
+set_false_path -hold -from [get_clocks sc_clk] -to [get_clocks clk]
