@@ -86,4 +86,26 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Reset pins into their synchronizers
+# In shift the tester may move rst_n and sc_rst_n right at the mean clock arrival, and the
+# synchronizers' flops are clocked after that mean, so their removal check needs delay on the
+# short way from the pins (-0.41 ns at ss in run T7). The repair does not pad reset pins, so a
+# delay cell goes in front of each reset pin of the synchronizers here.
+foreach synchronizer {u_reset_sync_main u_reset_sync_control} {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[string match "$synchronizer.stage*" [string map {\\ {}} [$inst getName]]]
+            && [[$inst getMaster] isSequential] && [$inst findITerm RESET_B] ne "NULL"} {
+            lappend pins [get_pins "[$inst getName]/RESET_B"]
+        }
+    }
+    if {[llength $pins] != 2} {
+        error "$synchronizer: [llength $pins] reset pins found, 2 expected"
+    }
+    foreach pin $pins {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] -buffer_name reset_pad
+    }
+    puts "clock: delay cells before the reset pins of $synchronizer"
+}
+
 source $::env(FLOW_REPO_DIR)/flow/scripts/post_cts.tcl

@@ -208,7 +208,8 @@ foreach inst [$block getInsts] {
     }
     if {[regexp {^u_sram_(\d+)\.} $name -> index]} {
         dict lappend sram_registers [expr {$index % 4 / 2}]_[expr {$index / 4}] $inst
-    } elseif {[string match g_framer* $name] || [string match framer_rst_q* $name]} {
+    } elseif {[string match g_framer* $name] || [string match framer_rst_q* $name]
+              || [string match u_source_register.crossing_count* $name]} {
         lappend framer_registers $inst
     } elseif {[regexp {^u_crossbar\.g_link\[(\d)\]\.g_selector\[\d\]\.select_early} $name -> link]
               || [regexp {^u_slot_map\.g_link_read\[(\d)\]} $name -> link]} {
@@ -283,7 +284,9 @@ foreach pair {0 1} {
 
 # Framers
 # The link registers and framers take the east end of the middle channel, level with the link pins,
-# and the east strip beside it. The rest of the channel carries only buffers.
+# and the east strip beside it, with the crossing counter, whose count goes into every header and
+# CRC (-0.75 ns from the north end of the column in run T7). The rest of the channel carries only
+# buffers.
 set cells [dict get $members_of framers]
 set channel_height [expr {$north_bottom - $south_top}]
 set framer_width [expr {max([$core xMax] - $field_right, round([region_area $cells] / $channel_height))}]
