@@ -70,3 +70,30 @@ Every run that decided something has a record beside this page. Figures are from
      - 0 over the tracks
      - 0
      - 
+   * - `T5 <t5_top_routed_first_signoff.rst>`_
+     - ``tfb_top``
+     - GDS, first whole sign-off
+     - +0.354
+     - 0
+     - +0.098
+     - 0 over the tracks
+     - 0
+     - 585,350
+   * - `T8 <t5_top_routed_first_signoff.rst>`_
+     - ``tfb_top``
+     - GDS, whole sign-off
+     - -3.418 (sign-off)
+     - -139.2 (sign-off)
+     - +0.035
+     - 0 over the tracks
+     - 0
+     - 
+   * - `P3 <p3_partition_signoff_pass.rst>`_
+     - ``tfb_lane_partition``
+     - GDS, SIGNOFF PASS
+     - +0.584
+     - 0
+     - +0.128
+     - 0
+     - 0
+     - 111,891

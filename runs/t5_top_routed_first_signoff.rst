@@ -62,3 +62,75 @@ The sign-off run took about 15 minutes before DRC. What it failed, and the fix t
 - Clock slew. The slot map's gated clock nets reached 0.20 ns of slew at ss after the tree: the tree now aims at 0.15 ns at the register pins.
 
 Bench, coverage, gate-level runs, equivalence, placement, grid, routing, power and static IR drop passed. Figures involving the SRAMs rest on their typical-only view and are estimates.
+
+T6: the fixes, judged with the flow's own timing
+=================================================
+
+T6 is T5 rebuilt at commit ``6c2915a`` with those fixes (``make LEVEL=tfb_top final``), judged with ``make timing STAGE=final`` and the router's antenna check before the next sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T5
+     - T6
+   * - setup at ss, function
+     - +0.354 ns
+     - +0.173 ns
+   * - hold at ss / ff, function
+     - +0.368 / +0.098 ns
+     - +0.377 / +0.110 ns
+   * - setup at ss, shift
+     - -11.915 ns
+     - -2.226 ns
+   * - hold at ss / ff, shift
+     - +0.391 / +0.098 ns
+     - -0.323 / -0.163 ns
+   * - router DRC markers
+     - 0
+     - 0
+   * - antenna violations after routing
+     - 11
+     - 12
+
+Shift now failed in two new ways, both from timing the reset pins as the tester's ports: the crossing bound between the clocks measured ``rst_n``'s way through the bypass into the other domain's reset synchronizer (-2.226 ns), and the short way from the pins to the reset synchronizers missed removal by 0.32 ns, since the flow, timing its own mode, had cut hold on those pins. In shift the paths between the clocks are now cut (nothing crosses while every flop shifts), and the flow's mode times hold on the reset pins so that its repair pads them (commit ``0774a09``). A 60% antenna margin at global routing and three rounds after detailed routing still left 12 long met5 nets into the SRAM data registers and two buffers over the rule, so the antennas stay open for an ECO on the routed database.
+
+T7 and T8: the shift fixes, the crossing counter and the reset pads
+====================================================================
+
+T7 is commit ``0774a09`` and T8 commit ``225e4a8`` (``make LEVEL=tfb_top final``; CI's dry run of T8's commit gave the same figures). T7's sign-off run (``signoff run --record``) passed crossings, clocks, mutants, gatesim, coverage, power, IR drop, LVS, routing and the rest, and failed on these::
+
+    FAIL  antenna      fail nets: 6 nets break an antenna rule: net22270 on met5 at u_sram_5.write_data[25]$_DFF_P_/SCD (ratio 12777.21, at most 3312.80) ...
+    FAIL  electrical   fail slew/func/ss_100C_1v60: 158 pins over; worst u_crossbar.g_link[0].g_selector[3].u_selector.g_slice[7].select[3]$_DFF_P_/D 2.07 ns (at most 1)
+    FAIL  slack        fail setup/func/ss_100C_1v60: -1.4404 ns, u_source_register.crossing_count[0]$_DFFE_PP0P_/Q to g_framer[4].u_framer.crc[3]$_DFF_P_/D
+                       fail removal/shift/ss_100C_1v60: -0.5502 ns, rst_n to u_reset_sync_main.stage[1]$_DFF_PN0_/RESET_B
+    FAIL  constrained  fail crossings/shift: clk to sc_clk: no bound on the paths to u_register_port.reg_error$_DFF_PP0_/D ...
+    FAIL  drc          fail rule/ct.1_b: 32 of 'ct.1_b : maximum length of mcon : 0.17um'; fail rule/m3.7: 1 of 'm3.7 : min. m3 holes area'
+
+For T8 the crossings get the shift period as their bound in shift (sign-off wants them bounded, not cut), the crossing counter stands with the framers, and a delay cell stands before each reset synchronizer pin (the repair does not pad reset pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (``make timing STAGE=final``)
+     - T7
+     - T8
+   * - setup at ss, function
+     - -0.746 ns (crossing counter to CRC)
+     - -2.451 ns (SRAM read registers to capture and source register)
+   * - hold at ss / ff, function
+     - +0.492 / +0.097 ns
+     - +0.289 / +0.035 ns
+   * - hold at ss / ff, shift
+     - -0.408 / -0.189 ns
+     - -0.131 / -0.047 ns
+   * - router DRC markers
+     - 0
+     - 0
+   * - antenna violations after routing
+     - 6
+     - 13
+
+The crossing counter's path is gone, and the reset pads took the removal misses at the synchronizers from -0.41 to within 0.13 ns (the worst is now a partition status register of the top). T8's worst setup paths run from the read registers of SRAMs 2, 3, 6 and 7, in the eastern pin channel, across the field to the capture unit's read register and to the source register's playback cells; T6 met them. Their wires come out of routing with slow edges, the same effect as the 158 slew misses, most of them at buffers and diodes that the antenna repair adds after the last slew repair.
+
+A slew repair on the extracted wires after detailed routing (an ECO round inside the routing step: repair, wires of the changed nets removed, incremental global and detailed routing) was tried on T8's commit and rerouted 764 nets, but left 1,393 shorts that stopped extraction at the final report, so it was dropped. The slew, the antennas and T8's setup miss are open; the next step is that ECO round as a stage of its own on the saved routed database, with the changed nets' guides rebuilt.

@@ -2,29 +2,29 @@
 
 Keszthely-TFB is the trigger-link frame builder of a calorimeter concentrator ASIC in sky130. It takes 24 trigger lanes from the front-end deserializers, aligns and deskews them so that every lane presents the same bunch crossing, routes the 96 trigger cells of each crossing into 16 slots on each of six output links, and frames every link with a header and a CRC-8. Eight 512 x 32 SRAMs capture the aligned cell stream around a fast command or play it back. A request and acknowledge register port on a 10 MHz slow-control clock configures it. The main clock is 120.24 MHz, three clocks per crossing. The block is built as four copies of a hardened lane partition (`tfb_lane_partition`, six lanes each) and a top (`tfb_top`) with the crossbar, framers, SRAMs and control.
 
-![tfb_top routed (run T5)](runs/img/t5_top_final.png)
+![tfb_top routed (run T8)](runs/img/t8_top_final.png)
 
-The RTL is frozen (see the specification's section on it), and the design is **not signed off**. Both levels are routed to GDS. The partition passes every layout, timing, DRC and LVS check of sign-off (runs P1 and P2). The top routes with no router DRC marker and meets setup and hold at ss and ff in function (run T5); its first whole sign-off run is recorded in T5 with what it failed.
+The RTL is frozen (see the specification's section on it), and the design is **not signed off** as a whole. The partition is signed off: `signoff run signoff/tfb_lane_partition.toml` gives SIGNOFF PASS (run P3). The top is routed to GDS with no router DRC marker and passes sign-off's function, coverage, mutant, gate-level, equivalence, crossing, clock, power, IR drop, routing and LVS checks; its open misses (setup on the SRAM read paths, slew after the antenna repair, antennas) stand in [signoff/pending](signoff/pending) with their figures (runs T5 to T8).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| main clock, setup at ss 1.60 V 100 C, function | 120.24 MHz | partition +0.584 ns (sign-off); top +0.354 ns routed, +0.73 ns placed | P2, T5, T4i |
-| hold at ff, function | 0 ns | partition +0.128 ns (sign-off); top +0.098 ns routed | P2, T5 |
+| main clock, setup at ss 1.60 V 100 C, function | 120.24 MHz | partition +0.584 ns (sign-off); top -3.418 ns (sign-off, 270 endpoints on the SRAM read paths), +0.173 ns in T6 | P3, T8, T6 |
+| hold at ff, function | 0 ns | partition +0.128 ns (sign-off); top +0.035 ns routed | P3, T8 |
 | latency, last word of the latest lane to the first word of its frame | at most 12 clocks | 9 clocks | testbench, every traffic run |
 | clocks per frame, sustained workload | 3 | 3.000 | testbench `+test=workload` |
-| clock insertion, pin to any flop or SRAM clock pin | at most 6.8 ns | partition 1.38 ns, top 3.69 ns at ss (`make clock-report`) | P2, T5 |
-| skew within a partition | at most 0.5 ns | 0.111 ns in the partition; 0.339 ns at the top's partition port registers | P2, T5 |
-| skew across the block, SRAM clock pins included | at most 0.8 ns | 0.468 ns over the port registers and SRAM clock pins, 0.677 ns over every sink | T5 |
-| hold buffers | under 2% of cell area | partition 0.57%, top 0.91% (`make check-hold-share`) | P2, T5 |
-| utilization | 60% partition, 55% top regions | partition 63.8% placed; top regions 55.5% placed (whole core 55.1% with macros, 17.0% without) | P2, T5 |
-| outline | about 2:1, at most 7 mm2 | 3,634.0 x 1,816.96 um, 2.0:1, 6.60 mm2 | T4, T5 |
+| clock insertion, pin to any flop or SRAM clock pin | at most 6.8 ns | partition 1.38 ns, top 3.97 ns at ss (`make clock-report`) | P3, T8 |
+| skew within a partition | at most 0.5 ns | 0.111 ns in the partition; 0.567 ns at the top's port registers of one partition (0.339 ns in T5) | P3, T8, T5 |
+| skew across the block, SRAM clock pins included | at most 0.8 ns | 0.713 ns over the port registers and SRAM clock pins, 0.720 ns over every sink | T8 |
+| hold buffers | under 2% of cell area | partition 0.57%, top 1.26% (`make check-hold-share`) | P3, T8 |
+| utilization | 60% partition, 55% top regions | partition 63.8% placed; top regions 55.5% placed (whole core 55.1% with macros, 17.0% without) | P3, T5 |
+| outline | about 2:1, at most 7 mm2 | 3,634.0 x 1,816.96 um, 2.0:1, 6.60 mm2 | T4 to T8 |
 | channels between partitions | at most 40 um | 38.08 um | T5 |
-| static IR drop | 1.0% partition, 2.0% top | see the runs' sign-off lines | P2, T5 |
-| cells | planned 16,500 and 34,000 | partition 6,300; top 41,520 | P2, T5 |
+| static IR drop | 1.0% partition, 2.0% top | partition 0.011%, top 0.79% (sign-off, fed at the block boundary) | P2, T5 |
+| cells | planned 16,500 and 34,000 | partition 6,300; top 41,508 | P3, T5 |
 
-Figures from the layout flow's own timing (`make timing`) use extracted wires; sign-off's are marked. Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are estimates. The runs behind each figure are recorded in [runs/](runs/README.rst), and what is still open stands in [signoff/pending](signoff/pending) and in the runs' records.
+Figures from the layout flow's own timing (`make timing`) use extracted wires; sign-off's are marked. Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are estimates. The runs behind each figure are recorded in [runs/](runs/README.rst).
 
 ## Building and testing
 
