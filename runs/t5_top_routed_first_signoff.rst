@@ -134,3 +134,21 @@ For T8 the crossings get the shift period as their bound in shift (sign-off want
 The crossing counter's path is gone, and the reset pads took the removal misses at the synchronizers from -0.41 to within 0.13 ns (the worst is now a partition status register of the top). T8's worst setup paths run from the read registers of SRAMs 2, 3, 6 and 7, in the eastern pin channel, across the field to the capture unit's read register and to the source register's playback cells; T6 met them. Their wires come out of routing with slow edges, the same effect as the 158 slew misses, most of them at buffers and diodes that the antenna repair adds after the last slew repair.
 
 A slew repair on the extracted wires after detailed routing (an ECO round inside the routing step: repair, wires of the changed nets removed, incremental global and detailed routing) was tried on T8's commit and rerouted 764 nets, but left 1,393 shorts that stopped extraction at the final report, so it was dropped. The slew, the antennas and T8's setup miss are open; the next step is that ECO round as a stage of its own on the saved routed database, with the changed nets' guides rebuilt.
+
+T8's sign-off run (``signoff run --record``)::
+
+    PASS  crossings    8 of 8 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          11 of 11 items passed
+    PASS  levels       1 of 1 items passed
+    FAIL  antenna      fail nets: 15 nets break an antenna rule: net16442 on met5 at u_sram_3.write_data[9]$_DFF_P_/D (ratio 12870.04, at most 4025.60) ...
+    FAIL  electrical   fail slew/func/ss_100C_1v60: 171 pins over; worst antbuf46634/A 1.777 ns (at most 1)
+    FAIL  slack        fail setup/func/ss_100C_1v60: -3.4181 ns, u_sram_7.read_data[4]$_DFF_P_/Q to u_capture.sram_read_data[4]$_DFFE_PP_/D; 270 of 15399 endpoints miss
+                       fail output_setup/func/ss_100C_1v60: -1.5643 ns, g_framer[3].u_framer.link_data[0]$_DFF_P_/Q to scan_out[19]
+                       fail removal/shift/ss_100C_1v60: -0.18779 ns, rst_n to marker_seen[11]$_DFF_PP0_/RESET_B
+    FAIL  drc          fail rule/m4.7: 1 of 'm4.7 : min. m4 holes area : 0.2um²' at (762.14, 767.50) in tfb_top
+    SIGNOFF FAIL tfb_top (not signed off): 26 passed; failed: antenna, drc, slack, electrical
+
+Sign-off's setup figure is worse than the flow's (-3.418 against -2.451 ns) on the same paths. The layout checks of T8: clock insertion 3.97 ns at ss, skew 0.713 ns across the port registers and SRAM clock pins, 0.567 ns at one partition's port registers (against 0.5), hold buffers 1.26%. Flat timing: -2.373 ns of setup at ss in function (177 endpoints, all inside the top), -0.204 ns of removal at ss in shift; the partition boundaries keep slack (partition to top +0.478 ns setup, +0.257 ns hold at ff). Every miss stands in ``signoff/pending``.
