@@ -109,25 +109,30 @@ set_output_delay {*}$slow -min 0.0 [get_ports {scan_out[23]}]
 # The bound, which ends at registers, keeps the wire to the synchronizers short, and hold
 # (removal) has no meaning for an asynchronous input. In shift the bypasses give the pins to every
 # reset, and the tester drives them as it drives the other ports, within 4.0 ns and hold timed.
-# The layout flow keeps the function's bound and times the shift's hold, so that its repair pads
-# the short way from the pins to the synchronizers.
+# The layout flow times them as shift does, so that its repair pads the short ways from the pins.
 if {$shift} {
     set_input_delay {*}$main -max 4.0 [get_ports rst_n]
     set_input_delay {*}$main -min 0.0 [get_ports rst_n]
     set_input_delay {*}$slow -max 4.0 [get_ports sc_rst_n]
     set_input_delay {*}$slow -min 0.0 [get_ports sc_rst_n]
-} else {
-    set_input_delay -clock clk -max 0.0 [get_ports rst_n]
-    set_input_delay -clock sc_clk -max 0.0 [get_ports sc_rst_n]
+} elseif {$::sdc_mode eq "func"} {
+    set_input_delay -clock clk 0.0 [get_ports rst_n]
+    set_input_delay -clock sc_clk 0.0 [get_ports sc_rst_n]
     set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_n sc_rst_n}] -to [all_registers]
-    if {$::sdc_mode eq "func"} {
-        set_input_delay -clock clk -min 0.0 [get_ports rst_n]
-        set_input_delay -clock sc_clk -min 0.0 [get_ports sc_rst_n]
-        set_false_path -hold -from [get_ports {rst_n sc_rst_n}]
-    } else {
-        set_input_delay {*}$main -min 0.0 [get_ports rst_n]
-        set_input_delay {*}$slow -min 0.0 [get_ports sc_rst_n]
-    }
+    set_false_path -hold -from [get_ports {rst_n sc_rst_n}]
+} else {
+    # The flow leaves test_mode free, so the bypasses carry the pins to every reset, as in shift:
+    # delays from the mean arrival with hold timed, and the shift period less the tester's 4.0 ns
+    # as the bound. A max delay without the mean arrival also stood for the min and asked 3.4 ns of
+    # hold at every reset pin (run T8). With the mean arrival the function's 4.0 ns bound would
+    # count the clock latency, so that bound is left to sign-off (1.85 ns of slack in run T8).
+    set_input_delay {*}$main 0.0 [get_ports rst_n]
+    set_input_delay {*}$slow 0.0 [get_ports sc_rst_n]
+    set_max_delay -ignore_clock_latency 36.0 -from [get_ports {rst_n sc_rst_n}] -to [all_registers]
+
+    # test_mode is static in both modes, where sign-off holds it by case analysis. Timed at the
+    # function's period, its way to the bypasses of the far resets missed by 2.1 ns (run T8).
+    set_false_path -from [get_ports test_mode]
 }
 
 # Clock-domain crossings
