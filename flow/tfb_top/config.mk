@@ -58,9 +58,12 @@ export CROSSBAR_SLICE_PATTERN ?= u_crossbar.*g_slice\[([0-7])\]
 # little above that.
 export PLACE_DENSITY = 0.62
 
-# Repair aims 30% below the slew limit: after routing, wires across the field and the antenna
-# repair's buffers left 42 pins up to 24% over it (run T5).
+# Repair aims 30% below the slew limit. The pins that routing and the antenna repair leave over
+# it (42 in run T5, 171 in run T8) are repaired on the extracted wires by the ECO stage: a 50%
+# margin here took 12,000 buffers at global routing, and detailed routing ended with 852 markers
+# (trial of run T9).
 export SLEW_MARGIN = 30
+export PRE_DETAIL_PLACE_TCL = $(HERE)/release_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
 export SCAN_CHAINS ?= {clk 16 7} {sc_clk 23 1}
 export POST_DETAIL_PLACE_TCL = $(HERE)/place_repair.tcl

@@ -86,26 +86,46 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Reset pins into their synchronizers
-# In shift the tester may move rst_n and sc_rst_n right at the mean clock arrival, and the
-# synchronizers' flops are clocked after that mean, so their removal check needs delay on the
-# short way from the pins (-0.41 ns at ss in run T7). The repair does not pad reset pins, so a
-# delay cell goes in front of each reset pin of the synchronizers here.
-foreach synchronizer {u_reset_sync_main u_reset_sync_control} {
-    set pins {}
-    foreach inst [$block getInsts] {
-        if {[string match "$synchronizer.stage*" [string map {\\ {}} [$inst getName]]]
-            && [[$inst getMaster] isSequential] && [$inst findITerm RESET_B] ne "NULL"} {
-            lappend pins [get_pins "[$inst getName]/RESET_B"]
+# Reset pins
+# In shift the tester may move rst_n and sc_rst_n right at the mean clock arrival, and the bypasses
+# carry them to every reset pin, so the short ways miss removal (-0.41 ns at the synchronizers in
+# run T7, -0.19 ns at a status register beside rst_n in run T8). The repair does not pad reset
+# pins, so every set or reset pin under the hold margin gets a delay cell, one for such pins of
+# each net.
+set low_pins [dict create]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    foreach terminal {RESET_B SET_B} {
+        set iterm [$inst findITerm $terminal]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [get_pins "[$inst getName]/$terminal"]
+        if {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+            dict lappend low_pins [[$iterm getNet] getName] $pin
         }
     }
-    if {[llength $pins] != 2} {
-        error "$synchronizer: [llength $pins] reset pins found, 2 expected"
+}
+dict for {net pins} $low_pins {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins $pins -buffer_name reset_pad
+    puts "clock: a delay cell before [llength $pins] reset pins on $net"
+}
+
+# Regions end with the tree
+# From here on repair adds buffers along wires of every length, and a group would pull them back
+# into its region, so the groups and their regions go. The placed cells stay where they stand, as
+# long as no region is left: an exclusive one without its group turned its own cells out (934 um
+# at most, 22% more wire, in a trial of run T9).
+foreach group [$block getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
     }
-    foreach pin $pins {
-        insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 -load_pins [list $pin] -buffer_name reset_pad
-    }
-    puts "clock: delay cells before the reset pins of $synchronizer"
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
 }
 
 source $::env(FLOW_REPO_DIR)/flow/scripts/post_cts.tcl

@@ -8,8 +8,10 @@
 source $::env(FLOW_REPO_DIR)/flow/scripts/padding.tcl
 estimate_parasitics -placement
 repair_design
+source $::env(FLOW_REPO_DIR)/flow/tfb_top/release_buffers.tcl
 for {set round 1} {$round <= 2} {incr round} {
     repair_timing -setup -setup_margin 0.0 -max_passes 5
+    source $::env(FLOW_REPO_DIR)/flow/tfb_top/release_buffers.tcl
     detailed_placement
     check_placement
     estimate_parasitics -placement
