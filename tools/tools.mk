@@ -57,6 +57,8 @@ endef
 # The router runs OpenROAD's own scripts and commands.
 OPENROAD_EXE := $(PNR_EXE)
 PNR_SCRIPT = $(PNR_EXE) -no_splash -exit
+# The ECO stage on the routed database uses the router's own repair of routed timing.
+ECO_SCRIPT := $(TOOLS_DIR)eco.tcl
 
 # Simulation
 SIM_SEED ?= 1
