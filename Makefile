@@ -2,7 +2,7 @@
 #
 #   make ci          what CI runs on every landing
 #   make sim TEST=workload
-#   make LEVEL=tfb_lane_partition place     (stages: synth floorplan place cts route final abstract)
+#   make LEVEL=tfb_lane_partition place     (stages: synth floorplan place cts route eco final abstract; eco at the top)
 #   make signoff     every level from a clean checkout to GDS, then sign-off and the own checks
 #   make handoff     GDS, LEF, Liberty, SPEF, netlist and SDC of each level in build/handoff
 

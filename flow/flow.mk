@@ -42,7 +42,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 LEVEL_FILES = $(wildcard $(FLOW_DIR)$(LEVEL)/*) $(wildcard $(CONSTRAINTS_DIR)/$(LEVEL)*.sdc)
 SHARED_HOOKS = $(wildcard $(FLOW_SCRIPTS)/*)
 
-.PHONY: synth floorplan place cts route final abstract layout views timing equiv
+.PHONY: synth floorplan place cts route eco final abstract layout views timing equiv
 
 # Content checks
 # $(1) stage, $(2) inputs, $(3) result. The recipe line that calls it ends the shell when nothing changed.
@@ -144,9 +144,45 @@ route: cts
 	$(call save_stage,route,5_route); \
 	$(call stage_done,route)
 
-final: route
-	@$(call stage_check,final,$(LEVEL_DIR)/route.odb $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/final.odb); \
+# ECO on the routed database of the top
+# Setup, hold, slew and load are repaired on extracted wires, changed nets are routed again and
+# their antennas repaired (tools/eco.tcl). The final stage then starts from this database.
+ECO_LEVELS := $(TOP)
+FINAL_SOURCE := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
+ECO_DIR := $(LEVEL_DIR)/eco_reports
+ECO_ROUNDS ?= 3
+ECO_SETUP_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.1
+ECO_SLEW_MARGIN ?= 20
+ECO_MACRO_LIBS = $(if $(filter $(TOP),$(LEVEL)),$(SRAM_FLOW_LIB))
+ECO_PARTITION_LIB = $(if $(filter $(TOP),$(LEVEL)),$(PARTITION_VIEWS)/$(PARTITION)_$(1).lib)
+eco: route
+	@$(call stage_check,eco,$(LEVEL_DIR)/route.odb $(LEVEL_DIR)/route.sdc $(ECO_SCRIPT) $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/eco.odb); \
 	set -e; \
+	mkdir -p $(ECO_DIR); \
+	ECO_THREADS=$(THREADS) ECO_ODB=$(LEVEL_DIR)/route.odb ECO_SDC=$(LEVEL_DIR)/route.sdc \
+	ECO_SLOW_LIBS="$(SLOW_CELL_LIB) $(ECO_MACRO_LIBS) $(call ECO_PARTITION_LIB,slow)" \
+	ECO_FAST_LIBS="$(FAST_CELL_LIB) $(ECO_MACRO_LIBS) $(call ECO_PARTITION_LIB,fast)" \
+	ECO_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	ECO_DONT_USE="sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*" \
+	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	ECO_ROUTING_SETUP=$(FLOW_SCRIPTS)/global_route.tcl FLOW_REPO_DIR=$(REPO_DIR) \
+	MIN_ROUTING_LAYER=met1 MIN_CLK_ROUTING_LAYER=met3 MAX_ROUTING_LAYER=met5 \
+	ECO_ROUNDS=$(ECO_ROUNDS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_REPORT_DIR=$(ECO_DIR) \
+	ECO_OUT=$(LEVEL_DIR)/eco.odb ECO_OUT_SDC=$(LEVEL_DIR)/eco.sdc \
+	    $(PNR_SCRIPT) $(ECO_SCRIPT) > $(ECO_DIR)/eco.log 2>&1 || { tail -30 $(ECO_DIR)/eco.log; exit 1; }; \
+	grep -A1 -E "^eco:|worst slack" $(ECO_DIR)/eco.log | grep -v "^--" | head -12; \
+	STAGE_ODB=$(LEVEL_DIR)/eco.odb STAGE_DEF=$(LEVEL_DIR)/eco.def STAGE_VERILOG=$(LEVEL_DIR)/eco.v \
+	    $(PNR_SCRIPT) $(FLOW_SCRIPTS)/save_def.tcl > $(LEVEL_DIR)/eco.def.log 2>&1 \
+	    || { tail $(LEVEL_DIR)/eco.def.log; exit 1; }; \
+	$(call stage_done,eco)
+
+final: $(FINAL_SOURCE)
+	@$(call stage_check,final,$(LEVEL_DIR)/$(FINAL_SOURCE).odb $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/final.odb); \
+	set -e; \
+	cp $(LEVEL_DIR)/$(FINAL_SOURCE).odb $(RESULTS)/5_route.odb; \
+	cp $(LEVEL_DIR)/$(FINAL_SOURCE).sdc $(RESULTS)/5_route.sdc; \
 	$(ORFS) do-finish do-gds; \
 	$(call save_stage,final,6_final); \
 	klayout -zz -rd source=$(RESULTS)/6_final.gds -rd target=$(LEVEL_DIR)/final.gds -r $(FLOW_SCRIPTS)/pin_shapes.py; \

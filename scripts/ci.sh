@@ -51,18 +51,18 @@ step "router DRC tfb_lane_partition" bash scripts/check_route.sh tfb_lane_partit
 step "floorplan tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition check-floorplan
 step "equivalence tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS equiv NETLIST=final
 
-step "flow tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS synth floorplan place cts route
+step "flow tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS synth floorplan place cts route eco
 step "early tfb_top" signoff run signoff/tfb_top.toml --early build/tfb_top/place.def --out build/signoff/ci_early_tfb_top
 step "placed slack tfb_top" bash scripts/check_slack.sh tfb_top place
-step "routed slack tfb_top" bash scripts/check_slack.sh tfb_top route
-step "router DRC tfb_top" bash scripts/check_route.sh tfb_top
+step "routed slack tfb_top" bash scripts/check_slack.sh tfb_top eco
+step "router DRC tfb_top" bash scripts/check_route.sh tfb_top build/tfb_top/eco_reports/eco_drc.rpt
 step "floorplan tfb_top" make --no-print-directory LEVEL=tfb_top check-floorplan
-step "equivalence tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS equiv NETLIST=route
+step "equivalence tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS equiv NETLIST=eco
 
 # Own simulations and the own checks on their bad inputs
 step "four-state reset" make --no-print-directory check-four-state
 step "scan shift tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition check-scan-shift NETLIST=final
-step "scan shift tfb_top" make --no-print-directory LEVEL=tfb_top check-scan-shift NETLIST=route
+step "scan shift tfb_top" make --no-print-directory LEVEL=tfb_top check-scan-shift NETLIST=eco
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts
 
 for level in tfb_lane_partition tfb_top; do

@@ -29,7 +29,7 @@ step() {
 # Layout to GDS and views
 step "flow tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS \
     synth floorplan place cts route final abstract
-step "flow tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS synth floorplan place cts route final
+step "flow tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS synth floorplan place cts route eco final
 step "power sources" make --no-print-directory power-sources
 step "hand-off views" make --no-print-directory THREADS=$THREADS handoff
 

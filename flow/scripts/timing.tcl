@@ -9,7 +9,7 @@ set ::clock_tree_built [expr {$stage ni {floorplan place}}]
 set ::sdc_mode $::env(TIMING_MODE)
 source $::env(TIMING_SDC)
 source $::env(TIMING_SETRC)
-if {$stage in {route final}} {
+if {$stage in {route eco final}} {
     # Timing sees the extracted wires once they are read back from SPEF.
     extract_parasitics -ext_model_file $::env(TIMING_RCX)
     write_spef [file rootname $::env(TIMING_ODB)]_$::env(TIMING_CORNER).spef
