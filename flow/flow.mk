@@ -151,9 +151,12 @@ ECO_LEVELS := $(TOP)
 FINAL_SOURCE := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
 ECO_DIR := $(LEVEL_DIR)/eco_reports
 ECO_ROUNDS ?= 3
-ECO_SETUP_MARGIN ?= 0.05
+ECO_SETUP_MARGIN ?= 0.1
 ECO_HOLD_MARGIN ?= 0.1
 ECO_SLEW_MARGIN ?= 20
+
+# Extraction rules of the PDK by corner
+RCX_RULES = $(PDK_DIR)/libs.tech/openlane/rules.openrcx.sky130A.$(if $(filter fast,$(1)),min,max).calibre
 ECO_MACRO_LIBS = $(if $(filter $(TOP),$(LEVEL)),$(SRAM_FLOW_LIB))
 ECO_PARTITION_LIB = $(if $(filter $(TOP),$(LEVEL)),$(PARTITION_VIEWS)/$(PARTITION)_$(1).lib)
 eco: route
@@ -163,7 +166,8 @@ eco: route
 	ECO_THREADS=$(THREADS) ECO_ODB=$(LEVEL_DIR)/route.odb ECO_SDC=$(LEVEL_DIR)/route.sdc \
 	ECO_SLOW_LIBS="$(SLOW_CELL_LIB) $(ECO_MACRO_LIBS) $(call ECO_PARTITION_LIB,slow)" \
 	ECO_FAST_LIBS="$(FAST_CELL_LIB) $(ECO_MACRO_LIBS) $(call ECO_PARTITION_LIB,fast)" \
-	ECO_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	ECO_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_RCX=$(call RCX_RULES,slow) \
+	ECO_EXTRACTION_SETUP=$(FLOW_SCRIPTS)/extraction.tcl \
 	ECO_DONT_USE="sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*" \
 	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	ECO_ROUTING_SETUP=$(FLOW_SCRIPTS)/global_route.tcl FLOW_REPO_DIR=$(REPO_DIR) \
@@ -226,7 +230,7 @@ timing:
 	TIMING_ODB=$(LEVEL_DIR)/$(STAGE).odb TIMING_CORNER=$(CORNER) TIMING_MODE=$(MODE) TIMING_PATHS=30 \
 	    TIMING_LIBS="$(if $(filter slow,$(CORNER)),$(SLOW_CELL_LIB),$(FAST_CELL_LIB)) $(TIMING_MACRO_LIBS)" \
 	    TIMING_SDC=$(CONSTRAINTS_DIR)/$(LEVEL).sdc \
-	    TIMING_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	    TIMING_RCX=$(call RCX_RULES,$(CORNER)) \
 	    TIMING_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
 	    $(PNR_SCRIPT) $(FLOW_SCRIPTS)/timing.tcl > $(TIMING_REPORT) 2>&1 \
 	    || { tail -20 $(TIMING_REPORT); exit 1; }

@@ -11,6 +11,7 @@ source $::env(TIMING_SDC)
 source $::env(TIMING_SETRC)
 if {$stage in {route eco final}} {
     # Timing sees the extracted wires once they are read back from SPEF.
+    source [file join [file dirname [info script]] extraction.tcl]
     extract_parasitics -ext_model_file $::env(TIMING_RCX)
     write_spef [file rootname $::env(TIMING_ODB)]_$::env(TIMING_CORNER).spef
     read_spef [file rootname $::env(TIMING_ODB)]_$::env(TIMING_CORNER).spef
