@@ -17,6 +17,9 @@ set_propagated_clock [all_clocks]
 source $::env(ECO_SETRC)
 set_dont_use $::env(ECO_DONT_USE)
 source $::env(ECO_ROUTING_SETUP)
+# Both corners read the slow corner's wires: the repair is for setup and the limits, and sign-off
+# times hold on wires of the fast corner's rules.
+source $::env(ECO_EXTRACTION_SETUP)
 set extraction [list -ext_model_file $::env(ECO_RCX)]
 
 extract_parasitics {*}$extraction
