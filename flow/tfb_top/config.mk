@@ -88,7 +88,7 @@ export SETUP_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = met1
 export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met5
-export PRE_GLOBAL_ROUTE_TCL = $(HERE)/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/antennas.tcl
 # Long met5 wires across the SRAM field into the SRAM data registers kept 11 antenna violations
 # after the repair at global routing (run T5), and three more rounds after detailed routing left

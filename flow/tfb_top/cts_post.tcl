@@ -8,62 +8,8 @@ set ::sdc_mode flow
 source $::env(FLOW_SDC)
 estimate_parasitics -placement
 
-proc rise_arrival {iterm} {
-    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    return [get_property $pin arrival_max_rise]
-}
-
-proc is_flop {inst} {
-    set master [$inst getMaster]
-    return [expr {[$master getType] eq "CORE" && [$master isSequential] && [$inst findITerm CLK] ne "NULL"}]
-}
-
-# Insertion delay of a partition's own tree: its Liberty's max_clock_tree_path on clk (rise), at the
-# slew that the pin sees
-proc partition_insertion {liberty slew} {
-    set handle [open $liberty]
-    set text [read $handle]
-    close $handle
-    set table {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}
-    if {![regexp {pin\("?clk"?\)\s*\{(.*?)\n    \}} $text -> clock_pin]
-        || ![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $clock_pin -> template values]
-        || ![regexp [string map [list TEMPLATE $template] $table] $text -> slews]} {
-        error "no clock tree path on clk in $liberty"
-    }
-    set slews [split $slews ,]
-    set values [split $values ,]
-    for {set index 1} {$index < [llength $slews] - 1} {incr index} {
-        if {$slew <= [lindex $slews $index]} break
-    }
-    set low [lindex $slews [expr {$index - 1}]]
-    set high [lindex $slews $index]
-    set fraction [expr {($slew - $low) / ($high - $low)}]
-    return [expr {[lindex $values [expr {$index - 1}]] * (1 - $fraction) + [lindex $values $index] * $fraction}]
-}
-
-# Mean arrival at the top's own registers on the main clock, behind clock gates too
-set total 0.0
-set count 0
-foreach inst [$block getInsts] {
-    if {![is_flop $inst]} {
-        continue
-    }
-    set iterm [$inst findITerm CLK]
-    if {[$iterm getNet] eq "NULL"} {
-        continue
-    }
-    set arrival [rise_arrival $iterm]
-    if {$arrival eq "" || $arrival > 1e9} {
-        continue
-    }
-    set total [expr {$total + $arrival}]
-    incr count
-}
-if {$count == 0} {
-    error "no registers on the clock tree"
-}
-set register_arrival [expr {$total / $count}]
-puts [format "clock: mean arrival at %d registers %.3f ns" $count $register_arrival]
+source $::env(FLOW_REPO_DIR)/flow/tfb_top/clock_arrivals.tcl
+set register_arrival [register_mean_arrival]
 
 # Partition and SRAM clock pins against the registers
 # The tree builder takes each partition's insertion delay from its Liberty, so a partition's flops

@@ -1,0 +1,90 @@
+# Changes before the ECO's repair on the routed top
+# The new cells are placed and their nets routed here, ahead of the repair rounds. The cells that
+# stand are locked while the new ones are legalized, so that no routed wire loses its pin.
+set block [ord::get_db_block]
+set standing {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend standing $inst
+    }
+}
+set changed_nets {}
+global_route -start_incremental
+
+# Partition clock pins on the routed wires
+# On the routed wires the top's registers are clocked later than at the tree (a mean of 3.40 ns at
+# the tree and 3.64 ns at ss after routing in run T9), while the partitions' clock pins, near the
+# root, hardly move. Their flops came up to 0.59 ns ahead of the top's port registers that face
+# them, over the 0.5 ns of skew allowed within a partition. Each partition's clock pin gets clock
+# buffers until its flops are level with the registers' mean, within 0.05 ns.
+source $::env(FLOW_REPO_DIR)/flow/tfb_top/clock_arrivals.tcl
+set register_arrival [register_mean_arrival]
+set insertion [partition_insertion $::env(PARTITION_SLOW_LIB) 0.15]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tfb_lane_partition"} {
+        continue
+    }
+    set name [$inst getName]
+    for {set added 0} {$added < 2} {incr added} {
+        set early [expr {$register_arrival - [rise_arrival [$inst findITerm clk]] - $insertion}]
+        if {$early < 0.05} {
+            break
+        }
+        lappend changed_nets [[$inst findITerm clk] getNet]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $name/clk] \
+            -buffer_name partition_clock
+        lappend changed_nets [[$inst findITerm clk] getNet]
+    }
+    puts [format "clock: %s/clk gets %d buffers, its flops %.3f ns ahead of the registers' mean" \
+        $name $added [expr {$register_arrival - [rise_arrival [$inst findITerm clk]] - $insertion}]]
+}
+
+# Diodes at the partition inputs
+# The flow's antenna check leaves out the wire inside a partition that its view gives each input,
+# which sign-off adds, and u_partition_2/align_restart broke the met3 rule (2,935 against 400 in
+# run T9). Every input on a partition's east edge, where the top's own logic drives it from across
+# the column, gets a diode beside its pin, outside the keep-out ring. Put in before global routing
+# (run T10), they made the repair there take itself back, so they come with the ECO.
+set units [$block getDbUnitsPerMicron]
+set diode [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tfb_lane_partition"} {
+        continue
+    }
+    set east [[$inst getBBox] xMax]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        set name [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"
+            || [string match lane_data* $name]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        if {[$box xMax] < $east} {
+            continue
+        }
+        set cell [odb::dbInst_create $block $diode "partition_diode_$count"]
+        [$cell findITerm DIODE] connect $net
+        lappend changed_nets $net
+        $cell setLocation [expr {$east + 6 * $units}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        $cell setPlacementStatus PLACED
+        set_dont_touch [get_cells [$cell getName]]
+        incr count
+    }
+}
+puts "partition inputs: $count diodes"
+
+detailed_placement
+foreach inst $standing {
+    $inst setPlacementStatus PLACED
+}
+foreach net [lsort -unique $changed_nets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -verbose 0
