@@ -22,15 +22,20 @@ source $::env(ECO_ROUTING_SETUP)
 source $::env(ECO_EXTRACTION_SETUP)
 set extraction [list -ext_model_file $::env(ECO_RCX)]
 
-extract_parasitics {*}$extraction
+extract_parasitics -for_timing {*}$extraction
 puts "eco: before"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators -digits 3
 
+remove_fillers
+if {[info exists ::env(ECO_PRE_REPAIR)] && $::env(ECO_PRE_REPAIR) ne ""} {
+    source $::env(ECO_PRE_REPAIR)
+    extract_parasitics -for_timing {*}$extraction
+}
+
 # Repair rounds
 # Each round repairs, routes what changed, extracts again and is taken back if it lost.
-remove_fillers
 repair_routed_timing -rounds $::env(ECO_ROUNDS) \
     -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -extract_args $extraction -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN)]
@@ -45,7 +50,7 @@ check_antennas -report_file $::env(ECO_REPORT_DIR)/eco_antennas.log
 filler_placement $::env(ECO_FILL_CELLS)
 check_placement -verbose
 
-extract_parasitics {*}$extraction
+extract_parasitics -for_timing {*}$extraction
 puts "eco: after"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
