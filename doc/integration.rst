@@ -7,7 +7,7 @@ Keszthely-TFB is delivered as one hard macro, ``tfb_top``, with four copies of t
 Hand-off views
 ==============
 
-The hand-off views of the top (GDS, LEF, Liberty per corner, routed netlist, SPEF, SDC) are built once the top routes, which it does not yet (run T3 in ``runs/``). The partition's views are built today by ``make LEVEL=tfb_lane_partition synth floorplan place cts route final abstract`` into ``build/tfb_lane_partition/``: ``final.gds``, ``abstract/tfb_lane_partition.lef``, one Liberty per corner (``_slow``, ``_typical``, ``_fast``, each written in a session with that corner alone) and the routed netlist ``final.v``. The constraints by mode are ``constraints/tfb_top.func.sdc`` and ``constraints/tfb_top.shift.sdc``.
+``make handoff`` builds the hand-off views of both levels into ``build/handoff/LEVEL/``: the GDS (``final.gds``, the top with the partition and SRAM layouts merged), the abstract LEF, one Liberty per corner (``_slow``, ``_typical``, ``_fast``, each written in a session with that corner alone), the routed netlist ``final.v``, the SPEF of each corner and the SDC that the layout was closed with. The top's database comes from its ECO stage on the routed layout (``make LEVEL=tfb_top eco``), which the final stage takes over. The constraints by mode are ``constraints/tfb_top.func.sdc`` and ``constraints/tfb_top.shift.sdc``.
 
 Nothing in ``build/`` is committed. The SRAM Liberty in the kit is typical only, so every figure that involves the SRAMs is an estimate with a 10% derate on the macro.
 

@@ -97,3 +97,21 @@ Every run that decided something has a record beside this page. Figures are from
      - 0
      - 0
      - 111,891
+   * - `T9 <t9_top_flow_mode_and_eco.rst>`_
+     - ``tfb_top``
+     - GDS, ECO stage, sign-off subset
+     - -0.384 (sign-off)
+     - -0.384 (sign-off)
+     - +0.129
+     - 0 over the tracks
+     - 0
+     - 602,345 (placed)
+   * - `T10 <t9_top_flow_mode_and_eco.rst>`_
+     - ``tfb_top``
+     - GDS, ECO stage, whole sign-off
+     - +0.045 (sign-off)
+     - 0
+     - +0.108 (sign-off)
+     - 0 over the tracks
+     - 0
+     - 621,910

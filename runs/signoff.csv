@@ -15,16 +15,16 @@ tfb_lane_partition,timed_endpoints,13058
 tfb_lane_partition,wire_length_um,371507
 tfb_top,bench_clocks_per_frame,3
 tfb_top,bench_latency_clocks,9
-tfb_top,cell_area_um2,608925
+tfb_top,cell_area_um2,621910
 tfb_top,core_area_um2,6.54336e+06
 tfb_top,die_area_um2,6.60283e+06
 tfb_top,excepted_endpoints,336
 tfb_top,exceptions,10
-tfb_top,hold_slack_ns,-0.187789
+tfb_top,hold_slack_ns,0.107733
 tfb_top,max_delays_ns,52
 tfb_top,period_ns,8.316
-tfb_top,power_mw,239.586
-tfb_top,setup_slack_ns,-3.41814
+tfb_top,power_mw,234.906
+tfb_top,setup_slack_ns,0.044625
 tfb_top,synth_cells,41508
 tfb_top,timed_endpoints,35016
-tfb_top,wire_length_um,8.07771e+06
+tfb_top,wire_length_um,7.49332e+06

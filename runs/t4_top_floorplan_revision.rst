@@ -75,9 +75,7 @@ The fixes, each from a report of the run before it:
 - T4g. Horizontal overflow along the die's north and south edges came from the SRAM data registers spread down whole pin channels: the wires to them crossed the SRAMs on met5. In blocks at the channels' mouths they are reached through the middle channel.
 - T4h. 495 of the guide segments on met2 and met4 west of x = 250 um belonged to lane nets: the port buffers of ``lane_data`` stood in the blocked channels beside the partitions (``input388`` at 209.8, 1,215.8 um), so each lane wire crossed a partition twice. Only outputs are buffered now.
 
-The T4i global route::
-
-    [INFO GRT-9010] 38162 gcell edges exceed the adjusted capacity by 63313 tracks; all have free tracks.
+The T4i global route left 38,162 gcell edges over the adjusted capacity, by 63,313 tracks, with free tracks at every one of them (the router's line is in ``tools/log_excerpts.rst``).
 
 The layer adjustments (0.6, 0.45, 0.2, 0.15, 0.15) hold back a share of every layer for detailed routing, so the edges above count against the adjusted capacity, not against the tracks. Placed, the top's regions come to 57.3% utilization (``make check-floorplan``), the whole core to 55.4% with the macros and 17.5% without. These figures rest on the typical-only SRAM view with its 10% derate.
 
