@@ -108,7 +108,7 @@ Every run that decided something has a record beside this page. Figures are from
      - 602,345 (placed)
    * - `T10 <t9_top_flow_mode_and_eco.rst>`_
      - ``tfb_top``
-     - GDS, ECO stage, whole sign-off
+     - GDS, ECO stage, SIGNOFF PASS
      - +0.045 (sign-off)
      - 0
      - +0.108 (sign-off)

@@ -193,5 +193,13 @@ asked for its pending row to go, since nothing failed under it::
     SIGNOFF FAIL tfb_top (not signed off): 29 passed; failed: drc
 
 Static IR drop was 0.79% on VDD and 0.30% on VSS, power 234.9 mW (an estimate, as the SRAM views
-are typical only). Every row of ``signoff/pending`` is now removed. The partition's views and
-layout are those of run P3.
+are typical only). With the row removed, ``signoff/pending`` is empty, and the whole sign-off run
+on the same layout gave::
+
+    PASS  drc          3 of 3 items passed
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS tfb_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The partition's views and layout are those of run P3. CI's dry run of the same commit built the
+top to the same ECO result (+0.110 ns setup at ss in the flow, no router marker).

@@ -4,7 +4,7 @@ Keszthely-TFB is the trigger-link frame builder of a calorimeter concentrator AS
 
 ![tfb_top routed (run T10)](runs/img/t10_top_final.png)
 
-The RTL is frozen (see the specification's section on it), and the design is **not signed off** as a whole. The partition is signed off: `signoff run signoff/tfb_lane_partition.toml` gives SIGNOFF PASS (run P3). The top (run T10) is routed to GDS, repaired by an ECO stage on its routed database, and meets setup and hold in sign-off at both corners and modes, with no slew, antenna or router DRC miss; what stays open is listed in [signoff/pending](signoff/pending) with its figure.
+The RTL is frozen (see the specification's section on it). Each level gives SIGNOFF PASS with `signoff run`: the partition in run P3 and the top in run T10, routed to GDS and repaired by an ECO stage on its routed database. The project's own checks (flat timing, clock report, hold-buffer share, floorplan, scan shift and four-state reset) pass on these layouts, and [signoff/pending](signoff/pending) is empty. `make signoff`, which rebuilds both levels from a clean checkout before it runs all of this, has not yet been run as one whole since the top's last changes.
 
 ## Targets and results
 
