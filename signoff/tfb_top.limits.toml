@@ -70,3 +70,15 @@ max = 12
 [[goal]]
 figure = "bench_clocks_per_frame"
 max = 3.0
+
+# Outline at RTL freeze: 3,634.0 x 1,816.96 um, the area that 55% utilization and the SRAM
+# field give, about 2:1 and within the 7 mm2 limit.
+[[goal]]
+figure = "die_area_um2"
+max = 6610000
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
