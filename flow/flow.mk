@@ -38,7 +38,7 @@ ORFS_WORK := $(LEVEL_DIR)/orfs
 RESULTS := $(ORFS_WORK)/results/sky130hd/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_DIR)$(LEVEL)/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
-    FLOW_REPO_DIR=$(REPO_DIR) FLOW_BUILD_DIR=$(BUILD_DIR)
+    FLOW_REPO_DIR=$(REPO_DIR) FLOW_BUILD_DIR=$(BUILD_DIR) RCX_RULES=$(call RCX_RULES,slow)
 LEVEL_FILES = $(wildcard $(FLOW_DIR)$(LEVEL)/*) $(wildcard $(CONSTRAINTS_DIR)/$(LEVEL)*.sdc)
 SHARED_HOOKS = $(wildcard $(FLOW_SCRIPTS)/*)
 
@@ -156,7 +156,8 @@ ECO_HOLD_MARGIN ?= 0.1
 ECO_SLEW_MARGIN ?= 20
 
 # Extraction rules of the PDK by corner
-RCX_RULES = $(PDK_DIR)/libs.tech/openlane/rules.openrcx.sky130A.$(if $(filter fast,$(1)),min,max).calibre
+RCX_CORNER_RULES = slow:max fast:min typical:nom
+RCX_RULES = $(PDK_DIR)/libs.tech/openlane/rules.openrcx.sky130A.$(patsubst $(1):%,%,$(filter $(1):%,$(RCX_CORNER_RULES))).calibre
 ECO_MACRO_LIBS = $(if $(filter $(TOP),$(LEVEL)),$(SRAM_FLOW_LIB))
 ECO_PARTITION_LIB = $(if $(filter $(TOP),$(LEVEL)),$(PARTITION_VIEWS)/$(PARTITION)_$(1).lib)
 eco: route
@@ -191,7 +192,6 @@ final: $(FINAL_SOURCE)
 	$(ORFS) do-finish do-gds; \
 	$(call save_stage,final,6_final); \
 	klayout -zz -rd source=$(RESULTS)/6_final.gds -rd target=$(LEVEL_DIR)/final.gds -r $(FLOW_SCRIPTS)/pin_shapes.py; \
-	cp $(RESULTS)/6_final.v $(LEVEL_DIR)/final.v 2>/dev/null || true; \
 	$(call stage_done,final)
 
 # Abstract: LEF and one Liberty per corner (slow, fast and typical), each in a session of its own
@@ -200,19 +200,19 @@ ABSTRACT_SOURCE = $(firstword $(wildcard $(addprefix $(LEVEL_DIR)/,final.odb rou
 ABSTRACT_DIR := $(LEVEL_DIR)/abstract
 abstract:
 	@test -n "$(ABSTRACT_SOURCE)" || { echo "$(LEVEL): no placed database for the abstract"; exit 1; }; \
-	$(call stage_check,abstract,$(ABSTRACT_SOURCE) $(FLOW_SCRIPTS)/abstract.tcl $(CONSTRAINTS_DIR)/$(LEVEL).sdc,$(ABSTRACT_DIR)/$(LEVEL)_typical.lib); \
+	$(call stage_check,abstract,$(ABSTRACT_SOURCE) $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/extraction.tcl $(CONSTRAINTS_DIR)/$(LEVEL).sdc,$(ABSTRACT_DIR)/$(LEVEL)_typical.lib); \
 	set -e; \
 	mkdir -p $(ABSTRACT_DIR); \
 	for corner in slow fast typical; do \
 	    case $$corner in \
-	        slow) libs="$(SLOW_CELL_LIB) $(ABSTRACT_MACRO_LIBS)";; \
-	        fast) libs="$(FAST_CELL_LIB) $(ABSTRACT_MACRO_LIBS)";; \
-	        typical) libs="$(TYPICAL_CELL_LIB) $(ABSTRACT_MACRO_LIBS)";; \
+	        slow) libs="$(SLOW_CELL_LIB) $(ABSTRACT_MACRO_LIBS)"; rcx=$(call RCX_RULES,slow);; \
+	        fast) libs="$(FAST_CELL_LIB) $(ABSTRACT_MACRO_LIBS)"; rcx=$(call RCX_RULES,fast);; \
+	        typical) libs="$(TYPICAL_CELL_LIB) $(ABSTRACT_MACRO_LIBS)"; rcx=$(call RCX_RULES,typical);; \
 	    esac; \
 	    $(if $(ABSTRACT_PARTITION),libs="$$libs $(ABSTRACT_PARTITION)_$$corner.lib";) \
 	    ABSTRACT_ODB=$(ABSTRACT_SOURCE) ABSTRACT_CORNER=$$corner ABSTRACT_LIBS="$$libs" \
 	    ABSTRACT_DESIGN=$(LEVEL) ABSTRACT_DIR=$(ABSTRACT_DIR) ABSTRACT_SDC=$(CONSTRAINTS_DIR)/$(LEVEL).sdc \
-	    ABSTRACT_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules \
+	    ABSTRACT_RCX=$$rcx ABSTRACT_EXTRACTION_SETUP=$(FLOW_SCRIPTS)/extraction.tcl \
 	    ABSTRACT_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
 	        $(PNR_SCRIPT) $(FLOW_SCRIPTS)/abstract.tcl > $(ABSTRACT_DIR)/$$corner.log 2>&1 \
 	        || { tail -20 $(ABSTRACT_DIR)/$$corner.log; exit 1; }; \

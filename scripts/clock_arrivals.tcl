@@ -182,6 +182,7 @@ if {[catch {
     # Timing sees the extraction only once it is read back as SPEF, and no wires at all before that.
     source $::env(CLOCK_SETRC)
     if {$stage in {route final}} {
+        source $::env(CLOCK_EXTRACTION_SETUP)
         extract_parasitics -ext_model_file $::env(CLOCK_RCX)
         write_spef $::env(CLOCK_SPEF)
         read_spef $::env(CLOCK_SPEF)

@@ -56,7 +56,7 @@ CLOCK_LIBS="$(if $(filter slow,$(1)),$(SLOW_CELL_LIB),$(FAST_CELL_LIB)) \
     $(if $(filter $(TOP),$(LEVEL)),$(SRAM_FLOW_LIB) $(PARTITION_VIEWS)/$(PARTITION)_$(1).lib)" \
 CLOCK_PARTITION_LIB=$(PARTITION_VIEWS)/$(PARTITION)_$(1).lib \
 CLOCK_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
-CLOCK_RCX=$(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules CLOCK_SPEF=$(LAYOUT_CHECKS_DIR)/$(STAGE)_$(1).spef \
+CLOCK_RCX=$(call RCX_RULES,$(1)) CLOCK_EXTRACTION_SETUP=$(FLOW_SCRIPTS)/extraction.tcl CLOCK_SPEF=$(LAYOUT_CHECKS_DIR)/$(STAGE)_$(1).spef \
 CLOCK_OUT=$(call clock_arrivals_file,$(1)) \
     $(LAYOUT_CHECKS_OPENROAD) $(REPO_DIR)/scripts/clock_arrivals.tcl > $(LAYOUT_CHECKS_DIR)/clock_$(STAGE)_$(1).log 2>&1 \
     || { tail -3 $(LAYOUT_CHECKS_DIR)/clock_$(STAGE)_$(1).log; exit 1; }

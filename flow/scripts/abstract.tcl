@@ -26,6 +26,7 @@ set_clock_latency -source 0 [all_clocks]
 source $::env(ABSTRACT_SETRC)
 if {$stage in {route final}} {
     # Timing sees the extracted wires once they are read back from SPEF.
+    source $::env(ABSTRACT_EXTRACTION_SETUP)
     extract_parasitics -ext_model_file $::env(ABSTRACT_RCX)
     write_spef $::env(ABSTRACT_DIR)/$::env(ABSTRACT_CORNER).spef
     read_spef $::env(ABSTRACT_DIR)/$::env(ABSTRACT_CORNER).spef

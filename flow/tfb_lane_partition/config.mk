@@ -50,3 +50,8 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/antennas.tcl
+
+# Final report
+# The flow's final extraction takes the PDK's slow-corner rules (set on the flow's command line) and
+# the cut resistances that the technology LEF lacks.
+export PRE_FINAL_REPORT_TCL = $(HOOKS)/extraction.tcl

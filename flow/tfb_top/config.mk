@@ -95,3 +95,8 @@ export POST_GLOBAL_ROUTE_TCL = $(HOOKS)/antennas.tcl
 # the same 11. The repair at global routing keeps 60% below the rule instead of 30%.
 export ANTENNA_RATIO_MARGIN = 60
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# Final report
+# The flow's final extraction takes the PDK's slow-corner rules (set on the flow's command line) and
+# the cut resistances that the technology LEF lacks.
+export PRE_FINAL_REPORT_TCL = $(HOOKS)/extraction.tcl
