@@ -39,11 +39,11 @@ proc bit_of {name} {
 # utilization in percent with its band, pin edge by port pattern (first match wins)
 set targets {
     tfb_lane_partition {
-        utilization 60 band 5 max_layer met4 chains 4 keep_out 0
+        utilization 60 band 2 max_layer met4 chains 4 keep_out 0
         sides {lane_data* west * east}
     }
     tfb_top {
-        utilization 55 band 5 max_layer met5 chains 24 keep_out 4
+        utilization 55 band 2 max_layer met5 chains 24 keep_out 4
         sides {lane_data* west link_data* east * north}
     }
 }

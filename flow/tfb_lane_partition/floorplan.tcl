@@ -1,6 +1,6 @@
 # Core size from the synthesized netlist
-# The core holds the synthesized cells at CORE_UTILIZATION, with every flop counted at the size of
-# its scan twin because scan flops replace them right after the floorplan. The outline keeps the
+# The core holds the cells expected at placement at CORE_UTILIZATION, with every flop counted at the
+# size of its scan twin because scan flops replace them right after the floorplan. The outline keeps the
 # planned 830 x 360 um proportion (CORE_ASPECT_RATIO, height over width).
 
 set block [ord::get_db_block]
@@ -21,9 +21,13 @@ foreach inst [$block getInsts] {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
 
+# Utilization counts the cells at placement. From the synthesized netlist with scan twins to the
+# placed database, taps, tie cells and placement repair added 6.5% in run P3 (103,517 to 110,217 um2).
+set placed_growth 1.065
+
 set row_height 2.72
 set site_width 0.46
-set core_area [expr {$area / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_area [expr {$area * $placed_growth / ($::env(CORE_UTILIZATION) / 100.0)}]
 set height [expr {ceil(sqrt($core_area * $::env(CORE_ASPECT_RATIO)) / $row_height) * $row_height}]
 set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
 
