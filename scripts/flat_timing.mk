@@ -69,4 +69,8 @@ check-flat-timing-scripts:
 	    FLAT_SDC=$(FLAT_CASES)/flat_timing_partition_output_budget.sdc,slow func setup partition_to_top: -[0-9.]+ ns.*not in pending)
 	@! grep "not in pending" $(FLAT_CASES_DIR)/partition_output_budget.log | grep -v -E "overall|partition_to_top" \
 	    || { echo "partition_output_budget: fails in other groups too"; exit 1; }
+	@sed '/^ *sky130_fd_sc_hd__diode_2 .*;$$/d' $(FLAT_TOP_NETLIST) > $(FLAT_CASES_DIR)/no_diodes.v
+	@touch -r $(FLAT_TOP_NETLIST) $(FLAT_CASES_DIR)/no_diodes.v
+	@! cmp -s $(FLAT_TOP_NETLIST) $(FLAT_CASES_DIR)/no_diodes.v || { echo "no_diodes: the top's netlist has no diode"; exit 1; }
+	@$(call flat_case_fails,no_diodes,$(FLAT_CASE_RUN) FLAT_TOP_NETLIST=$(FLAT_CASES_DIR)/no_diodes.v,SPEF object\(s\) not in the netlists)
 	@echo "flat timing fails on every bad input"

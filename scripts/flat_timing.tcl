@@ -61,7 +61,8 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
         if {[file isfile $run.log]} {
             set absent [regexp -all -line {^Warning 16\d\d: .* not found\.$} [read_text $run.log]]
             if {$absent} {
-                lappend lines "note: $absent SPEF object(s) not in the netlists, listed in $run.log"
+                lappend lines "$corner $mode: $absent SPEF object(s) not in the netlists, listed in $run.log"
+                set failed 1
             }
         }
     }
