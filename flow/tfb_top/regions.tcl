@@ -198,6 +198,7 @@ dict for {bit registers} $members {
 }
 
 set sram_registers [dict create]
+set capture_read_registers {}
 set framer_registers {}
 set select_registers [dict create]
 foreach inst [$block getInsts] {
@@ -206,7 +207,9 @@ foreach inst [$block getInsts] {
     if {[$master getType] ne "CORE" || (![$master isSequential] && ![string match *sdlclkp* [$master getName]])} {
         continue
     }
-    if {[regexp {^u_sram_(\d+)\.} $name -> index]} {
+    if {[string match {u_capture.sram_read_data\[*} $name]} {
+        lappend capture_read_registers $inst
+    } elseif {[regexp {^u_sram_(\d+)\.} $name -> index]} {
         dict lappend sram_registers [expr {$index % 4 / 2}]_[expr {$index / 4}] $inst
     } elseif {[string match g_framer* $name] || [string match framer_rst_q* $name]
               || [string match u_source_register.crossing_count* $name]} {
@@ -227,6 +230,10 @@ dict for {channel registers} $sram_registers {
     claim sram_$channel $registers
 }
 claim framers $framer_registers
+if {[llength $capture_read_registers] != 32} {
+    error "capture read register: [llength $capture_read_registers] bits found, 32 expected"
+}
+claim capture_read $capture_read_registers
 if {[dict size $select_registers] != 6} {
     error "slot map and early selects of [dict size $select_registers] links found, 6 expected"
 }
@@ -292,12 +299,33 @@ set channel_height [expr {$north_bottom - $south_top}]
 set framer_width [expr {max([$core xMax] - $field_right, round([region_area $cells] / $channel_height))}]
 set framer_left [expr {[$core xMax] - $framer_width}]
 fence framers INCLUSIVE $framer_left $south_top [$core xMax] $north_bottom $cells
-blockage $field_left $south_top $framer_left $north_bottom 1
 blockage [expr {$field_right + $keep_out}] [$core yMin] [$core xMax] $south_top 1
 blockage [expr {$field_right + $keep_out}] $north_bottom [$core xMax] [$core yMax] 1
 set region_total [expr {$region_total + double($framer_width) * $channel_height}]
 puts [format "framers: %d cells, %.1f x %.1f um" [llength $cells] [expr {double($framer_width) / $units}] \
     [expr {double($channel_height) / $units}]]
+
+# Capture read register
+# The capture unit's read register takes one of the eight SRAMs' read words through a multiplexer.
+# It stands in a box in the middle channel, below the gap between the SRAM pairs, which is about
+# equally far from the read registers in all four pin channels. At the north end of the logic
+# column the word from SRAM 3 crossed 2.8 mm and gave the worst setup path of run T10 (+0.045 ns).
+set cells [dict get $members_of capture_read]
+set side [expr {max(30 * $units, round(sqrt([region_area $cells])))}]
+set centre_x [expr {([lindex $rights 1] + [lindex $xs 2]) / 2}]
+set centre_y [expr {($south_top + $north_bottom) / 2}]
+set read_x0 [expr {$centre_x - $side / 2}]
+set read_x1 [expr {$read_x0 + $side}]
+set read_y0 [expr {$centre_y - $side / 2}]
+set read_y1 [expr {$read_y0 + $side}]
+fence capture_read INCLUSIVE $read_x0 $read_y0 $read_x1 $read_y1 $cells
+blockage $field_left $south_top $framer_left $read_y0 1
+blockage $field_left $read_y1 $framer_left $north_bottom 1
+blockage $field_left $read_y0 $read_x0 $read_y1 1
+blockage $read_x1 $read_y0 $framer_left $read_y1 1
+set region_total [expr {$region_total + double($side) * $side}]
+puts [format "capture read register: %d cells, %.1f x %.1f um" [llength $cells] \
+    [expr {double($side) / $units}] [expr {double($side) / $units}]]
 
 # Logic column
 # Capture and playback, the register port and file, the deskew controller and the read side of
