@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
+# SIGNOFF_FLAGS="--record" records the figures in runs/signoff.csv; "--release" applies the release bars.
+read -r -a signoff_flags <<< "${SIGNOFF_FLAGS:-}"
 LOGS=build/signoff_logs
 mkdir -p "$LOGS"
 passed=0
@@ -35,7 +37,7 @@ step "hand-off views" make --no-print-directory THREADS=$THREADS handoff
 
 # Sign-off, one level at a time
 for level in tfb_lane_partition tfb_top; do
-    step "signoff $level" signoff run signoff/$level.toml --out build/signoff/$level
+    step "signoff $level" signoff run signoff/$level.toml "${signoff_flags[@]}" --out build/signoff/$level
 done
 
 # Own checks
@@ -46,6 +48,9 @@ for level in tfb_lane_partition tfb_top; do
     step "scan shift $level" make --no-print-directory LEVEL=$level check-scan-shift NETLIST=final
 done
 step "four-state reset" make --no-print-directory check-four-state
+for corner in slow fast; do
+    step "timing tfb_top $corner" make --no-print-directory LEVEL=tfb_top timing STAGE=final CORNER=$corner
+done
 step "flat timing" make --no-print-directory flat-timing
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
     check-flat-timing-scripts
