@@ -154,3 +154,23 @@ These rows come from the top's placement and global routing (runs T2 to T4) and 
      - low
      - Each link's entry is read into a register beside it, and the link is chosen a clock later. Slot-map reads answer one clock later, far inside the port's bound.
      - ``remap``
+
+Testbench findings
+==================
+
+These cases were found by the testbench after the RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The register file judges a ``COMMAND`` write's capture or playback start one clock before the capture unit takes it. A fast command taken in between (``fast_playback`` before a capture start, ``fast_capture`` before or with a playback start, ``fast_realign`` before either) makes the capture unit drop the start, and the write is acknowledged without ``reg_error``.
+     - medium
+     - RTL: the capture unit judges the start in the clock that it takes it, after that clock's fast commands, and a start that it refuses is answered with ``reg_error``. Open until the RTL is changed.
+     - ``command_race``: each fast command at every clock of a window around the write

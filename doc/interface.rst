@@ -294,6 +294,8 @@ Requests that meet
      - ignored
    * - ``fast_capture`` and ``fast_playback`` together while capture runs
      - capture is triggered, playback refused bit set
+   * - ``COMMAND`` write with a capture or playback start, in the same ``clk`` cycle as a fast command
+     - the commands are taken in the order realign, capture (start or trigger), playback start, and each is judged against the state that the earlier ones leave. A capture start thus wins over ``fast_playback``, while ``fast_capture`` and ``fast_realign`` win over the write. A start refused this way is answered with ``reg_error``, as it would be a cycle later, so a write acknowledged without ``reg_error`` has always taken effect
    * - fast commands while ``rst_n`` is asserted
      - ignored
    * - register request while the main domain is in reset

@@ -1794,6 +1794,113 @@ module tfb_tb;
     print_latency();
   endtask
 
+  // COMMAND writes that meet a fast command
+  // The write takes effect a fixed number of clocks after the request, give or take one as sc_clk
+  // drifts against clk, so each case pulses its fast command at every clock of a window around it.
+  task automatic meet_command(int fast, int command_bit, int offset, output logic error);
+    logic [31:0] rdata;
+    logic acked;
+    longint start;
+    @(negedge sc_clk);
+    start = cycle;
+    fork
+      reg_access(1'b1, ADDR_COMMAND, 32'd1 << command_bit, rdata, error, acked, 1'b1);
+      fast_pulse(fast, start + offset);
+    join
+    if (verbose) $display("command bit %0d against fast command %0d at +%0d: reg_error %b", command_bit, fast,
+                          offset, error);
+  endtask
+
+  // A long capture leaves CAPTURE_OLDEST wrapped, and only a capture start clears that bit.
+  task automatic wrap_capture();
+    logic [31:0] oldest;
+    command(CMD_CAPTURE_START);
+    traffic(CAPTURE_SLOTS + 6);
+    command(CMD_CAPTURE_STOP);
+    reg_read(ADDR_CAPTURE_OLDEST, oldest);
+    if (oldest[8] !== 1'b1) fail($sformatf("CAPTURE_OLDEST %03h after a capture of %0d crossings", oldest[8:0],
+                                           CAPTURE_SLOTS + 6));
+  endtask
+
+  // Capture start against fast_playback or fast_realign: a write without reg_error started capture
+  task automatic meet_capture_start(int fast, int offset);
+    logic [31:0] status;
+    logic [31:0] oldest;
+    logic error;
+    logic started;
+    string name;
+    name = fast == 1 ? "fast_playback" : "fast_realign";
+    if (fast == 2) expect_realign(-1, -1);
+    meet_command(fast, CMD_CAPTURE_START, offset, error);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_CAPTURE_OLDEST, oldest);
+    started = !oldest[8];
+    if (!error && !started) begin
+      fail($sformatf("capture start with %s %0d clocks after the request: no reg_error, but capture never started (STATUS %03h, CAPTURE_OLDEST %03h)",
+                     name, offset, status[10:0], oldest[8:0]));
+    end else if (error && started) begin
+      fail($sformatf("capture start with %s %0d clocks after the request: reg_error, but capture started",
+                     name, offset));
+    end else if (error && fast == 1 && !status[ST_PLAYBACK_RUNNING]) begin
+      fail($sformatf("capture start with %s %0d clocks after the request: reg_error without playback running",
+                     name, offset));
+    end
+    if (fast == 2) wait_aligned(3 * 4 * ORBIT + 200, $sformatf("realign met by a capture start at +%0d", offset));
+    if (status[ST_PLAYBACK_RUNNING]) command(CMD_PLAYBACK_STOP);
+    command(CMD_CAPTURE_STOP);
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+    if (started) wrap_capture();
+  endtask
+
+  task automatic test_command_race();
+    logic [31:0] status;
+    logic error;
+    int taken_from;
+    randomize_lanes($urandom_range(1, 24), $urandom_range(0, LANE_COUNT - 1));
+    random_start();
+    align_lanes();
+    traffic(4);
+
+    // Playback may start in any trial, so live frames go unchecked until a realign
+    lanes_in_flux = 1'b1;
+    reg_write_check(ADDR_CAPTURE_POST, 32'd169);
+
+    // Playback start against fast_capture while capture runs untriggered
+    taken_from = -1;
+    for (int offset = 2; offset <= 50; offset++) begin
+      command(CMD_CAPTURE_START);
+      meet_command(0, CMD_PLAYBACK_START, offset, error);
+      reg_read(ADDR_STATUS, status);
+      if (!error && !status[ST_PLAYBACK_RUNNING]) begin
+        fail($sformatf("playback start with fast_capture %0d clocks after the request: no reg_error, but playback is not running (STATUS %03h)",
+                       offset, status[10:0]));
+      end else if (error && (status[ST_PLAYBACK_RUNNING] || !status[ST_CAPTURE_TRIGGERED])) begin
+        fail($sformatf("playback start with fast_capture %0d clocks after the request: reg_error, but STATUS %03h",
+                       offset, status[10:0]));
+      end
+      if (taken_from < 0 && status[ST_PLAYBACK_RUNNING]) taken_from = offset;
+      if (status[ST_PLAYBACK_RUNNING]) command(CMD_PLAYBACK_STOP);
+      command(CMD_CAPTURE_STOP);
+    end
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+    if (taken_from < 0) begin
+      fail("no playback start was taken ahead of fast_capture");
+      taken_from = 30;
+    end
+    $display("playback start taken ahead of fast_capture from %0d clocks after the request", taken_from);
+
+    // Capture start against fast_playback, then against fast_realign, around the same clock
+    wrap_capture();
+    for (int offset = taken_from - 6; offset <= taken_from + 2; offset++) begin
+      if (offset >= 2) meet_capture_start(1, offset);
+    end
+    for (int offset = taken_from - 6; offset <= taken_from + 2; offset++) begin
+      if (offset >= 2) meet_capture_start(2, offset);
+    end
+    traffic(8);
+    print_latency();
+  endtask
+
   // Register port: requests in flight across a reset of one domain
   task automatic reset_request(logic main_domain, int offset_clocks, int parity);
     logic [31:0] rdata;
@@ -2142,6 +2249,7 @@ module tfb_tb;
       "remap": test_remap();
       "capture": test_capture();
       "sram_rules": test_sram_rules();
+      "command_race": test_command_race();
       "sc_reset": test_sc_reset();
       "main_reset": test_main_reset();
       "both_reset": test_both_reset();
