@@ -59,7 +59,8 @@
       "+test=sc_reset",
       "+test=main_reset",
       "+test=both_reset",
-      "+test=errors"
+      "+test=errors",
+      "+test=command_race"
     ],
     "timescale": "1ns/1ps"
   },

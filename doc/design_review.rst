@@ -172,5 +172,5 @@ These cases were found by the testbench after the RTL freeze.
    * - V1
      - The register file judges a ``COMMAND`` write's capture or playback start one clock before the capture unit takes it. A fast command taken in between (``fast_playback`` before a capture start, ``fast_capture`` before or with a playback start, ``fast_realign`` before either) makes the capture unit drop the start, and the write is acknowledged without ``reg_error``.
      - medium
-     - RTL: the capture unit judges the start in the clock that it takes it, after that clock's fast commands, and a start that it refuses is answered with ``reg_error``. Open until the RTL is changed.
+     - RTL: the capture unit judges the start in the clock that it takes it, after that clock's fast commands, and a start that it refuses is answered with ``reg_error`` (``start_refused`` into the register file's response).
      - ``command_race``: each fast command at every clock of a window around the write

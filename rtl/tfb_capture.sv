@@ -48,6 +48,7 @@ module tfb_capture
   output logic                          capture_triggered,
   output logic                          capture_done,
   output logic                          playback_refused,
+  output logic                          start_refused,
   output logic [SLOT_BITS:0]            capture_oldest,
   // SRAM ports
   output logic [SRAMS-1:0]              sram_enable,
@@ -105,6 +106,12 @@ module tfb_capture
 
   assign capture_end = capture_running && (capture_stop || realigning || playback_begin);
   assign capture_begin = capture_start && !realigning && !playback_running;
+
+  // The register file judges a start one clock before it arrives here. A fast command in between,
+  // or in this clock, can still refuse it, and the port's response then carries the error.
+  assign start_refused = (capture_start && !capture_begin)
+                         || (playback_start && realigning)
+                         || (playback_start && capture_running && (capture_triggered || capture_trigger));
 
   assign take = (phase == 2'd0) && capture_running && !capture_end;
   assign take_last = take && capture_triggered && (post_remaining == SLOT_BITS'(1));

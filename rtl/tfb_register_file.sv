@@ -1,7 +1,8 @@
 // Register file behind the register port.
 // An access is decoded and checked in the clock of access_valid. Plain registers
 // answer four clocks later, SRAM_DATA after the capture unit's sram_done, and a
-// refused access changes nothing. Configuration registers sit on clock gates that
+// refused access changes nothing. A capture or playback start that the capture
+// unit refuses in the next clock is answered with an error too. Configuration registers sit on clock gates that
 // open only for their own writes.
 module tfb_register_file
   import tfb_pkg::*;
@@ -52,6 +53,7 @@ module tfb_register_file
   input  logic                  playback_running,
   input  logic                  agreement_error,
   input  logic                  playback_refused,
+  input  logic                  start_refused,
   input  logic [8:0]            capture_oldest,
   input  logic [11:0]           crossing_count,
   input  logic [LANE_COUNT-1:0] lane_locked,
@@ -405,7 +407,7 @@ module tfb_register_file
       read_stage <= access_valid & ~(accepted & select_sram_data);
       read_stage_error <= access_valid & refused;
       read_link_stage <= read_stage;
-      read_link_stage_error <= read_stage_error;
+      read_link_stage_error <= read_stage_error | start_refused;
       read_ready <= read_link_stage;
       read_ready_error <= read_link_stage_error;
       access_done <= read_ready | sram_done;

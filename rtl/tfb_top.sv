@@ -268,6 +268,7 @@ module tfb_top
   logic                       playback_running;
   logic                       agreement_error;
   logic                       playback_refused;
+  logic                       start_refused;
   logic [SLOT_BITS:0]         capture_oldest;
   logic [COUNT_BITS-1:0]      crossing_count;
 
@@ -318,6 +319,7 @@ module tfb_top
     .playback_running   (playback_running),
     .agreement_error    (agreement_error),
     .playback_refused   (playback_refused),
+    .start_refused      (start_refused),
     .capture_oldest     (capture_oldest),
     .crossing_count     (crossing_count),
     .lane_locked        (lane_locked),
@@ -481,6 +483,7 @@ module tfb_top
     .capture_triggered(capture_triggered),
     .capture_done     (capture_done),
     .playback_refused (playback_refused),
+    .start_refused    (start_refused),
     .capture_oldest   (capture_oldest),
     .sram_enable      (sram_enable),
     .sram_write_enable(sram_write_enable),
