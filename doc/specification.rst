@@ -279,7 +279,9 @@ Giving every crossbar bit slice its own copy of each selector's select register 
 Floorplan
 =========
 
-The partition is 639.4 x 285.6 um. Its core is sized for 60% from the synthesized area, with every flop counted at the size of its scan twin. Lane pins are on its west edge in lane order and every other pin on its east edge, with ``cell_data`` grouped by bit within the byte, north to south, to meet the top's crossbar slices. It routes on met1 to met4, and its met4 power straps are its supply pins.
+Utilization has one definition at both levels. It is the area of the standard cells on the placed database (after global and detailed placement and their repair, before the clock tree) over the placement area. It counts logic, flops, tie cells, taps and repair buffers, and leaves out fill and decap cells. Clock tree buffers, hold buffers, ECO cells and antenna diodes come later; the same count on the final layout is reported beside it. The placement area is the partition's core, and for the top the rows that lie outside every placement blockage, which are its placement regions. ``scripts/check_floorplan.tcl`` measures both levels on the placed DEF and fails outside 2 points of the target (60% and 55%).
+
+The partition is 661.02 x 293.76 um (0.194 mm2). Its core is sized for 60% of the cell area expected at placement: the synthesized area with every flop counted at the size of its scan twin, and 6.5% on top of that for taps, tie cells and placement repair, which is what they added in run P3 (103,517 to 110,217 um2). Lane pins are on its west edge in lane order and every other pin on its east edge, with ``cell_data`` grouped by bit within the byte, north to south, to meet the top's crossbar slices. It routes on met1 to met4, and its met4 power straps are its supply pins.
 
 The top is 3,634.0 x 1,816.96 um (2.0:1, 6.60 mm2). The height is set by the SRAM field: two rows of SRAMs on their side (683.1 um each) and a 434.7 um middle channel, 1,806.08 um of core (664 rows). The SRAM height is exactly 99 times 6.9 um, so with the south row at 7.7 um and the north row ending at 1,808.6 um every SRAM top edge lies 0.8 um above a multiple of 6.9 um, where the SRAM pins route cleanly. The rows stand 162 times 6.9 um apart, which leaves the met5 straps room between the SRAM strip straps. From west to east the width holds:
 
@@ -290,10 +292,10 @@ The top is 3,634.0 x 1,816.96 um (2.0:1, 6.60 mm2). The height is set by the SRA
      - width (um)
      - contents
    * - partition column
-     - 659.6
+     - 681.3
      - four partitions stacked in lane order, centred on the core height, R0, with 38.08 um channels, 20.24 um in from the core edge
    * - logic column
-     - 957.2
+     - 935.5
      - eight crossbar bit slices, six select boxes and the open band
    * - SRAM field
      - 1,946.2
@@ -324,6 +326,9 @@ Every group of the top's cells has a region of its own, found by query from its 
    * - SRAM data registers (4)
      - a 94 x 93 um block at the mouth of each pin channel half on the middle channel
      - the write-data and read-data registers and clock gates of the channel's two SRAMs
+   * - capture read register
+     - a 78 x 78 um box in the middle channel, below the gap between the SRAM pairs
+     - the capture unit's read register and the multiplexer of the eight SRAM read words, about equally far from the read registers in all four pin channels
    * - framers
      - the east end of the middle channel and the east strip, 160 x 435 um
      - link registers, framers and ``link_data`` port registers
@@ -344,19 +349,19 @@ The utilization targets give the placement area, and the routing gives the rest.
      - area (mm2)
      - from
    * - partition core at 60%
-     - 0.186 each
-     - 111,891 um2 of cells after routing (run P2); the partition's core is 0.173 mm2, 63.8% placed
+     - 0.184 each
+     - 110,217 um2 of cells at placement (run P3); the core of run P4 is 0.184 mm2 and 59.8% placed
    * - top placement regions at 55%
-     - 1.06
-     - 585,350 um2 of cells after routing (run T5); the regions come to 1.08 mm2, 55.5% placed
+     - 1.10
+     - 609,362 um2 of cells at placement (run T11); the regions come to 1.10 mm2, 55.2% placed
    * - four partitions and eight SRAMs
-     - 3.01
-     - 4 x 0.183 and 8 x 0.285 mm2
+     - 3.06
+     - 4 x 0.194 and 8 x 0.285 mm2
    * - routing channels and keep-outs
-     - 2.51
+     - 2.44
      - the middle channel (434.7 um), the pin channels, the gaps between the slices, the channel along the field and the lane strip
 
-Regions and macros alone would fill 4.07 mm2, 2,853 x 1,427 um at 2:1, which is too short for two rows of SRAMs on their side (1,366 um) with any channel between them. The outline is therefore set by the SRAM field's height and the crossings of the field, and its width by 2:1: 3,634.0 x 1,816.96 um, 6.60 mm2, against the limit of 7 mm2. The floorplan is this outline.
+Regions and macros alone would fill 4.16 mm2, 2,884 x 1,442 um at 2:1, which leaves only 76 um between two rows of SRAMs on their side (1,366 um), far less than the field's crossings need. The outline is therefore set by the SRAM field's height and the crossings of the field, and its width by 2:1: 3,634.0 x 1,816.96 um, 6.60 mm2, against the limit of 7 mm2. The floorplan is this outline.
 
 Power grid
 ==========
@@ -373,9 +378,9 @@ Port budgets
 
 The top's budgets are the specification's (lane inputs 3.3 ns, fast commands 4.2 ns, link outputs 3.7 ns, register port 50 ns on ``sc_clk``), counted from the mean clock arrival at the port registers. The partition's lanes keep 3.3 ns. Every other partition port faces a register at the top, so the period less uncertainty (8.07 ns) is split about in half and each side gets 4.0 ns. In shift mode the scan ports, the fast commands, the register port and the reset pins get 4.0 ns of the 40 ns period, since they only hold their value there, and the paths between the two clocks are cut. In function the scan pins only hold their value, and a partition's chain crosses the top from the north edge, so they get 1.0 ns there.
 
-The partition budgets were checked once against flat timing with extracted wires at both levels (``make flat-timing`` on the layout of run T6). At ss in function the worst partition-to-top path had 0.670 ns of slack and the worst top-to-partition path 1.043 ns, and at ff their hold slacks were 0.301 and 0.162 ns. Both sides of the 4.0 ns split keep slack, so the split stands.
+The partition budgets were checked against flat timing with extracted wires at both levels, first on the layout of run T6 and again on run T12, whose partition (run P4) and top both extract with the PDK's rules of each corner. In T12 at ss in function the worst partition-to-top path (``u_partition_2`` ``cell_data[25]`` of lane 4 into ``u_source_register.cells[537]``) has 1.774 ns of slack and the worst top-to-partition path (``partition_rst_q`` into a reset pin of ``u_partition_3``) 0.935 ns, the worst on a control port being ``lane_enable`` with 2.580 ns. At ff the worst hold slack through a partition output is 0.330 ns (``cell_data``) and through a control input 0.539 ns (``lane_enable``), while the lane inputs, which keep the top's budget, have 0.139 ns. Both sides of the 4.0 ns split keep slack, so the split stands. The tables of both levels' budgets, with the slack behind each port group, are in ``budgets.rst``.
 
 RTL freeze
 ==========
 
-The RTL is frozen as of commit ``7e5fdce``, after the last changes that the first full pass called for: the early select registers, the reset copies for the framers and partitions and the per-link read of the slot map (review rows L2 to L4), the slot-map gates that open in reset, and the register port's invariants that hold from each domain's first reset. Every testbench run passes, coverage is above 90% of lines and branches at both levels, and the mutant check passes at both levels. From here on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage on every landing. The outline above (3,634.0 x 1,816.96 um) is the one to join the limits.
+The RTL is frozen as of commit ``7e5fdce``, after the last changes that the first full pass called for: the early select registers, the reset copies for the framers and partitions and the per-link read of the slot map (review rows L2 to L4), the slot-map gates that open in reset, and the register port's invariants that hold from each domain's first reset. Every testbench run passes, coverage is above 90% of lines and branches at both levels, and the mutant check passes at both levels. From here on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage on every landing. One change has followed: a capture or playback start that a fast command refuses in the clock after the register file accepted it is answered with ``reg_error`` (review row V1, bench run ``command_race``). The outline above (3,634.0 x 1,816.96 um) is the one to join the limits.
