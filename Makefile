@@ -23,17 +23,11 @@ ci:
 signoff:
 	bash scripts/signoff.sh
 
-# Hand-off views of each level: GDS, LEF, Liberty and SPEF for each corner, netlist and SDC
+# Hand-off views of each level from its final layout, each checked against it (scripts/handoff.sh)
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 handoff:
-	@for level in $(LEVELS); do \
-	    $(MAKE) --no-print-directory LEVEL=$$level abstract || exit 1; \
-	    mkdir -p $(HANDOFF_DIR)/$$level; \
-	    cp $(BUILD_DIR)/$$level/final.gds $(BUILD_DIR)/$$level/final.v $(BUILD_DIR)/$$level/final.sdc \
-	        $(BUILD_DIR)/$$level/abstract/$$level.lef $(BUILD_DIR)/$$level/abstract/$${level}_*.lib \
-	        $(BUILD_DIR)/$$level/abstract/*.spef $(HANDOFF_DIR)/$$level/ || exit 1; \
-	    echo "$(HANDOFF_DIR)/$$level: $$(ls $(HANDOFF_DIR)/$$level | tr '\n' ' ')"; \
-	done
+	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level abstract || exit 1; done
+	@$(HANDOFF_ENV) bash scripts/handoff.sh $(LEVELS)
 
 # Testbench in the simulator, from the kit's cell and SRAM models, the RTL and the bench
 SIM_LIST = $(BUILD_DIR)/sim/files.f

@@ -2,30 +2,253 @@
 Integration notes
 =================
 
-Keszthely-TFB is delivered as one hard macro, ``tfb_top``, with four copies of the hardened lane partition and eight SRAMs inside it. This page is for the chip team that places it. The behaviour at the ports is in ``interface.rst``.
+Keszthely-TFB is delivered as one hard macro, ``tfb_top``, 3,634.0 x 1,816.96 um, with four copies of the hardened lane partition ``tfb_lane_partition`` and eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros inside it. This page is for the chip team that places it. The behaviour at the ports is in ``interface.rst``, and the reasons behind the floorplan, the grid and the budgets are in ``specification.rst``.
 
 Hand-off views
 ==============
 
-``make handoff`` builds the hand-off views of both levels into ``build/handoff/LEVEL/``: the GDS (``final.gds``, the top with the partition and SRAM layouts merged), the abstract LEF, one Liberty per corner (``_slow``, ``_typical``, ``_fast``, each written in a session with that corner alone), the routed netlist ``final.v``, the SPEF of each corner and the SDC that the layout was closed with. The top's database comes from its ECO stage on the routed layout (``make LEVEL=tfb_top eco``), which the final stage takes over. The constraints by mode are ``constraints/tfb_top.func.sdc`` and ``constraints/tfb_top.shift.sdc``.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it). It takes them from the final layout of each level in ``build/LEVEL/``, which at the top is the ECO stage's database taken over by the final stage, and from the abstract that ``make LEVEL=... abstract`` writes from that layout. The views of ``tfb_top`` are the ones to place. The partition's own views come along for a team that wants to time or check the top hierarchically.
 
-Nothing in ``build/`` is committed. The SRAM Liberty in the kit is typical only, so every figure that involves the SRAMs is an estimate with a 10% derate on the macro.
+.. list-table:: Views of each level
+   :header-rows: 1
+
+   * - file
+     - view
+     - corner or mode
+     - made by
+   * - ``LEVEL.gds``
+     - layout, at the top with the partition and SRAM layouts merged
+     - all
+     - ``make LEVEL=... final``
+   * - ``LEVEL.lef``
+     - abstract
+     - all
+     - ``make LEVEL=... abstract``, in the slow session
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - timing model
+     - one corner each
+     - ``make LEVEL=... abstract``, one session per corner
+   * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - parasitics of the final layout
+     - one corner each
+     - ``make LEVEL=... abstract``, one session per corner
+   * - ``LEVEL.v``
+     - netlist of every cell with a signal pin, antenna diodes included, without fill, decap and tap cells
+     - all
+     - ``make LEVEL=... final``
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints that sign-off used, one file per mode
+     - ``func`` or ``shift``
+     - ``make handoff``, from ``constraints/LEVEL.MODE.sdc`` with ``constraints/LEVEL.sdc`` written in
+   * - ``LEVEL.flow.sdc``
+     - the constraints that the layout was closed with
+     - the flow's own mode
+     - ``make LEVEL=... final``
+   * - ``manifest.rst``
+     - every file above with its corner or mode, the command that made it and its sha256
+     -
+     - ``make handoff``
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - corner
+     - cell library
+     - extraction rules
+   * - slow
+     - ``sky130_fd_sc_hd__ss_100C_1v60``
+     - ``rules.openrcx.sky130A.max.calibre``
+   * - typical
+     - ``sky130_fd_sc_hd__tt_025C_1v80``
+     - ``rules.openrcx.sky130A.nom.calibre``
+   * - fast
+     - ``sky130_fd_sc_hd__ff_n40C_1v95``
+     - ``rules.openrcx.sky130A.min.calibre``
+
+Each Liberty model and its SPEF are written in a session that reads that corner alone, from the layout extracted with that corner's rules. The SRAM view is the kit's typical one at every corner (see the estimates below).
+
+The constraints of a mode source ``/opt/signoff/sdc.tcl``, the sign-off command's helper that defines ``at_mean_arrival``, so they need that file where they are read. ``LEVEL.flow.sdc`` needs nothing else, because the layout flow wrote it out with every reference pin resolved. It holds the flow's own mode, which leaves the scan inputs free so that shift paths get hold repair, and is not one of the sign-off modes.
+
+Before ``make handoff`` writes a level's views it checks them against that level's layout, and it writes nothing for a level that fails:
+
+* The GDS holds a cell for every cell that ``final.def`` places, with the same number of instances, and none of them is empty. At the top each macro cell must match its LEF's size, and its geometry must equal the partition's ``final.gds`` and the kit's SRAM GDS, layer by layer.
+* The LEF agrees with the GDS (``scripts/check_abstract.py``): the same die, the same pin names, each pin on the same layers and edges, and every LEF pin shape on a GDS pin shape of that pin and the other way round. Its supply pins carry the supply nets of ``final.def`` with the same use, and every pin has the direction that the DEF gives it.
+* The netlist holds as many antenna diodes as ``final.def`` places, at least one, and no fill, decap or tap cell.
+* The abstract was written from ``final.odb`` and not from an earlier stage.
+
+In the top's GDS the standard cells and vias that the partition's GDS defines as well hold each of their shapes twice, because the GDS merge adds cells of the same name together. The geometry is the same, which is why the partition is compared flat and merged, but a tool that counts shapes will see the doubles.
+
+``make check-handoff-scripts`` runs these checks on small hand-written blocks in ``tests/cases/`` that must fail, one with a pin moved to another edge, one with its supplies named ``VPWR`` and ``VGND``, and one with an empty macro.
+
+Nothing in ``build/`` is committed.
 
 Placement
 =========
 
-The macro is about 2:1 and must be placed with its west edge against the deserializers. Lane pins are on the west edge in lane order, lane 0 at the north end. Link pins are on the east edge in link order, link 0 at the north end. The clock, the resets, the register port, the fast commands and the scan pins are on the north edge. Signal pins are on met3 (west and east edges) and met2 (north edge).
+The macro is about 2:1 and must be placed with its west edge against the deserializers. Every signal pin is a 1.0 x 0.3 um shape at the die edge, and the south edge has supply pins only.
 
-Supplies are ``VPWR`` and ``VGND``. The grid inside uses met4 and met5 straps, and it is meant to be fed at the block boundary at both ends of every met4 and met5 strap, where the chip grid joins it. The block's share of the static IR drop is 2.0% at the top plus 1.0% inside each partition, out of 3% per rail. The SRAMs are taken at 5 mW each.
+.. list-table:: Signal pins of ``tfb_top``
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - order
+   * - west
+     - met3
+     - ``lane_data[287:0]``, 288
+     - by index from north to south, so lane 0 is at the north end with its bit 0 first
+   * - east
+     - met3
+     - ``link_data[287:0]``, 288
+     - link 0 at the north end, then links 1 to 5 southwards. Within a link the bits run from 48n+47 in the north to 48n in the south
+   * - north
+     - met2
+     - 137
+     - from west to east: ``scan_in`` and ``scan_out`` of chains 0 to 15 in pairs, ``scan_en``, ``test_mode``, ``reg_addr``, ``reg_wdata`` and ``reg_rdata`` (each from bit 0), ``reg_req``, ``reg_write``, ``reg_ack``, ``reg_error``, ``sc_clk``, ``sc_rst_n``, ``clk``, ``rst_n``, ``fast_capture``, ``fast_playback``, ``fast_realign``, then the pairs of chains 16 to 23
+
+The LEF obstructs li1 to met5 over the whole die, so the chip routes no wire across the block. The top's own met5 straps run across it.
+
+Inside, the partition has its lane pins on its west edge and every other signal pin on its east edge, all on met3. Its supply pins are its met4 straps, which stop short of its edges.
+
+Supplies
+========
+
+The supplies are ``VDD`` and ``VSS``. They are the special nets of both levels' layouts, and the LEF, the GDS labels and the Liberty models use the same names. At the top ``VDD`` joins the cells' ``VPWR`` and ``VPB`` pins, the partitions' ``VDD`` and the SRAMs' ``vccd1``, and ``VSS`` joins ``VGND``, ``VNB``, the partitions' ``VSS`` and ``vssd1``.
+
+The grid has met1 rails, met4 vertical straps on a 27.14 um pitch and met5 horizontal straps. The top joins the partitions from met5 onto their met4 straps, and the SRAMs through pairs of met5 straps over their met4 strips. The grid is fed at the die edge, where the chip grid must join it: at both ends of every met5 strap (west and east edges) and of every met4 strap that reaches the south and north edges. Over the SRAM field only the met4 straps in the channels between the macros and in the east strip reach those edges. The supply pins in the LEF and the GDS are these strap ends, met4 on the south and north edges and met5 on the west and east edges.
+
+``make power-sources`` reads the feed points off ``build/tfb_top/final.def`` into ``signoff/tfb_top.sources.toml``, where sign-off's IR drop run takes them as sources. There are 426 of them (210 on ``VDD`` and 216 on ``VSS``).
+
+.. list-table:: Static IR drop, out of 3% per rail
+   :header-rows: 1
+
+   * - part
+     - budget
+     - measured
+   * - each partition
+     - 1.0%
+     - (release run)
+   * - top
+     - 2.0%
+     - (release run) on ``VDD`` and on ``VSS``
+
+The IR drop run takes each SRAM at 5 mW, an estimate (see below).
 
 Clocks and resets
 =================
 
-``clk`` (120.24 MHz) and ``sc_clk`` (10 MHz) are asynchronous to each other. The insertion delay from the ``clk`` pin is at most 6.8 ns to any flop or SRAM clock pin. Port budgets count from the mean clock arrival at the port registers, so the chip must launch and capture the block's ports against that mean arrival, which the timing views contain.
+.. list-table::
+   :header-rows: 1
 
-``rst_n`` and ``sc_rst_n`` are asynchronous, active low, and must each be held for at least three ``sc_clk`` periods. Either may be asserted alone, and the register port then behaves as the specification says. In scan, ``test_mode`` = 1 takes both resets straight from the pins.
+   * - port
+     - function
+     - shift
+     - notes
+   * - ``clk``
+     - 8.316 ns (120.24 MHz)
+     - 40 ns (25 MHz)
+     - insertion delay from the pin at most 6.8 ns to any flop or SRAM clock pin, measured (release run) at ss
+   * - ``sc_clk``
+     - 100 ns (10 MHz)
+     - 40 ns (25 MHz)
+     - asynchronous to ``clk``
+   * - ``rst_n``
+     - asynchronous, active low
+     - driven as a data input
+     - main reset
+   * - ``sc_rst_n``
+     - asynchronous, active low
+     - driven as a data input
+     - slow-control reset
+
+Each reset must be held asserted for at least three ``sc_clk`` periods (300 ns, 36 ``clk`` periods), so that its synchronized copy clears the register port handshake in both domains. Either may be asserted alone, and the register port then behaves as the specification says. In function each reset only reaches its two-flop synchronizer, which asserts at once and releases on its own clock. With ``test_mode`` at 1 the synchronizers are bypassed and both resets come straight from the pins, so the tester drives them with the 4.0 ns budget of the other inputs.
 
 Scan
 ====
 
-``scan_en`` and ``test_mode`` are 0 in function. In shift both are 1, and both clocks run at 25 MHz. There are 24 chains from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 15 run through the partitions (chain 4p+c is chain c of partition p), chains 16 to 22 through the top's ``clk`` flops, and chain 23 through the ``sc_clk`` flops, so chain 23 must be shifted by ``sc_clk``.
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``test_mode``
+     - clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 120.24 MHz, ``sc_clk`` 10 MHz
+   * - ``shift``
+     - 1
+     - 1
+     - both at 25 MHz
+
+There are 24 chains, each from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - clock
+   * - 0 to 15
+     - chain 4p+c is chain c of partition p
+     - ``clk``
+   * - 16 to 22
+     - the top's ``clk`` flops
+     - ``clk``
+   * - 23
+     - the ``sc_clk`` flops
+     - ``sc_clk``
+
+Chain 23 must therefore be shifted by ``sc_clk``.
+
+Timing views
+============
+
+The Liberty models are written with the clock trees propagated and with no source latency, so each arc holds the block's own insertion delay and the chip times the ports against the ``clk`` and ``sc_clk`` pins. They are written from the shared constraints in the abstract mode, which is the flow's mode without driving cells on the inputs. Neither ``scan_en`` nor ``test_mode`` is held there, so the arcs cover both modes, and ``test_mode`` has none because it is static. The models carry no derates, the SRAM's among them, because the chip derates the block as one cell. Path exceptions with ``-through`` or ``-to`` (the reset bound and the bounds between the two clocks) are left out of the models, which can make them tighter than the block is.
+
+The port budgets of the constraints are counted from the mean clock arrival at the port registers, not from the clock pin. ``at_mean_arrival`` takes the register whose clock arrives nearest that mean at every corner as the reference pin of each input and output delay. A chip-level path therefore has the budget below on the chip's side, and the block's side keeps the rest of the period.
+
+.. list-table:: Port budgets at the top
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - function
+     - shift
+   * - ``lane_data`` inputs
+     - ``clk``
+     - 3.3 ns
+     - 3.3 ns
+   * - ``fast_*`` inputs
+     - ``clk``
+     - 4.2 ns
+     - 4.0 ns
+   * - ``link_data`` outputs
+     - ``clk``
+     - 3.7 ns
+     - 3.7 ns
+   * - ``reg_*`` inputs and outputs
+     - ``sc_clk``
+     - 50 ns
+     - 4.0 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``clk``, chain 23 ``sc_clk``
+     - 1.0 ns
+     - 4.0 ns
+   * - ``rst_n``, ``sc_rst_n``
+     - ``clk``, ``sc_clk``
+     - asynchronous, 4.0 ns bound to the synchronizers
+     - 4.0 ns
+
+Every output is loaded with 10 fF and every input driven by ``sky130_fd_sc_hd__buf_4`` in both modes. The setup and hold slack of each level at its corners is (release run).
+
+Estimates
+=========
+
+The kit's SRAM Liberty is characterized at the typical corner only (``TT_1p8V_25C``). The constraints derate its cell delays by 10% either way at every corner, and the flow reads a copy of it without its 0.04 ns slew limit on the address and mask pins, which the design-wide 1.0 ns limit replaces. Every figure that involves the SRAMs is therefore an estimate:
+
+* the timing of every path into and out of an SRAM at the slow and fast corners, among them the read data, which leaves the macro after the falling edge of its clock and has about half a period to its register,
+* the clock arrival at the SRAM clock pins, whose load comes from the same view,
+* the SRAM power of 5 mW each that the IR drop run takes, and so the IR drop at the top.

@@ -195,12 +195,14 @@ final: $(FINAL_SOURCE)
 	$(call stage_done,final)
 
 # Abstract: LEF and one Liberty per corner (slow, fast and typical), each in a session of its own
-# It is taken from the latest database there is, so a top can start from a placed partition.
+# It is taken from the latest database there is, so a top can start from a placed partition. The
+# top's models time through the partition and SRAM views, so a new partition view writes them again.
 ABSTRACT_SOURCE = $(firstword $(wildcard $(addprefix $(LEVEL_DIR)/,final.odb route.odb cts.odb place.odb)))
 ABSTRACT_DIR := $(LEVEL_DIR)/abstract
+ABSTRACT_VIEWS = $(ABSTRACT_MACRO_LIBS) $(if $(ABSTRACT_PARTITION),$(foreach corner,slow fast typical,$(ABSTRACT_PARTITION)_$(corner).lib))
 abstract:
 	@test -n "$(ABSTRACT_SOURCE)" || { echo "$(LEVEL): no placed database for the abstract"; exit 1; }; \
-	$(call stage_check,abstract,$(ABSTRACT_SOURCE) $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/extraction.tcl $(CONSTRAINTS_DIR)/$(LEVEL).sdc,$(ABSTRACT_DIR)/$(LEVEL)_typical.lib); \
+	$(call stage_check,abstract,$(ABSTRACT_SOURCE) $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_SCRIPTS)/extraction.tcl $(CONSTRAINTS_DIR)/$(LEVEL).sdc $(ABSTRACT_VIEWS),$(ABSTRACT_DIR)/$(LEVEL)_typical.lib); \
 	set -e; \
 	mkdir -p $(ABSTRACT_DIR); \
 	for corner in slow fast typical; do \

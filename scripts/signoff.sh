@@ -53,7 +53,7 @@ for corner in slow fast; do
 done
 step "flat timing" make --no-print-directory flat-timing
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
-    check-flat-timing-scripts
+    check-flat-timing-scripts check-handoff-scripts
 
 echo
 printf '%s\n' "${summary[@]}"
