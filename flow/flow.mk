@@ -257,14 +257,12 @@ equiv: $(SYNTH_PREREQUISITES)
 	@test -f $(EQUIV_NETLIST) || { echo "$(LEVEL): no netlist $(EQUIV_NETLIST)"; exit 1; }
 	$(call equiv_command,$(LEVEL),$(RTL_SOURCES),$(SYNTH_MACRO_LIBS),$(EQUIV_NETLIST),$(SYNTH_BOXES),$(EQUIV_CLOCKS),$(EQUIV_DIR),$(if $(filter synth,$(NETLIST)),,scan_out),$(if $(filter synth,$(NETLIST)),$(SYNTH_DIR)/stages))
 
-# Picture of the latest layout
+# Picture of the latest layout: macros, cells coloured by unit, channels and keep-outs
 LAYOUT_DEF = $(firstword $(wildcard $(addprefix $(LEVEL_DIR)/,final.def route.def cts.def place.def floorplan.def)))
 layout:
 	@test -n "$(LAYOUT_DEF)" || { echo "$(LEVEL): no layout yet"; exit 1; }
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=$(LEVEL_DIR)/layout.png \
-	    PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_PDK_LEF) $(wildcard $(PARTITION_VIEWS)/$(PARTITION).lef)" \
-	    openroad -no_splash -exit $(FLOW_SCRIPTS)/picture.tcl > $(LEVEL_DIR)/layout.log 2>&1 \
-	    || { tail $(LEVEL_DIR)/layout.log; exit 1; }
+	python3 $(FLOW_SCRIPTS)/layout_picture.py $(LAYOUT_DEF) $(LEVEL_DIR)/layout.png \
+	    $(CELL_LEF) $(SRAM_PDK_LEF) $(wildcard $(PARTITION_VIEWS)/$(PARTITION).lef)
 	@echo "$(LEVEL_DIR)/layout.png from $(notdir $(LAYOUT_DEF))"
 
 endif
