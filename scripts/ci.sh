@@ -64,7 +64,7 @@ step "four-state reset" make --no-print-directory check-four-state
 step "scan shift tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition check-scan-shift NETLIST=final
 step "scan shift tfb_top" make --no-print-directory LEVEL=tfb_top check-scan-shift NETLIST=eco
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
-    check-handoff-scripts
+    check-handoff-scripts check-report-scripts
 
 for level in tfb_lane_partition tfb_top; do
     eval "pid=\$function_pid_$level"

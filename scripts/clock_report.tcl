@@ -45,6 +45,46 @@ proc read_corner {file} {
     return $result
 }
 
+# {{owner pin} {port ...}} of the registers, and {owner {port ...}} of the ports that no register faces
+proc read_ports {file} {
+    if {![file exists $file] || [file size $file] == 0} {
+        error "no port groups in $file"
+    }
+    set handle [open $file]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    set faced [dict create]
+    set unfaced [dict create]
+    foreach line $lines {
+        set fields [split $line \t]
+        if {[llength $fields] != 3} {
+            error "$file: unreadable line '$line'"
+        }
+        lassign $fields owner port pin
+        if {$pin eq "-"} {
+            dict lappend unfaced $owner $port
+        } else {
+            dict lappend faced [list $owner $pin] $port
+        }
+    }
+    return [list $faced $unfaced]
+}
+
+# Port column of a row: the groups that the register faces, the clock pin for a partition's own
+# flops, and - for an SRAM
+proc row_port {faced group pin} {
+    if {[dict exists $faced [list $group $pin]]} {
+        return [join [lsort -unique [dict get $faced [list $group $pin]]] ,]
+    }
+    if {$group eq "sram"} {
+        return -
+    }
+    if {[string first $group/ $pin] == 0} {
+        return [lindex [split [string range $pin [string length $group/] end]] 0]
+    }
+    error "$pin in $group faces no port group"
+}
+
 proc spread {times} {
     set times [lsort -real $times]
     set total [tcl::mathop::+ {*}$times]
@@ -57,6 +97,7 @@ if {[catch {
         set data($corner) [read_corner $file]
     }
     lassign [dict get $data(ss) block] block stage
+    lassign [read_ports $::env(CLOCK_PORTS)] faced unfaced
     set ss_rows [dict get $data(ss) rows]
     set ff_rows [dict get $data(ff) rows]
 
@@ -80,11 +121,15 @@ if {[catch {
     puts $table "Clock insertion of $block at $stage, from $::env(CLOCK_SOURCE)"
     puts $table "Latest rising edge of clk at each pin from the clk pin, with the constraints' derates, in ns."
     puts $table "A partition's own flops are its clk pin plus the clock tree path of its timing view."
+    puts $table "Port is the port group that the register faces in $::env(CLOCK_MODE) mode."
+    dict for {owner ports} $unfaced {
+        puts $table "no register faces $owner: [join [lsort $ports] {, }]"
+    }
     puts $table ""
-    puts $table [format "%-20s %-100s %8s %8s" group pin ss ff]
+    puts $table [format "%-20s %-24s %-100s %8s %8s" group port pin ss ff]
     dict for {group pins} $groups {
         foreach pin $pins {
-            puts $table [format "%-20s %-100s %8.3f %8.3f" $group $pin \
+            puts $table [format "%-20s %-24s %-100s %8.3f %8.3f" $group [row_port $faced $group $pin] $pin \
                 [dict get $ss_rows $group $pin] [dict get $ff_rows $group $pin]]
         }
     }
@@ -118,8 +163,8 @@ if {[catch {
     }
     foreach corner {ss ff} {
         lassign [dict get $data($corner) sinks] sink_count low_pin low high_pin high mean
-        lappend summary [format "%-20s %5d %-6s %8.3f %8.3f %8.3f %8.3f  latest %s" "every sink" $sink_count $corner \
-            $low $high $mean [expr {$high - $low}] $high_pin]
+        lappend summary [format "%-20s %5d %-6s %8.3f %8.3f %8.3f %8.3f  earliest %s latest %s" "every sink" \
+            $sink_count $corner $low $high $mean [expr {$high - $low}] $low_pin $high_pin]
         set latest($corner) $high
     }
 

@@ -1,5 +1,6 @@
 # Flat timing of the top with the partitions' own netlists and parasitics
 #   make flat-timing [FLAT_STAGE=route] [FLAT_CORNERS=slow] [FLAT_MODES=func]
+#   make budget-tables RUN=T11 [COMMIT=...]    doc/budgets.rst from the port tables of the last flat-timing
 #   make check-flat-timing-scripts
 # In the file names of FLAT_TOP_SPEF and FLAT_PARTITION_SPEF, % stands for the corner; in FLAT_SDC,
 # for the mode. The top's SPEF of a stage comes from make LEVEL=tfb_top timing STAGE=... CORNER=...,
@@ -36,7 +37,7 @@ endef
 .PHONY: flat-timing check-flat-timing-scripts
 flat-timing: views
 	@mkdir -p $(FLAT_DIR)
-	@rm -f $(addsuffix .figures,$(FLAT_RUNS))
+	@rm -f $(addsuffix .figures,$(FLAT_RUNS)) $(addsuffix .ports,$(FLAT_RUNS))
 	@echo "flat-timing: $(FLAT_TOP_NETLIST) with $(FLAT_TOP_SPEF)"
 	@echo "flat-timing: $(FLAT_PARTITION_NETLIST) with $(FLAT_PARTITION_SPEF) for each partition"
 	@$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(call flat_run,$(corner),$(mode))))
@@ -45,6 +46,18 @@ flat-timing: views
 	cat $(FLAT_DIR)/summary.txt; \
 	echo "reports: $(FLAT_DIR)"; \
 	exit $$status
+
+# Port budget tables
+# They need the slow and fast corners in both modes, so run flat-timing with the defaults first.
+BUDGET_DOC ?= $(REPO_DIR)/doc/budgets.rst
+COMMIT ?= $(shell git -C $(REPO_DIR) describe --always --dirty --abbrev=7)
+
+.PHONY: budget-tables
+budget-tables:
+	@test -n "$(RUN)" || { echo "budget-tables: name the layout run, as in RUN=T11"; exit 1; }
+	@python3 $(REPO_DIR)/scripts/budget_tables.py --flat-dir $(FLAT_DIR) --root $(REPO_DIR) \
+	    --partition-config $(REPO_DIR)/signoff/$(PARTITION).toml --top-config $(REPO_DIR)/signoff/$(TOP).toml \
+	    --run "$(RUN)" --commit "$(COMMIT)" --out $(BUDGET_DOC)
 
 # Bad inputs
 # Each case must fail for its own reason, which is a pattern in its output.

@@ -550,4 +550,135 @@ with_output_to_variable text {
 }
 puts $report $text
 close $report
-puts "flat_timing: $corner $mode done, report $out.rpt"
+# Port groups
+# Worst slack through the pins of each partition port, all four partitions together, and through
+# each top port, grouped by the port name without its bit. A group without a slack says why:
+# constant (every pin held by case analysis), no_path, unconstrained, or no_slack for a constrained
+# path whose slack came back infinite, which must never be read as zero.
+proc port_stem {name} {
+    regsub {\[\d+\]$} $name {} name
+    return $name
+}
+
+proc net_pins {pin} {
+    set net [$pin net]
+    if {$net eq "NULL" && [$pin term] ne "NULL"} {
+        set net [[$pin term] net]
+    }
+    if {$net eq "NULL"} {
+        return [list $pin]
+    }
+    set found {}
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        lappend found [$pins next]
+    }
+    $pins finish
+    return $found
+}
+
+proc all_constant {pins} {
+    foreach pin $pins {
+        set values [lmap other [net_pins $pin] {sta::pin_sim_logic_value $other}]
+        if {0 ni $values && 1 ni $values} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc any_clock {pins} {
+    foreach pin $pins {
+        foreach other [net_pins $pin] {
+            if {[sta::is_clock $other]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# {slack launch capture start end} of the paths through a group; launch and capture are the clocks
+# of every endpoint's worst path
+proc group_slack {kind pins} {
+    set delay [expr {$kind eq "setup" ? "max" : "min"}]
+    set ends [find_timing_paths -path_delay $delay -through $pins -group_path_count 100000 -endpoint_path_count 1]
+    set worst ""
+    set start -
+    set end -
+    set launch [dict create]
+    set capture [dict create]
+    foreach path_end $ends {
+        set start_path [[$path_end path] start_path]
+        if {[regexp {^\S+ \S+ \S+ (\S+) [v^] } [$start_path tag] -> clock] && $clock ne "NULL"} {
+            dict set launch $clock 1
+        }
+        if {[$path_end target_clk] ne "NULL"} {
+            dict set capture [get_name [$path_end target_clk]] 1
+        }
+        set slack [$path_end slack]
+        if {abs($slack) < 1e29 && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+            set start [get_full_name [$start_path pin]]
+            set end [get_full_name [$path_end pin]]
+        }
+    }
+
+    if {[llength $ends] && $worst ne ""} {
+        set slack [format %.3f [sta::format_time $worst 3]]
+    } elseif {[llength $ends]} {
+        set slack no_slack
+    } elseif {[all_constant $pins]} {
+        set slack constant
+    } else {
+        set slack no_path
+        foreach path_end [find_timing_paths -unconstrained -path_delay $delay -through $pins -group_path_count 1] {
+            if {[$path_end is_unconstrained]} {
+                set slack unconstrained
+            }
+        }
+    }
+    set clocks [lmap names [list $launch $capture] {
+        expr {[dict size $names] ? [join [lsort [dict keys $names]] ,] : "-"}
+    }]
+    return [list $slack {*}$clocks $start $end]
+}
+
+# Pins and direction of each group, keyed by level and name
+set group_pins [dict create]
+set group_direction [dict create]
+foreach partition $partitions {
+    foreach pin [get_pins $partition/*] {
+        set key [list partition [port_stem [string range [get_full_name $pin] [string length $partition/] end]]]
+        dict lappend group_pins $key $pin
+        dict set group_direction $key [get_property $pin direction]
+    }
+}
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set key [list top [port_stem [get_full_name $port]]]
+    dict lappend group_pins $key [sta::get_port_pin $port]
+    dict set group_direction $key [get_property $port direction]
+}
+
+set row_format {%-10s %-18s %-9s %5s %-6s %13s %-14s %-14s %s %s}
+set channel [open $out.ports w]
+puts $channel "Worst slack in ns through the port groups of $::env(FLAT_TOP) at the $corner corner in $mode mode"
+foreach label [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]*),(.*)$} $label -> clock pin
+    puts $channel "reference $clock $pin"
+}
+puts $channel [format $row_format level group direction pins kind slack launch capture start end]
+foreach key [lsort [dict keys $group_pins]] {
+    set pins [dict get $group_pins $key]
+    # A partition's clock pin belongs to the tree, not to the data ports.
+    if {[any_clock $pins]} {
+        continue
+    }
+    foreach kind {setup hold} {
+        puts $channel [format $row_format {*}$key [dict get $group_direction $key] [llength $pins] $kind \
+            {*}[group_slack $kind $pins]]
+    }
+}
+close $channel
+
+puts "flat_timing: $corner $mode done, report $out.rpt, port groups $out.ports"

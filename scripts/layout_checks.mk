@@ -1,5 +1,7 @@
 # Clock tree and hold buffer checks of a saved stage
 #   make clock-report LEVEL=tfb_top STAGE=cts
+#   make clock-report-doc LEVEL=tfb_top STAGE=final RUN=T11 [COMMIT=...]
+#   make check-report-scripts
 #   make check-hold-share LEVEL=tfb_lane_partition STAGE=final
 # STAGE_ODB names another database, STAGE_DEF a DEF to read in its place.
 
@@ -62,15 +64,47 @@ CLOCK_OUT=$(call clock_arrivals_file,$(1)) \
     || { tail -3 $(LAYOUT_CHECKS_DIR)/clock_$(STAGE)_$(1).log; exit 1; }
 endef
 
+# Port groups that the registers face, from the connections alone
+CLOCK_PORTS = $(LAYOUT_CHECKS_DIR)/clock_ports_$(STAGE).tsv
+define clock_port_groups
+rm -f $(CLOCK_PORTS); \
+CLOCK_LEVEL=$(LEVEL) CLOCK_TOP=$(TOP) CLOCK_NAME=clk CLOCK_PARTITION=$(PARTITION) CLOCK_PARTITION_PIN=clk \
+CLOCK_LEFS="$(LAYOUT_CHECKS_LEFS)" CLOCK_DEF=$(STAGE_DEF) CLOCK_SDC=$(CLOCK_SDC) CLOCK_MODE=$(CLOCK_MODE) \
+CLOCK_LIBS="$(SLOW_CELL_LIB) $(if $(filter $(TOP),$(LEVEL)),$(SRAM_FLOW_LIB) $(PARTITION_VIEWS)/$(PARTITION)_slow.lib)" \
+CLOCK_OUT=$(CLOCK_PORTS) \
+    $(LAYOUT_CHECKS_OPENROAD) $(REPO_DIR)/scripts/clock_port_groups.tcl > $(LAYOUT_CHECKS_DIR)/clock_ports_$(STAGE).log 2>&1 \
+    || { tail -3 $(LAYOUT_CHECKS_DIR)/clock_ports_$(STAGE).log; exit 1; }
+endef
+
 .PHONY: clock-report
 clock-report: views layout-checks-def
 	@mkdir -p $(LAYOUT_CHECKS_DIR)
 	@$(call clock_arrivals,slow)
 	@$(call clock_arrivals,fast)
+	@$(clock_port_groups)
 	@CLOCK_SLOW=$(call clock_arrivals_file,slow) CLOCK_FAST=$(call clock_arrivals_file,fast) \
+	CLOCK_PORTS=$(CLOCK_PORTS) CLOCK_MODE=$(CLOCK_MODE) \
 	CLOCK_TABLE=$(CLOCK_TABLE) CLOCK_SOURCE=$(LAYOUT_CHECKS_SOURCE) CLOCK_INSERTION_LIMIT=$(CLOCK_INSERTION_LIMIT) \
 	CLOCK_PARTITION_SKEW_LIMIT=$(CLOCK_PARTITION_SKEW_LIMIT) CLOCK_BLOCK_SKEW_LIMIT=$(CLOCK_BLOCK_SKEW_LIMIT) \
 	    tclsh $(REPO_DIR)/scripts/clock_report.tcl
+
+# Clock report as a document
+# The partition's side of each port group comes from the partition's own report, made here first.
+CLOCK_DOC ?= $(REPO_DIR)/doc/clock_report.rst
+CLOCK_DOC_PARTITION_DIR ?= $(BUILD_DIR)/$(PARTITION)/layout_checks
+COMMIT ?= $(shell git -C $(REPO_DIR) describe --always --dirty --abbrev=7)
+
+.PHONY: clock-report-doc clock-report-doc-arguments
+clock-report-doc-arguments:
+	@test "$(LEVEL)" = "$(TOP)" || { echo "clock-report-doc: the document covers the top, so LEVEL=$(TOP)"; exit 1; }
+	@test -n "$(RUN)" || { echo "clock-report-doc: name the layout run, as in RUN=T11"; exit 1; }
+
+clock-report-doc: clock-report-doc-arguments clock-report
+	@$(MAKE) --no-print-directory clock-report LEVEL=$(PARTITION) STAGE=final LAYOUT_CHECKS_DIR=$(CLOCK_DOC_PARTITION_DIR) \
+	    STAGE_DEF=$(CLOCK_DOC_PARTITION_DIR)/final.def STAGE_ODB=$(BUILD_DIR)/$(PARTITION)/final.odb
+	@python3 $(REPO_DIR)/scripts/clock_report_doc.py --table $(CLOCK_TABLE) \
+	    --partition-table $(CLOCK_DOC_PARTITION_DIR)/clock_report_final.txt \
+	    --run "$(RUN)" --commit "$(COMMIT)" --out $(CLOCK_DOC)
 
 # Hold buffer share
 HOLD_SHARE_LIMIT ?= 2
@@ -113,3 +147,35 @@ check-layout-scripts: views
 	@$(call layout_case_fails,hold_no_cells,$(HOLD_NO_CELLS),cannot complete: no standard cells)
 	@$(call layout_case_fails,hold_empty_database,check-hold-share $(LAYOUT_CASE_EMPTY),empty.odb is missing or empty)
 	@echo "clock report and hold share fail on every bad input"
+
+# Report generators on bad inputs
+# $(1) case, $(2) generator and its arguments, $(3) pattern
+define report_case_fails
+if python3 $(2) > $(LAYOUT_CASES_DIR)/$(1).log 2>&1; then \
+    echo "$(1): passed, but must fail"; exit 1; \
+fi; \
+grep -q -E '$(3)' $(LAYOUT_CASES_DIR)/$(1).log || { echo "$(1): failed without '$(3)'"; tail -5 $(LAYOUT_CASES_DIR)/$(1).log; exit 1; }; \
+test ! -e $(LAYOUT_CASES_DIR)/$(1).rst || { echo "$(1): wrote $(LAYOUT_CASES_DIR)/$(1).rst"; exit 1; }; \
+echo "$(1): fails on '$(3)'"
+endef
+
+CLOCK_DOC_CASE = $(REPO_DIR)/scripts/clock_report_doc.py --run case --commit case \
+    --partition-table $(LAYOUT_CASES)/clock_report_unreadable.txt
+CLOCK_DOC_UNREADABLE = $(CLOCK_DOC_CASE) --table $(LAYOUT_CASES)/clock_report_unreadable.txt \
+    --out $(LAYOUT_CASES_DIR)/clock_doc_unreadable.rst
+CLOCK_DOC_EMPTY = $(CLOCK_DOC_CASE) --table $(LAYOUT_CASES_DIR)/empty_table.txt --out $(LAYOUT_CASES_DIR)/clock_doc_empty.rst
+CLOCK_DOC_MISSING = $(CLOCK_DOC_CASE) --table $(LAYOUT_CASES_DIR)/none.txt --out $(LAYOUT_CASES_DIR)/clock_doc_missing.rst
+BUDGET_MISSING = $(REPO_DIR)/scripts/budget_tables.py --run case --commit case --root $(REPO_DIR) \
+    --partition-config $(REPO_DIR)/signoff/$(PARTITION).toml --top-config $(REPO_DIR)/signoff/$(TOP).toml \
+    --flat-dir $(LAYOUT_CASES_DIR)/none --out $(LAYOUT_CASES_DIR)/budget_tables_missing.rst
+
+.PHONY: check-report-scripts
+check-report-scripts:
+	@mkdir -p $(LAYOUT_CASES_DIR)
+	@rm -f $(LAYOUT_CASES_DIR)/*.rst
+	@: > $(LAYOUT_CASES_DIR)/empty_table.txt
+	@$(call report_case_fails,clock_doc_unreadable,$(CLOCK_DOC_UNREADABLE),clock_report_unreadable.txt:12: cannot parse)
+	@$(call report_case_fails,clock_doc_empty,$(CLOCK_DOC_EMPTY),empty_table.txt is missing or empty)
+	@$(call report_case_fails,clock_doc_missing,$(CLOCK_DOC_MISSING),none.txt is missing or empty)
+	@$(call report_case_fails,budget_tables_missing,$(BUDGET_MISSING),none/slow_func.ports is missing or empty)
+	@echo "report generators fail on every bad input"

@@ -52,8 +52,13 @@ for corner in slow fast; do
     step "timing tfb_top $corner" make --no-print-directory LEVEL=tfb_top timing STAGE=final CORNER=$corner
 done
 step "flat timing" make --no-print-directory flat-timing
+
+# Generated documents of this run: port budgets with their flat-timing slack, and the clock report
+RUN=${RUN:-"make signoff"}
+step "budget tables" make --no-print-directory budget-tables RUN="$RUN"
+step "clock report document" make --no-print-directory LEVEL=tfb_top clock-report-doc STAGE=final RUN="$RUN"
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
-    check-flat-timing-scripts check-handoff-scripts
+    check-flat-timing-scripts check-handoff-scripts check-report-scripts
 
 echo
 printf '%s\n' "${summary[@]}"

@@ -25,7 +25,7 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # Lanes come straight from the top's lane pins and keep the top's budget. Every other port faces a
 # register at the top, so each side gets about half of the period less uncertainty: 4.0 ns.
 [[timing.port]]
-name = "lane_*"
+name = "lane_data*"
 input_ns = [0.0, 3.3]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
