@@ -148,6 +148,12 @@ module tfb_tb;
     cycle <= cycle + 1;
   end
 
+  longint sc_edges = 0;
+
+  always @(posedge sc_clk) begin
+    sc_edges <= sc_edges + 1;
+  end
+
   // Watchdog
   initial begin
     #2ms;
@@ -895,6 +901,8 @@ module tfb_tb;
   // Register host
   longint request_edge;
   longint ack_edge;
+  longint request_sc_edge;
+  longint ack_sc_edge;
   longint transfers = 0;
 
   task automatic reg_access(input logic write, input logic [11:0] addr, input logic [31:0] data,
@@ -910,6 +918,7 @@ module tfb_tb;
     reg_addr = addr;
     reg_wdata = data;
     request_edge = cycle;
+    request_sc_edge = sc_edges;
     waited = 0;
     forever begin
       @(posedge sc_clk);
@@ -931,6 +940,7 @@ module tfb_tb;
                           addr, data, rdata, error, acked, request_edge, ack_edge);
     if (acked && !error && addr == ADDR_SRAM_DATA) reference.sram_addr = reference.sram_addr + 12'd1;
     @(negedge sc_clk);
+    ack_sc_edge = sc_edges;
     reg_req = 1'b0;
     if (acked) transfers++;
     @(negedge sc_clk);
@@ -1187,18 +1197,55 @@ module tfb_tb;
       traffic(6);
       $display("lane %0d latest at phase %0d: latency %0d", latest, phase, measured_latency);
     end
+
+    // Align restart in the middle of a match count
+    // Lane n+13 gets the stream of lane n, for n up to 10. Each trial trains them for four frames,
+    // and the restart comes one clock later against those frames than in the trial before. The two
+    // lanes of a pair must end alike, whether the restart cut their count or not. The pair sits at
+    // different places in their partitions, since a fault in the partition would repeat in all four.
+    // Lanes 11 and 12 send data and stay unlocked, so no realign starts.
+    lanes_in_flux = 1'b1;
+    for (int n = 0; n < 11; n++) bit_delay[n + 13] = bit_delay[n];
+    for (int shift = 0; shift < 32; shift++) begin
+      logic [31:0] locked;
+      @(negedge sc_clk);
+      for (int n = 0; n < 11; n++) begin
+        train_from[n] = floor_div(cycle + 4 + shift - lane_clock_delay(n), 3) + 1;
+        train_until[n] = train_from[n] + 4;
+        train_from[n + 13] = train_from[n];
+        train_until[n + 13] = train_until[n];
+      end
+      reg_write_check(ADDR_COMMAND, 32'd1 << CMD_ALIGN_RESTART, 1'b0, 1'b1);
+      traffic(12);
+      reg_read(ADDR_LANE_LOCKED, locked);
+      if (locked[10:0] !== locked[23:13]) begin
+        fail($sformatf("lanes n and n+13 on one stream: LANE_LOCKED %06h, training from %0d clocks after the restart request",
+                       locked[23:0], 4 + shift));
+      end
+      if (verbose) $display("training from %0d clocks after the restart request: LANE_LOCKED %06h", 4 + shift,
+                            locked[23:0]);
+    end
+    for (int n = 0; n < LANE_COUNT; n++) start_training(n, newest_crossing() + 1);
+    expect_realign(-1, -1);
+    clocks(30);
+    marker = start_data();
+    expected_first_valid = marker + 2;
+    wait_aligned(3 * 3 * ORBIT + 200, "after the restarts against the lane pairs");
+    traffic(6);
     print_latency();
   endtask
 
   task automatic test_deskew();
     longint marker;
+    longint k;
     logic [31:0] spread;
     int a;
     int b;
     int c;
+    int relocked [3];
     // Lanes a, b and c sit 23, 24 and 25 clocks before the latest lane
     a = 3;
-    b = 11;
+    b = 4;
     c = 19;
     for (int n = 0; n < LANE_COUNT; n++) set_lane(n, 40 - $urandom_range(0, 20), $urandom_range(0, 11));
     set_lane(0, 40, $urandom_range(0, 11));
@@ -1245,6 +1292,45 @@ module tfb_tb;
     lane_enable_write(24'hFF_FFFF & ~(24'd1 << c));
     fast_realign_clean(marker);
     wait_aligned(3 * 3 * ORBIT + 200, "recovery after the deskew error");
+    traffic(10);
+
+    // Lanes that lock again without a realign keep their crossings
+    // A lane writes one entry per crossing, so it reads the crossing it read before, and only its
+    // lag changes. Lane 23 sends dead frames, so no realign follows. Lane 0 comes back where it
+    // was, lane 1 one clock earlier, and lane b one clock later, which makes its entries 27 clocks
+    // old at the read, the last clock of their life.
+    k = newest_crossing() + 3;
+    for (int i = 0; i < 200; i++) fault[fault_key(23, k + i)] = FAULT_DEAD;
+    set_lane_view(23, k, VIEW_OFF);
+    k += 10;
+    relocked = '{0, 1, b};
+    foreach (relocked[i]) begin
+      int n;
+      n = relocked[i];
+      for (int j = 0; j < 6; j++) fault[fault_key(n, k + j)] = FAULT_DEAD;
+      train_from[n] = k + 6;
+      train_until[n] = k + 16;
+      set_lane_view(n, k, VIEW_ANY);
+      set_lane_view(n, k + 16, VIEW_ON);
+    end
+    while (crossing_in_flight(b) < k + 2 || crossing_in_flight(1) < k + 2) @(posedge clk);
+    bit_delay[1] -= 12;
+    lag[1] += 1;
+    bit_delay[b] += 12;
+    lag[b] += 2;
+    traffic(50);
+    reg_read_check(ADDR_LANE_LOCKED, 32'hFF_FFFF & ~(32'd1 << 23), 32'hFF_FFFF);
+
+    // Lane 23 locks again and the block realigns by itself
+    k = newest_crossing() + 2;
+    for (longint i = k; i < k + 200; i++) fault.delete(fault_key(23, i));
+    start_training(23, k);
+    set_lane_view(23, k, VIEW_ANY);
+    expect_realign(-1, -1);
+    traffic(12);
+    train_until[23] = ORBIT * (floor_div(newest_crossing() + 4, ORBIT) + 1);
+    set_lane_view(23, train_until[23], VIEW_ON);
+    wait_aligned(3 * 3 * ORBIT + 300, "after lane 23 locked again");
     traffic(10);
     print_latency();
   endtask
@@ -1293,6 +1379,14 @@ module tfb_tb;
     expect_realign(-1, -1);
     command(CMD_REALIGN);
     wait_aligned(3 * 3 * ORBIT + 200, "register realign");
+    traffic(8);
+
+    // Every lane shows its marker on two crossings in a row, and the realign takes the first
+    marker = next_marker_after(cycle + 30);
+    for (int n = 0; n < LANE_COUNT; n++) fault[fault_key(n, marker + 1)] = FAULT_MARKER;
+    expect_realign(first_write(marker) + 16, marker + 2);
+    fast_pulse(2, first_write(marker) - 14);
+    wait_aligned(3 * 3 * ORBIT + 200, "with a second marker on every lane");
     traffic(8);
     print_latency();
   endtask
@@ -1908,8 +2002,11 @@ module tfb_tb;
     logic error;
     logic acked;
     logic [11:0] base;
+    longint plain_latency;
+    longint release_sc_edge;
     base = 12'($urandom_range(0, 1000));
     reg_write_check(ADDR_SRAM_ADDR, 32'(base));
+    plain_latency = ack_sc_edge - request_sc_edge;
     if (parity) reg_read_check(ADDR_ID, BLOCK_ID);
     fork
       begin
@@ -1928,6 +2025,7 @@ module tfb_tb;
         #(RESET_NS);
         if (main_domain) rst_n = 1'b1;
         else sc_rst_n = 1'b1;
+        release_sc_edge = sc_edges;
       end
     join
     while (!(main_domain ? rst_n : sc_rst_n)) @(posedge sc_clk);
@@ -1936,6 +2034,12 @@ module tfb_tb;
     reg_access(1'b0, ADDR_SRAM_ADDR, '0, address, error, acked, 1'b1);
     if (!acked) fail("no acknowledge for the first access after reset");
     if (!main_domain && error) fail("first access after sc_rst_n refused");
+
+    // The release passes two flops, so the third sc_clk edge after it is the first to sample reg_req.
+    if (!main_domain && acked && ack_sc_edge != release_sc_edge + 2 + plain_latency) begin
+      fail($sformatf("first access after sc_rst_n acknowledged %0d sc_clk edges after the release, expected %0d",
+                     ack_sc_edge - release_sc_edge, 2 + plain_latency));
+    end
     if (main_domain) begin
       while (error) reg_access(1'b0, ADDR_SRAM_ADDR, '0, address, error, acked);
       if (address[11:0] !== 12'd0) fail($sformatf("SRAM_ADDR %03h after the main reset, expected 0", address[11:0]));
@@ -2208,6 +2312,29 @@ module tfb_tb;
     read_held_count(marker, 4, marker);
     read_held_count(marker, 4090, marker);
     traffic(8);
+
+    // Lock on exactly four training frames
+    // Every lane loses lock on four bad sync headers and gets three training frames straight after
+    // them, which leave it unlocked, and later exactly four, which lock it and start a realign.
+    lanes_in_flux = 1'b1;
+    expect_realign(-1, -1);
+    k = newest_crossing() + 3;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      for (int i = 0; i < 4; i++) fault[fault_key(n, k + i)] = FAULT_SYNC;
+      train_from[n] = k + 4;
+      train_until[n] = k + 7;
+    end
+    traffic(24);
+    reg_read_check(ADDR_LANE_LOCKED, 32'd0, 32'hFF_FFFF);
+    k = newest_crossing() + 3;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      train_from[n] = k;
+      train_until[n] = k + 4;
+    end
+    traffic(16);
+    reg_read_check(ADDR_LANE_LOCKED, 32'hFF_FFFF, 32'hFF_FFFF);
+    wait_aligned(3 * 3 * ORBIT + 200, "after four training frames");
+    traffic(4);
     print_latency();
   endtask
 

@@ -1,0 +1,116 @@
+=======================
+Keszthely-TFB test plan
+=======================
+
+The testbench ``tb/tfb_tb.sv`` works on ``tfb_top`` through its ports alone. It sends 24 lane streams, each with its own bit offset and clock delay, pulses the fast commands and makes register requests on ``sc_clk``. Every frame on the six links is checked against what the lanes sent: each slot through the active slot map, the header, the CRC, the crossing count and the latency of exactly 9 clocks. A lane's cells are expected from the crossing that it ended a fixed lag before the latest lane, and the lags are taken again at each realign. ``tb/tfb_register_checker.sv`` checks the register port protocol on every request, and ``model/tfb_model.sv`` holds the frame format, the register map and the configuration that register writes change.
+
+A run is one test, chosen with ``+test=NAME``. ``+seed=N`` draws another set of lane delays, data and ``sc_clk`` phase. For example:
+
+.. code-block:: sh
+
+   make sim TEST=deskew
+
+Sign-off builds the bench under Verilator and runs every test in the bench list of ``design.json`` (and of ``designs/tfb_lane_partition.json`` for the partition), and its mutant check repeats those runs against each mutant.
+
+Tests
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - test
+     - checks
+   * - ``workload``
+     - A random slot map committed while the lanes train, 400 crossings of traffic, ``DESKEW_SPREAD``, and exactly 3 clocks per frame.
+   * - ``latency``
+     - Each lane in turn as the latest lane, at each frame phase, after an align restart: the latency stays 9 clocks. Then align restarts against four training frames: lane n+13 gets the stream of lane n, and the restart comes one clock later in each of 32 trials, so in some trials it cuts a match count. The two lanes of each pair must end alike. They sit at different places in their partitions, because the partition's mutants act on all four instances.
+   * - ``deskew``
+     - Spreads of 23, 24 and 25 clocks, a realign armed between two lanes' markers, the deskew error and the recovery from it. Then lanes 0, 1 and 4 lose lock and lock again while lane 23 holds off the realign. Lane 0 comes back at its old position, lane 1 one clock earlier and lane 4 one clock later. Each must still deliver its own crossing, and lane 4 then reads its entries 27 clocks after they were written, in their last clock.
+   * - ``realign``
+     - Strobe moves of 0, 1 and 2 clocks from changing the latest enabled lane, a realign from the register port, and a realign in which every lane shows its marker on two crossings in a row (the first must count).
+   * - ``remap``
+     - Shadow map writes, commits during traffic with every frame on one whole map, and a sweep over twelve maps in which every selector reads a cell of every lane. Reads carry ``reg_wdata``, which must be ignored.
+   * - ``capture``
+     - Capture around ``fast_capture``, ``CAPTURE_OLDEST`` and ``MARKER_ROW``, playback started at each strobe phase with the marker regenerated, and a marker row overwritten by a wrapping capture.
+   * - ``sram_rules``
+     - SRAM rows 510 and 511 and the address roll-over, and the commands that meet on the SRAMs, including a realign that ends a capture.
+   * - ``sc_reset``
+     - ``sc_rst_n`` at 32 points of a transfer. Traffic and configuration are kept. The first request after the release is acknowledged exactly two ``sc_clk`` cycles later than a plain access made just before, because the release passes two flops.
+   * - ``main_reset``
+     - ``rst_n`` at the same points: refusal with ``reg_error``, reset values, and alignment from training afterwards.
+   * - ``both_reset``
+     - Both resets at their shortest, at each ``sc_clk`` cycle of a transfer.
+   * - ``errors``
+     - A lane that never locks, parity errors, three and four bad sync headers, the agreement error, the marker majority, dead frames, training that slips by a bit, and the crossing counter held near 0 and 4,090. At the end every lane loses lock and gets exactly three training frames straight after, which must leave it unlocked, and then exactly four, which must lock it.
+   * - ``command_race``
+     - A ``COMMAND`` capture or playback start against each fast command that can refuse it, at every clock of a window around the clock where the write takes effect. The write must carry ``reg_error`` exactly when its start did not take effect.
+
+Mutants
+=======
+
+The mutant check draws, at each level, 30 mutants over all modules and 20 in control logic, and the draw stays fixed while the RTL expressions stay as they are. The partition's mutants change the partition module, so they act in all four partitions of the top, on lane n, n+6, n+12 and n+18 alike. Below are the survivors of the draw as it stood at RTL freeze, and what answers each of them now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 42 40
+
+   * - number
+     - level
+     - mutant
+     - caught by
+   * - 11
+     - partition
+     - ``word_1`` of lane 5's aligner is never reset
+     - cannot be caught, see below
+   * - 17
+     - partition
+     - ``restart`` stuck at 0 in lane 5's ``lock_now``
+     - cannot be caught, see below
+   * - 24
+     - partition
+     - bit 2 of lane 1's write pointer inverted in the clocks without a write
+     - ``deskew``: lane 1 locks again one clock earlier. The bit flips an odd number of times across the changed tick spacing, so lane 1 reads the wrong crossing.
+   * - 96
+     - partition
+     - lane 0 takes a new candidate phase in every search clock without a match
+     - ``deskew``: lane 0 locks again at its old position. While searching, the mutant writes an entry every clock, so lane 0 comes back on the wrong crossing.
+   * - 100
+     - partition
+     - lane 4 records every marker while armed, not only the first
+     - ``realign``: a second marker one crossing later moves lane 4's read pointer by one.
+   * - 103
+     - partition
+     - lane 0's match count goes from 1 to 3
+     - ``errors``: lane 0 locks on three training frames (and ``latency`` catches it too).
+   * - 106
+     - partition
+     - lane 3's match count is left at 1 when it locks
+     - ``errors``: after losing lock, lane 3 locks again on three training frames (and ``latency`` catches it too).
+   * - 107
+     - partition
+     - lane 4's align restart does not clear the match count
+     - ``latency``: lane 4 locks on frames that straddle the restart, while its twin lane 17 does not.
+   * - 4
+     - top
+     - clock of entry 0's gate in partition 0, lane 4, inverted
+     - ``deskew``: the entry loads half a clock early, so a read in the entry's last clock gets the next crossing. Lane 4 reads there after it locks again one clock later.
+   * - 19
+     - top
+     - first stage of the slow-control reset synchronizer stuck at 1
+     - ``sc_reset``: the front end leaves reset one ``sc_clk`` cycle early, and the first request after the release is acknowledged a cycle early.
+
+Mutants that cannot be caught
+-----------------------------
+
+Mutant 11 changes only the value that ``word_1`` holds during reset and up to the first clock after it. Each 36-bit compare window covers all of ``word_1`` and ``word_2``. In the first clock after reset ``word_1`` is still 0, and in the second clock ``word_2`` is 0. The training frame holds no run of more than five zeros, so no window can match while the old value passes through. The aligned word is cut at the candidate offset, and the candidate is reset to none. No port can see the difference.
+
+Mutant 17 lets ``lock_now`` rise in a clock with ``restart``. The restart still wins for ``locked`` and the match count, so the only change is that the match register clears instead of loading the compares of that clock. ``lock_now`` needs a match at the candidate offset in the match register, so the history held the training frame one clock earlier. For the current window to match as well, the training frame would have to agree with itself shifted by 1 to 23 bits, and it differs from every such shift in at least 7 bits. The compares are therefore all 0 in that clock, and both designs load 0. The mutant check now sets this mutant aside by its own rule and draws another in its place.
+
+Known gaps
+==========
+
+* ``command_race`` drives ``fast_realign`` against a capture start only. A playback start taken in the clock before a realign is stopped by the realign a clock later and leaves no trace at the ports, so that meeting cannot be judged there.
+* The playback-refused bit is not checked after a start refused during a realign. A register-port playback start refused there sets it, but ``fast_playback`` during a realign does not. The two rules in ``interface.rst`` (fast commands ignored during a realign, register commands following the same rules) leave this open.
+* Only lane 4 reads an entry in its last clock, so an inverted gate clock on another lane's entries would survive. Likewise only lanes 0, 1 and 4 lock again without a realign.
+* The ``sc_reset`` timing check compares two plain accesses. It relies on the ``clk`` side answering within one ``sc_clk`` period (8 or 9 clocks, about 75 ns, at the specified clocks). At a much slower ``clk`` the comparison would no longer hold.
