@@ -30,6 +30,7 @@ SRAM_PDK_DIR := $(PDK_DIR)/libs.ref/sky130_sram_macros
 SRAM_PDK_LIB := $(SRAM_PDK_DIR)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 SRAM_PDK_LEF := $(SRAM_PDK_DIR)/lef/$(SRAM_NAME).lef
 SRAM_FLOW_LEF := $(VIEWS)/$(SRAM_NAME).lef
+CELL_FLOW_LEF := $(VIEWS)/sky130_fd_sc_hd_merged.lef
 PARTITION_VIEWS := $(BUILD_DIR)/$(PARTITION)/abstract
 PARTITION_SLOW_LIB := $(PARTITION_VIEWS)/$(PARTITION)_slow.lib
 
@@ -38,7 +39,7 @@ ORFS_WORK := $(LEVEL_DIR)/orfs
 RESULTS := $(ORFS_WORK)/results/sky130hd/$(LEVEL)/base
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(FLOW_DIR)$(LEVEL)/config.mk WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
-    FLOW_REPO_DIR=$(REPO_DIR) FLOW_BUILD_DIR=$(BUILD_DIR) RCX_RULES=$(call RCX_RULES,slow)
+    FLOW_REPO_DIR=$(REPO_DIR) FLOW_BUILD_DIR=$(BUILD_DIR) RCX_RULES=$(call RCX_RULES,slow) SC_LEF=$(CELL_FLOW_LEF)
 LEVEL_FILES = $(wildcard $(FLOW_DIR)$(LEVEL)/*) $(wildcard $(CONSTRAINTS_DIR)/$(LEVEL)*.sdc)
 SHARED_HOOKS = $(wildcard $(FLOW_SCRIPTS)/*)
 
@@ -71,7 +72,12 @@ endef
 # The flow reads the SRAM's Liberty without its 0.04 ns slew limit on address and mask pins, which
 # no cell meets; the SDC's design-wide limit holds them instead. Its LEF gets antenna gate area on
 # the inputs, which it lacks, so that the router protects the nets into it.
-views: $(SRAM_FLOW_LIB) $(SRAM_FLOW_LEF)
+views: $(SRAM_FLOW_LIB) $(SRAM_FLOW_LEF) $(CELL_FLOW_LEF)
+
+# The cell LEF gets the contact that the set flops' SET_B pin has in the GDS (flow/scripts/cell_lef.py).
+$(CELL_FLOW_LEF): $(CELL_LEF) $(FLOW_SCRIPTS)/cell_lef.py
+	mkdir -p $(VIEWS)
+	python3 $(FLOW_SCRIPTS)/cell_lef.py $< $@
 
 $(SRAM_FLOW_LIB): $(SRAM_PDK_LIB)
 	mkdir -p $(VIEWS)
@@ -112,8 +118,8 @@ synth: $(SYNTH_PREREQUISITES)
 	$(call stage_done,synth)
 
 # Floorplan: netlist into the database, floorplan, scan flops, taps and grid
-floorplan: synth $(LAYOUT_PREREQUISITES)
-	@$(call stage_check,floorplan,$(SYNTH_DIR)/synth.v $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/floorplan.odb); \
+floorplan: synth $(LAYOUT_PREREQUISITES) $(CELL_FLOW_LEF)
+	@$(call stage_check,floorplan,$(SYNTH_DIR)/synth.v $(CELL_FLOW_LEF) $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/floorplan.odb); \
 	set -e; \
 	mkdir -p $(RESULTS); \
 	cp $(SYNTH_DIR)/synth.v $(RESULTS)/1_2_yosys.v; \
