@@ -40,6 +40,11 @@ repair_routed_timing -rounds $::env(ECO_ROUNDS) \
     -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
     -extract_args $extraction -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN)]
 
+# Level's own changes after the repair
+if {[info exists ::env(ECO_POST_REPAIR)] && $::env(ECO_POST_REPAIR) ne ""} {
+    source $::env(ECO_POST_REPAIR)
+}
+
 # Antennas left on the routed wires
 for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
     repair_antennas
