@@ -176,6 +176,7 @@ eco: route
 	ECO_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_RCX=$(call RCX_RULES,slow) \
 	ECO_EXTRACTION_SETUP=$(FLOW_SCRIPTS)/extraction.tcl \
 	ECO_PRE_REPAIR=$(wildcard $(FLOW_DIR)$(LEVEL)/eco_prepare.tcl) PARTITION_SLOW_LIB=$(PARTITION_SLOW_LIB) \
+	ECO_POST_REPAIR=$(wildcard $(FLOW_DIR)$(LEVEL)/eco_finish.tcl) \
 	ECO_DONT_USE="sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*" \
 	ECO_FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
 	ECO_ROUTING_SETUP=$(FLOW_SCRIPTS)/global_route.tcl FLOW_REPO_DIR=$(REPO_DIR) \
