@@ -41,6 +41,65 @@ foreach inst [$block getInsts] {
         $name $added [expr {$register_arrival - [rise_arrival [$inst findITerm clk]] - $insertion}]]
 }
 
+# Early port registers
+# The skew within a partition counts the top's registers that face its pins with its own flops.
+# A few of those registers can sit on an early leaf of the tree (marker_seen[23] and
+# markers[0] 0.54 ns before the latest in make signoff's first run), so the registers more than
+# 0.40 ns ahead of the latest of their partition get a clock buffer, one for each clock net.
+proc facing_registers {partition} {
+    set outputs {}
+    set inputs {}
+    foreach iterm [$partition getITerms] {
+        set net [$iterm getNet]
+        set name [[$iterm getMTerm] getName]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name eq "clk" || [string match scan_* $name]
+            || $name eq "test_mode"} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            lappend outputs "[$partition getName]/$name"
+        } else {
+            lappend inputs "[$partition getName]/$name"
+        }
+    }
+    set pins [concat [get_fanout -from [get_pins $outputs] -endpoints_only -flat -trace_arcs timing] \
+                  [get_fanin -to [get_pins $inputs] -startpoints_only -flat -trace_arcs timing]]
+    set found {}
+    foreach pin $pins {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst ne "NULL" && [is_flop $inst]} {
+            lappend found $inst
+        }
+    }
+    return [lsort -unique $found]
+}
+
+set skew_target 0.40
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tfb_lane_partition"} {
+        continue
+    }
+    set facing [facing_registers $inst]
+    set latest [expr {[rise_arrival [$inst findITerm clk]] + $insertion}]
+    foreach register $facing {
+        set latest [expr {max($latest, [rise_arrival [$register findITerm CLK]])}]
+    }
+    set early [dict create]
+    foreach register $facing {
+        set clock_pin [$register findITerm CLK]
+        if {[rise_arrival $clock_pin] < $latest - $skew_target} {
+            dict lappend early [$clock_pin getNet] "[$register getName]/CLK"
+        }
+    }
+    dict for {net pins} $early {
+        lappend changed_nets $net
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $pins] -buffer_name port_clock
+        lappend changed_nets [[[$block findInst [lindex [split [lindex $pins 0] /] 0]] findITerm CLK] getNet]
+    }
+    puts [format "clock: %s faces %d registers, latest %.3f ns, %d early on %d clock nets" \
+        [$inst getName] [llength $facing] $latest [llength [concat {*}[dict values $early]]] [dict size $early]]
+}
+
 # Diodes at the partition inputs
 # The flow's antenna check leaves out the wire inside a partition that its view gives each input,
 # which sign-off adds, and u_partition_2/align_restart broke the met3 rule (2,935 against 400 in
