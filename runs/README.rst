@@ -115,3 +115,57 @@ Every run that decided something has a record beside this page. Figures are from
      - 0 over the tracks
      - 0
      - 621,910
+   * - `P4 <p4_t13_closure.rst>`_
+     - ``tfb_lane_partition``
+     - GDS, whole sign-off (record failed: new size)
+     - +0.664 (sign-off)
+     - 0
+     - +0.133 (sign-off)
+     - 0
+     - 0
+     - 111,650
+   * - `T11a <p4_t13_closure.rst>`_
+     - ``tfb_top``
+     - GDS, capture read register at the north end
+     - +0.166 (flow)
+     - 0
+     - +0.113 (flow)
+     - 0 over the tracks
+     - 0
+     - 
+   * - `T11 <p4_t13_closure.rst>`_
+     - ``tfb_top``
+     - GDS, capture read register between the SRAM pairs
+     - +0.480 (flow)
+     - 0
+     - +0.102 (flow)
+     - 0 over the tracks
+     - 0
+     - 
+   * - `T12 <p4_t13_closure.rst>`_
+     - ``tfb_top``
+     - GDS, whole sign-off (DRC ct.1_b failed)
+     - +0.815 (sign-off)
+     - 0
+     - +0.130 (sign-off)
+     - 0 over the tracks
+     - 0
+     - 607,370
+   * - `T13 <p4_t13_closure.rst>`_
+     - ``tfb_top``
+     - GDS, sign-off subset (slew failed)
+     - +0.301 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 0 over the tracks
+     - 0
+     - 
+   * - `T14 <p4_t13_closure.rst>`_
+     - ``tfb_top``
+     - GDS, sign-off slack and electrical
+     - +0.301 (sign-off)
+     - 0
+     - +0.072 (sign-off)
+     - 0 over the tracks
+     - 0
+     - 

@@ -155,3 +155,16 @@ The flow reads a run-time copy of the cell LEF with that contact in the ``SET_B`
 T13's worst setup path in flat timing is a crossbar path (``u_source_register.cells[724]``
 into a byte bit of slice 4), and its worst hold a lane input. The sign-off figures of these
 sources are those of the clean run in ``s1_clean_signoff.rst``.
+
+T13's sign-off subset (``--only drc,antenna,slack,electrical``) passed DRC with the new LEF and
+failed only on slew::
+
+    fail slew/func/ss_100C_1v60: 4 pins over; worst antload523/A 1.014 ns (at most 1),
+         rebuffer10179/A 1.014 ns (at most 1)
+
+The ECO's repair rounds had stopped there, each further round taken back (the router's lines are
+in ``tools/log_excerpts.rst``). T14 reruns the ECO on T13's routed database with a last step
+that gives each driver of a net still over the limit its next drive strength and routes its nets
+again (``flow/tfb_top/eco_finish.tcl``): ``rebuffer10180`` went from inv_2 to inv_4. Sign-off's
+slack and electrical checks then passed (setup +0.301 ns, hold +0.072 ns).
+

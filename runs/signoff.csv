@@ -1,30 +1,31 @@
 name,figure,value
 tfb_lane_partition,bench_clocks_per_frame,3
 tfb_lane_partition,bench_latency_clocks,9
-tfb_lane_partition,cell_area_um2,111891
-tfb_lane_partition,core_area_um2,172623
-tfb_lane_partition,die_area_um2,182613
+tfb_lane_partition,cell_area_um2,111504
+tfb_lane_partition,core_area_um2,183866
+tfb_lane_partition,die_area_um2,194181
 tfb_lane_partition,excepted_endpoints,0
 tfb_lane_partition,exceptions,4
-tfb_lane_partition,hold_slack_ns,0.127881
+tfb_lane_partition,hold_slack_ns,0.109642
 tfb_lane_partition,period_ns,8.316
-tfb_lane_partition,power_mw,14.0564
-tfb_lane_partition,setup_slack_ns,0.583581
+tfb_lane_partition,power_mw,14.141
+tfb_lane_partition,setup_slack_ns,0.708439
 tfb_lane_partition,synth_cells,6300
 tfb_lane_partition,timed_endpoints,13058
-tfb_lane_partition,wire_length_um,371507
+tfb_lane_partition,wire_length_um,374597
 tfb_top,bench_clocks_per_frame,3
 tfb_top,bench_latency_clocks,9
-tfb_top,cell_area_um2,621910
+tfb_top,cell_area_um2,619254
 tfb_top,core_area_um2,6.54336e+06
 tfb_top,die_area_um2,6.60283e+06
+tfb_top,die_aspect_ratio,2.00004
 tfb_top,excepted_endpoints,336
 tfb_top,exceptions,10
-tfb_top,hold_slack_ns,0.107733
+tfb_top,hold_slack_ns,0.073316
 tfb_top,max_delays_ns,52
 tfb_top,period_ns,8.316
-tfb_top,power_mw,234.906
-tfb_top,setup_slack_ns,0.044625
-tfb_top,synth_cells,41508
+tfb_top,power_mw,183.145
+tfb_top,setup_slack_ns,0.301184
+tfb_top,synth_cells,41604
 tfb_top,timed_endpoints,35016
-tfb_top,wire_length_um,7.49332e+06
+tfb_top,wire_length_um,7.66813e+06
