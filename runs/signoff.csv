@@ -24,7 +24,7 @@ tfb_top,exceptions,10
 tfb_top,hold_slack_ns,0.073316
 tfb_top,max_delays_ns,52
 tfb_top,period_ns,8.316
-tfb_top,power_mw,183.145
+tfb_top,power_mw,239.709
 tfb_top,setup_slack_ns,0.301184
 tfb_top,synth_cells,41604
 tfb_top,timed_endpoints,35016
