@@ -128,7 +128,7 @@ The grid has met1 rails, met4 vertical straps on a 27.14 um pitch and met5 horiz
      - measured
    * - each partition
      - 1.0%
-     - (release run)
+     - 0.010% on ``VDD`` and 0.006% on ``VSS`` (run S2)
    * - top
      - 2.0%
      - (release run) on ``VDD`` and on ``VSS``
@@ -148,7 +148,7 @@ Clocks and resets
    * - ``clk``
      - 8.316 ns (120.24 MHz)
      - 40 ns (25 MHz)
-     - insertion delay from the pin at most 6.8 ns to any flop or SRAM clock pin, measured (release run) at ss
+     - insertion delay from the pin at most 6.8 ns to any flop or SRAM clock pin, 4.168 ns at ss in run S2 (``clock_report.rst``)
    * - ``sc_clk``
      - 100 ns (10 MHz)
      - 40 ns (25 MHz)
@@ -242,7 +242,7 @@ The port budgets of the constraints are counted from the mean clock arrival at t
      - asynchronous, 4.0 ns bound to the synchronizers
      - 4.0 ns
 
-Every output is loaded with 10 fF and every input driven by ``sky130_fd_sc_hd__buf_4`` in both modes. The setup and hold slack of each level at its corners is (release run).
+Every output is loaded with 10 fF and every input driven by ``sky130_fd_sc_hd__buf_4`` in both modes. In run S2 sign-off read a setup slack of +0.708 ns (partition) and +0.301 ns (top) at ss and a hold slack of +0.110 ns and +0.073 ns at ff, and flat timing across both levels +0.243 ns and +0.085 ns.
 
 Estimates
 =========

@@ -371,14 +371,14 @@ Both levels have met1 rails. The partition adds met4 straps, which are its suppl
 Clock tree
 ==========
 
-The partition builds its own tree from its ``clk`` pin. At the top one tree from the ``clk`` pin takes the registers, the SRAM clock pins and the partition clock pins as its sinks. The tree builder reads each partition's insertion delay from its Liberty view (its clock tree path, 1.28 ns at ss with the partition's extracted wires) and feeds the partition's clock pin that much earlier, so that the partition's flops come level with the top's registers. The SRAM clock pins are balanced with the registers around them. The register clock pins aim at 0.15 ns of slew at ss. The capture-late skew across a boundary (partition to source register, top to SRAM, logic column to link register) is budgeted at 0.4 ns at ss, which lets hold close at ff by balancing rather than by delay cells. In run T5 the partitions' flops came 0.06 to 0.17 ns after the mean of the top's registers and the SRAM clock pins within 0.18 ns of it. On the routed wires the top's registers are clocked later than at the tree (a mean of 3.40 ns at the tree and 3.64 ns after routing in run T9), while the partition clock pins near the root hardly move, so the ECO stage puts a clock buffer in front of a partition's clock pin while its flops are more than 0.05 ns ahead of the registers' mean (one each in run T10).
+The partition builds its own tree from its ``clk`` pin. At the top one tree from the ``clk`` pin takes the registers, the SRAM clock pins and the partition clock pins as its sinks. The tree builder reads each partition's insertion delay from its Liberty view (its clock tree path, 1.28 ns at ss with the partition's extracted wires) and feeds the partition's clock pin that much earlier, so that the partition's flops come level with the top's registers. The SRAM clock pins are balanced with the registers around them. The register clock pins aim at 0.15 ns of slew at ss. The capture-late skew across a boundary (partition to source register, top to SRAM, logic column to link register) is budgeted at 0.4 ns at ss, which lets hold close at ff by balancing rather than by delay cells. In run T5 the partitions' flops came 0.06 to 0.17 ns after the mean of the top's registers and the SRAM clock pins within 0.18 ns of it. On the routed wires the top's registers are clocked later than at the tree (a mean of 3.40 ns at the tree and 3.64 ns after routing in run T9), while the partition clock pins near the root hardly move, so the ECO stage puts a clock buffer in front of a partition's clock pin while its flops are more than 0.05 ns ahead of the registers' mean (one each in run T10). The ECO also gives a clock buffer to the top's registers that face a partition's pins and stand more than 0.40 ns ahead of the latest of them, since the skew within a partition counts those registers with the partition's flops (two buffers in run S2, which leaves 0.418 ns at ss).
 
 Port budgets
 ============
 
 The top's budgets are the specification's (lane inputs 3.3 ns, fast commands 4.2 ns, link outputs 3.7 ns, register port 50 ns on ``sc_clk``), counted from the mean clock arrival at the port registers. The partition's lanes keep 3.3 ns. Every other partition port faces a register at the top, so the period less uncertainty (8.07 ns) is split about in half and each side gets 4.0 ns. In shift mode the scan ports, the fast commands, the register port and the reset pins get 4.0 ns of the 40 ns period, since they only hold their value there, and the paths between the two clocks are cut. In function the scan pins only hold their value, and a partition's chain crosses the top from the north edge, so they get 1.0 ns there.
 
-The partition budgets were checked against flat timing with extracted wires at both levels, first on the layout of run T6 and again on run T12, whose partition (run P4) and top both extract with the PDK's rules of each corner. In T12 at ss in function the worst partition-to-top path (``u_partition_2`` ``cell_data[25]`` of lane 4 into ``u_source_register.cells[537]``) has 1.774 ns of slack and the worst top-to-partition path (``partition_rst_q`` into a reset pin of ``u_partition_3``) 0.935 ns, the worst on a control port being ``lane_enable`` with 2.580 ns. At ff the worst hold slack through a partition output is 0.330 ns (``cell_data``) and through a control input 0.539 ns (``lane_enable``), while the lane inputs, which keep the top's budget, have 0.139 ns. Both sides of the 4.0 ns split keep slack, so the split stands. The tables of both levels' budgets, with the slack behind each port group, are in ``budgets.rst``.
+The partition budgets were checked against flat timing with extracted wires at both levels, first on the layout of run T6 and again on the release layout of run S2, whose partition and top both extract with the PDK's rules of each corner. At ss in function the worst partition-to-top path (``cell_data[15]`` of ``u_partition_1`` lane 1 into ``u_source_register.cells[239]``) has 0.805 ns of slack, and the worst top-to-partition path 0.917 ns (``partition_rst_q`` into a reset pin of ``u_partition_3``), the worst on a control input being ``align_restart`` with 2.543 ns. At ff the worst hold slack through a control input is 0.403 ns (``lane_enable``) and through an output 0.477 ns (``cell_data``), while the lane inputs, which keep the top's budget, have 0.085 ns. Both sides of the 4.0 ns split keep slack, so the split stands. The tables of both levels' budgets, with the slack behind each port group, are in ``budgets.rst``.
 
 RTL freeze
 ==========

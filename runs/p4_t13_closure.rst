@@ -154,7 +154,7 @@ The flow reads a run-time copy of the cell LEF with that contact in the ``SET_B`
 
 T13's worst setup path in flat timing is a crossbar path (``u_source_register.cells[724]``
 into a byte bit of slice 4), and its worst hold a lane input. The sign-off figures of these
-sources are those of the clean run in ``s1_clean_signoff.rst``.
+sources are those of the clean run in ``s2_release.rst``.
 
 T13's sign-off subset (``--only drc,antenna,slack,electrical``) passed DRC with the new LEF and
 failed only on slew::
