@@ -131,7 +131,7 @@ The grid has met1 rails, met4 vertical straps on a 27.14 um pitch and met5 horiz
      - 0.010% on ``VDD`` and 0.006% on ``VSS`` (run S2)
    * - top
      - 2.0%
-     - (release run) on ``VDD`` and on ``VSS``
+     - 0.80% on VDD and 0.31% on VSS (run S4)
 
 The IR drop run takes each SRAM at 5 mW, an estimate (see below).
 

@@ -169,3 +169,39 @@ Every run that decided something has a record beside this page. Figures are from
      - 0 over the tracks
      - 0
      - 
+   * - `S1 <s2_release.rst>`_
+     - both
+     - clean make signoff, sign-off refused its flags, partition skew 0.537 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `S2 <s2_release.rst>`_
+     - both
+     - clean make signoff to GDS; partition SIGNOFF PASS (release), top failed record (power)
+     - +0.708 / +0.301 (sign-off)
+     - 0
+     - +0.110 / +0.073 (sign-off)
+     - 0 over the tracks
+     - 0
+     - 111,504 / 619,254
+   * - `S3 <s2_release.rst>`_
+     - ``tfb_top``
+     - release run on S2's build, stopped: disk full in the mutant check
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `S4 <s2_release.rst>`_
+     - ``tfb_top``
+     - release run on S2's build
+     - +0.301 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 0 over the tracks
+     - 0
+     - 619,254

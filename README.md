@@ -2,30 +2,40 @@
 
 Keszthely-TFB is the trigger-link frame builder of a calorimeter concentrator ASIC in sky130. It takes 24 trigger lanes from the front-end deserializers, aligns and deskews them so that every lane presents the same bunch crossing, routes the 96 trigger cells of each crossing into 16 slots on each of six output links, and frames every link with a header and a CRC-8. Eight 512 x 32 SRAMs capture the aligned cell stream around a fast command or play it back. A request and acknowledge register port on a 10 MHz slow-control clock configures it. The main clock is 120.24 MHz, three clocks per crossing. The block is built as four copies of a hardened lane partition (`tfb_lane_partition`, six lanes each) and a top (`tfb_top`) with the crossbar, framers, SRAMs and control.
 
-![tfb_top routed (run T10)](runs/img/t10_top_final.png)
+![tfb_top from the release layout (run S2): the four partitions (blue) on the west edge, the crossbar slices and select boxes in the logic column, the eight SRAMs (green) with their data registers at the pin-channel mouths, the capture read register in the middle channel and the framers at the east end; dark areas are routing channels](runs/img/s2_top_final.png)
 
-The RTL is frozen (see the specification's section on it). Each level gives SIGNOFF PASS with `signoff run`: the partition in run P3 and the top in run T10, routed to GDS and repaired by an ECO stage on its routed database. The project's own checks (flat timing, clock report, hold-buffer share, floorplan, scan shift and four-state reset) pass on these layouts, and [signoff/pending](signoff/pending) is empty. `make signoff`, which rebuilds both levels from a clean checkout before it runs all of this, has not yet been run as one whole since the top's last changes.
+This commit is release 1.0 of the block. Its sources and scripts are those of commit `4774831`, on whose build the release runs ran; the commits after it add only the runs' documents. It contains the RTL and testbench, the constraints of both modes, the layout flow of both levels with its ECO stage, the sign-off configurations, the project's own checks, and the hand-off (`make handoff`): each level's GDS (the top with its partitions and SRAMs merged), LEF, Liberty at slow, typical and fast, SPEF per corner, netlist and SDC per mode, listed in [doc/integration.rst](doc/integration.rst). The figures below come from run S2, `make signoff` with `SIGNOFF_FLAGS="--release -j 6"` from a fresh clone of commit `017459c` with an empty build folder, and from run S4, the top's release run in that clone after the record took the top's power figure from S2 (commit `4774831`). S4 gave the top SIGNOFF PASS with the release bars (31 checks passed), so both levels are signed off and released. Later changes to the released design are ECOs on its database.
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| main clock, setup at ss 1.60 V 100 C, function | 120.24 MHz | partition +0.584 ns (sign-off); top +0.045 ns (sign-off), +0.110 ns (flow) | P3, T10 |
-| hold at ff, function and shift | 0 ns | partition +0.128 ns (sign-off); top +0.108 ns (sign-off) | P3, T10 |
-| flat timing, both corners and modes | 0 ns | setup +0.111 ns, hold +0.118 ns (`make flat-timing`) | T10 |
-| latency, last word of the latest lane to the first word of its frame | at most 12 clocks | 9 clocks | testbench, every traffic run |
-| clocks per frame, sustained workload | 3 | 3.000 | testbench `+test=workload` |
-| clock insertion, pin to any flop or SRAM clock pin | at most 6.8 ns | partition 1.38 ns, top 3.85 ns at ss (`make clock-report`) | P3, T10 |
-| skew within a partition | at most 0.5 ns | 0.111 ns in the partition; 0.483 ns over the top's port registers of one partition with its flops | P3, T10 |
-| skew across the block, SRAM clock pins included | at most 0.8 ns | 0.548 ns over the port registers and SRAM clock pins, 0.557 ns over every sink | T10 |
-| hold buffers | under 2% of cell area | partition 0.57%, top 1.27% (`make check-hold-share`) | P3, T10 |
-| utilization | 60% partition, 55% top regions | partition 63.8% placed; top regions 54.7% placed (whole core 55.2% with macros, 17.0% without) | P3, T10 |
-| outline | about 2:1, at most 7 mm2 | 3,634.0 x 1,816.96 um, 2.0:1, 6.60 mm2 | T4 to T10 |
-| channels between partitions | at most 40 um | 38.08 um | T10 |
-| static IR drop | 1.0% partition, 2.0% top | partition 0.011%, top 0.79% on VDD and 0.30% on VSS (sign-off, fed at the block boundary) | P2, T10 |
-| cells | planned 16,500 and 34,000 | partition 6,300; top 41,508 | P3, T10 |
+| target | limit | measured (runs S2 and S4) |
+|---|---|---|
+| main clock, setup at ss 1.60 V 100 C, function and shift | 120.24 MHz (8.316 ns) | partition +0.708 ns, top +0.301 ns (sign-off) |
+| hold at ff, function and shift | 0 ns | partition +0.110 ns, top +0.073 ns (sign-off) |
+| flat timing across both levels, both corners and modes | 0 ns | setup +0.243 ns, hold +0.085 ns (`make flat-timing`) |
+| latency, last word of the latest lane to the first word of its frame | at most 12 clocks | 9 clocks (testbench, every traffic run) |
+| clocks per frame, sustained workload | 3 | 3.000 |
+| clock insertion, pin to any flop or SRAM clock pin | at most 6.8 ns | partition 1.459 ns, top 4.168 ns at ss |
+| skew within a partition | at most 0.5 ns | 0.090 ns in the partition; 0.418 ns over the top's port registers of one partition with its flops |
+| skew across the block, SRAM clock pins included | at most 0.8 ns | 0.720 ns at ss |
+| hold buffers | under 2% of cell area | partition 0.58%, top 1.14% |
+| utilization at placement | 60% partition, 55% top regions | partition 59.8%, top regions 55.3% |
+| outline | about 2:1, at most 7 mm2 | 3,634.0 x 1,816.96 um, 2.0:1, 6.60 mm2; partition 661.02 x 293.76 um |
+| channels between partitions | at most 40 um | 38.08 um |
+| static IR drop | 1.0% partition, 2.0% top, 3% per rail | partition 0.010% on VDD and 0.006% on VSS, top 0.80% on VDD and 0.31% on VSS (sign-off, fed at the block boundary) |
+| layers | met1 to met4 partition, met1 to met5 top | as limited (floorplan check and sign-off) |
+| cells | planned 6,300 (corrected) and 34,000 | partition 6,300, top 41,604 synthesized |
+| power, sustained workload at ss | | partition 14.1 mW, top 239.7 mW (estimate: SRAMs at 5 mW each) |
 
-Figures from the layout flow's own timing (`make timing`) use extracted wires; sign-off's are marked. Figures that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are estimates. The runs behind each figure are recorded in [runs/](runs/README.rst).
+Timing and power that involve the SRAMs rest on their typical-only Liberty with a 10% derate and are estimates. The port budgets with the flat-timing slack behind each are in [doc/budgets.rst](doc/budgets.rst), and the clock report by port group and SRAM clock pin in [doc/clock_report.rst](doc/clock_report.rst), both generated by run S2. Every run is recorded in [runs/](runs/README.rst).
+
+## What is closed and what is open
+
+In run S2 the partition gave SIGNOFF PASS with the release bars, and every project check passed: flat timing in both modes at both corners, clock report, hold-buffer share, floorplan and utilization, scan shift of both levels, four-state reset, the generated documents and the checks of the hand-off views. The top passed every sign-off check but `record`, whose power figure a partial run had written (183.15 mW against the whole run's 239.71 mW). The top's release run S4 then gave SIGNOFF PASS. [signoff/pending](signoff/pending) is empty. Left open, and written down where they belong:
+
+- Two partition mutants survive (a register never read before it is written, and a restart term that is always 0 in the clock it acts); no test at the ports can tell them from the design, as [doc/test_plan.rst](doc/test_plan.rst) explains.
+- A playback start refused during a realign sets the playback-refused bit when it comes from the register port but not from `fast_playback` (listed in the test plan).
+- The top's merged GDS holds the shapes of cells that the partition's GDS defines too twice; the geometry is the same and sign-off passes, but a tool that counts shapes sees the doubles.
 
 ## Building and testing
 
@@ -39,13 +49,17 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks a
     make LEVEL=tfb_lane_partition synth floorplan place cts route final abstract layout
     make LEVEL=tfb_top eco                          the ECO on the top's routed database
     make LEVEL=tfb_top check-floorplan
-    make check-scripts check-sim-scripts check-layout-scripts   own checks on inputs that must fail
+    make check-scripts check-sim-scripts check-layout-scripts check-handoff-scripts check-report-scripts
+                                                    own checks on inputs that must fail
     make check-four-state                           no output unknown after reset
     make LEVEL=tfb_top check-scan-shift NETLIST=final
     make LEVEL=tfb_top clock-report STAGE=final     insertion and skew at port registers and SRAM clock pins
     make LEVEL=tfb_top check-hold-share STAGE=final
     make power-sources                              the top's supply feed points for sign-off's IR drop run
     make signoff                                    both levels to GDS, sign-off at each, and every own check
+                                                    (SIGNOFF_FLAGS="--release" or "--record", RUN=name)
+    make flat-timing; make budget-tables RUN=name   flat timing across both levels and doc/budgets.rst
+    make LEVEL=tfb_top clock-report-doc STAGE=final RUN=name   doc/clock_report.rst
     make handoff                                    GDS, LEF, Liberty, SPEF, netlist and SDC of each level
 
 The project needs the installed sign-off command `signoff` (its configurations are in [signoff/](signoff/)), OpenROAD-flow-scripts in `$FLOW_HOME`, the sky130 PDK in `$PDK_ROOT`, OpenROAD, Verilator and Yosys. The synthesis, place-and-route, simulation and equivalence tools and the step each one runs are listed in [tools/README.rst](tools/README.rst). Only a SIGNOFF PASS of `signoff` signs the design off.
@@ -55,4 +69,7 @@ The project needs the installed sign-off command `signoff` (its configurations a
 - [doc/specification.rst](doc/specification.rst): the specification, with the floorplan, clocking and budgets
 - [doc/interface.rst](doc/interface.rst): ports, register map and protocol
 - [doc/design_review.rst](doc/design_review.rst): review findings and their fixes
+- [doc/integration.rst](doc/integration.rst): hand-off views, pins, supplies, clocks, scan and estimates
+- [doc/budgets.rst](doc/budgets.rst) and [doc/clock_report.rst](doc/clock_report.rst): generated from the release run
+- [doc/test_plan.rst](doc/test_plan.rst): the testbench's runs and the mutants
 - [runs/](runs/README.rst): the run table and records
