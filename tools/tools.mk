@@ -59,6 +59,8 @@ OPENROAD_EXE := $(PNR_EXE)
 PNR_SCRIPT = $(PNR_EXE) -no_splash -exit
 # The ECO stage on the routed database uses the router's own repair of routed timing.
 ECO_SCRIPT := $(TOOLS_DIR)eco.tcl
+# A functional ECO repairs with margins of 0 (tools/eco_repair.tcl).
+ECO_REPAIR_SCRIPT := $(TOOLS_DIR)eco_repair.tcl
 
 # Simulation
 SIM_SEED ?= 1
