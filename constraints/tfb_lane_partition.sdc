@@ -16,12 +16,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk]
 if {$::sdc_mode eq "func"} {
     # Functional mode holds scan shift and test logic off.
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode holds scan shift and test logic off.
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$::sdc_mode eq "shift"} {
-    # Scan shift mode: the chains shift and clock gates are held open.
+    # Scan shift mode shifts the chains and holds the clock gates open.
     set_case_analysis 1 [get_ports scan_en]
-    # Scan shift mode: the chains shift and clock gates are held open.
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -38,11 +36,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port budgets
-# Every port but the lanes joins a register of the top to a register beside the pin in here. Setup
-# leaves 8.316 - 0.25 = 8.07 ns between the two clock edges, which we split in half: the top and the
-# partition each get about 4.0 ns. The external delay of 4.0 ns is the top's share, counted from the
-# mean clock arrival at the port registers, so each side keeps its own insertion delay out of it.
-# The lanes come from the deserializers at the top's pins and keep the top's 3.3 ns budget.
+# Every port but the lanes and the scan and test pins joins a register of the top to a register
+# beside the pin in here. Setup leaves 8.316 - 0.25 = 8.07 ns between the two clock edges, which we
+# split in half: the top and the partition each get about 4.0 ns. The external delay of 4.0 ns is
+# the top's share, counted from the mean clock arrival at the port registers, so each side keeps
+# its own insertion delay out of it. The lanes come from the deserializers at the top's pins and
+# keep the top's 3.3 ns budget. The scan and test pins come straight from the top's pins too, and
+# take the same 4.0 ns as the others. The hand-off SDCs name the pin that at_mean_arrival picks in
+# place of the next two lines, so the call stays on a line of its own.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set top_share 4.0

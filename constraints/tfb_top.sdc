@@ -1,6 +1,6 @@
 # Top-level constraints, shared by its modes
 # ::sdc_mode picks the mode: func, shift, flow (the layout flow, scan inputs left free so that shift
-# paths get hold repair) or abstract (flow without driving cells).
+# paths get hold repair) or abstract (flow without driving cells, for the timing views).
 
 if {![info exists ::sdc_mode]} {
     set ::sdc_mode flow
@@ -18,12 +18,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk sc_clk}]
 if {$::sdc_mode eq "func"} {
     # Functional mode holds scan shift and test logic off.
     set_case_analysis 0 [get_ports scan_en]
-    # Functional mode holds scan shift and test logic off.
     set_case_analysis 0 [get_ports test_mode]
 } elseif {$shift} {
-    # Scan shift mode: the chains shift and clock gates are held open.
+    # Scan shift mode shifts the chains and holds the clock gates open.
     set_case_analysis 1 [get_ports scan_en]
-    # Scan shift mode: the chains shift and clock gates are held open.
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -50,7 +48,8 @@ set_timing_derate -early 0.90 -cell_delay $sram
 set_timing_derate -late 1.10 -cell_delay $sram
 
 # Port budgets
-# Budgets count from the mean clock arrival at the port registers.
+# Budgets count from the mean clock arrival at the port registers. The hand-off SDCs name the pins
+# that at_mean_arrival picks in place of these lines, so each call stays on a line of its own.
 source /opt/signoff/sdc.tcl
 set main [at_mean_arrival clk]
 set slow [at_mean_arrival sc_clk]
@@ -59,8 +58,8 @@ set lanes [get_ports lane_data*]
 set_input_delay {*}$main -max 3.3 $lanes
 set_input_delay {*}$main -min 0.0 $lanes
 
-# In shift the fast commands and the register port only hold their value, and the tester gets the
-# 4.0 ns that it gets at every other port.
+# In shift the fast commands and the register port only hold their value, so they get the tester's
+# 4.0 ns, as the scan and reset pins do.
 set fast_budget [expr {$shift ? 4.0 : 4.2}]
 set register_budget [expr {$shift ? 4.0 : 50.0}]
 
@@ -109,7 +108,6 @@ set_output_delay {*}$slow -min 0.0 [get_ports {scan_out[23]}]
 # The bound, which ends at registers, keeps the wire to the synchronizers short, and hold
 # (removal) has no meaning for an asynchronous input. In shift the bypasses give the pins to every
 # reset, and the tester drives them as it drives the other ports, within 4.0 ns and hold timed.
-# The layout flow times them as shift does, so that its repair pads the short ways from the pins.
 if {$shift} {
     set_input_delay {*}$main -max 4.0 [get_ports rst_n]
     set_input_delay {*}$main -min 0.0 [get_ports rst_n]
@@ -121,11 +119,12 @@ if {$shift} {
     set_max_delay -ignore_clock_latency 4.0 -from [get_ports {rst_n sc_rst_n}] -to [all_registers]
     set_false_path -hold -from [get_ports {rst_n sc_rst_n}]
 } else {
-    # The flow leaves test_mode free, so the bypasses carry the pins to every reset, as in shift:
-    # delays from the mean arrival with hold timed, and the shift period less the tester's 4.0 ns
-    # as the bound. A max delay without the mean arrival also stood for the min and asked 3.4 ns of
-    # hold at every reset pin (run T8). With the mean arrival the function's 4.0 ns bound would
-    # count the clock latency, so that bound is left to sign-off (1.85 ns of slack in run T8).
+    # The flow leaves test_mode free, so the bypasses carry the pins to every reset. They are timed
+    # as in shift, from the mean arrival with hold timed, so that the repair pads the short ways
+    # from the pins, and the bound is the shift period less the tester's 4.0 ns. A max delay without
+    # the mean arrival also stood for the min and asked 3.4 ns of hold at every reset pin (run T8).
+    # With the mean arrival the function's 4.0 ns bound would count the clock latency, so that
+    # bound is left to sign-off (1.85 ns of slack in run T8).
     set_input_delay {*}$main 0.0 [get_ports rst_n]
     set_input_delay {*}$slow 0.0 [get_ports sc_rst_n]
     set_max_delay -ignore_clock_latency 36.0 -from [get_ports {rst_n sc_rst_n}] -to [all_registers]
