@@ -191,14 +191,19 @@ eco: route
 	    || { tail $(LEVEL_DIR)/eco.def.log; exit 1; }; \
 	$(call stage_done,eco)
 
-final: $(FINAL_SOURCE)
+# A functional ECO runs this stage on its own folder, from a database that it has made (flow/eco/eco.mk).
+FINAL_DEPENDS ?= $(FINAL_SOURCE)
+final: $(FINAL_DEPENDS)
 	@$(call stage_check,final,$(LEVEL_DIR)/$(FINAL_SOURCE).odb $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/final.odb); \
 	set -e; \
 	cp $(LEVEL_DIR)/$(FINAL_SOURCE).odb $(RESULTS)/5_route.odb; \
 	cp $(LEVEL_DIR)/$(FINAL_SOURCE).sdc $(RESULTS)/5_route.sdc; \
 	$(ORFS) do-finish do-gds; \
 	$(call save_stage,final,6_final); \
-	klayout -zz -rd source=$(RESULTS)/6_final.gds -rd target=$(LEVEL_DIR)/final.gds -r $(FLOW_SCRIPTS)/pin_shapes.py; \
+	klayout -zz -rd source=$(RESULTS)/6_final.gds -rd target=$(RESULTS)/6_final_pins.gds -r $(FLOW_SCRIPTS)/pin_shapes.py; \
+	klayout -zz -rd source=$(RESULTS)/6_final_pins.gds -rd target=$(LEVEL_DIR)/final.gds \
+	    -rd libraries="$(PDK_DIR)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(if $(filter $(TOP),$(LEVEL)),$(SRAM_PDK_DIR)/gds/$(SRAM_NAME).gds)" \
+	    -r $(FLOW_SCRIPTS)/library_cells.py; \
 	$(call stage_done,final)
 
 # Abstract: LEF and one Liberty per corner (slow, fast and typical), each in a session of its own
