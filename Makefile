@@ -9,6 +9,7 @@
 all: ci
 
 include flow/flow.mk
+include flow/eco/eco.mk
 
 SIGNOFF ?= signoff
 LEVELS := tfb_lane_partition tfb_top
@@ -26,8 +27,10 @@ signoff:
 # Hand-off views of each level from its final layout, each checked against it (scripts/handoff.sh)
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 handoff:
-	@for level in $(LEVELS); do $(MAKE) --no-print-directory LEVEL=$$level abstract || exit 1; done
-	@$(HANDOFF_ENV) bash scripts/handoff.sh $(LEVELS)
+	@$(MAKE) --no-print-directory LEVEL=tfb_lane_partition abstract
+	@$(if $(filter $(ECO_LEVEL_DIR),$(HANDOFF_TOP_DIR)),$(MAKE) --no-print-directory eco-function,$(MAKE) --no-print-directory LEVEL=tfb_top abstract)
+	@$(MAKE) --no-print-directory -j $(THREADS) handoff-references
+	@$(MAKE) --no-print-directory handoff-views
 
 # Testbench in the simulator, from the kit's cell and SRAM models, the RTL and the bench
 SIM_LIST = $(BUILD_DIR)/sim/files.f

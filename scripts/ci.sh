@@ -40,6 +40,12 @@ for level in tfb_lane_partition tfb_top; do
     eval "function_pid_$level=$!"
 done
 
+# The ECO's patched sources, and its bench on them
+step "ECO sources" make --no-print-directory eco-sources
+signoff run signoff/tfb_top_eco.toml --only lock,design,bench -j 2 --out build/signoff/ci_function_tfb_top_eco \
+    > "$LOGS/function_tfb_top_eco.log" 2>&1 &
+function_pid_tfb_top_eco=$!
+
 # Flow at full size, as far as it goes
 step "flow tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS \
     synth floorplan place cts route final abstract
@@ -59,6 +65,11 @@ step "router DRC tfb_top" bash scripts/check_route.sh tfb_top build/tfb_top/eco_
 step "floorplan tfb_top" make --no-print-directory LEVEL=tfb_top check-floorplan
 step "equivalence tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS equiv NETLIST=eco
 
+# Functional ECO of release 1.1 on the released top, and its netlist against the patched RTL
+step "ECO stage" make --no-print-directory THREADS=$THREADS eco-stage
+step "router DRC ECO" bash scripts/check_route.sh tfb_top build/eco/playback_refused_realign/tfb_top/eco_reports/eco_drc.rpt
+step "equivalence ECO" make --no-print-directory THREADS=$THREADS eco-equiv ECO_NETLIST=eco
+
 # Own simulations and the own checks on their bad inputs
 step "four-state reset" make --no-print-directory check-four-state
 step "scan shift tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition check-scan-shift NETLIST=final
@@ -66,7 +77,7 @@ step "scan shift tfb_top" make --no-print-directory LEVEL=tfb_top check-scan-shi
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
     check-handoff-scripts check-report-scripts
 
-for level in tfb_lane_partition tfb_top; do
+for level in tfb_lane_partition tfb_top tfb_top_eco; do
     eval "pid=\$function_pid_$level"
     wait "$pid"
     status=$?
