@@ -174,3 +174,8 @@ These cases were found by the testbench after the RTL freeze.
      - medium
      - RTL: the capture unit judges the start in the clock that it takes it, after that clock's fast commands, and a start that it refuses is answered with ``reg_error`` (``start_refused`` into the register file's response).
      - ``command_race``: each fast command at every clock of a window around the write
+   * - V2
+     - ``fast_playback`` during a realign is ignored without setting the playback-refused bit, so commissioning software cannot tell that the playback it asked for never ran. On release 1.0 the bench fails with "STATUS bit 9 (playback refused by fast_playback in the first clock of a realign) is 0, expected 1", and likewise for the middle and the last clock.
+     - medium
+     - RTL, as the functional ECO ``playback_refused_realign`` on release 1.0's top: ``playback_refused`` in the capture unit also holds when ``fast_playback`` meets ``realigning``. One ``a21o`` gate and one buffer are added to the routed top.
+     - ``realign`` (its second part, ``playback_realign``): ``fast_playback`` in the clock before a realign, in its first, a middle and its last clock and in the clock after it, a register playback start during a realign, and the bit's clear

@@ -282,8 +282,10 @@ Requests that meet
      - cannot happen through the port, since a commit is taken within five clocks and the next request needs more than two ``sc_clk`` cycles
    * - realign while capture or playback runs
      - both stop; capture sets ``CAPTURE_OLDEST``
-   * - fast capture or playback during a realign
+   * - ``fast_capture`` during a realign
      - ignored
+   * - ``fast_playback`` during a realign
+     - ignored, playback refused bit set (from release 1.1)
    * - ``fast_realign`` during a realign
      - the collection starts again
    * - ``fast_playback`` from the trigger until capture stops
@@ -302,3 +304,8 @@ Requests that meet
      - ``reg_ack`` with ``reg_error``
    * - register request in flight when ``sc_rst_n`` asserts
      - performed or not; no acknowledge
+
+Changes since release 1.0
+=========================
+
+Release 1.1 is release 1.0's top with the functional ECO ``playback_refused_realign`` (``eco/playback_refused_realign``). A ``fast_playback`` that arrives during a realign is still ignored, and it now sets the sticky playback-refused bit (``STATUS[9]``), as every other refused playback start does. In release 1.0 it left no trace. ``fast_capture`` during a realign is unchanged. Ports, registers and timing at the ports are the same in both releases.

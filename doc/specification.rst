@@ -191,7 +191,7 @@ Capture, playback and the register port share port 0 of every SRAM.
 * ``fast_playback`` from the trigger until capture stops is ignored and sets the sticky playback-refused bit. While capture runs untriggered, ``fast_playback`` stops capture (as if its count had ended) and starts playback.
 * ``fast_capture`` while playback runs is ignored.
 * ``fast_capture`` and ``fast_playback`` in the same clock while capture runs: ``fast_capture`` wins, and playback is refused as above.
-* A realign stops capture (``CAPTURE_OLDEST`` is set as for a normal stop) and playback. Fast capture and playback commands during a realign are ignored.
+* A realign stops capture (``CAPTURE_OLDEST`` is set as for a normal stop) and playback. Fast capture and playback commands during a realign are ignored. A ``fast_playback`` there also sets the sticky playback-refused bit, as every refused playback start does (from release 1.1, see the section on releases).
 * The register-port commands (capture start, capture stop, playback start, playback stop) follow the same rules as the fast commands. A command while the main reset is asserted is refused.
 
 Clocks, resets and modes
@@ -384,3 +384,12 @@ RTL freeze
 ==========
 
 The RTL is frozen as of commit ``7e5fdce``, after the last changes that the first full pass called for: the early select registers, the reset copies for the framers and partitions and the per-link read of the slot map (review rows L2 to L4), the slot-map gates that open in reset, and the register port's invariants that hold from each domain's first reset. Every testbench run passes, coverage is above 90% of lines and branches at both levels, and the mutant check passes at both levels. From here on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage on every landing. One change has followed: a capture or playback start that a fast command refuses in the clock after the register file accepted it is answered with ``reg_error`` (review row V1, bench run ``command_race``). The outline above (3,634.0 x 1,816.96 um) is the one to join the limits.
+
+Releases and ECOs
+=================
+
+A release is one ``make signoff`` from a clean checkout that gives SIGNOFF PASS at every level with every own check passing. Release 1.0 is the block as frozen above. Release 1.0.1 changes only how the hand-off views are written (constraints that stand alone, and a GDS that holds each library cell once). The databases, and with them release 1.0's sign-off, are unchanged.
+
+Once a block is released, a functional change is made as an ECO and not as a new build. Release 1.0's RTL, testbench and scripts stay as they are, so ``make`` still rebuilds release 1.0's databases. The change lives in ``eco/NAME`` as patches to the RTL and testbench, which ``make eco-sources`` applies to a copy under ``build/eco/NAME``. ``make eco-function`` synthesizes the patched copy with the release's script, and ``scripts/eco_diff.py`` compares that netlist with the released final netlist on random patterns at every register input, clock gate, macro pin and output. It first tries to write each changed point as its released value joined to one or two released signals by a single gate, and otherwise carries over the changed cone from the new netlist, stopping at nets that the released netlist already has. ``flow/eco/functional.tcl`` adds the gates to the released ``final.odb``, starts each beside the driver of its most critical input, gives an input whose driver lies over 50 um away a buffer beside that driver, and legalizes the new cells into free sites with every released cell locked. Only the nets whose pins changed are routed again. The repair runs only when the change breaks timing or a limit, then antennas, fill and the final views follow as for the release. The ECO has its own sign-off configuration with the same limits and a ``[frozen]`` table against the released database.
+
+Release 1.1 is release 1.0's top with the ECO ``playback_refused_realign``: ``fast_playback`` during a realign sets the playback-refused bit. The partition is unchanged.

@@ -29,6 +29,8 @@ Tests
      - Spreads of 23, 24 and 25 clocks, a realign armed between two lanes' markers, the deskew error and the recovery from it. Then lanes 0, 1 and 4 lose lock and lock again while lane 23 holds off the realign. Lane 0 comes back at its old position, lane 1 one clock earlier and lane 4 one clock later. Each must still deliver its own crossing, and lane 4 then reads its entries 27 clocks after they were written, in their last clock.
    * - ``realign``
      - Strobe moves of 0, 1 and 2 clocks from changing the latest enabled lane, a realign from the register port, and a realign in which every lane shows its marker on two crossings in a row (the first must count).
+
+       From release 1.1 (``eco/playback_refused_realign/tb.patch``) the run goes on with ``playback_realign``: ``fast_capture`` in the first clock of a realign, then ``fast_playback`` in the clock before a realign, in its first, a middle and its last clock, each in a realign of its own, and in the clock after it, and a register playback start during a realign. Inside a realign the playback must not start and the playback-refused bit must be set, and a write of 1 must clear it. The pulses on either side start playback without the bit, and ``fast_capture`` sets nothing. The clocks of a realign come from the bench's marker timing, since a register read takes about 60 clocks and ``STATUS[1]`` cannot place a pulse. On release 1.0's RTL the run fails in the first, middle and last clock.
    * - ``remap``
      - Shadow map writes, commits during traffic with every frame on one whole map, and a sweep over twelve maps in which every selector reads a cell of every lane. Reads carry ``reg_wdata``, which must be ignored.
    * - ``capture``
@@ -111,6 +113,7 @@ Known gaps
 ==========
 
 * ``command_race`` drives ``fast_realign`` against a capture start only. A playback start taken in the clock before a realign is stopped by the realign a clock later and leaves no trace at the ports, so that meeting cannot be judged there.
-* The playback-refused bit is not checked after a start refused during a realign. A register-port playback start refused there sets it, but ``fast_playback`` during a realign does not. The two rules in ``interface.rst`` (fast commands ignored during a realign, register commands following the same rules) leave this open.
+* In release 1.0 the playback-refused bit was not checked after a start refused during a realign, and ``fast_playback`` there did not set it. Release 1.1 sets it and ``realign`` checks both starts. Only one middle clock of a realign is driven, and ``fast_capture`` only in its first clock.
+* A playback started in the clock after a realign takes the realign's first crossing, and that frame's crossing count carries on from the count the realign held rather than restarting at 2. The specification does not cover this case, so the bench checks that frame's slots but not its count.
 * Only lane 4 reads an entry in its last clock, so an inverted gate clock on another lane's entries would survive. Likewise only lanes 0, 1 and 4 lock again without a realign.
 * The ``sc_reset`` timing check compares two plain accesses. It relies on the ``clk`` side answering within one ``sc_clk`` period (8 or 9 clocks, about 75 ns, at the specified clocks). At a much slower ``clk`` the comparison would no longer hold.
