@@ -40,7 +40,7 @@ check-four-state:
 # for its four instances.
 SCAN_BOUND ?= 4096
 SCAN_CUT ?=
-SCAN_NETLIST = $(if $(wildcard $(NETLIST)),$(NETLIST),$(LEVEL_DIR)/$(NETLIST).v)
+SCAN_NETLIST = $(if $(filter %.v,$(NETLIST)),$(NETLIST),$(LEVEL_DIR)/$(NETLIST).v)
 PARTITION_NETLIST ?= $(BUILD_DIR)/$(PARTITION)/final.v
 SCAN_DIR = $(SIM_CHECK_DIR)/scan_shift_$(LEVEL)$(if $(SCAN_CUT),_cut)
 scan_chain_count = $$(sed -n 's/^ *input *\[\([0-9]*\):0\] *scan_in *;.*/\1/p' $(1) | head -1)

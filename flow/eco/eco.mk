@@ -57,6 +57,7 @@ eco-synth: eco-sources
 ECO_EDITS := $(ECO_BUILD)/edits.tsv
 ECO_DIFF = $(REPO_DIR)/scripts/eco_diff.py
 eco-edits: eco-synth
+	@$(MAKE) --no-print-directory LEVEL=$(TOP) final
 	@$(call eco_check,edits,$(ECO_RELEASED)/final.v $(ECO_BUILD)/synth/synth.v $(ECO_DIFF) $(SLOW_CELL_LIB),$(ECO_EDITS)); \
 	set -e; \
 	$(PYTHON_EXE) $(ECO_DIFF) --released $(ECO_RELEASED)/final.v --changed $(ECO_BUILD)/synth/synth.v \
@@ -70,7 +71,6 @@ ECO_STAGE_INPUTS = $(ECO_RELEASED)/final.odb $(ECO_RELEASED)/final.sdc $(ECO_EDI
     $(ECO_REPAIR_SCRIPT) $(FLOW_SCRIPTS)/extraction.tcl $(FLOW_SCRIPTS)/global_route.tcl $(PARTITION_VIEWS)/$(PARTITION)_slow.lib \
     $(PARTITION_VIEWS)/$(PARTITION)_fast.lib
 eco-stage: eco-edits
-	@$(MAKE) --no-print-directory LEVEL=$(TOP) final
 	@$(call eco_check,stage,$(ECO_STAGE_INPUTS),$(ECO_LEVEL_DIR)/eco.odb); \
 	set -e; \
 	mkdir -p $(ECO_LEVEL_DIR)/eco_reports; \
