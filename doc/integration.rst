@@ -7,7 +7,7 @@ Keszthely-TFB is delivered as one hard macro, ``tfb_top``, 3,634.0 x 1,816.96 um
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it). It takes them from the final layout of each level in ``build/LEVEL/``, which at the top is the ECO stage's database taken over by the final stage, and from the abstract that ``make LEVEL=... abstract`` writes from that layout. The views of ``tfb_top`` are the ones to place. The partition's own views come along for a team that wants to time or check the top hierarchically.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it). The views of release 1.1 come from the partition's final layout in ``build/tfb_lane_partition/`` and from the top after its functional ECO in ``build/eco/playback_refused_realign/tfb_top/``, which ``make handoff`` builds first (``make eco-function``). ``HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` gives release 1.0.1's views of the released top instead. Liberty and LEF come from the abstract that ``make LEVEL=... abstract`` writes from each final layout. The views of ``tfb_top`` are the ones to place. The partition's own views come along for a team that wants to time or check the top hierarchically.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -31,15 +31,15 @@ Hand-off views
    * - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
      - parasitics of the final layout
      - one corner each
-     - ``make LEVEL=... abstract``, one session per corner
+     - ``make handoff-references``, OpenROAD's extraction of ``final.def``, one run per corner
    * - ``LEVEL.v``
      - netlist of every cell with a signal pin, antenna diodes included, without fill, decap and tap cells
      - all
      - ``make LEVEL=... final``
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - the constraints that sign-off used, one file per mode
+     - the constraints that sign-off used, one file per mode, with the reference pins written in
      - ``func`` or ``shift``
-     - ``make handoff``, from ``constraints/LEVEL.MODE.sdc`` with ``constraints/LEVEL.sdc`` written in
+     - ``make handoff``, from ``constraints/LEVEL.MODE.sdc`` with ``constraints/LEVEL.sdc`` written in and the pins of ``make handoff-references``
    * - ``LEVEL.flow.sdc``
      - the constraints that the layout was closed with
      - the flow's own mode
@@ -65,9 +65,17 @@ Hand-off views
      - ``sky130_fd_sc_hd__ff_n40C_1v95``
      - ``rules.openrcx.sky130A.min.calibre``
 
-Each Liberty model and its SPEF are written in a session that reads that corner alone, from the layout extracted with that corner's rules. The SRAM view is the kit's typical one at every corner (see the estimates below).
+Each Liberty model is written in a session that reads that corner alone, from the layout extracted with that corner's rules. The SPEF files are extracted from ``final.def`` by OpenROAD with the same rules and sky130's resistance per cut, as sign-off extracts them, so that timing from the hand-off folder gives sign-off's slacks. The SRAM view is the kit's typical one at every corner (see the estimates below).
 
-The constraints of a mode source ``/opt/signoff/sdc.tcl``, the sign-off command's helper that defines ``at_mean_arrival``, so they need that file where they are read. ``LEVEL.flow.sdc`` needs nothing else, because the layout flow wrote it out with every reference pin resolved. It holds the flow's own mode, which leaves the scan inputs free so that shift paths get hold repair, and is not one of the sign-off modes.
+Every SDC reads on its own, and no hand-off file names a file outside the folder. The port budgets of the constraints count from the mean clock arrival at the level's registers, which sign-off finds on the layout with a helper of its own. In the hand-off SDCs each clock's budgets name the register clock pin whose arrival lies nearest that mean instead, with ``set_propagated_clock``, in lines such as::
+
+    # Reference of clk, nearest the mean at every corner. The offset from each
+    # corner's mean, and the pin that the corner would pick alone:
+    set main [list -clock clk -reference_pin [get_pins {u_source_register.stage_0[134]$_DFF_P_/CLK}]]
+
+``make handoff-references`` reads each mode's constraints on the final layout with its extracted wires, once in a session of each corner, as sign-off does, and once with all three corners loaded. The corners never pick the same pin, because thousands of clock pins lie within a picosecond of the mean, so a mode gets the pin that the session of all corners picks, which lies nearest the mean over all of them. A pin more than 5 ps from a corner's own pick would move that corner's port slacks by as much, and the mode would then get an SDC for each corner (``LEVEL.MODE.CORNER.sdc``). On the release layouts every pin was within 3.6 ps, so each mode has one SDC. The manifest lists each SDC's pins with their offsets from each corner's mean. ``make handoff-timing`` times every level, mode and corner from the hand-off folder alone in a clean shell (``sta`` with the folder's netlist, SPEF, SDC and the partition's Liberty, and the PDK's cell and SRAM Liberty) and fails where the worst setup or hold slack is more than 5 ps from sign-off's.
+
+``LEVEL.flow.sdc`` holds the flow's own mode, which leaves the scan inputs free so that shift paths get hold repair, and is not one of the sign-off modes. The layout flow wrote it with its own reference pins resolved after the clock tree, and the hand-off copy drops the header that named the flow's library files.
 
 Before ``make handoff`` writes a level's views it checks them against that level's layout, and it writes nothing for a level that fails:
 
@@ -76,9 +84,11 @@ Before ``make handoff`` writes a level's views it checks them against that level
 * The netlist holds as many antenna diodes as ``final.def`` places, at least one, and no fill, decap or tap cell.
 * The abstract was written from ``final.odb`` and not from an earlier stage.
 
-In the top's GDS the standard cells and vias that the partition's GDS defines as well hold each of their shapes twice, because the GDS merge adds cells of the same name together. The geometry is the same, which is why the partition is compared flat and merged, but a tool that counts shapes will see the doubles.
+* Every cell of the GDS that the standard-cell GDS or the SRAM GDS also defines equals the library's own, in shapes per layer (each distinct shape of the library once), bounding box and child cells (``scripts/check_gds_library.py``).
 
-``make check-handoff-scripts`` runs these checks on small hand-written blocks in ``tests/cases/`` that must fail, one with a pin moved to another edge, one with its supplies named ``VPWR`` and ``VGND``, and one with an empty macro.
+The GDS holds each cell once. The flow's GDS merge reads the partition's GDS beside the library's, and adds cells of the same name together, so 107 standard cells and nine via cells of release 1.0's top GDS held every shape twice. The platform's copy of the cell GDS, which the merge reads, also holds ``inv_2``, ``nor2_2``, ``nand2_2`` and ``conb_1`` with every shape twice and some other cells with a few shapes twice. The final stage now puts every library cell at both levels back to that GDS's own content and keeps each shape that a cell holds twice once (``flow/scripts/library_cells.py``). The merged geometry is the same as before. The PDK's own copy of the cell GDS differs from the platform's in a few poly and npc shapes of four cells, and with it sign-off's DRC found ten npc.2 markers, so the platform's copy stays the library.
+
+``make check-handoff-scripts`` runs these checks on small hand-written inputs in ``tests/cases/`` that must fail, one with a pin moved to another edge, one with its supplies named ``VPWR`` and ``VGND``, one with an empty macro, one with a library cell whose shapes differ from the library's, and a sign-off report that lacks a figure.
 
 Nothing in ``build/`` is committed.
 

@@ -202,7 +202,7 @@ final: $(FINAL_DEPENDS)
 	$(call save_stage,final,6_final); \
 	klayout -zz -rd source=$(RESULTS)/6_final.gds -rd target=$(RESULTS)/6_final_pins.gds -r $(FLOW_SCRIPTS)/pin_shapes.py; \
 	klayout -zz -rd source=$(RESULTS)/6_final_pins.gds -rd target=$(LEVEL_DIR)/final.gds \
-	    -rd libraries="$(PDK_DIR)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(if $(filter $(TOP),$(LEVEL)),$(SRAM_PDK_DIR)/gds/$(SRAM_NAME).gds)" \
+	    -rd libraries="$(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(if $(filter $(TOP),$(LEVEL)),$(SRAM_PDK_DIR)/gds/$(SRAM_NAME).gds)" \
 	    -r $(FLOW_SCRIPTS)/library_cells.py; \
 	$(call stage_done,final)
 

@@ -24,10 +24,15 @@ def read_layout(path):
     return layout
 
 
-def layer_counts(layout, cell):
+# The library is counted by its distinct shapes, since the platform's copy of the cell GDS holds a
+# few cells with every shape twice. The merged GDS is counted as it is, so a doubled cell fails.
+def layer_counts(layout, cell, distinct=False):
     counts = collections.Counter()
     for index in layout.layer_indexes():
-        size = cell.shapes(index).size()
+        if distinct:
+            size = len({str(shape) for shape in cell.shapes(index).each()})
+        else:
+            size = cell.shapes(index).size()
         if size:
             info = layout.get_info(index)
             counts[f"{info.layer}/{info.datatype}"] += size
@@ -64,7 +69,7 @@ def main(gds_path, library_paths):
     differing = []
     for name, (library_name, library, library_cell) in sorted(owners.items()):
         cell = layout.cell(name)
-        here, there = layer_counts(layout, cell), layer_counts(library, library_cell)
+        here, there = layer_counts(layout, cell), layer_counts(library, library_cell, distinct=True)
         layers = [key for key in set(here) | set(there) if here[key] != there[key]]
         box, library_box = box_text(cell.dbbox()), box_text(library_cell.dbbox())
         instances, library_instances = children(layout, cell), children(library, library_cell)

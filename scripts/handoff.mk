@@ -9,7 +9,8 @@ PYTHON_EXE ?= python3
 # $(1) corner, $(2) cell library
 handoff_corner = $(basename $(notdir $(2))), $(notdir $(call RCX_RULES,$(1)))
 
-CELL_PDK_GDS = $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+# The cell GDS that the flow's merge reads: the platform's copy, which sign-off's DRC passed
+CELL_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 
 # Release 1.1 hands off the top after its functional ECO (flow/eco/eco.mk). HANDOFF_TOP_DIR=build/tfb_top
 # and HANDOFF_TOP_SIGNOFF=tfb_top give release 1.0.1's views of the released top.
@@ -24,7 +25,7 @@ HANDOFF_ENV = BUILD_DIR=$(BUILD_DIR) HANDOFF_DIR=$(HANDOFF_DIR) CONSTRAINTS_DIR=
     PYTHON_EXE=$(PYTHON_EXE) \
     HANDOFF_MACROS_$(TOP)="$(PARTITION_VIEWS)/$(PARTITION).lef $(SRAM_FLOW_LEF) \
         $(PARTITION)=$(BUILD_DIR)/$(PARTITION)/final.gds $(SRAM_NAME)=$(SRAM_PDK_DIR)/gds/$(SRAM_NAME).gds" \
-    HANDOFF_LIBRARIES="$(CELL_PDK_GDS)" HANDOFF_LIBRARIES_$(TOP)="$(SRAM_PDK_DIR)/gds/$(SRAM_NAME).gds" \
+    HANDOFF_LIBRARIES="$(CELL_GDS)" HANDOFF_LIBRARIES_$(TOP)="$(SRAM_PDK_DIR)/gds/$(SRAM_NAME).gds" \
     HANDOFF_CORNER_slow="$(call handoff_corner,slow,$(SLOW_CELL_LIB))" \
     HANDOFF_CORNER_typical="$(call handoff_corner,typical,$(TYPICAL_CELL_LIB))" \
     HANDOFF_CORNER_fast="$(call handoff_corner,fast,$(FAST_CELL_LIB))"
@@ -191,7 +192,7 @@ ABSTRACT_PIN_EDGE = $(CHECK_ABSTRACT) $(HANDOFF_CASES)/abstract_pin_edge.lef $(H
 ABSTRACT_SUPPLY_NAMES = $(CHECK_ABSTRACT) $(HANDOFF_CASES)/abstract_supply_names.lef $(HANDOFF_BLOCK)
 ABSTRACT_EMPTY_LEF = $(CHECK_ABSTRACT) $(HANDOFF_CASES_DIR)/empty.lef $(HANDOFF_BLOCK)
 GDS_CELLS_EMPTY_MACRO = $(CHECK_GDS_CELLS) $(HANDOFF_CASES)/gds_cells_empty_macro.gds.txt $(HANDOFF_CASES)/gds_cells_empty_macro.def
-GDS_LIBRARY_DIODE = $(CHECK_GDS_LIBRARY) $(HANDOFF_CASES)/gds_library_diode.gds.txt $(CELL_PDK_GDS)
+GDS_LIBRARY_DIODE = $(CHECK_GDS_LIBRARY) $(HANDOFF_CASES)/gds_library_diode.gds.txt $(CELL_GDS)
 HANDOFF_TIMING_NO_FIGURE = $(call handoff_timing_summary,{$(PARTITION) func slow ss_100C_1v60 \
     $(HANDOFF_CASES)/handoff_timing.figures $(HANDOFF_CASES)/handoff_timing_no_figure.json},$(HANDOFF_CASES_DIR)/handoff_timing.rst)
 HANDOFF_MISSING_VIEWS = BUILD_DIR=$(HANDOFF_CASES_DIR)/empty_build HANDOFF_DIR=$(HANDOFF_CASES_DIR)/handoff \

@@ -53,12 +53,12 @@ for name, (library, library_cell) in restored.items():
         array.cell_index = layout.cell(library.cell(instance.cell_index).name).cell_index()
         cell.insert(array)
 
-# Via cells that the level and a partition both define are merged into one with every shape twice.
-# Each shape that a cell holds twice is kept once, in every cell that no library gives.
+# Via cells that the level and a partition both define are merged into one with every shape twice,
+# and the platform's cell GDS holds a few cells so. Each shape that a cell holds twice is kept once.
 doubled = 0
 top = layout.top_cell()
 for cell in layout.each_cell():
-    if cell.name in restored or cell.cell_index() == top.cell_index():
+    if cell.cell_index() == top.cell_index():
         continue
     for index in layout.layer_indexes():
         seen = set()
