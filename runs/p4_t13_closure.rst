@@ -152,6 +152,10 @@ The flow reads a run-time copy of the cell LEF with that contact in the ``SET_B`
      - 55.3%
      - 55.3%
 
+The floorplan check (``scripts/check_floorplan.tcl``) printed ``utilization_pct 55.0`` for the
+top's regions on run S2's placed DEF, and again on a clean build of release 1.0. The 55.3% in the
+row above was not taken from that check's output, and no log of the run that printed it was kept.
+
 T13's worst setup path in flat timing is a crossbar path (``u_source_register.cells[724]``
 into a byte bit of slice 4), and its worst hold a lane input. The sign-off figures of these
 sources are those of the clean run in ``s2_release.rst``.

@@ -101,7 +101,7 @@ Figures
      - 1.14%
    * - utilization at placement
      - 59.8%
-     - 55.3% of the regions
+     - 55.0% of the regions
    * - static IR drop, VDD / VSS
      - 0.010% / 0.006%
      - 0.80% / 0.31%
