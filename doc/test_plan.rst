@@ -109,6 +109,8 @@ Mutant 11 changes only the value that ``word_1`` holds during reset and up to th
 
 Mutant 17 lets ``lock_now`` rise in a clock with ``restart``. The restart still wins for ``locked`` and the match count, so the only change is that the match register clears instead of loading the compares of that clock. ``lock_now`` needs a match at the candidate offset in the match register, so the history held the training frame one clock earlier. For the current window to match as well, the training frame would have to agree with itself shifted by 1 to 23 bits, and it differs from every such shift in at least 7 bits. The compares are therefore all 0 in that clock, and both designs load 0. The mutant check now sets this mutant aside by its own rule and draws another in its place.
 
+In run S5 the ECO'd top's control draw left one survivor, mutant 93: ``realign_start`` stuck at 0 where it clears the deskew controller's crossing-start pipeline (``strobe_first``, ``first_pending``, ``first_delay``, ``crossing_first``, ``valid_delay``). The released top's draw in the same run set that mutant aside by the check's own rule and drew another, so only the ECO'd run shows it, and no test has been written for it yet. From the RTL, and not yet shown by a run, it can only show when a realign starts within the five clocks between a collection and the crossing strobe that follows it, which no run drives. A ``fast_realign`` in each of those clocks, with the crossing count checked after the second realign, is the test it needs.
+
 Known gaps
 ==========
 

@@ -205,3 +205,39 @@ Every run that decided something has a record beside this page. Figures are from
      - 0 over the tracks
      - 0
      - 619,254
+   * - `H1 <h1_handoff_101.rst>`_
+     - both
+     - hand-off views of release 1.0.1 on release 1.0's layouts
+     - +0.301 (hand-off timing, top)
+     - 
+     - +0.072 (hand-off timing, top)
+     - 
+     - 
+     - 619,254
+   * - `E1 <e1_eco_playback_refused.rst>`_
+     - ``tfb_top``
+     - functional ECO on release 1.0's final database (trials E1a to E1c)
+     - +0.240 (flow, E1c)
+     - 0
+     - +0.105 (flow, E1c)
+     - 
+     - 0
+     - 619,266
+   * - `E2 <e1_eco_playback_refused.rst>`_
+     - ``tfb_top`` after the ECO
+     - whole sign-off with ``--record``, failed on frozen, goals, drc, lvs and levels
+     - +0.301 (sign-off)
+     - 0
+     - +0.073 (sign-off)
+     - 
+     - 0
+     - 619,266
+   * - `S5 <e1_eco_playback_refused.rst>`_
+     - both, and the ECO'd top
+     - make signoff from a clean clone, release 1.1: SIGNOFF PASS at all three, 31 of 31 steps
+     - +0.708 / +0.301 / +0.301 (sign-off)
+     - 0
+     - +0.110 / +0.073 / +0.073 (sign-off)
+     - 0 over the tracks
+     - 0
+     - 111,504 / 619,254 / 619,266

@@ -1,6 +1,6 @@
-=====================================
+=======================================
 H1: the hand-off views of release 1.0.1
-=====================================
+=======================================
 
 Release 1.0.1 corrects two hand-off views of release 1.0 and leaves both levels' databases as
 they were. H1 rebuilt release 1.0 from the sources of ``c33faec`` with the new scripts in a build
