@@ -4,7 +4,7 @@ Keszthely-TFB is the trigger-link frame builder of a calorimeter concentrator AS
 
 ![tfb_top of release 1.1 (run S5, the same DEF as E1c): the four partitions (blue) on the west edge, the crossbar slices and select boxes in the logic column, the eight SRAMs (green) with their data registers at the pin-channel mouths, the capture read register in the middle channel and the framers at the east end; dark areas are routing channels](runs/img/e1_top_eco.png)
 
-This commit is release 1.1 of the block. Release 1.1 is release 1.0's top with one functional ECO, `playback_refused_realign`: a `fast_playback` during a realign is still ignored and now sets the sticky playback-refused bit (`STATUS[9]`), as every other refused playback start does ([eco/playback_refused_realign](eco/playback_refused_realign/README.rst)). The ECO adds one `a21o` gate and one buffer to release 1.0's routed top, moves, resizes or removes no released cell, and routes again the five nets whose pins changed and 72 neighbours that the router moved aside. The partition does not change. Release 1.0.1, which 1.1 builds on, changes the hand-off views only: every SDC stands alone with its reference pins written in, the SPEF is extracted as sign-off extracts it, and the GDS holds each cell once. Release 1.0's RTL, testbench and scripts are unchanged, so the same `make` still builds release 1.0's databases (the top's `final.def` byte for byte), and `make eco-function` then makes the ECO on them.
+This commit is release 1.1 of the block. Release 1.1 is release 1.0's top with one functional ECO, `playback_refused_realign`: a `fast_playback` during a realign is still ignored and now sets the sticky playback-refused bit (`STATUS[9]`), as every other refused playback start does ([eco/playback_refused_realign](eco/playback_refused_realign/README.rst)). The ECO adds one `a21o` gate and one buffer to release 1.0's routed top, moves, resizes or removes no released cell, and routes again the five nets whose pins changed and 72 neighbours that the router moved aside. The partition does not change. Release 1.0.1, which 1.1 builds on, changes the hand-off views only: every SDC stands alone with its reference pins written in, the SPEF is extracted as sign-off extracts it, and the GDS holds each cell once. Its views of the released top come from release 1.0's layouts, which commit `255609c` rebuilds byte for byte, with `make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top` (run H1 wrote and timed them); plain `make handoff` writes release 1.1's. Release 1.0's RTL, testbench and scripts are unchanged, so the same `make` still builds release 1.0's databases (the top's `final.def` byte for byte), and `make eco-function` then makes the ECO on them.
 
 The repository contains the RTL and testbench, the constraints of both modes, the layout flow of both levels with its ECO stages, the sign-off configurations (the partition, the released top and the top after the ECO), the project's own checks, and the hand-off (`make handoff`): each level's GDS, LEF, Liberty at slow, typical and fast, SPEF per corner, netlist and SDC per mode, listed in [doc/integration.rst](doc/integration.rst). The figures below come from run S5, `make signoff` with `SIGNOFF_FLAGS="--release -j 6"` from a fresh clone of commit `255609c` with an empty build folder, which rebuilt both levels of release 1.0, made the ECO on them, signed off the partition, the released top and the top after the ECO with the release bars, and ran every own check on both tops. S5 passed all 31 of its steps in 147 minutes: `SIGNOFF PASS` for the partition (29 checks), the released top (31) and the top after the ECO (32), each with the release bars, and every own check on both tops. The released top's `final.def` came out byte for byte as in release 1.0, and the ECO's as in its first run E1c. Release 1.1 is signed off.
 
