@@ -30,7 +30,9 @@ Tests
    * - ``realign``
      - Strobe moves of 0, 1 and 2 clocks from changing the latest enabled lane, a realign from the register port, and a realign in which every lane shows its marker on two crossings in a row (the first must count).
 
-       From release 1.1 (``eco/playback_refused_realign/tb.patch``) the run goes on with ``playback_realign``: ``fast_capture`` in the first clock of a realign, then ``fast_playback`` in the clock before a realign, in its first, a middle and its last clock, each in a realign of its own, and in the clock after it, and a register playback start during a realign. Inside a realign the playback must not start and the playback-refused bit must be set, and a write of 1 must clear it. The pulses on either side start playback without the bit, and ``fast_capture`` sets nothing. The clocks of a realign come from the bench's marker timing, since a register read takes about 60 clocks and ``STATUS[1]`` cannot place a pulse. On release 1.0's RTL the run fails in the first, middle and last clock.
+       From release 1.1 the run goes on with ``playback_realign``: ``fast_capture`` in the first clock of a realign, then ``fast_playback`` in the clock before a realign, in its first, a middle and its last clock, each in a realign of its own, and in the clock after it, and a register playback start during a realign. Inside a realign the playback must not start and the playback-refused bit must be set, and a write of 1 must clear it. The pulses on either side start playback without the bit, and ``fast_capture`` sets nothing. The clocks of a realign come from the bench's marker timing, since a register read takes about 60 clocks and ``STATUS[1]`` cannot place a pulse. On release 1.0's RTL the run fails in the first, middle and last clock.
+
+       From release 1.2 it ends with ``realign_after_collection``: a ``fast_realign`` in each of the five clocks between a collection and the first strobe of the new phase, after which frames stay invalid until the crossing two after the next marker, which carries count 2 (mutant 93 below).
    * - ``remap``
      - Shadow map writes, commits during traffic with every frame on one whole map, and a sweep over twelve maps in which every selector reads a cell of every lane. Reads carry ``reg_wdata``, which must be ignored.
    * - ``capture``
@@ -102,14 +104,38 @@ The mutant check draws, at each level, 30 mutants over all modules and 20 in con
      - first stage of the slow-control reset synchronizer stuck at 1
      - ``sc_reset``: the front end leaves reset one ``sc_clk`` cycle early, and the first request after the release is acknowledged a cycle early.
 
+In run S5 the ECO'd top's control draw left one survivor, mutant 93: ``realign_start`` stuck at 0 where it clears the deskew controller's crossing-start pipeline (``strobe_first``, ``first_pending``, ``first_delay``, ``crossing_first``, ``valid_delay``). The released top's draw in the same run set it aside by rule. The mutant can only show when a realign starts in one of the five clocks between a collection and the first strobe of the new phase, which no run drove. The ``realign`` run now ends with ``realign_after_collection`` for it. After a clean realign, a ``fast_realign`` is placed in each of those five clocks, one trial per clock, from the bench's marker timing and the two clocks from the edge that samples ``fast_realign`` to the start of the realign (the specification gives no such figure). Every frame must stay invalid until the crossing two after the next marker, which must carry count 2, and the strobe must not move. With the mutant, the crossing two after the first marker comes out valid with count 2 when the second realign starts three, four or five clocks after the collection.
+
+The mutant check of run M1 (``signoff run signoff/tfb_top.toml --only mutants`` on the RTL of release 1.2, ``runs/m1_mutant_realign.rst``) caught 30 of 30 and 20 of 20 in control, but it set mutant 93 aside by rule again, without proof, and drew another, so no run of that check has simulated it. Its stated rule (a RAM's idle pins, unused reads, order of words or scan mode) does not fit this mutant, which changes ``link_data``. We therefore applied it by hand to a copy of the RTL (``tests/cases/mutant_realign_start.patch``) and ran the ``realign`` run in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - bench
+     - simulator
+     - sign-off bench (Verilator)
+   * - as is
+     - with ``realign_after_collection``
+     - BENCH PASS
+     - pass, 12 of 12 runs
+   * - mutant 93
+     - with ``realign_after_collection``
+     - BENCH FAIL first valid crossing 3298, expected 3330
+     - fail, ``test=realign`` only
+   * - mutant 93
+     - before it
+     - BENCH PASS
+     - not run
+
+In the simulator the mutant also fails the run at seeds 2 to 8, which the RTL as it is passes.
+
 Mutants that cannot be caught
 -----------------------------
 
 Mutant 11 changes only the value that ``word_1`` holds during reset and up to the first clock after it. Each 36-bit compare window covers all of ``word_1`` and ``word_2``. In the first clock after reset ``word_1`` is still 0, and in the second clock ``word_2`` is 0. The training frame holds no run of more than five zeros, so no window can match while the old value passes through. The aligned word is cut at the candidate offset, and the candidate is reset to none. No port can see the difference.
 
 Mutant 17 lets ``lock_now`` rise in a clock with ``restart``. The restart still wins for ``locked`` and the match count, so the only change is that the match register clears instead of loading the compares of that clock. ``lock_now`` needs a match at the candidate offset in the match register, so the history held the training frame one clock earlier. For the current window to match as well, the training frame would have to agree with itself shifted by 1 to 23 bits, and it differs from every such shift in at least 7 bits. The compares are therefore all 0 in that clock, and both designs load 0. The mutant check now sets this mutant aside by its own rule and draws another in its place.
-
-In run S5 the ECO'd top's control draw left one survivor, mutant 93: ``realign_start`` stuck at 0 where it clears the deskew controller's crossing-start pipeline (``strobe_first``, ``first_pending``, ``first_delay``, ``crossing_first``, ``valid_delay``). The released top's draw in the same run set that mutant aside by the check's own rule and drew another, so only the ECO'd run shows it, and no test has been written for it yet. From the RTL, and not yet shown by a run, it can only show when a realign starts within the five clocks between a collection and the crossing strobe that follows it, which no run drives. A ``fast_realign`` in each of those clocks, with the crossing count checked after the second realign, is the test it needs.
 
 Known gaps
 ==========

@@ -2148,6 +2148,34 @@ module tfb_tb;
     print_latency();
   endtask
 
+  // Realign started between a collection and the first strobe of its new phase
+  // The collection of the first realign ends at last_write(marker) + 2 and the new phase strobes
+  // five clocks later. A fast_realign sampled at edge E starts its realign at E + 2, so E from
+  // last_write(marker) + 1 to + 5 lands in each of those clocks. The crossing that would have been
+  // the first valid one is then loaded inside the second realign, so the frames stay invalid until
+  // the crossing two after the next marker, which must carry count 2.
+  task automatic test_realign_after_collection();
+    longint marker;
+    longint realign_edge;
+    longint second_edge;
+    for (int offset = 1; offset <= 5; offset++) begin
+      traffic(4);
+      marker = next_marker_after(cycle + 30);
+      realign_edge = first_write(marker) - 14;
+      second_edge = last_write(marker) + offset;
+      if (verbose) $display("realign sampled at %0d, collection at %0d, second realign sampled at %0d", realign_edge,
+                            last_write(marker) + 2, second_edge);
+      expect_realign(realign_edge + 30, marker + ORBIT + 2);
+      fast_pulse(2, realign_edge);
+      fast_pulse(2, second_edge);
+      wait_aligned(3 * 4 * ORBIT + 200, $sformatf("realign %0d clocks after a collection", offset));
+      if (last_stretch != 0) fail($sformatf("realign %0d clocks after a collection moved the strobe by %0d",
+                                            offset, last_stretch));
+      traffic(8);
+    end
+    print_latency();
+  endtask
+
   // Register port: requests in flight across a reset of one domain
   task automatic reset_request(logic main_domain, int offset_clocks, int parity);
     logic [31:0] rdata;
@@ -2528,6 +2556,7 @@ module tfb_tb;
       "realign": begin
         test_realign();
         test_playback_realign(1'b0);
+        test_realign_after_collection();
       end
       "remap": test_remap();
       "capture": test_capture();
