@@ -469,6 +469,9 @@ proc check_scan {chains} {
         if {[$master getType] ne "CORE" || ![$master isSequential] || [$inst findITerm CLK] eq "NULL"} {
             continue
         }
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
         if {[$inst findITerm SCD] ne "NULL"} {
             incr scan_flops
         } elseif {[string match *dfxtp* [$master getName]] || [string match *dfrtp* [$master getName]]} {
@@ -492,6 +495,160 @@ proc check_scan {chains} {
     }
     figure scan_chains_broken $broken "0 of $chains" [expr {$broken == 0}]
     figure scan_flops_on_chains $on_chains $scan_flops [expr {$on_chains == $scan_flops}]
+}
+
+# Spare cell clusters
+# Every cluster holds the full set, tied off and kept together, clusters stand apart, every logic
+# cell lies within reach of a cluster centre, and the spares take their share of the cell area.
+# Logic cells are the standard cells other than taps, fill, decap, tie cells, diodes, buffers and
+# inverters, as in flow/scripts/spares.tcl; buffers and inverters beyond reach are counted apart.
+set spare_set {
+    nand sky130_fd_sc_hd__nand2_1 nor sky130_fd_sc_hd__nor2_1 inv0 sky130_fd_sc_hd__inv_1
+    inv1 sky130_fd_sc_hd__inv_1 aoi sky130_fd_sc_hd__a21oi_1 mux sky130_fd_sc_hd__mux2_1
+    buf sky130_fd_sc_hd__buf_4 flop0 sky130_fd_sc_hd__dfrtp_1 flop1 sky130_fd_sc_hd__dfrtp_1
+    tie sky130_fd_sc_hd__conb_1
+}
+set spare_reach_um 100
+set spare_spread_um 20
+set spare_spacing_um 40
+set spare_share_pct {1.0 2.0}
+
+proc check_spares {} {
+    set block [ord::get_db_block]
+    set clusters [dict create]
+    set spare_area 0.0
+    set cell_area 0.0
+    set logic {}
+    set repeaters {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        set type [$master getType]
+        if {![string match CORE* $type] || $type eq "CORE_SPACER" || [regexp {__(fill|decap)} $name]} {
+            continue
+        }
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        set cell_area [expr {$cell_area + $area}]
+        if {$type ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set point [list [um [centre_x $box]] [um [centre_y $box]]]
+        if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster suffix]} {
+            dict set clusters $cluster $suffix [list $inst $point]
+            set spare_area [expr {$spare_area + $area}]
+        } elseif {[regexp {__(buf|inv|clkbuf|clkinv|bufinv|dly|clkdly)} $name]} {
+            lappend repeaters $point
+        } elseif {![regexp {__(tap|conb|diode)} $name]} {
+            lappend logic $point
+        }
+    }
+
+    # Contents, ties and spread
+    set incomplete 0
+    set untied 0
+    set scattered 0
+    set centres {}
+    dict for {cluster members} $clusters {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach {suffix cell} $::spare_set {
+            if {![dict exists $members $suffix]
+                || [[[lindex [dict get $members $suffix] 0] getMaster] getName] ne $cell} {
+                incr incomplete
+                puts "  cluster $cluster: no $cell as $suffix"
+            }
+        }
+        dict for {suffix entry} $members {
+            lassign $entry inst point
+            set sum_x [expr {$sum_x + [lindex $point 0]}]
+            set sum_y [expr {$sum_y + [lindex $point 1]}]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                set driver_ok 0
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [[$other getMTerm] getName] eq "LO"
+                            && [[$other getInst] getName] eq "spare_${cluster}_tie"} {
+                            set driver_ok 1
+                        }
+                    }
+                }
+                if {!$driver_ok} {
+                    incr untied
+                    puts "  cluster $cluster: [$inst getName]/[[$iterm getMTerm] getName] not on its tie cell"
+                }
+            }
+        }
+        set count [dict size $members]
+        set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        lappend centres $centre
+        dict for {suffix entry} $members {
+            lassign [lindex $entry 1] x y
+            if {hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) > $::spare_spread_um} {
+                incr scattered
+                puts "  cluster $cluster: $suffix lies over $::spare_spread_um um from the centre"
+            }
+        }
+    }
+    set cluster_count [dict size $clusters]
+    figure spare_clusters $cluster_count ">= 1" [expr {$cluster_count >= 1}]
+    figure spare_cells_missing $incomplete 0 [expr {$incomplete == 0}]
+    figure spare_inputs_not_tied $untied 0 [expr {$untied == 0}]
+    figure spare_cells_scattered $scattered "0 over $::spare_spread_um um" [expr {$scattered == 0}]
+
+    # Spacing between centres
+    set closest 1e9
+    for {set i 0} {$i < [llength $centres]} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $centres]} {incr j} {
+            lassign [lindex $centres $i] x0 y0
+            lassign [lindex $centres $j] x1 y1
+            set closest [expr {min($closest, hypot($x1 - $x0, $y1 - $y0))}]
+        }
+    }
+    if {$cluster_count >= 2} {
+        figure spare_spacing_min_um [format %.1f $closest] ">= $::spare_spacing_um" \
+            [expr {$closest >= $::spare_spacing_um}]
+    }
+
+    # Reach
+    set beyond 0
+    set farthest 0.0
+    foreach point $logic {
+        set nearest [nearest_centre $point $centres]
+        set farthest [expr {max($farthest, $nearest)}]
+        if {$nearest > $::spare_reach_um} {
+            incr beyond
+        }
+    }
+    set repeaters_beyond 0
+    foreach point $repeaters {
+        if {[nearest_centre $point $centres] > $::spare_reach_um} {
+            incr repeaters_beyond
+        }
+    }
+    figure logic_cells [llength $logic]
+    figure logic_beyond_spare_reach $beyond "0 over $::spare_reach_um um" [expr {$beyond == 0 && $cluster_count > 0}]
+    figure spare_reach_max_um [format %.1f $farthest]
+    figure repeaters_beyond_spare_reach "$repeaters_beyond of [llength $repeaters]"
+
+    # Share of the cell area
+    lassign $::spare_share_pct low high
+    set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0.0}]
+    figure spare_area_um2 [format %.0f $spare_area]
+    figure spare_share_pct [format %.2f $share] "$low to $high" [expr {$share >= $low && $share <= $high}]
+}
+
+proc nearest_centre {point centres} {
+    lassign $point x y
+    set nearest 1e9
+    foreach centre $centres {
+        set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+    }
+    return $nearest
 }
 
 # Routing layers
@@ -566,6 +723,7 @@ if {[catch {
         check_macros
     }
     check_scan [dict get $target chains]
+    check_spares
     check_layers $level [dict get $target max_layer]
 } message]} {
     puts "check_floorplan: cannot complete: $message"

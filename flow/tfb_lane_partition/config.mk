@@ -30,7 +30,7 @@ export PDN_TCL = $(HERE)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.68
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place_post.tcl
 export SCAN_CHAINS = {clk 0 4}
 export PRE_DETAIL_PLACE_TCL = $(HOOKS)/padding.tcl
 export TNS_END_PERCENT = 100

@@ -64,7 +64,7 @@ export PLACE_DENSITY = 0.62
 # (trial of run T9).
 export SLEW_MARGIN = 30
 export PRE_DETAIL_PLACE_TCL = $(HERE)/release_buffers.tcl
-export POST_GLOBAL_PLACE_TCL = $(HOOKS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place_post.tcl
 export SCAN_CHAINS ?= {clk 16 7} {sc_clk 23 1}
 export POST_DETAIL_PLACE_TCL = $(HERE)/place_repair.tcl
 export TNS_END_PERCENT = 100

@@ -3,7 +3,8 @@
 # legalizer pulled the buffers of the SRAM read words back into the pin-channel blocks, up to
 # 1.5 mm from the wire that they drive, and those paths ran to and fro across the field (-2.45 ns
 # at ss in run T8). Buffers and inverters leave the inclusive groups before each legalization.
-# The crossbar slices are exclusive and keep theirs, which serve their own bits.
+# The crossbar slices are exclusive and keep theirs, which serve their own bits. Spare cells keep
+# their group, so that their cluster stays together.
 set released 0
 foreach group [[ord::get_db_block] getGroups] {
     set region [$group getRegion]
@@ -11,7 +12,7 @@ foreach group [[ord::get_db_block] getGroups] {
         continue
     }
     foreach inst [$group getInsts] {
-        if {[regexp {__(buf|inv|clkbuf)_} [[$inst getMaster] getName]]} {
+        if {[regexp {__(buf|inv|clkbuf)_} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             $group removeInst $inst
             incr released
         }
