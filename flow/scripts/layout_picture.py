@@ -19,6 +19,8 @@ UNITS = [
 OTHER = (200, 200, 200)
 BUFFER = (0, 200, 200)
 SKIPPED = ("fill", "decap", "tapvpwrvgnd", "diode")
+SPARE = (255, 40, 40)
+SPARE_MARK_PX = 3
 
 
 def read_lef_sizes(paths):
@@ -127,6 +129,7 @@ def main():
     # Standard cells, summed per pixel by colour
     pixel_area = 1.0 / scale / scale
     macros = []
+    spares = {}
     for name, master, x, y, orient in cells:
         if master not in sizes:
             raise SystemExit(f"{master} of {name} is in no LEF")
@@ -137,6 +140,10 @@ def main():
             macros.append((name, master, x, y, width, height_um))
             continue
         if any(word in master for word in SKIPPED):
+            continue
+        cluster = re.match(r"spare_(\d+)_", name)
+        if cluster:
+            spares.setdefault(cluster.group(1), []).append((x + width / 2, y + height_um / 2))
             continue
         colour = OTHER
         if re.search(r"__(buf|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf)", master):
@@ -158,12 +165,25 @@ def main():
             level = min(1.0, 0.35 + weight)
             image[index * 3:index * 3 + 3] = bytes(int(min(255, value / weight * level)) for value in (red, green, blue))
 
+    # Spare clusters, a square each round their centre, large enough to see at this scale
+    for points in spares.values():
+        centre_x = sum(point[0] for point in points) / len(points)
+        centre_y = sum(point[1] for point in points) / len(points)
+        column = int((centre_x - die[0]) * scale)
+        row = int((die[3] - centre_y) * scale)
+        for offset_row in range(-SPARE_MARK_PX, SPARE_MARK_PX + 1):
+            for offset_column in range(-SPARE_MARK_PX, SPARE_MARK_PX + 1):
+                if 0 <= row + offset_row < height and 0 <= column + offset_column < WIDTH:
+                    offset = ((row + offset_row) * WIDTH + column + offset_column) * 3
+                    image[offset:offset + 3] = bytes(SPARE)
+
     # Macros on top: partitions blue, SRAMs green, each outlined
     for name, master, x, y, width, height_um in macros:
         colour = (40, 60, 140) if "partition" in master else (30, 90, 50)
         fill(x, y, x + width, y + height_um, colour, outline=(230, 230, 230))
     png(png_path, WIDTH, height, image)
-    print(f"layout_picture: {len(cells)} components, {len(macros)} macros, {WIDTH} x {height} px into {png_path}")
+    print(f"layout_picture: {len(cells)} components, {len(macros)} macros, {len(spares)} spare clusters, "
+          f"{WIDTH} x {height} px into {png_path}")
 
 
 if __name__ == "__main__":
