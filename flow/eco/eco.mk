@@ -1,12 +1,12 @@
 # Functional ECO on the released top
-#   make eco-function            patched sources, resynthesis, edit list, ECO stage, final views
-#   make eco-equiv [ECO_NETLIST=eco]   the ECO'd netlist against the patched RTL
+#   make eco-function ECO_NAME=...                  patched sources, resynthesis, edit list, ECO stage, final views
+#   make eco-equiv ECO_NAME=... [ECO_NETLIST=eco]   the ECO'd netlist against the patched RTL
 #
-# Release 1.0's sources stay as they are. The ECO's patches in eco/NAME apply to a copy under the
+# The released sources stay as they are. The ECO's patches in eco/NAME apply to a copy under the
 # build folder, and the ECO stage starts from the released top's final database.
 
 PYTHON_EXE ?= python3
-ECO_NAME ?= playback_refused_realign
+ECO_NAME ?=
 ECO_PATCH_DIR := $(REPO_DIR)/eco/$(ECO_NAME)
 ECO_BUILD := $(BUILD_DIR)/eco/$(ECO_NAME)
 ECO_SOURCES := $(ECO_BUILD)/src
@@ -36,6 +36,7 @@ ECO_COPIED = $(RTL_SOURCES) $(wildcard $(REPO_DIR)/model/*.sv $(REPO_DIR)/tb/*.s
 eco-sources:
 	@$(call eco_check,sources,$(ECO_COPIED) $(ECO_PATCHES) $(FLOW_DIR)eco/eco.mk,$(ECO_SOURCES)/design.json); \
 	set -e; \
+	test -n "$(ECO_NAME)" || { echo "eco: ECO_NAME names no change in eco/"; exit 1; }; \
 	test -n "$(ECO_PATCHES)" || { echo "eco: no patch in $(ECO_PATCH_DIR)"; exit 1; }; \
 	rm -rf $(ECO_SOURCES); \
 	mkdir -p $(ECO_SOURCES); \
