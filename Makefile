@@ -28,7 +28,7 @@ signoff:
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 handoff:
 	@$(MAKE) --no-print-directory LEVEL=tfb_lane_partition abstract
-	@$(if $(filter $(ECO_LEVEL_DIR),$(HANDOFF_TOP_DIR)),$(MAKE) --no-print-directory eco-function,$(MAKE) --no-print-directory LEVEL=tfb_top abstract)
+	@$(if $(filter $(abspath $(ECO_LEVEL_DIR)),$(abspath $(HANDOFF_TOP_DIR))),$(MAKE) --no-print-directory eco-function,$(MAKE) --no-print-directory LEVEL=tfb_top abstract)
 	@$(MAKE) --no-print-directory -j $(THREADS) handoff-references
 	@$(MAKE) --no-print-directory handoff-views
 
@@ -44,6 +44,20 @@ sim:
 	  for file in $(RTL_SOURCES) $(BENCH_FILES); do echo $$file; done; } > $(SIM_LIST)
 	$(call sim_command,$(SIM_LIST),tfb_tb,+test=$(TEST) +period_ns=8.316)
 
+# The realign run against mutant 93 of the mutant draw, which the mutant check sets aside by rule:
+# the bench must fail on the RTL with tests/cases/mutant_realign_start.patch applied.
+MUTANT_DIR = $(BUILD_DIR)/mutant_realign_start
+.PHONY: bench-mutant
+bench-mutant:
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)
+	cp -r rtl $(MUTANT_DIR)/
+	patch --quiet -p1 -d $(MUTANT_DIR) < tests/cases/mutant_realign_start.patch
+	-$(MAKE) --no-print-directory sim TEST=realign RTL_DIR=$(abspath $(MUTANT_DIR))/rtl \
+	    SIM_LIST=$(MUTANT_DIR)/files.f > $(MUTANT_DIR)/sim.log 2>&1
+	! grep -q "BENCH PASS" $(MUTANT_DIR)/sim.log
+	grep -m1 "BENCH FAIL" $(MUTANT_DIR)/sim.log
+
 # Own checks against inputs that must fail
 .PHONY: check-scripts
 check-scripts:
@@ -55,8 +69,14 @@ check-scripts:
 	@echo "check_route.sh fails on both bad reports"
 	@! $(MAKE) --no-print-directory LEVEL=tfb_lane_partition check-floorplan \
 	    FLOORPLAN_DEF=tests/cases/floorplan_bad_partition.def > $(BUILD_DIR)/check_floorplan_bad.log 2>&1
-	@grep -q "check_floorplan: 5 miss(es)" $(BUILD_DIR)/check_floorplan_bad.log
+	@grep -q "check_floorplan: 8 miss(es)" $(BUILD_DIR)/check_floorplan_bad.log
+	@grep -q "^spare_clusters .* MISS" $(BUILD_DIR)/check_floorplan_bad.log
 	@echo "check_floorplan.tcl fails on the bad partition"
+	@! $(MAKE) --no-print-directory LEVEL=tfb_lane_partition check-floorplan \
+	    FLOORPLAN_DEF=tests/cases/floorplan_spares_bunched.def > $(BUILD_DIR)/check_floorplan_spares.log 2>&1
+	@for item in spare_cells_missing spare_inputs_not_tied spare_spacing_min_um logic_beyond_spare_reach spare_share_pct; do \
+	    grep -q "^$$item .* MISS" $(BUILD_DIR)/check_floorplan_spares.log || { echo "no miss on $$item"; exit 1; }; done
+	@echo "check_floorplan.tcl fails on the bunched spares"
 
 # Floorplan and scan targets on the placed DEF
 FLOORPLAN_DEF ?= $(LEVEL_DIR)/place.def

@@ -4,8 +4,6 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
-ECO=playback_refused_realign
-eco_top=build/eco/$ECO/tfb_top
 # SIGNOFF_FLAGS="--record" records the figures in runs/signoff.csv; "--release" applies the release bars.
 read -r -a signoff_flags <<< "${SIGNOFF_FLAGS:-}"
 LOGS=build/signoff_logs
@@ -34,15 +32,14 @@ step() {
 step "flow tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS \
     synth floorplan place cts route final abstract
 step "flow tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS synth floorplan place cts route eco final
-step "flow ECO $ECO" make --no-print-directory THREADS=$THREADS eco-function
 step "power sources" make --no-print-directory power-sources
 
-# Sign-off, one level at a time: the partition, the released top, and the top after its ECO
-for level in tfb_lane_partition tfb_top tfb_top_eco; do
+# Sign-off, one level at a time: the partition first, since the top's LVS and power read its report
+for level in tfb_lane_partition tfb_top; do
     step "signoff $level" signoff run signoff/$level.toml "${signoff_flags[@]}" --out build/signoff/$level
 done
 
-# Hand-off views of release 1.1, timed from the hand-off folder alone against the sign-off figures
+# Hand-off views, timed from the hand-off folder alone against the sign-off figures
 step "hand-off views" make --no-print-directory THREADS=$THREADS handoff
 step "hand-off timing" make --no-print-directory -j "$THREADS" handoff-timing
 
@@ -54,29 +51,17 @@ for level in tfb_lane_partition tfb_top; do
     step "scan shift $level" make --no-print-directory LEVEL=$level check-scan-shift NETLIST=final
 done
 step "four-state reset" make --no-print-directory check-four-state
+step "four-state reset netlists" make --no-print-directory check-four-state FOUR_STATE_NETLIST=final
 for corner in slow fast; do
     step "timing tfb_top $corner" make --no-print-directory LEVEL=tfb_top timing STAGE=final CORNER=$corner
 done
 step "flat timing" make --no-print-directory flat-timing
 
-# Own checks on the top after the ECO. The floorplan check reads the placed DEF, which the ECO
-# does not change (sign-off's frozen check holds placement, pins and outline), so it is not repeated.
-eco_level=(LEVEL=tfb_top LEVEL_DIR=$eco_top)
-step "clock report ECO" make --no-print-directory "${eco_level[@]}" clock-report STAGE=final
-step "hold buffers ECO" make --no-print-directory "${eco_level[@]}" check-hold-share STAGE=final
-step "scan shift ECO" make --no-print-directory "${eco_level[@]}" check-scan-shift NETLIST=final
-step "four-state reset ECO" make --no-print-directory check-four-state RTL_DIR=build/eco/$ECO/src/rtl \
-    SIM_CHECK_DIR=build/eco/$ECO/sim_checks
-for corner in slow fast; do
-    step "timing ECO $corner" make --no-print-directory "${eco_level[@]}" timing STAGE=final CORNER=$corner
-done
-step "flat timing ECO" make --no-print-directory flat-timing FLAT_TOP_NETLIST=$eco_top/final.v \
-    FLAT_TOP_SPEF="$eco_top/final_%.spef" FLAT_DIR=build/eco/$ECO/flat_timing
-
 # Generated documents of this run: port budgets with their flat-timing slack, and the clock report
 RUN=${RUN:-"make signoff"}
 step "budget tables" make --no-print-directory budget-tables RUN="$RUN"
 step "clock report document" make --no-print-directory LEVEL=tfb_top clock-report-doc STAGE=final RUN="$RUN"
+step "bench on mutant 93" make --no-print-directory bench-mutant
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
     check-flat-timing-scripts check-handoff-scripts check-report-scripts
 

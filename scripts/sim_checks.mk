@@ -1,6 +1,7 @@
 # Reset and scan checks in the simulator
 #
 #   make check-four-state [FOUR_STATE_CASE=tests/cases/FILE.sv]
+#   make check-four-state FOUR_STATE_NETLIST=final      (the top's gate netlist with the partition's)
 #   make check-scan-shift LEVEL=tfb_lane_partition NETLIST=build/tfb_lane_partition/final.v
 #   make check-scan-shift LEVEL=tfb_top NETLIST=final PARTITION_NETLIST=build/tfb_lane_partition/final.v
 #   make check-scan-shift ... SCAN_CUT="1 100"     (chain 1 cut at its 100th flop)
@@ -16,24 +17,32 @@ SIM_CHECK_SCRIPTS := $(dir $(lastword $(MAKEFILE_LIST)))
 FOUR_STATE_CASE ?=
 four_state_module = $(shell sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $(FOUR_STATE_CASE) | head -1)
 four_state_replaced = $(filter %/$(four_state_module).sv,$(RTL_SOURCES))
-FOUR_STATE_SOURCES = $(if $(FOUR_STATE_CASE),$(filter-out $(four_state_replaced),$(RTL_SOURCES)) \
+FOUR_STATE_NETLIST ?=
+four_state_netlist = $(if $(filter %.v,$(FOUR_STATE_NETLIST)),$(FOUR_STATE_NETLIST),$(BUILD_DIR)/$(TOP)/$(FOUR_STATE_NETLIST).v)
+FOUR_STATE_RTL = $(if $(FOUR_STATE_CASE),$(filter-out $(four_state_replaced),$(RTL_SOURCES)) \
     $(abspath $(FOUR_STATE_CASE)),$(RTL_SOURCES))
-FOUR_STATE_DIR = $(SIM_CHECK_DIR)/four_state$(if $(FOUR_STATE_CASE),_$(basename $(notdir $(FOUR_STATE_CASE))))
+FOUR_STATE_SOURCES = $(if $(FOUR_STATE_NETLIST),$(abspath $(four_state_netlist) $(PARTITION_NETLIST)),$(FOUR_STATE_RTL))
+FOUR_STATE_DIR = $(SIM_CHECK_DIR)/four_state$(if $(FOUR_STATE_CASE),_$(basename $(notdir $(FOUR_STATE_CASE))))$(if $(FOUR_STATE_NETLIST),_$(basename $(notdir $(FOUR_STATE_NETLIST))))
 TOP_OUTPUTS = $(shell sed -n 's/^ *output .*[] ]\([A-Za-z0-9_]*\) *,\{0,1\} *$$/\1/p' $(RTL_DIR)/$(TOP).sv)
+# In a gate netlist scan_out is the last flop of each chain, which has no reset and is read only in
+# shift, so the netlist run leaves it out.
+FOUR_STATE_OUTPUTS = $(if $(FOUR_STATE_NETLIST),$(filter-out scan_out,$(TOP_OUTPUTS)),$(TOP_OUTPUTS))
 
 check-four-state:
 	@$(if $(FOUR_STATE_CASE),test -n "$(four_state_replaced)" \
 	    || { echo "check-four-state: $(FOUR_STATE_CASE) replaces no RTL module"; exit 2; };) \
+	$(if $(FOUR_STATE_NETLIST),for file in $(FOUR_STATE_SOURCES); do test -f $$file \
+	    || { echo "check-four-state: no netlist $$file"; exit 2; }; done;) \
 	rm -rf $(FOUR_STATE_DIR) && mkdir -p $(FOUR_STATE_DIR); \
 	{ for option in $(GATE_SIM_OPTIONS) $(SRAM_SIM_MODEL) $(FOUR_STATE_SOURCES) \
 	      $(abspath $(SIM_CHECK_SCRIPTS)tfb_four_state_tb.sv); do echo $$option; done; } \
 	    > $(FOUR_STATE_DIR)/files.f; \
-	echo "check-four-state: $(TOP) from $(if $(FOUR_STATE_CASE),$(FOUR_STATE_CASE) in place of $(four_state_replaced),the RTL)"; \
+	echo "check-four-state: $(TOP) from $(if $(FOUR_STATE_NETLIST),$(FOUR_STATE_SOURCES),$(if $(FOUR_STATE_CASE),$(FOUR_STATE_CASE) in place of $(four_state_replaced),the RTL))"; \
 	status=0; \
 	$(call sim_four_state_command,$(FOUR_STATE_DIR)/files.f,tfb_four_state_tb,$(FOUR_STATE_DIR)/sim.log) \
 	    || status=$$?; \
 	bash $(SIM_CHECK_SCRIPTS)check_sim_log.sh check-four-state $(FOUR_STATE_DIR)/sim.log $$status \
-	    start $(TOP_OUTPUTS)
+	    start $(FOUR_STATE_OUTPUTS)
 
 # Scan shift of a gate netlist
 # NETLIST is a netlist file or a stage of the level. The top also reads the partition's netlist
