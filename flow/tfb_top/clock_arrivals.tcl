@@ -45,8 +45,9 @@ proc register_mean_arrival {} {
         if {[$iterm getNet] eq "NULL"} {
             continue
         }
+        # A spare flop's clock pin is tied, so its arrival is minus infinity.
         set arrival [rise_arrival $iterm]
-        if {$arrival eq "" || $arrival > 1e9} {
+        if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
             continue
         }
         set total [expr {$total + $arrival}]

@@ -12,40 +12,7 @@ foreach inst [$block getInsts] {
 set changed_nets {}
 global_route -start_incremental
 
-# Partition clock pins on the routed wires
-# On the routed wires the top's registers are clocked later than at the tree (a mean of 3.40 ns at
-# the tree and 3.64 ns at ss after routing in run T9), while the partitions' clock pins, near the
-# root, hardly move. Their flops came up to 0.59 ns ahead of the top's port registers that face
-# them, over the 0.5 ns of skew allowed within a partition. Each partition's clock pin gets clock
-# buffers until its flops are level with the registers' mean, within 0.05 ns.
-source $::env(FLOW_REPO_DIR)/flow/tfb_top/clock_arrivals.tcl
-set register_arrival [register_mean_arrival]
-set insertion [partition_insertion $::env(PARTITION_SLOW_LIB) 0.15]
-
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "tfb_lane_partition"} {
-        continue
-    }
-    set name [$inst getName]
-    for {set added 0} {$added < 2} {incr added} {
-        set early [expr {$register_arrival - [rise_arrival [$inst findITerm clk]] - $insertion}]
-        if {$early < 0.05} {
-            break
-        }
-        lappend changed_nets [[$inst findITerm clk] getNet]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $name/clk] \
-            -buffer_name partition_clock
-        lappend changed_nets [[$inst findITerm clk] getNet]
-    }
-    puts [format "clock: %s/clk gets %d buffers, its flops %.3f ns ahead of the registers' mean" \
-        $name $added [expr {$register_arrival - [rise_arrival [$inst findITerm clk]] - $insertion}]]
-}
-
-# Early port registers
-# The skew within a partition counts the top's registers that face its pins with its own flops.
-# A few of those registers can sit on an early leaf of the tree (marker_seen[23] and
-# markers[0] 0.54 ns before the latest in make signoff's first run), so the registers more than
-# 0.40 ns ahead of the latest of their partition get a clock buffer, one for each clock net.
+# Registers that face a partition: the top's flops that its outputs reach and that reach its inputs
 proc facing_registers {partition} {
     set outputs {}
     set inputs {}
@@ -74,6 +41,47 @@ proc facing_registers {partition} {
     return [lsort -unique $found]
 }
 
+# Partition clock pins on the routed wires
+# On the routed wires the top's registers are clocked later than at the tree (a mean of 3.40 ns at
+# the tree and 3.64 ns at ss after routing in run T9), while the partitions' clock pins, near the
+# root, hardly move. The skew within a partition counts its flops with the top's registers that
+# face its pins, so each partition's clock pin gets clock buffers until its flops are level with
+# the mean of those registers, within 0.05 ns. Levelled with the mean of every register instead,
+# the partitions' flops stayed 0.22 ns ahead of the registers facing them and the skew within
+# u_partition_1 came to 0.529 ns (run R5).
+source $::env(FLOW_REPO_DIR)/flow/tfb_top/clock_arrivals.tcl
+set register_arrival [register_mean_arrival]
+set insertion [partition_insertion $::env(PARTITION_SLOW_LIB) 0.15]
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "tfb_lane_partition"} {
+        continue
+    }
+    set name [$inst getName]
+    set facing_total 0.0
+    set facing [facing_registers $inst]
+    foreach register $facing {
+        set facing_total [expr {$facing_total + [rise_arrival [$register findITerm CLK]]}]
+    }
+    set facing_mean [expr {[llength $facing] ? $facing_total / [llength $facing] : $register_arrival}]
+    for {set added 0} {$added < 2} {incr added} {
+        set early [expr {$facing_mean - [rise_arrival [$inst findITerm clk]] - $insertion}]
+        if {$early < 0.05} {
+            break
+        }
+        lappend changed_nets [[$inst findITerm clk] getNet]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $name/clk] \
+            -buffer_name partition_clock
+        lappend changed_nets [[$inst findITerm clk] getNet]
+    }
+    puts [format "clock: %s/clk gets %d buffers, its flops %.3f ns ahead of the %d registers facing it" \
+        $name $added [expr {$facing_mean - [rise_arrival [$inst findITerm clk]] - $insertion}] [llength $facing]]
+}
+
+# Early port registers
+# A few of the registers that face a partition can sit on an early leaf of the tree (marker_seen[23]
+# and markers[0] 0.54 ns before the latest in make signoff's first run), so the registers more than
+# 0.40 ns ahead of the latest of their partition get a clock buffer, one for each clock net.
 set skew_target 0.40
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "tfb_lane_partition"} {
