@@ -81,7 +81,9 @@ foreach inst [$block getInsts] {
 # Early port registers
 # A few of the registers that face a partition can sit on an early leaf of the tree (marker_seen[23]
 # and markers[0] 0.54 ns before the latest in make signoff's first run), so the registers more than
-# 0.40 ns ahead of the latest of their partition get a clock buffer, one for each clock net.
+# 0.40 ns ahead of the latest of their partition get a clock buffer, one for each clock net. A
+# clkbuf_2 there gave five registers 150.37 ps of slew at tt, over sign-off's 150 ps (run R6), so
+# the buffer is a clkbuf_4.
 set skew_target 0.40
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "tfb_lane_partition"} {
@@ -101,7 +103,7 @@ foreach inst [$block getInsts] {
     }
     dict for {net pins} $early {
         lappend changed_nets $net
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $pins] -buffer_name port_clock
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $pins] -buffer_name port_clock
         lappend changed_nets [[[$block findInst [lindex [split [lindex $pins 0] /] 0]] findITerm CLK] getNet]
     }
     puts [format "clock: %s faces %d registers, latest %.3f ns, %d early on %d clock nets" \
