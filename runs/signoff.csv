@@ -1,47 +1,31 @@
 name,figure,value
 tfb_lane_partition,bench_clocks_per_frame,3
 tfb_lane_partition,bench_latency_clocks,9
-tfb_lane_partition,cell_area_um2,111504
+tfb_lane_partition,cell_area_um2,113544
 tfb_lane_partition,core_area_um2,183866
 tfb_lane_partition,die_area_um2,194181
 tfb_lane_partition,excepted_endpoints,0
 tfb_lane_partition,exceptions,4
-tfb_lane_partition,hold_slack_ns,0.109642
+tfb_lane_partition,hold_slack_ns,0.136693
 tfb_lane_partition,period_ns,8.316
-tfb_lane_partition,power_mw,14.141
-tfb_lane_partition,setup_slack_ns,0.708439
+tfb_lane_partition,power_mw,14.1354
+tfb_lane_partition,setup_slack_ns,1.20166
 tfb_lane_partition,synth_cells,6300
 tfb_lane_partition,timed_endpoints,13058
-tfb_lane_partition,wire_length_um,374597
+tfb_lane_partition,wire_length_um,375809
 tfb_top,bench_clocks_per_frame,3
 tfb_top,bench_latency_clocks,9
-tfb_top,cell_area_um2,619254
+tfb_top,cell_area_um2,625932
 tfb_top,core_area_um2,6.54336e+06
 tfb_top,die_area_um2,6.60283e+06
 tfb_top,die_aspect_ratio,2.00004
 tfb_top,excepted_endpoints,336
 tfb_top,exceptions,10
-tfb_top,hold_slack_ns,0.073316
+tfb_top,hold_slack_ns,0.096886
 tfb_top,max_delays_ns,52
 tfb_top,period_ns,8.316
-tfb_top,power_mw,239.709
-tfb_top,setup_slack_ns,0.301184
-tfb_top,synth_cells,41604
+tfb_top,power_mw,239.689
+tfb_top,setup_slack_ns,0.386265
+tfb_top,synth_cells,41661
 tfb_top,timed_endpoints,35016
-tfb_top,wire_length_um,7.66813e+06
-tfb_top_eco,bench_clocks_per_frame,3
-tfb_top_eco,bench_latency_clocks,9
-tfb_top_eco,cell_area_um2,619266
-tfb_top_eco,core_area_um2,6.54336e+06
-tfb_top_eco,die_area_um2,6.60283e+06
-tfb_top_eco,die_aspect_ratio,2.00004
-tfb_top_eco,excepted_endpoints,336
-tfb_top_eco,exceptions,10
-tfb_top_eco,hold_slack_ns,0.073314
-tfb_top_eco,max_delays_ns,52
-tfb_top_eco,period_ns,8.316
-tfb_top_eco,power_mw,239.709
-tfb_top_eco,setup_slack_ns,0.300559
-tfb_top_eco,synth_cells,41568
-tfb_top_eco,timed_endpoints,35016
-tfb_top_eco,wire_length_um,7.66857e+06
+tfb_top,wire_length_um,7.68419e+06
