@@ -179,3 +179,53 @@ These cases were found by the testbench after the RTL freeze.
      - medium
      - RTL, as the functional ECO ``playback_refused_realign`` on release 1.0's top: ``playback_refused`` in the capture unit also holds when ``fast_playback`` meets ``realigning``. One ``a21o`` gate and one buffer are added to the routed top.
      - ``realign`` (its second part, ``playback_realign``): ``fast_playback`` in the clock before a realign, in its first, a middle and its last clock and in the clock after it, a register playback start during a realign, and the bit's clear
+
+Spare cells
+===========
+
+The spare cell plan of release 1.2 was reviewed in the same way, from the requirements and the plan's spare cell section, with the placement script and the floorplan check at hand to work cases on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Reaching every buffer and inverter of the top within 100 um as well took 205 clusters (3.2% of the cell area) on a placed top, against the 2% bar, because the repair strings them along the pin channels, the middle channel and the SRAM field. Both bars cannot hold for them.
+     - medium
+     - None in the layout. The reach counts logic cells without buffers and inverters, the plan says why, and the floorplan check reports the buffers and inverters beyond 100 um (3,639 of 20,876 in run R1). A fix at one takes the nearest cluster's ``buf_4``.
+     - floorplan check, ``repeaters_beyond_spare_reach``
+   * - W2
+     - Clusters planned inside the framer and SRAM regions joined no group, and legalization pushed them out, one by 134 um. Run R0 then had 798 logic cells beyond 100 um (up to 165.5 um at the framers' ``link_data`` registers), 47 scattered cluster cells and two centres 5.7 um apart.
+     - high
+     - A cluster joins the group of the region that holds its centre, and any other cluster keeps out of every region. Its cells go FIRM on free sites round the centre, and the top's inclusive groups keep their spares when their buffers are released.
+     - floorplan check (spread, spacing, reach), run R1
+   * - W3
+     - A 90 um plan left three logic cells at up to 103.4 um and 26 beyond 90 um in run R1, because detailed placement and its repair still move cells after the plan.
+     - high
+     - The plan reaches 85 um.
+     - floorplan check, runs R2 and S6
+   * - W4
+     - At 7 of the partition's 14 clusters in R1 the nearest register is behind a clock gate, and at 9 none of the ten nearest registers has a reset pin, so "the nearest leaf net" and "the reset net of those registers" gave a gated clock or no reset.
+     - medium
+     - The fix procedure takes the nearest leaf that no gate drives, the level's reset tree, or the tie cell's ``HI``, and counts the leaf's added load. Hold at ff is run again after a fix.
+     - specification only; no fix has been made
+   * - W5
+     - The project's only ECO script adds cells and repair buffers, so no scripted path to a metal-only fix exists.
+     - high
+     - None yet. The specification says so, and a fix is drawn by hand with a ``base_layers`` frozen check.
+     - open
+   * - W6
+     - The four-state reset check ran on the RTL only, which holds no spares.
+     - medium
+     - ``make check-four-state FOUR_STATE_NETLIST=final`` runs it on both levels' gate netlists, ``scan_out`` left out because the chain ends have no reset.
+     - ``make signoff`` and CI
+   * - W7
+     - The buffer's 0.23 ns at 200 um holds for a light partition input only. ``lane_enable`` carries 77 fF in the partition's slow view, which gives 0.53 ns.
+     - low
+     - The plan gives the worst input's figure, which is still inside the 1.0 ns limit.
+     - specification

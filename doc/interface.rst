@@ -305,7 +305,9 @@ Requests that meet
    * - register request in flight when ``sc_rst_n`` asserts
      - performed or not; no acknowledge
 
-Changes since release 1.0
-=========================
+Changes between releases
+========================
 
-Release 1.1 is release 1.0's top with the functional ECO ``playback_refused_realign`` (``eco/playback_refused_realign``). A ``fast_playback`` that arrives during a realign is still ignored, and it now sets the sticky playback-refused bit (``STATUS[9]``), as every other refused playback start does. In release 1.0 it left no trace. ``fast_capture`` during a realign is unchanged. Ports, registers and timing at the ports are the same in both releases.
+The ports and registers of release 1.2 are release 1.1's. Release 1.2 adds spare cells and changes nothing at the ports.
+
+Release 1.1 is release 1.0's top with the functional ECO ``playback_refused_realign``, which release 1.2 carries in its RTL. A ``fast_playback`` that arrives during a realign is still ignored, and it now sets the sticky playback-refused bit (``STATUS[9]``), as every other refused playback start does. In release 1.0 it left no trace. ``fast_capture`` during a realign is unchanged. Ports, registers and timing at the ports are the same in both releases.

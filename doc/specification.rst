@@ -267,7 +267,7 @@ Clock gates are ``tfb_clock_gate`` (``sky130_fd_sc_hd__sdlclkp``, test enable fr
 Scan
 ----
 
-Every flop is on a scan chain. Each partition has four chains (``scan_in[c]`` to ``scan_out[c]``). At the top, chain 4p+c of ``scan_in`` and ``scan_out`` is chain c of partition p, chains 16 to 22 are the top's ``clk`` chains and chain 23 holds the ``sc_clk`` domain. No chain ends on the first stage of a synchronizer.
+Every flop of the design is on a scan chain, and the spare flops are on none (see Spare cells). Each partition has four chains (``scan_in[c]`` to ``scan_out[c]``). At the top, chain 4p+c of ``scan_in`` and ``scan_out`` is chain c of partition p, chains 16 to 22 are the top's ``clk`` chains and chain 23 holds the ``sc_clk`` domain. No chain ends on the first stage of a synchronizer.
 
 Size
 ====
@@ -279,7 +279,7 @@ Giving every crossbar bit slice its own copy of each selector's select register 
 Floorplan
 =========
 
-Utilization has one definition at both levels. It is the area of the standard cells on the placed database (after global and detailed placement and their repair, before the clock tree) over the placement area. It counts logic, flops, tie cells, taps and repair buffers, and leaves out fill and decap cells. Clock tree buffers, hold buffers, ECO cells and antenna diodes come later; the same count on the final layout is reported beside it. The placement area is the partition's core, and for the top the rows that lie outside every placement blockage, which are its placement regions. ``scripts/check_floorplan.tcl`` measures both levels on the placed DEF and fails outside 2 points of the target (60% and 55%).
+Utilization has one definition at both levels. It is the area of the standard cells on the placed database (after global and detailed placement and their repair, before the clock tree) over the placement area. It counts logic, flops, tie cells, taps, spare cells and repair buffers, and leaves out fill and decap cells. Clock tree buffers, hold buffers, ECO cells and antenna diodes come later; the same count on the final layout is reported beside it. The placement area is the partition's core, and for the top the rows that lie outside every placement blockage, which are its placement regions. ``scripts/check_floorplan.tcl`` measures both levels on the placed DEF and fails outside 2 points of the target (60% and 55%).
 
 The partition is 661.02 x 293.76 um (0.194 mm2). Its core is sized for 60% of the cell area expected at placement: the synthesized area with every flop counted at the size of its scan twin, and 6.5% on top of that for taps, tie cells and placement repair, which is what they added in run P3 (103,517 to 110,217 um2). Lane pins are on its west edge in lane order and every other pin on its east edge, with ``cell_data`` grouped by bit within the byte, north to south, to meet the top's crossbar slices. It routes on met1 to met4, and its met4 power straps are its supply pins.
 
@@ -385,6 +385,93 @@ RTL freeze
 
 The RTL is frozen as of commit ``7e5fdce``, after the last changes that the first full pass called for: the early select registers, the reset copies for the framers and partitions and the per-link read of the slot map (review rows L2 to L4), the slot-map gates that open in reset, and the register port's invariants that hold from each domain's first reset. Every testbench run passes, coverage is above 90% of lines and branches at both levels, and the mutant check passes at both levels. From here on an RTL change needs a reason from a report, a review or a failing test, and CI runs coverage on every landing. One change has followed: a capture or playback start that a fast command refuses in the clock after the register file accepted it is answered with ``reg_error`` (review row V1, bench run ``command_race``). The outline above (3,634.0 x 1,816.96 um) is the one to join the limits.
 
+Spare cells
+===========
+
+From release 1.2 both levels carry spare cells, so that a fix found after the base layers are made can be made in metal and vias alone. The spares stand in clusters, and each cluster can make a small fix by itself:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - area (um2)
+   * - ``spare_NNN_nand``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 3.75
+   * - ``spare_NNN_nor``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - 3.75
+   * - ``spare_NNN_inv0``, ``spare_NNN_inv1``
+     - ``sky130_fd_sc_hd__inv_1``
+     - 7.51
+   * - ``spare_NNN_aoi``
+     - ``sky130_fd_sc_hd__a21oi_1``
+     - 5.00
+   * - ``spare_NNN_mux``
+     - ``sky130_fd_sc_hd__mux2_1``
+     - 11.26
+   * - ``spare_NNN_buf``
+     - ``sky130_fd_sc_hd__buf_4``
+     - 7.51
+   * - ``spare_NNN_flop0``, ``spare_NNN_flop1``
+     - ``sky130_fd_sc_hd__dfrtp_1``
+     - 50.05
+   * - ``spare_NNN_tie``
+     - ``sky130_fd_sc_hd__conb_1``
+     - 3.75
+   * - cluster
+     -
+     - 92.6
+
+NNN numbers the clusters of a level from 000, in the order in which they were chosen. The number of clusters is set by their reach (below), and at the top the 2% bar then leaves under 100 um2 a cluster, so every gate comes in its smallest drive and a fix that needs drive takes the buffer. The buffer is ``buf_4``, the driver that the partition's port budgets assume. At ss it drives 200 um of met3 (about 43 fF) and the heaviest partition input (``lane_enable``, 77 fF in the partition's slow view) with 0.53 ns of transition and 0.55 ns of delay, and a typical partition input with 0.24 ns, inside the 1.0 ns limit of the constraints. Two flops per cluster allow a fix of two stages, such as a flag and its delayed copy.
+
+Every input, the flops' ``D``, ``CLK`` and ``RESET_B`` among them, hangs on the cluster's net ``spare_NNN_low`` from the ``LO`` pin of ``spare_NNN_tie``. The flops are held in reset with ``Q`` at 0, and the gates' outputs are constant, so the four-state reset simulation of the gate netlists sees no unknown at them. The outputs are left open. The tie cell's ``HI`` pin is free for a fix that needs a 1, such as a flop's ``RESET_B`` when the fix needs no reset.
+
+Placement and reach
+-------------------
+
+``flow/scripts/spares.tcl`` places the clusters right after global placement, after the scan chains are stitched (both in the flow's hook that follows global placement). It finds the logic on the database by query. Logic cells are the standard cells other than taps, fill, decap, tie cells, antenna diodes, buffers and inverters. Global placement leaves some cells over the macros and in the channels, and legalization moves them by up to 250 um, so the script legalizes the placement before it plans. The legal positions are gathered in 25 um bins, and the centroid of each bin is a candidate centre, so a centre always stands on logic. The script chooses centres greedily, each time the candidate that reaches the most logic cells that no chosen centre reaches yet, until every logic cell lies within 88 um of a centre. Candidates within 50 um of a chosen centre are skipped, so clusters stand apart, and a centre whose cells all lie within reach of other centres is then dropped.
+
+Each cluster's cells go on the free sites nearest its centre that no tap or earlier spare holds, largest first, with a free site on each side of the tie cell for the npc.2 rule. They are set FIRM, so legalization moves the other cells off them and no later legalization pulls a cluster apart. A cluster whose centre lies in a placement region joins that region's group and stays inside it, and any other cluster stays outside every region. The top's inclusive groups keep their spares when their buffers are released before each legalization. The placement is then legalized again with the spares in, and a logic cell that this moved beyond 88 um of every centre gets a cluster of its own, for up to three rounds. The 12 um kept back from the 100 um target are for the placement repair, which still moves logic cells and makes new ones. Runs R1 to R3 planned on a trial legalization and then put every cell back where global placement had left it, so legalization and repair moved them afresh. R1 planned at 90 um and ended with three logic cells at up to 103.4 um, R2 at 85 um with one at 104.7 um, and R3 at 88 um over both positions of each cell with three at up to 105.8 um. Run R4 keeps the legalized placement and adds the rounds above.
+
+Buffers and inverters are left out of the reach because the top's repair strings them along the wires in the pin channels, the middle channel and the SRAM field, where nothing else stands. A greedy cover of the same kind that also reached each of them within 100 um, computed outside the flow on run S5's layout of release 1.1, took 203 clusters on the placed top and about 300 on its global placement, before the repair has put them there (the review of this plan found 205 on run R1's top). That is 19,000 to 28,000 um2, 3.0% to 4.5% of the cell area, against the 2% bar, so the two bars cannot both hold for them. A fix at a buffer takes the buffer of the nearest cluster and its 200 um of drive. The floorplan check reports how many buffers and inverters lie beyond 100 um.
+
+The release run gives the counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spare area
+     - share of the cell area at placement
+     - farthest logic cell from a centre
+   * - ``tfb_lane_partition``
+     - 18
+     - 1,667 um2
+     - 1.49%
+     - 87.9 um
+   * - ``tfb_top``
+     - 121
+     - 11,203 um2
+     - 1.80%
+     - 99.1 um
+
+``scripts/check_floorplan.tcl`` measures each level on its placed DEF. It fails when a level has no cluster, when a cluster lacks a cell of the table, when a spare input is not on its cluster's tie cell, when a cluster's cells lie more than 20 um from its centre (the mean of its cells), when two centres are closer than 40 um, when a logic cell lies more than 100 um from every centre, and when the spares take less than 1% or more than 2% of the level's cell area (the area of its utilization, taps included).
+
+What may not touch them
+-----------------------
+
+The spare gates, the tie cells and the tie nets are marked do-not-touch, so timing and design repair, resizing, buffering and the closure ECO leave them as they are. The spare flops are not marked, because the tree builder stops on a flop that it may not touch, but their tied clock pins make them no sink of the tree, and no timing path runs through them that repair could work on. The spare flops are plain ``dfrtp`` cells outside the scan chains, since they hold no function and their tied pins leave nothing to test.
+
+A metal-only fix
+----------------
+
+A fix cuts a spare input from its tie net and routes it to the signal that it needs, and routes the spare's output to its load. Most registers sit behind clock gates, so a spare flop is clocked from the nearest leaf net of the tree that is not behind a gate (a net driven by a clock buffer, not by a gate's ``GCLK``), unless the fix needs the gated clock of the registers beside it. Its ``RESET_B`` goes to the reset of its level if the fix needs one: at the top the net from ``framer_rst_q`` or the synchronized main reset, whichever tree passes nearer, and in the partition the net of its ``rst_n`` pin. Many registers have no reset pin, and a flop that needs none takes the tie cell's ``HI``. The leaf gains the flop's clock pin (1.7 fF) and about 0.2 fF for each micron of new wire, so the clock report, the skew and hold at ff must be run again, and a hold miss can only be mended with spare buffers or inverter pairs as delay. A flop used this way stays off the scan chains. The partition is one layout placed four times, so a fix inside it changes all four partitions, and a fix at the top uses the top's clusters.
+
+The ECO stage of the project (``flow/eco/functional.tcl``) adds new cells and repairs with new buffers, so it changes the base layers. No script yet maps an edit list onto the spares, so a metal-only fix is drawn by hand from the steps above, and a sign-off configuration with a ``[frozen]`` table that keeps ``base_layers`` then proves that only metal and vias changed.
+
 Releases and ECOs
 =================
 
@@ -393,3 +480,5 @@ A release is one ``make signoff`` from a clean checkout that gives SIGNOFF PASS 
 Once a block is released, a functional change is made as an ECO and not as a new build. Release 1.0's RTL, testbench and scripts stay as they are, so ``make`` still rebuilds release 1.0's databases. The change lives in ``eco/NAME`` as patches to the RTL and testbench, which ``make eco-sources`` applies to a copy under ``build/eco/NAME``. ``make eco-function`` synthesizes the patched copy with the release's script, and ``scripts/eco_diff.py`` compares that netlist with the released final netlist on random patterns at every register input, clock gate, macro pin and output. It first tries to write each changed point as its released value joined to one or two released signals by a single gate, and otherwise carries over the changed cone from the new netlist, stopping at nets that the released netlist already has. ``flow/eco/functional.tcl`` adds the gates to the released ``final.odb``, starts each beside the driver of its most critical input, gives an input whose driver lies over 50 um away a buffer beside that driver, and legalizes the new cells into free sites with every released cell locked. Only the nets whose pins changed are routed again. The repair runs only when the change breaks timing or a limit, then antennas, fill and the final views follow as for the release. The ECO has its own sign-off configuration with the same limits and a ``[frozen]`` table against the released database.
 
 Release 1.1 is release 1.0's top with the ECO ``playback_refused_realign``: ``fast_playback`` during a realign sets the playback-refused bit. The partition is unchanged.
+
+Release 1.2 is a new base: release 1.1's function, with that change now in the RTL and the testbench, and spare cells at both levels (see Spare cells). Both levels are placed, routed and closed again from synthesis. The freeze stands, and 1.2 changes no function. Commit ``255609c`` rebuilds releases 1.0 and 1.1 (``make signoff`` there, the ECO included), and release 1.0.1's views with ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` on that commit.
