@@ -241,3 +241,30 @@ Every run that decided something has a record beside this page. Figures are from
      - 0 over the tracks
      - 0
      - 111,504 / 619,254 / 619,266
+   * - `R0 to R7 <s6_release_12.rst>`_
+     - both
+     - trials of the spare cells, each to GDS; R7 with partial sign-offs recorded (``--record``)
+     - +1.202 / +0.386 (sign-off, R4 partition, R7 top)
+     - 0
+     - +0.137 / +0.097 (sign-off)
+     - partition 243, top 40,590 (43 edges short of tracks)
+     - 0
+     - 113,540 / 625,930
+   * - `M1 <m1_mutant_realign.rst>`_
+     - ``tfb_top``
+     - bench and mutant check on the RTL of release 1.2, and the realign run against mutant 93
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `S6 <s6_release_12.rst>`_
+     - both
+     - make signoff from a clean clone, release 1.2: SIGNOFF PASS at both levels, 24 of 24 steps
+     - +1.202 / +0.386 (sign-off)
+     - 0
+     - +0.137 / +0.097 (sign-off)
+     - partition 243, top 40,590 (43 edges short of tracks)
+     - 0
+     - 113,540 / 625,930
