@@ -477,7 +477,7 @@ Releases and ECOs
 
 A release is one ``make signoff`` from a clean checkout that gives SIGNOFF PASS at every level with every own check passing. Release 1.0 is the block as frozen above. Release 1.0.1 changes only how the hand-off views are written (constraints that stand alone, and a GDS that holds each library cell once). The databases, and with them release 1.0's sign-off, are unchanged.
 
-Once a block is released, a functional change is made as an ECO and not as a new build. Release 1.0's RTL, testbench and scripts stay as they are, so ``make`` still rebuilds release 1.0's databases. The change lives in ``eco/NAME`` as patches to the RTL and testbench, which ``make eco-sources`` applies to a copy under ``build/eco/NAME``. ``make eco-function`` synthesizes the patched copy with the release's script, and ``scripts/eco_diff.py`` compares that netlist with the released final netlist on random patterns at every register input, clock gate, macro pin and output. It first tries to write each changed point as its released value joined to one or two released signals by a single gate, and otherwise carries over the changed cone from the new netlist, stopping at nets that the released netlist already has. ``flow/eco/functional.tcl`` adds the gates to the released ``final.odb``, starts each beside the driver of its most critical input, gives an input whose driver lies over 50 um away a buffer beside that driver, and legalizes the new cells into free sites with every released cell locked. Only the nets whose pins changed are routed again. The repair runs only when the change breaks timing or a limit, then antennas, fill and the final views follow as for the release. The ECO has its own sign-off configuration with the same limits and a ``[frozen]`` table against the released database.
+Once a block is released, a functional change is made as an ECO and not as a new build. The released RTL, testbench and scripts stay as they are, so ``make`` still rebuilds the released databases. The change lives in ``eco/NAME`` as patches to the RTL and testbench, which ``make eco-sources`` applies to a copy under ``build/eco/NAME``. ``make eco-function`` synthesizes the patched copy with the release's script, and ``scripts/eco_diff.py`` compares that netlist with the released final netlist on random patterns at every register input, clock gate, macro pin and output. It first tries to write each changed point as its released value joined to one or two released signals by a single gate, and otherwise carries over the changed cone from the new netlist, stopping at nets that the released netlist already has. ``flow/eco/functional.tcl`` adds the gates to the released ``final.odb``, starts each beside the driver of its most critical input, gives an input whose driver lies over 50 um away a buffer beside that driver, and legalizes the new cells into free sites with every released cell locked. Only the nets whose pins changed are routed again. The repair runs only when the change breaks timing or a limit, then antennas, fill and the final views follow as for the release. The ECO has its own sign-off configuration with the same limits and a ``[frozen]`` table against the released database.
 
 Release 1.1 is release 1.0's top with the ECO ``playback_refused_realign``: ``fast_playback`` during a realign sets the playback-refused bit. The partition is unchanged.
 
