@@ -16,7 +16,7 @@ Trials
      - top
      - what failed
    * - R0
-     - centres planned at 90 um on global placement's positions, cells set down round each centre and legalized with the rest
+     - the first builds of each level: centres planned at 90 um on global placement's positions, cells set down round each centre and legalized with the rest
      - 15 clusters; the flops' clock pins left open (30 untied inputs), two centres 25.7 um apart
      - 119 clusters; 798 logic cells beyond 100 um (up to 165.5 um, at the framers), 47 cluster cells over 20 um from their centre, two centres 5.7 um apart
      - clusters in the framer and SRAM regions joined no group and were pushed out of them, one by 134 um
@@ -71,7 +71,7 @@ Records for release 1.2
 S6: the release run
 ===================
 
-S6 is ``make signoff`` with ``SIGNOFF_FLAGS="--release -j 6"`` and ``RUN=S6`` from a fresh clone of commit ``95763d9`` with an empty build folder, the working tree left clean by every step. It rebuilt both levels from synthesis, and both final DEFs came out byte for byte as in R4 (partition) and R7 (top). S6 passed all 24 of its steps in 91 minutes, and ``git status`` in the clone showed only the two documents that the run generates (``doc/budgets.rst`` and ``doc/clock_report.rst``, committed after it). The hand-off views name commit ``95763d9`` without local changes, and the hand-off timing from their folder alone came within 4.0 ps of sign-off on all 24 figures.
+S6 is ``make signoff`` with ``SIGNOFF_FLAGS="--release -j 6"`` and ``RUN=S6`` from a fresh clone of commit ``95763d9`` with an empty build folder. It rebuilt both levels from synthesis, and both final DEFs came out byte for byte as in R4 (partition) and R7 (top). S6 passed all 24 of its steps in 91 minutes, and ``git status`` in the clone showed only the two documents that the run generates (``doc/budgets.rst`` and ``doc/clock_report.rst``, committed after it). The hand-off views name commit ``95763d9`` without local changes, and the hand-off timing from their folder alone came within 4.0 ps of sign-off on all 24 figures.
 
 The report lines::
 
