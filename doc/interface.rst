@@ -286,6 +286,8 @@ Requests that meet
      - ignored
    * - ``fast_playback`` during a realign
      - ignored, playback refused bit set (from release 1.1)
+   * - ``fast_playback`` at the end of a realign
+     - see the table below
    * - ``fast_realign`` during a realign
      - the collection starts again
    * - ``fast_playback`` from the trigger until capture stops
@@ -305,8 +307,46 @@ Requests that meet
    * - register request in flight when ``sc_rst_n`` asserts
      - performed or not; no acknowledge
 
+Playback at the end of a realign
+--------------------------------
+
+The table gives the outcome of a one-clock ``fast_playback`` around the end of a successful realign that leaves the strobe where it was. Edge F loads word 0 of the realign's first valid frame into ``link_data``, so the receiver samples it at F+1. The source register loads that frame's crossing at F-3, and a playback plays its first crossing at the first source register load six or more clocks after the edge that samples ``fast_playback``. The realign runs until edge F-9, so ``fast_playback`` sampled at F-10 still meets it. Every frame in the table is valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``fast_playback`` sampled at
+     - playback
+     - first valid frame
+     - its crossing count
+     - ``STATUS[9]`` (playback refused)
+   * - F-10
+     - refused
+     - from the lanes
+     - 2
+     - set
+   * - F-9
+     - starts, first crossing loaded at F-3
+     - played
+     - 2 (release 1.2: the count that the realign held, plus one)
+     - unchanged
+   * - F-8 to F-6
+     - starts, first crossing loaded at F
+     - from the lanes
+     - 2
+     - unchanged
+   * - F-5 to F-3
+     - starts, first crossing loaded at F+3
+     - from the lanes
+     - 2
+     - unchanged
+
+The frames after the first count on from 2, whether played or from the lanes, and playback restarts the count at the stored marker slot. A realign that moves the strobe later stretches the last crossing before F-3 by one or two clocks, and the table was not measured for that case.
+
 Changes between releases
 ========================
+
+Release 1.2.1 is release 1.2's top with the metal-only ECO ``realign_playback_count``. A playback that plays the realign's first crossing, such as one started by ``fast_playback`` sampled at F-9 in the table above, now sends that frame with crossing count 2. In release 1.2 it carried the count that the realign held, plus one. Nothing else changes at the ports or registers.
 
 The ports and registers of release 1.2 are release 1.1's. Release 1.2 adds spare cells and changes nothing at the ports.
 

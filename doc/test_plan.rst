@@ -33,6 +33,8 @@ Tests
        From release 1.1 the run goes on with ``playback_realign``: ``fast_capture`` in the first clock of a realign, then ``fast_playback`` in the clock before a realign, in its first, a middle and its last clock, each in a realign of its own, and in the clock after it, and a register playback start during a realign. Inside a realign the playback must not start and the playback-refused bit must be set, and a write of 1 must clear it. The pulses on either side start playback without the bit, and ``fast_capture`` sets nothing. The clocks of a realign come from the bench's marker timing, since a register read takes about 60 clocks and ``STATUS[1]`` cannot place a pulse. On release 1.0's RTL the run fails in the first, middle and last clock.
 
        From release 1.2 it ends with ``realign_after_collection``: a ``fast_realign`` in each of the five clocks between a collection and the first strobe of the new phase, after which frames stay invalid until the crossing two after the next marker, which carries count 2 (mutant 93 below).
+
+       With the ECO ``realign_playback_count`` (release 1.2.1, ``eco/realign_playback_count/tb.patch``) the frame monitor checks the count of a played first frame after a realign as well, which must be 2, and the run ends with ``playback_after_realign``: a ``fast_playback`` in each clock from the last clock of a realign to the clock after the load of its first crossing, each in a realign of its own. The pulse in the last clock must be refused and set the playback-refused bit, the one in the next clock must play the realign's first crossing with count 2, and the later ones must leave that frame to the lanes and start playback at the first load six or more clocks after the pulse. On release 1.2's RTL the run fails with "played first valid frame at 8971 carries count 9, expected 2".
    * - ``remap``
      - Shadow map writes, commits during traffic with every frame on one whole map, and a sweep over twelve maps in which every selector reads a cell of every lane. Reads carry ``reg_wdata``, which must be ignored.
    * - ``capture``
@@ -142,6 +144,7 @@ Known gaps
 
 * ``command_race`` drives ``fast_realign`` against a capture start only. A playback start taken in the clock before a realign is stopped by the realign a clock later and leaves no trace at the ports, so that meeting cannot be judged there.
 * In release 1.0 the playback-refused bit was not checked after a start refused during a realign, and ``fast_playback`` there did not set it. Release 1.1 sets it and ``realign`` checks both starts. Only one middle clock of a realign is driven, and ``fast_capture`` only in its first clock.
-* A playback started in the clock after a realign takes the realign's first crossing, and that frame's crossing count carries on from the count the realign held rather than restarting at 2. The specification does not cover this case, so the bench checks that frame's slots but not its count.
+* Every realign of the playback trials keeps the strobe where it was. After a strobe move of 1 or 2 clocks, a playback seen in the clock after the realign played a crossing later than the specification's six-clock rule says in one probe run (a move of 2), and no run drives that case. This is open against the specification.
+* The first played crossing of ``playback_after_realign`` is never the stored marker slot, so the precedence of the realign's count 2 over the marker's restart is not driven. Release 1.2 failed the run because the held count (24) showed as 9 in the header's four bits; a held count of 1 modulo 16 would have passed, and only seed 1 ran the new part.
 * Only lane 4 reads an entry in its last clock, so an inverted gate clock on another lane's entries would survive. Likewise only lanes 0, 1 and 4 lock again without a realign.
 * The ``sc_reset`` timing check compares two plain accesses. It relies on the ``clk`` side answering within one ``sc_clk`` period (8 or 9 clocks, about 75 ns, at the specified clocks). At a much slower ``clk`` the comparison would no longer hold.
