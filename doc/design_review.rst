@@ -179,6 +179,11 @@ These cases were found by the testbench after the RTL freeze.
      - medium
      - RTL, as the functional ECO ``playback_refused_realign`` on release 1.0's top: ``playback_refused`` in the capture unit also holds when ``fast_playback`` meets ``realigning``. One ``a21o`` gate and one buffer are added to the routed top.
      - ``realign`` (its second part, ``playback_realign``): ``fast_playback`` in the clock before a realign, in its first, a middle and its last clock and in the clock after it, a register playback start during a realign, and the bit's clear
+   * - V3
+     - A ``fast_playback`` seen in the clock after a realign starts playback in time for the realign's first crossing, and that frame's crossing count carries on from the count that the realign held instead of 2, because the source register never marks a played crossing as the first. On release 1.2 the ``realign`` run fails with "played first valid frame at 8971 carries count 9, expected 2", and likewise in the new trial one clock after the realign's last clock.
+     - medium
+     - RTL, as the metal-only ECO ``realign_playback_count`` on release 1.2's top: ``source_first`` takes ``crossing_first`` at a played load as well, so the counter loads 2 there. One ``a21oi`` and one inverter of spare cluster 041 make the change.
+     - ``realign``: the frame monitor checks the count of a played first frame, and ``playback_after_realign`` drives ``fast_playback`` in each clock from the realign's last clock to the clock after the load of its first crossing
 
 Spare cells
 ===========
@@ -217,8 +222,8 @@ The spare cell plan of release 1.2 was reviewed in the same way, from the requir
    * - W5
      - The project's only ECO script adds cells and repair buffers, so no scripted path to a metal-only fix exists.
      - high
-     - None yet. The specification says so, and a fix is drawn by hand with a ``base_layers`` frozen check.
-     - open
+     - ``flow/eco/spares.tcl`` builds the edit list's gates from free spares by query and changes only metal and vias (release 1.2.1). A new register or a timing repair with spares is still made by hand.
+     - ECO ``realign_playback_count``, sign-off frozen check with ``base_layers``, run E3
    * - W6
      - The four-state reset check ran on the RTL only, which holds no spares.
      - medium
@@ -229,3 +234,8 @@ The spare cell plan of release 1.2 was reviewed in the same way, from the requir
      - low
      - The plan gives the worst input's figure, which is still inside the 1.0 ns limit.
      - specification
+   * - W8
+     - The reach was planned and checked on the placed database. On release 1.2's final top, four logic cells that the closure repair made after placement (``remap31139``, ``remap35854``, ``remap35856``, ``remap35911``) lie 101.9 to 123.0 um from every cluster centre. Found when the floorplan check first ran on a final layout, in run E3.
+     - low
+     - None in release 1.2, whose cells a metal-only ECO cannot move. The floorplan check now runs on the final layout too (``FLOORPLAN_STAGE=final``), and the miss stands in ``signoff/pending``. A later base should plan the reach with room for the repair after placement, or check it again after routing.
+     - floorplan check on the ECO'd top, pending row

@@ -90,7 +90,7 @@ The strobe only moves later. The strobe that was due in the controller's clock o
 
 A spread above 24 clocks fails the collection. The controller then drops the arm for one clock and collects once more, because an arm that falls between two lanes' markers sees one lane's marker a whole orbit late. If the second collection also fails, the controller sets the sticky deskew error and ends the realign, with the read pointers and the strobe unchanged. A realign that was started between two lanes' markers therefore succeeds on the second collection. The marker must recur no more often than every 16 crossings for this to hold, which is far below the LHC orbit of 3,564 crossings.
 
-A realign starts on ``fast_realign``, on the realign command, and when every enabled lane is locked (and at least one is enabled) where this was not so in the previous clock, for example after reset or after ``LANE_ENABLE`` drops a lane that never locks. A realign started while another runs restarts the collection. While a realign runs, every frame is marked invalid, capture and playback stop, and fast capture and playback commands are ignored. The first valid frame after a successful realign is the frame of the crossing two after the marker crossing that the realign used (the first crossing at the new strobe phase), and it carries crossing count 2. After a failed realign, frames stay invalid until a realign succeeds.
+A realign starts on ``fast_realign``, on the realign command, and when every enabled lane is locked (and at least one is enabled) where this was not so in the previous clock, for example after reset or after ``LANE_ENABLE`` drops a lane that never locks. A realign started while another runs restarts the collection. While a realign runs, every frame is marked invalid, capture and playback stop, and fast capture and playback commands are ignored. The first valid frame after a successful realign is the frame of the crossing two after the marker crossing that the realign used (the first crossing at the new strobe phase), and it carries crossing count 2. This holds when playback sends that frame as well: a ``fast_playback`` sampled in the clock after the realign ends starts playback in time for the realign's first crossing, and the played frame carries count 2 too (from release 1.2.1, see Releases and ECOs). After a failed realign, frames stay invalid until a realign succeeds.
 
 Top data path
 -------------
@@ -159,7 +159,7 @@ Framer
 
 The CRC is CRC-8 with the polynomial x^8+x^2+x+1 (``0x07``), initial value ``0xFF``, no reflection and no final XOR, over bytes 0 to 16 in order, most significant bit first. Idle words and the clocks of a stretched crossing carry all zeros.
 
-The crossing counter is 12 bits. For each crossing loaded from the partitions while the block is aligned, it restarts at 0 if more than half of the enabled lanes carry the aligned marker, and otherwise counts up by one, wrapping at 4,096. Any other mix of markers among the enabled lanes sets the sticky agreement error and does not restart the counter, so one bad lane only raises the error. A successful realign loads the count 2 for its first valid crossing. Playback regenerates the marker of every lane at the stored marker crossing, and the counter restarts there.
+The crossing counter is 12 bits. For each crossing loaded from the partitions while the block is aligned, it restarts at 0 if more than half of the enabled lanes carry the aligned marker, and otherwise counts up by one, wrapping at 4,096. Any other mix of markers among the enabled lanes sets the sticky agreement error and does not restart the counter, so one bad lane only raises the error. A successful realign loads the count 2 for its first valid crossing, whether that crossing comes from the partitions or from playback. The source register marks the crossing as the realign's first in both cases, and the mark takes precedence over a marker, so a played first crossing at the stored marker slot also carries 2 and the counter restarts at the next marker. Playback regenerates the marker of every lane at the stored marker crossing, and the counter restarts there.
 
 Invalid frames carry unspecified slots and crossing count, the right link ID, and a correct CRC.
 
@@ -470,15 +470,19 @@ A metal-only fix
 
 A fix cuts a spare input from its tie net and routes it to the signal that it needs, and routes the spare's output to its load. Most registers sit behind clock gates, so a spare flop is clocked from the nearest leaf net of the tree that is not behind a gate (a net driven by a clock buffer, not by a gate's ``GCLK``), unless the fix needs the gated clock of the registers beside it. Its ``RESET_B`` goes to the reset of its level if the fix needs one: at the top the net from ``framer_rst_q`` or the synchronized main reset, whichever tree passes nearer, and in the partition the net of its ``rst_n`` pin. Many registers have no reset pin, and a flop that needs none takes the tie cell's ``HI``. The leaf gains the flop's clock pin (1.7 fF) and about 0.2 fF for each micron of new wire, so the clock report, the skew and hold at ff must be run again, and a hold miss can only be mended with spare buffers or inverter pairs as delay. A flop used this way stays off the scan chains. The partition is one layout placed four times, so a fix inside it changes all four partitions, and a fix at the top uses the top's clusters.
 
-The ECO stage of the project (``flow/eco/functional.tcl``) adds new cells and repairs with new buffers, so it changes the base layers. No script yet maps an edit list onto the spares, so a metal-only fix is drawn by hand from the steps above, and a sign-off configuration with a ``[frozen]`` table that keeps ``base_layers`` then proves that only metal and vias changed.
+``flow/eco/spares.tcl`` makes such a fix from the edit list of ``scripts/eco_diff.py`` (``make eco-function``, whose default ``ECO_METHOD=spares`` selects it). Each gate of the list is built from spare cells: an ``a21o`` as the ``a21oi`` and an inverter, an ``and2`` or ``or2`` as the ``nand2`` or ``nor2`` and an inverter, an ``o21a`` as two ``nor2`` and an inverter, and an inverter, buffer, ``nand2``, ``nor2``, ``a21oi`` or ``mux2`` as itself. The script finds the free spares by query (an instance named ``spare_NNN_*`` whose inputs are all still on ``spare_NNN_low`` and whose output is open) and takes the cells of one gate from the cluster nearest the loads of that gate that holds them all, or else each cell from the nearest cluster that has one. It stops with an error where a spare would lie more than 100 um from a load that it drives. A used spare's inputs leave the tie net for the signals, the changed loads leave their old driver, which stays in place, and only the nets whose pins changed are given to the router, which keeps their wires and adds the new branches. The edit list also names the buffered copies of each input signal, and the script connects the copy with a pin nearest the spare, so that a new branch never loads the root of a buffer tree (run E3 tried the source register's ``source_load`` flop itself first, and its 0.07 pF branch cost 0.53 ns of setup on the capture lane words). The script never adds, moves, resizes or removes a cell, fill included, and it checks this on every instance before it writes the database. Timing is then closed with spare cells and wiring alone: the stage reports the slack at every used spare and stops on a negative setup or hold slack, on more slew, capacitance or fanout violations than the released database has, and on any antenna violation, since no repair that adds or sizes cells may run there. A hold or setup miss is then mended by hand with a spare ``buf_4`` or an inverter pair, and the script does not place them itself. Edit lists with a new register are not made by ``scripts/eco_diff.py``, so a spare flop is also joined to the clock by hand, by the steps above.
+
+``flow/eco/functional.tcl`` (``ECO_METHOD=functional``) adds new cells beside the logic instead, as for release 1.1, and changes the base layers.
 
 Releases and ECOs
 =================
 
 A release is one ``make signoff`` from a clean checkout that gives SIGNOFF PASS at every level with every own check passing. Release 1.0 is the block as frozen above. Release 1.0.1 changes only how the hand-off views are written (constraints that stand alone, and a GDS that holds each library cell once). The databases, and with them release 1.0's sign-off, are unchanged.
 
-Once a block is released, a functional change is made as an ECO and not as a new build. The released RTL, testbench and scripts stay as they are, so ``make`` still rebuilds the released databases. The change lives in ``eco/NAME`` as patches to the RTL and testbench, which ``make eco-sources`` applies to a copy under ``build/eco/NAME``. ``make eco-function`` synthesizes the patched copy with the release's script, and ``scripts/eco_diff.py`` compares that netlist with the released final netlist on random patterns at every register input, clock gate, macro pin and output. It first tries to write each changed point as its released value joined to one or two released signals by a single gate, and otherwise carries over the changed cone from the new netlist, stopping at nets that the released netlist already has. ``flow/eco/functional.tcl`` adds the gates to the released ``final.odb``, starts each beside the driver of its most critical input, gives an input whose driver lies over 50 um away a buffer beside that driver, and legalizes the new cells into free sites with every released cell locked. Only the nets whose pins changed are routed again. The repair runs only when the change breaks timing or a limit, then antennas, fill and the final views follow as for the release. The ECO has its own sign-off configuration with the same limits and a ``[frozen]`` table against the released database.
+Once a block is released, a functional change is made as an ECO and not as a new build. The released RTL, testbench and scripts stay as they are, so ``make`` still rebuilds the released databases. The change lives in ``eco/NAME`` as patches to the RTL and testbench, which ``make eco-sources`` applies to a copy under ``build/eco/NAME``. ``make eco-function`` synthesizes the patched copy with the release's script, and ``scripts/eco_diff.py`` compares that netlist with the released final netlist on random patterns at every register input, clock gate, macro pin and output. It first tries to write each changed point as its released value joined to one or two released signals by a single gate, and otherwise carries over the changed cone from the new netlist, stopping at nets that the released netlist already has. ``flow/eco/functional.tcl`` adds the gates to the released ``final.odb``, starts each beside the driver of its most critical input, gives an input whose driver lies over 50 um away a buffer beside that driver, and legalizes the new cells into free sites with every released cell locked. Only the nets whose pins changed are routed again. The repair runs only when the change breaks timing or a limit, then antennas, fill and the final views follow as for the release. From release 1.2 the default is the metal-only way instead (``flow/eco/spares.tcl``, see A metal-only fix), in which the spare cells take the gates of the edit list. Either way the ECO has its own sign-off configuration with the same limits and a ``[frozen]`` table against the released database, which for a metal-only change keeps ``base_layers``, so that every cell, fill included, stands where it stood.
 
 Release 1.1 is release 1.0's top with the ECO ``playback_refused_realign``: ``fast_playback`` during a realign sets the playback-refused bit. The partition is unchanged.
 
 Release 1.2 is a new base: release 1.1's function, with that change now in the RTL and the testbench, and spare cells at both levels (see Spare cells). Both levels are placed, routed and closed again from synthesis. The freeze stands, and 1.2 changes no function. Commit ``255609c`` rebuilds releases 1.0 and 1.1 (``make signoff`` there, the ECO included), and release 1.0.1's views with ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` on that commit.
+
+Release 1.2.1 is release 1.2's top with the metal-only ECO ``realign_playback_count``. In release 1.2 a playback started in the clock after a realign played the realign's first crossing, and that frame counted on from the crossing count that the realign held instead of carrying 2. The source register took ``source_first <= ~play_load & crossing_first``, so a played crossing was never marked as the first one, and the counter advanced where it should have loaded ``DESKEW_SET_CROSSINGS``. The fix drops the ``~play_load`` term. It is built from one ``a21oi`` and one inverter of spare cluster 041 beside the deskew controller, with only metal and vias changed, and the partition is unchanged. ``make signoff`` rebuilds release 1.2 from its sources and makes the ECO on its top by script. Commit ``95763d9`` is release 1.2 itself (``make signoff`` there), and ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` on the present commit gives release 1.2's views.
