@@ -3,6 +3,8 @@ Functional ECOs
 
 A change of function after a release goes here as a folder of its own, ``eco/NAME``, with the patches that make it: ``rtl.patch`` for the RTL and ``tb.patch`` for the testbench, each for ``patch -p1`` from the repository's root. The released sources are never edited, so ``make`` still rebuilds the released databases.
 
-``make eco-function ECO_NAME=NAME`` applies the patches to a copy under ``build/eco/NAME``, synthesizes the copy, compares the new netlist with the released ``final.v`` (``scripts/eco_diff.py``), and makes the change on the released top's final database (``flow/eco/functional.tcl``). ``make eco-equiv ECO_NAME=NAME`` proves the result against the patched RTL. The change needs a sign-off configuration of its own with a ``[frozen]`` table against the released database.
+``make eco-function ECO_NAME=NAME`` applies the patches to a copy under ``build/eco/NAME``, synthesizes the copy, compares the new netlist with the released ``final.v`` (``scripts/eco_diff.py``), and makes the change on the released top's final database. By default (``ECO_METHOD=spares``) ``flow/eco/spares.tcl`` builds the change from the spare cells in metal and vias alone. ``ECO_METHOD=functional`` runs ``flow/eco/functional.tcl`` instead, which places new cells. ``make eco-equiv ECO_NAME=NAME`` proves the result against the patched RTL. The change needs a sign-off configuration of its own with a ``[frozen]`` table against the released database.
 
-Release 1.1's change (``playback_refused_realign``) was made this way on release 1.0's top. From release 1.2 it is part of the RTL, and its folder was removed. Commit 255609c rebuilds it.
+Release 1.2.1 is the ECO ``realign_playback_count`` on release 1.2's top, and ``ECO_NAME`` defaults to it. Its sign-off configuration is ``signoff/tfb_top_eco.toml``.
+
+Release 1.1's change (``playback_refused_realign``) was made with ``flow/eco/functional.tcl`` on release 1.0's top. From release 1.2 it is part of the RTL, and its folder was removed. Commit 255609c rebuilds it.

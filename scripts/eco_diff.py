@@ -410,6 +410,14 @@ def main():
                 handle.write(f"pin\t{gate}\t{input_pin}\t{input_net}\n")
         for instance, pin, old_net, new_net in reconnect:
             handle.write(f"move\t{instance}\t{pin}\t{old_net}\t{new_net}\n")
+        # Released nets that carry the same value as a gate input (buffered copies), for a
+        # placement step that takes the copy nearest its gate
+        inputs_used = sorted({net for gate in added for net in gate[4].values() if not net.startswith("<")
+                              and (net in released_sim.values or net in released_sim.driver)})
+        for net in inputs_used:
+            copies = by_value.get(released_sim.value(net), [])
+            if len(copies) > 1:
+                handle.write("alias\t" + "\t".join([net] + [copy for copy in copies if copy != net]) + "\n")
 
     with open(arguments.report, "w") as handle:
         handle.write(f"released {arguments.released}: {len(released.instances)} instances\n")

@@ -1,12 +1,15 @@
 # Functional ECO on the released top
-#   make eco-function ECO_NAME=...                  patched sources, resynthesis, edit list, ECO stage, final views
-#   make eco-equiv ECO_NAME=... [ECO_NETLIST=eco]   the ECO'd netlist against the patched RTL
+#   make eco-function [ECO_NAME=...] [ECO_METHOD=spares|functional]
+#                                                   patched sources, resynthesis, edit list, ECO stage, final views
+#   make eco-equiv [ECO_NAME=...] [ECO_NETLIST=eco] the ECO'd netlist against the patched RTL
 #
 # The released sources stay as they are. The ECO's patches in eco/NAME apply to a copy under the
-# build folder, and the ECO stage starts from the released top's final database.
+# build folder, and the ECO stage starts from the released top's final database. By default the
+# change is built from the spare cells in metal and vias alone.
 
 PYTHON_EXE ?= python3
-ECO_NAME ?=
+# The ECO of the current release, 1.2.1
+ECO_NAME ?= realign_playback_count
 ECO_PATCH_DIR := $(REPO_DIR)/eco/$(ECO_NAME)
 ECO_BUILD := $(BUILD_DIR)/eco/$(ECO_NAME)
 ECO_SOURCES := $(ECO_BUILD)/src
@@ -67,7 +70,10 @@ eco-edits: eco-synth
 	$(call eco_done,edits)
 
 # ECO stage on the released final database
-ECO_STAGE_SCRIPT := $(FLOW_DIR)eco/functional.tcl
+# ECO_METHOD=spares builds the change from the spare cells in metal and vias alone (flow/eco/spares.tcl),
+# ECO_METHOD=functional adds new cells beside the logic (flow/eco/functional.tcl).
+ECO_METHOD ?= spares
+ECO_STAGE_SCRIPT := $(FLOW_DIR)eco/$(ECO_METHOD).tcl
 ECO_STAGE_INPUTS = $(ECO_RELEASED)/final.odb $(ECO_RELEASED)/final.sdc $(ECO_EDITS) $(ECO_STAGE_SCRIPT) \
     $(ECO_REPAIR_SCRIPT) $(FLOW_SCRIPTS)/extraction.tcl $(FLOW_SCRIPTS)/global_route.tcl $(PARTITION_VIEWS)/$(PARTITION)_slow.lib \
     $(PARTITION_VIEWS)/$(PARTITION)_fast.lib
@@ -76,7 +82,7 @@ eco-stage: eco-edits
 	set -e; \
 	mkdir -p $(ECO_LEVEL_DIR)/eco_reports; \
 	ECO_THREADS=$(THREADS) ECO_ODB=$(ECO_RELEASED)/final.odb ECO_SDC=$(ECO_RELEASED)/final.sdc \
-	ECO_EDITS=$(ECO_EDITS) ECO_BUFFER_DISTANCE_UM=50 ECO_BUFFER_CELL=sky130_fd_sc_hd__buf_2 ECO_REPAIR=$(ECO_REPAIR_SCRIPT) ECO_ROUNDS=$(ECO_ROUNDS) \
+	ECO_EDITS=$(ECO_EDITS) ECO_SPARE_REACH_UM=100 ECO_BUFFER_DISTANCE_UM=50 ECO_BUFFER_CELL=sky130_fd_sc_hd__buf_2 ECO_REPAIR=$(ECO_REPAIR_SCRIPT) ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_SLOW_LIBS="$(SLOW_CELL_LIB) $(SRAM_FLOW_LIB) $(PARTITION_VIEWS)/$(PARTITION)_slow.lib" \
 	ECO_FAST_LIBS="$(FAST_CELL_LIB) $(SRAM_FLOW_LIB) $(PARTITION_VIEWS)/$(PARTITION)_fast.lib" \
 	ECO_SETRC=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl ECO_RCX=$(call RCX_RULES,slow) \
@@ -89,7 +95,7 @@ eco-stage: eco-edits
 	ECO_OUT=$(ECO_LEVEL_DIR)/eco.odb ECO_OUT_SDC=$(ECO_LEVEL_DIR)/eco.sdc \
 	    $(PNR_SCRIPT) $(ECO_STAGE_SCRIPT) > $(ECO_LEVEL_DIR)/eco_reports/eco.log 2>&1 \
 	    || { tail -30 $(ECO_LEVEL_DIR)/eco_reports/eco.log; exit 1; }; \
-	grep -E "^eco: (adds|moves|places|[0-9])" $(ECO_LEVEL_DIR)/eco_reports/eco.log; \
+	grep -E "^eco: (adds|moves|places|takes|every|[0-9])" $(ECO_LEVEL_DIR)/eco_reports/eco.log; \
 	grep -A1 -E "^eco: (before|after)|worst slack" $(ECO_LEVEL_DIR)/eco_reports/eco.log | grep -v "^--" | head -12; \
 	STAGE_ODB=$(ECO_LEVEL_DIR)/eco.odb STAGE_DEF=$(ECO_LEVEL_DIR)/eco.def STAGE_VERILOG=$(ECO_LEVEL_DIR)/eco.v \
 	    $(PNR_SCRIPT) $(FLOW_SCRIPTS)/save_def.tcl > $(ECO_LEVEL_DIR)/eco.def.log 2>&1 \
@@ -98,9 +104,12 @@ eco-stage: eco-edits
 
 # Final views of the ECO'd top: the release's final and abstract stages on the ECO's folder
 ECO_LEVEL = $(MAKE) --no-print-directory LEVEL=$(TOP) LEVEL_DIR=$(ECO_LEVEL_DIR) FINAL_DEPENDS=
-eco-function: eco-stage
+.PHONY: eco-final
+eco-final: eco-stage
 	@mkdir -p $(ECO_LEVEL_DIR)/orfs/results/sky130hd/$(TOP)/base
 	@$(ECO_LEVEL) final
+
+eco-function: eco-final
 	@$(ECO_LEVEL) abstract
 
 # Equivalence of the ECO'd netlist with the patched RTL

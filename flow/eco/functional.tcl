@@ -103,6 +103,8 @@ while {[gets $edits line] >= 0} {
             lappend touched_nets [find_net $block $old_name] [find_net $block $new_name]
             puts "eco: moves $name/$pin from $old_name to $new_name, whose logic changed"
         }
+        alias {
+        }
         default {
             error "eco: unknown edit '$line'"
         }
