@@ -74,16 +74,17 @@ check-scripts:
 	@echo "check_floorplan.tcl fails on the bad partition"
 	@! $(MAKE) --no-print-directory LEVEL=tfb_lane_partition check-floorplan \
 	    FLOORPLAN_DEF=tests/cases/floorplan_spares_bunched.def > $(BUILD_DIR)/check_floorplan_spares.log 2>&1
-	@for item in spare_cells_missing spare_inputs_not_tied spare_spacing_min_um logic_beyond_spare_reach spare_share_pct; do \
+	@for item in spare_cells_missing spare_cells_part_used spare_spacing_min_um logic_beyond_spare_reach spare_share_pct; do \
 	    grep -q "^$$item .* MISS" $(BUILD_DIR)/check_floorplan_spares.log || { echo "no miss on $$item"; exit 1; }; done
 	@echo "check_floorplan.tcl fails on the bunched spares"
 
 # Floorplan and scan targets on the placed DEF
 FLOORPLAN_DEF ?= $(LEVEL_DIR)/place.def
+FLOORPLAN_STAGE ?= place
 FLOORPLAN_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_FLOW_LEF) $(wildcard $(PARTITION_VIEWS)/$(PARTITION).lef)
 .PHONY: check-floorplan
 check-floorplan: views
-	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_LEFS="$(FLOORPLAN_LEFS)" \
+	CHECK_DEF=$(FLOORPLAN_DEF) CHECK_STAGE=$(FLOORPLAN_STAGE) CHECK_LEFS="$(FLOORPLAN_LEFS)" \
 	    openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # Own checks of the simulations and of the layout

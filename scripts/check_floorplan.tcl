@@ -1,19 +1,35 @@
-# Floorplan and scan targets on a placed DEF
+# Floorplan and scan targets on a placed DEF, or on a final one with CHECK_STAGE=final
 #   CHECK_DEF=build/tfb_top/place.def CHECK_LEFS="tech.lef cells.lef ..." \
 #       openroad -no_splash -exit scripts/check_floorplan.tcl
 
 set repo [file normalize [file join [file dirname [info script]] ..]]
 set misses 0
 
+# A miss that signoff/pending lists under floorplan_STAGE_FIGURE_LEVEL is reported and let pass.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "place"}]
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "$repo/signoff/pending"}]
+set pending_keys {}
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        lappend pending_keys [lindex [split [string trim $line]] 0]
+    }
+    close $handle
+}
+
 proc figure {name value {limit ""} {pass 1}} {
     if {$limit eq ""} {
         puts [format "%-34s %s" $name $value]
         return
     }
-    puts [format "%-34s %-14s %-24s %s" $name $value $limit [expr {$pass ? "ok" : "MISS"}]]
-    if {!$pass} {
+    set key "floorplan_${::stage}_${name}_$::level"
+    set verdict [expr {$pass ? "ok" : "MISS"}]
+    if {!$pass && [lsearch -exact $::pending_keys $key] >= 0} {
+        set verdict "MISS, listed in pending as $key"
+    } elseif {!$pass} {
         incr ::misses
     }
+    puts [format "%-34s %-14s %-24s %s" $name $value $limit $verdict]
 }
 
 proc um {value} {
@@ -112,8 +128,13 @@ proc check_utilization {level target band} {
     set utilization [expr {100.0 * $cell_area / $region_area}]
     figure cell_area_um2 [format %.0f $cell_area]
     figure region_area_um2 [format %.0f $region_area]
-    figure utilization_pct [format %.1f $utilization] "$target +- $band" \
-        [expr {abs($utilization - $target) <= $band}]
+    # The target is defined on the placed database, so a final layout only reports its figure.
+    if {$::stage eq "place"} {
+        figure utilization_pct [format %.1f $utilization] "$target +- $band" \
+            [expr {abs($utilization - $target) <= $band}]
+    } else {
+        figure utilization_final_pct [format %.1f $utilization]
+    }
     figure core_utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
     if {$macro_area > 0} {
         figure free_core_utilization_pct \
@@ -412,7 +433,7 @@ proc next_steps {net} {
             lappend steps [list flop [[$inst findITerm Q] getNet]]
         } elseif {[$master getType] eq "BLOCK" && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
             lappend steps [list block [[$inst findITerm "scan_out\[$index\]"] getNet]]
-        } elseif {[regexp {__(buf|inv|clkbuf|clkinv|dlygate)} [$master getName]]} {
+        } elseif {[regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf)} [$master getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal]} {
                     lappend steps [list buffer [$output getNet]]
@@ -540,13 +561,15 @@ proc check_spares {} {
         } elseif {[regexp {__(buf|inv|clkbuf|clkinv|bufinv|dly|clkdly)} $name]} {
             lappend repeaters $point
         } elseif {![regexp {__(tap|conb|diode)} $name]} {
-            lappend logic $point
+            lappend logic [list $point [list [$inst getName] $name]]
         }
     }
 
     # Contents, ties and spread
     set incomplete 0
     set untied 0
+    set free 0
+    set used 0
     set scattered 0
     set centres {}
     dict for {cluster members} $clusters {
@@ -563,11 +586,25 @@ proc check_spares {} {
             lassign $entry inst point
             set sum_x [expr {$sum_x + [lindex $point 0]}]
             set sum_y [expr {$sum_y + [lindex $point 1]}]
+            if {$suffix eq "tie"} {
+                continue
+            }
+            # A spare is free with every input on its tie cell and its output open, and used by a
+            # metal fix with no input there and its output driving a load. Anything between fails.
+            set tied {}
+            set cut {}
+            set output_loads 0
             foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[$iterm isOutputSignal]} {
+                    if {$net ne "NULL"} {
+                        set output_loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+                    }
+                    continue
+                }
                 if {![$iterm isInputSignal]} {
                     continue
                 }
-                set net [$iterm getNet]
                 set driver_ok 0
                 if {$net ne "NULL"} {
                     foreach other [$net getITerms] {
@@ -577,10 +614,22 @@ proc check_spares {} {
                         }
                     }
                 }
-                if {!$driver_ok} {
-                    incr untied
-                    puts "  cluster $cluster: [$inst getName]/[[$iterm getMTerm] getName] not on its tie cell"
+                if {$driver_ok} {
+                    lappend tied [[$iterm getMTerm] getName]
+                } elseif {$net ne "NULL"} {
+                    lappend cut [[$iterm getMTerm] getName]
+                } else {
+                    lappend cut "[[$iterm getMTerm] getName] (open)"
                 }
+            }
+            if {![llength $cut] && !$output_loads} {
+                incr free
+            } elseif {![llength $tied] && $output_loads && ![string match "*open*" $cut]} {
+                incr used
+                puts "  cluster $cluster: [$inst getName] used, driving $output_loads pin(s)"
+            } else {
+                incr untied
+                puts "  cluster $cluster: [$inst getName] neither free nor used (tied: $tied; off the tie cell: $cut; output loads $output_loads)"
             }
         }
         set count [dict size $members]
@@ -597,7 +646,9 @@ proc check_spares {} {
     set cluster_count [dict size $clusters]
     figure spare_clusters $cluster_count ">= 1" [expr {$cluster_count >= 1}]
     figure spare_cells_missing $incomplete 0 [expr {$incomplete == 0}]
-    figure spare_inputs_not_tied $untied 0 [expr {$untied == 0}]
+    figure spare_cells_part_used $untied 0 [expr {$untied == 0}]
+    figure spare_cells_free $free
+    figure spare_cells_used $used
     figure spare_cells_scattered $scattered "0 over $::spare_spread_um um" [expr {$scattered == 0}]
 
     # Spacing between centres
@@ -617,11 +668,15 @@ proc check_spares {} {
     # Reach
     set beyond 0
     set farthest 0.0
-    foreach point $logic {
+    foreach entry $logic {
+        lassign $entry point name
         set nearest [nearest_centre $point $centres]
         set farthest [expr {max($farthest, $nearest)}]
         if {$nearest > $::spare_reach_um} {
             incr beyond
+            if {$beyond <= 10} {
+                puts [format "  %s (%s) lies %.1f um from the nearest cluster" {*}$name [format %.1f $nearest]]
+            }
         }
     }
     set repeaters_beyond 0
@@ -707,6 +762,10 @@ proc check_layers {level expected} {
     figure shapes_above_top_layer $above 0 [expr {$above == 0}]
 }
 
+if {[lsearch -exact {place final} $stage] < 0} {
+    puts "check_floorplan: CHECK_STAGE is place or final, not $stage"
+    exit 2
+}
 if {[catch {
     load
     set level [[ord::get_db_block] getName]
@@ -714,7 +773,7 @@ if {[catch {
         error "no floorplan targets for $level"
     }
     set target [dict get $targets $level]
-    puts "floorplan check of $level, $::env(CHECK_DEF)"
+    puts "floorplan check of $level, $::env(CHECK_DEF), as a $stage layout"
     check_outline $level
     check_utilization $level [dict get $target utilization] [dict get $target band]
     check_keep_outs [dict get $target keep_out]

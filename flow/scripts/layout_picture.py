@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Overview picture of a placed or routed DEF: macros, cell density by unit, blockages."""
+"""Overview picture of a placed or routed DEF: macros, cell density by unit, blockages, spares."""
 import re
 import struct
 import sys
@@ -21,6 +21,8 @@ BUFFER = (0, 200, 200)
 SKIPPED = ("fill", "decap", "tapvpwrvgnd", "diode")
 SPARE = (255, 40, 40)
 SPARE_MARK_PX = 3
+USED_SPARE = (255, 255, 0)
+USED_SPARE_MARK_PX = 6
 
 
 def read_lef_sizes(paths):
@@ -44,6 +46,8 @@ def read_def(path):
     die = None
     cells = []
     blockages = []
+    used = set()
+    net = None
     section = None
     pending = ""
     with open(path) as handle:
@@ -58,9 +62,17 @@ def read_def(path):
                 section = "components"
             elif stripped.startswith("BLOCKAGES"):
                 section = "blockages"
+            elif stripped.startswith("NETS"):
+                section = "nets"
             elif stripped.startswith("END "):
                 section = None
                 pending = ""
+            elif section == "nets":
+                # A spare on any net but its cluster's tie net has been taken by a fix
+                if stripped.startswith("- "):
+                    net = stripped.split()[1]
+                if net and not re.match(r"spare_\d+_low$", net):
+                    used.update(re.findall(r"\(\s*(spare_\d+_[a-z]+\d?)\s+\w+\s*\)", stripped))
             elif section:
                 pending += " " + stripped
                 if not stripped.endswith(";"):
@@ -80,7 +92,7 @@ def read_def(path):
         raise SystemExit(f"{path}: no DIEAREA")
     if not cells:
         raise SystemExit(f"{path}: no placed components")
-    return die, cells, blockages
+    return die, cells, blockages, used
 
 
 def png(path, width, height, pixels):
@@ -101,7 +113,7 @@ def main():
         raise SystemExit("usage: layout_picture.py DEF PNG LEF...")
     def_path, png_path, lef_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
     sizes = read_lef_sizes(lef_paths)
-    die, cells, blockages = read_def(def_path)
+    die, cells, blockages, used = read_def(def_path)
     scale = WIDTH / (die[2] - die[0])
     height = int(round((die[3] - die[1]) * scale))
     area = [[0.0, 0.0, 0.0, 0.0] for _ in range(WIDTH * height)]
@@ -130,6 +142,7 @@ def main():
     pixel_area = 1.0 / scale / scale
     macros = []
     spares = {}
+    used_places = []
     for name, master, x, y, orient in cells:
         if master not in sizes:
             raise SystemExit(f"{master} of {name} is in no LEF")
@@ -144,6 +157,8 @@ def main():
         cluster = re.match(r"spare_(\d+)_", name)
         if cluster:
             spares.setdefault(cluster.group(1), []).append((x + width / 2, y + height_um / 2))
+            if name in used:
+                used_places.append((x + width / 2, y + height_um / 2))
             continue
         colour = OTHER
         if re.search(r"__(buf|inv|clkbuf|clkinv|dlygate|dlymetal|clkdlybuf)", master):
@@ -165,17 +180,22 @@ def main():
             level = min(1.0, 0.35 + weight)
             image[index * 3:index * 3 + 3] = bytes(int(min(255, value / weight * level)) for value in (red, green, blue))
 
-    # Spare clusters, a square each round their centre, large enough to see at this scale
-    for points in spares.values():
-        centre_x = sum(point[0] for point in points) / len(points)
-        centre_y = sum(point[1] for point in points) / len(points)
-        column = int((centre_x - die[0]) * scale)
-        row = int((die[3] - centre_y) * scale)
-        for offset_row in range(-SPARE_MARK_PX, SPARE_MARK_PX + 1):
-            for offset_column in range(-SPARE_MARK_PX, SPARE_MARK_PX + 1):
+    # Spare clusters, a square each round their centre, large enough to see at this scale, and a
+    # larger square of its own colour round each spare that a fix has taken
+    def mark(point_x, point_y, size, colour):
+        column = int((point_x - die[0]) * scale)
+        row = int((die[3] - point_y) * scale)
+        for offset_row in range(-size, size + 1):
+            for offset_column in range(-size, size + 1):
                 if 0 <= row + offset_row < height and 0 <= column + offset_column < WIDTH:
                     offset = ((row + offset_row) * WIDTH + column + offset_column) * 3
-                    image[offset:offset + 3] = bytes(SPARE)
+                    image[offset:offset + 3] = bytes(colour)
+
+    for points in spares.values():
+        mark(sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points),
+             SPARE_MARK_PX, SPARE)
+    for point_x, point_y in used_places:
+        mark(point_x, point_y, USED_SPARE_MARK_PX, USED_SPARE)
 
     # Macros on top: partitions blue, SRAMs green, each outlined
     for name, master, x, y, width, height_um in macros:
@@ -183,6 +203,7 @@ def main():
         fill(x, y, x + width, y + height_um, colour, outline=(230, 230, 230))
     png(png_path, WIDTH, height, image)
     print(f"layout_picture: {len(cells)} components, {len(macros)} macros, {len(spares)} spare clusters, "
+          f"{len(used_places)} spare cells used, "
           f"{WIDTH} x {height} px into {png_path}")
 
 
