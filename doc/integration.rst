@@ -7,7 +7,7 @@ Keszthely-TFB is delivered as one hard macro, ``tfb_top``, 3,634.0 x 1,816.96 um
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it). The views of release 1.2 come from each level's final layout in ``build/tfb_lane_partition/`` and ``build/tfb_top/``. Releases 1.0.1 and 1.1 come from commit ``255609c``: there plain ``make handoff`` writes release 1.1's views (the top after its functional ECO), and ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` release 1.0.1's. Liberty and LEF come from the abstract that ``make LEVEL=... abstract`` writes from each final layout. The views of ``tfb_top`` are the ones to place. The partition's own views come along for a team that wants to time or check the top hierarchically.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it). The views of release 1.2.1 come from the partition's final layout in ``build/tfb_lane_partition/`` and from the top after its metal-only ECO in ``build/eco/realign_playback_count/tfb_top/``, and their sign-off figures from ``signoff/tfb_top_eco.toml``. ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` writes release 1.2's views from the released top instead. Releases 1.0.1 and 1.1 come from commit ``255609c``: there plain ``make handoff`` writes release 1.1's views (the top after its functional ECO), and ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` release 1.0.1's. Liberty and LEF come from the abstract that ``make LEVEL=... abstract`` writes from each final layout. The views of ``tfb_top`` are the ones to place. The partition's own views come along for a team that wants to time or check the top hierarchically.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -259,7 +259,7 @@ Spare cells
 
 From release 1.2 both levels carry clusters of spare cells for a fix in metal and vias alone. Each cluster holds a 2-input NAND and NOR, two inverters, an AND-OR-invert, a 2:1 mux, a ``buf_4`` and two flops with asynchronous reset, all with their inputs on the cluster's tie cell and their outputs open. Their names are ``spare_NNN_*``, and the specification's spare cell section lists them and tells how a fix uses them.
 
-A chip-level metal fix may use the top's clusters (121 of them in release 1.2, every logic cell of the top within 100 um of one). It cuts a spare input from its tie net, routes it to the signals that it needs and routes the spare's output to its load. A spare flop is clocked from the nearest leaf net of the top's clock tree that is not behind a clock gate, and reset from the top's reset tree or tied high. The clock report, hold at ff and the block's timing views must then be made again. The partition's 18 clusters lie inside the hardened partition, which is one layout placed four times, so a fix that uses them is a new partition layout and changes all four. The spare outputs are open nets in the netlist, and the hand-off SPEF and Liberty hold the spares as they are. The project has no script yet that maps a change onto the spares.
+A chip-level metal fix may use the top's clusters (121 of them in release 1.2, every logic cell of the placed top within 100 um of one, and four cells that the repair made after placement up to 123 um away). Release 1.2.1 has taken the ``a21oi`` and ``inv0`` of cluster 041, so 1,087 spare cells of the top are free. It cuts a spare input from its tie net, routes it to the signals that it needs and routes the spare's output to its load. A spare flop is clocked from the nearest leaf net of the top's clock tree that is not behind a clock gate, and reset from the top's reset tree or tied high. The clock report, hold at ff and the block's timing views must then be made again. The partition's 18 clusters lie inside the hardened partition, which is one layout placed four times, so a fix that uses them is a new partition layout and changes all four. The spare outputs are open nets in the netlist, and the hand-off SPEF and Liberty hold the spares as they are. ``flow/eco/spares.tcl`` maps a combinational change onto the top's spares by script (specification, a metal-only fix), and a chip team may use it on the top's final database as release 1.2.1 does.
 
 Estimates
 =========

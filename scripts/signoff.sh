@@ -6,6 +6,8 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 # SIGNOFF_FLAGS="--record" records the figures in runs/signoff.csv; "--release" applies the release bars.
 read -r -a signoff_flags <<< "${SIGNOFF_FLAGS:-}"
+ECO=realign_playback_count
+eco_top=build/eco/$ECO/tfb_top
 LOGS=build/signoff_logs
 mkdir -p "$LOGS"
 passed=0
@@ -33,13 +35,15 @@ step "flow tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partitio
     synth floorplan place cts route final abstract
 step "flow tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS synth floorplan place cts route eco final
 step "power sources" make --no-print-directory power-sources
+step "flow ECO $ECO" make --no-print-directory THREADS=$THREADS eco-function ECO_NAME=$ECO
 
-# Sign-off, one level at a time: the partition first, since the top's LVS and power read its report
-for level in tfb_lane_partition tfb_top; do
+# Sign-off, one level at a time: the partition first, since the top's LVS and power read its report,
+# then the released top and the top after its metal-only ECO
+for level in tfb_lane_partition tfb_top tfb_top_eco; do
     step "signoff $level" signoff run signoff/$level.toml "${signoff_flags[@]}" --out build/signoff/$level
 done
 
-# Hand-off views, timed from the hand-off folder alone against the sign-off figures
+# Hand-off views of release 1.2.1, timed from the hand-off folder alone against the sign-off figures
 step "hand-off views" make --no-print-directory THREADS=$THREADS handoff
 step "hand-off timing" make --no-print-directory -j "$THREADS" handoff-timing
 
@@ -56,6 +60,23 @@ for corner in slow fast; do
     step "timing tfb_top $corner" make --no-print-directory LEVEL=tfb_top timing STAGE=final CORNER=$corner
 done
 step "flat timing" make --no-print-directory flat-timing
+
+# Own checks on the top after the ECO
+eco_level=(LEVEL=tfb_top LEVEL_DIR=$eco_top)
+step "floorplan ECO" make --no-print-directory LEVEL=tfb_top check-floorplan FLOORPLAN_STAGE=final \
+    FLOORPLAN_DEF=$eco_top/final.def
+step "equivalence ECO" make --no-print-directory THREADS=$THREADS eco-equiv ECO_NAME=$ECO
+step "clock report ECO" make --no-print-directory "${eco_level[@]}" clock-report STAGE=final
+step "hold buffers ECO" make --no-print-directory "${eco_level[@]}" check-hold-share STAGE=final
+step "scan shift ECO" make --no-print-directory "${eco_level[@]}" check-scan-shift NETLIST=final
+step "four-state reset ECO" make --no-print-directory check-four-state FOUR_STATE_NETLIST=$eco_top/final.v \
+    SIM_CHECK_DIR=build/eco/$ECO/sim_checks
+for corner in slow fast; do
+    step "timing ECO $corner" make --no-print-directory "${eco_level[@]}" timing STAGE=final CORNER=$corner
+done
+step "flat timing ECO" make --no-print-directory flat-timing FLAT_TOP_NETLIST=$eco_top/final.v \
+    FLAT_TOP_SPEF="$eco_top/final_%.spef" FLAT_DIR=build/eco/$ECO/flat_timing
+step "layout picture ECO" make --no-print-directory "${eco_level[@]}" layout
 
 # Generated documents of this run: port budgets with their flat-timing slack, and the clock report
 RUN=${RUN:-"make signoff"}
