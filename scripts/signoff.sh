@@ -78,10 +78,10 @@ step "flat timing ECO" make --no-print-directory flat-timing FLAT_TOP_NETLIST=$e
     FLAT_TOP_SPEF="$eco_top/final_%.spef" FLAT_DIR=build/eco/$ECO/flat_timing
 step "layout picture ECO" make --no-print-directory "${eco_level[@]}" layout
 
-# Generated documents of this run: port budgets with their flat-timing slack, and the clock report
+# Generated documents of this run, from the ECO'd top: port budgets with their flat-timing slack, and the clock report
 RUN=${RUN:-"make signoff"}
-step "budget tables" make --no-print-directory budget-tables RUN="$RUN"
-step "clock report document" make --no-print-directory LEVEL=tfb_top clock-report-doc STAGE=final RUN="$RUN"
+step "budget tables" make --no-print-directory budget-tables RUN="$RUN" FLAT_DIR=build/eco/$ECO/flat_timing
+step "clock report document" make --no-print-directory "${eco_level[@]}" clock-report-doc STAGE=final RUN="$RUN"
 step "bench on mutant 93" make --no-print-directory bench-mutant
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
     check-flat-timing-scripts check-handoff-scripts check-report-scripts
