@@ -268,3 +268,12 @@ Every run that decided something has a record beside this page. Figures are from
      - partition 243, top 40,590 (43 edges short of tracks)
      - 0
      - 113,540 / 625,930
+   * - `E3 <e3_metal_eco.rst>`_
+     - ``tfb_top``
+     - metal-only ECO ``realign_playback_count`` on release 1.2's final top, two spare cells, nine nets changed
+     - +0.264 (own timing)
+     - 0
+     - +0.074 (own timing)
+     - 
+     - 0
+     - 625,930

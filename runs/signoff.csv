@@ -29,3 +29,19 @@ tfb_top,setup_slack_ns,0.386265
 tfb_top,synth_cells,41661
 tfb_top,timed_endpoints,35016
 tfb_top,wire_length_um,7.68419e+06
+tfb_top_eco,bench_clocks_per_frame,3
+tfb_top_eco,bench_latency_clocks,9
+tfb_top_eco,cell_area_um2,625932
+tfb_top_eco,core_area_um2,6.54336e+06
+tfb_top_eco,die_area_um2,6.60283e+06
+tfb_top_eco,die_aspect_ratio,2.00004
+tfb_top_eco,excepted_endpoints,336
+tfb_top_eco,exceptions,10
+tfb_top_eco,hold_slack_ns,0.096886
+tfb_top_eco,max_delays_ns,52
+tfb_top_eco,period_ns,8.316
+tfb_top_eco,power_mw,239.691
+tfb_top_eco,setup_slack_ns,0.386265
+tfb_top_eco,synth_cells,41721
+tfb_top_eco,timed_endpoints,35016
+tfb_top_eco,wire_length_um,7.68436e+06
