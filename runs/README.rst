@@ -277,3 +277,12 @@ Every run that decided something has a record beside this page. Figures are from
      - 
      - 0
      - 625,930
+   * - `S7 <s7_release_121.rst>`_
+     - both
+     - make signoff from a clean clone, release 1.2.1: SIGNOFF PASS for the partition, the released top and the ECO'd top, 36 of 36 steps
+     - +1.202 / +0.386 (sign-off)
+     - 0
+     - +0.137 / +0.097 (sign-off)
+     - partition 243, top 40,590 (43 edges short of tracks)
+     - 0
+     - 113,540 / 625,930
