@@ -1,15 +1,14 @@
 # Functional ECO on the released top
-#   make eco-function [ECO_NAME=...] [ECO_METHOD=spares|functional]
+#   make eco-function ECO_NAME=... [ECO_METHOD=spares|functional]
 #                                                   patched sources, resynthesis, edit list, ECO stage, final views
-#   make eco-equiv [ECO_NAME=...] [ECO_NETLIST=eco] the ECO'd netlist against the patched RTL
+#   make eco-equiv ECO_NAME=... [ECO_NETLIST=eco]   the ECO'd netlist against the patched RTL
 #
 # The released sources stay as they are. The ECO's patches in eco/NAME apply to a copy under the
 # build folder, and the ECO stage starts from the released top's final database. By default the
 # change is built from the spare cells in metal and vias alone.
 
 PYTHON_EXE ?= python3
-# The ECO of the current release, 1.2.1
-ECO_NAME ?= realign_playback_count
+ECO_NAME ?=
 ECO_PATCH_DIR := $(REPO_DIR)/eco/$(ECO_NAME)
 ECO_BUILD := $(BUILD_DIR)/eco/$(ECO_NAME)
 ECO_SOURCES := $(ECO_BUILD)/src

@@ -10,7 +10,7 @@ Release 1.2.1 of the block is commit `aea9743`, signed off by run S7. It is rele
 - `flow/eco/spares.tcl` maps the change onto the spares by script: the one `a21o` that the netlist comparison asks for is built from `spare_041_aoi` and `spare_041_inv0`, and the router changes nine nets. Sign-off's frozen check against release 1.2's final layout (`signoff/tfb_top_eco.toml`): base layers, ports, pins, pin order, outline and clock tree unchanged, `cells_added`, `cells_removed`, `cells_resized` and `cells_moved` 0, `nets_rerouted` 9. The fix changes li1 to met5 and the vias between them, because the router moved three neighbouring nets for room, one of them on met5, so no metal layer is held frozen ([runs/e3_metal_eco.rst](runs/e3_metal_eco.rst)).
 - [doc/interface.rst](doc/interface.rst) gives the outcome of `fast_playback` at the end of a realign clock by clock and the change of behaviour from release 1.2.
 
-Release 1.2 is commit `95763d9` (`make signoff` there). On the present commit, `make signoff` rebuilds release 1.2's databases from those same sources and makes the ECO on its top, and `make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top` writes release 1.2's views. Releases 1.0, 1.0.1 and 1.1 come from commit `255609c`, as [doc/integration.rst](doc/integration.rst) says.
+The present sources carry release 1.2.1's fix in the RTL and the testbench. Release 1.2.1 is rebuilt by commit `aea9743` (`make signoff` there, which also makes its ECO and signs off the ECO'd top), release 1.2 by commit `95763d9`, and releases 1.0, 1.0.1 and 1.1 by commit `255609c`, as [doc/integration.rst](doc/integration.rst) says.
 
 The repository contains the RTL and testbench, the constraints of both modes, the layout flow of both levels with its spare cells and ECO stages, the sign-off configurations of the partition, the top and the ECO'd top, the project's own checks, and the hand-off (`make handoff`): each level's GDS, LEF, Liberty at slow, typical and fast, SPEF per corner, netlist and SDC per mode, listed in [doc/integration.rst](doc/integration.rst). The top's views of release 1.2.1 come from the ECO'd top. The figures below come from run S7, `make signoff` with `SIGNOFF_FLAGS="--release -j 6"` from a fresh clone of commit `aea9743` with an empty build folder, which rebuilt both levels of release 1.2 from synthesis, made the ECO by script, signed off the partition, the released top and the ECO'd top with the release bars, wrote and timed the hand-off views and ran every own check. S7 passed all 36 of its steps in 124 minutes: `SIGNOFF PASS` for the partition (29 checks), the released top (31) and the ECO'd top (32), and every own check. Release 1.2.1 is signed off. Later commits hold only records and documents.
 
@@ -59,17 +59,17 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels and the lock, design and bench checks on the ECO's patched sources, the partition from RTL to GDS and views, the top through detailed routing, its closure ECO stage and its final stage, the metal-only ECO of release 1.2.1 on that final database with its router DRC, sign-off's frozen check and the equivalence proof of the ECO'd netlist against the patched RTL, the early sign-off on each placed DEF, the placed and routed slack, router DRC and floorplan checks (the spare cells among them), equivalence of each level's last netlist with the RTL, the four-state reset simulation of the RTL and of the gate netlists, the scan shift simulation of both levels' netlists, the `realign` run against mutant 93, and the project's own checks on inputs that must fail. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the partition from RTL to GDS and views, the top through detailed routing and its closure ECO stage, the early sign-off on each placed DEF, the placed and routed slack, router DRC and floorplan checks (the spare cells among them), equivalence of each level's last netlist with the RTL, the four-state reset simulation of the RTL and of the gate netlists, the scan shift simulation of both levels' netlists, the `realign` run against mutant 93, and the project's own checks on inputs that must fail. Other targets:
 
     make sim TEST=workload                          one testbench run in the simulator
     make LEVEL=tfb_lane_partition synth floorplan place cts route final abstract layout
     make LEVEL=tfb_top eco                          the closure ECO on the top's routed database
-    make eco-function [ECO_NAME=NAME] [ECO_METHOD=spares|functional]
+    make eco-function ECO_NAME=NAME [ECO_METHOD=spares|functional]
                                                     an ECO from eco/NAME on the released top's final database,
-                                                    by default release 1.2.1's, on the spare cells
-    make eco-equiv [ECO_NAME=NAME] [ECO_NETLIST=eco]  its netlist against the patched RTL
-    make LEVEL=tfb_top check-floorplan FLOORPLAN_STAGE=final FLOORPLAN_DEF=build/eco/realign_playback_count/tfb_top/final.def
-                                                    the floorplan check on the ECO'd layout, used spares counted
+                                                    by default on the spare cells (eco/README.rst)
+    make eco-equiv ECO_NAME=NAME [ECO_NETLIST=eco]  its netlist against the patched RTL
+    make LEVEL=tfb_top check-floorplan FLOORPLAN_STAGE=final FLOORPLAN_DEF=build/tfb_top/final.def
+                                                    the floorplan check on the final layout, used spares counted
     make bench-mutant                               the realign run against mutant 93, which must fail
     make LEVEL=tfb_top check-floorplan
     make check-scripts check-sim-scripts check-layout-scripts check-handoff-scripts check-report-scripts
