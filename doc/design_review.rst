@@ -239,3 +239,38 @@ The spare cell plan of release 1.2 was reviewed in the same way, from the requir
      - low
      - None in release 1.2, whose cells a metal-only ECO cannot move. The floorplan check now runs on the final layout too (``FLOORPLAN_STAGE=final``), and the miss stands in ``signoff/pending``. A later base should plan the reach with room for the repair after placement, or check it again after routing.
      - floorplan check on the ECO'd top, pending row
+
+Power recovery
+==============
+
+The power plan of release 1.3 (run B1) was reviewed by a reviewer who had only the specification and the plan, and who worked cases through function, scan, timing at the boundaries, hold at ff and the clock report. None was found in those. The findings are in the plan's figures and in one reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The SRAM row is 26.71 mW, 3.34 mW per macro, of which 8 x 3.32 mW is clock energy. The rest, and the eight new gates, stay, so the gain is about 26.5 mW, not 26.7.
+     - low
+     - The plan gives -26.5 mW.
+     - power breakdown before and after, sign-off power
+   * - P2
+     - The select registers' net gain is 7.7 - 1.5 + (1 to 2) mW with a centre of 7.7 mW, not "about 8", so the total is about 39.3 mW and the expected figure about 200.7 mW.
+     - low
+     - The plan gives -7.7 mW (-7.2 to -8.2) and the total from those figures.
+     - power breakdown before and after, sign-off power
+   * - P3
+     - The partition's share of clock-pin power on enabled registers without a gate was quoted as 30.6% of 1.5 of 5.0 mW, which is 30.0% in those rounded figures.
+     - low
+     - The plan quotes 1.51 of 4.95 mW.
+     - power breakdown
+   * - P4
+     - The plan left the tree's depth because the partitions' own insertion set it. A partition's 1.28 ns of insertion only sets how early its clock pin is fed, which accounts for none of the 3 ns above it in the top's 4.264 ns.
+     - low
+     - The reason is now the gain: levels 1 to 14 of the tree take 4.2 mW, against the risk of rebalancing the boundaries that hold at ff rests on.
+     - power breakdown (tree by level)

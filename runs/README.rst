@@ -286,3 +286,12 @@ Every run that decided something has a record beside this page. Figures are from
      - partition 243, top 40,590 (43 edges short of tracks)
      - 0
      - 113,540 / 625,930
+   * - `B1 <b1_power_base.rst>`_
+     - ``tfb_top``
+     - base of release 1.3 (release 1.2.1's fix in the RTL) to its final stage, sign-off's power check alone: 239.97 mW, and the breakdown by group and unit
+     - +0.265 (flow's final timing)
+     - 0
+     - +0.074 (flow's final timing)
+     - not read
+     - not read
+     - not read
