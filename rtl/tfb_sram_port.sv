@@ -28,8 +28,20 @@ module tfb_sram_port (
     write_data <= lane_word;
   end
 
+  // Macro clock, in selected clocks only
+  // The macro's Liberty charges its clock power on every edge, selected or not, and an edge
+  // without select does nothing, so the gate saves that power and changes no access.
+  logic macro_clk;
+
+  tfb_clock_gate u_macro_gate (
+    .clk        (clk),
+    .enable     (select),
+    .test_enable(scan_en),
+    .gated_clk  (macro_clk)
+  );
+
   tfb_sram_512x32 u_sram (
-    .clk       (clk),
+    .clk       (macro_clk),
     .select    (select),
     .write     (write),
     .address   (address),
