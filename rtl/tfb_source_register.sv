@@ -112,11 +112,40 @@ module tfb_source_register
   logic                  source_first;
   logic                  source_played;
 
-  always_ff @(posedge clk) begin
-    if (source_load) begin
-      cells <= play_load ? play_cells : partition_cells;
-      markers <= play_load ? {LANE_COUNT{play_marker}} : partition_markers;
+  // Cells and markers are clocked only at a load, through one gate per crossbar slice and one for
+  // the markers, so that each gate sits with the flops that it clocks.
+  logic [CELL_COUNT*8-1:0] source_cells;
+
+  assign source_cells = play_load ? play_cells : partition_cells;
+
+  for (genvar b = 0; b < 8; b++) begin : g_source_slice
+    logic slice_clk;
+
+    tfb_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (source_load),
+      .test_enable(scan_en),
+      .gated_clk  (slice_clk)
+    );
+
+    for (genvar c = 0; c < CELL_COUNT; c++) begin : g_cell
+      always_ff @(posedge slice_clk) begin
+        cells[c*8 + b] <= source_cells[c*8 + b];
+      end
     end
+  end
+
+  logic marker_clk;
+
+  tfb_clock_gate u_marker_gate (
+    .clk        (clk),
+    .enable     (source_load),
+    .test_enable(scan_en),
+    .gated_clk  (marker_clk)
+  );
+
+  always_ff @(posedge marker_clk) begin
+    markers <= play_load ? {LANE_COUNT{play_marker}} : partition_markers;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
