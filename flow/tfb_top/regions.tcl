@@ -153,14 +153,23 @@ proc fence {name type x0 y0 x1 y1 cells} {
 }
 
 # Owners: each register and the logic cone that feeds only it go with its group
+# The two slices of a pair share their select register and the decode behind it, so a cell that
+# feeds only the two goes with the even slice, where the select register stands.
 set ::owner [dict create]
+proc joint_owner {first second} {
+    if {[regexp {^slice_(\d)$} $first -> a] && [regexp {^slice_(\d)$} $second -> b] && $a / 2 == $b / 2} {
+        return slice_[expr {$a / 2 * 2}]
+    }
+    return shared
+}
+
 proc claim {group registers} {
     global owner
     foreach register $registers {
         foreach cell [concat [list $register] [fan_in_cone $register 2000]] {
             set name [$cell getName]
             if {[dict exists $owner $name] && [dict get $owner $name] ne $group} {
-                dict set owner $name shared
+                dict set owner $name [joint_owner [dict get $owner $name] $group]
             } else {
                 dict set owner $name $group
             }
@@ -169,11 +178,12 @@ proc claim {group registers} {
 }
 
 # Crossbar slices
-# Slice b holds bit b of every byte selector, bit b of all 96 source register cells, of the capture
-# lane words and of the playback staging, and the logic cones that feed only these. A cell bit then
-# crosses the column once, from its partition pin to its source flop, and fans out to its 36
-# selector inputs inside one slice, and a played bit comes from its SRAM's read register straight
-# into its slice.
+# Slice b holds bit b of every byte selector, bit b of all 96 source register cells with their clock
+# gate, bit b of the capture lane words and of the playback staging, and the logic cones that feed
+# only these. A cell bit then crosses the column once, from its partition pin to its source flop,
+# and fans out to its 36 selector inputs inside one slice, and a played bit comes from its SRAM's
+# read register straight into its slice. The select register of a slice pair stands in the pair's
+# even slice, and the pairs are neighbours in the column.
 set slice_pattern [expr {[info exists ::env(CROSSBAR_SLICE_PATTERN)] ? $::env(CROSSBAR_SLICE_PATTERN) : ""}]
 set members [dict create]
 if {$slice_pattern ne ""} {
@@ -188,6 +198,8 @@ foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     if {[regexp {^u_source_register\.(cells|lane_words|stage_0|stage_1)\[(\d+)\]} $name -> kind bit]} {
         dict lappend members [expr {$bit % 8}] $inst
+    } elseif {[regexp {^u_source_register\.g_source_slice\[(\d)\]\.u_gate\.} $name -> bit]} {
+        dict lappend members $bit $inst
     }
 }
 if {[dict size $members] != 8} {
