@@ -94,12 +94,19 @@ module tfb_deskew_line
     end
   end
 
-  // Output register (E4)
+  // Output register (E4), clocked only at the crossing strobe
   // No reset: the line fills with zero frames within a few crossings of reset, before any use.
-  always_ff @(posedge clk) begin
-    if (strobe) begin
-      {cell_marker, cell_data} <= lane_enable ? entry[read_pointer] : '0;
-    end
+  logic output_clk;
+
+  tfb_clock_gate u_output_gate (
+    .clk        (clk),
+    .enable     (strobe),
+    .test_enable(scan_en),
+    .gated_clk  (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    {cell_marker, cell_data} <= lane_enable ? entry[read_pointer] : '0;
   end
 
 endmodule
