@@ -4,7 +4,9 @@ module tfb_gearbox
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic [WORD_BITS-1:0]      aligned_word,
+  input  logic [2:0]                word_load,
   input  logic                      frame_tick,
   input  logic                      locked,
   output logic [8*CELLS_PER_LANE:0] entry_data,
@@ -19,9 +21,21 @@ module tfb_gearbox
   logic [FRAME_BITS-1:0] frame;
 
   // Frame register (E2)
-  // It shifts every clock and holds a whole frame in the clock of frame_tick.
-  always_ff @(posedge clk) begin
-    frame <= {frame[FRAME_BITS-WORD_BITS-1:0], aligned_word};
+  // Each word is clocked only at its own load, so the register holds a whole frame in the clock of
+  // frame_tick, the only clock in which it is read, and a part frame in the others.
+  for (genvar w = 0; w < 3; w++) begin : g_word
+    logic word_clk;
+
+    tfb_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (word_load[w]),
+      .test_enable(scan_en),
+      .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      frame[FRAME_BITS - (w + 1) * WORD_BITS +: WORD_BITS] <= aligned_word;
+    end
   end
 
   // Checks

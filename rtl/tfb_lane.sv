@@ -22,6 +22,7 @@ module tfb_lane
 
   logic [WORD_BITS-1:0]      aligned_word;
   logic                      frame_tick;
+  logic [2:0]                word_load;
   logic                      sync_bad;
   logic [8*CELLS_PER_LANE:0] entry_data;
 
@@ -36,13 +37,16 @@ module tfb_lane
     .sync_bad    (sync_bad),
     .aligned_word(aligned_word),
     .frame_tick  (frame_tick),
+    .word_load   (word_load),
     .locked      (lane_locked)
   );
 
   tfb_gearbox u_gearbox (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .aligned_word(aligned_word),
+    .word_load   (word_load),
     .frame_tick  (frame_tick),
     .locked      (lane_locked),
     .entry_data  (entry_data),

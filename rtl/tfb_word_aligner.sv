@@ -17,6 +17,7 @@ module tfb_word_aligner
   input  logic                 sync_bad,
   output logic [WORD_BITS-1:0] aligned_word,
   output logic                 frame_tick,
+  output logic [2:0]           word_load,
   output logic                 locked
 );
 
@@ -82,6 +83,12 @@ module tfb_word_aligner
   assign search_tick = |(phase_next & candidate_phase);
   assign candidate_hit = |(match & candidate);
   assign frame_tick = |(phase & candidate_phase);
+
+  // Gearbox word loads: the word taken at the next edge is word 2 of the frame that the gearbox
+  // holds in the clock of the candidate phase, word 1 one clock earlier and word 0 two.
+  assign word_load[0] = frame_tick;
+  assign word_load[1] = |({phase[0], phase[2:1]} & candidate_phase);
+  assign word_load[2] = search_tick;
   assign lock_now = !restart && search_tick && candidate_hit
                     && match_count == MATCH_COUNT_BITS'(LOCK_MATCHES - 1);
 
