@@ -66,7 +66,7 @@ step "scan shift tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_pa
 step "scan shift tfb_top" make --no-print-directory LEVEL=tfb_top check-scan-shift NETLIST=eco
 step "bench on mutant 93" make --no-print-directory bench-mutant
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
-    check-handoff-scripts check-report-scripts
+    check-handoff-scripts check-report-scripts check-power-scripts
 
 for level in tfb_lane_partition tfb_top; do
     eval "pid=\$function_pid_$level"

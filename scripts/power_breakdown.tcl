@@ -174,18 +174,6 @@ if {[catch {
         }
     }
 
-    # Layout, parasitics and workload activity
-    foreach lib $::env(POWER_LIBS) {
-        read_liberty $lib
-    }
-    foreach lef $::env(POWER_LEFS) {
-        read_lef $lef
-    }
-    read_def $def
-    read_spef $spef
-    set_load $::env(POWER_OUTPUT_LOAD_PF) [all_outputs]
-    set block [ord::get_db_block]
-
     # Sign-off's activity file names each pin as instance.pin, with transitions per second.
     array set activity {}
     set handle [open $activity_file]
@@ -198,6 +186,19 @@ if {[catch {
     if {[array size activity] == 0} {
         fail "no activity in $activity_file"
     }
+
+    # Layout, parasitics and workload activity
+    foreach lib $::env(POWER_LIBS) {
+        read_liberty $lib
+    }
+    foreach lef $::env(POWER_LEFS) {
+        read_lef $lef
+    }
+    read_def $def
+    read_spef $spef
+    set_load $::env(POWER_OUTPUT_LOAD_PF) [all_outputs]
+    set block [ord::get_db_block]
+
     set annotated 0
     set pins 0
     foreach pin [get_pins -hierarchical *] {

@@ -59,13 +59,18 @@ for corner in slow fast; do
 done
 step "flat timing" make --no-print-directory flat-timing
 
+# Power by group and unit from each level's sign-off, the partition first, whose total the top takes
+for level in tfb_lane_partition tfb_top; do
+    step "power breakdown $level" make --no-print-directory LEVEL=$level power-breakdown
+done
+
 # Generated documents of this run: port budgets with their flat-timing slack, and the clock report
 RUN=${RUN:-"make signoff"}
 step "budget tables" make --no-print-directory budget-tables RUN="$RUN"
 step "clock report document" make --no-print-directory LEVEL=tfb_top clock-report-doc STAGE=final RUN="$RUN"
 step "bench on mutant 93" make --no-print-directory bench-mutant
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
-    check-flat-timing-scripts check-handoff-scripts check-report-scripts
+    check-flat-timing-scripts check-handoff-scripts check-report-scripts check-power-scripts
 
 echo
 printf '%s\n' "${summary[@]}"
