@@ -243,7 +243,7 @@ The spare cell plan of release 1.2 was reviewed in the same way, from the requir
 Power recovery
 ==============
 
-The power plan of release 1.3 (run B1) was reviewed by a reviewer who had only the specification and the plan, and who worked cases through function, scan, timing at the boundaries, hold at ff and the clock report. None was found in those. The findings are in the plan's figures and in one reason.
+The power plan of release 1.3 (run B1) was reviewed by a reviewer who had only the specification and the plan, and who worked cases through function, scan, timing at the boundaries, hold at ff and the clock report. No fault was found in those, and the findings (P1 to P4) are in the plan's figures and in one reason. The plan's amendment (the word-by-word gearbox and the slice pairs in the floorplan) was reviewed the same way by a second reviewer (P5 and P6).
 
 .. list-table::
    :header-rows: 1
@@ -274,3 +274,13 @@ The power plan of release 1.3 (run B1) was reviewed by a reviewer who had only t
      - low
      - The reason is now the gain: levels 1 to 14 of the tree take 4.2 mW, against the risk of rebalancing the boundaries that hold at ff rests on.
      - power breakdown (tree by level)
+   * - P5
+     - The gearbox loaded word by word holds the same frame as the shift register at a frame tick only if the candidate phase has not changed in the three clocks before it. In an unlocked lane whose candidate moves from phase 001 to 010 after clock 7, the register holds {word 6, word 8, word 9} at the tick in clock 10, where the shift register held {word 7, word 8, word 9}, and a stale marker bit could reach the deskew line.
+     - medium
+     - None in the RTL: the gearbox's deskew entry is zero while the lane is unlocked (cells and marker), as the specification's word aligner section requires, and parity and sync are read only while locked. A lane locks nine clocks or more after its candidate last changed, and the search state is not clocked while it is locked. The claim is now stated for locked lanes.
+     - ``latency`` (each lane as the latest at each frame phase, align restarts that cut a match count), ``deskew`` (lanes 0, 1 and 4 lose lock and lock again), ``errors`` (three and four bad sync headers, every lane out of lock and three or four training frames after)
+   * - P6
+     - The specification's clock-gating, size, crossbar and floorplan sections still describe one select register per slice and leave out the new gates.
+     - low
+     - The specification describes release 1.3's gates, the shared select registers and the word-by-word gearbox.
+     - specification
