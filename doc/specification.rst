@@ -138,7 +138,7 @@ A frame is 18 bytes in three 48-bit words. Byte 0 is the header, bytes 1 to 16 c
 
 The slot map has 96 entries of 7 bits, one per slot of each link. An entry holds the cell index (0 to 95) that fills the slot. A value from 96 to 127 leaves the slot empty (``8'h00``). A selector resolves each slot once per crossing, in the clock that sends it, so the block needs 36 selectors instead of 96, and each source bit drives 36 selector inputs instead of 96.
 
-Each selector reads the active map into an early select register two clocks before its byte register loads. A select register for each pair of neighbouring bit slices copies it one clock later, so the wires from the slot map out to the slices have a whole clock (run T2 had them at -0.93 ns with the map read and the wires in one clock). Until release 1.2.1 each bit slice had a select register of its own. From release 1.3 one register serves two slices, which halves these 2,016 flops, reloaded in every clock, for the price of longer select wires into the odd slice of each pair (see Power).
+Each selector reads the active map into an early select register two clocks before its byte register loads. The select register of each bit slice copies it one clock later, so the wires from the slot map out to the eight slices have a whole clock (run T2 had them at -0.93 ns with the map read and the wires in one clock).
 
 The register port writes a shadow map. A commit copies the whole shadow map into the active map between two crossings, so a frame never mixes two maps. The commit is taken at the next crossing boundary, at most five clocks after the commit command, and ``STATUS.commit_pending`` reads 1 until then. The reset value of entry s of link l, in both maps, is 16l+s, so after reset each cell appears once.
 
@@ -274,7 +274,7 @@ Size
 
 ``LANES`` is 6, the largest accepted value. The first synthesis gave 6,300 cells for a partition (2,839 flops and 60 clock gates) against a planned 16,500, and 34,000 cells for the top against a planned 34,000. Six lanes cannot bring the partition nearer its plan, so its planned size is corrected to 6,300 cells. A lane is about 1,050 cells: 12 comparators of 36 bits for the search, the 36-bit frame, 297 bits of deskew storage and the output register. The plan's 16,500 was an estimate made before these units were designed. The top came out at its plan although its crossbar has 36 selectors instead of 96, because the two slot maps (1,344 flops), the capture and playback registers and the register port make up the difference.
 
-Giving every crossbar bit slice its own copy of each selector's select register (1,764 flops), so that each copy drives only its own bit's multiplexer, and the early select registers (252 flops) took the top to 41,420 cells. Release 1.3 shares each copy between two slices and clocks the source register through gates instead of load-enable multiplexers, which brings the synthesized top to 36,045 cells. The locked limits allow twice each level's planned size.
+Giving every crossbar bit slice its own copy of each selector's select register (1,764 flops), so that each copy drives only its own bit's multiplexer, and the early select registers (252 flops) took the top to 41,420 cells. Release 1.3 clocks the source register through gates instead of load-enable multiplexers, which takes the synthesized top to 42,514 cells, since synthesis then builds the crossbar multiplexers from other gates. The locked limits allow twice each level's planned size.
 
 Floorplan
 =========
@@ -333,7 +333,7 @@ Every group of the top's cells has a region of its own, found by query from its 
      - the east end of the middle channel and the east strip, 160 x 435 um
      - link registers, framers and ``link_data`` port registers
 
-A cell bit crosses the column once, from its partition pin to its source flop, and fans out to its 36 selector inputs inside its slice, and a played bit comes from its SRAM's read register straight into its slice. Each early select sends its seven bits to the four select registers in slices 0, 2, 4 and 6, so the 252 select wires run up and down from six places spread over the column's width instead of one. Each of those registers drives its own slice and the neighbouring odd slice. The middle of the column, level with the middle channel, is left to the crossbar outputs and the capture and playback words, which gather in the channel along the field and cross the field through the middle channel to the framers and to the SRAM data registers at the pin channels' mouths. The link pins share the middle channel's height, so the crossbar outputs run straight to their framers. Each lane runs from its pin through a port buffer in the 20 um strip beside its partition into the partition's port register.
+A cell bit crosses the column once, from its partition pin to its source flop, and fans out to its 36 selector inputs inside its slice, and a played bit comes from its SRAM's read register straight into its slice. Each early select sends its seven bits to all eight slices, so the 252 select wires run up and down from six places spread over the column's width instead of one. The middle of the column, level with the middle channel, is left to the crossbar outputs and the capture and playback words, which gather in the channel along the field and cross the field through the middle channel to the framers and to the SRAM data registers at the pin channels' mouths. The link pins share the middle channel's height, so the crossbar outputs run straight to their framers. Each lane runs from its pin through a port buffer in the 20 um strip beside its partition into the partition's port register.
 
 Each pair of SRAMs is mirrored so that the pin edges face their shared channel, and the turn puts clk0, csb0, web0 and the upper address bits at the end toward the middle channel: R90 and MXR90 in the north row, MYR90 and R270 in the south row.
 

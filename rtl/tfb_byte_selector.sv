@@ -1,9 +1,8 @@
 // One crossbar byte selector
 //
-// Each pair of bit slices has a select register of its own, loaded from select_next and kept in
-// the even slice of the pair, so that a select bit drives the muxes of two neighbouring slices only.
-// The mux picks the cell within each lane by select[1:0] and then the lane by select[6:2]; lanes
-// from 24 up give an empty bit.
+// Every bit of the byte has a select register of its own, all loaded from the same select_next, so
+// that a select bit drives only the mux of its own bit slice. The mux picks the cell within each lane
+// by select[1:0] and then the lane by select[6:2]; lanes from 24 up give an empty bit.
 module tfb_byte_selector
   import tfb_pkg::*;
 (
@@ -15,25 +14,15 @@ module tfb_byte_selector
 
   localparam int LANE_INDEX_BITS = CELL_INDEX_BITS - 2;
 
-  logic [CELL_INDEX_BITS-1:0] pair_select [4];
-
   for (genvar b = 0; b < 8; b++) begin : g_slice
     logic [CELL_INDEX_BITS-1:0] select;
     logic [LANE_COUNT-1:0]      lane_bits;
     logic [LANE_INDEX_BITS-1:0] lane;
     logic                       byte_bit;
 
-    if (b % 2 == 0) begin : g_select
-      logic [CELL_INDEX_BITS-1:0] pair;
-
-      always_ff @(posedge clk) begin
-        pair <= select_next;
-      end
-
-      assign pair_select[b / 2] = pair;
+    always_ff @(posedge clk) begin
+      select <= select_next;
     end
-
-    assign select = pair_select[b / 2];
 
     // Cell within each lane
     for (genvar n = 0; n < LANE_COUNT; n++) begin : g_lane

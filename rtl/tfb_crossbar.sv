@@ -3,7 +3,7 @@
 // Six selectors per link resolve one frame word per clock: in word w, selector k of link l fills
 // frame byte 6w+k with the cell that the active map names for slot 6w+k-1. Each selector reads the
 // active map into an early select register two clocks ahead of its byte register, and the select
-// registers of the four slice pairs copy it one clock later, so that the wires out to the slices
+// registers of the eight bit slices copy it one clock later, so that the wires out to the slices
 // have a whole clock. A word tag runs beside the selects, so that clocks past word 2 of a stretched
 // crossing select nothing and send idle words. The header and CRC bytes are left empty here and
 // filled by the framer.

@@ -153,23 +153,14 @@ proc fence {name type x0 y0 x1 y1 cells} {
 }
 
 # Owners: each register and the logic cone that feeds only it go with its group
-# The two slices of a pair share their select register and the decode behind it, so a cell that
-# feeds only the two goes with the even slice, where the select register stands.
 set ::owner [dict create]
-proc joint_owner {first second} {
-    if {[regexp {^slice_(\d)$} $first -> a] && [regexp {^slice_(\d)$} $second -> b] && $a / 2 == $b / 2} {
-        return slice_[expr {$a / 2 * 2}]
-    }
-    return shared
-}
-
 proc claim {group registers} {
     global owner
     foreach register $registers {
         foreach cell [concat [list $register] [fan_in_cone $register 2000]] {
             set name [$cell getName]
             if {[dict exists $owner $name] && [dict get $owner $name] ne $group} {
-                dict set owner $name [joint_owner [dict get $owner $name] $group]
+                dict set owner $name shared
             } else {
                 dict set owner $name $group
             }
@@ -182,8 +173,7 @@ proc claim {group registers} {
 # gate, bit b of the capture lane words and of the playback staging, and the logic cones that feed
 # only these. A cell bit then crosses the column once, from its partition pin to its source flop,
 # and fans out to its 36 selector inputs inside one slice, and a played bit comes from its SRAM's
-# read register straight into its slice. The select register of a slice pair stands in the pair's
-# even slice, and the pairs are neighbours in the column.
+# read register straight into its slice.
 set slice_pattern [expr {[info exists ::env(CROSSBAR_SLICE_PATTERN)] ? $::env(CROSSBAR_SLICE_PATTERN) : ""}]
 set members [dict create]
 if {$slice_pattern ne ""} {
