@@ -7,6 +7,13 @@ synth = "build/synth/tfb_lane_partition/synth.v"
 def = "build/tfb_lane_partition/final.def"
 gds = "build/tfb_lane_partition/final.gds"
 
+# Power on the sustained workload: the plan of release 1.3 expects 12.6 mW of the partition (run
+# B1), and the goal leaves 0.4 mW for the estimate, so that the four partitions stay within 52 mW of
+# the top's 204 mW.
+[[goal]]
+figure = "power_mw"
+max = 13.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tfb_lane_partition.func.sdc"]
