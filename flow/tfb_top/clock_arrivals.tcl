@@ -11,14 +11,14 @@ proc is_flop {inst} {
 }
 
 # Insertion delay of a partition's own tree: its Liberty's max_clock_tree_path on clk (rise), at the
-# slew that the pin sees
-proc partition_insertion {liberty slew} {
+# slew that the pin sees, or min_clock_tree_path for its earliest flops
+proc partition_insertion {liberty slew {bound max}} {
     set handle [open $liberty]
     set text [read $handle]
     close $handle
     set table {lu_table_template\(TEMPLATE\)\s*\{[^\}]*index_1\("([^"]+)"\)}
     if {![regexp {pin\("?clk"?\)\s*\{(.*?)\n    \}} $text -> clock_pin]
-        || ![regexp {max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $clock_pin -> template values]
+        || ![regexp [string map [list BOUND $bound] {BOUND_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}] $clock_pin -> template values]
         || ![regexp [string map [list TEMPLATE $template] $table] $text -> slews]} {
         error "no clock tree path on clk in $liberty"
     }

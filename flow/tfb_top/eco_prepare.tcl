@@ -44,38 +44,49 @@ proc facing_registers {partition} {
 # Partition clock pins on the routed wires
 # On the routed wires the top's registers are clocked later than at the tree (a mean of 3.40 ns at
 # the tree and 3.64 ns at ss after routing in run T9), while the partitions' clock pins, near the
-# root, hardly move. The skew within a partition counts its flops with the top's registers that
-# face its pins, so each partition's clock pin gets clock buffers until its flops are level with
-# the mean of those registers, within 0.05 ns. Levelled with the mean of every register instead,
-# the partitions' flops stayed 0.22 ns ahead of the registers facing them and the skew within
-# u_partition_1 came to 0.529 ns (run R5).
+# root, hardly move. The skew within a partition counts its flops, between the view's minimum and
+# maximum clock tree path, with the top's registers that face its pins. Each
+# partition's clock pin gets a clock buffer while that narrows the skew, up to two. The buffer is a
+# clkbuf_4: a clkbuf_2 on the long wire to the pin slowed its slew so much that the view's tree path
+# grew with it, and u_partition_3 came to 0.539 ns at ss, against 0.360 ns with a clkbuf_4 on the
+# same layout (run R1).
 source $::env(FLOW_REPO_DIR)/flow/tfb_top/clock_arrivals.tcl
-set register_arrival [register_mean_arrival]
-set insertion [partition_insertion $::env(PARTITION_SLOW_LIB) 0.15]
+set ::insertion [partition_insertion $::env(PARTITION_SLOW_LIB) 0.15]
+set ::earliest_insertion [partition_insertion $::env(PARTITION_SLOW_LIB) 0.15 min]
+
+proc group_skew {partition facing_arrivals} {
+    set pin [rise_arrival [$partition findITerm clk]]
+    set low [expr {$pin + $::earliest_insertion}]
+    set high [expr {$pin + $::insertion}]
+    foreach arrival $facing_arrivals {
+        set low [expr {min($low, $arrival)}]
+        set high [expr {max($high, $arrival)}]
+    }
+    return [expr {$high - $low}]
+}
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "tfb_lane_partition"} {
         continue
     }
     set name [$inst getName]
-    set facing_total 0.0
     set facing [facing_registers $inst]
-    foreach register $facing {
-        set facing_total [expr {$facing_total + [rise_arrival [$register findITerm CLK]]}]
-    }
-    set facing_mean [expr {[llength $facing] ? $facing_total / [llength $facing] : $register_arrival}]
-    for {set added 0} {$added < 2} {incr added} {
-        set early [expr {$facing_mean - [rise_arrival [$inst findITerm clk]] - $insertion}]
-        if {$early < 0.05} {
+    set facing_arrivals [lmap register $facing {rise_arrival [$register findITerm CLK]}]
+    set added 0
+    while {$added < 2} {
+        set skew [group_skew $inst $facing_arrivals]
+        set driven [[$inst findITerm clk] getNet]
+        set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $name/clk] \
+            -buffer_name partition_clock]
+        if {[group_skew $inst $facing_arrivals] >= $skew} {
+            remove_buffers $buffer
             break
         }
-        lappend changed_nets [[$inst findITerm clk] getNet]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins $name/clk] \
-            -buffer_name partition_clock
-        lappend changed_nets [[$inst findITerm clk] getNet]
+        lappend changed_nets $driven [[$inst findITerm clk] getNet]
+        incr added
     }
-    puts [format "clock: %s/clk gets %d buffers, its flops %.3f ns ahead of the %d registers facing it" \
-        $name $added [expr {$facing_mean - [rise_arrival [$inst findITerm clk]] - $insertion}] [llength $facing]]
+    puts [format "clock: %s/clk gets %d buffers, skew %.3f ns over its flops and the %d registers facing it" \
+        $name $added [group_skew $inst $facing_arrivals] [llength $facing]]
 }
 
 # Early port registers
@@ -90,7 +101,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set facing [facing_registers $inst]
-    set latest [expr {[rise_arrival [$inst findITerm clk]] + $insertion}]
+    set latest [expr {[rise_arrival [$inst findITerm clk]] + $::insertion}]
     foreach register $facing {
         set latest [expr {max($latest, [rise_arrival [$register findITerm CLK]])}]
     }
