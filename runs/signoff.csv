@@ -1,18 +1,18 @@
 name,figure,value
 tfb_lane_partition,bench_clocks_per_frame,3
 tfb_lane_partition,bench_latency_clocks,9
-tfb_lane_partition,cell_area_um2,113544
-tfb_lane_partition,core_area_um2,183866
-tfb_lane_partition,die_area_um2,194181
+tfb_lane_partition,cell_area_um2,112405
+tfb_lane_partition,core_area_um2,181394
+tfb_lane_partition,die_area_um2,191614
 tfb_lane_partition,excepted_endpoints,0
 tfb_lane_partition,exceptions,4
-tfb_lane_partition,hold_slack_ns,0.136693
+tfb_lane_partition,hold_slack_ns,0.139069
 tfb_lane_partition,period_ns,8.316
-tfb_lane_partition,power_mw,14.1354
-tfb_lane_partition,setup_slack_ns,1.20166
-tfb_lane_partition,synth_cells,6300
-tfb_lane_partition,timed_endpoints,13058
-tfb_lane_partition,wire_length_um,375809
+tfb_lane_partition,power_mw,11.1701
+tfb_lane_partition,setup_slack_ns,1.45612
+tfb_lane_partition,synth_cells,6148
+tfb_lane_partition,timed_endpoints,13106
+tfb_lane_partition,wire_length_um,367374
 tfb_top,bench_clocks_per_frame,3
 tfb_top,bench_latency_clocks,9
 tfb_top,cell_area_um2,625932
