@@ -368,10 +368,17 @@ Power grid
 
 Both levels have met1 rails. The partition adds met4 straps, which are its supply pins. The top adds met4 vertical straps on a 27.14 um pitch and met5 horizontal straps, and joins the partitions from met5 onto their met4 straps. The SRAMs' only supply pins are full-length met4 strips at each end, which run parallel to met5 once the macros are turned. A pair of 3.0 um met5 straps (VSS and VDD) lies over the strips at each end of every SRAM row, and the regular 3.0 um met5 straps repeat in the gaps between those pairs. The grid is fed at the die edge, at both ends of every met4 and met5 strap, where the chip grid joins it (``make power-sources`` lists these 426 points for sign-off's IR drop run). The static IR drop budget is 1.0% inside a partition and 2.0% at the top, each SRAM taken at 5 mW.
 
+Power
+=====
+
+The block's power figure is sign-off's, on the testbench's sustained workload (run ``workload``), at the typical corner (tt, 1.80 V, 25 C) on the extracted layout, with each SRAM at the 5 mW that the limits give on top of its Liberty and each partition at the figure of its own sign-off. Release 1.3 takes it to at most 204 mW, 15% below release 1.2.1's 239.7 mW, and each partition to at most 13.0 mW. ``make power-breakdown`` splits each level's figure into the clock network (tree, clock gates and the registers' clock pins), the registers' data part, logic, hold buffers and macros, and by unit, from the same layout, parasitics and activity as sign-off's power check (run B1 for where the power went, run R1 and the release run for what each change gave).
+
+The workload never selects an SRAM, so the SRAM clock gates save the macros' whole clock power there. While capture or playback runs, each selected macro draws its clock power again, 3.3 mW by its Liberty.
+
 Clock tree
 ==========
 
-The partition builds its own tree from its ``clk`` pin. At the top one tree from the ``clk`` pin takes the registers, the SRAM clock pins and the partition clock pins as its sinks. The tree builder reads each partition's insertion delay from its Liberty view (its clock tree path, 1.28 ns at ss with the partition's extracted wires) and feeds the partition's clock pin that much earlier, so that the partition's flops come level with the top's registers. The SRAM clock pins are balanced with the registers around them. The register clock pins aim at 0.15 ns of slew at ss. The capture-late skew across a boundary (partition to source register, top to SRAM, logic column to link register) is budgeted at 0.4 ns at ss, which lets hold close at ff by balancing rather than by delay cells. In run T5 the partitions' flops came 0.06 to 0.17 ns after the mean of the top's registers and the SRAM clock pins within 0.18 ns of it. On the routed wires the top's registers are clocked later than at the tree (a mean of 3.40 ns at the tree and 3.64 ns after routing in run T9), while the partition clock pins near the root hardly move, so the ECO stage puts a clock buffer in front of a partition's clock pin while its flops are more than 0.05 ns ahead of the registers' mean (one each in run T10). The ECO also gives a clock buffer to the top's registers that face a partition's pins and stand more than 0.40 ns ahead of the latest of them, since the skew within a partition counts those registers with the partition's flops (two buffers in run S2, which leaves 0.418 ns at ss).
+The partition builds its own tree from its ``clk`` pin. At the top one tree from the ``clk`` pin takes the registers, the SRAM clock pins and the partition clock pins as its sinks. The tree builder reads each partition's insertion delay from its Liberty view (its clock tree path, 1.28 ns at ss with the partition's extracted wires) and feeds the partition's clock pin that much earlier, so that the partition's flops come level with the top's registers. The SRAM clock pins are balanced with the registers around them. The register clock pins aim at 0.15 ns of slew at ss. The capture-late skew across a boundary (partition to source register, top to SRAM, logic column to link register) is budgeted at 0.4 ns at ss, which lets hold close at ff by balancing rather than by delay cells. In run T5 the partitions' flops came 0.06 to 0.17 ns after the mean of the top's registers and the SRAM clock pins within 0.18 ns of it. On the routed wires the top's registers are clocked later than at the tree (a mean of 3.40 ns at the tree and 3.64 ns after routing in run T9), while the partition clock pins near the root hardly move, so the ECO stage puts a clock buffer (``clkbuf_4``) in front of a partition's clock pin while that narrows the skew of the partition's port group, counting the partition's flops between its view's minimum and maximum clock tree path, up to two buffers (one each in run R1). Release 1.3's partition spreads its flops over 0.27 ns of clock tree path, against 0.12 ns before, because of its new clock gates. The ECO also gives a clock buffer to the top's registers that face a partition's pins and stand more than 0.40 ns ahead of the latest of them, since the skew within a partition counts those registers with the partition's flops (two buffers in run S2, which leaves 0.418 ns at ss).
 
 Port budgets
 ============
@@ -485,4 +492,6 @@ Release 1.1 is release 1.0's top with the ECO ``playback_refused_realign``: ``fa
 
 Release 1.2 is a new base: release 1.1's function, with that change now in the RTL and the testbench, and spare cells at both levels (see Spare cells). Both levels are placed, routed and closed again from synthesis. The freeze stands, and 1.2 changes no function. Commit ``255609c`` rebuilds releases 1.0 and 1.1 (``make signoff`` there, the ECO included), and release 1.0.1's views with ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` on that commit.
 
-Release 1.2.1 is release 1.2's top with the metal-only ECO ``realign_playback_count``. In release 1.2 a playback started in the clock after a realign played the realign's first crossing, and that frame counted on from the crossing count that the realign held instead of carrying 2. The source register took ``source_first <= ~play_load & crossing_first``, so a played crossing was never marked as the first one, and the counter advanced where it should have loaded ``DESKEW_SET_CROSSINGS``. The fix drops the ``~play_load`` term. It is built from one ``a21oi`` and one inverter of spare cluster 041 beside the deskew controller, with only metal and vias changed, and the partition is unchanged. ``make signoff`` rebuilds release 1.2 from its sources and makes the ECO on its top by script. Commit ``95763d9`` is release 1.2 itself (``make signoff`` there), and ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` on the present commit gives release 1.2's views.
+Release 1.2.1 is release 1.2's top with the metal-only ECO ``realign_playback_count``. In release 1.2 a playback started in the clock after a realign played the realign's first crossing, and that frame counted on from the crossing count that the realign held instead of carrying 2. The source register took ``source_first <= ~play_load & crossing_first``, so a played crossing was never marked as the first one, and the counter advanced where it should have loaded ``DESKEW_SET_CROSSINGS``. The fix drops the ``~play_load`` term. It is built from one ``a21oi`` and one inverter of spare cluster 041 beside the deskew controller, with only metal and vias changed, and the partition is unchanged. Commit ``aea9743`` rebuilds release 1.2.1 (``make signoff`` there rebuilds release 1.2 and makes the ECO on its top by script), and commit ``95763d9`` is release 1.2 itself.
+
+Release 1.3 is a new base with release 1.2.1's function, its fix now in the RTL and the testbench, and less power. Its changes are clock gates on the SRAM macros' clocks, the source register, the lanes' output registers and, word by word, the gearbox frame register (see Clock gating and Power), and the ECO stage's rule for the partitions' clock pins. Both levels are placed, routed and closed again from synthesis. The units that keep their registers and next-state functions (word aligner, deskew line, source register) are proven equal to release 1.2.1's with ``make unit-equiv``.
