@@ -148,3 +148,5 @@ Known gaps
 * The first played crossing of ``playback_after_realign`` is never the stored marker slot, so the precedence of the realign's count 2 over the marker's restart is not driven. Release 1.2 failed the run because the held count (24) showed as 9 in the header's four bits; a held count of 1 modulo 16 would have passed, and only seed 1 ran the new part.
 * Only lane 4 reads an entry in its last clock, so an inverted gate clock on another lane's entries would survive. Likewise only lanes 0, 1 and 4 lock again without a realign.
 * The ``sc_reset`` timing check compares two plain accesses. It relies on the ``clk`` side answering within one ``sc_clk`` period (8 or 9 clocks, about 75 ns, at the specified clocks). At a much slower ``clk`` the comparison would no longer hold.
+* The sustained workload (``workload``) runs no capture or playback, so no SRAM is ever selected there and sign-off's power figure has every SRAM clock gated off from release 1.3 on. A workload with capture running would add each selected macro's clock power (3.3 mW by its Liberty) and the capture path's activity. The bench stays as it is for the power figures to compare between releases.
+* The gearbox's frame register holds a part frame between frame ticks from release 1.3, and no run looks at it there, since nothing else does. Its equality with the shifting register at every locked frame tick rests on the runs that lock lanes at every offset and phase and on the review of the change (design review P5); no sequential proof was run.
