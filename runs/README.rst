@@ -295,3 +295,12 @@ Every run that decided something has a record beside this page. Figures are from
      - not read
      - not read
      - not read
+   * - `R1 <r1_power_trials.rst>`_
+     - both
+     - trial builds of the power changes: partition 11.17 mW (SIGNOFF PASS, recorded); top with shared slice selects -0.403 ns routed, dropped; top without them 194.05 mW (partial sign-off, recorded), skew within ``u_partition_3`` 0.539 ns until the clock pin buffer rule changed
+     - +1.456 / +0.504 (sign-off)
+     - 0
+     - +0.139 / +0.036 (sign-off)
+     - not read
+     - 0
+     - 112,405 / 607,918
