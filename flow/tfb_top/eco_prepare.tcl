@@ -79,7 +79,12 @@ foreach inst [$block getInsts] {
         set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -load_pins [get_pins $name/clk] \
             -buffer_name partition_clock]
         if {[group_skew $inst $facing_arrivals] >= $skew} {
+            # Taking the buffer back strips the wires of the net that it drove from, so that net is
+            # routed again as well.
             remove_buffers $buffer
+            if {$driven ni $changed_nets} {
+                lappend changed_nets $driven
+            }
             break
         }
         lappend changed_nets $driven [[$inst findITerm clk] getNet]
