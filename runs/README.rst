@@ -304,3 +304,12 @@ Every run that decided something has a record beside this page. Figures are from
      - not read
      - 0
      - 112,405 / 607,918
+   * - `S8 <s8_release_13.rst>`_
+     - both
+     - make signoff from a clean clone, release 1.3: SIGNOFF PASS for the partition and the top, 28 of 28 steps, 194.1 mW
+     - +1.456 / +0.505 (sign-off)
+     - 0
+     - +0.139 / +0.090 (sign-off)
+     - not read
+     - 0
+     - 112,405 / 607,921
