@@ -378,7 +378,7 @@ The workload never selects an SRAM, so the SRAM clock gates save the macros' who
 Clock tree
 ==========
 
-The partition builds its own tree from its ``clk`` pin. At the top one tree from the ``clk`` pin takes the registers, the SRAM clock pins and the partition clock pins as its sinks. The tree builder reads each partition's insertion delay from its Liberty view (its clock tree path, 1.28 ns at ss with the partition's extracted wires) and feeds the partition's clock pin that much earlier, so that the partition's flops come level with the top's registers. The SRAM clock pins are balanced with the registers around them. The register clock pins aim at 0.15 ns of slew at ss. The capture-late skew across a boundary (partition to source register, top to SRAM, logic column to link register) is budgeted at 0.4 ns at ss, which lets hold close at ff by balancing rather than by delay cells. In run T5 the partitions' flops came 0.06 to 0.17 ns after the mean of the top's registers and the SRAM clock pins within 0.18 ns of it. On the routed wires the top's registers are clocked later than at the tree (a mean of 3.40 ns at the tree and 3.64 ns after routing in run T9), while the partition clock pins near the root hardly move, so the ECO stage puts a clock buffer (``clkbuf_4``) in front of a partition's clock pin while that narrows the skew of the partition's port group, counting the partition's flops between its view's minimum and maximum clock tree path, up to two buffers (one each in run R1). Release 1.3's partition spreads its flops over 0.27 ns of clock tree path, against 0.12 ns before, because of its new clock gates. The ECO also gives a clock buffer to the top's registers that face a partition's pins and stand more than 0.40 ns ahead of the latest of them, since the skew within a partition counts those registers with the partition's flops (two buffers in run S2, which leaves 0.418 ns at ss).
+The partition builds its own tree from its ``clk`` pin. At the top one tree from the ``clk`` pin takes the registers, the SRAM clock pins and the partition clock pins as its sinks. The tree builder reads each partition's insertion delay from its Liberty view (its clock tree path, 1.28 ns at ss with the partition's extracted wires) and feeds the partition's clock pin that much earlier, so that the partition's flops come level with the top's registers. The SRAM clock pins are balanced with the registers around them. The register clock pins aim at 0.15 ns of slew at ss. The capture-late skew across a boundary (partition to source register, top to SRAM, logic column to link register) is budgeted at 0.4 ns at ss, which lets hold close at ff by balancing rather than by delay cells. In run T5 the partitions' flops came 0.06 to 0.17 ns after the mean of the top's registers and the SRAM clock pins within 0.18 ns of it. On the routed wires the top's registers are clocked later than at the tree (a mean of 3.40 ns at the tree and 3.64 ns after routing in run T9), while the partition clock pins near the root hardly move, so the ECO stage puts a clock buffer (``clkbuf_4``) in front of a partition's clock pin while that narrows the skew of the partition's port group, counting the partition's flops between its view's minimum and maximum clock tree path, up to two buffers (one each in runs R1 and S8). Release 1.3's partition spreads its flops over 0.27 ns of clock tree path, against 0.12 ns before, because of its new clock gates. The ECO also gives a clock buffer to the top's registers that face a partition's pins and stand more than 0.40 ns ahead of the latest of them, since the skew within a partition counts those registers with the partition's flops (two buffers in run S2, which leaves 0.418 ns at ss).
 
 Port budgets
 ============

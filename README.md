@@ -26,7 +26,7 @@ Each change, in the breakdown of the release run against B1: the SRAM clock gate
 
 Release 1.2.1 is rebuilt by commit `aea9743` (`make signoff` there, which also makes its ECO and signs off the ECO'd top), release 1.2 by commit `95763d9`, and releases 1.0, 1.0.1 and 1.1 by commit `255609c`, as [doc/integration.rst](doc/integration.rst) says. The ECO scripts stay for the next change: `make eco-function ECO_NAME=NAME` applies the patches in `eco/NAME` to a copy and maps the change onto the released top's spare cells ([eco/README.rst](eco/README.rst)). CI no longer runs release 1.2.1's ECO, whose start database was release 1.2's.
 
-The repository contains the RTL and testbench, the constraints of both modes, the layout flow of both levels with its spare cells and ECO stages, the sign-off configurations of the partition and the top, the project's own checks, and the hand-off (`make handoff`): each level's GDS, LEF, Liberty at slow, typical and fast, SPEF per corner, netlist and SDC per mode, listed in [doc/integration.rst](doc/integration.rst). The figures below come from run S8, `make signoff` with `SIGNOFF_FLAGS="--release -j 6"` from a fresh clone of commit `31b2c3f` with an empty build folder, which rebuilt both levels from synthesis, signed off both with the release bars, wrote and timed the hand-off views and ran every own check. S8 passed all 28 of its steps in 89 minutes: `SIGNOFF PASS` for the partition (29 checks) and the top (31), and every own check. Release 1.3 is signed off. Later commits hold only records and documents.
+The repository contains the RTL and testbench, the constraints of both modes, the layout flow of both levels with its spare cells and ECO stages, the sign-off configurations of the partition and the top, the project's own checks, and the hand-off (`make handoff`): each level's GDS, LEF, Liberty at slow, typical and fast, SPEF per corner, netlist and SDC per mode, listed in [doc/integration.rst](doc/integration.rst). The figures below come from run S8, `make signoff` with `SIGNOFF_FLAGS="--release -j 6"` from a fresh clone of commit `31b2c3f` with an empty build folder, which rebuilt both levels from synthesis, signed off both with the release bars, wrote and timed the hand-off views and ran every own check. S8 passed all 28 of its steps in 89 minutes: `SIGNOFF PASS` for the partition (29 checks) and the top (31), and every own check. Release 1.3 is signed off. Later commits hold records and documents, a `signoff/pending` row for CI's placed-slack check on the top, and a fix to the ECO stage for a partition clock pin that keeps no trial buffer, which leaves this layout as it was (the routed top of CI on commit `93b9c7b` is identical to S8's).
 
 ## Targets and results
 
