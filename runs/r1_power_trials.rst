@@ -1,7 +1,7 @@
 R1: trial builds of the power changes
 =====================================
 
-Run R1 built the changes of the plan in run B1 in a working build at 8 threads, one after the other, and measured each level's power with sign-off's power check alone (``--only power``) and ``make power-breakdown``. Each partition figure below is the partition's own sign-off figure.
+Run R1 built the changes of the plan in run B1 in a working build at 8 threads, one after the other, and measured each level's power with sign-off's power check alone (``--only power``) and ``make power-breakdown``. Each partition figure below is the partition's own sign-off figure. The gains were measured on routed trial layouts, not at placement or after the tree, because the breakdown reads the activity that sign-off's power check writes for a final layout.
 
 Partition
 ---------
