@@ -284,3 +284,33 @@ The power plan of release 1.3 (run B1) was reviewed by a reviewer who had only t
      - low
      - The specification describes release 1.3's gates, the shared select registers and the word-by-word gearbox.
      - specification
+
+Playback after a strobe move
+============================
+
+The fix of release 1.3.1 (``eco/playback_after_strobe_move/rtl.patch``) was reviewed by a reviewer who had only the specification and the patch. The reviewer worked the cases cycle by cycle on the patched RTL, with a harness of directed trials around ``tfb_top``: strobe moves of 0, 1 and 2 clocks with ``fast_playback`` and the register-port playback start sampled in each of the seven clocks after the realign ends (42 trials), a first played crossing at the marker slot (6), playback stops in the waiting clocks (15 and 60), realigns that fail or restart while the playback waits (36), resets in those clocks (18), capture started just after the realign (93) and playback after a failed realign (7). The rows below are the faults shown with a failing case. In the notation of the rows, c is the clock of the collection, the realign ends at edge c+1, and the new strobe phase loads the source register at c+7, c+10 and c+13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Move 2, a capture start in c+1 and ``fast_playback`` sampled at c+3. Capture takes the stretched crossing at c+2, and its write holds SRAM port 0 from c+3 to c+5. The six-clock rule asks for the first played load at c+10, whose three rows must be read from c+4 to c+7, so two free port cycles would have to carry three reads. The same holds for move 1 with the sample at c+4.
+     - low
+     - The rule cannot hold with one port. The first fetch waits while capture still writes (both write registers loading), and the first played crossing comes one crossing later, at c+13, as in release 1.3. The specification's playback section states the exception.
+     - review harness only (listed in the test plan's known gaps)
+   * - S2
+     - The first version of the patch held the fetch back on ``write_load[0]`` alone. A register-port write to SRAM 0 accepted in the clock of ``fast_playback`` then cut the first fetch, and the first two played crossings took mixed rows, with the loop one slot late after them.
+     - low
+     - The fetch waits only when the write registers of SRAM 0 and SRAM 1 both load, which only capture does. The write itself is dropped and acknowledged without an error, as in release 1.3; that race is older than the change and stays open (test plan, known gaps).
+     - review harness (the patched copy plays the right slots again)
+   * - S3
+     - ``fast_playback`` sampled at c+1 and ``fast_realign`` sampled at c+4: ``realigning`` rises in the clock of the load at c+7, when the staged crossing is still selected, so that crossing is sent as a valid frame while the realign runs. Steady playback shows the same when ``fast_realign`` is sampled at a load edge. Release 1.3 does the same.
+     - medium
+     - Not in release 1.3.1: selecting the staged crossing only while playback does not end (``play_load = staged && !playback_end``) clears all seven failing trials in the review harness, but it changes the select of every source register bit, which the ECO's netlist comparison could not yet rewire (run E4). It is for the next base, and the test plan lists it.
+     - review harness only (listed in the test plan's known gaps)

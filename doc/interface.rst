@@ -341,10 +341,12 @@ The table gives the outcome of a one-clock ``fast_playback`` around the end of a
      - 2
      - unchanged
 
-The frames after the first count on from 2, whether played or from the lanes, and playback restarts the count at the stored marker slot. A realign that moves the strobe later stretches the last crossing before F-3 by one or two clocks, and the table was not measured for that case.
+The frames after the first count on from 2, whether played or from the lanes, and playback restarts the count at the stored marker slot. A realign that moves the strobe later stretches the last crossing before F-3 by one or two clocks. From release 1.3.1 the table holds for those moves too, which the bench measures at F-9, F-8 and F-7 for moves of 0, 1 and 2 clocks. One meeting is exempt: when ``fast_playback`` stops a capture that took the stretched crossing and still writes it, the playback starts one crossing later than the table says, since the SRAMs have one port.
 
 Changes between releases
 ========================
+
+Release 1.3.1 is release 1.3's top with the ECO ``playback_after_strobe_move``. After a realign that moved the strobe by one or two clocks, a playback started by ``fast_playback`` or by the register port in the clocks after the realign ends now plays its first crossing at the load that the table gives. In release 1.3 many of those starts played one crossing later, and some played a first crossing that held rows of two slots. Ports, registers and every other outcome are unchanged.
 
 Release 1.2.1 is release 1.2's top with the metal-only ECO ``realign_playback_count``. A playback that plays the realign's first crossing, such as one started by ``fast_playback`` sampled at F-9 in the table above, now sends that frame with crossing count 2. In release 1.2 it carried the count that the realign held, plus one. Nothing else changes at the ports or registers.
 

@@ -90,7 +90,7 @@ The strobe only moves later. The strobe that was due in the controller's clock o
 
 A spread above 24 clocks fails the collection. The controller then drops the arm for one clock and collects once more, because an arm that falls between two lanes' markers sees one lane's marker a whole orbit late. If the second collection also fails, the controller sets the sticky deskew error and ends the realign, with the read pointers and the strobe unchanged. A realign that was started between two lanes' markers therefore succeeds on the second collection. The marker must recur no more often than every 16 crossings for this to hold, which is far below the LHC orbit of 3,564 crossings.
 
-A realign starts on ``fast_realign``, on the realign command, and when every enabled lane is locked (and at least one is enabled) where this was not so in the previous clock, for example after reset or after ``LANE_ENABLE`` drops a lane that never locks. A realign started while another runs restarts the collection. While a realign runs, every frame is marked invalid, capture and playback stop, and fast capture and playback commands are ignored. The first valid frame after a successful realign is the frame of the crossing two after the marker crossing that the realign used (the first crossing at the new strobe phase), and it carries crossing count 2. This holds when playback sends that frame as well: a ``fast_playback`` sampled in the clock after the realign ends starts playback in time for the realign's first crossing, and the played frame carries count 2 too (from release 1.2.1, see Releases and ECOs). After a failed realign, frames stay invalid until a realign succeeds.
+A realign starts on ``fast_realign``, on the realign command, and when every enabled lane is locked (and at least one is enabled) where this was not so in the previous clock, for example after reset or after ``LANE_ENABLE`` drops a lane that never locks. A realign started while another runs restarts the collection. While a realign runs, every frame is marked invalid, capture and playback stop, and fast capture and playback commands are ignored. The first valid frame after a successful realign is the frame of the crossing two after the marker crossing that the realign used (the first crossing at the new strobe phase), and it carries crossing count 2. This holds when playback sends that frame as well: a ``fast_playback`` sampled in the clock after the realign ends starts playback in time for the realign's first crossing, and the played frame carries count 2 too (from release 1.2.1, see Releases and ECOs). This holds for strobe moves of 0, 1 and 2 clocks from release 1.3.1. After a failed realign, frames stay invalid until a realign succeeds.
 
 Top data path
 -------------
@@ -178,7 +178,7 @@ Capture records the slot of each crossing whose marker restarts the crossing cou
 Playback
 --------
 
-The playback start command or ``fast_playback`` starts playback. The source register is then loaded from the SRAMs, from slot ``PLAYBACK_START`` on, looping over ``PLAYBACK_LENGTH`` slots (1 to 170) until the playback stop command, a realign or a reset. The first played crossing is the one loaded at the first source register load that is six or more clocks after the edge that samples ``fast_playback``. At the slot in ``MARKER_ROW``, if its valid bit is set, every lane's marker is set. Frames sent during playback are valid.
+The playback start command or ``fast_playback`` starts playback. The source register is then loaded from the SRAMs, from slot ``PLAYBACK_START`` on, looping over ``PLAYBACK_LENGTH`` slots (1 to 170) until the playback stop command, a realign or a reset. The first played crossing is the one loaded at the first source register load that is six or more clocks after the edge that samples ``fast_playback``. The sequencer counts these clocks from the crossing strobe, which schedules the loads, so the rule also holds right after a realign that moved the strobe (from release 1.3.1). One case is exempt: a ``fast_playback`` that stops capture while capture still writes the crossing that it took, which only the crossing stretched by a realign allows, must wait for that write, since the SRAMs have one port, and its first played crossing comes one crossing later. At the slot in ``MARKER_ROW``, if its valid bit is set, every lane's marker is set. Frames sent during playback are valid.
 
 The sequencer reads three rows per crossing from each SRAM, one per clock, stages two of them and loads the source register with the whole crossing at the strobe. SRAM read data leaves the macro after the falling edge of its clock and is registered beside the macro at the next rising edge, so this path has about half a period.
 
@@ -486,12 +486,14 @@ Releases and ECOs
 
 A release is one ``make signoff`` from a clean checkout that gives SIGNOFF PASS at every level with every own check passing. Release 1.0 is the block as frozen above. Release 1.0.1 changes only how the hand-off views are written (constraints that stand alone, and a GDS that holds each library cell once). The databases, and with them release 1.0's sign-off, are unchanged.
 
-Once a block is released, a functional change is made as an ECO and not as a new build. The released RTL, testbench and scripts stay as they are, so ``make`` still rebuilds the released databases. The change lives in ``eco/NAME`` as patches to the RTL and testbench, which ``make eco-sources`` applies to a copy under ``build/eco/NAME``. ``make eco-function`` synthesizes the patched copy with the release's script, and ``scripts/eco_diff.py`` compares that netlist with the released final netlist on random patterns at every register input, clock gate, macro pin and output. It first tries to write each changed point as its released value joined to one or two released signals by a single gate, and otherwise carries over the changed cone from the new netlist, stopping at nets that the released netlist already has. ``flow/eco/functional.tcl`` adds the gates to the released ``final.odb``, starts each beside the driver of its most critical input, gives an input whose driver lies over 50 um away a buffer beside that driver, and legalizes the new cells into free sites with every released cell locked. Only the nets whose pins changed are routed again. The repair runs only when the change breaks timing or a limit, then antennas, fill and the final views follow as for the release. From release 1.2 the default is the metal-only way instead (``flow/eco/spares.tcl``, see A metal-only fix), in which the spare cells take the gates of the edit list. Either way the ECO has its own sign-off configuration with the same limits and a ``[frozen]`` table against the released database, which for a metal-only change keeps ``base_layers``, so that every cell, fill included, stands where it stood.
+Once a block is released, a functional change is made as an ECO and not as a new build. The released RTL, testbench and scripts stay as they are, so ``make`` still rebuilds the released databases. The change lives in ``eco/NAME`` as patches to the RTL and testbench, which ``make eco-sources`` applies to a copy under ``build/eco/NAME``. ``make eco-function`` synthesizes the patched copy with the release's script, and ``scripts/eco_diff.py`` compares that netlist with the released final netlist on random patterns at every register input, clock gate, macro pin and output. It first looks for released nets whose loads reach only changed points and which, read as a new signal, mend those points: the loads of such a net, or the branches of its buffer tree, move onto the new signal, in the polarity of their path, and the signal is built once from released nets (from release 1.3.1). Each point left over is written as its released value joined to one or two released signals by a single gate, or else the changed cone is carried over from the new netlist, stopping at nets that the released netlist already has. The script then simulates the edited netlist again and stops unless every compare point takes the new netlist's value. ``flow/eco/functional.tcl`` adds the gates to the released ``final.odb``, starts each beside the driver of its most critical input, gives an input whose driver lies over 50 um away a buffer beside that driver, and legalizes the new cells into free sites with every released cell locked. Only the nets whose pins changed are routed again. The repair runs only when the change breaks timing or a limit, then antennas, fill and the final views follow as for the release. From release 1.2 the default is the metal-only way instead (``flow/eco/spares.tcl``, see A metal-only fix), in which the spare cells take the gates of the edit list. Either way the ECO has its own sign-off configuration with the same limits and a ``[frozen]`` table against the released database, which for a metal-only change keeps ``base_layers``, so that every cell, fill included, stands where it stood.
 
 Release 1.1 is release 1.0's top with the ECO ``playback_refused_realign``: ``fast_playback`` during a realign sets the playback-refused bit. The partition is unchanged.
 
 Release 1.2 is a new base: release 1.1's function, with that change now in the RTL and the testbench, and spare cells at both levels (see Spare cells). Both levels are placed, routed and closed again from synthesis. The freeze stands, and 1.2 changes no function. Commit ``255609c`` rebuilds releases 1.0 and 1.1 (``make signoff`` there, the ECO included), and release 1.0.1's views with ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` on that commit.
 
 Release 1.2.1 is release 1.2's top with the metal-only ECO ``realign_playback_count``. In release 1.2 a playback started in the clock after a realign played the realign's first crossing, and that frame counted on from the crossing count that the realign held instead of carrying 2. The source register took ``source_first <= ~play_load & crossing_first``, so a played crossing was never marked as the first one, and the counter advanced where it should have loaded ``DESKEW_SET_CROSSINGS``. The fix drops the ``~play_load`` term. It is built from one ``a21oi`` and one inverter of spare cluster 041 beside the deskew controller, with only metal and vias changed, and the partition is unchanged. Commit ``aea9743`` rebuilds release 1.2.1 (``make signoff`` there rebuilds release 1.2 and makes the ECO on its top by script), and commit ``95763d9`` is release 1.2 itself.
+
+Release 1.3.1 is release 1.3's top with the ECO ``playback_after_strobe_move``. In release 1.3 the playback sequencer counted its phases from the last source register load. A realign that moves the strobe stretches the crossing in flight by one or two clocks, so a playback that started in the clock after such a realign fetched a crossing later than the six-clock rule says, and from a stretched crossing it read rows of two slots into one played crossing. The sequencer now takes its phase 0 from the crossing strobe or from ``deskew_set``, and its load from the strobe, leaving out the old phase's loads in the three clocks after ``deskew_set``. Capture's phase register restarts at a fetch, so that the three rows of a fetch are read in a stretched crossing as well. Ports, registers and the other rules are unchanged. The netlist comparison gives 76 gates and 23 moved pins, of cell kinds that the spare clusters do not hold, so the change is made with ``flow/eco/functional.tcl`` (run E4), and the partition is unchanged.
 
 Release 1.3 is a new base with release 1.2.1's function, its fix now in the RTL and the testbench, and less power. Its changes are clock gates on the SRAM macros' clocks, the source register, the lanes' output registers and, word by word, the gearbox frame register (see Clock gating and Power), and the ECO stage's rule for the partitions' clock pins. Both levels are placed, routed and closed again from synthesis. The units that keep their registers and next-state functions (word aligner, deskew line, source register) are proven equal to release 1.2.1's with ``make unit-equiv``.
