@@ -12,6 +12,8 @@ import re
 import sys
 
 PATTERN_BITS = 1 << 16
+# Largest buffer tree that the rewiring tries to cut
+TREE_LEAVES = 400
 SEED = 1
 
 
@@ -373,8 +375,415 @@ def main():
         ("and", 2): ("sky130_fd_sc_hd__o21a_1", ["A1", "A2"], "B1", "X"),
     }
 
-    reconnect = []
+    # Rewiring: where the changed design reads a new signal in place of a released net, the loads of
+    # that net that reach only changed points move onto the new signal, built once. A change to a
+    # shared decode then costs its own gates, not one gate for every register behind it.
+    loads = collections.defaultdict(list)
+    outputs_of = collections.defaultdict(list)
+    for name, (cell, connections) in released.instances.items():
+        library = cells.get(cell)
+        for pin, net in connections.items():
+            if library is None or library["pins"].get(pin.split("[")[0], ("", None))[0] == "input":
+                loads[net].append((name, pin))
+    for net, (name, pin, function) in released_sim.driver.items():
+        outputs_of[name].append(net)
+    point_of_pin = {tuple(point.split("/", 1)): point for point in released_points if "/" in point}
+    port_points = {port: port for port in released.outputs}
+    differing_set = set(differing)
+
+    reach_memo = {}
+
+    def reach(net):
+        """Compare points that the net reaches through gates."""
+        if net in reach_memo:
+            return reach_memo[net]
+        reach_memo[net] = frozenset()
+        reached = set()
+        if net in port_points:
+            reached.add(net)
+        for name, pin in loads.get(net, []):
+            if (name, pin) in point_of_pin:
+                reached.add(point_of_pin[(name, pin)])
+            for output in outputs_of.get(name, []):
+                reached |= reach(output)
+        reach_memo[net] = frozenset(reached)
+        return reach_memo[net]
+
+    def cone(simulation, netlist, start_nets):
+        seen = set()
+        pending = list(start_nets)
+        while pending:
+            net = pending.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            if net in simulation.driver:
+                name, pin, function = simulation.driver[net]
+                connections = netlist.instances[name][1]
+                pending.extend(connections[input_pin] for input_pin in inputs_of(function))
+        return seen
+
+    def new_gates(net, memo):
+        if net in memo:
+            return memo[net]
+        memo[net] = frozenset()
+        if net in ("<0>", "<1>") or changed_sim.value(net) in by_value or net not in changed_sim.driver:
+            return memo[net]
+        name, pin, function = changed_sim.driver[net]
+        connections = changed.instances[name][1]
+        needed = {net}
+        for input_pin in inputs_of(function):
+            needed |= new_gates(connections[input_pin], memo)
+        memo[net] = frozenset(needed)
+        return memo[net]
+
+    small = (1 << 4096) - 1
+    targets = {point: changed_sim.value(changed_points[point]) for point in differing}
+    released_cone = cone(released_sim, released, [released_points[point] for point in differing])
+    changed_cone = cone(changed_sim, changed, [changed_points[point] for point in differing])
+    memo = {}
+    offers = {}
+    for net in changed_cone:
+        value = changed_sim.value(net)
+        if value in by_value or value in (0, MASK):
+            continue
+        needed = new_gates(net, memo)
+        if len(needed) <= 8 and (value not in offers or len(needed) < len(offers[value][1])):
+            offers[value] = (net, needed)
+    offers = sorted(offers.values(), key=lambda offer: (len(offer[1]), offer[0]))
+
+    def substituted(pins, value, mask=small):
+        """Differing points mended with the pins reading the value, or None if any point that they
+        reach would not take its changed value."""
+        results = point_values(pins, value, mask)
+        for point, result in results.items():
+            if point not in differing_set or result != targets[point] & mask:
+                return None
+        return set(results)
+
+    def required(pins, mask=small):
+        """Pattern bits at which the pins must read 1 and 0 for every point that they reach to take
+        its changed value, or None."""
+        low = point_values(pins, 0, mask)
+        high = point_values(pins, mask, mask)
+        must_high = must_low = 0
+        for point in low:
+            if point not in differing_set:
+                return None
+            target = targets[point] & mask
+            fits_low = ~(low[point] ^ target) & mask
+            fits_high = ~(high[point] ^ target) & mask
+            if fits_low | fits_high != mask:
+                return None
+            must_high |= fits_high & ~fits_low
+            must_low |= fits_low & ~fits_high
+        return must_high, must_low, set(low)
+
+    def point_values(pins, value, mask):
+        touched = collections.defaultdict(set)
+        flipped = set()
+        for name, pin, *inverted in pins:
+            touched[name].add(pin)
+            if inverted and inverted[0]:
+                flipped.add((name, pin))
+        pin_value = {False: value & mask, True: ~value & mask}
+        affected = set()
+        pending = list(touched)
+        while pending:
+            name = pending.pop()
+            if name in affected or name not in outputs_of:
+                continue
+            affected.add(name)
+            for output in outputs_of[name]:
+                pending.extend(load_name for load_name, load_pin in loads.get(output, []))
+        local = {}
+
+        def net_value(net):
+            if net in local:
+                return local[net]
+            driver = released_sim.driver.get(net)
+            if driver is None or driver[0] not in affected:
+                return released_sim.value(net) & mask
+            name, pin, function = driver
+            connections = released.instances[name][1]
+            inputs = {input_pin: (pin_value[(name, input_pin) in flipped] if input_pin in touched.get(name, ())
+                                  else net_value(connections[input_pin]))
+                      for input_pin in inputs_of(function)}
+            local[net] = evaluate(function, inputs) & mask
+            return local[net]
+
+        reached = set()
+        for name, pin, *inverted in pins:
+            if (name, pin) in point_of_pin:
+                reached.add(point_of_pin[(name, pin)])
+        for name in affected:
+            for output in outputs_of[name]:
+                reached |= {point for point in reach(output)}
+        results = {}
+        for point in reached:
+            if point in touched_points(point, touched):
+                results[point] = pin_value[tuple(point.split("/", 1)) in flipped]
+            else:
+                results[point] = net_value(released_points[point])
+        return results
+
+    def touched_points(point, touched):
+        if "/" not in point:
+            return ()
+        name, pin = point.split("/", 1)
+        return (point,) if pin in touched.get(name, ()) else ()
+
+    # Released nets with loads that reach only changed points, against each offered signal
+    trials = []
+    for net in sorted(released_cone):
+        pins = [(name, pin) for name, pin in loads.get(net, [])
+                if ((name, pin) in point_of_pin and point_of_pin[(name, pin)] in differing_set)
+                or (name in outputs_of and all(reach(output) and reach(output) <= differing_set
+                                               for output in outputs_of[name]))]
+        if not pins:
+            continue
+        current = released_sim.value(net) & small
+        choices = [pins] + ([[pin] for pin in pins] if len(pins) > 1 else [])
+        for offered_net, needed in offers:
+            value = changed_sim.value(offered_net) & small
+            if value == current:
+                continue
+            for choice in choices:
+                mended = substituted(choice, value)
+                if mended:
+                    trials.append((net, offered_net, needed, tuple(choice), mended))
+
+    # Single pins that reach several changed points, and the signal that they need: a released net,
+    # its complement, or an offered signal
+    known = {}
+    for net in changed_cone:
+        value = changed_sim.value(net)
+        if value in by_value:
+            known.setdefault(value & small, (("released", by_value[value][0]), frozenset()))
+    for offered_net, needed in offers:
+        known.setdefault(changed_sim.value(offered_net) & small, (("changed", offered_net), needed))
+    known_list = list(known.items())
+    pin_trials = []
+    seen_pins = set()
+    for net in sorted(released_cone):
+        for name, pin in loads.get(net, []):
+            if (name, pin) in seen_pins or name not in outputs_of:
+                continue
+            seen_pins.add((name, pin))
+            reached = set()
+            for output in outputs_of[name]:
+                reached |= reach(output)
+            if len(reached) < 2 or not reached <= differing_set:
+                continue
+            need = required([(name, pin)])
+            if need is None:
+                continue
+            must_high, must_low, reached = need
+            care = must_high | must_low
+            found = False
+            for value, (source, needed) in known_list:
+                for inverted in (False, True):
+                    term = (~value & small) if inverted else value
+                    if term & care == must_high:
+                        pin_trials.append((net, (source, inverted), needed | ({"inverter"} if inverted else set()),
+                                           ((name, pin),), reached))
+                        found = True
+                        break
+                if found:
+                    break
+            if found or len(reached) < 4:
+                continue
+            # Two signals joined by one gate
+            for join in ("and", "or"):
+                terms = []
+                for value, (source, needed) in known_list:
+                    for inverted in (False, True):
+                        term = (~value & small) if inverted else value
+                        if (join == "and" and term & must_high == must_high) or \
+                                (join == "or" and term & must_low == 0):
+                            terms.append((term, source, inverted, needed))
+                done = False
+                for first in range(min(len(terms), 200)):
+                    for second in range(first + 1, min(len(terms), 200)):
+                        a, b = terms[first], terms[second]
+                        joined = (a[0] & b[0]) if join == "and" else (a[0] | b[0])
+                        if joined & care == must_high:
+                            pin_trials.append((net, (join, a[1:3], b[1:3]),
+                                               a[3] | b[3] | {join} | ({"inverter a"} if a[2] else set())
+                                               | ({"inverter b"} if b[2] else set()),
+                                               ((name, pin),), reached))
+                            done = True
+                            break
+                    if done:
+                        break
+                if done:
+                    break
+    # Buffer and inverter trees: the pins under a tree's root that lead only to changed points take
+    # the new signal, each in the polarity of its path, cut as near the root as the tree allows
+    def is_repeater(name):
+        if name not in outputs_of or len(outputs_of[name]) != 1:
+            return None
+        function = released_sim.driver[outputs_of[name][0]][2].replace(" ", "")
+        return {"(A)": False, "A": False, "(!A)": True, "!A": True}.get(function)
+
+    def tree_leaves(net, inverted, nodes, depth=0):
+        leaves = []
+        for name, pin in loads.get(net, []):
+            polarity = is_repeater(name)
+            if polarity is not None and depth < 12:
+                under = tree_leaves(outputs_of[name][0], inverted ^ polarity, nodes, depth + 1)
+                nodes.append((name, pin, inverted, under))
+                leaves.extend(under)
+            else:
+                leaves.append((name, pin, inverted))
+        return leaves
+
+    def leaf_reach(leaf):
+        name, pin, inverted = leaf
+        if (name, pin) in point_of_pin:
+            return {point_of_pin[(name, pin)]}
+        reached = set()
+        for output in outputs_of.get(name, []):
+            reached |= reach(output)
+        return reached
+
+    tree_trials = []
+    roots = {net for net in released_cone} | {leaf for name in {released_sim.driver[net][0] for net in released_cone
+                                                                if net in released_sim.driver}
+                                                for leaf in released.instances[name][1].values()}
+    for root in sorted(roots):
+        if root in ("<0>", "<1>") or len(loads.get(root, [])) < 2:
+            continue
+        nodes = []
+        leaves = tree_leaves(root, False, nodes)
+        if len(leaves) > TREE_LEAVES:
+            continue
+        good = [leaf for leaf in leaves if leaf_reach(leaf) and leaf_reach(leaf) <= differing_set]
+        need = None
+        for attempt in range(4):
+            if len(good) < 2:
+                break
+            need = required(good)
+            if need is not None:
+                break
+            # Leave out the leaves behind the points that the new signal cannot serve
+            low = point_values(good, 0, small)
+            high = point_values(good, small, small)
+            unserved = {point for point in low
+                        if (~(low[point] ^ targets[point]) | ~(high[point] ^ targets[point])) & small != small}
+            good = [leaf for leaf in good if not leaf_reach(leaf) & unserved]
+        if need is None:
+            continue
+        must_high, must_low, reached = need
+        care = must_high | must_low
+        offer = None
+        for value, (source, needed) in known_list:
+            for inverted in (False, True):
+                term = (~value & small) if inverted else value
+                if term & care == must_high:
+                    offer = ((source, inverted), needed | ({"inverter"} if inverted else set()))
+                    break
+            if offer:
+                break
+        if offer is None:
+            for join in ("and", "or"):
+                terms = []
+                for value, (source, needed) in known_list:
+                    for inverted in (False, True):
+                        term = (~value & small) if inverted else value
+                        if join == "and" and term & must_high == must_high:
+                            terms.append((bin(term & must_low).count("1"), term, source, inverted, needed))
+                        elif join == "or" and term & must_low == 0:
+                            terms.append((bin(~term & must_high).count("1"), term, source, inverted, needed))
+                terms = [term[1:] for term in sorted(terms, key=lambda term: term[0])[:300]]
+                for first in range(len(terms)):
+                    for second in range(first + 1, len(terms)):
+                        a, b = terms[first], terms[second]
+                        joined = (a[0] & b[0]) if join == "and" else (a[0] | b[0])
+                        if joined & care == must_high:
+                            offer = ((join, a[1:3], b[1:3]), a[3] | b[3] | {join})
+                            break
+                    if offer:
+                        break
+                if offer:
+                    break
+        if offer is None:
+            continue
+        # Cut at the highest repeaters whose leaves are all good
+        good_set = set(good)
+        cuts = []
+        covered = set()
+        for name, pin, inverted, under in sorted(nodes, key=lambda node: -len(node[3])):
+            if set(under) <= good_set and not set(under) & covered:
+                cuts.append((name, pin, inverted))
+                covered |= set(under)
+        cuts.extend(leaf for leaf in good if leaf not in covered)
+        tree_trials.append((root, offer[0], offer[1] | {"polarity"}, tuple(cuts), reached))
+
+    trials.extend(pin_trials)
+    trials.extend(tree_trials)
+
+    def offer_value(offer):
+        if not isinstance(offer, tuple):
+            return changed_sim.value(offer)
+        if offer[0] in ("and", "or"):
+            first, second = offer_value(offer[1]), offer_value(offer[2])
+            return (first & second) if offer[0] == "and" else (first | second)
+        (netlist, source), inverted = offer
+        value = released_sim.value(source) if netlist == "released" else changed_sim.value(source)
+        return (~value & MASK) if inverted else value
+
+    def new_gate(cell, output, inputs, function):
+        net = f"{arguments.prefix}_net_{len(added)}"
+        added.append((f"{arguments.prefix}_gate_{len(added)}", cell, output, net, inputs, function))
+        return net
+
+    def offer_net(offer):
+        if not isinstance(offer, tuple):
+            return build(offer)
+        if offer[0] in ("and", "or"):
+            cell = "sky130_fd_sc_hd__and2_1" if offer[0] == "and" else "sky130_fd_sc_hd__or2_1"
+            return new_gate(cell, "X", {"A": offer_net(offer[1]), "B": offer_net(offer[2])},
+                            "(A&B)" if offer[0] == "and" else "(A|B)")
+        (netlist, source), inverted = offer
+        net = source if netlist == "released" else build(source)
+        return new_gate("sky130_fd_sc_hd__inv_1", "Y", {"A": net}, "(!A)") if inverted else net
+
+    chosen = []
+    open_points = set(differing)
+    used_gates = set()
+    while open_points and trials:
+        best = max(trials, key=lambda trial: (len(trial[4] & open_points) / (1 + len(trial[2] - used_gates)),
+                                              -len(trial[3])))
+        if not best[4] & open_points:
+            break
+        if substituted(best[3], offer_value(best[1]), MASK) != best[4]:
+            trials.remove(best)
+            continue
+        chosen.append(best)
+        open_points -= best[4]
+        used_gates |= best[2]
+        taken = {pin[:2] for pin in best[3]}
+        trials = [trial for trial in trials if not ({pin[:2] for pin in trial[3]} & taken)
+                  and not (trial[4] & best[4] - open_points - best[4])]
+
+    rewired = []
+    for net, offered_net, needed, pins, mended in chosen:
+        new_net = offer_net(offered_net)
+        inverse_net = None
+        for name, pin, *inverted in pins:
+            target = new_net
+            if inverted and inverted[0]:
+                if inverse_net is None:
+                    inverse_net = new_gate("sky130_fd_sc_hd__inv_1", "Y", {"A": new_net}, "(!A)")
+                target = inverse_net
+            rewired.append((name, pin, released.instances[name][1][pin], target))
+    rewired_points = set(differing) - open_points
+
+    reconnect = list(rewired)
     for point in differing:
+        if point in rewired_points:
+            continue
         if "/" not in point:
             fail(f"output port {point} changed: port changes are not made by this ECO")
         instance, pin = point.split("/", 1)
@@ -399,6 +808,26 @@ def main():
         added.append((f"{arguments.prefix}_gate_{len(added)}", cell, output, new_net, inputs,
                       f"{join} of the released value and {len(terms)} released net(s)"))
         reconnect.append((instance, pin, old_net, new_net))
+
+    # The released netlist with every edit, simulated again: each compare point must now take the
+    # changed netlist's value.
+    edited = Netlist.__new__(Netlist)
+    edited.inputs = released.inputs
+    edited.outputs = released.outputs
+    edited.instances = dict(released.instances)
+    for instance, pin, old_net, new_net in reconnect:
+        cell, connections = edited.instances[instance]
+        if connections.get(pin) != old_net:
+            fail(f"{instance}/{pin} is not on {old_net}")
+        edited.instances[instance] = (cell, dict(connections, **{pin: new_net}))
+    for gate, cell, output, net, inputs, function in added:
+        edited.instances[gate] = (cell, dict(inputs, **{output: net}))
+    edited_sim = Simulation(edited, cells, held, variables)
+    edited_points = compare_points(edited, cells)
+    still = [point for point in common
+             if edited_sim.value(edited_points[point]) != changed_sim.value(changed_points[point])]
+    if still:
+        fail(f"{len(still)} compare point(s) differ after the edits, first {still[0]}")
 
     with open(arguments.edits, "w") as handle:
         handle.write("# Written by scripts/eco_diff.py: operation, then its objects\n")
@@ -430,6 +859,7 @@ def main():
             handle.write(f"adds {gate} {cell} {output}={net} ({function}) {joined}\n")
         for instance, pin, old_net, new_net in reconnect:
             handle.write(f"moves {instance}/{pin} from {old_net} to {new_net}\n")
+        handle.write(f"points rewired {len(rewired_points)}, pins moved {len(rewired)}\n")
         handle.write(f"gates added {len(added)}\n")
     print(open(arguments.report).read(), end="")
 
