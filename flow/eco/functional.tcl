@@ -89,7 +89,7 @@ while {[gets $edits line] >= 0} {
             lassign $fields - name pin net_name
             set net [find_net $block $net_name]
             [[find_inst $block $name] findITerm $pin] connect $net
-            lappend touched_nets $net
+            lappend touched_nets $net_name
             puts "eco: connects $name/$pin to $net_name"
         }
         move {
@@ -100,10 +100,11 @@ while {[gets $edits line] >= 0} {
             }
             $iterm disconnect
             $iterm connect [find_net $block $new_name]
-            lappend touched_nets [find_net $block $old_name] [find_net $block $new_name]
+            lappend touched_nets $old_name $new_name
             puts "eco: moves $name/$pin from $old_name to $new_name, whose logic changed"
         }
         alias {
+            set copies([lindex $fields 1]) [lrange $fields 2 end]
         }
         default {
             error "eco: unknown edit '$line'"
@@ -117,40 +118,101 @@ if {![llength $new_gates]} {
 global_connect
 
 # New gates near their fan-in
-# Each gate starts at the driver of its input with the least setup slack, so that the most critical
-# net gains the shortest wire, and is legalized into the nearest free sites.
-proc driver_slack {iterm} {
-    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    return [get_property $pin slack_max]
-}
-
+# Each gate starts at the middle of the released cells that it feeds, directly or through other new
+# gates, so that the new logic stands beside the registers whose function changed. Run E4 started each
+# gate at its most critical driver instead: the gates then spread over the top, and the repair left
+# -7.6 ns on the SRAM address registers.
+set gate_names {}
 foreach gate $new_gates {
-    set best ""
+    lappend gate_names [$gate getName]
+}
+set fed {}
+foreach gate [lreverse $new_gates] {
+    set xs {}
+    set ys {}
     foreach iterm [$gate getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        foreach other [$net getITerms] {
-            if {![$other isOutputSignal] || [lsearch -exact $new_gates [$other getInst]] >= 0} {
+        foreach other [[$iterm getNet] getITerms] {
+            if {![$other isInputSignal]} {
                 continue
             }
-            set slack [driver_slack $other]
-            if {$best eq "" || $slack < [lindex $best 0]} {
-                set best [list $slack $other]
+            set load [$other getInst]
+            if {[lsearch -exact $gate_names [$load getName]] >= 0} {
+                if {[dict exists $fed [$load getName]]} {
+                    foreach point [dict get $fed [$load getName]] {
+                        lappend xs [lindex $point 0]
+                        lappend ys [lindex $point 1]
+                    }
+                }
+            } else {
+                lassign [$load getLocation] x y
+                lappend xs $x
+                lappend ys $y
             }
         }
     }
-    if {$best eq ""} {
-        error "eco: [$gate getName] has no released driver on its inputs"
+    if {![llength $xs]} {
+        error "eco: [$gate getName] feeds no released cell"
     }
-    lassign $best slack driver
-    lassign [[$driver getInst] getLocation] x y
-    puts [format "eco: starts %s at %s, whose output has %.3f ns of setup slack" [$gate getName] \
-        [[$driver getInst] getName] $slack]
+    set points {}
+    foreach x $xs y $ys {
+        lappend points [list $x $y]
+    }
+    dict set fed [$gate getName] $points
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+    puts [format "eco: starts %s among the %d released cells that it feeds" [$gate getName] [llength $xs]]
 }
+
+# Inputs on their nearest copy
+# A signal that the edit list names may be one of several buffered copies, so each new gate reads the
+# copy whose driver stands nearest to it.
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[$iterm getInst] getLocation]
+        }
+    }
+    return ""
+}
+foreach gate $new_gates {
+    lassign [$gate getLocation] gate_x gate_y
+    foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal] || ![info exists copies([$net getName])]} {
+            continue
+        }
+        set best $net
+        set best_distance ""
+        foreach name [concat [list [$net getName]] $copies([$net getName])] {
+            set copy [$block findNet $name]
+            if {$copy eq "NULL"} {
+                continue
+            }
+            set location [driver_location $copy]
+            if {$location eq ""} {
+                continue
+            }
+            lassign $location x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $copy
+                set best_distance $distance
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            lappend touched_nets [$net getName] [$best getName]
+            puts "eco: [$gate getName]/[[$iterm getMTerm] getName] reads [$best getName], the copy of [$net getName] nearest to it"
+        }
+    }
+}
+
 # Far inputs through a buffer
 # A released net that reaches a new gate from far away would carry a long new branch, which slows
 # its driver's own paths (a 300 um branch on fast_playback_q cost 0.29 ns of setup in a trial run).
@@ -183,7 +245,7 @@ foreach gate $new_gates {
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             lappend buffers $buffer
-            lappend touched_nets $branch
+            lappend touched_nets [$branch getName]
             puts [format "eco: adds %s %s beside %s, which lies %.0f um from %s" $::env(ECO_BUFFER_CELL) $name \
                 [[$other getInst] getName] [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $units}] \
                 [$gate getName]]
@@ -192,6 +254,44 @@ foreach gate $new_gates {
 }
 lappend new_gates {*}$buffers
 global_connect
+
+# Drive of the new logic
+# The edit list takes its cells from synthesis in their smallest drive, and here they drive wires
+# across the capture and playback logic, so each takes the strongest drive of its function. Run E4
+# left -4.5 ns behind one nor2_1 with 93 fF on its output.
+foreach gate $new_gates {
+    set master_name [[$gate getMaster] getName]
+    if {![regexp {^(.*)_[0-9]+$} $master_name - base]} {
+        continue
+    }
+    set strong [[ord::get_db] findMaster ${base}_4]
+    if {$strong ne "NULL" && $strong ne [$gate getMaster]} {
+        $gate swapMaster $strong
+        puts "eco: [$gate getName] takes ${base}_4 in place of $master_name"
+    }
+}
+
+# Buffering and sizing of the new nets on placement estimates, with every released cell held
+set released_names {}
+foreach entry $standing {
+    set name [[lindex $entry 0] getName]
+    lappend released_names $name
+    set released($name) 1
+}
+set_dont_touch [get_cells $released_names]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+unset_dont_touch [get_cells $released_names]
+
+# The repair may resize, add or take back new cells, so the new cells are gathered again
+set new_gates {}
+foreach inst [$block getInsts] {
+    if {![info exists released([$inst getName])]} {
+        lappend new_gates $inst
+    }
+}
+puts "eco: [llength $new_gates] new cells after the repair on placement"
 
 detailed_placement
 foreach gate $new_gates {
@@ -213,13 +313,25 @@ if {$moved} {
     error "eco: $moved released cells moved"
 }
 
-# Touched nets only
-set touched_nets [lsort -unique $touched_nets]
-foreach net $touched_nets {
+# Touched nets only: those whose pins changed, and every net on a new cell
+# Nets are taken again by name, since the repair may have removed some of them.
+set touched_names $touched_nets
+foreach gate $new_gates {
+    foreach iterm [$gate getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend touched_names [[$iterm getNet] getName]
+        }
+    }
+}
+foreach name [lsort -unique $touched_names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        continue
+    }
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-    puts "eco: routes [$net getName] again"
+    puts "eco: routes $name again"
 }
 global_route -end_incremental
 detailed_route -verbose 0
