@@ -35,6 +35,8 @@ Tests
        From release 1.2 it ends with ``realign_after_collection``: a ``fast_realign`` in each of the five clocks between a collection and the first strobe of the new phase, after which frames stay invalid until the crossing two after the next marker, which carries count 2 (mutant 93 below).
 
        With the ECO ``realign_playback_count`` (release 1.2.1, ``eco/realign_playback_count/tb.patch``) the frame monitor checks the count of a played first frame after a realign as well, which must be 2, and the run ends with ``playback_after_realign``: a ``fast_playback`` in each clock from the last clock of a realign to the clock after the load of its first crossing, each in a realign of its own. The pulse in the last clock must be refused and set the playback-refused bit, the one in the next clock must play the realign's first crossing with count 2, and the later ones must leave that frame to the lanes and start playback at the first load six or more clocks after the pulse. On release 1.2's RTL the run fails with "played first valid frame at 8971 carries count 9, expected 2".
+
+       With the ECO ``playback_after_strobe_move`` (release 1.3.1, ``eco/playback_after_strobe_move/tb.patch``) the run ends with ``playback_after_strobe_move``: 18 trials, for strobe moves of 0, 1 and 2 clocks (from the enable sets of ``realign``, chosen from the strobe phase of the moment, so that every seed drives every move), with ``fast_playback`` sampled in the clock after the realign ends and one and two clocks later, and with ``PLAYBACK_START`` at a captured slot five past the marker slot or at the marker slot itself. A wrapping capture first makes all 170 slots known. Before each trial the bench computes from the rules the edge of the first played load, whether the first valid frame is played or from the lanes, and the slot and count of each of the next 2 x length + 2 frames, with count 2 on the realign's first crossing and 0 at each later played marker slot. Each trial prints expected and seen values, and the run fails at the end if any trial missed. On release 1.3's RTL 12 of the 18 trials miss at seeds 1 to 3, every one with a move of 1 or 2 (run E4).
    * - ``remap``
      - Shadow map writes, commits during traffic with every frame on one whole map, and a sweep over twelve maps in which every selector reads a cell of every lane. Reads carry ``reg_wdata``, which must be ignored.
    * - ``capture``
@@ -132,6 +134,8 @@ The mutant check of run M1 (``signoff run signoff/tfb_top.toml --only mutants`` 
 
 In the simulator the mutant also fails the run at seeds 2 to 8, which the RTL as it is passes.
 
+That hand patch is wider than the mutant that the check drew in run S8. The check's mutant 93 holds ``realign_start`` at 0 only in the select of ``strobe_first``'s multiplexer (``mutated.v`` of S8: ``assign _21393_ = _17351_ & ~(_21457_[93]);`` ahead of ``strobe_first``'s D input), while the other four registers still clear. Run E4 repeated the check's own run of it (``runs/93.log.cmd``, the ``remap`` run with ``+signoff_mutant=93``), which printed BENCH PASS as in S8, and ran the other eleven runs the same way: all twelve pass, with the same printed lines as without the mutant. A copy of the RTL with only that change (``strobe_first <= strobe_due & first_pending`` in the clear) passes all twelve runs in the simulator too. The mutant differs only when a realign starts exactly three clocks after a collection. Its stale first flag then reaches the source register at a load where ``crossing_valid`` is already 0 and the staged crossing has been dropped, so no frame is valid and the counter does not move. A probe bench that printed every output of ``tfb_top`` in every clock saw identical traces with and without the mutant over 14,682 clocks, with that state reached. The mutant changes no output, so no test can catch it. The check's proof of it ran out of frames (``No output failed in 7 frames``, ``Reached limit on the number of timeframes (8)``) and its second proof ended without a verdict, so the check counted a survivor. ``make bench-mutant`` stays as the check of the wider hand patch.
+
 Mutants that cannot be caught
 -----------------------------
 
@@ -144,8 +148,10 @@ Known gaps
 
 * ``command_race`` drives ``fast_realign`` against a capture start only. A playback start taken in the clock before a realign is stopped by the realign a clock later and leaves no trace at the ports, so that meeting cannot be judged there.
 * In release 1.0 the playback-refused bit was not checked after a start refused during a realign, and ``fast_playback`` there did not set it. Release 1.1 sets it and ``realign`` checks both starts. Only one middle clock of a realign is driven, and ``fast_capture`` only in its first clock.
-* Every realign of the playback trials keeps the strobe where it was. After a strobe move of 1 or 2 clocks, a playback seen in the clock after the realign played a crossing later than the specification's six-clock rule says in one probe run (a move of 2), and no run drives that case. This is open against the specification.
-* The first played crossing of ``playback_after_realign`` is never the stored marker slot, so the precedence of the realign's count 2 over the marker's restart is not driven. Release 1.2 failed the run because the held count (24) showed as 9 in the header's four bits; a held count of 1 modulo 16 would have passed, and only seed 1 ran the new part.
+* From release 1.3.1 ``playback_after_strobe_move`` drives playbacks after strobe moves of 1 and 2 clocks and a first played crossing at the stored marker slot. Its timings stop two clocks after the clock in which the realign ends. Later timings, the register-port playback start there and playback stops in the waiting clocks were worked only in the review's harness (design review, Playback after a strobe move).
+* No bench run starts capture in the crossing that a realign stretched and then ``fast_playback`` while capture still writes, the case in which the first played crossing comes one crossing later (design review S1). Only the review's harness drove it.
+* A register-port write to an SRAM accepted in the clock of ``fast_playback`` is dropped and acknowledged without an error (design review S2). No run drives that meeting, and the specification does not give its outcome.
+* A ``fast_realign`` sampled so that the realign starts in the clock of a source register load, while playback runs or waits with a staged crossing, sends that played crossing as a valid frame during the realign (design review S3), in release 1.3 and 1.3.1 alike. The first item above is therefore wrong in saying that such a meeting leaves no trace at the ports. No bench run drives it, and the fix is for the next base.
 * Only lane 4 reads an entry in its last clock, so an inverted gate clock on another lane's entries would survive. Likewise only lanes 0, 1 and 4 lock again without a realign.
 * The ``sc_reset`` timing check compares two plain accesses. It relies on the ``clk`` side answering within one ``sc_clk`` period (8 or 9 clocks, about 75 ns, at the specified clocks). At a much slower ``clk`` the comparison would no longer hold.
 * The sustained workload (``workload``) runs no capture or playback, so no SRAM is ever selected there and sign-off's power figure has every SRAM clock gated off from release 1.3 on. A workload with capture running would add each selected macro's clock power (3.3 mW by its Liberty) and the capture path's activity. The bench stays as it is for the power figures to compare between releases.
