@@ -313,3 +313,12 @@ Every run that decided something has a record beside this page. Figures are from
      - not read
      - 0
      - 112,405 / 607,921
+   * - `E4 <e4_eco_strobe_move.rst>`_
+     - ``tfb_top``
+     - ECO ``playback_after_strobe_move`` on release 1.3's final top by ``flow/eco/functional.tcl``: 231 cells added, frozen check and equivalence pass
+     - +0.090 (stage), +0.045 (sign-off)
+     - 0
+     - +0.124 (stage), +0.090 (sign-off)
+     - not read
+     - 0
+     - 609,515

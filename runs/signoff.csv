@@ -31,17 +31,17 @@ tfb_top,timed_endpoints,35050
 tfb_top,wire_length_um,7.5544e+06
 tfb_top_eco,bench_clocks_per_frame,3
 tfb_top_eco,bench_latency_clocks,9
-tfb_top_eco,cell_area_um2,625932
+tfb_top_eco,cell_area_um2,609515
 tfb_top_eco,core_area_um2,6.54336e+06
 tfb_top_eco,die_area_um2,6.60283e+06
 tfb_top_eco,die_aspect_ratio,2.00004
 tfb_top_eco,excepted_endpoints,336
 tfb_top_eco,exceptions,10
-tfb_top_eco,hold_slack_ns,0.096886
+tfb_top_eco,hold_slack_ns,0.089622
 tfb_top_eco,max_delays_ns,52
 tfb_top_eco,period_ns,8.316
-tfb_top_eco,power_mw,239.691
-tfb_top_eco,setup_slack_ns,0.386265
-tfb_top_eco,synth_cells,41721
-tfb_top_eco,timed_endpoints,35016
-tfb_top_eco,wire_length_um,7.68436e+06
+tfb_top_eco,power_mw,194.17
+tfb_top_eco,setup_slack_ns,0.045304
+tfb_top_eco,synth_cells,42680
+tfb_top_eco,timed_endpoints,35050
+tfb_top_eco,wire_length_um,7.57334e+06
