@@ -322,3 +322,12 @@ Every run that decided something has a record beside this page. Figures are from
      - not read
      - 0
      - 609,515
+   * - `S9 <s9_release_131.rst>`_
+     - all
+     - make signoff from a clean clone, release 1.3.1: SIGNOFF PASS for the partition, the released top and the ECO'd top, 41 of 41 steps
+     - +1.456 / +0.045 (sign-off, ECO'd top)
+     - 0
+     - +0.139 / +0.090 (sign-off)
+     - not read
+     - 0
+     - 112,405 / 609,515
