@@ -7,7 +7,7 @@ Keszthely-TFB is delivered as one hard macro, ``tfb_top``, 3,634.0 x 1,816.96 um
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it). The views of release 1.3 come from each level's final layout in ``build/tfb_lane_partition/`` and ``build/tfb_top/``. Release 1.2.1's views come from commit ``aea9743``, where plain ``make handoff`` takes the top after its metal-only ECO, and release 1.2's with ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` there. Releases 1.0.1 and 1.1 come from commit ``255609c``: there plain ``make handoff`` writes release 1.1's views (the top after its functional ECO), and ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` release 1.0.1's. Liberty and LEF come from the abstract that ``make LEVEL=... abstract`` writes from each final layout. The views of ``tfb_top`` are the ones to place. The partition's own views come along for a team that wants to time or check the top hierarchically.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it). The views of release 1.3.1 come from the partition's final layout in ``build/tfb_lane_partition/`` and from the top after its ECO in ``build/eco/playback_after_strobe_move/tfb_top/``. ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` writes release 1.3's views from the same build, since ``make`` rebuilds release 1.3's top before the ECO. Release 1.2.1's views come from commit ``aea9743``, where plain ``make handoff`` takes the top after its metal-only ECO, and release 1.2's with ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` there. Releases 1.0.1 and 1.1 come from commit ``255609c``: there plain ``make handoff`` writes release 1.1's views (the top after its functional ECO), and ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` release 1.0.1's. Liberty and LEF come from the abstract that ``make LEVEL=... abstract`` writes from each final layout. The views of ``tfb_top`` are the ones to place. The partition's own views come along for a team that wants to time or check the top hierarchically.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -143,9 +143,9 @@ The grid has met1 rails, met4 vertical straps on a 27.14 um pitch and met5 horiz
      - 2.0%
      - 0.80% on VDD and 0.31% on VSS (run S4)
 
-The IR drop run takes each SRAM at 5 mW, an estimate (see below). In release 1.3 (run S8) the top's drop is 0.553% on ``VDD`` and 0.278% on ``VSS``, and the partition's 0.010% and 0.006%.
+The IR drop run takes each SRAM at 5 mW, an estimate (see below). In release 1.3.1 (run S9) the top's drop is 0.554% on ``VDD`` and 0.278% on ``VSS``, and the partition's 0.010% and 0.006%.
 
-Both supplies carry the same current. On the sustained workload at the typical corner (1.80 V), sign-off's figure for release 1.3 (run S8) is 194.1 mW, or 107.8 mA from ``VDD`` to ``VSS``:
+Both supplies carry the same current. On the sustained workload at the typical corner (1.80 V), sign-off's figure for release 1.3 (run S8) is 194.1 mW, or 107.8 mA from ``VDD`` to ``VSS``. Release 1.3.1's ECO'd top draws 194.2 mW (run S9), 0.1 mW more in the top's own cells:
 
 .. list-table:: Power on ``VDD`` (1.80 V), sustained workload, typical corner, run S8
    :header-rows: 1
@@ -278,14 +278,14 @@ The port budgets of the constraints are counted from the mean clock arrival at t
      - asynchronous, 4.0 ns bound to the synchronizers
      - 4.0 ns
 
-Every output is loaded with 10 fF and every input driven by ``sky130_fd_sc_hd__buf_4`` in both modes. In run S8 (release 1.3) sign-off read a setup slack of +1.456 ns (partition) and +0.505 ns (top) at ss and a hold slack of +0.139 ns and +0.090 ns at ff, and flat timing across both levels +0.477 ns and +0.107 ns.
+Every output is loaded with 10 fF and every input driven by ``sky130_fd_sc_hd__buf_4`` in both modes. In run S9 (release 1.3.1) sign-off read a setup slack of +1.456 ns (partition) and +0.045 ns (the ECO'd top) at ss and a hold slack of +0.139 ns and +0.090 ns at ff, and flat timing across both levels +0.091 ns and +0.107 ns. Release 1.3's top had +0.505 ns of setup (run S8).
 
 Spare cells
 ===========
 
 From release 1.2 both levels carry clusters of spare cells for a fix in metal and vias alone. Each cluster holds a 2-input NAND and NOR, two inverters, an AND-OR-invert, a 2:1 mux, a ``buf_4`` and two flops with asynchronous reset, all with their inputs on the cluster's tie cell and their outputs open. Their names are ``spare_NNN_*``, and the specification's spare cell section lists them and tells how a fix uses them.
 
-A chip-level metal fix may use the top's clusters (122 of them in release 1.3, every logic cell of the placed top within 100 um of one, and one cell that the repair made after placement 107.1 um away). All 1,098 spare cells of release 1.3's top are free. It cuts a spare input from its tie net, routes it to the signals that it needs and routes the spare's output to its load. A spare flop is clocked from the nearest leaf net of the top's clock tree that is not behind a clock gate, and reset from the top's reset tree or tied high. The clock report, hold at ff and the block's timing views must then be made again. The partition's 16 clusters lie inside the hardened partition, which is one layout placed four times, so a fix that uses them is a new partition layout and changes all four. The spare outputs are open nets in the netlist, and the hand-off SPEF and Liberty hold the spares as they are. ``flow/eco/spares.tcl`` maps a combinational change onto the top's spares by script (specification, a metal-only fix), and a chip team may use it on the top's final database as release 1.2.1 did.
+A chip-level metal fix may use the top's clusters (122 of them in release 1.3, every logic cell of the placed top within 100 um of one, and one cell that the repair made after placement 107.1 um away). All 1,098 spare cells of release 1.3's top are free, and release 1.3.1's ECO uses none of them. It cuts a spare input from its tie net, routes it to the signals that it needs and routes the spare's output to its load. A spare flop is clocked from the nearest leaf net of the top's clock tree that is not behind a clock gate, and reset from the top's reset tree or tied high. The clock report, hold at ff and the block's timing views must then be made again. The partition's 16 clusters lie inside the hardened partition, which is one layout placed four times, so a fix that uses them is a new partition layout and changes all four. The spare outputs are open nets in the netlist, and the hand-off SPEF and Liberty hold the spares as they are. ``flow/eco/spares.tcl`` maps a combinational change onto the top's spares by script (specification, a metal-only fix), and a chip team may use it on the top's final database as release 1.2.1 did.
 
 Estimates
 =========
