@@ -494,6 +494,6 @@ Release 1.2 is a new base: release 1.1's function, with that change now in the R
 
 Release 1.2.1 is release 1.2's top with the metal-only ECO ``realign_playback_count``. In release 1.2 a playback started in the clock after a realign played the realign's first crossing, and that frame counted on from the crossing count that the realign held instead of carrying 2. The source register took ``source_first <= ~play_load & crossing_first``, so a played crossing was never marked as the first one, and the counter advanced where it should have loaded ``DESKEW_SET_CROSSINGS``. The fix drops the ``~play_load`` term. It is built from one ``a21oi`` and one inverter of spare cluster 041 beside the deskew controller, with only metal and vias changed, and the partition is unchanged. Commit ``aea9743`` rebuilds release 1.2.1 (``make signoff`` there rebuilds release 1.2 and makes the ECO on its top by script), and commit ``95763d9`` is release 1.2 itself.
 
-Release 1.3.1 is release 1.3's top with the ECO ``playback_after_strobe_move``. In release 1.3 the playback sequencer counted its phases from the last source register load. A realign that moves the strobe stretches the crossing in flight by one or two clocks, so a playback that started in the clock after such a realign fetched a crossing later than the six-clock rule says, and from a stretched crossing it read rows of two slots into one played crossing. The sequencer now takes its phase 0 from the crossing strobe or from ``deskew_set``, and its load from the strobe, leaving out the old phase's loads in the three clocks after ``deskew_set``. Capture's phase register restarts at a fetch, so that the three rows of a fetch are read in a stretched crossing as well. Ports, registers and the other rules are unchanged. The netlist comparison gives 76 gates and 23 moved pins, of cell kinds that the spare clusters do not hold, so the change is made with ``flow/eco/functional.tcl`` (run E4), and the partition is unchanged.
+Release 1.3.1 is release 1.3's top with the ECO ``playback_after_strobe_move``. In release 1.3 the playback sequencer counted its phases from the last source register load. A realign that moves the strobe stretches the crossing in flight by one or two clocks, so a playback that started in the clock after such a realign fetched a crossing later than the six-clock rule says, and from a stretched crossing it read rows of two slots into one played crossing. The sequencer now takes its phase 0 from the crossing strobe or from ``deskew_set``, and its load from the strobe, leaving out the old phase's loads in the three clocks after ``deskew_set``. Capture's phase register restarts at a fetch, so that the three rows of a fetch are read in a stretched crossing as well. Ports, registers and the other rules are unchanged. The netlist comparison gives 76 gates and 23 moved pins, and 52 of the gates are of kinds that the spare clusters cannot form, so the change is made with ``flow/eco/functional.tcl`` (run E4): 231 new cells, with the base layers changed and every released cell in place. The partition is unchanged, and release 1.3.1 is signed off by run S9.
 
 Release 1.3 is a new base with release 1.2.1's function, its fix now in the RTL and the testbench, and less power. Its changes are clock gates on the SRAM macros' clocks, the source register, the lanes' output registers and, word by word, the gearbox frame register (see Clock gating and Power), and the ECO stage's rule for the partitions' clock pins. Both levels are placed, routed and closed again from synthesis. The units that keep their registers and next-state functions (word aligner, deskew line, source register) are proven equal to release 1.2.1's with ``make unit-equiv``.
