@@ -62,11 +62,15 @@ module tfb_capture
 );
 
   // Phase after the source load
+  // A playback fetch comes in the strobe's phase 0, which is phase 1 or 2 here in a crossing that a
+  // realign stretched, so the rows that it reads count their phases from the fetch.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 2'd3;
     end else if (source_load) begin
       phase <= 2'd0;
+    end else if (fetch) begin
+      phase <= 2'd1;
     end else if (phase != 2'd3) begin
       phase <= phase + 1'b1;
     end

@@ -495,11 +495,30 @@ module tfb_top
     .read_data        (read_data)
   );
 
+  // Playback timing from the crossing strobe
+  // The sequencer fetches six clocks ahead of the load that takes its crossing, so it counts from
+  // the strobe that schedules that load. A realign that moves the strobe stretches the crossing in
+  // flight, and for three clocks after deskew_set the old phase's strobe_delay and source_load
+  // pulses still come; they are left out here. A fetch also waits while capture still writes the
+  // crossing that it took before playback stopped it, which only a stretched crossing allows. That
+  // write loads every SRAM's write register, and a register-port write loads one.
+  logic       strobe_settling;
+  logic       strobe_phase_0;
+  logic       strobe_phase_1;
+  logic [1:0] playback_phase;
+  logic       playback_load;
+
+  assign strobe_settling = aligned & ~crossing_valid;
+  assign strobe_phase_0 = (crossing_strobe | deskew_set) & ~(write_load[0] & write_load[1]);
+  assign strobe_phase_1 = source_load_next & ~deskew_set;
+  assign playback_phase = {~(strobe_phase_0 | strobe_phase_1), strobe_phase_1};
+  assign playback_load = source_load | (strobe_settling & ~deskew_set & ~source_load_next);
+
   tfb_playback u_playback (
     .clk                (clk),
     .rst_n              (main_rst_n),
-    .phase              (phase),
-    .source_load        (source_load),
+    .phase              (playback_phase),
+    .source_load        (playback_load),
     .playback_begin     (playback_begin),
     .playback_end       (playback_end),
     .playback_start_slot(playback_start_slot),

@@ -40,12 +40,6 @@ for level in tfb_lane_partition tfb_top; do
     eval "function_pid_$level=$!"
 done
 
-# The ECO's patched sources, and its bench on them
-step "ECO sources" make --no-print-directory eco-sources
-signoff run signoff/tfb_top_eco.toml --only lock,design,bench -j 2 --out build/signoff/ci_function_tfb_top_eco \
-    > "$LOGS/function_tfb_top_eco.log" 2>&1 &
-function_pid_tfb_top_eco=$!
-
 # Flow at full size, as far as it goes
 step "flow tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition THREADS=$THREADS \
     synth floorplan place cts route final abstract
@@ -65,14 +59,6 @@ step "router DRC tfb_top" bash scripts/check_route.sh tfb_top build/tfb_top/eco_
 step "floorplan tfb_top" make --no-print-directory LEVEL=tfb_top check-floorplan
 step "equivalence tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS equiv NETLIST=eco
 
-# ECO of release 1.3.1 on the released top: the edit list, the ECO stage with its router DRC,
-# sign-off's frozen check against the released layout, and the ECO'd netlist against the patched RTL
-step "ECO stage" make --no-print-directory THREADS=$THREADS eco-stage
-step "router DRC ECO" bash scripts/check_route.sh tfb_top build/eco/playback_after_strobe_move/tfb_top/eco_reports/eco_drc.rpt
-step "ECO final" make --no-print-directory THREADS=$THREADS eco-final
-step "frozen ECO" signoff run signoff/tfb_top_eco.toml --only frozen --out build/signoff/ci_frozen_tfb_top_eco
-step "equivalence ECO" make --no-print-directory THREADS=$THREADS eco-equiv ECO_NETLIST=eco
-
 # Own simulations and the own checks on their bad inputs
 step "four-state reset" make --no-print-directory check-four-state
 step "four-state reset netlists" make --no-print-directory check-four-state FOUR_STATE_NETLIST=eco
@@ -82,7 +68,7 @@ step "bench on mutant 93" make --no-print-directory bench-mutant
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
     check-handoff-scripts check-report-scripts check-power-scripts
 
-for level in tfb_lane_partition tfb_top tfb_top_eco; do
+for level in tfb_lane_partition tfb_top; do
     eval "pid=\$function_pid_$level"
     wait "$pid"
     status=$?

@@ -12,10 +12,10 @@ handoff_corner = $(basename $(notdir $(2))), $(notdir $(call RCX_RULES,$(1)))
 # The cell GDS that the flow's merge reads: the platform's copy, which sign-off's DRC passed
 CELL_GDS = $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
 
-# Release 1.3.1 hands off the top after its ECO (flow/eco/eco.mk). HANDOFF_TOP_DIR=build/tfb_top
-# and HANDOFF_TOP_SIGNOFF=tfb_top give release 1.3's views of the released top.
-HANDOFF_TOP_DIR ?= $(ECO_LEVEL_DIR)
-HANDOFF_TOP_SIGNOFF ?= tfb_top_eco
+# The top's views come from its own final layout. After a functional ECO (flow/eco/eco.mk),
+# HANDOFF_TOP_DIR=$(ECO_LEVEL_DIR) and HANDOFF_TOP_SIGNOFF=NAME take the ECO'd top and its sign-off.
+HANDOFF_TOP_DIR ?= $(BUILD_DIR)/$(TOP)
+HANDOFF_TOP_SIGNOFF ?= $(TOP)
 handoff_source = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_DIR),$(BUILD_DIR)/$(1))
 handoff_signoff_name = $(if $(filter $(TOP),$(1)),$(HANDOFF_TOP_SIGNOFF),$(1))
 

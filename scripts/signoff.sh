@@ -6,8 +6,6 @@ cd "$(dirname "$0")/.."
 THREADS=${THREADS:-8}
 # SIGNOFF_FLAGS="--record" records the figures in runs/signoff.csv; "--release" applies the release bars.
 read -r -a signoff_flags <<< "${SIGNOFF_FLAGS:-}"
-ECO=playback_after_strobe_move
-eco_top=build/eco/$ECO/tfb_top
 LOGS=build/signoff_logs
 mkdir -p "$LOGS"
 passed=0
@@ -35,11 +33,9 @@ step "flow tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partitio
     synth floorplan place cts route final abstract
 step "flow tfb_top" make --no-print-directory LEVEL=tfb_top THREADS=$THREADS synth floorplan place cts route eco final
 step "power sources" make --no-print-directory power-sources
-step "flow ECO $ECO" make --no-print-directory THREADS=$THREADS eco-function ECO_NAME=$ECO
 
-# Sign-off, one level at a time: the partition first, since the top's LVS and power read its report,
-# then the released top and the top after its ECO
-for level in tfb_lane_partition tfb_top tfb_top_eco; do
+# Sign-off, one level at a time: the partition first, since the top's LVS and power read its report
+for level in tfb_lane_partition tfb_top; do
     step "signoff $level" signoff run signoff/$level.toml "${signoff_flags[@]}" --out build/signoff/$level
 done
 
@@ -68,29 +64,12 @@ for level in tfb_lane_partition tfb_top; do
     step "power breakdown $level" make --no-print-directory LEVEL=$level power-breakdown
 done
 
-# Own checks on the top after the ECO
-eco_level=(LEVEL=tfb_top LEVEL_DIR=$eco_top)
-step "floorplan ECO" make --no-print-directory LEVEL=tfb_top check-floorplan FLOORPLAN_STAGE=final \
-    FLOORPLAN_DEF=$eco_top/final.def
-step "equivalence ECO" make --no-print-directory THREADS=$THREADS eco-equiv ECO_NAME=$ECO
-step "clock report ECO" make --no-print-directory "${eco_level[@]}" clock-report STAGE=final
-step "hold buffers ECO" make --no-print-directory "${eco_level[@]}" check-hold-share STAGE=final
-step "scan shift ECO" make --no-print-directory "${eco_level[@]}" check-scan-shift NETLIST=final
-step "four-state reset ECO" make --no-print-directory check-four-state FOUR_STATE_NETLIST=$eco_top/final.v \
-    SIM_CHECK_DIR=build/eco/$ECO/sim_checks
-for corner in slow fast; do
-    step "timing ECO $corner" make --no-print-directory "${eco_level[@]}" timing STAGE=final CORNER=$corner
-done
-step "flat timing ECO" make --no-print-directory flat-timing FLAT_TOP_NETLIST=$eco_top/final.v \
-    FLAT_TOP_SPEF="$eco_top/final_%.spef" FLAT_DIR=build/eco/$ECO/flat_timing
-step "power breakdown ECO" make --no-print-directory LEVEL=tfb_top power-breakdown \
-    POWER_SIGNOFF_DIR=build/signoff/tfb_top_eco POWER_DIR=build/power/tfb_top_eco
-step "layout picture ECO" make --no-print-directory "${eco_level[@]}" layout
+step "layout picture" make --no-print-directory LEVEL=tfb_top layout
 
-# Generated documents of this run, from the ECO'd top: port budgets with their flat-timing slack, and the clock report
+# Generated documents of this run: port budgets with their flat-timing slack, and the clock report
 RUN=${RUN:-"make signoff"}
-step "budget tables" make --no-print-directory budget-tables RUN="$RUN" FLAT_DIR=build/eco/$ECO/flat_timing
-step "clock report document" make --no-print-directory "${eco_level[@]}" clock-report-doc STAGE=final RUN="$RUN"
+step "budget tables" make --no-print-directory budget-tables RUN="$RUN"
+step "clock report document" make --no-print-directory LEVEL=tfb_top clock-report-doc STAGE=final RUN="$RUN"
 step "bench on mutant 93" make --no-print-directory bench-mutant
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
     check-flat-timing-scripts check-handoff-scripts check-report-scripts check-power-scripts

@@ -8,8 +8,8 @@
 # change is built from the spare cells in metal and vias alone.
 
 PYTHON_EXE ?= python3
-# The ECO of the current release, 1.3.1, and its way: the spare cells cannot carry its gates (run E4)
-ECO_NAME ?= playback_after_strobe_move
+# The change to make, a folder in eco/
+ECO_NAME ?=
 ECO_PATCH_DIR := $(REPO_DIR)/eco/$(ECO_NAME)
 ECO_BUILD := $(BUILD_DIR)/eco/$(ECO_NAME)
 ECO_SOURCES := $(ECO_BUILD)/src
@@ -72,7 +72,7 @@ eco-edits: eco-synth
 # ECO stage on the released final database
 # ECO_METHOD=spares builds the change from the spare cells in metal and vias alone (flow/eco/spares.tcl),
 # ECO_METHOD=functional adds new cells beside the logic (flow/eco/functional.tcl).
-ECO_METHOD ?= $(if $(filter playback_after_strobe_move,$(ECO_NAME)),functional,spares)
+ECO_METHOD ?= spares
 ECO_STAGE_SCRIPT := $(FLOW_DIR)eco/$(ECO_METHOD).tcl
 ECO_STAGE_INPUTS = $(ECO_RELEASED)/final.odb $(ECO_RELEASED)/final.sdc $(ECO_EDITS) $(ECO_STAGE_SCRIPT) \
     $(ECO_REPAIR_SCRIPT) $(FLOW_SCRIPTS)/extraction.tcl $(FLOW_SCRIPTS)/global_route.tcl $(PARTITION_VIEWS)/$(PARTITION)_slow.lib \
