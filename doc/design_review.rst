@@ -314,3 +314,23 @@ The fix of release 1.3.1 (``eco/playback_after_strobe_move/rtl.patch``) was revi
      - medium
      - Not in release 1.3.1: selecting the staged crossing only while playback does not end (``play_load = staged && !playback_end``) clears all seven failing trials in the review harness, but it changes the select of every source register bit, which the ECO's netlist comparison could not yet rewire (run E4). It is for the next base, and the test plan lists it.
      - review harness only (listed in the test plan's known gaps)
+
+Release 1.4
+===========
+
+Release 1.4 takes release 1.3.1's change into the RTL and fixes S2 and S3 of the previous section at their cause. The outcome of S2's meeting had to be chosen first. Either the write is performed, or its acknowledge carries ``reg_error``. We chose to perform it and to refuse the ``fast_playback``, because the port already refused ``fast_playback`` while an access was in flight from the next clock on, so the rule only moves one clock earlier, and the refusal stays visible in the sticky playback-refused bit. An error response would instead have asked software to repeat a write that the port had taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - A register-port ``SRAM_DATA`` write taken by the register file in the clock that samples ``fast_playback``. Playback starts, since the access reaches the capture unit one clock later, and the write waits for a free SRAM cycle. When the first fetch takes the port in the clock that issues the write, the write is lost, and ``reg_ack`` comes without ``reg_error``.
+     - medium
+     - The capture unit treats the access as in flight from the clock in which the register file takes it, so ``fast_playback`` in that clock is refused like one a clock later. The write is performed (specification, commands that meet on the SRAMs).
+     - ``realign`` run, trials ``sram_write_meets_playback``

@@ -294,6 +294,8 @@ Requests that meet
      - ignored, playback refused bit set
    * - ``fast_playback`` while capture runs untriggered
      - capture stops, playback starts
+   * - ``fast_playback`` while a register-port ``SRAM_DATA`` access is in flight, from the ``clk`` cycle that takes it
+     - ``fast_playback`` ignored, playback refused bit set; the access is performed and acknowledged without ``reg_error`` (from release 1.4)
    * - ``fast_capture`` while playback runs, or without capture running
      - ignored
    * - ``fast_capture`` and ``fast_playback`` together while capture runs

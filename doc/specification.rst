@@ -188,6 +188,7 @@ Commands that meet on the SRAMs
 Capture, playback and the register port share port 0 of every SRAM.
 
 * A register-port SRAM access while capture or playback runs is refused with ``reg_error``.
+* ``fast_playback`` while a register-port SRAM access is in flight is ignored and sets the sticky playback-refused bit. The access is in flight from the ``clk`` cycle in which the register file takes it until the cycle in which its result goes back to the register file, four cycles after it reaches the SRAM at the earliest. The access is performed and acknowledged without ``reg_error`` (from release 1.4). An access that the port acknowledges without ``reg_error`` has thus always been performed. In release 1.3.1 and earlier, ``fast_playback`` in the cycle that took the access started playback, and the first fetch could take the SRAM port in the cycle that issued the access, which then was dropped but acknowledged without an error.
 * ``fast_playback`` from the trigger until capture stops is ignored and sets the sticky playback-refused bit. While capture runs untriggered, ``fast_playback`` stops capture (as if its count had ended) and starts playback.
 * ``fast_capture`` while playback runs is ignored.
 * ``fast_capture`` and ``fast_playback`` in the same clock while capture runs: ``fast_capture`` wins, and playback is refused as above.
