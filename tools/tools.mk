@@ -113,8 +113,7 @@ define equiv_command
 	  echo "clock: [$(subst $(space),$(comma) ,$(strip $(6)))]"; \
 	  echo "control_rule: off"; \
 	  echo "constants: $(EQUIV_CONSTANTS)"; \
-	  echo "reset: $(EQUIV_RESET)"; \
-	  echo "reset_cycles: 4"; \
+	  $(if $(filter {},$(EQUIV_RESET)),,echo "reset: $(EQUIV_RESET)"; echo "reset_cycles: 4";) \
 	  echo "threads: $(THREADS)"; \
 	  $(if $(9),echo "hints: ['$(abspath $(9))']";) \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
