@@ -179,3 +179,16 @@ check-report-scripts:
 	@$(call report_case_fails,clock_doc_missing,$(CLOCK_DOC_MISSING),none.txt is missing or empty)
 	@$(call report_case_fails,budget_tables_missing,$(BUDGET_MISSING),none/slow_func.ports is missing or empty)
 	@echo "report generators fail on every bad input"
+
+# Reset distribution of a saved stage, for the run records
+#   make reset-tree LEVEL=tfb_top STAGE=final [RESET_FAR=12]
+RESET_FAR ?= 12
+.PHONY: reset-tree
+reset-tree:
+	@test -s $(STAGE_ODB) || { echo "$(STAGE_ODB) is missing or empty"; exit 1; }
+	@mkdir -p $(LAYOUT_CHECKS_DIR)
+	RESET_ODB=$(STAGE_ODB) RESET_FAR=$(RESET_FAR) $(PNR_SCRIPT) $(REPO_DIR)/scripts/reset_tree.tcl \
+	    > $(LAYOUT_CHECKS_DIR)/reset_tree_$(STAGE).txt 2> $(LAYOUT_CHECKS_DIR)/reset_tree_$(STAGE).log \
+	    || { cat $(LAYOUT_CHECKS_DIR)/reset_tree_$(STAGE).log; exit 1; }
+	@grep -E "^(source|repeater)" $(LAYOUT_CHECKS_DIR)/reset_tree_$(STAGE).txt
+	@echo "report: $(LAYOUT_CHECKS_DIR)/reset_tree_$(STAGE).txt"
