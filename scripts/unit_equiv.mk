@@ -19,9 +19,9 @@ unit-equiv-base:
 	printf 'create_clock -name clk -period 8.316 [get_ports clk]\n' > $(UNIT_EQUIV_DIR)/unit.sdc
 
 # Scan constants and reset only for the ports that the unit has
-UNIT_INPUTS = $(shell grep -oE 'input +logic +(scan_en|test_mode|rst_n)\b' $(RTL_DIR)/$(UNIT).sv | awk '{print $$3}')
+UNIT_INPUTS = $(shell grep -oE 'input +logic +(scan_en|test_mode|rst_n|sc_rst_n|sc_clk)\b' $(RTL_DIR)/$(UNIT).sv | awk '{print $$3}')
 unit-equiv: EQUIV_CONSTANTS = {$(subst @, ,$(subst $(space),$(comma) ,$(strip $(foreach port,$(filter scan_en test_mode,$(UNIT_INPUTS)),$(port):@0))))}
-unit-equiv: EQUIV_RESET = {$(if $(filter rst_n,$(UNIT_INPUTS)),rst_n: 0)}
+unit-equiv: EQUIV_RESET = {$(subst @, ,$(subst $(space),$(comma) ,$(strip $(foreach port,$(filter rst_n sc_rst_n,$(UNIT_INPUTS)),$(port):@0))))}
 unit-equiv: unit-equiv-base views
 	$(call synth_command,$(UNIT),$(RTL_SOURCES),$(SRAM_FLOW_LIB),$(UNIT_EQUIV_DIR)/unit.sdc,$(SRAM_NAME),$(UNIT_EQUIV_DIR)/synth)
-	$(call equiv_command,$(UNIT),$(UNIT_BASE_RTL),$(SRAM_FLOW_LIB),$(UNIT_EQUIV_DIR)/synth/synth.v,$(SRAM_NAME),clk,$(UNIT_EQUIV_DIR)/proof,$(UNIT_NEW_PORTS),)
+	$(call equiv_command,$(UNIT),$(UNIT_BASE_RTL),$(SRAM_FLOW_LIB),$(UNIT_EQUIV_DIR)/synth/synth.v,$(SRAM_NAME),clk $(filter sc_clk,$(UNIT_INPUTS)),$(UNIT_EQUIV_DIR)/proof,$(UNIT_NEW_PORTS),)
