@@ -47,9 +47,11 @@ SHARED_HOOKS = $(wildcard $(FLOW_SCRIPTS)/*)
 
 # Content checks
 # $(1) stage, $(2) inputs, $(3) result. The recipe line that calls it ends the shell when nothing changed.
+# The sum covers the inputs' content alone, not their paths, so that a build folder reached from another
+# checkout does not run its stages again.
 define stage_check
 mkdir -p $(STAMPS); \
-sum=$$(for file in $(2); do [ -f $$file ] && sha256sum $$file || echo "missing $$file"; done | sha256sum | cut -c1-64); \
+sum=$$(for file in $(2); do [ -f $$file ] && sha256sum < $$file || echo "missing $$file"; done | sha256sum | cut -c1-64); \
 if [ -f $(3) ] && [ -f $(STAMPS)/$(1) ] && [ "$$(cat $(STAMPS)/$(1))" = "$$sum" ]; then \
     echo "$(LEVEL) $(1): inputs unchanged"; exit 0; fi; \
 rm -f $(STAMPS)/$(1); \
@@ -193,8 +195,10 @@ eco: route
 
 # A functional ECO runs this stage on its own folder, from a database that it has made (flow/eco/eco.mk).
 FINAL_DEPENDS ?= $(FINAL_SOURCE)
+# The top's merge reads the partition's GDS.
+FINAL_MACRO_GDS = $(if $(filter $(TOP),$(LEVEL)),$(BUILD_DIR)/$(PARTITION)/final.gds)
 final: $(FINAL_DEPENDS)
-	@$(call stage_check,final,$(LEVEL_DIR)/$(FINAL_SOURCE).odb $(LEVEL_FILES) $(SHARED_HOOKS),$(LEVEL_DIR)/final.odb); \
+	@$(call stage_check,final,$(LEVEL_DIR)/$(FINAL_SOURCE).odb $(LEVEL_FILES) $(SHARED_HOOKS) $(FINAL_MACRO_GDS),$(LEVEL_DIR)/final.odb); \
 	set -e; \
 	cp $(LEVEL_DIR)/$(FINAL_SOURCE).odb $(RESULTS)/5_route.odb; \
 	cp $(LEVEL_DIR)/$(FINAL_SOURCE).sdc $(RESULTS)/5_route.sdc; \

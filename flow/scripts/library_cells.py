@@ -74,7 +74,10 @@ for cell in layout.each_cell():
 for cell in [cell for cell in layout.top_cells() if cell.cell_index() not in tops_before]:
     cell.prune_cell()
 
-layout.write(target)
+# No time stamps, so that the same layout always gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
 names = " and ".join(os.path.basename(path) for path in libraries.split())
 print(f"library_cells: {len(restored)} cells restored from {names}, {changed} of them had other content, "
       f"{doubled} doubled shapes removed from other cells")

@@ -18,5 +18,8 @@ for layer in METAL_LAYERS:
     for shape in top.shapes(pin).each():
         top.shapes(drawing).insert(shape)
         copied += 1
-layout.write(target)
+# No time stamps, so that the same layout always gives the same bytes
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
 print(f"pin_shapes: {copied} pin shapes copied to datatype {DRAWING_DATATYPE}")
