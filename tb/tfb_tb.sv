@@ -487,6 +487,19 @@ module tfb_tb;
   int trial_seen_slot [TRIAL_FRAMES];
   logic [3:0] trial_seen_count [TRIAL_FRAMES];
 
+  // Realign trials against playback
+  // While a watch runs, every frame loaded in its window is recorded, valid or not, and bypasses the
+  // frame checks, so that a trial judges the frames around the realign itself.
+  localparam int WATCH_FRAMES = 32;
+  logic watch_on = 1'b0;
+  longint watch_from = -1;
+  longint watch_until = -1;
+  int watch_off_grid = 0;
+  logic watch_seen [WATCH_FRAMES];
+  logic watch_valid [WATCH_FRAMES];
+  logic [3:0] watch_count [WATCH_FRAMES];
+  int watch_source [WATCH_FRAMES];
+
   longint alignments_before = 0;
 
   function automatic void expect_realign(longint deadline, longint first_valid);
@@ -825,6 +838,35 @@ module tfb_tb;
     trial_seen_count[index] = count;
   endfunction
 
+  function automatic void note_watch_frame(longint start, frame_bytes_t observed [LINKS], logic valid,
+                                          logic [3:0] count);
+    longint load;
+    int index;
+    load = start - SOURCE_TO_FRAME;
+    playback_on = 1'b0;
+    if (valid === 1'b1) begin
+      if (!aligned) take_trial_alignment();
+      aligned = 1'b1;
+      realign_expected = 1'b0;
+      invalid_deadline = -1;
+      expected_first_valid = -1;
+      model_count = {model_count[11:4], count};
+    end else begin
+      aligned = 1'b0;
+    end
+    last_valid = 1'b0;
+    if ((load - watch_from) % 3 != 0) begin
+      watch_off_grid++;
+      return;
+    end
+    index = int'((load - watch_from) / 3);
+    if (index >= WATCH_FRAMES) return;
+    watch_seen[index] = 1'b1;
+    watch_valid[index] = valid;
+    watch_count[index] = count;
+    watch_source[index] = valid === 1'b1 ? frame_source(start, observed) : FROM_NOTHING;
+  endfunction
+
   function automatic void check_frame(longint start, int idle_before);
     frame_bytes_t observed [LINKS];
     logic valid;
@@ -848,6 +890,11 @@ module tfb_tb;
     end
     valid = observed[0][0][7];
     count = observed[0][0][3:0];
+
+    if (watch_on && start - SOURCE_TO_FRAME >= watch_from && start - SOURCE_TO_FRAME <= watch_until) begin
+      note_watch_frame(start, observed, valid, count);
+      return;
+    end
 
     if (valid !== 1'b1) begin
       if (aligned && !realign_expected) fail($sformatf("frame at %0d invalid without a realign", start));
@@ -2114,6 +2161,105 @@ module tfb_tb;
     print_latency();
   endtask
 
+  // A ?: between two string literals of unequal length comes out padded under Verilator, so texts are
+  // chosen here.
+  function automatic string either(logic condition, string yes, string no);
+    if (condition) return yes;
+    return no;
+  endfunction
+
+  // SRAM_DATA access against fast_playback
+  // The edge that raises access_valid (A) is worked out from the handshake: the front end flips its
+  // request toggle at the second sc_clk edge that sees reg_req, and the toggle passes three clk flops
+  // before access_valid loads, so A is the third clk edge after the first one past that toggle. The
+  // bench does not reach into the block for it. A fast_playback sampled at A meets the access in the
+  // clock in which the register file takes it.
+  task automatic sram_access_meets_playback(string name, logic write, int alignment, logic [31:0] data,
+                                            logic [31:0] previous, inout int missed, inout int trials);
+    logic [31:0] rdata;
+    logic [31:0] row;
+    logic [31:0] address;
+    logic [31:0] status;
+    logic error;
+    logic acked;
+    logic refused;
+    logic performed;
+    logic advanced;
+    logic early;
+    logic miss;
+    longint access_edge;
+
+    reg_write_check(ADDR_SRAM_ADDR, {20'd0, 3'd0, 9'd510});
+    reg_write_check(ADDR_SRAM_DATA, previous);
+    reg_write_check(ADDR_SRAM_ADDR, {20'd0, 3'd0, 9'd510});
+
+    // Access and pulse
+    access_edge = -1;
+    fork
+      reg_access(write, ADDR_SRAM_DATA, write ? data : 32'hA5A5_5A5A, rdata, error, acked);
+      begin
+        @(posedge reg_req);
+        repeat (2) @(posedge sc_clk);
+        @(posedge clk);
+        @(negedge clk);
+        access_edge = cycle + 3;
+        while (cycle < access_edge + alignment - 1) @(negedge clk);
+        fast_playback = 1'b1;
+        @(negedge clk);
+        fast_playback = 1'b0;
+      end
+    join
+
+    // Outcome at the ports
+    reg_read(ADDR_STATUS, status);
+    if (status[ST_PLAYBACK_RUNNING]) command(CMD_PLAYBACK_STOP);
+    reg_read(ADDR_SRAM_ADDR, address);
+    reg_write_check(ADDR_SRAM_ADDR, {20'd0, 3'd0, 9'd510});
+    reg_read(ADDR_SRAM_DATA, row);
+    refused = status[ST_PLAYBACK_REFUSED];
+    if (refused) reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+    performed = write ? row === data : rdata === previous;
+    advanced = address[11:0] === {3'd0, 9'd511};
+
+    // Playback already running refuses the access, otherwise the access wins
+    early = alignment < 0;
+    miss = !acked || error !== early || status[ST_PLAYBACK_RUNNING] !== early || refused !== !early ||
+           advanced !== !early || performed !== !early;
+    if (acked && !error && !performed) miss = 1'b1;
+    $display("TRIAL %s: %s of SRAM 0 row 510, access taken at %0d, fast_playback at %0d | expected: reg_error %b, %s, playback %s, STATUS[9] %b, address %s | seen: reg_error %b, %s, playback %s, STATUS[9] %b, address %03h | %s",
+             name, either(write, "write", "read"), access_edge, access_edge + alignment, early,
+             either(early, "not performed", "performed"), either(early, "runs", "refused"), !early,
+             either(early, "unchanged", "advanced"), error, either(performed, "performed", "not performed"),
+             either(status[ST_PLAYBACK_RUNNING], "runs", "refused"), refused, address[11:0],
+             either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  task automatic test_sram_meets_playback();
+    int missed;
+    int trials;
+    string kind;
+    reg_write_check(ADDR_PLAYBACK_START, 32'd0);
+    reg_write_check(ADDR_PLAYBACK_LENGTH, 32'd4);
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+    // Playback may start in any trial, so live frames go unchecked
+    lanes_in_flux = 1'b1;
+    missed = 0;
+    trials = 0;
+    for (int write = 1; write >= 0; write--) begin
+      for (int alignment = -2; alignment <= 2; alignment++) begin
+        if (alignment < 0) kind = $sformatf("%0d_before", -alignment);
+        else if (alignment > 0) kind = $sformatf("%0d_after", alignment);
+        else kind = "same_clock";
+        sram_access_meets_playback($sformatf("sram_%s_meets_playback_%s", either(write[0], "write", "read"), kind),
+                                   write[0], alignment, mix(32'(seed), 32'(trials)), mix(32'(trials), 32'h0BAD_F00D),
+                                   missed, trials);
+      end
+    end
+    if (missed > 0) fail($sformatf("SRAM access against fast_playback: %0d of %0d trials missed", missed, trials));
+  endtask
+
   // Fast commands against a realign
   // A register read takes about 60 clocks, too long for STATUS[1] to place a pulse, so the window
   // comes from the bench's own marker timing. realigning rises at the capture unit two clocks after
@@ -2533,6 +2679,333 @@ module tfb_tb;
     print_latency();
   endtask
 
+  // Realign against a played crossing
+  // realigning rises two edges after the edge that samples fast_realign, so a source load at edge L
+  // meets a realign sampled at L - 3 in the clock in which realigning rises. A load at or before the
+  // rise edge still belongs to the old crossings, every later load up to the realign's first crossing
+  // must be sent invalid, and the realign stops playback. The lanes stay as they are, so the strobe
+  // does not move.
+  function automatic longint load_on_or_after(longint at_edge);
+    longint base;
+    base = end_edge(latest_of(enabled_lanes), 0) + LATENCY - SOURCE_TO_FRAME;
+    return at_edge + ((base - at_edge) % 3 + 3) % 3;
+  endfunction
+
+  function automatic string watch_entry(logic valid, int source, int count);
+    string text;
+    if (!valid) return "x";
+    text = source == FROM_LANES ? "L" : source == FROM_NEITHER ? "?" : $sformatf("s%0d", source);
+    return count < 0 ? {text, ":*"} : $sformatf("%s:%0d", text, count);
+  endfunction
+
+  function automatic string watch_seen_entry(int index);
+    if (!watch_seen[index]) return "-";
+    return watch_entry(watch_valid[index] === 1'b1, watch_source[index], int'(watch_count[index]));
+  endfunction
+
+  task automatic realign_play_trial(string name, logic steady, int alignment, int start_slot, int length,
+                                    int marker_slot, inout int missed, inout int trials);
+    longint marker;
+    longint target_load;
+    longint realign_edge;
+    longint rise_edge;
+    longint first_load;
+    longint play_edge;
+    longint played_from;
+    longint load;
+    logic [31:0] status;
+    int frames;
+    int count;
+    logic expect_valid [WATCH_FRAMES];
+    int expect_source [WATCH_FRAMES];
+    int expect_count [WATCH_FRAMES];
+    logic miss;
+    string expected_frames;
+    string seen_frames;
+
+    // Timing
+    traffic(4);
+    marker = next_marker_after(cycle + 60);
+    target_load = load_on_or_after(first_write(marker) - 13);
+    realign_edge = target_load - 3 + alignment;
+    rise_edge = realign_edge + 2;
+    first_load = end_edge(latest_of(enabled_lanes), marker + 2) + LATENCY - SOURCE_TO_FRAME;
+    play_edge = steady ? target_load - 36 : target_load - 7;
+    played_from = load_on_or_after(play_edge + PLAYBACK_START_DELAY);
+    if (!steady && played_from != target_load) fail($sformatf("%s: first played load %0d, planned %0d", name,
+                                                             played_from, target_load));
+
+    // Expected frames from two loads ahead of the target on
+    frames = int'((first_load - target_load) / 3) + 2 + 5;
+    if (frames > WATCH_FRAMES) frames = WATCH_FRAMES;
+    count = 2;
+    for (int k = 0; k < frames; k++) begin
+      load = target_load - 6 + 3 * k;
+      expect_count[k] = -1;
+      if (load <= rise_edge) begin
+        expect_valid[k] = 1'b1;
+        expect_source[k] = load < played_from ? FROM_LANES :
+                           (start_slot + int'((load - played_from) / 3) % length) % CAPTURE_SLOTS;
+      end else if (load < first_load) begin
+        expect_valid[k] = 1'b0;
+        expect_source[k] = FROM_NOTHING;
+      end else begin
+        expect_valid[k] = 1'b1;
+        expect_source[k] = FROM_LANES;
+        if (load > first_load) count = is_marker_crossing(marker + 2 + (load - first_load) / 3) ? 0 : count + 1;
+        expect_count[k] = count;
+      end
+    end
+
+    // Playback, then the realign
+    trial_start_slot = start_slot;
+    trial_length = length;
+    watch_off_grid = 0;
+    for (int k = 0; k < WATCH_FRAMES; k++) watch_seen[k] = 1'b0;
+    watch_from = target_load - 6;
+    watch_until = target_load - 6 + 3 * (frames - 1);
+    if (steady) start_playback_fast(play_edge, start_slot, length, marker_slot);
+    else fast_pulse(1, play_edge);
+    watch_on = 1'b1;
+    expect_realign(-1, -1);
+    fast_pulse(2, realign_edge);
+    wait_aligned(3 * 3 * ORBIT + 200, name);
+    wait_edge(watch_until + SOURCE_TO_FRAME + 6);
+    watch_on = 1'b0;
+    reg_read(ADDR_STATUS, status);
+    if (status[ST_PLAYBACK_RUNNING]) command(CMD_PLAYBACK_STOP);
+    if (status[ST_PLAYBACK_REFUSED]) reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+    playback_on = 1'b0;
+    traffic(4);
+
+    // Judgement
+    miss = watch_off_grid != 0 || status[ST_PLAYBACK_RUNNING] !== 1'b0 || status[ST_PLAYBACK_REFUSED] !== 1'b0;
+    expected_frames = "";
+    seen_frames = "";
+    for (int k = 0; k < frames; k++) begin
+      expected_frames = {expected_frames, " ", watch_entry(expect_valid[k], expect_source[k], expect_count[k])};
+      seen_frames = {seen_frames, " ", watch_seen_entry(k)};
+      if (!watch_seen[k] || (watch_valid[k] === 1'b1) !== expect_valid[k]) miss = 1'b1;
+      else if (expect_valid[k] && watch_source[k] != expect_source[k]) miss = 1'b1;
+      else if (expect_count[k] >= 0 && int'(watch_count[k]) != expect_count[k]) miss = 1'b1;
+    end
+    $display("TRIAL %s: %s playback, fast_realign at %0d, realigning from %0d, load at %0d | expected: frames from load %0d%s, STATUS[6] 0 [9] 0 | seen: frames%s, %0d off the grid, STATUS[6] %b [9] %b | %s",
+             name, steady ? "steady" : "staged", realign_edge, rise_edge, target_load, watch_from, expected_frames,
+             seen_frames, watch_off_grid, status[ST_PLAYBACK_RUNNING], status[ST_PLAYBACK_REFUSED],
+             miss ? "MISS" : "PASS");
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  // Steady playback and a playback whose first crossing is staged, each against realigns that start
+  // in the clock before a load, the clock of the load and the clock after it
+  task automatic test_realign_against_playback();
+    logic [31:0] marker_row;
+    int marker_slot;
+    int start_slot;
+    int missed;
+    int trials;
+    string name;
+    string names [3] = '{"before_load", "at_load", "after_load"};
+
+    reg_read(ADDR_MARKER_ROW, marker_row);
+    marker_slot = marker_row[8] ? int'(marker_row[7:0]) : -1;
+    start_slot = (int'(marker_row[7:0]) + 5) % CAPTURE_SLOTS;
+    for (int k = 0; k < 6; k++) begin
+      if (!played_known((start_slot + k) % CAPTURE_SLOTS)) fail($sformatf("slot %0d not captured", start_slot + k));
+    end
+    reg_write_check(ADDR_PLAYBACK_START, start_slot);
+    reg_write_check(ADDR_PLAYBACK_LENGTH, 6);
+
+    missed = 0;
+    trials = 0;
+    for (int steady = 1; steady >= 0; steady--) begin
+      for (int alignment = -1; alignment <= 1; alignment++) begin
+        name = $sformatf("realign_%s_%s_playback", names[alignment + 1], either(steady[0], "steady", "staged"));
+        realign_play_trial(name, steady[0], alignment, start_slot, 6, marker_slot, missed, trials);
+      end
+    end
+    if (missed > 0) fail($sformatf("realign against playback: %0d of %0d trials missed", missed, trials));
+    traffic(8);
+  endtask
+
+  // Playback that stops a capture of the stretched crossing
+  // The register file judges a capture start in the clock that raises access_valid (edge A) and the
+  // capture unit takes it one clock later. The start is refused while the realign still runs, so the
+  // earliest accepted start has A one clock after the collection (c = A - 1). That start takes the
+  // crossing loaded at c + 3, which only a strobe move of 1 leaves unloaded so late, and a fast_playback
+  // at c + 4 then meets the capture's write. A move of 2 would need the start one clock earlier, which
+  // the port refuses.
+  // The request is placed from the clk and sc_clk edge times: the front end flips its toggle at the
+  // second sc_clk edge that sees reg_req, and access_valid loads at the third clk edge after the first
+  // one past that toggle. Orbit markers do not recur often enough for a request placed on sc_clk edges
+  // to meet one, so every lane marks an extra crossing halfway between two orbit markers, and the
+  // realign takes that one.
+  function automatic longint access_edge_for(longint raise_ps);
+    longint period_ps;
+    longint toggle_ps;
+    period_ps = longint'(period_ns * 1000.0);
+    toggle_ps = raise_ps + longint'(1.5 * SC_PERIOD_NS * 1000.0);
+    if ((toggle_ps + period_ps / 2) % period_ps == 0) return -1;
+    return (toggle_ps + period_ps / 2) / period_ps + 1 + 3;
+  endfunction
+
+  task automatic capture_stretch_trial(string name, int move, int start_slot, int length, int marker_slot,
+                                       inout int missed, inout int trials);
+    logic [23:0] masks [3];
+    logic [23:0] mask;
+    longint now_ps;
+    longint raise_ps;
+    longint access_edge;
+    longint marker;
+    longint collection;
+    longint play_edge;
+    longint first_load;
+    longint rule_load;
+    longint played_load;
+    longint load;
+    logic [31:0] status;
+    logic [31:0] rdata;
+    logic error;
+    logic acked;
+    int latest_delay;
+    int frames;
+    int expect_slot [TRIAL_FRAMES];
+    logic [3:0] expect_count [TRIAL_FRAMES];
+    logic [3:0] count;
+    logic restart;
+    logic rewritten;
+    logic [31:0] rows [$];
+    logic miss;
+    string expected_frames;
+    string seen_frames;
+
+    // Enable set for the move
+    masks = '{24'hFF_FFFF, 24'hFF_FFFF & ~(24'd1 << 5), 24'hFF_FFFF & ~(24'd3 << 5)};
+    mask = enabled_lanes;
+    foreach (masks[i]) begin
+      if (strobe_move_to(masks[i]) == move) mask = masks[i];
+    end
+    if (strobe_move_to(mask) != move) fail($sformatf("%s: no enable set gives a strobe move of %0d", name, move));
+    if (mask != enabled_lanes) lane_enable_write(mask);
+    traffic(4);
+
+    // Request time, and the extra marker that puts the collection on its access edge
+    latest_delay = lane_clock_delay(latest_of(enabled_lanes));
+    @(negedge sc_clk);
+    now_ps = longint'($realtime * 1000.0);
+    access_edge = -1;
+    for (int j = 6; j < 200 && access_edge < 0; j++) begin
+      raise_ps = now_ps + longint'(j * SC_PERIOD_NS * 1000.0);
+      access_edge = access_edge_for(raise_ps);
+      if (access_edge < 0) continue;
+      marker = access_edge - 5 - latest_delay;
+      if (marker % 3 != 0 || (marker / 3) % ORBIT < 12 || (marker / 3) % ORBIT > 20) access_edge = -1;
+    end
+    marker = marker / 3;
+    collection = last_write(marker) + 1;
+    for (int n = 0; n < LANE_COUNT; n++) fault[fault_key(n, marker)] = FAULT_MARKER;
+    play_edge = collection + 5 - move;
+    first_load = collection + 7;
+    rule_load = first_load;
+    while (rule_load < play_edge + PLAYBACK_START_DELAY) rule_load += 3;
+    played_load = rule_load + 3;
+
+    // Expected frames from the realign's first crossing on
+    frames = 2 * length + 2;
+    count = 4'd2;
+    for (int k = 0; k < frames; k++) begin
+      load = first_load + 3 * k;
+      if (load >= played_load) begin
+        expect_slot[k] = (start_slot + int'((load - played_load) / 3) % length) % CAPTURE_SLOTS;
+        restart = expect_slot[k] == marker_slot;
+      end else begin
+        expect_slot[k] = FROM_LANES;
+        restart = stream_marker(latest_of(enabled_lanes), marker + 2 + k);
+      end
+      if (k > 0) count = restart ? 4'd0 : count + 4'd1;
+      expect_count[k] = count;
+    end
+
+    // Realign, capture start in the clock after the collection, fast_playback while capture writes
+    trial_first_load = first_load;
+    trial_start_slot = start_slot;
+    trial_length = length;
+    trial_first_start = -1;
+    trial_first_source = FROM_NOTHING;
+    trial_first_played = -1;
+    trial_off_grid = 0;
+    for (int k = 0; k < TRIAL_FRAMES; k++) trial_seen_slot[k] = FROM_NOTHING;
+    playback_start_slot = start_slot;
+    playback_slots = length;
+    playback_marker_slot = marker_slot;
+    trial_watch = 1'b1;
+    expect_realign(-1, marker + 2);
+    fork
+      fast_pulse(2, first_write(marker) - 14);
+      begin
+        while (longint'($realtime * 1000.0) < raise_ps) @(negedge sc_clk);
+        reg_access(1'b1, ADDR_COMMAND, 32'd1 << CMD_CAPTURE_START, rdata, error, acked, 1'b1);
+      end
+      begin
+        wait_edge(play_edge - 3);
+        fast_pulse(1, play_edge);
+      end
+    join
+    wait_aligned(3 * 3 * ORBIT + 200, name);
+    wait_edge(first_load + 3 * frames + 6);
+    reg_read(ADDR_STATUS, status);
+    command(CMD_PLAYBACK_STOP);
+    traffic(8);
+    trial_watch = 1'b0;
+    playback_on = 1'b0;
+    sram_read_rows(0, 0, 1, rows);
+    rewritten = !row_known[0][0] || rows[0] !== row_image[0][0];
+    for (int n = 0; n < 8; n++) begin
+      for (int r = 0; r < 3; r++) row_known[n][r] = 1'b0;
+    end
+
+    // Judgement
+    miss = !acked || error !== 1'b0 || !rewritten || last_stretch != move ||
+           trial_first_start != first_load + SOURCE_TO_FRAME || trial_first_played != played_load ||
+           trial_off_grid != 0 || status[ST_PLAYBACK_RUNNING] !== 1'b1 || status[ST_PLAYBACK_REFUSED] !== 1'b0 ||
+           status[ST_CAPTURE_RUNNING] !== 1'b0;
+    expected_frames = "";
+    seen_frames = "";
+    for (int k = 0; k < frames; k++) begin
+      expected_frames = {expected_frames, " ", trial_entry(expect_slot[k], expect_count[k])};
+      seen_frames = {seen_frames, " ", trial_entry(trial_seen_slot[k], trial_seen_count[k])};
+      if (trial_seen_slot[k] != expect_slot[k] || trial_seen_count[k] !== expect_count[k]) miss = 1'b1;
+    end
+    $display("TRIAL %s: move %0d, collection at %0d, capture start taken at %0d, fast_playback at %0d | expected: capture start without reg_error, slot 0 rewritten, first played load %0d (six-clock rule %0d), frames%s, STATUS[3] 0 [6] 1 [9] 0 | seen: reg_error %b, slot 0 %s, move %0d, first played load %0d, frames%s, %0d off the grid, STATUS[3] %b [6] %b [9] %b | %s",
+             name, move, collection, access_edge, play_edge, played_load, rule_load, expected_frames, error,
+             either(rewritten, "rewritten", "unchanged"), last_stretch, trial_first_played, seen_frames, trial_off_grid,
+             status[ST_CAPTURE_RUNNING], status[ST_PLAYBACK_RUNNING], status[ST_PLAYBACK_REFUSED],
+             either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  task automatic test_capture_in_stretch();
+    logic [31:0] marker_row;
+    int marker_slot;
+    int start_slot;
+    int missed;
+    int trials;
+    reg_read(ADDR_MARKER_ROW, marker_row);
+    marker_slot = marker_row[8] ? int'(marker_row[7:0]) : -1;
+    start_slot = (int'(marker_row[7:0]) + 5) % CAPTURE_SLOTS;
+    if (start_slot < 3) start_slot = 3;
+    reg_write_check(ADDR_PLAYBACK_START, start_slot);
+    reg_write_check(ADDR_PLAYBACK_LENGTH, 6);
+    missed = 0;
+    trials = 0;
+    capture_stretch_trial("capture_in_stretch_move1", 1, start_slot, 6, marker_slot, missed, trials);
+    if (missed > 0) fail($sformatf("playback after a capture of the stretched crossing: %0d of %0d trials missed",
+                                   missed, trials));
+    traffic(8);
+  endtask
+
   // Register port: requests in flight across a reset of one domain
   task automatic reset_request(logic main_domain, int offset_clocks, int parity);
     logic [31:0] rdata;
@@ -2916,11 +3389,16 @@ module tfb_tb;
         test_realign_after_collection();
         test_playback_after_realign();
         test_playback_after_strobe_move();
+        test_realign_against_playback();
+        test_capture_in_stretch();
       end
       "remap": test_remap();
       "capture": test_capture();
       "sram_rules": test_sram_rules();
-      "command_race": test_command_race();
+      "command_race": begin
+        test_command_race();
+        test_sram_meets_playback();
+      end
       "sc_reset": test_sc_reset();
       "main_reset": test_main_reset();
       "both_reset": test_both_reset();
