@@ -32,11 +32,15 @@ Tests
 
        From release 1.1 the run goes on with ``playback_realign``: ``fast_capture`` in the first clock of a realign, then ``fast_playback`` in the clock before a realign, in its first, a middle and its last clock, each in a realign of its own, and in the clock after it, and a register playback start during a realign. Inside a realign the playback must not start and the playback-refused bit must be set, and a write of 1 must clear it. The pulses on either side start playback without the bit, and ``fast_capture`` sets nothing. The clocks of a realign come from the bench's marker timing, since a register read takes about 60 clocks and ``STATUS[1]`` cannot place a pulse. On release 1.0's RTL the run fails in the first, middle and last clock.
 
-       From release 1.2 it ends with ``realign_after_collection``: a ``fast_realign`` in each of the five clocks between a collection and the first strobe of the new phase, after which frames stay invalid until the crossing two after the next marker, which carries count 2 (mutant 93 below).
+       From release 1.2 it goes on with ``realign_after_collection``: a ``fast_realign`` in each of the five clocks between a collection and the first strobe of the new phase, after which frames stay invalid until the crossing two after the next marker, which carries count 2 (mutant 93 below).
 
-       With the ECO ``realign_playback_count`` (release 1.2.1, ``eco/realign_playback_count/tb.patch``) the frame monitor checks the count of a played first frame after a realign as well, which must be 2, and the run ends with ``playback_after_realign``: a ``fast_playback`` in each clock from the last clock of a realign to the clock after the load of its first crossing, each in a realign of its own. The pulse in the last clock must be refused and set the playback-refused bit, the one in the next clock must play the realign's first crossing with count 2, and the later ones must leave that frame to the lanes and start playback at the first load six or more clocks after the pulse. On release 1.2's RTL the run fails with "played first valid frame at 8971 carries count 9, expected 2".
+       With the ECO ``realign_playback_count`` (release 1.2.1, ``eco/realign_playback_count/tb.patch``) the frame monitor checks the count of a played first frame after a realign as well, which must be 2, and the run goes on with ``playback_after_realign``: a ``fast_playback`` in each clock from the last clock of a realign to the clock after the load of its first crossing, each in a realign of its own. The pulse in the last clock must be refused and set the playback-refused bit, the one in the next clock must play the realign's first crossing with count 2, and the later ones must leave that frame to the lanes and start playback at the first load six or more clocks after the pulse. On release 1.2's RTL the run fails with "played first valid frame at 8971 carries count 9, expected 2".
 
-       With the ECO ``playback_after_strobe_move`` (release 1.3.1, ``eco/playback_after_strobe_move/tb.patch``) the run ends with ``playback_after_strobe_move``: 18 trials, for strobe moves of 0, 1 and 2 clocks (from the enable sets of ``realign``, chosen from the strobe phase of the moment, so that every seed drives every move), with ``fast_playback`` sampled in the clock after the realign ends and one and two clocks later, and with ``PLAYBACK_START`` at a captured slot five past the marker slot or at the marker slot itself. A wrapping capture first makes all 170 slots known. Before each trial the bench computes from the rules the edge of the first played load, whether the first valid frame is played or from the lanes, and the slot and count of each of the next 2 x length + 2 frames, with count 2 on the realign's first crossing and 0 at each later played marker slot. Each trial prints expected and seen values, and the run fails at the end if any trial missed. On release 1.3's RTL 12 of the 18 trials miss at seeds 1 to 3, every one with a move of 1 or 2 (run E4).
+       With the ECO ``playback_after_strobe_move`` (release 1.3.1) the run goes on with ``playback_after_strobe_move``: 18 trials, for strobe moves of 0, 1 and 2 clocks (from the enable sets of ``realign``, chosen from the strobe phase of the moment, so that every seed drives every move), with ``fast_playback`` sampled in the clock after the realign ends and one and two clocks later, and with ``PLAYBACK_START`` at a captured slot five past the marker slot or at the marker slot itself. A wrapping capture first makes all 170 slots known. Before each trial the bench computes from the rules the edge of the first played load, whether the first valid frame is played or from the lanes, and the slot and count of each of the next 2 x length + 2 frames, with count 2 on the realign's first crossing and 0 at each later played marker slot. Each trial prints expected and seen values, and the run fails at the end if any trial missed. On release 1.3's RTL 12 of the 18 trials miss at seeds 1 to 3, every one with a move of 1 or 2 (run E4).
+
+       From release 1.4 the run goes on with ``realign_against_playback``, six trials in which a ``fast_realign`` meets a played crossing. ``realigning`` rises two edges after the edge that samples ``fast_realign``, so the bench samples the pulse four, three and two edges before a source register load, and ``realigning`` then rises in the clock before the load, in the clock of the load and in the clock after it. Each timing is driven once while playback runs steadily and once while playback has just started and its first crossing is staged but not yet loaded. A load up to the edge at which ``realigning`` rises still belongs to the old crossings and is sent as before. Every later load up to the realign's first crossing must be sent as an invalid frame. That first crossing must come from the lanes with count 2, the next four must count on from it, and playback must have stopped with the playback-refused bit clear. The trial watches every frame from two loads before the target load to four after the first crossing, valid or not. On release 1.3.1's RTL the two trials in the clock of the load miss at seeds 1 to 3, because the played crossing is sent as a valid frame during the realign (design review S3).
+
+       The run ends with ``capture_in_stretch``. A realign moves the strobe by 1 clock, a register capture start reaches the capture unit two clocks after the collection, so that capture takes the stretched crossing, and ``fast_playback`` is sampled three clocks after the collection, while capture still writes that crossing. The first played crossing must come one crossing after the six-clock rule, the two crossings before it from the lanes with counts 2 and 3, and the next 2 x length frames from the played slots with their counts. Slot 0 must have been written again, and capture must have stopped. The bench places the request from the ``clk`` and ``sc_clk`` edge times and the handshake's depth (the request toggle at the second ``sc_clk`` edge that sees ``reg_req``, then three ``clk`` flops), and every lane marks an extra crossing halfway between two orbit markers so that the collection falls one clock before the register file takes the start. For a move of 2 the start would have to reach the capture unit one clock earlier. The register file takes it in the clock of the collection and refuses it because the realign still runs, so that case cannot be driven from the ports.
    * - ``remap``
      - Shadow map writes, commits during traffic with every frame on one whole map, and a sweep over twelve maps in which every selector reads a cell of every lane. Reads carry ``reg_wdata``, which must be ignored.
    * - ``capture``
@@ -53,6 +57,8 @@ Tests
      - A lane that never locks, parity errors, three and four bad sync headers, the agreement error, the marker majority, dead frames, training that slips by a bit, and the crossing counter held near 0 and 4,090. At the end every lane loses lock and gets exactly three training frames straight after, which must leave it unlocked, and then exactly four, which must lock it.
    * - ``command_race``
      - A ``COMMAND`` capture or playback start against each fast command that can refuse it, at every clock of a window around the clock where the write takes effect. The write must carry ``reg_error`` exactly when its start did not take effect.
+
+       From release 1.4 the run ends with ``sram_meets_playback``, ten trials. A register-port ``SRAM_DATA`` write, and then a read, goes to row 510 of SRAM 0, and ``fast_playback`` is sampled two clocks and one clock before the clock in which the register file takes the access, in that clock, and one and two clocks after it. The bench computes that clock from the ``clk`` and ``sc_clk`` edges and the handshake's depth, as above, and reads no signal inside the block. When playback started before the access, the access must be answered with ``reg_error``, ``SRAM_ADDR`` and the row must stay as they were, and playback must run. From the clock of the access on, the access must be performed (the row read back, or the read data equal to what was written before) and acknowledged without ``reg_error``, ``SRAM_ADDR`` must advance, and ``fast_playback`` must be refused with the playback-refused bit set. In no trial may an access be acknowledged without ``reg_error`` and not be performed. Live frames are not checked in these trials, because playback may start in any of them. On release 1.3.1's RTL the write and the read in the clock of the access miss at seeds 1 to 3. Playback starts, the write is lost and the read returns other data, and both are acknowledged without ``reg_error`` (design review S2, F1).
 
 Mutants
 =======
@@ -146,12 +152,12 @@ Mutant 17 lets ``lock_now`` rise in a clock with ``restart``. The restart still 
 Known gaps
 ==========
 
-* ``command_race`` drives ``fast_realign`` against a capture start only. A playback start taken in the clock before a realign is stopped by the realign a clock later and leaves no trace at the ports, so that meeting cannot be judged there.
+* A realign that starts in the clock of a source register load, while playback runs or while its first crossing is staged, sent that played crossing as a valid frame in releases 1.3 and 1.3.1 (design review S3), so such a meeting does leave a trace at the ports. ``realign`` now drives it with ``realigning`` rising in the clock before the load, in the clock of the load and in the clock after it, for steady and for staged playback, and judges every frame from two loads before the realign to four after its first crossing. ``command_race`` still drives ``fast_realign`` against a capture start only, and no run drives a register playback start that meets a realign in its first clock.
 * In release 1.0 the playback-refused bit was not checked after a start refused during a realign, and ``fast_playback`` there did not set it. Release 1.1 sets it and ``realign`` checks both starts. Only one middle clock of a realign is driven, and ``fast_capture`` only in its first clock.
 * From release 1.3.1 ``playback_after_strobe_move`` drives playbacks after strobe moves of 1 and 2 clocks and a first played crossing at the stored marker slot. Its timings stop two clocks after the clock in which the realign ends. Later timings, the register-port playback start there and playback stops in the waiting clocks were worked only in the review's harness (design review, Playback after a strobe move).
-* No bench run starts capture in the crossing that a realign stretched and then ``fast_playback`` while capture still writes, the case in which the first played crossing comes one crossing later (design review S1). Only the review's harness drove it.
-* A register-port write to an SRAM accepted in the clock of ``fast_playback`` is dropped and acknowledged without an error (design review S2). No run drives that meeting, and the specification does not give its outcome.
-* A ``fast_realign`` sampled so that the realign starts in the clock of a source register load, while playback runs or waits with a staged crossing, sends that played crossing as a valid frame during the realign (design review S3), in release 1.3 and 1.3.1 alike. The first item above is therefore wrong in saying that such a meeting leaves no trace at the ports. No bench run drives it, and the fix is for the next base.
+* The meetings of design review S1 and F1 are driven from release 1.4 (``capture_in_stretch``, ``sram_meets_playback``). S1 is driven for a strobe move of 1 only, since the register file refuses the capture start that a move of 2 needs (it takes it in the clock of the collection, while the realign still runs), so the move-2 case was worked only in the review's harness.
+* The trials of ``sram_meets_playback`` and ``capture_in_stretch`` place their pulses from the ``clk`` and ``sc_clk`` edge times and the handshake's depth, not from a signal inside the block. A change of the handshake's depth would shift them, and an ``sc_clk`` edge that falls exactly on a ``clk`` edge is not handled. Only SRAM 0 row 510 is used, and live frames are not checked in those trials.
+* In ``realign_against_playback`` a frame loaded at the edge at which ``realigning`` rises is taken as one of the old crossings and may be valid, which the specification does not state for that one clock. The strobe does not move in these trials, and they use one playback start slot and length. The realign run varies little with the seed, since its lane delays are fixed.
 * Only lane 4 reads an entry in its last clock, so an inverted gate clock on another lane's entries would survive. Likewise only lanes 0, 1 and 4 lock again without a realign.
 * The ``sc_reset`` timing check compares two plain accesses. It relies on the ``clk`` side answering within one ``sc_clk`` period (8 or 9 clocks, about 75 ns, at the specified clocks). At a much slower ``clk`` the comparison would no longer hold.
 * The sustained workload (``workload``) runs no capture or playback, so no SRAM is ever selected there and sign-off's power figure has every SRAM clock gated off from release 1.3 on. A workload with capture running would add each selected macro's clock power (3.3 mW by its Liberty) and the capture path's activity. The bench stays as it is for the power figures to compare between releases.

@@ -331,3 +331,12 @@ Every run that decided something has a record beside this page. Figures are from
      - not read
      - 0
      - 112,405 / 609,515
+   * - `V1 <v1_release14_cases.rst>`_
+     - ``tfb_top``
+     - bench on release 1.3.1's RTL with release 1.4's trials: 4 trials miss at seeds 1 to 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
