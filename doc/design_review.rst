@@ -303,22 +303,22 @@ The fix of release 1.3.1 (``eco/playback_after_strobe_move/rtl.patch``) was revi
      - Move 2, a capture start in c+1 and ``fast_playback`` sampled at c+3. Capture takes the stretched crossing at c+2, and its write holds SRAM port 0 from c+3 to c+5. The six-clock rule asks for the first played load at c+10, whose three rows must be read from c+4 to c+7, so two free port cycles would have to carry three reads. The same holds for move 1 with the sample at c+4.
      - low
      - The rule cannot hold with one port. The first fetch waits while capture still writes (both write registers loading), and the first played crossing comes one crossing later, at c+13, as in release 1.3. The specification's playback section states the exception.
-     - review harness only (listed in the test plan's known gaps)
+     - ``realign`` run, trial ``capture_in_stretch_move1`` (from release 1.4, move 1 only; the move-2 case cannot be formed from the ports)
    * - S2
      - The first version of the patch held the fetch back on ``write_load[0]`` alone. A register-port write to SRAM 0 accepted in the clock of ``fast_playback`` then cut the first fetch, and the first two played crossings took mixed rows, with the loop one slot late after them.
      - low
-     - The fetch waits only when the write registers of SRAM 0 and SRAM 1 both load, which only capture does. The write itself is dropped and acknowledged without an error, as in release 1.3; that race is older than the change and stays open (test plan, known gaps).
-     - review harness (the patched copy plays the right slots again)
+     - The fetch waits only when the write registers of SRAM 0 and SRAM 1 both load, which only capture does. The write itself is dropped and acknowledged without an error, as in release 1.3. That race is older than the change, and release 1.4 mends it (F1 below).
+     - review harness (the patched copy plays the right slots again), and from release 1.4 ``command_race``, trials ``sram_meets_playback``
    * - S3
      - ``fast_playback`` sampled at c+1 and ``fast_realign`` sampled at c+4: ``realigning`` rises in the clock of the load at c+7, when the staged crossing is still selected, so that crossing is sent as a valid frame while the realign runs. Steady playback shows the same when ``fast_realign`` is sampled at a load edge. Release 1.3 does the same.
      - medium
-     - Not in release 1.3.1: selecting the staged crossing only while playback does not end (``play_load = staged && !playback_end``) clears all seven failing trials in the review harness, but it changes the select of every source register bit, which the ECO's netlist comparison could not yet rewire (run E4). It is for the next base, and the test plan lists it.
-     - review harness only (listed in the test plan's known gaps)
+     - Not in release 1.3.1: selecting the staged crossing only while playback does not end (``play_load = staged && !playback_end``) clears all seven failing trials in the review harness, but it changes the select of every source register bit, which the ECO's netlist comparison could not yet rewire (run E4). Release 1.4 makes that change in the RTL.
+     - ``realign`` run, trials ``realign_against_playback`` (from release 1.4, run V1)
 
 Release 1.4
 ===========
 
-Release 1.4 takes release 1.3.1's change into the RTL and fixes S2 and S3 of the previous section at their cause. The outcome of S2's meeting had to be chosen first. Either the write is performed, or its acknowledge carries ``reg_error``. We chose to perform it and to refuse the ``fast_playback``, because the port already refused ``fast_playback`` while an access was in flight from the next clock on, so the rule only moves one clock earlier, and the refusal stays visible in the sticky playback-refused bit. An error response would instead have asked software to repeat a write that the port had taken.
+Release 1.4 takes release 1.3.1's change into the RTL and fixes S2 and S3 of the previous section at their cause. Its RTL was then reviewed by a reviewer who had only the specification and the changed RTL, and who worked the cases of S1, S2 and S3 cycle by cycle with a harness of directed trials around ``tfb_top`` (realigns one clock before, in and after a played load, steady and staged, over strobe moves of 0 to 2 and stops and resets in the waiting clocks, about 120 trials in all; SRAM reads and writes against ``fast_playback`` from two clocks before to eight after the access, at three strobe phases; capture in the stretched crossing; ``fast_capture``, both resets and capture and playback meeting around them). No fault of the change was found. The one fault shown is older, F2 below. Not worked were the register-port realign and playback start in these cases, a slot-map commit in the realign clock, and both resets together. The outcome of S2's meeting had to be chosen first. Either the write is performed, or its acknowledge carries ``reg_error``. We chose to perform it and to refuse the ``fast_playback``, because the port already refused ``fast_playback`` while an access was in flight from the next clock on, so the rule only moves one clock earlier, and the refusal stays visible in the sticky playback-refused bit. An error response would instead have asked software to repeat a write that the port had taken.
 
 .. list-table::
    :header-rows: 1
@@ -333,4 +333,9 @@ Release 1.4 takes release 1.3.1's change into the RTL and fixes S2 and S3 of the
      - A register-port ``SRAM_DATA`` write taken by the register file in the clock that samples ``fast_playback``. Playback starts, since the access reaches the capture unit one clock later, and the write waits for a free SRAM cycle. When the first fetch takes the port in the clock that issues the write, the write is lost, and ``reg_ack`` comes without ``reg_error``.
      - medium
      - The capture unit treats the access as in flight from the clock in which the register file takes it, so ``fast_playback`` in that clock is refused like one a clock later. The write is performed (specification, commands that meet on the SRAMs).
-     - ``realign`` run, trials ``sram_write_meets_playback``
+     - ``command_race`` run, trials ``sram_meets_playback`` (run V1)
+   * - F2
+     - Playback while the lanes are not aligned: after a failed realign, or after ``rst_n`` before any realign, ``fast_playback`` sends played frames marked valid, with a crossing count that no realign loaded. The specification said both that played frames are valid and that frames stay invalid until a realign succeeds.
+     - low
+     - No change of the RTL. Playback serves the back end's commissioning, which may run without the front end, so the specification now says that played frames are valid whatever the state of the lanes, and that the invalid-frame rules of resets and failed realigns hold for frames from the lanes.
+     - none in the bench (test plan, known gaps); the review harness drove both cases on releases 1.3.1 and 1.4

@@ -90,7 +90,7 @@ The strobe only moves later. The strobe that was due in the controller's clock o
 
 A spread above 24 clocks fails the collection. The controller then drops the arm for one clock and collects once more, because an arm that falls between two lanes' markers sees one lane's marker a whole orbit late. If the second collection also fails, the controller sets the sticky deskew error and ends the realign, with the read pointers and the strobe unchanged. A realign that was started between two lanes' markers therefore succeeds on the second collection. The marker must recur no more often than every 16 crossings for this to hold, which is far below the LHC orbit of 3,564 crossings.
 
-A realign starts on ``fast_realign``, on the realign command, and when every enabled lane is locked (and at least one is enabled) where this was not so in the previous clock, for example after reset or after ``LANE_ENABLE`` drops a lane that never locks. A realign started while another runs restarts the collection. While a realign runs, every frame is marked invalid, capture and playback stop, and fast capture and playback commands are ignored. The first valid frame after a successful realign is the frame of the crossing two after the marker crossing that the realign used (the first crossing at the new strobe phase), and it carries crossing count 2. This holds when playback sends that frame as well: a ``fast_playback`` sampled in the clock after the realign ends starts playback in time for the realign's first crossing, and the played frame carries count 2 too (from release 1.2.1, see Releases and ECOs). This holds for strobe moves of 0, 1 and 2 clocks from release 1.3.1. After a failed realign, frames stay invalid until a realign succeeds.
+A realign starts on ``fast_realign``, on the realign command, and when every enabled lane is locked (and at least one is enabled) where this was not so in the previous clock, for example after reset or after ``LANE_ENABLE`` drops a lane that never locks. A realign started while another runs restarts the collection. While a realign runs, every frame is marked invalid, capture and playback stop, and fast capture and playback commands are ignored. The first valid frame after a successful realign is the frame of the crossing two after the marker crossing that the realign used (the first crossing at the new strobe phase), and it carries crossing count 2. This holds when playback sends that frame as well: a ``fast_playback`` sampled in the clock after the realign ends starts playback in time for the realign's first crossing, and the played frame carries count 2 too (from release 1.2.1, see Releases and ECOs). This holds for strobe moves of 0, 1 and 2 clocks from release 1.3.1. After a failed realign, frames from the lanes stay invalid until a realign succeeds. Played frames are valid whatever the state of the lanes (see Playback).
 
 Top data path
 -------------
@@ -151,7 +151,7 @@ Framer
    * - bits
      - field
    * - 7
-     - valid (0 during a realign and until the first valid frame after it)
+     - valid (0 during a realign and until the first valid frame after it, and for frames from the lanes while they are not aligned)
    * - 6:4
      - link ID (0 to 5)
    * - 3:0
@@ -178,7 +178,7 @@ Capture records the slot of each crossing whose marker restarts the crossing cou
 Playback
 --------
 
-The playback start command or ``fast_playback`` starts playback. The source register is then loaded from the SRAMs, from slot ``PLAYBACK_START`` on, looping over ``PLAYBACK_LENGTH`` slots (1 to 170) until the playback stop command, a realign or a reset. The first played crossing is the one loaded at the first source register load that is six or more clocks after the edge that samples ``fast_playback``. The sequencer counts these clocks from the crossing strobe, which schedules the loads, so the rule also holds right after a realign that moved the strobe (from release 1.3.1). One case is exempt: a ``fast_playback`` that stops capture while capture still writes the crossing that it took, which only the crossing stretched by a realign allows, must wait for that write, since the SRAMs have one port, and its first played crossing comes one crossing later. At the slot in ``MARKER_ROW``, if its valid bit is set, every lane's marker is set. Frames sent during playback are valid.
+The playback start command or ``fast_playback`` starts playback. The source register is then loaded from the SRAMs, from slot ``PLAYBACK_START`` on, looping over ``PLAYBACK_LENGTH`` slots (1 to 170) until the playback stop command, a realign or a reset. The first played crossing is the one loaded at the first source register load that is six or more clocks after the edge that samples ``fast_playback``. The sequencer counts these clocks from the crossing strobe, which schedules the loads, so the rule also holds right after a realign that moved the strobe (from release 1.3.1). One case is exempt: a ``fast_playback`` that stops capture while capture still writes the crossing that it took, which only the crossing stretched by a realign allows, must wait for that write, since the SRAMs have one port, and its first played crossing comes one crossing later. At the slot in ``MARKER_ROW``, if its valid bit is set, every lane's marker is set. Frames sent during playback are valid, also while the lanes are not aligned (after a reset before any realign, or after a failed realign), because playback serves the back end's commissioning without the front end. The crossing count then counts on from the value it holds and restarts at the marker slot.
 
 The sequencer reads three rows per crossing from each SRAM, one per clock, stages two of them and loads the source register with the whole crossing at the strobe. SRAM read data leaves the macro after the falling edge of its clock and is registered beside the macro at the next rising edge, so this path has about half a period.
 
@@ -188,7 +188,7 @@ Commands that meet on the SRAMs
 Capture, playback and the register port share port 0 of every SRAM.
 
 * A register-port SRAM access while capture or playback runs is refused with ``reg_error``.
-* ``fast_playback`` while a register-port SRAM access is in flight is ignored and sets the sticky playback-refused bit. The access is in flight from the ``clk`` cycle in which the register file takes it until the cycle in which its result goes back to the register file, four cycles after it reaches the SRAM at the earliest. The access is performed and acknowledged without ``reg_error`` (from release 1.4). An access that the port acknowledges without ``reg_error`` has thus always been performed. In release 1.3.1 and earlier, ``fast_playback`` in the cycle that took the access started playback, and the first fetch could take the SRAM port in the cycle that issued the access, which then was dropped but acknowledged without an error.
+* ``fast_playback`` while a register-port SRAM access is in flight is ignored and sets the sticky playback-refused bit. The access is in flight from the ``clk`` cycle in which the register file takes it through the cycle before its result goes back to the register file (six cycles when no capture or playback row is in flight). The access is performed and acknowledged without ``reg_error`` (from release 1.4). An access that the port acknowledges without ``reg_error`` has thus always been performed. In release 1.3.1 and earlier, ``fast_playback`` in the cycle that took the access started playback, and the first fetch could take the SRAM port in the cycle that issued the access, which then was dropped but acknowledged without an error.
 * ``fast_playback`` from the trigger until capture stops is ignored and sets the sticky playback-refused bit. While capture runs untriggered, ``fast_playback`` stops capture (as if its count had ended) and starts playback.
 * ``fast_capture`` while playback runs is ignored.
 * ``fast_capture`` and ``fast_playback`` in the same clock while capture runs: ``fast_capture`` wins, and playback is refused as above.
@@ -249,7 +249,7 @@ What each reset does
      - ``clk`` domain
      - ``sc_clk`` domain
    * - ``rst_n`` alone
-     - everything returns to its reset state: aligners search, frames are invalid, configuration registers and both slot maps take their reset values, capture and playback stop. SRAM contents are kept.
+     - everything returns to its reset state: aligners search, frames from the lanes are invalid until a realign succeeds, configuration registers and both slot maps take their reset values, capture and playback stop. SRAM contents are kept.
      - a request pending when ``rst_n`` asserts is answered with ``reg_ack`` and ``reg_error``, and so is every request while the main domain is in reset (``rst_n`` asserted or not yet seen released). Whether the refused access took effect is not specified; a register write is overwritten by the reset, an SRAM write may have happened.
    * - ``sc_rst_n`` alone
      - traffic and configuration are not disturbed. A request in flight is either performed or not, and is not acknowledged. The handshake registers clear.
@@ -498,3 +498,5 @@ Release 1.2.1 is release 1.2's top with the metal-only ECO ``realign_playback_co
 Release 1.3.1 is release 1.3's top with the ECO ``playback_after_strobe_move``. In release 1.3 the playback sequencer counted its phases from the last source register load. A realign that moves the strobe stretches the crossing in flight by one or two clocks, so a playback that started in the clock after such a realign fetched a crossing later than the six-clock rule says, and from a stretched crossing it read rows of two slots into one played crossing. The sequencer now takes its phase 0 from the crossing strobe or from ``deskew_set``, and its load from the strobe, leaving out the old phase's loads in the three clocks after ``deskew_set``. Capture's phase register restarts at a fetch, so that the three rows of a fetch are read in a stretched crossing as well. Ports, registers and the other rules are unchanged. The netlist comparison gives 76 gates and 23 moved pins, and 52 of the gates are of kinds that the spare clusters cannot form, so the change is made with ``flow/eco/functional.tcl`` (run E4): 231 new cells, with the base layers changed and every released cell in place. The partition is unchanged, and release 1.3.1 is signed off by run S9.
 
 Release 1.3 is a new base with release 1.2.1's function, its fix now in the RTL and the testbench, and less power. Its changes are clock gates on the SRAM macros' clocks, the source register, the lanes' output registers and, word by word, the gearbox frame register (see Clock gating and Power), and the ECO stage's rule for the partitions' clock pins. Both levels are placed, routed and closed again from synthesis. The units that keep their registers and next-state functions (word aligner, deskew line, source register) are proven equal to release 1.2.1's with ``make unit-equiv``.
+
+Release 1.4 is a new base with release 1.3.1's change in the RTL and the testbench, and two fixes of function. In release 1.3.1 a realign that started in the clock of a source register load, while playback ran or waited with a staged crossing, ended playback in that clock, but the load still took the staged crossing and marked it valid, so one played frame was sent as valid during the realign (design review S3). The sequencer now selects the staged crossing only while playback does not end, so that load takes the lanes and its frame is invalid like every frame of the realign. A register-port ``SRAM_DATA`` access taken in the clock that sampled ``fast_playback`` let playback start, and the first fetch could take the SRAM cycle of the access, which was then dropped but acknowledged without an error (design review F1). The access now counts as in flight from that clock, so that ``fast_playback`` is refused (see Commands that meet on the SRAMs). Ports and registers are unchanged. Both levels are placed, routed and closed again from synthesis on release 1.3's floorplan and spare plan. The partition's RTL is unchanged, and the partition and every unit that the change does not touch are proven equal to release 1.3.1's with ``make unit-equiv``. Commit ``670e0a9`` rebuilds release 1.3.1 (``make signoff`` there makes its ECO).

@@ -158,6 +158,7 @@ Known gaps
 * The meetings of design review S1 and F1 are driven from release 1.4 (``capture_in_stretch``, ``sram_meets_playback``). S1 is driven for a strobe move of 1 only, since the register file refuses the capture start that a move of 2 needs (it takes it in the clock of the collection, while the realign still runs), so the move-2 case was worked only in the review's harness.
 * The trials of ``sram_meets_playback`` and ``capture_in_stretch`` place their pulses from the ``clk`` and ``sc_clk`` edge times and the handshake's depth, not from a signal inside the block. A change of the handshake's depth would shift them, and an ``sc_clk`` edge that falls exactly on a ``clk`` edge is not handled. Only SRAM 0 row 510 is used, and live frames are not checked in those trials.
 * In ``realign_against_playback`` a frame loaded at the edge at which ``realigning`` rises is taken as one of the old crossings and may be valid, which the specification does not state for that one clock. The strobe does not move in these trials, and they use one playback start slot and length. The realign run varies little with the seed, since its lane delays are fixed.
+* No run starts playback while the lanes are not aligned (after ``rst_n`` before any realign, or after a failed realign), where played frames are valid by the specification (design review F2). Only the review's harness drove it.
 * Only lane 4 reads an entry in its last clock, so an inverted gate clock on another lane's entries would survive. Likewise only lanes 0, 1 and 4 lock again without a realign.
 * The ``sc_reset`` timing check compares two plain accesses. It relies on the ``clk`` side answering within one ``sc_clk`` period (8 or 9 clocks, about 75 ns, at the specified clocks). At a much slower ``clk`` the comparison would no longer hold.
 * The sustained workload (``workload``) runs no capture or playback, so no SRAM is ever selected there and sign-off's power figure has every SRAM clock gated off from release 1.3 on. A workload with capture running would add each selected macro's clock power (3.3 mW by its Liberty) and the capture path's activity. The bench stays as it is for the power figures to compare between releases.

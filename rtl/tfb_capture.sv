@@ -30,6 +30,7 @@ module tfb_capture
   input  logic [SLOT_BITS:0]            marker_row_value,
   output logic [SLOT_BITS:0]            marker_row,
   // register-port access
+  input  logic                          sram_accept,
   input  logic                          sram_request,
   input  logic                          sram_write,
   input  logic [2:0]                    sram_select,
@@ -87,7 +88,9 @@ module tfb_capture
   logic       port_write;
   logic       port_filled;
 
-  assign port_busy = sram_request || port_pending || port_issued || port_sampled || port_read;
+  // An access counts from the clock in which the register file takes it, so that a fast_playback in
+  // that clock cannot start a fetch that takes the SRAM cycle of the access.
+  assign port_busy = sram_accept || sram_request || port_pending || port_issued || port_sampled || port_read;
 
   // Commands
   logic capture_trigger;

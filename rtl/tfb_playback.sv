@@ -103,7 +103,8 @@ module tfb_playback
 
   assign stage_load[0] = staged && (phase == 2'd0);
   assign stage_load[1] = staged && (phase == 2'd1);
-  assign play_load = staged;
+  // A realign that starts in the clock of a load ends playback there, so the load takes the lanes.
+  assign play_load = staged && !playback_end;
   assign play_marker = staged_marker;
 
 endmodule

@@ -35,6 +35,7 @@ module tfb_register_file
   output logic [6:0]            map_index,
   output logic [6:0]            map_value,
   input  logic [6:0]            map_read_value,        // registered in the slot map, two clocks after map_index
+  output logic                  sram_accept,
   output logic                  sram_request,
   output logic                  sram_write,
   output logic [2:0]            sram_select,
@@ -163,7 +164,7 @@ module tfb_register_file
       playback_stop <= command_write & access_write_data[CMD_PLAYBACK_STOP];
       marker_row_write <= write_accepted & select_marker_row;
       map_write <= write_accepted & select_slot_map;
-      sram_request <= accepted & select_sram_data;
+      sram_request <= sram_accept;
     end
   end
 
@@ -177,6 +178,7 @@ module tfb_register_file
       map_value <= access_write_data[6:0];
     end
   end
+  assign sram_accept = accepted & select_sram_data;
   assign sram_write = access_write;
   assign sram_write_data = access_write_data;
 

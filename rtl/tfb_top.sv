@@ -250,6 +250,7 @@ module tfb_top
   logic [CELL_INDEX_BITS-1:0] map_index;
   logic [CELL_INDEX_BITS-1:0] map_value;
   logic [CELL_INDEX_BITS-1:0] map_read_value;
+  logic                       sram_accept;
   logic                       sram_request;
   logic                       sram_write;
   logic [2:0]                 sram_select;
@@ -301,6 +302,7 @@ module tfb_top
     .map_index          (map_index),
     .map_value          (map_value),
     .map_read_value     (map_read_value),
+    .sram_accept        (sram_accept),
     .sram_request       (sram_request),
     .sram_write         (sram_write),
     .sram_select        (sram_select),
@@ -467,6 +469,7 @@ module tfb_top
     .marker_row_write (marker_row_write),
     .marker_row_value (marker_row_value),
     .marker_row       (marker_row),
+    .sram_accept      (sram_accept),
     .sram_request     (sram_request),
     .sram_write       (sram_write),
     .sram_select      (sram_select),
