@@ -294,8 +294,10 @@ Requests that meet
      - ignored, playback refused bit set
    * - ``fast_playback`` while capture runs untriggered
      - capture stops, playback starts
-   * - ``fast_playback`` while a register-port ``SRAM_DATA`` access is in flight, from the ``clk`` cycle that takes it
+   * - ``fast_playback`` while a register-port ``SRAM_DATA`` access is in flight, from the ``clk`` cycle that takes it through the cycle before its result returns
      - ``fast_playback`` ignored, playback refused bit set; the access is performed and acknowledged without ``reg_error`` (from release 1.4)
+   * - ``fast_playback`` while the lanes are not aligned (after ``rst_n`` before a realign, or after a failed realign)
+     - playback starts, and played frames are valid; frames from the lanes stay invalid until a realign succeeds
    * - ``fast_capture`` while playback runs, or without capture running
      - ignored
    * - ``fast_capture`` and ``fast_playback`` together while capture runs
@@ -347,6 +349,8 @@ The frames after the first count on from 2, whether played or from the lanes, an
 
 Changes between releases
 ========================
+
+Release 1.4 is a new base with release 1.3.1's behaviour and two changes at the ports. A ``fast_realign`` whose realign starts in the clock of a source register load, while playback runs or waits with a staged crossing, no longer sends that played crossing as a valid frame: the load takes the lanes' crossing, and its frame is invalid like every frame of the realign. In release 1.3.1 one played frame went out as valid there. A ``fast_playback`` sampled in the clock in which the register file takes an ``SRAM_DATA`` access is now refused with the playback-refused bit, and the access is performed. In release 1.3.1 playback started and the access could be lost while it was acknowledged without ``reg_error``. Release 1.4 also states that played frames are valid while the lanes are not aligned, which every release did. Ports, registers and every other outcome are unchanged.
 
 Release 1.3.1 is release 1.3's top with the ECO ``playback_after_strobe_move``. After a realign that moved the strobe by one or two clocks, a playback started by ``fast_playback`` or by the register port in the clocks after the realign ends now plays its first crossing at the load that the table gives. In release 1.3 many of those starts played one crossing later, and some played a first crossing that held rows of two slots. Ports, registers and every other outcome are unchanged.
 
