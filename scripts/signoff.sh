@@ -64,6 +64,9 @@ for level in tfb_lane_partition tfb_top; do
     step "power breakdown $level" make --no-print-directory LEVEL=$level power-breakdown
 done
 
+# Power with the SRAMs working, from the workload's capture and playback variants, for supply planning
+step "power with SRAMs working" make --no-print-directory -j 2 power-modes POWER_MODE_JOBS=3
+
 step "layout picture" make --no-print-directory LEVEL=tfb_top layout
 
 # Generated documents of this run: port budgets with their flat-timing slack, and the clock report
