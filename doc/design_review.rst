@@ -338,4 +338,4 @@ Release 1.4 takes release 1.3.1's change into the RTL and fixes S2 and S3 of the
      - Playback while the lanes are not aligned: after a failed realign, or after ``rst_n`` before any realign, ``fast_playback`` sends played frames marked valid, with a crossing count that no realign loaded. The specification said both that played frames are valid and that frames stay invalid until a realign succeeds.
      - low
      - No change of the RTL. Playback serves the back end's commissioning, which may run without the front end, so the specification now says that played frames are valid whatever the state of the lanes, and that the invalid-frame rules of resets and failed realigns hold for frames from the lanes.
-     - none in the bench (test plan, known gaps); the review harness drove both cases on releases 1.3.1 and 1.4
+     - ``realign`` run, trials ``playback_unaligned``

@@ -23,6 +23,8 @@ Tests
      - checks
    * - ``workload``
      - A random slot map committed while the lanes train, 400 crossings of traffic, ``DESKEW_SPREAD``, and exactly 3 clocks per frame.
+
+       From release 1.4 the run takes ``+workload_mode=capture`` or ``+workload_mode=playback``, which sign-off's power check uses for the figures with the SRAMs working (``make power-modes``). In capture a register capture start on sustained traffic is followed 90 crossings later by ``fast_capture`` with ``CAPTURE_POST`` 100, and the captured rows are checked. In playback the same capture fills all 170 slots and ``fast_playback`` then loops over them for 200 crossings, with the played frames checked. Each variant prints ``FIGURE power_from_ns`` and ``power_to_ns`` around its window. Without the plusarg the run is as before.
    * - ``latency``
      - Each lane in turn as the latest lane, at each frame phase, after an align restart: the latency stays 9 clocks. Then align restarts against four training frames: lane n+13 gets the stream of lane n, and the restart comes one clock later in each of 32 trials, so in some trials it cuts a match count. The two lanes of each pair must end alike. They sit at different places in their partitions, because the partition's mutants act on all four instances.
    * - ``deskew``
@@ -40,7 +42,9 @@ Tests
 
        From release 1.4 the run goes on with ``realign_against_playback``, six trials in which a ``fast_realign`` meets a played crossing. ``realigning`` rises two edges after the edge that samples ``fast_realign``, so the bench samples the pulse four, three and two edges before a source register load, and ``realigning`` then rises in the clock before the load, in the clock of the load and in the clock after it. Each timing is driven once while playback runs steadily and once while playback has just started and its first crossing is staged but not yet loaded. A load up to the edge at which ``realigning`` rises still belongs to the old crossings and is sent as before. Every later load up to the realign's first crossing must be sent as an invalid frame. That first crossing must come from the lanes with count 2, the next four must count on from it, and playback must have stopped with the playback-refused bit clear. The trial watches every frame from two loads before the target load to four after the first crossing, valid or not. On release 1.3.1's RTL the two trials in the clock of the load miss at seeds 1 to 3, because the played crossing is sent as a valid frame during the realign (design review S3).
 
-       The run ends with ``capture_in_stretch``. A realign moves the strobe by 1 clock, a register capture start reaches the capture unit two clocks after the collection, so that capture takes the stretched crossing, and ``fast_playback`` is sampled three clocks after the collection, while capture still writes that crossing. The first played crossing must come one crossing after the six-clock rule, the two crossings before it from the lanes with counts 2 and 3, and the next 2 x length frames from the played slots with their counts. Slot 0 must have been written again, and capture must have stopped. The bench places the request from the ``clk`` and ``sc_clk`` edge times and the handshake's depth (the request toggle at the second ``sc_clk`` edge that sees ``reg_req``, then three ``clk`` flops), and every lane marks an extra crossing halfway between two orbit markers so that the collection falls one clock before the register file takes the start. For a move of 2 the start would have to reach the capture unit one clock earlier. The register file takes it in the clock of the collection and refuses it because the realign still runs, so that case cannot be driven from the ports.
+       It goes on with ``capture_in_stretch``. A realign moves the strobe by 1 clock, a register capture start reaches the capture unit two clocks after the collection, so that capture takes the stretched crossing, and ``fast_playback`` is sampled three clocks after the collection, while capture still writes that crossing. The first played crossing must come one crossing after the six-clock rule, the two crossings before it from the lanes with counts 2 and 3, and the next 2 x length frames from the played slots with their counts. Slot 0 must have been written again, and capture must have stopped. The bench places the request from the ``clk`` and ``sc_clk`` edge times and the handshake's depth (the request toggle at the second ``sc_clk`` edge that sees ``reg_req``, then three ``clk`` flops), and every lane marks an extra crossing halfway between two orbit markers so that the collection falls one clock before the register file takes the start. For a move of 2 the start would have to reach the capture unit one clock earlier. The register file takes it in the clock of the collection and refuses it because the realign still runs, so that case cannot be driven from the ports.
+
+       The run ends with ``playback_unaligned``, two trials of playback while the lanes are not aligned. In ``playback_unaligned_failed_realign`` lane 12 is disabled, moved to 26 clocks ahead of lane 5, locked there again and enabled, and a ``fast_realign`` must then fail on the spread with the deskew error set, no valid frame and the strobe kept. In ``playback_unaligned_after_reset`` ``rst_n`` alone is asserted while the lanes send data, so that no lane locks and no realign starts, and ``MARKER_ROW`` must read invalid. Each trial then starts playback by ``fast_playback`` over six captured slots from two before the stored marker slot. The two frames before the first played load must be invalid, and the next 2 x length + 2 frames must be valid and carry the played slots. Their count goes on from the value that ``CROSSING_COUNT`` read before the pulse (0 after the reset) and restarts at the marker slot while ``MARKER_ROW`` is valid, so after the reset the old marker slot must not restart it. After the playback stop command six frames from the lanes must be invalid again. ``STATUS`` must show the block not aligned throughout, with playback running and not refused while it plays and stopped after the command. The frame monitor checks played frames in this state as in any playback and fails every valid frame from the lanes. The lanes then train again and the block realigns. On release 1.4's RTL both trials pass at seeds 1 to 3. A copy of the RTL in which a played crossing takes the lanes' valid bit misses both.
    * - ``remap``
      - Shadow map writes, commits during traffic with every frame on one whole map, and a sweep over twelve maps in which every selector reads a cell of every lane. Reads carry ``reg_wdata``, which must be ignored.
    * - ``capture``
@@ -158,8 +162,8 @@ Known gaps
 * The meetings of design review S1 and F1 are driven from release 1.4 (``capture_in_stretch``, ``sram_meets_playback``). S1 is driven for a strobe move of 1 only, since the register file refuses the capture start that a move of 2 needs (it takes it in the clock of the collection, while the realign still runs), so the move-2 case was worked only in the review's harness.
 * The trials of ``sram_meets_playback`` and ``capture_in_stretch`` place their pulses from the ``clk`` and ``sc_clk`` edge times and the handshake's depth, not from a signal inside the block. A change of the handshake's depth would shift them, and an ``sc_clk`` edge that falls exactly on a ``clk`` edge is not handled. Only SRAM 0 row 510 is used, and live frames are not checked in those trials.
 * In ``realign_against_playback`` a frame loaded at the edge at which ``realigning`` rises is taken as one of the old crossings and may be valid, which the specification does not state for that one clock. The strobe does not move in these trials, and they use one playback start slot and length. The realign run varies little with the seed, since its lane delays are fixed.
-* No run starts playback while the lanes are not aligned (after ``rst_n`` before any realign, or after a failed realign), where played frames are valid by the specification (design review F2). Only the review's harness drove it.
+* ``playback_unaligned`` drives one start slot, one length and one ``fast_playback`` timing, with a spread of 26 clocks on one lane, and the same edges at every seed. Playback while the lanes lock after a reset, a reset during such a playback and a register-port playback start in that state are not driven.
 * Only lane 4 reads an entry in its last clock, so an inverted gate clock on another lane's entries would survive. Likewise only lanes 0, 1 and 4 lock again without a realign.
 * The ``sc_reset`` timing check compares two plain accesses. It relies on the ``clk`` side answering within one ``sc_clk`` period (8 or 9 clocks, about 75 ns, at the specified clocks). At a much slower ``clk`` the comparison would no longer hold.
-* The sustained workload (``workload``) runs no capture or playback, so no SRAM is ever selected there and sign-off's power figure has every SRAM clock gated off from release 1.3 on. A workload with capture running would add each selected macro's clock power (3.3 mW by its Liberty) and the capture path's activity. The bench stays as it is for the power figures to compare between releases.
+* The sustained workload (``workload``) without a variant runs no capture or playback, so no SRAM is selected there and sign-off's power figure has every SRAM clock gated off from release 1.3 on. The figures with the SRAMs working come from the capture and playback variants, which sign-off's bench check does not run (it runs the twelve runs of ``design.json``). Their frames and rows were checked in the simulator when the figures were made.
 * The gearbox's frame register holds a part frame between frame ticks from release 1.3, and no run looks at it there, since nothing else does. Its equality with the shifting register at every locked frame tick rests on the runs that lock lanes at every offset and phase and on the review of the change (design review P5); no sequential proof was run.

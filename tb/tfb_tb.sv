@@ -500,6 +500,17 @@ module tfb_tb;
   logic [3:0] watch_count [WATCH_FRAMES];
   int watch_source [WATCH_FRAMES];
 
+  // Lanes not aligned, after rst_n before a realign or after a failed realign
+  // Only played frames may be valid then. The tests that drive such a state set and clear the flag, since
+  // the monitor cannot tell a failed realign from one still collecting.
+  logic lanes_unaligned = 1'b0;
+
+  // Frames recorded by load edge for a trial, while the frame checks go on
+  logic record_on = 1'b0;
+  logic record_valid [longint];
+  int record_source [longint];
+  logic [3:0] record_count [longint];
+
   longint alignments_before = 0;
 
   function automatic void expect_realign(longint deadline, longint first_valid);
@@ -746,6 +757,10 @@ module tfb_tb;
       return;
     end
 
+    if (lanes_unaligned) begin
+      fail($sformatf("valid frame from the lanes while they are not aligned, at %0d", start));
+      return;
+    end
     if (lanes_in_flux) return;
     if (!live_ok) begin
       fail($sformatf("valid frame at %0d: latest lane %0d ended no crossing at %0d", start, latest_lane,
@@ -891,6 +906,12 @@ module tfb_tb;
     valid = observed[0][0][7];
     count = observed[0][0][3:0];
 
+    if (record_on) begin
+      record_valid[start - SOURCE_TO_FRAME] = valid === 1'b1;
+      record_count[start - SOURCE_TO_FRAME] = count;
+      record_source[start - SOURCE_TO_FRAME] = valid === 1'b1 ? frame_source(start, observed) : FROM_NOTHING;
+    end
+
     if (watch_on && start - SOURCE_TO_FRAME >= watch_from && start - SOURCE_TO_FRAME <= watch_until) begin
       note_watch_frame(start, observed, valid, count);
       return;
@@ -921,6 +942,11 @@ module tfb_tb;
       if (in_trial) begin
         take_trial_alignment();
         note_trial_frame(start, observed, count);
+      end else if (lanes_unaligned) begin
+        // Playback while the lanes are not aligned counts on from the held count, which the test has
+        // put into model_count.
+        if (first_valid_played) check_valid_frame(start, observed, count);
+        else fail($sformatf("valid frame from the lanes while they are not aligned, at %0d", start));
       end else if (first_valid_played) begin
         check_first_played(start, count);
         check_valid_frame(start, observed, count, 1'b1);
@@ -929,9 +955,11 @@ module tfb_tb;
         source_restart[start] = 1'b0;
       end
       aligned = 1'b1;
-      realign_expected = 1'b0;
-      expected_first_valid = -1;
       invalid_deadline = -1;
+      if (!lanes_unaligned) begin
+        realign_expected = 1'b0;
+        expected_first_valid = -1;
+      end
     end else if (in_trial) begin
       note_trial_frame(start, observed, count);
     end else begin
@@ -1306,6 +1334,15 @@ module tfb_tb;
     longint steady_from;
     real worst;
     real value;
+    string mode;
+    longint trigger_edge;
+    longint trigger_start;
+    longint start_request;
+    longint first_captured;
+    longint played_before;
+    logic [31:0] marker_row;
+    int marker_slot;
+    int missing;
     randomize_lanes($urandom_range(1, 24), $urandom_range(0, LANE_COUNT - 1));
     random_start();
 
@@ -1335,6 +1372,57 @@ module tfb_tb;
     end
     $display("FIGURE clocks_per_frame %0.3f", worst);
     if (worst != 3.0) fail($sformatf("clocks per frame %0.4f", worst));
+
+    // SRAM variants for power, after the steady window
+    // Each prints the window that sign-off's power check counts (power_from_ns, power_to_ns).
+    mode = "";
+    void'($value$plusargs("workload_mode=%s", mode));
+    if (mode == "") return;
+    if (mode != "capture" && mode != "playback") begin
+      fail($sformatf("unknown workload_mode %s", mode));
+      return;
+    end
+
+    // Capture with 90 crossings before the trigger and 100 after it
+    // The capture wraps the 170 slots, so playback below finds every slot written.
+    reg_write_check(ADDR_CAPTURE_POST, 100);
+    start_request = cycle;
+    command(CMD_CAPTURE_START);
+    if (mode == "capture") $display("FIGURE power_from_ns %0.3f", $realtime);
+    traffic(90);
+    trigger_edge = cycle + 4;
+    fast_pulse(0, trigger_edge);
+    clocks(20);
+    trigger_start = load_after(trigger_edge + SOURCE_TO_FRAME);
+    while (cycle < trigger_start + 3 * 100) @(posedge clk);
+    if (mode == "capture") $display("FIGURE power_to_ns %0.3f", $realtime);
+    traffic(4);
+    status_check(ST_CAPTURE_RUNNING, 1'b0, "capture running after its count");
+    status_check(ST_CAPTURE_DONE, 1'b1, "capture done");
+    check_capture(trigger_start, 100, start_request, trigger_start, first_captured);
+    if (mode == "capture") return;
+
+    // Playback over every slot, looping
+    missing = 0;
+    for (int slot = 0; slot < CAPTURE_SLOTS; slot++) begin
+      if (!played_known(slot)) missing++;
+    end
+    if (missing > 0) fail($sformatf("capture left %0d slots unwritten", missing));
+    reg_read(ADDR_MARKER_ROW, marker_row);
+    marker_slot = marker_row[8] ? int'(marker_row[7:0]) : -1;
+    reg_write_check(ADDR_PLAYBACK_START, 0);
+    reg_write_check(ADDR_PLAYBACK_LENGTH, CAPTURE_SLOTS);
+    played_before = played_frames;
+    start_playback_fast(frame_start - SOURCE_TO_FRAME + 3 * 12 - PLAYBACK_START_DELAY, 0, CAPTURE_SLOTS,
+                        marker_slot);
+    clocks(3 * 12);
+    $display("FIGURE power_from_ns %0.3f", $realtime);
+    traffic(200);
+    $display("FIGURE power_to_ns %0.3f", $realtime);
+    status_check(ST_PLAYBACK_RUNNING, 1'b1, "playback running");
+    stop_playback_command();
+    status_check(ST_PLAYBACK_RUNNING, 1'b0, "playback after the stop command");
+    if (played_frames - played_before < 200) fail($sformatf("only %0d frames played", played_frames - played_before));
   endtask
 
   // Each lane in turn as the latest, at each frame phase
@@ -3006,6 +3094,213 @@ module tfb_tb;
     traffic(8);
   endtask
 
+  // Playback while the lanes are not aligned
+  // Played frames are valid then, with the crossing count going on from the value that CROSSING_COUNT
+  // holds and restarting at the marker slot when MARKER_ROW is valid. Frames from the lanes stay
+  // invalid, before playback and after its stop. The load grid is taken from the monitor, since after
+  // rst_n the strobe runs at its reset phase.
+  function automatic longint load_on_grid(longint at_edge);
+    longint base;
+    base = frame_start - SOURCE_TO_FRAME;
+    return at_edge + ((base - at_edge) % 3 + 3) % 3;
+  endfunction
+
+  function automatic string record_entry(longint load);
+    if (!record_valid.exists(load)) return "-";
+    return watch_entry(record_valid[load], record_source[load], int'(record_count[load]));
+  endfunction
+
+  task automatic unaligned_play_trial(string name, string setting, string expected_before, string seen_before,
+                                      logic before_ok, int expected_held, int start_slot, int length,
+                                      int marker_slot, inout int missed, inout int trials);
+    logic [31:0] held;
+    logic [31:0] status;
+    logic [31:0] stopped;
+    longint alignments_then;
+    longint play_edge;
+    longint first_load;
+    longint stop_request;
+    longint after_stop;
+    longint load;
+    int frames;
+    int slot;
+    int invalid_played;
+    logic [3:0] count;
+    logic miss;
+    string expected_frames;
+    string seen_frames;
+    string expected_after;
+    string seen_after;
+    string entry;
+
+    reg_write_check(ADDR_PLAYBACK_START, start_slot);
+    reg_write_check(ADDR_PLAYBACK_LENGTH, length);
+    for (int k = 0; k < length; k++) begin
+      if (!played_known((start_slot + k) % CAPTURE_SLOTS)) begin
+        fail($sformatf("%s: slot %0d not captured", name, (start_slot + k) % CAPTURE_SLOTS));
+      end
+    end
+    reg_read(ADDR_CROSSING_COUNT, held);
+    if (monitor_state != MON_TRACK) fail($sformatf("%s: monitor does not track the frames", name));
+
+    // Playback, every frame recorded by its load
+    alignments_then = alignments;
+    play_edge = cycle + 12;
+    first_load = load_on_grid(play_edge + PLAYBACK_START_DELAY);
+    frames = 2 * length + 2;
+    trial_start_slot = start_slot;
+    trial_length = length;
+    record_valid.delete();
+    record_source.delete();
+    record_count.delete();
+    record_on = 1'b1;
+    model_count = held[11:0];
+    start_playback_fast(play_edge, start_slot, length, marker_slot);
+    wait_edge(first_load + 3 * frames + SOURCE_TO_FRAME + 3);
+    reg_read(ADDR_STATUS, status);
+
+    // Stop, then frames from the lanes again
+    stop_playback_command();
+    stop_request = request_edge;
+    after_stop = load_on_grid(cycle + 3);
+    wait_edge(after_stop + 3 * 6 + SOURCE_TO_FRAME + 3);
+    record_on = 1'b0;
+    reg_read(ADDR_STATUS, stopped);
+
+    // Judgement
+    miss = !before_ok || (expected_held >= 0 && int'(held[11:0]) != expected_held) ||
+           alignments != alignments_then || status[ST_ALIGNED] !== 1'b0 ||
+           status[ST_PLAYBACK_RUNNING] !== 1'b1 || status[ST_PLAYBACK_REFUSED] !== 1'b0 ||
+           stopped[ST_ALIGNED] !== 1'b0 || stopped[ST_PLAYBACK_RUNNING] !== 1'b0;
+    expected_frames = " x x";
+    seen_frames = {" ", record_entry(first_load - 6), " ", record_entry(first_load - 3)};
+    if (record_entry(first_load - 6) != "x" || record_entry(first_load - 3) != "x") miss = 1'b1;
+    count = held[3:0];
+    for (int k = 0; k < frames; k++) begin
+      load = first_load + 3 * k;
+      slot = (start_slot + k % length) % CAPTURE_SLOTS;
+      count = slot == marker_slot ? 4'd0 : count + 4'd1;
+      entry = watch_entry(1'b1, slot, int'(count));
+      expected_frames = {expected_frames, " ", entry};
+      seen_frames = {seen_frames, " ", record_entry(load)};
+      if (record_entry(load) != entry) miss = 1'b1;
+    end
+    invalid_played = 0;
+    for (load = first_load; load < stop_request; load += 3) begin
+      if (!record_valid.exists(load) || !record_valid[load]) invalid_played++;
+    end
+    if (invalid_played != 0) miss = 1'b1;
+    expected_after = "";
+    seen_after = "";
+    for (int k = 0; k < 6; k++) begin
+      expected_after = {expected_after, " x"};
+      seen_after = {seen_after, " ", record_entry(after_stop + 3 * k)};
+      if (record_entry(after_stop + 3 * k) != "x") miss = 1'b1;
+    end
+    $display("TRIAL %s: %s, fast_playback at %0d, start slot %0d, length %0d, marker slot %s | expected: %s, CROSSING_COUNT %s, frames from load %0d%s, none invalid or missing up to the stop request at %0d, frames after the stop from load %0d%s, no alignment, STATUS[0] 0 [6] 1 [9] 0 while playing, [0] 0 [6] 0 after the stop | seen: %s, CROSSING_COUNT %0d, frames%s, %0d invalid or missing up to the stop request, frames after the stop%s, %0d alignments, STATUS[0] %b [6] %b [9] %b while playing, [0] %b [6] %b after the stop | %s",
+             name, setting, play_edge, start_slot, length, marker_slot < 0 ? "none" : $sformatf("%0d", marker_slot),
+             expected_before, expected_held < 0 ? "any" : $sformatf("%0d", expected_held), first_load - 6,
+             expected_frames, stop_request, after_stop, expected_after, seen_before, held[11:0], seen_frames,
+             invalid_played, seen_after, alignments - alignments_then, status[ST_ALIGNED], status[ST_PLAYBACK_RUNNING],
+             status[ST_PLAYBACK_REFUSED], stopped[ST_ALIGNED], stopped[ST_PLAYBACK_RUNNING], either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  // A failed realign, then rst_n, each followed by a playback and its stop. The block then trains and
+  // realigns again.
+  task automatic test_playback_unaligned();
+    logic [31:0] marker_row;
+    logic [31:0] status;
+    logic [31:0] locked;
+    logic [31:0] rdata;
+    logic error;
+    logic acked;
+    longint marker;
+    longint k;
+    longint alignments_then;
+    int early;
+    int early_delay;
+    int marker_slot;
+    int start_slot;
+    int missed;
+    int trials;
+    logic before_ok;
+    string seen_before;
+
+    // Six known slots around the stored marker slot, away from slot 0, which capture_in_stretch wrote again
+    reg_read(ADDR_MARKER_ROW, marker_row);
+    marker_slot = marker_row[8] ? int'(marker_row[7:0]) : -1;
+    if (marker_slot < 0) start_slot = 5;
+    else if (marker_slot < 3) start_slot = 1;
+    else if (marker_slot > CAPTURE_SLOTS - 4) start_slot = CAPTURE_SLOTS - 6;
+    else start_slot = marker_slot - 2;
+    missed = 0;
+    trials = 0;
+
+    // Lane 12 moves to 26 clocks ahead of lane 5 while it is disabled, and locks again there
+    early = 12;
+    early_delay = bit_delay[early];
+    lane_enable_write(24'hFF_FFFF & ~(24'd1 << early));
+    k = newest_crossing() + 3;
+    for (int i = 0; i < 16; i++) fault[fault_key(early, k + i)] = FAULT_DEAD;
+    train_from[early] = k + 16;
+    train_until[early] = k + 40;
+    while (crossing_in_flight(early) < k + 2) @(posedge clk);
+    set_lane(early, lane_clock_delay(5) - 26, $urandom_range(0, 11));
+    while (crossing_in_flight(early) < k + 44) @(posedge clk);
+    reg_read(ADDR_LANE_LOCKED, locked);
+    if (locked[early] !== 1'b1) fail($sformatf("lane %0d did not lock again 26 clocks ahead of lane 5", early));
+    lane_enable_write(24'hFF_FFFF);
+
+    // Realign that fails on the spread, with strobe and read pointers kept
+    alignments_then = alignments;
+    marker = next_marker_after(cycle + 30);
+    expect_realign(first_write(marker) + 16, -1);
+    fast_pulse(2, first_write(marker) - 14);
+    wait_edge(last_write(marker + ORBIT) + 60);
+    reg_read(ADDR_STATUS, status);
+    lanes_unaligned = 1'b1;
+    before_ok = status[ST_ALIGNED] === 1'b0 && status[ST_REALIGNING] === 1'b0 && status[ST_DESKEW_ERROR] === 1'b1 &&
+                alignments == alignments_then && !aligned && idle_since_realign == 0;
+    seen_before = $sformatf("realign with spread %0d: STATUS[0] %b [1] %b [7] %b, %0d alignments, strobe moved by %0d",
+                            spread_of(enabled_lanes), status[ST_ALIGNED], status[ST_REALIGNING],
+                            status[ST_DESKEW_ERROR], alignments - alignments_then, idle_since_realign);
+    unaligned_play_trial("playback_unaligned_failed_realign", "after a failed realign",
+                         "realign with spread 26: STATUS[0] 0 [1] 0 [7] 1, 0 alignments, strobe moved by 0",
+                         seen_before, before_ok, -1, start_slot, 6, marker_slot, missed, trials);
+
+    // rst_n alone while the lanes send data, so that no lane locks and no realign starts. The SRAMs
+    // keep their rows, and MARKER_ROW resets, so the old marker slot must not restart the count.
+    @(negedge sc_clk);
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    bit_delay[early] = early_delay;
+    sc_cycles(4);
+    error = 1'b1;
+    for (int i = 0; i < 8 && error; i++) reg_access(1'b0, ADDR_ID, '0, rdata, error, acked);
+    if (error) fail("register port still refuses requests after rst_n");
+    reg_read(ADDR_MARKER_ROW, marker_row);
+    reg_read(ADDR_LANE_LOCKED, locked);
+    reg_read(ADDR_STATUS, status);
+    before_ok = marker_row[8] === 1'b0 && locked[23:0] === 24'd0 && status[ST_ALIGNED] === 1'b0 &&
+                status[ST_REALIGNING] === 1'b0;
+    seen_before = $sformatf("MARKER_ROW %03h, LANE_LOCKED %06h, STATUS[0] %b [1] %b", marker_row[8:0], locked[23:0],
+                            status[ST_ALIGNED], status[ST_REALIGNING]);
+    unaligned_play_trial("playback_unaligned_after_reset", "after rst_n before any realign",
+                         "MARKER_ROW valid bit 0, LANE_LOCKED 000000, STATUS[0] 0 [1] 0", seen_before, before_ok, 0,
+                         start_slot, 6, -1, missed, trials);
+
+    // Training and a realign from the reset state
+    lanes_unaligned = 1'b0;
+    for (int n = 0; n < LANE_COUNT; n++) start_training(n, newest_crossing() + 1);
+    align_lanes(8);
+    traffic(8);
+    if (missed > 0) fail($sformatf("playback while the lanes are not aligned: %0d of %0d trials missed", missed,
+                                   trials));
+  endtask
+
   // Register port: requests in flight across a reset of one domain
   task automatic reset_request(logic main_domain, int offset_clocks, int parity);
     logic [31:0] rdata;
@@ -3391,6 +3686,7 @@ module tfb_tb;
         test_playback_after_strobe_move();
         test_realign_against_playback();
         test_capture_in_stretch();
+        test_playback_unaligned();
       end
       "remap": test_remap();
       "capture": test_capture();
