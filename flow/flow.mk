@@ -158,7 +158,9 @@ route: cts
 ECO_LEVELS := $(TOP)
 FINAL_SOURCE := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
 ECO_DIR := $(LEVEL_DIR)/eco_reports
-ECO_ROUNDS ?= 3
+# Six rounds: with three, release 1.4's top ended short of its targets with one pin over the slew limit,
+# which a fourth round mends (run T10). The repair stops early once a round gains nothing.
+ECO_ROUNDS ?= 6
 ECO_SETUP_MARGIN ?= 0.1
 ECO_HOLD_MARGIN ?= 0.1
 ECO_SLEW_MARGIN ?= 20

@@ -39,6 +39,11 @@ for level in tfb_lane_partition tfb_top; do
     step "signoff $level" signoff run signoff/$level.toml "${signoff_flags[@]}" --out build/signoff/$level
 done
 
+# Power with the SRAMs working, from the workload's capture and playback variants, for supply
+# planning. It needs only the final layouts, so it runs beside the hand-off and the own checks.
+make --no-print-directory -j 2 power-modes POWER_MODE_JOBS=3 > "$LOGS/power_with_SRAMs_working.log" 2>&1 &
+power_modes_pid=$!
+
 # Hand-off views, timed from the hand-off folder alone against the sign-off figures
 step "hand-off views" make --no-print-directory THREADS=$THREADS handoff
 step "hand-off timing" make --no-print-directory -j "$THREADS" handoff-timing
@@ -64,9 +69,6 @@ for level in tfb_lane_partition tfb_top; do
     step "power breakdown $level" make --no-print-directory LEVEL=$level power-breakdown
 done
 
-# Power with the SRAMs working, from the workload's capture and playback variants, for supply planning
-step "power with SRAMs working" make --no-print-directory -j 2 power-modes POWER_MODE_JOBS=3
-
 step "layout picture" make --no-print-directory LEVEL=tfb_top layout
 
 # Generated documents of this run: port budgets with their flat-timing slack, and the clock report
@@ -76,6 +78,18 @@ step "clock report document" make --no-print-directory LEVEL=tfb_top clock-repor
 step "bench on mutant 93" make --no-print-directory bench-mutant
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
     check-flat-timing-scripts check-handoff-scripts check-report-scripts check-power-scripts
+
+echo "== power with SRAMs working"
+wait "$power_modes_pid"
+status=$?
+tail -15 "$LOGS/power_with_SRAMs_working.log"
+if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    summary+=("PASS  power with SRAMs working")
+else
+    failed=$((failed + 1))
+    summary+=("FAIL  power with SRAMs working")
+fi
 
 echo
 printf '%s\n' "${summary[@]}"
