@@ -83,3 +83,6 @@ if {[llength $resized] > 0} {
     detailed_route -verbose 0
 }
 puts "slew: [expr {[llength $resized] / 2}] drivers resized"
+
+# The SDC's own limit again, for the rest of the stage and the database's SDC
+set_max_transition 1.0 [current_design]
