@@ -72,15 +72,14 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels and the lock, design and bench checks on the ECO's patched sources, the partition from RTL to GDS and views, the top through detailed routing, its closure ECO stage and its final stage, release 1.3.1's ECO on that final database with its router DRC, final views, sign-off's frozen check and the equivalence proof of the ECO'd netlist against the patched RTL, the early sign-off on each placed DEF, the placed and routed slack, router DRC and floorplan checks (the spare cells among them), equivalence of each level's last netlist with the RTL, the four-state reset simulation of the RTL and of the gate netlists, the scan shift simulation of both levels' netlists, the `realign` run against mutant 93, and the project's own checks on inputs that must fail. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the partition from RTL to GDS and views, the top through detailed routing, its closure ECO stage and its final stage, the early sign-off on each placed DEF, the placed and routed slack, router DRC and floorplan checks (the spare cells among them), equivalence of each level's last netlist with the RTL, the four-state reset simulation of the RTL and of the gate netlists, the scan shift simulation of both levels' netlists, the `realign` run against mutant 93, and the project's own checks on inputs that must fail. Other targets:
 
     make sim TEST=workload                          one testbench run in the simulator
     make LEVEL=tfb_lane_partition synth floorplan place cts route final abstract layout
     make LEVEL=tfb_top eco                          the closure ECO on the top's routed database
-    make eco-function [ECO_NAME=NAME] [ECO_METHOD=spares|functional]
+    make eco-function ECO_NAME=NAME [ECO_METHOD=spares|functional]
                                                     an ECO from eco/NAME on the released top's final database,
-                                                    by default release 1.3.1's (functional), else on the spare
-                                                    cells (eco/README.rst)
+                                                    on the spare cells by default (eco/README.rst)
     make eco-equiv [ECO_NAME=NAME] [ECO_NETLIST=eco]  its netlist against the patched RTL
     make LEVEL=tfb_top check-floorplan FLOORPLAN_STAGE=final FLOORPLAN_DEF=build/tfb_top/final.def
                                                     the floorplan check on the final layout, used spares counted
@@ -94,8 +93,11 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks a
     make LEVEL=tfb_top check-hold-share STAGE=final
     make LEVEL=tfb_top power-breakdown [POWER_SIGNOFF_DIR=build/signoff/NAME]
                                                     power by group and unit from a sign-off folder (partition first)
-    make unit-equiv UNIT=tfb_source_register [BASE=caebc57]   a changed unit against the same unit of a commit
+    make unit-equiv UNIT=tfb_source_register [BASE=caebc57]   a unit against the same unit of a commit
     make power-sources                              the top's supply feed points for sign-off's IR drop run
+    make power-modes                                power with the SRAMs working: the workload's capture and
+                                                    playback variants through sign-off's power check, broken down
+    make LEVEL=tfb_top reset-tree STAGE=final       each reset register's buffer tree, sinks and far branches
     make signoff                                    every level, sign-off of each, every own check
                                                     (SIGNOFF_FLAGS="--release" or "--record", RUN=name)
     make flat-timing; make budget-tables RUN=name   flat timing across both levels and doc/budgets.rst
