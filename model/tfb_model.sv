@@ -58,6 +58,7 @@ package tfb_model;
 
   // CRC-8, x^8+x^2+x+1, init 0xFF, MSB first
   function automatic logic [7:0] crc8_byte(logic [7:0] crc, logic [7:0] data);
+    /* verilator no_inline_task */
     logic [7:0] value;
     value = crc ^ data;
     for (int i = 0; i < 8; i++) begin
@@ -67,6 +68,7 @@ package tfb_model;
   endfunction
 
   function automatic logic [7:0] frame_crc(frame_bytes_t bytes);
+    /* verilator no_inline_task */
     logic [7:0] crc;
     crc = 8'hFF;
     for (int i = 0; i < FRAME_BYTES - 1; i++) begin
@@ -103,6 +105,7 @@ package tfb_model;
   endfunction
 
   function automatic logic [7:0] slot_value(logic [767:0] cells, logic [6:0] entry);
+    /* verilator no_inline_task */
     if (entry >= 7'd96) begin
       return 8'h00;
     end
@@ -115,6 +118,7 @@ package tfb_model;
 
   function automatic frame_bytes_t build_frame(logic valid, int link, logic [11:0] count,
                                                logic [767:0] cells, logic [6:0] entries [SLOTS]);
+    /* verilator no_inline_task */
     frame_bytes_t bytes;
     bytes[0] = header_byte(valid, link, count);
     for (int s = 0; s < SLOTS; s++) begin
@@ -125,6 +129,7 @@ package tfb_model;
   endfunction
 
   function automatic logic [47:0] frame_word(frame_bytes_t bytes, int word);
+    /* verilator no_inline_task */
     logic [47:0] value;
     for (int k = 0; k < 6; k++) begin
       value[47 - 8 * k -: 8] = bytes[6 * word + k];
@@ -133,6 +138,7 @@ package tfb_model;
   endfunction
 
   function automatic frame_bytes_t words_to_bytes(logic [47:0] w0, logic [47:0] w1, logic [47:0] w2);
+    /* verilator no_inline_task */
     frame_bytes_t bytes;
     logic [143:0] all;
     all = {w0, w1, w2};

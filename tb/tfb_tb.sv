@@ -175,6 +175,7 @@ module tfb_tb;
   longint marker_pause_until = -1;
 
   function automatic logic [31:0] mix(logic [31:0] a, logic [31:0] b);
+    /* verilator no_inline_task */
     logic [31:0] x;
     x = a ^ (b * 32'h9E37_79B1);
     x = x ^ (x >> 16);
@@ -186,6 +187,7 @@ module tfb_tb;
   endfunction
 
   function automatic logic [31:0] lane_cells(int lane, longint crossing);
+    /* verilator no_inline_task */
     return mix(stream_seed ^ (32'(lane) * 32'h0100_0193), 32'(crossing));
   endfunction
 
@@ -590,6 +592,7 @@ module tfb_tb;
   // Slot comparison against one map; returns the number of mismatching slots
   function automatic int compare_slots(frame_bytes_t observed [LINKS], logic [767:0] cells, logic [95:0] maybe_zero,
                                        logic [95:0] unchecked, slot_map_t map, logic report);
+    /* verilator no_inline_task */
     int bad;
     logic [6:0] entry;
     logic [7:0] expected;
@@ -975,10 +978,12 @@ module tfb_tb;
   endfunction
 
   function automatic logic all_idle(logic [287:0] data);
+    /* verilator no_inline_task */
     return data === 288'd0;
   endfunction
 
   function automatic logic looks_like_frame(logic [47:0] candidate [LINKS][3]);
+    /* verilator no_inline_task */
     frame_bytes_t bytes;
     for (int l = 0; l < LINKS; l++) begin
       bytes = words_to_bytes(candidate[l][0], candidate[l][1], candidate[l][2]);
@@ -3674,31 +3679,33 @@ module tfb_tb;
     if (model_errors != 0) fail("reference model self-check");
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
+    // Each run is a process of its own, and the large checking functions stay out of line, so that the
+    // compiled bench is split into functions of a size the C++ compiler handles in minutes.
     case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "deskew": test_deskew();
+      "workload": fork test_workload(); join
+      "latency": fork test_latency(); join
+      "deskew": fork test_deskew(); join
       "realign": begin
-        test_realign();
-        test_playback_realign(1'b0);
-        test_realign_after_collection();
-        test_playback_after_realign();
-        test_playback_after_strobe_move();
-        test_realign_against_playback();
-        test_capture_in_stretch();
-        test_playback_unaligned();
+        fork test_realign(); join
+        fork test_playback_realign(1'b0); join
+        fork test_realign_after_collection(); join
+        fork test_playback_after_realign(); join
+        fork test_playback_after_strobe_move(); join
+        fork test_realign_against_playback(); join
+        fork test_capture_in_stretch(); join
+        fork test_playback_unaligned(); join
       end
-      "remap": test_remap();
-      "capture": test_capture();
-      "sram_rules": test_sram_rules();
+      "remap": fork test_remap(); join
+      "capture": fork test_capture(); join
+      "sram_rules": fork test_sram_rules(); join
       "command_race": begin
-        test_command_race();
-        test_sram_meets_playback();
+        fork test_command_race(); join
+        fork test_sram_meets_playback(); join
       end
-      "sc_reset": test_sc_reset();
-      "main_reset": test_main_reset();
-      "both_reset": test_both_reset();
-      "errors": test_errors();
+      "sc_reset": fork test_sc_reset(); join
+      "main_reset": fork test_main_reset(); join
+      "both_reset": fork test_both_reset(); join
+      "errors": fork test_errors(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     clocks(12);
