@@ -58,9 +58,9 @@ package tfb_model;
 
   // CRC-8, x^8+x^2+x+1, init 0xFF, MSB first
   function automatic logic [7:0] crc8_byte(logic [7:0] crc, logic [7:0] data);
-    /* verilator no_inline_task */
     logic [7:0] value;
     value = crc ^ data;
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) begin
       value = value[7] ? ((value << 1) ^ 8'h07) : (value << 1);
     end
@@ -68,9 +68,9 @@ package tfb_model;
   endfunction
 
   function automatic logic [7:0] frame_crc(frame_bytes_t bytes);
-    /* verilator no_inline_task */
     logic [7:0] crc;
     crc = 8'hFF;
+    /* verilator unroll_disable */
     for (int i = 0; i < FRAME_BYTES - 1; i++) begin
       crc = crc8_byte(crc, bytes[i]);
     end
@@ -105,7 +105,6 @@ package tfb_model;
   endfunction
 
   function automatic logic [7:0] slot_value(logic [767:0] cells, logic [6:0] entry);
-    /* verilator no_inline_task */
     if (entry >= 7'd96) begin
       return 8'h00;
     end
@@ -118,9 +117,9 @@ package tfb_model;
 
   function automatic frame_bytes_t build_frame(logic valid, int link, logic [11:0] count,
                                                logic [767:0] cells, logic [6:0] entries [SLOTS]);
-    /* verilator no_inline_task */
     frame_bytes_t bytes;
     bytes[0] = header_byte(valid, link, count);
+    /* verilator unroll_disable */
     for (int s = 0; s < SLOTS; s++) begin
       bytes[1 + s] = slot_value(cells, entries[s]);
     end
@@ -129,8 +128,8 @@ package tfb_model;
   endfunction
 
   function automatic logic [47:0] frame_word(frame_bytes_t bytes, int word);
-    /* verilator no_inline_task */
     logic [47:0] value;
+    /* verilator unroll_disable */
     for (int k = 0; k < 6; k++) begin
       value[47 - 8 * k -: 8] = bytes[6 * word + k];
     end
@@ -138,10 +137,10 @@ package tfb_model;
   endfunction
 
   function automatic frame_bytes_t words_to_bytes(logic [47:0] w0, logic [47:0] w1, logic [47:0] w2);
-    /* verilator no_inline_task */
     frame_bytes_t bytes;
     logic [143:0] all;
     all = {w0, w1, w2};
+    /* verilator unroll_disable */
     for (int i = 0; i < FRAME_BYTES; i++) begin
       bytes[i] = all[143 - 8 * i -: 8];
     end

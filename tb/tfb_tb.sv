@@ -175,7 +175,6 @@ module tfb_tb;
   longint marker_pause_until = -1;
 
   function automatic logic [31:0] mix(logic [31:0] a, logic [31:0] b);
-    /* verilator no_inline_task */
     logic [31:0] x;
     x = a ^ (b * 32'h9E37_79B1);
     x = x ^ (x >> 16);
@@ -187,7 +186,6 @@ module tfb_tb;
   endfunction
 
   function automatic logic [31:0] lane_cells(int lane, longint crossing);
-    /* verilator no_inline_task */
     return mix(stream_seed ^ (32'(lane) * 32'h0100_0193), 32'(crossing));
   endfunction
 
@@ -541,6 +539,7 @@ module tfb_tb;
     enabled_high = 0;
     crossing = crossing_ending(latest_lane, start - LATENCY);
     if (crossing < 0) return 1'b0;
+    /* verilator unroll_disable */
     for (int n = 0; n < LANE_COUNT; n++) begin
       k = crossing_ending(n, start - LATENCY - lag[n]);
       if (enable_view[n] != VIEW_OFF) enabled_high++;
@@ -592,12 +591,13 @@ module tfb_tb;
   // Slot comparison against one map; returns the number of mismatching slots
   function automatic int compare_slots(frame_bytes_t observed [LINKS], logic [767:0] cells, logic [95:0] maybe_zero,
                                        logic [95:0] unchecked, slot_map_t map, logic report);
-    /* verilator no_inline_task */
     int bad;
     logic [6:0] entry;
     logic [7:0] expected;
     bad = 0;
+    /* verilator unroll_disable */
     for (int l = 0; l < LINKS; l++) begin
+      /* verilator unroll_disable */
       for (int s = 0; s < SLOTS; s++) begin
         entry = map[l][s];
         expected = slot_value(cells, entry);
@@ -641,8 +641,10 @@ module tfb_tb;
     longint crossing;
     int found;
     take_lags();
+    /* verilator unroll_disable */
     for (int n = 0; n < LANE_COUNT; n++) content_any[n] = 1'b0;
     found = -1;
+    /* verilator unroll_disable */
     for (int latency = 1; latency <= 30 && found < 0; latency++) begin
       crossing = crossing_ending(latest_lane, start - latency);
       if (crossing < 0) continue;
@@ -682,6 +684,7 @@ module tfb_tb;
   function automatic void check_first_played(longint start, logic [3:0] count);
     longint crossing;
     take_lags();
+    /* verilator unroll_disable */
     for (int n = 0; n < LANE_COUNT; n++) content_any[n] = 1'b0;
     alignments++;
     crossing = crossing_ending(latest_lane, start - LATENCY);
@@ -811,6 +814,7 @@ module tfb_tb;
     int enabled_high;
     longint crossing;
     int slot;
+    /* verilator unroll_disable */
     for (int j = 0; j < trial_length; j++) begin
       slot = (trial_start_slot + j) % CAPTURE_SLOTS;
       if (!played_known(slot)) continue;
@@ -892,6 +896,7 @@ module tfb_tb;
     logic in_trial;
     frames_seen++;
     if (verbose) $display("frame %0d: %012h %012h %012h", start, words[1][0], words[1][1], words[1][2]);
+    /* verilator unroll_disable */
     for (int l = 0; l < LINKS; l++) begin
       observed[l] = words_to_bytes(words[l][0], words[l][1], words[l][2]);
       if (observed[l][17] !== frame_crc(observed[l])) begin
@@ -970,6 +975,7 @@ module tfb_tb;
     end
     last_valid = 1'b1;
     valid_frames++;
+    /* verilator unroll_disable */
     for (int l = 0; l < LINKS; l++) begin
       if (valid_count[l] == 0) first_valid_start[l] = start;
       last_valid_start[l] = start;
@@ -978,13 +984,12 @@ module tfb_tb;
   endfunction
 
   function automatic logic all_idle(logic [287:0] data);
-    /* verilator no_inline_task */
     return data === 288'd0;
   endfunction
 
   function automatic logic looks_like_frame(logic [47:0] candidate [LINKS][3]);
-    /* verilator no_inline_task */
     frame_bytes_t bytes;
+    /* verilator unroll_disable */
     for (int l = 0; l < LINKS; l++) begin
       bytes = words_to_bytes(candidate[l][0], candidate[l][1], candidate[l][2]);
       if ($isunknown(candidate[l][0]) || $isunknown(candidate[l][1]) || $isunknown(candidate[l][2])) return 1'b0;
@@ -3679,7 +3684,7 @@ module tfb_tb;
     if (model_errors != 0) fail("reference model self-check");
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
 
-    // Each run is a process of its own, and the large checking functions stay out of line, so that the
+    // Each run is a process of its own, and the frame checks keep their loops rolled, so that the
     // compiled bench is split into functions of a size the C++ compiler handles in minutes.
     case (test_name)
       "workload": fork test_workload(); join
