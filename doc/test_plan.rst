@@ -10,7 +10,7 @@ A run is one test, chosen with ``+test=NAME``. ``+seed=N`` draws another set of 
 
    make sim TEST=deskew
 
-Sign-off builds the bench under Verilator and runs every test in the bench list of ``design.json`` (and of ``designs/tfb_lane_partition.json`` for the partition), and its mutant check repeats those runs against each mutant. Verilator inlines every task and function, so the bench starts each run as a process of its own and keeps its pure checking functions out of line. With everything inlined, release 1.4's link monitor and test program became two C++ functions of 1.2 and 0.7 million lines, and one build of the bench took about 27 minutes. Split this way, it builds in under 3 minutes and prints the same lines.
+Sign-off builds the bench under Verilator and runs every test in the bench list of ``design.json`` (and of ``designs/tfb_lane_partition.json`` for the partition), and its mutant check repeats those runs against each mutant. Verilator inlines every task and function and unrolls short loops, so the bench starts each run as a process of its own and keeps the loops of its frame checks rolled. With everything inlined and unrolled, release 1.4's link monitor and test program became two C++ functions of 1.2 and 0.7 million lines, and one build of the bench took about 27 minutes. Split this way, it builds in about 90 seconds and prints the same lines.
 
 Tests
 =====
