@@ -158,8 +158,8 @@ route: cts
 ECO_LEVELS := $(TOP)
 FINAL_SOURCE := $(if $(filter $(LEVEL),$(ECO_LEVELS)),eco,route)
 ECO_DIR := $(LEVEL_DIR)/eco_reports
-# Six rounds: with three, release 1.4's top ended short of its targets with one pin over the slew limit,
-# which a fourth round mends (run T10). The repair stops early once a round gains nothing.
+# Six rounds. The repair stops once a round gains nothing, and release 1.4's top stopped after two to
+# four (run T15), so the spare rounds cost nothing.
 ECO_ROUNDS ?= 6
 ECO_SETUP_MARGIN ?= 0.1
 ECO_HOLD_MARGIN ?= 0.1

@@ -163,7 +163,7 @@ foreach inst [$block getInsts] {
 puts "partition inputs: $count diodes"
 
 # Slew limit of the repair rounds
-# The flow's extraction reads the far end of a long wire up to 4% faster than sign-off's (run T10:
+# The flow's extraction reads the far end of a long wire up to 4% faster than sign-off's (run T15:
 # 0.993 ns against 1.029 ns at u_sram_2.write_data[2] at ss), so the repair rounds work to 95% of the
 # 1.0 ns limit. eco_finish.tcl puts the limit back.
 set_max_transition 0.95 [current_design]
