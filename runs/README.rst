@@ -340,3 +340,21 @@ Every run that decided something has a record beside this page. Figures are from
      - 
      - 
      - 
+   * - `T15 <t15_release14_top.rst>`_
+     - ``tfb_top``
+     - release 1.4's top from synthesis in a working build, its closure ECO at 95% of the slew limit, and a whole sign-off with the record
+     - +0.411 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - not read
+     - 0
+     - 640,349
+   * - `S10 <s10_release_14.rst>`_
+     - all
+     - make signoff from a clean clone, release 1.4: SIGNOFF PASS for the partition and the top, 30 of 30 steps
+     - +1.456 / +0.411 (sign-off)
+     - 0
+     - +0.139 / +0.043 (sign-off)
+     - not read
+     - 0
+     - 112,405 / 640,349

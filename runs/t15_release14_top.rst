@@ -1,12 +1,12 @@
-T10: release 1.4's top from synthesis, its setup margin and its reset
+T15: release 1.4's top from synthesis, its setup margin and its reset
 ======================================================================
 
-Run T10 built release 1.4's top from synthesis in a working build at 8 threads, on release 1.3's floorplan and spare plan, with the partition of run S9, whose RTL is unchanged (``make unit-equiv`` against commit e79ffdb: EQUIVALENT for ``tfb_lane_partition`` and for the 16 other units that the change does not touch). Sign-off's timing groups and then a whole top sign-off with ``--record`` were run on it, and after the slew fix below its layout, timing and power checks again with ``--record``. The release run S10 builds the same again from a clean clone.
+Run T15 built release 1.4's top from synthesis in a working build at 8 threads, on release 1.3's floorplan and spare plan, with the partition of run S9, whose RTL is unchanged (``make unit-equiv`` against commit e79ffdb: EQUIVALENT for ``tfb_lane_partition`` and for the 16 other units that the change does not touch). Sign-off's timing groups and then a whole top sign-off with ``--record`` were run on it, and after the slew fix below its layout, timing and power checks again with ``--record``. The release run S10 builds the same again from a clean clone.
 
 Setup at sign-off
 -----------------
 
-On T10's first database, with the closure ECO's three rounds, the top's setup slack at sign-off was +0.228 ns at ss (release 1.3, run S8: +0.505 ns; release 1.3.1's ECO'd top, run S9: +0.045 ns). Its three worst paths all started at the capture unit's ``port_read`` register and ended at the enable of an SRAM write-register clock gate: ``u_sram_5`` +0.228 ns, ``u_sram_7`` +0.258 ns, ``u_sram_4`` +0.288 ns. The cause is the same for all three. Capture decides in phase 0 whether it takes the crossing (``take``), and that decision waits for ``playback_begin``, since a ``fast_playback`` that starts playback stops capture in the same clock. ``playback_begin`` is refused while a register-port access is in flight, so the path runs from the port's state registers through about eight gates to ``take``, and from there as ``write_load`` to the clock gates of all eight SRAMs' write registers, which sit at the pin-channel mouths across the SRAM field. The net is 2.8 mm long and had seven repeaters (3.43 ns). The gate's clock is taken above the write registers that it clocks, so it arrived 1.33 ns before the launching register's. In run S8 the same path had +0.976 ns, with its gate clock 0.87 ns early and 2.3 ns of repeaters. The logic is one gate deeper in release 1.4, since ``port_busy`` also takes the access in the clock in which the register file takes it (design review F1), but most of the loss came from the tree and the repeaters of that database.
+On T15's first database, with the closure ECO's three rounds, the top's setup slack at sign-off was +0.228 ns at ss (release 1.3, run S8: +0.505 ns; release 1.3.1's ECO'd top, run S9: +0.045 ns). Its three worst paths all started at the capture unit's ``port_read`` register and ended at the enable of an SRAM write-register clock gate: ``u_sram_5`` +0.228 ns, ``u_sram_7`` +0.258 ns, ``u_sram_4`` +0.288 ns. The cause is the same for all three. Capture decides in phase 0 whether it takes the crossing (``take``), and that decision waits for ``playback_begin``, since a ``fast_playback`` that starts playback stops capture in the same clock. ``playback_begin`` is refused while a register-port access is in flight, so the path runs from the port's state registers through about eight gates to ``take``, and from there as ``write_load`` to the clock gates of all eight SRAMs' write registers, which sit at the pin-channel mouths across the SRAM field. The net is 2.8 mm long and had seven repeaters (3.43 ns). The gate's clock is taken above the write registers that it clocks, so it arrived 1.33 ns before the launching register's. In run S8 the same path had +0.976 ns, with its gate clock 0.87 ns early and 2.3 ns of repeaters. The logic is one gate deeper in release 1.4, since ``port_busy`` also takes the access in the clock in which the register file takes it (design review F1), but most of the loss came from the tree and the repeaters of that database.
 
 What was tried, in order:
 
@@ -74,14 +74,14 @@ The floorplan check on the placed top: 117 clusters, 1.78% of the cell area, eve
 A partition GDS written again
 -----------------------------
 
-In run E4's working build the partition's ``final.gds`` was written again after its sign-off. That build was a copy of run S8's build folder from another checkout, and the stage checks summed the output of ``sha256sum FILE``, which holds each input's path. Every stamp of the partition therefore differed when the stages were reached from ``/work/main``, and CI's step ``flow tfb_lane_partition`` ran every stage again. The flow's own results were up to date, so the databases, DEF and netlists came out byte-identical, but the final stage's two GDS scripts wrote new dates into the file. T10's first step showed the same: the copied partition ran every stage again in 40 seconds and its ``final.gds`` changed while its ``final.def``, ``final.v`` and databases stayed byte-identical. The stage checks now sum the inputs' content alone, and both GDS scripts write no time stamps. Two runs of the final stage's GDS scripts on the same flow GDS give the same bytes (``final.gds`` ``dc3cc31c...`` twice), where before they differed in 242 bytes, the library and structure dates. The top's final stage also takes the partition's GDS as an input now, since its merge reads it.
+In run E4's working build the partition's ``final.gds`` was written again after its sign-off. That build was a copy of run S8's build folder from another checkout, and the stage checks summed the output of ``sha256sum FILE``, which holds each input's path. Every stamp of the partition therefore differed when the stages were reached from ``/work/main``, and CI's step ``flow tfb_lane_partition`` ran every stage again. The flow's own results were up to date, so the databases, DEF and netlists came out byte-identical, but the final stage's two GDS scripts wrote new dates into the file. T15's first step showed the same: the copied partition ran every stage again in 40 seconds and its ``final.gds`` changed while its ``final.def``, ``final.v`` and databases stayed byte-identical. The stage checks now sum the inputs' content alone, and both GDS scripts write no time stamps. Two runs of the final stage's GDS scripts on the same flow GDS give the same bytes (``final.gds`` ``dc3cc31c...`` twice), where before they differed in 242 bytes, the library and structure dates. The top's final stage also takes the partition's GDS as an input now, since its merge reads it.
 
 Every shared hook is still an input of every stage, so an edit to a hook that a stage does not run (the layout picture's script, for example) still runs that stage again. The results are then the same, and with the dates gone the GDS bytes are too.
 
 Whole sign-off and the slew pin
 -------------------------------
 
-The whole top sign-off on T10's first database passed 28 checks, among them gatesim (24 of 24 runs on the synthesized and the final netlist), equivalence, LVS, DRC, the power goal (197.43 mW against 204 mW) and the mutants (30 of 30, and 19 of 20 in control logic, mutant 94 surviving, below). It failed two:
+The whole top sign-off on T15's first database passed 28 checks, among them gatesim (24 of 24 runs on the synthesized and the final netlist), equivalence, LVS, DRC, the power goal (197.43 mW against 204 mW) and the mutants (30 of 30, and 19 of 20 in control logic, mutant 94 surviving, below). It failed two:
 
 ::
 
