@@ -7,7 +7,7 @@ Keszthely-TFB is delivered as one hard macro, ``tfb_top``, 3,634.0 x 1,816.96 um
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it). The views of release 1.3.1 come from the partition's final layout in ``build/tfb_lane_partition/`` and from the top after its ECO in ``build/eco/playback_after_strobe_move/tfb_top/``. ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` writes release 1.3's views from the same build, since ``make`` rebuilds release 1.3's top before the ECO. Release 1.2.1's views come from commit ``aea9743``, where plain ``make handoff`` takes the top after its metal-only ECO, and release 1.2's with ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` there. Releases 1.0.1 and 1.1 come from commit ``255609c``: there plain ``make handoff`` writes release 1.1's views (the top after its functional ECO), and ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` release 1.0.1's. Liberty and LEF come from the abstract that ``make LEVEL=... abstract`` writes from each final layout. The views of ``tfb_top`` are the ones to place. The partition's own views come along for a team that wants to time or check the top hierarchically.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it). The views of release 1.4 come from the final layouts in ``build/tfb_lane_partition/`` and ``build/tfb_top/``. Release 1.3.1's views come from commit ``670e0a9``, where plain ``make handoff`` takes the top after its ECO, and release 1.3's with ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` there. Release 1.2.1's views come from commit ``aea9743`` in the same way, and release 1.2's with ``HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` there. Releases 1.0.1 and 1.1 come from commit ``255609c``: there plain ``make handoff`` writes release 1.1's views (the top after its functional ECO), and ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` release 1.0.1's. Liberty and LEF come from the abstract that ``make LEVEL=... abstract`` writes from each final layout. The views of ``tfb_top`` are the ones to place. The partition's own views come along for a team that wants to time or check the top hierarchically.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -143,33 +143,51 @@ The grid has met1 rails, met4 vertical straps on a 27.14 um pitch and met5 horiz
      - 2.0%
      - 0.80% on VDD and 0.31% on VSS (run S4)
 
-The IR drop run takes each SRAM at 5 mW, an estimate (see below). In release 1.3.1 (run S9) the top's drop is 0.554% on ``VDD`` and 0.278% on ``VSS``, and the partition's 0.010% and 0.006%.
+The IR drop run takes each SRAM at 5 mW, an estimate (see below). In release 1.4 (run S10) the top's drop is 0.555% on ``VDD`` and 0.280% on ``VSS``, and the partition's 0.010% and 0.006%.
 
-Both supplies carry the same current. On the sustained workload at the typical corner (1.80 V), sign-off's figure for release 1.3 (run S8) is 194.1 mW, or 107.8 mA from ``VDD`` to ``VSS``. Release 1.3.1's ECO'd top draws 194.2 mW (run S9), 0.1 mW more in the top's own cells:
+Both supplies carry the same current. Sign-off's power figure is taken on the sustained workload, which never selects an SRAM, so that it compares across releases. For supply planning take the figures with the SRAMs working, from the workload's capture and playback variants on sustained traffic (``make power-modes``, run S10). In capture, a register capture start is followed by ``fast_capture`` with ``CAPTURE_POST`` 100, and the SRAMs write on every clock of the window. In playback, ``fast_playback`` loops over all 170 slots. Each figure is the breakdown of sign-off's power check over the variant's window, at the typical corner (1.80 V):
 
-.. list-table:: Power on ``VDD`` (1.80 V), sustained workload, typical corner, run S8
+.. list-table:: Power on ``VDD`` (1.80 V), typical corner, release 1.4 (run S10)
    :header-rows: 1
 
    * - part
-     - mW
-     - mA
-   * - the top's own cells: clock network, registers, logic and hold buffers
-     - 109.2
-     - 60.7
-   * - four partitions at 11.17 mW each
-     - 44.7
-     - 24.8
-   * - eight SRAMs by their Liberty (clock power, gated off while unselected)
-     - 0.1
-     - 0.1
-   * - eight SRAMs at the assumed 5 mW each (estimate)
-     - 40.0
-     - 22.2
+     - sustained, mW
+     - capture, mW
+     - playback, mW
+   * - clock network: tree, clock gates, registers' clock pins
+     - 43.24
+     - 48.27
+     - 47.26
+   * - registers, without their clock pins
+     - 10.35
+     - 14.59
+     - 14.40
+   * - logic and repeaters
+     - 58.67
+     - 98.53
+     - 104.10
+   * - hold buffers
+     - 0.31
+     - 0.44
+     - 0.47
+   * - SRAM macros by their Liberty
+     - 0.14
+     - 26.71
+     - 27.08
+   * - SRAM macros at the assumed 5 mW each
+     - 40.00
+     - left out
+     - left out
+   * - four partitions
+     - 44.69
+     - 48.59
+     - 48.48
    * - total
-     - 194.1
-     - 107.8
+     - 197.40
+     - 237.13
+     - 241.78
 
-The SRAM rows are estimates: the Liberty is typical only and charges clock power alone, and the 5 mW per macro is the specification's assumption. The workload never selects an SRAM. While capture or playback runs, each selected macro draws its clock power again (3.3 mW by its Liberty) and the capture path adds its own activity.
+For supply planning take playback, the highest: 241.8 mW, or 134.3 mA from ``VDD`` to ``VSS``. In the sustained workload every SRAM clock is gated off, and sign-off adds the specification's 5 mW per macro. With the SRAMs working each macro is taken from its Liberty with the variant's activity and the 5 mW is left out, since it would count the macro twice. The Liberty is typical only and charges 13.8 pJ for every clock edge, read, write or idle, so 3.34 mW for a macro clocked on every cycle. The SRAM rows are therefore estimates, and the IR drop run keeps the 5 mW per macro. In the variants the partitions carry steady traffic for the whole window, where the sustained workload's average includes bring-up and training, so each draws about 12.1 mW there.
 
 Clocks and resets
 =================
@@ -278,14 +296,14 @@ The port budgets of the constraints are counted from the mean clock arrival at t
      - asynchronous, 4.0 ns bound to the synchronizers
      - 4.0 ns
 
-Every output is loaded with 10 fF and every input driven by ``sky130_fd_sc_hd__buf_4`` in both modes. In run S9 (release 1.3.1) sign-off read a setup slack of +1.456 ns (partition) and +0.045 ns (the ECO'd top) at ss and a hold slack of +0.139 ns and +0.090 ns at ff, and flat timing across both levels +0.091 ns and +0.107 ns. Release 1.3's top had +0.505 ns of setup (run S8).
+Every output is loaded with 10 fF and every input driven by ``sky130_fd_sc_hd__buf_4`` in both modes. In run S10 (release 1.4) sign-off read a setup slack of +1.456 ns (partition) and +0.411 ns (top) at ss and a hold slack of +0.139 ns and +0.043 ns at ff, and flat timing across both levels +0.255 ns and +0.064 ns. Release 1.3.1's ECO'd top had +0.045 ns of setup (run S9) and release 1.3's +0.505 ns (run S8).
 
 Spare cells
 ===========
 
 From release 1.2 both levels carry clusters of spare cells for a fix in metal and vias alone. Each cluster holds a 2-input NAND and NOR, two inverters, an AND-OR-invert, a 2:1 mux, a ``buf_4`` and two flops with asynchronous reset, all with their inputs on the cluster's tie cell and their outputs open. Their names are ``spare_NNN_*``, and the specification's spare cell section lists them and tells how a fix uses them.
 
-A chip-level metal fix may use the top's clusters (122 of them in release 1.3, every logic cell of the placed top within 100 um of one, and one cell that the repair made after placement 107.1 um away). All 1,098 spare cells of release 1.3's top are free, and release 1.3.1's ECO uses none of them. It cuts a spare input from its tie net, routes it to the signals that it needs and routes the spare's output to its load. A spare flop is clocked from the nearest leaf net of the top's clock tree that is not behind a clock gate, and reset from the top's reset tree or tied high. The clock report, hold at ff and the block's timing views must then be made again. The partition's 16 clusters lie inside the hardened partition, which is one layout placed four times, so a fix that uses them is a new partition layout and changes all four. The spare outputs are open nets in the netlist, and the hand-off SPEF and Liberty hold the spares as they are. ``flow/eco/spares.tcl`` maps a combinational change onto the top's spares by script (specification, a metal-only fix), and a chip team may use it on the top's final database as release 1.2.1 did.
+A chip-level metal fix may use the top's clusters (117 of them in release 1.4, every logic cell of the placed top within 100 um of one, and one cell that the repair made after placement 101.1 um away). All 1,053 spare cells of release 1.4's top are free. It cuts a spare input from its tie net, routes it to the signals that it needs and routes the spare's output to its load. A spare flop is clocked from the nearest leaf net of the top's clock tree that is not behind a clock gate, and reset from the top's reset tree or tied high. The clock report, hold at ff and the block's timing views must then be made again. The partition's 16 clusters lie inside the hardened partition, which is one layout placed four times, so a fix that uses them is a new partition layout and changes all four. The spare outputs are open nets in the netlist, and the hand-off SPEF and Liberty hold the spares as they are. ``flow/eco/spares.tcl`` maps a combinational change onto the top's spares by script (specification, a metal-only fix), and a chip team may use it on the top's final database as release 1.2.1 did.
 
 Estimates
 =========
