@@ -8,13 +8,17 @@
 // crossing that the source register takes at L+6. A register-port access waits until no row is in
 // flight, its read data is in the read register three clocks after issue, and it is passed on
 // to the register file one clock later.
-// Fast commands and their register-port twins are resolved here by the same rules.
+// Fast commands and their register-port twins are resolved here by the same rules, in the clock in
+// which they arrive. A realign refuses starts from the clock of its request, and stops capture one
+// clock after it begins, so that capture takes the last crossing that goes out valid.
 module tfb_capture
   import tfb_pkg::*;
 (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          source_load,
+  input  logic                          realign_request,
+  input  logic                          realign_start,
   input  logic                          realigning,
   input  logic                          crossing_restart,
   // commands
@@ -92,6 +96,21 @@ module tfb_capture
   // that clock cannot start a fetch that takes the SRAM cycle of the access.
   assign port_busy = sram_accept || sram_request || port_pending || port_issued || port_sampled || port_read;
 
+  // Realign
+  logic realign_blocking;
+  logic realign_stop;
+
+  assign realign_blocking = realign_request || realign_start || realigning;
+
+  // The load in the clock in which realigning rises still takes a valid crossing.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      realign_stop <= 1'b0;
+    end else begin
+      realign_stop <= realigning;
+    end
+  end
+
   // Commands
   logic capture_trigger;
   logic capture_end;
@@ -104,23 +123,22 @@ module tfb_capture
 
   assign capture_trigger = fast_capture && capture_running && !capture_triggered && !realigning
                            && !capture_stop;
-  assign play_request = (fast_playback || playback_start) && !realigning && !playback_running
+  assign play_request = (fast_playback || playback_start) && !realign_blocking && !playback_running
                         && !playback_stop;
   assign play_blocked = (capture_running && (capture_triggered || capture_trigger)) || capture_start || port_busy;
   assign playback_begin = play_request && !play_blocked;
-  assign playback_refused = (play_request && play_blocked) || (fast_playback && realigning);
+  assign playback_refused = (play_request && play_blocked) || ((fast_playback || playback_start) && realign_blocking);
   assign playback_end = playback_running && (playback_stop || realigning);
 
-  assign capture_end = capture_running && (capture_stop || realigning || playback_begin);
-  assign capture_begin = capture_start && !realigning && !playback_running;
+  assign capture_end = capture_running && (capture_stop || realign_stop || playback_begin);
+  assign capture_begin = capture_start && !realign_blocking && !playback_running;
 
-  // The register file judges a start one clock before it arrives here. A fast command in between,
-  // or in this clock, can still refuse it, and the port's response then carries the error.
+  // A written start refused here is answered with an error by the register file.
   assign start_refused = (capture_start && !capture_begin)
-                         || (playback_start && realigning)
-                         || (playback_start && capture_running && (capture_triggered || capture_trigger));
+                         || (playback_start && (realign_blocking || (play_request && play_blocked)));
 
-  assign take = (phase == 2'd0) && capture_running && !capture_end;
+  // A restart takes nothing in its own clock, as a start from idle does.
+  assign take = (phase == 2'd0) && capture_running && !capture_end && !capture_begin;
   assign take_last = take && capture_triggered && (post_remaining == SLOT_BITS'(1));
 
   // Capture state
@@ -159,7 +177,19 @@ module tfb_capture
   end
 
   // Slot and first row of the crossing being written, advanced after its last row
+  // A restart leaves a write in flight, which ends in the old rows without counting.
   logic [8:0] capture_row;
+  logic       write_counted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_counted <= 1'b0;
+    end else if (capture_begin) begin
+      write_counted <= 1'b0;
+    end else if (take) begin
+      write_counted <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -170,7 +200,7 @@ module tfb_capture
       capture_slot <= '0;
       capture_row <= '0;
       capture_full <= 1'b0;
-    end else if (write_active && (phase == 2'd2)) begin
+    end else if (write_active && write_counted && (phase == 2'd2)) begin
       if (capture_slot == SLOT_BITS'(CAPTURE_SLOTS - 1)) begin
         capture_slot <= '0;
         capture_row <= '0;
@@ -190,7 +220,7 @@ module tfb_capture
       marker_row <= '0;
     end else if (marker_row_write) begin
       marker_row <= marker_row_value;
-    end else if (write_active && (phase == 2'd2)) begin
+    end else if (write_active && write_counted && (phase == 2'd2)) begin
       if (crossing_restart) begin
         marker_row <= {1'b1, capture_slot};
       end else if (marker_row[SLOT_BITS-1:0] == capture_slot) begin

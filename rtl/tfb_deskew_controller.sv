@@ -2,7 +2,8 @@
 // A realign drops deskew_arm for one clock, raises it, and waits for the marker of
 // every enabled lane. A spread of at most 24 clocks sends deskew_set and restarts the
 // strobe count so that the next strobe comes three clocks later. A failed collection
-// is repeated once before the realign ends with a deskew error.
+// is repeated once before the realign ends with a deskew error. A lane that is
+// enabled while every enabled lane is locked starts a realign, so that it takes part.
 module tfb_deskew_controller
   import tfb_pkg::*;
 (
@@ -12,6 +13,7 @@ module tfb_deskew_controller
   input  logic [LANE_COUNT-1:0] lane_locked,
   input  logic [LANE_COUNT-1:0] marker_seen,
   input  logic                  realign_request,
+  output logic                  realign_start,
   output logic                  deskew_arm,
   output logic                  deskew_set,
   output logic                  crossing_strobe,
@@ -27,7 +29,8 @@ module tfb_deskew_controller
 
   logic       all_locked;
   logic       all_locked_previous;
-  logic       realign_start;
+  logic [LANE_COUNT-1:0] lane_enable_previous;
+  logic       lane_added;
   logic [1:0] arm_delay;
   logic       listening;
   logic       any_seen;
@@ -46,14 +49,17 @@ module tfb_deskew_controller
 
   // Realign triggers
   assign all_locked = ((lane_locked | ~lane_enable) == '1) & (lane_enable != '0);
+  assign lane_added = (lane_enable & ~lane_enable_previous) != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       all_locked_previous <= 1'b0;
+      lane_enable_previous <= '1;
       realign_start <= 1'b0;
     end else begin
       all_locked_previous <= all_locked;
-      realign_start <= realign_request | (all_locked & ~all_locked_previous);
+      lane_enable_previous <= lane_enable;
+      realign_start <= realign_request | (all_locked & (~all_locked_previous | lane_added));
     end
   end
 

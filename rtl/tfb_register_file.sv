@@ -1,9 +1,10 @@
 // Register file behind the register port.
 // An access is decoded and checked in the clock of access_valid. Plain registers
 // answer four clocks later, SRAM_DATA after the capture unit's sram_done, and a
-// refused access changes nothing. A capture or playback start that the capture
-// unit refuses in the next clock is answered with an error too. Configuration registers sit on clock gates that
-// open only for their own writes.
+// refused access changes nothing. Capture and playback starts go on to the capture
+// unit, which judges them in the next clock with the fast commands, and a start that
+// it refuses is answered with an error. Configuration registers sit on clock gates
+// that open only for their own writes.
 module tfb_register_file
   import tfb_pkg::*;
 (
@@ -112,9 +113,6 @@ module tfb_register_file
   // Refusals
   logic [3:0] unit_command;
   logic       command_conflict;
-  logic       capture_start_refused;
-  logic       playback_start_refused;
-  logic       command_refused;
   logic       sram_busy;
   logic       refused;
   logic       accepted;
@@ -125,17 +123,11 @@ module tfb_register_file
   assign command_conflict = (unit_command[0] & (unit_command[1] | unit_command[2] | unit_command[3]))
                           | (unit_command[1] & (unit_command[2] | unit_command[3]))
                           | (unit_command[2] & unit_command[3]);
-  assign capture_start_refused = access_write_data[CMD_CAPTURE_START] & (realigning | playback_running);
-  // capture_running is included so that a triggered flag left from an ended
-  // capture does not block playback.
-  assign playback_start_refused = access_write_data[CMD_PLAYBACK_START]
-                                & (realigning | (capture_running & capture_triggered));
-  assign command_refused = command_conflict | capture_start_refused | playback_start_refused;
   assign sram_busy = capture_running | playback_running;
 
   assign refused = ~mapped
                  | (access_write & read_only)
-                 | (access_write & select_command & command_refused)
+                 | (access_write & select_command & command_conflict)
                  | (select_sram_data & sram_busy);
   assign accepted = access_valid & ~refused;
   assign write_accepted = accepted & access_write;
@@ -316,7 +308,6 @@ module tfb_register_file
   logic                  deskew_error_flag;
   logic                  agreement_error_flag;
   logic                  playback_refused_flag;
-  logic                  port_playback_refused;
   logic [LANE_COUNT-1:0] parity_clear;
   logic [LANE_COUNT-1:0] parity_flags;
 
@@ -324,8 +315,6 @@ module tfb_register_file
                       ? access_write_data[ST_PLAYBACK_REFUSED:ST_DESKEW_ERROR] : 3'b000;
   assign parity_clear = (write_accepted & select_parity_error)
                       ? access_write_data[LANE_COUNT-1:0] : '0;
-  assign port_playback_refused = access_valid & access_write & select_command & ~command_conflict
-                               & playback_start_refused;
 
   // A new event wins over a clear in the same clock.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -337,8 +326,7 @@ module tfb_register_file
     end else begin
       deskew_error_flag <= deskew_error | (deskew_error_flag & ~status_clear[0]);
       agreement_error_flag <= agreement_error | (agreement_error_flag & ~status_clear[1]);
-      playback_refused_flag <= playback_refused | port_playback_refused
-                             | (playback_refused_flag & ~status_clear[2]);
+      playback_refused_flag <= playback_refused | (playback_refused_flag & ~status_clear[2]);
       parity_flags <= parity_error | (parity_flags & ~parity_clear);
     end
   end

@@ -165,6 +165,25 @@ module tfb_source_register
   end
 
 
+  // Enabled lanes of the loaded crossing
+  // The partitions apply lane_enable through their input register at the strobe, so the crossing
+  // counted here was made with the enable of three clocks before.
+  logic [LANE_COUNT-1:0] enable_delay_1;
+  logic [LANE_COUNT-1:0] enable_delay_2;
+  logic [LANE_COUNT-1:0] load_enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_delay_1 <= '1;
+      enable_delay_2 <= '1;
+      load_enable <= '1;
+    end else begin
+      enable_delay_1 <= lane_enable;
+      enable_delay_2 <= enable_delay_1;
+      load_enable <= enable_delay_2;
+    end
+  end
+
   // Marked lanes per half
   logic [LANE_COUNT-1:0] marked;
   logic [LANE_COUNT-1:0] unmarked;
@@ -177,8 +196,8 @@ module tfb_source_register
   logic                  update_first;
   logic                  update_played;
 
-  assign marked = markers & lane_enable;
-  assign unmarked = ~markers & lane_enable;
+  assign marked = markers & load_enable;
+  assign unmarked = ~markers & load_enable;
 
   always_ff @(posedge clk) begin
     marked_low <= count_ones(marked[HALF-1:0]);

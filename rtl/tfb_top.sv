@@ -329,10 +329,14 @@ module tfb_top
   );
 
   // Deskew controller
+  logic realign_request;
+  logic realign_start;
   logic source_load;
   logic source_load_next;
   logic crossing_valid;
   logic crossing_first;
+
+  assign realign_request = fast_realign_q || realign_command;
 
   tfb_deskew_controller u_deskew_controller (
     .clk             (clk),
@@ -340,7 +344,8 @@ module tfb_top
     .lane_enable     (lane_enable),
     .lane_locked     (lane_locked),
     .marker_seen     (marker_seen),
-    .realign_request (fast_realign_q || realign_command),
+    .realign_request (realign_request),
+    .realign_start   (realign_start),
     .deskew_arm      (deskew_arm),
     .deskew_set      (deskew_set),
     .crossing_strobe (crossing_strobe),
@@ -457,6 +462,8 @@ module tfb_top
     .clk              (clk),
     .rst_n            (main_rst_n),
     .source_load      (source_load),
+    .realign_request  (realign_request),
+    .realign_start    (realign_start),
     .realigning       (realigning),
     .crossing_restart (crossing_restart),
     .fast_capture     (fast_capture_q),
