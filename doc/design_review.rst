@@ -24,7 +24,7 @@ First review
    * - R2
      - After an odd number of transfers, a reset of one domain alone leaves the handshake toggles out of step, giving a phantom acknowledge or a repeated access.
      - high
-     - Each reset reaches the other domain through a synchronizer and clears the handshake on both sides, a request pending at a main reset is answered with ``reg_error``, and each reset lasts at least three ``sc_clk`` periods.
+     - Each reset reaches the other domain through a synchronizer and clears the handshake on both sides, a request is answered with ``reg_error`` when the main reset asserts two or more ``sc_clk`` cycles before its acknowledge, and each reset lasts at least three ``sc_clk`` periods.
      - ``main_reset``, ``sc_reset``, ``both_reset``
    * - R3
      - The SRAMs' met4 supply strips run parallel to met5 once the macros are turned, so a regular grid cannot reach both nets.

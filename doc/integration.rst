@@ -202,7 +202,7 @@ Clocks and resets
    * - ``clk``
      - 8.316 ns (120.24 MHz)
      - 40 ns (25 MHz)
-     - insertion delay from the pin at most 6.8 ns to any flop or SRAM clock pin, 4.168 ns at ss in run S2 (``clock_report.rst``)
+     - insertion delay from the pin at most 6.8 ns to any flop or SRAM clock pin, 4.543 ns at ss in run S10 (``clock_report.rst``)
    * - ``sc_clk``
      - 100 ns (10 MHz)
      - 40 ns (25 MHz)

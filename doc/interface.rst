@@ -168,7 +168,7 @@ The host raises ``reg_req`` together with ``reg_write``, ``reg_addr`` and ``reg_
 * a ``COMMAND`` write sets more than one of bits 3 to 6 (nothing happens);
 * an ``SRAM_DATA`` access comes while capture or playback runs (the address does not advance);
 * a command is refused by the rules in the specification (capture or playback start during a realign, capture start while playback runs, playback start from the trigger until capture stops);
-* the main domain is in reset, or ``rst_n`` asserted while the request was pending.
+* the main domain is in reset, or ``rst_n`` asserted two or more ``sc_clk`` cycles before the ``reg_ack`` that the request would otherwise get. A request acknowledged sooner without ``reg_error`` was performed before the reset.
 
 Registers
 ---------
@@ -197,7 +197,7 @@ Addresses are 12-bit word addresses. Fields not listed read 0 and ignore writes.
      - ``STATUS``
      - R, W1C
      - 0
-     - [0] aligned, [1] realign running, [2] commit pending, [3] capture running, [4] capture triggered, [5] capture done, [6] playback running, [7] deskew error, [8] agreement error, [9] playback refused (7 to 9 sticky, write 1 to clear), [10] any parity error
+     - [0] aligned, [1] realign running, [2] commit pending, [3] capture running, [4] capture triggered (cleared when capture stops), [5] capture done, [6] playback running, [7] deskew error, [8] agreement error, [9] playback refused (7 to 9 sticky, write 1 to clear), [10] any parity error
    * - ``0x004``
      - ``LANE_ENABLE``
      - RW
@@ -212,7 +212,7 @@ Addresses are 12-bit word addresses. Fields not listed read 0 and ignore writes.
      - ``PARITY_ERROR``
      - R, W1C
      - 0
-     - [23:0] sticky parity error per lane
+     - [23:0] sticky parity error per lane, enabled or not
    * - ``0x007``
      - ``CROSSING_COUNT``
      - R
@@ -227,27 +227,27 @@ Addresses are 12-bit word addresses. Fields not listed read 0 and ignore writes.
      - ``CAPTURE_POST``
      - RW
      - 85
-     - [7:0] crossings captured after the trigger crossing; values above 169 act as 169
+     - [7:0] crossings captured after the trigger crossing, read at the trigger; values above 169 act as 169
    * - ``0x011``
      - ``CAPTURE_OLDEST``
      - R
      - 0
-     - [7:0] oldest slot after capture stops, [8] buffer wrapped
+     - [7:0] oldest slot and [8] buffer wrapped, valid after capture stops and not specified while it runs. [8] is set once all 170 slots have been written
    * - ``0x012``
      - ``MARKER_ROW``
      - RW
      - 0
-     - [7:0] slot of the marker crossing, [8] valid
+     - [7:0] slot of the marker crossing, [8] valid, read at every played crossing
    * - ``0x013``
      - ``PLAYBACK_START``
      - RW
      - 0
-     - [7:0] first slot played; values above 169 act as 0
+     - [7:0] first slot played, read when playback starts and at the end of each loop; values above 169 act as 0
    * - ``0x014``
      - ``PLAYBACK_LENGTH``
      - RW
      - 170
-     - [7:0] slots per loop; 0 acts as 1 and values above 170 as 170
+     - [7:0] slots per loop, read with ``PLAYBACK_START``; 0 acts as 1 and values above 170 as 170. A loop runs on from slot 169 to slot 0
    * - ``0x018``
      - ``SRAM_ADDR``
      - RW
@@ -289,7 +289,7 @@ Requests that meet
    * - ``fast_playback`` at the end of a realign
      - see the table below
    * - ``fast_realign`` during a realign
-     - the collection starts again
+     - the collection starts again. One sampled at F-10 (table below), in the realign's last clock, starts a new realign after this one's ``deskew_set``
    * - ``fast_playback`` from the trigger until capture stops
      - ignored, playback refused bit set
    * - ``fast_playback`` while capture runs untriggered
@@ -302,8 +302,16 @@ Requests that meet
      - ignored
    * - ``fast_capture`` and ``fast_playback`` together while capture runs
      - capture is triggered, playback refused bit set
+   * - capture start in the clock of ``fast_playback``
+     - capture starts, and ``fast_playback`` is refused with the playback refused bit set, also when capture was idle
+   * - ``fast_playback`` and a capture stop in the same clock
+     - ``fast_playback`` is judged before the stop, as if capture still ran (rows above)
+   * - ``fast_playback`` or a playback start while playback runs
+     - ignored, without ``reg_error`` or the playback refused bit
+   * - ``fast_playback`` in the clock of a playback stop
+     - ignored, without the playback refused bit
    * - ``COMMAND`` write with a capture or playback start, in the same ``clk`` cycle as a fast command
-     - the commands are taken in the order realign, capture (start or trigger), playback start, and each is judged against the state that the earlier ones leave. A capture start thus wins over ``fast_playback``, while ``fast_capture`` and ``fast_realign`` win over the write. A start refused this way is answered with ``reg_error``, as it would be a cycle later, so a write acknowledged without ``reg_error`` has always taken effect
+     - the commands are taken in the order realign, capture (start or trigger), playback start, and each is judged against the state that the earlier ones leave, except that a capture start refuses ``fast_playback`` (row above). ``fast_capture`` and ``fast_realign`` win over the write. A start refused this way is answered with ``reg_error``, as it would be a cycle later, so a write acknowledged without ``reg_error`` has always taken effect
    * - fast commands while ``rst_n`` is asserted
      - ignored
    * - register request while the main domain is in reset
@@ -345,7 +353,26 @@ The table gives the outcome of a one-clock ``fast_playback`` around the end of a
      - 2
      - unchanged
 
-The frames after the first count on from 2, whether played or from the lanes, and playback restarts the count at the stored marker slot. A realign that moves the strobe later stretches the last crossing before F-3 by one or two clocks. From release 1.3.1 the table holds for those moves too, which the bench measures at F-9, F-8 and F-7 for moves of 0, 1 and 2 clocks. One meeting is exempt: when ``fast_playback`` stops a capture that took the stretched crossing and still writes it, the playback starts one crossing later than the table says, since the SRAMs have one port.
+The frames after the first count on from 2, whether played or from the lanes, and playback restarts the count at the stored marker slot. A realign that moves the strobe later stretches the last crossing before F-3 by one or two clocks. From release 1.3.1 the table holds for those moves too, which the bench measures at F-9, F-8 and F-7 for moves of 0, 1 and 2 clocks. One meeting is exempt, since the SRAMs have one port. A capture that takes the stretched crossing still writes it into the SRAMs in the clock in which playback would fetch the crossing for the load at F. A ``fast_playback`` that stops this capture in that clock or before it plays its first crossing one crossing later than the table says:
+
+.. list-table::
+   :header-rows: 1
+
+   * - strobe move
+     - stretched crossing loaded at
+     - capture running from edge
+     - ``fast_playback`` sampled at
+     - first played crossing loaded at
+   * - 1 clock
+     - F-7
+     - F-8 or F-7
+     - F-6
+     - F+3, not F
+   * - 2 clocks
+     - F-8
+     - F-8
+     - F-7 or F-6
+     - F+3, not F
 
 Changes between releases
 ========================

@@ -66,7 +66,7 @@ While searching, the aligner compares the training frame with the 36-bit window 
 
 The lane locks after four consecutive training frames match at the same offset and phase (a match in four clocks three apart). Any clock at the candidate phase without a match at the candidate offset restarts the count. Once locked, the aligned word is bits o+11:o of the previous and current word, and the gearbox loads a frame at the locked phase. Each 12-bit word of the gearbox's frame register is clocked only in the clock that takes it (from release 1.3), so the register holds the whole frame in the clock of the frame tick, the only clock in which it is read.
 
-A locked lane loses lock after four consecutive frames whose sync bits are not ``10``, and then searches again. ``align_restart`` (from the align restart command) makes every aligner of the block drop lock and search again. Reset does the same. An unlocked lane writes frames of zero cells and no marker into its deskew line and reports no parity error.
+A locked lane loses lock after four consecutive frames whose sync bits are not ``10``, and then searches again. Until then it writes every frame into its deskew line, also one with bad sync bits, and checks its parity, so the fourth bad frame in a row is the last one written before the lock drops. ``align_restart`` (from the align restart command) makes every aligner of the block drop lock and search again. Reset does the same. An unlocked lane writes frames of zero cells and no marker into its deskew line and reports no parity error.
 
 Gearbox checks
 --------------
@@ -88,9 +88,9 @@ The fixed round trip is ``DESKEW_ROUND_TRIP`` = 4 clocks in the RTL package, fro
 
 The strobe only moves later. The strobe that was due in the controller's clock of step 3 still comes, and the next one comes three clocks after that clock, so one crossing is held for three, four or five clocks. During the extra clocks the links send idle words (all zero).
 
-A spread above 24 clocks fails the collection. The controller then drops the arm for one clock and collects once more, because an arm that falls between two lanes' markers sees one lane's marker a whole orbit late. If the second collection also fails, the controller sets the sticky deskew error and ends the realign, with the read pointers and the strobe unchanged. A realign that was started between two lanes' markers therefore succeeds on the second collection. The marker must recur no more often than every 16 crossings for this to hold, which is far below the LHC orbit of 3,564 crossings.
+A spread above 24 clocks fails the collection. The controller then drops the arm for one clock and collects once more, because an arm that falls between two lanes' markers sees one lane's marker a whole orbit late. If the second collection also fails, the controller sets the sticky deskew error and ends the realign, with the read pointers and the strobe unchanged. A realign that was started between two lanes' markers therefore succeeds on the second collection. The marker must recur no more often than every 18 crossings for this to hold, because the second collection's arm must be up again before the earliest lane's next marker. The LHC orbit of 3,564 crossings is far above that.
 
-A realign starts on ``fast_realign``, on the realign command, and when every enabled lane is locked (and at least one is enabled) where this was not so in the previous clock, for example after reset or after ``LANE_ENABLE`` drops a lane that never locks. A realign started while another runs restarts the collection. While a realign runs, every frame is marked invalid, capture and playback stop, and fast capture and playback commands are ignored. The first valid frame after a successful realign is the frame of the crossing two after the marker crossing that the realign used (the first crossing at the new strobe phase), and it carries crossing count 2. This holds when playback sends that frame as well: a ``fast_playback`` sampled in the clock after the realign ends starts playback in time for the realign's first crossing, and the played frame carries count 2 too (from release 1.2.1, see Releases and ECOs). This holds for strobe moves of 0, 1 and 2 clocks from release 1.3.1. After a failed realign, frames from the lanes stay invalid until a realign succeeds. Played frames are valid whatever the state of the lanes (see Playback).
+A realign starts on ``fast_realign``, on the realign command, and when every enabled lane is locked (and at least one is enabled) where this was not so in the previous clock, for example after reset or after ``LANE_ENABLE`` drops a lane that never locks. A realign started while another runs restarts the collection. At the end of a successful collection, a ``fast_realign`` sampled at W or earlier still restarts it, and one sampled at W+1 or later starts a new realign after the ``deskew_set``. While a realign runs, every frame is marked invalid, capture and playback stop, and fast capture and playback commands are ignored. A realign ends only when a collection succeeds or the second one fails. Without a marker from an enabled lane, or with no lane enabled, it therefore runs until a marker comes or ``rst_n`` asserts, and capture and playback starts are refused meanwhile. The first valid frame after a successful realign is the frame of the crossing two after the marker crossing that the realign used (the first crossing at the new strobe phase), and it carries crossing count 2. This holds when playback sends that frame as well: a ``fast_playback`` sampled in the clock after the realign ends starts playback in time for the realign's first crossing, and the played frame carries count 2 too (from release 1.2.1, see Releases and ECOs). This holds for strobe moves of 0, 1 and 2 clocks from release 1.3.1. After a failed realign, frames from the lanes stay invalid until a realign succeeds. A lane that loses lock, or an align restart, changes neither ``STATUS.aligned`` nor the valid bit. An unlocked lane sends zero cells and no marker until it locks again and the block realigns. Played frames are valid whatever the state of the lanes (see Playback).
 
 Top data path
 -------------
@@ -159,7 +159,7 @@ Framer
 
 The CRC is CRC-8 with the polynomial x^8+x^2+x+1 (``0x07``), initial value ``0xFF``, no reflection and no final XOR, over bytes 0 to 16 in order, most significant bit first. Idle words and the clocks of a stretched crossing carry all zeros.
 
-The crossing counter is 12 bits. For each crossing loaded from the partitions while the block is aligned, it restarts at 0 if more than half of the enabled lanes carry the aligned marker, and otherwise counts up by one, wrapping at 4,096. Any other mix of markers among the enabled lanes sets the sticky agreement error and does not restart the counter, so one bad lane only raises the error. A successful realign loads the count 2 for its first valid crossing, whether that crossing comes from the partitions or from playback. The source register marks the crossing as the realign's first in both cases, and the mark takes precedence over a marker, so a played first crossing at the stored marker slot also carries 2 and the counter restarts at the next marker. Playback regenerates the marker of every lane at the stored marker crossing, and the counter restarts there.
+The crossing counter is 12 bits. For each crossing loaded from the partitions while the block is aligned, it restarts at 0 only when more than half of the enabled lanes carry the aligned marker, and otherwise counts up by one, wrapping at 4,096. Any mix of marked and unmarked enabled lanes sets the sticky agreement error, so one bad lane raises the error without misnumbering the links. A successful realign loads the count 2 for its first valid crossing, whether that crossing comes from the partitions or from playback. The source register marks the crossing as the realign's first in both cases, and the mark takes precedence over a marker, so a played first crossing at the stored marker slot also carries 2 and the counter restarts at the next marker. Playback regenerates the marker of every lane at the stored marker crossing, and the counter restarts there.
 
 Invalid frames carry unspecified slots and crossing count, the right link ID, and a correct CRC.
 
@@ -178,7 +178,7 @@ Capture records the slot of each crossing whose marker restarts the crossing cou
 Playback
 --------
 
-The playback start command or ``fast_playback`` starts playback. The source register is then loaded from the SRAMs, from slot ``PLAYBACK_START`` on, looping over ``PLAYBACK_LENGTH`` slots (1 to 170) until the playback stop command, a realign or a reset. The first played crossing is the one loaded at the first source register load that is six or more clocks after the edge that samples ``fast_playback``. The sequencer counts these clocks from the crossing strobe, which schedules the loads, so the rule also holds right after a realign that moved the strobe (from release 1.3.1). One case is exempt: a ``fast_playback`` that stops capture while capture still writes the crossing that it took, which only the crossing stretched by a realign allows, must wait for that write, since the SRAMs have one port, and its first played crossing comes one crossing later. At the slot in ``MARKER_ROW``, if its valid bit is set, every lane's marker is set. Frames sent during playback are valid, also while the lanes are not aligned (after a reset before any realign, or after a failed realign), because playback serves the back end's commissioning without the front end. The crossing count then counts on from the value it holds and restarts at the marker slot.
+The playback start command or ``fast_playback`` starts playback. The source register is then loaded from the SRAMs, from slot ``PLAYBACK_START`` on, looping over ``PLAYBACK_LENGTH`` slots (1 to 170) until the playback stop command, a realign or a reset. The first played crossing is the one loaded at the first source register load that is six or more clocks after the edge that samples ``fast_playback``. The sequencer counts these clocks from the crossing strobe, which schedules the loads, so the rule also holds right after a realign that moved the strobe (from release 1.3.1). One case is exempt: a ``fast_playback`` that stops capture while capture still writes the crossing that it took, which only the crossing stretched by a realign allows, must wait for that write, since the SRAMs have one port, and its first played crossing comes one crossing later (``interface.rst`` gives the clocks under Playback at the end of a realign). At the slot in ``MARKER_ROW``, if its valid bit is set, every lane's marker is set. Frames sent during playback are valid, also while the lanes are not aligned (after a reset before any realign, or after a failed realign), because playback serves the back end's commissioning without the front end. The crossing count then counts on from the value it holds and restarts at the marker slot.
 
 The sequencer reads three rows per crossing from each SRAM, one per clock, stages two of them and loads the source register with the whole crossing at the strobe. SRAM read data leaves the macro after the falling edge of its clock and is registered beside the macro at the next rising edge, so this path has about half a period.
 
@@ -250,7 +250,7 @@ What each reset does
      - ``sc_clk`` domain
    * - ``rst_n`` alone
      - everything returns to its reset state: aligners search, frames from the lanes are invalid until a realign succeeds, configuration registers and both slot maps take their reset values, capture and playback stop. SRAM contents are kept.
-     - a request pending when ``rst_n`` asserts is answered with ``reg_ack`` and ``reg_error``, and so is every request while the main domain is in reset (``rst_n`` asserted or not yet seen released). Whether the refused access took effect is not specified; a register write is overwritten by the reset, an SRAM write may have happened.
+     - a request is answered with ``reg_ack`` and ``reg_error`` when ``rst_n`` asserts two or more ``sc_clk`` cycles before the ``reg_ack`` that it would otherwise get, and so is every request while the main domain is in reset (``rst_n`` asserted or not yet seen released). The ``sc_clk`` side sees ``rst_n`` only through its two-flop synchronizer, so a request acknowledged sooner without ``reg_error`` was performed before the reset. Whether a refused access took effect is not specified. A register write is overwritten by the reset, and an SRAM write may have happened.
    * - ``sc_rst_n`` alone
      - traffic and configuration are not disturbed. A request in flight is either performed or not, and is not acknowledged. The handshake registers clear.
      - the front end returns to idle, and no acknowledge is given while ``sc_rst_n`` is asserted. ``reg_req`` still high at release is taken as a new request.
@@ -258,7 +258,7 @@ What each reset does
      - as ``rst_n`` alone
      - as ``sc_rst_n`` alone
 
-Each reset must be held for at least three ``sc_clk`` periods (300 ns, 36 ``clk`` periods), so that its synchronized copy clears the handshake on both sides. Any port ignores input while the logic behind it is in reset: lane data and fast commands are ignored in the main reset, and the register port refuses requests as above.
+Each reset must be held for at least three ``sc_clk`` periods (300 ns, 36 ``clk`` periods), so that its synchronized copy clears the handshake on both sides. Any port ignores input while the logic behind it is in reset: lane data and fast commands are ignored in the main reset, and the register port refuses requests as above. Fast commands are taken from the third ``clk`` edge after ``rst_n`` rises, and lane data from the fourth.
 
 Clock gating
 ------------
@@ -384,7 +384,7 @@ The partition builds its own tree from its ``clk`` pin. At the top one tree from
 Port budgets
 ============
 
-The top's budgets are the specification's (lane inputs 3.3 ns, fast commands 4.2 ns, link outputs 3.7 ns, register port 50 ns on ``sc_clk``), counted from the mean clock arrival at the port registers. The partition's lanes keep 3.3 ns. Every other partition port faces a register at the top, so the period less uncertainty (8.07 ns) is split about in half and each side gets 4.0 ns. In shift mode the scan ports, the fast commands, the register port and the reset pins get 4.0 ns of the 40 ns period, since they only hold their value there, and the paths between the two clocks are cut. In function the scan pins only hold their value, and a partition's chain crosses the top from the north edge, so they get 1.0 ns there.
+The top's budgets are the specification's (lane inputs 3.3 ns, fast commands 4.2 ns, link outputs 3.7 ns, register port 50 ns on ``sc_clk``), counted from the mean clock arrival at the port registers. The partition's lanes keep 3.3 ns. Every other partition port faces a register at the top, so the period less uncertainty (8.07 ns) is split about in half and each side gets 4.0 ns. In shift mode the scan ports, the fast commands, the register port and the reset pins get 4.0 ns of the 40 ns period, since they only hold their value there, and the paths between the two clocks are bounded by the 40 ns period. In function the scan pins only hold their value, and a partition's chain crosses the top from the north edge, so they get 1.0 ns there.
 
 The partition budgets were checked against flat timing with extracted wires at both levels, first on the layout of run T6 and again on the release layout of run S2, whose partition and top both extract with the PDK's rules of each corner. At ss in function the worst partition-to-top path (``cell_data[15]`` of ``u_partition_1`` lane 1 into ``u_source_register.cells[239]``) has 0.805 ns of slack, and the worst top-to-partition path 0.917 ns (``partition_rst_q`` into a reset pin of ``u_partition_3``), the worst on a control input being ``align_restart`` with 2.543 ns. At ff the worst hold slack through a control input is 0.403 ns (``lane_enable``) and through an output 0.477 ns (``cell_data``), while the lane inputs, which keep the top's budget, have 0.085 ns. Both sides of the 4.0 ns split keep slack, so the split stands. The tables of both levels' budgets, with the slack behind each port group, are in ``budgets.rst``.
 

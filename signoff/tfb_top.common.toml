@@ -68,7 +68,7 @@ load_ff = 10
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.acknowledge_toggle", "u_register_port.request_toggle"]
-reason = "the register port's request and acknowledge toggles, each into a two-flop tfb_sync of the other domain"
+reason = "the register port's request and acknowledge toggles, each into a three-flop tfb_sync of the other domain"
 
 [[crossing]]
 scheme = "reset"
