@@ -339,3 +339,43 @@ Release 1.4 takes release 1.3.1's change into the RTL and fixes S2 and S3 of the
      - low
      - No change of the RTL. Playback serves the back end's commissioning, which may run without the front end, so the specification now says that played frames are valid whatever the state of the lanes, and that the invalid-frame rules of resets and failed realigns hold for frames from the lanes.
      - ``realign`` run, trials ``playback_unaligned``
+
+Release 1.5
+===========
+
+Release 1.4 was driven from the ports of ``tfb_top`` against the interface and the specification, and five faults were shown with legal input. In the rows, s is the edge that samples ``fast_realign`` and T the take cycle of a register request (``interface.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Capture runs and a source register load falls at s+2. Its frame goes out valid, since the realign clears the valid bit one load later, but capture stops in the clock in which ``realigning`` rises and does not write it.
+     - medium
+     - Capture stops one clock after ``realigning`` rises, so the loads up to s+2 are valid, captured and played, and none after them.
+     - ``realign`` run (new trials of the testbench)
+   * - G2
+     - A capture start while capture runs clears the slot under a write of the earlier capture still in flight, which then advances it. Slot 0 keeps a crossing from before the restart and the new capture begins at slot 1.
+     - medium
+     - A restart takes nothing in its own clock, and a write in flight at the restart ends in its old rows without advancing the slot or touching ``MARKER_ROW``.
+     - ``capture`` run (new trials)
+   * - G3
+     - A written start was judged by the register file in T, a clock before the capture unit took it, against ``realigning``, which rises two clocks after s. A start with ``fast_realign`` at T+1 or T, or written together with a realign, was acknowledged without ``reg_error`` and stopped two clocks later. A written playback start refused by a realign left ``STATUS[9]`` clear, and starts were refused one clock after the realign or capture that refused them had ended.
+     - medium
+     - The capture unit judges every start, fast or written, in its own clock against a realign requested in that clock or the one before, or running. The register file refuses only conflicting command bits, and every refused playback start sets ``STATUS[9]``.
+     - ``command_race`` and ``realign`` runs (new trials)
+   * - G4
+     - A lane left disabled through a realign and enabled after it read its deskew line through an old record, and one whose frames end after the latest enabled lane's is read in the clock of its write. It sent another crossing than the other lanes in valid frames, and no realign started.
+     - high
+     - A ``LANE_ENABLE`` write that enables a lane starts a realign when every lane then enabled is locked, so the lane takes part in the deskew before its cells reach a valid frame.
+     - ``deskew`` run (new trials)
+   * - G5
+     - A ``LANE_ENABLE`` write in the three clocks before the load of a marker crossing. The source register counted markers against the new enable, while the partitions had made them with the old one, so the counter did not restart and the agreement error was set.
+     - medium
+     - The source register counts markers against the enable delayed by three clocks, the one that the partitions applied to the loaded crossing.
+     - ``deskew`` run (new trials)

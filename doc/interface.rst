@@ -116,7 +116,7 @@ Lane partition ports
    * - ``lane_enable``
      - in
      - 6
-     - a disabled lane sends zero cells and no marker and is left out of deskew
+     - a disabled lane sends zero cells and no marker, records no marker entry, and at ``deskew_set`` loads its read pointer from its last record
    * - ``align_restart``
      - in
      - 1
@@ -162,12 +162,28 @@ Protocol
 
 The host raises ``reg_req`` together with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and holds all four until it samples ``reg_ack`` high. ``reg_ack`` is a registered one-cycle pulse, exactly one per request, at most 8 ``sc_clk`` cycles after the edge that first samples ``reg_req`` high, while ``clk`` runs. ``reg_rdata`` and ``reg_error`` are valid in the cycle of ``reg_ack`` and are 0 otherwise. The host then lowers ``reg_req`` for at least one cycle before the next request. A read of a write-only register returns 0.
 
+The main domain takes a request in one ``clk`` cycle, its take cycle T, in which the register file decodes it. Every rule that meets a request with a fast command or a crossing counts from T:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request
+     - acts at
+   * - ``COMMAND`` write
+     - edge T+1, as the same fast commands sampled at T+1 would (a realign, capture start or playback start), and by the same rules. A written playback start plays its first crossing at the first source register load at edge T+7 or later
+   * - ``COMMAND`` slot map commit
+     - the shadow map becomes active at an edge from T+2 to T+4, or up to T+6 in a crossing that a realign stretches
+   * - ``SRAM_DATA`` access
+     - in flight from T, so a ``fast_playback`` sampled at T or later is refused until the access returns (specification, Commands that meet on the SRAMs)
+   * - ``LANE_ENABLE`` write
+     - the crossings loaded at edge T+4 and later carry the new set of lanes. A write that enables a lane, with every lane then enabled locked, also starts a realign as ``fast_realign`` sampled at T+1 would
+
 ``reg_error`` is set with the acknowledge when:
 
 * the address is not in the map, or a write goes to a read-only register (nothing changes);
 * a ``COMMAND`` write sets more than one of bits 3 to 6 (nothing happens);
 * an ``SRAM_DATA`` access comes while capture or playback runs (the address does not advance);
-* a command is refused by the rules in the specification (capture or playback start during a realign, capture start while playback runs, playback start from the trigger until capture stops);
+* a command is refused by the rules in the specification (capture or playback start from the edge that samples ``fast_realign`` until the realign ends, or in a write that also sets realign, capture start while playback runs, playback start from the trigger until capture stops). The other bits of the write act;
 * the main domain is in reset, or ``rst_n`` asserted two or more ``sc_clk`` cycles before the ``reg_ack`` that the request would otherwise get. A request acknowledged sooner without ``reg_error`` was performed before the reset.
 
 Registers
@@ -277,15 +293,17 @@ Requests that meet
    * - slot-map write during traffic
      - changes only the shadow map; frames keep the active map
    * - commit during traffic
-     - the whole shadow map becomes active between two crossings, at most five clocks later; every frame uses one whole map
+     - the whole shadow map becomes active between two crossings (edges in the take-cycle table above); every frame uses one whole map
    * - slot-map write after a commit that is still pending
      - cannot happen through the port, since a commit is taken within five clocks and the next request needs more than two ``sc_clk`` cycles
    * - realign while capture or playback runs
-     - both stop; capture sets ``CAPTURE_OLDEST``
-   * - ``fast_capture`` during a realign
+     - with ``fast_realign`` sampled at s, the loads up to s+2 are still captured or played and go out valid, and both stop before the load at s+3; capture sets ``CAPTURE_OLDEST``
+   * - ``fast_capture`` during a realign, sampled at s+2 or later
      - ignored
-   * - ``fast_playback`` during a realign
-     - ignored, playback refused bit set (from release 1.1)
+   * - ``fast_playback`` or a playback start during a realign, sampled at s (with ``fast_realign``) or later
+     - ignored, playback refused bit set; a written start is answered with ``reg_error``
+   * - capture start during a realign, sampled at s or later
+     - refused; a written start is answered with ``reg_error`` (from release 1.1)
    * - ``fast_playback`` at the end of a realign
      - see the table below
    * - ``fast_realign`` during a realign
@@ -310,8 +328,16 @@ Requests that meet
      - ignored, without ``reg_error`` or the playback refused bit
    * - ``fast_playback`` in the clock of a playback stop
      - ignored, without the playback refused bit
-   * - ``COMMAND`` write with a capture or playback start, in the same ``clk`` cycle as a fast command
-     - the commands are taken in the order realign, capture (start or trigger), playback start, and each is judged against the state that the earlier ones leave, except that a capture start refuses ``fast_playback`` (row above). ``fast_capture`` and ``fast_realign`` win over the write. A start refused this way is answered with ``reg_error``, as it would be a cycle later, so a write acknowledged without ``reg_error`` has always taken effect
+   * - capture start while capture runs
+     - capture starts again at slot 0 with the next load, as from idle; a write of the earlier capture still in flight is not counted
+   * - ``LANE_ENABLE`` write that enables a lane
+     - a realign starts as ``fast_realign`` sampled at T+1, when every lane then enabled is locked, and otherwise once they are all locked. Frames are invalid until it ends, and then every enabled lane carries the same crossing
+   * - ``LANE_ENABLE`` write near a crossing
+     - the crossings loaded at T+3 and earlier keep the old set of lanes in their cells, markers, counter restart and agreement check, and those loaded at T+4 and later have the new set
+   * - ``COMMAND`` write with a capture or playback start, with T+1 the edge of a fast command
+     - the commands are taken in the order realign, capture (start or trigger), playback start, and each is judged against the state that the earlier ones leave, except that a capture start refuses ``fast_playback`` (row above). ``fast_capture`` and ``fast_realign`` win over the write, and so does a ``fast_realign`` sampled at T. A start refused this way is answered with ``reg_error``, so a write acknowledged without ``reg_error`` has always taken effect
+   * - ``COMMAND`` write that sets realign together with a capture or playback start
+     - the realign acts and the start is refused with ``reg_error`` (a playback start also sets the playback refused bit)
    * - fast commands while ``rst_n`` is asserted
      - ignored
    * - register request while the main domain is in reset
