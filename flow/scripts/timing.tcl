@@ -10,11 +10,14 @@ set ::sdc_mode $::env(TIMING_MODE)
 source $::env(TIMING_SDC)
 source $::env(TIMING_SETRC)
 if {$stage in {route eco final}} {
-    # Timing sees the extracted wires once they are read back from SPEF.
+    # Timing sees the extracted wires once they are read back from SPEF. Each mode reads its own
+    # file and then moves it to the corner's name, so that both modes of a corner can run side by side.
     source [file join [file dirname [info script]] extraction.tcl]
     extract_parasitics -ext_model_file $::env(TIMING_RCX)
-    write_spef [file rootname $::env(TIMING_ODB)]_$::env(TIMING_CORNER).spef
-    read_spef [file rootname $::env(TIMING_ODB)]_$::env(TIMING_CORNER).spef
+    set spef [file rootname $::env(TIMING_ODB)]_$::env(TIMING_CORNER)
+    write_spef ${spef}_$::sdc_mode.spef
+    read_spef ${spef}_$::sdc_mode.spef
+    file rename -force ${spef}_$::sdc_mode.spef $spef.spef
 } else {
     estimate_parasitics -placement
 }
