@@ -59,11 +59,21 @@ bench-mutant:
 	grep -m1 "BENCH FAIL" $(MUTANT_DIR)/sim.log
 
 # Own checks against inputs that must fail
+# The routed reports fail on hold at ff in shift mode alone: listed as pending they pass, and
+# without the ff shift report they fail for the missing report.
+ROUTED_REPORTS = $(addprefix tests/cases/timing_routed_,ss_func.rpt ss_shift.rpt ff_func.rpt ff_shift_negative_hold.rpt)
 .PHONY: check-scripts
 check-scripts:
+	@mkdir -p $(BUILD_DIR)
 	@! PENDING=/dev/null bash scripts/check_slack.sh tfb_top place tests/cases/timing_negative_setup.rpt > /dev/null
 	@! bash scripts/check_slack.sh tfb_top place tests/cases/timing_no_figures.rpt > /dev/null
-	@echo "check_slack.sh fails on both bad reports"
+	@! PENDING=/dev/null bash scripts/check_slack.sh tfb_top eco $(ROUTED_REPORTS) > $(BUILD_DIR)/check_slack_routed.log
+	@grep -q "^eco_hold_ff_shift_tfb_top: -0.012 ns is negative" $(BUILD_DIR)/check_slack_routed.log
+	@PENDING=tests/cases/timing_routed_pending bash scripts/check_slack.sh tfb_top eco $(ROUTED_REPORTS) > /dev/null
+	@! bash scripts/check_slack.sh tfb_top eco $(filter-out %_ff_shift_negative_hold.rpt,$(ROUTED_REPORTS)) \
+	    > $(BUILD_DIR)/check_slack_missing.log
+	@grep -q "no timing report at ff in shift mode" $(BUILD_DIR)/check_slack_missing.log
+	@echo "check_slack.sh fails on both bad placed reports, on hold at ff in shift mode and on a missing report"
 	@! PENDING=/dev/null bash scripts/check_route.sh tfb_top tests/cases/route_drc_markers.rpt > /dev/null
 	@! bash scripts/check_route.sh tfb_top tests/cases/route_drc_unreadable.rpt > /dev/null
 	@echo "check_route.sh fails on both bad reports"
