@@ -159,31 +159,51 @@ if {[catch {
     foreach corner {ss ff} {
         lassign [spread [dict values $all($corner)]] low high mean skew
         lappend summary [format "%-20s %5d %-6s %8.3f %8.3f %8.3f %8.3f" "all tabled" [dict size $all($corner)] $corner $low $high $mean $skew]
-        set block_skew($corner) $skew
     }
+
+    # Every clock pin
+    # The arrivals file takes a partition's flops at its view's latest path, so each partition's
+    # earliest flop is added here from its row.
     foreach corner {ss ff} {
-        lassign [dict get $data($corner) sinks] sink_count low_pin low high_pin high mean
-        lappend summary [format "%-20s %5d %-6s %8.3f %8.3f %8.3f %8.3f  earliest %s latest %s" "every sink" \
-            $sink_count $corner $low $high $mean [expr {$high - $low}] $low_pin $high_pin]
+        lassign [dict get $data($corner) sinks] pin_count low_pin low high_pin high mean
+        set total [expr {$mean * $pin_count}]
+        dict for {group pins} [dict get $data($corner) rows] {
+            dict for {pin time} $pins {
+                if {![string match "* + min clock tree path *" $pin]} {
+                    continue
+                }
+                incr pin_count
+                set total [expr {$total + $time}]
+                if {$time < $low} {
+                    lassign [list $pin $time] low_pin low
+                }
+                if {$time > $high} {
+                    lassign [list $pin $time] high_pin high
+                }
+            }
+        }
+        lappend summary [format "%-20s %5d %-6s %8.3f %8.3f %8.3f %8.3f  earliest %s latest %s" "every clock pin" \
+            $pin_count $corner $low $high [expr {$total / $pin_count}] [expr {$high - $low}] $low_pin $high_pin]
         set latest($corner) $high
+        set block_skew($corner) [expr {$high - $low}]
     }
 
     # Targets
     set results {}
     set misses 0
     set pass [expr {$latest(ss) <= $insertion_limit && $latest(ff) <= $insertion_limit}]
-    lappend results [format "%-36s ss %6.3f  ff %6.3f  limit %5.2f  %s" "insertion, latest sink" \
+    lappend results [format "%-38s ss %6.3f  ff %6.3f  limit %5.2f  %s" "insertion, latest sink" \
         $latest(ss) $latest(ff) $insertion_limit [expr {$pass ? "pass" : "FAIL"}]]
     incr misses [expr {!$pass}]
     lassign [dict get $worst_partition ss] ss_skew ss_group
     lassign [dict get $worst_partition ff] ff_skew ff_group
     set pass [expr {$ss_skew <= $partition_limit && $ff_skew <= $partition_limit}]
-    lappend results [format "%-36s ss %6.3f  ff %6.3f  limit %5.2f  %s  (%s at ss, %s at ff)" \
+    lappend results [format "%-38s ss %6.3f  ff %6.3f  limit %5.2f  %s  (%s at ss, %s at ff)" \
         "skew within a partition, worst group" $ss_skew $ff_skew $partition_limit [expr {$pass ? "pass" : "FAIL"}] \
         $ss_group $ff_group]
     incr misses [expr {!$pass}]
     set pass [expr {$block_skew(ss) <= $block_limit && $block_skew(ff) <= $block_limit}]
-    lappend results [format "%-36s ss %6.3f  ff %6.3f  limit %5.2f  %s" "skew across the block" \
+    lappend results [format "%-38s ss %6.3f  ff %6.3f  limit %5.2f  %s" "skew across the block, every clock pin" \
         $block_skew(ss) $block_skew(ff) $block_limit [expr {$pass ? "pass" : "FAIL"}]]
     incr misses [expr {!$pass}]
 

@@ -21,12 +21,13 @@ PATTERNS = {
     "summary_header": re.compile(r"group\s+pins\s+corner\s+min\s+max\s+mean\s+skew"),
     "summary": re.compile(rf"(\S.*?)\s+(\d+)\s+(ss|ff)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})"
                           r"(?:\s+earliest (\S.*?) latest (\S.*))?"),
-    "result": re.compile(rf"(insertion, latest sink|skew within a partition, worst group|skew across the block)"
+    "result": re.compile(rf"(insertion, latest sink|skew within a partition, worst group"
+                         r"|skew across the block, every clock pin)"
                          rf"\s+ss\s+({NUMBER})\s+ff\s+({NUMBER})\s+limit\s+({NUMBER})\s+(pass|FAIL)"
                          r"(?:\s+\((\S+) at ss, (\S+) at ff\))?"),
     "note": re.compile(r"note at (ss|ff): (\S.*)"),
 }
-RESULTS = ("insertion, latest sink", "skew within a partition, worst group", "skew across the block")
+RESULTS = ("insertion, latest sink", "skew within a partition, worst group", "skew across the block, every clock pin")
 
 
 class InputError(Exception):
@@ -84,9 +85,11 @@ def read_report(path):
 
     if "mode" not in report or not report["rows"]:
         raise InputError(f"{path} has no rows")
-    sinks = report["summary"].get("every sink", {})
-    if set(sinks) != set(CORNERS) or any(sinks[corner]["latest"] is None for corner in CORNERS):
-        raise InputError(f"{path} has no line on every sink at ss and ff")
+    pins = report["summary"].get("every clock pin", {})
+    if set(pins) != set(CORNERS) or any(pins[corner]["latest"] is None for corner in CORNERS):
+        raise InputError(f"{path} has no line on every clock pin at ss and ff")
+    if set(report["summary"].get("all tabled", {})) != set(CORNERS):
+        raise InputError(f"{path} has no line on all tabled pins at ss and ff")
     if set(report["results"]) != set(RESULTS):
         raise InputError(f"{path} lacks some of the results: {', '.join(RESULTS)}")
     return report
@@ -99,7 +102,7 @@ def partition_side(top, partition):
     from the partition's own report is shifted so that the partition's latest flop lands on the view's
     latest path, or on the clock pin where the view has no path.
     """
-    latest = {corner: partition["summary"]["every sink"][corner]["max"] for corner in CORNERS}
+    latest = {corner: partition["summary"]["every clock pin"][corner]["max"] for corner in CORNERS}
     placed = []
     for name in sorted({row["group"] for row in top["rows"] if row["group"] != "sram"}):
         view = [row for row in top["rows"] if row["group"] == name and row["pin"].startswith(f"{name}/")]
@@ -176,7 +179,7 @@ def document(top, partition, run, commit):
     results = top["results"]
     insertion = results["insertion, latest sink"]
     partition_skew = results["skew within a partition, worst group"]
-    block_skew = results["skew across the block"]
+    block_skew = results["skew across the block, every clock pin"]
     names = sorted({row["group"] for row in top["rows"] if row["group"] != "sram"})
     placed = partition_side(top, partition)
 
@@ -201,16 +204,16 @@ def document(top, partition, run, commit):
         "",
         f"Every clock pin must see at most {insertion['limit']:.1f} ns of insertion. The port registers of "
         f"one partition, on both sides of its pins, must lie within {partition_skew['limit']:.1f} ns of "
-        "each other, and the port registers and SRAM clock pins of the whole block within "
-        f"{block_skew['limit']:.1f} ns.",
+        "each other, and every clock pin of the block, the SRAM clock pins and the partitions' flops among "
+        f"them, within {block_skew['limit']:.1f} ns.",
         "",
     ]
     table = []
     for label, result, text in (("insertion, latest sink", insertion, "insertion, latest clock pin"),
                                 ("skew within a partition, worst group", partition_skew,
                                  "skew within a partition, worst partition"),
-                                ("skew across the block", block_skew,
-                                 "skew across the block, port registers and SRAM clock pins")):
+                                ("skew across the block, every clock pin", block_skew,
+                                 "skew across the block, every clock pin")):
         where = ""
         if result["groups"][0]:
             where = f" ({result['groups'][0]} at ss, {result['groups'][1]} at ff)"
@@ -218,13 +221,16 @@ def document(top, partition, run, commit):
                       result["verdict"]])
     lines += list_table(["figure", "ss (ns)", "ff (ns)", "limit (ns)", "result"], table, [40, 10, 10, 10, 10])
 
-    sinks = top["summary"]["every sink"]
-    table = [[corner, str(sinks[corner]["pins"]), f"{sinks[corner]['min']:.3f}", pin_text(sinks[corner]["earliest"]),
-              f"{sinks[corner]['max']:.3f}", pin_text(sinks[corner]["latest"]), f"{sinks[corner]['skew']:.3f}"]
+    pins = top["summary"]["every clock pin"]
+    table = [[corner, str(pins[corner]["pins"]), f"{pins[corner]['min']:.3f}", pin_text(pins[corner]["earliest"]),
+              f"{pins[corner]['max']:.3f}", pin_text(pins[corner]["latest"]), f"{pins[corner]['skew']:.3f}"]
              for corner in CORNERS]
+    tabled = top["summary"]["all tabled"]
     lines += [
-        "Over every clock pin of the block, the partitions' flops taken as their view's latest clock "
-        "tree path, the insertion spreads as follows.",
+        "Over every clock pin of the block, each partition's flops taken as its view's earliest and latest "
+        "clock tree path, the insertion spreads as follows. Over the port registers and SRAM clock pins "
+        f"alone, the pins tabled below, it spreads over {tabled['ss']['skew']:.3f} ns at ss and "
+        f"{tabled['ff']['skew']:.3f} ns at ff.",
         "",
     ]
     lines += list_table(["corner", "clock pins", "earliest (ns)", "earliest pin", "latest (ns)", "latest pin",

@@ -133,6 +133,8 @@ endef
 
 CLOCK_LONG_INSERTION = clock-report LEVEL=clock_case STAGE=cts \
     STAGE_DEF=$(LAYOUT_CASES)/clock_long_insertion.def CLOCK_SDC=$(LAYOUT_CASES)/clock_long_insertion.sdc
+CLOCK_LATE_INNER_FLOP = clock-report LEVEL=clock_case STAGE=cts \
+    STAGE_DEF=$(LAYOUT_CASES)/clock_late_inner_flop.def CLOCK_SDC=$(LAYOUT_CASES)/clock_late_inner_flop.sdc
 HOLD_DELAY_CELLS = check-hold-share LEVEL=hold_case STAGE=final STAGE_DEF=$(LAYOUT_CASES)/hold_share_delay_cells.def
 HOLD_NO_CELLS = check-hold-share LEVEL=hold_case STAGE=final STAGE_DEF=$(LAYOUT_CASES)/hold_share_no_cells.def
 LAYOUT_CASE_EMPTY = LEVEL=$(PARTITION) STAGE=final STAGE_ODB=$(LAYOUT_CASES_DIR)/empty.odb
@@ -142,6 +144,7 @@ check-layout-scripts: views
 	@mkdir -p $(LAYOUT_CASES_DIR)
 	@: > $(LAYOUT_CASES_DIR)/empty.odb
 	@$(call layout_case_fails,clock_long_insertion,$(CLOCK_LONG_INSERTION),insertion.*FAIL)
+	@$(call layout_case_fails,clock_late_inner_flop,$(CLOCK_LATE_INNER_FLOP),every clock pin +ss .*FAIL)
 	@$(call layout_case_fails,clock_empty_database,clock-report $(LAYOUT_CASE_EMPTY),empty.odb is missing or empty)
 	@$(call layout_case_fails,hold_delay_cells,$(HOLD_DELAY_CELLS),hold buffer share.*FAIL)
 	@$(call layout_case_fails,hold_no_cells,$(HOLD_NO_CELLS),cannot complete: no standard cells)
