@@ -15,6 +15,12 @@ package tfb_model;
   localparam logic [35:0] TRAINING_FRAME = 36'h8_3C96_A50F;
   localparam logic [31:0] BLOCK_ID = 32'h5446_4201;
 
+  // Port timing in clk edges, from the take clock T of a register request or the edge s that samples
+  // fast_realign
+  localparam int WRITE_TO_COMMAND_EDGE = 1;
+  localparam int REALIGN_OLD_LOADS = 2;
+  localparam int LANE_ENABLE_TO_LOAD = 4;
+
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_COMMAND = 12'h001;

@@ -174,6 +174,12 @@ module tfb_tb;
   longint marker_pause_from = -1;
   longint marker_pause_until = -1;
 
+  // Marker spacings other than the orbit, each from a marker crossing on
+  localparam int SPACINGS = 4;
+  longint spacing_from [SPACINGS];
+  int spacing_period [SPACINGS];
+  int spacings = 0;
+
   function automatic logic [31:0] mix(logic [31:0] a, logic [31:0] b);
     logic [31:0] x;
     x = a ^ (b * 32'h9E37_79B1);
@@ -195,7 +201,12 @@ module tfb_tb;
 
   function automatic logic is_marker_crossing(longint crossing);
     if (crossing >= marker_pause_from && crossing < marker_pause_until) return 1'b0;
-    return crossing >= 0 && crossing % ORBIT == 0;
+    if (crossing < 0) return 1'b0;
+    /* verilator unroll_disable */
+    for (int i = spacings - 1; i >= 0; i--) begin
+      if (crossing >= spacing_from[i]) return (crossing - spacing_from[i]) % spacing_period[i] == 0;
+    end
+    return crossing % ORBIT == 0;
   endfunction
 
   function automatic logic is_training(int lane, longint crossing);
@@ -385,7 +396,21 @@ module tfb_tb;
   // Enabled lanes take their cells from a read pointer that only the next realign sets
   logic content_any [LANE_COUNT];
 
+  // A write that enables a lane while every lane then enabled is locked starts a realign, as fast_realign
+  // sampled one edge after the write's take clock would. The bench expects that realign and, where the
+  // spread lets it succeed, waits for its end, so that a caller's own realign starts from the strobe
+  // phase that it left. Disabling lanes starts none.
+  logic enable_started_realign = 1'b0;
+
   task automatic lane_enable_write(logic [23:0] value);
+    logic [23:0] enabling;
+    logic [31:0] locked;
+    enabling = value & ~enabled_lanes;
+    enable_started_realign = 1'b0;
+    if (enabling != 24'd0) begin
+      reg_read(ADDR_LANE_LOCKED, locked);
+      enable_started_realign = (locked[23:0] & value) == value;
+    end
     for (int n = 0; n < LANE_COUNT; n++) begin
       if (value[n] && !enabled_lanes[n]) begin
         enable_view[n] = VIEW_EITHER;
@@ -395,10 +420,16 @@ module tfb_tb;
       end
     end
     enabled_lanes = value;
+    if (enable_started_realign) expect_realign(-1, -1);
     reg_write_check(ADDR_LANE_ENABLE, 32'(value));
     clocks(16);
     for (int n = 0; n < LANE_COUNT; n++) begin
       enable_view[n] = enabled_lanes[n] ? VIEW_ON : VIEW_OFF;
+    end
+    if (enable_started_realign && spread_of(value) <= DESKEW_MAX_SPREAD) begin
+      wait_aligned(3 * 4 * ORBIT + 200, $sformatf("realign of the LANE_ENABLE write of %06h, which enables lanes %06h",
+                                                  value, enabling));
+      if (alignments == alignments_before) enable_started_realign = 1'b0;
     end
   endtask
 
@@ -510,6 +541,14 @@ module tfb_tb;
   logic record_valid [longint];
   int record_source [longint];
   logic [3:0] record_count [longint];
+
+  // With record_lanes set, the crossing that each lane's cells belong to in each recorded frame, or one
+  // of the codes below
+  localparam longint LANE_ZERO = -1;
+  localparam longint LANE_UNKNOWN = -2;
+  localparam longint LANE_UNMAPPED = -3;
+  logic record_lanes = 1'b0;
+  longint record_lane [LANE_COUNT][longint];
 
   longint alignments_before = 0;
 
@@ -670,7 +709,9 @@ module tfb_tb;
     last_stretch = idle_since_realign;
     last_first_valid = crossing;
     if (found != LATENCY) fail($sformatf("latency %0d clocks, expected %0d", found, LATENCY));
-    if (crossing % ORBIT != 2) fail($sformatf("first valid crossing %0d is not two after a marker", crossing));
+    if (!stream_marker(latest_lane, crossing - 2)) begin
+      fail($sformatf("first valid crossing %0d is not two after a marker", crossing));
+    end
     if (expected_first_valid >= 0 && crossing != expected_first_valid) begin
       fail($sformatf("first valid crossing %0d, expected %0d", crossing, expected_first_valid));
     end
@@ -692,7 +733,7 @@ module tfb_tb;
              start, crossing, count, idle_since_realign);
     last_stretch = idle_since_realign;
     last_first_valid = crossing;
-    if (crossing < 0 || crossing % ORBIT != 2) begin
+    if (crossing < 0 || !stream_marker(latest_lane, crossing - 2)) begin
       fail($sformatf("played first valid frame at %0d stands in place of crossing %0d, not two after a marker",
                      start, crossing));
     end
@@ -828,6 +869,49 @@ module tfb_tb;
     return FROM_NEITHER;
   endfunction
 
+  // Each lane's cells looked up among that lane's own crossings near the one that the latest lane ended
+  // for this frame
+  function automatic void note_lanes(longint start, frame_bytes_t observed [LINKS]);
+    logic [31:0] value [LANE_COUNT];
+    logic [3:0] mapped [LANE_COUNT];
+    logic [31:0] mask;
+    longint near;
+    longint found;
+    int entry;
+    /* verilator unroll_disable */
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      value[n] = '0;
+      mapped[n] = '0;
+    end
+    /* verilator unroll_disable */
+    for (int l = 0; l < LINKS; l++) begin
+      /* verilator unroll_disable */
+      for (int s = 0; s < SLOTS; s++) begin
+        entry = int'(reference.active_map[l][s]);
+        if (entry >= CELL_COUNT) continue;
+        value[entry / 4][8 * (entry % 4) +: 8] = observed[l][1 + s];
+        mapped[entry / 4][entry % 4] = 1'b1;
+      end
+    end
+    near = floor_div(start - LATENCY - lane_clock_delay(latest_lane), 3);
+    /* verilator unroll_disable */
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      mask = {{8{mapped[n][3]}}, {8{mapped[n][2]}}, {8{mapped[n][1]}}, {8{mapped[n][0]}}};
+      found = LANE_UNKNOWN;
+      if (mapped[n] == 4'd0) begin
+        found = LANE_UNMAPPED;
+      end else if ((value[n] & mask) == 32'd0) begin
+        found = LANE_ZERO;
+      end else begin
+        /* verilator unroll_disable */
+        for (longint k = near - 12; k <= near + 12 && found == LANE_UNKNOWN; k++) begin
+          if ((lane_cells(n, k) & mask) == (value[n] & mask)) found = k;
+        end
+      end
+      record_lane[n][start - SOURCE_TO_FRAME] = found;
+    end
+  endfunction
+
   function automatic void take_trial_alignment();
     take_lags();
     for (int n = 0; n < LANE_COUNT; n++) content_any[n] = 1'b0;
@@ -918,6 +1002,7 @@ module tfb_tb;
       record_valid[start - SOURCE_TO_FRAME] = valid === 1'b1;
       record_count[start - SOURCE_TO_FRAME] = count;
       record_source[start - SOURCE_TO_FRAME] = valid === 1'b1 ? frame_source(start, observed) : FROM_NOTHING;
+      if (record_lanes) note_lanes(start, observed);
     end
 
     if (watch_on && start - SOURCE_TO_FRAME >= watch_from && start - SOURCE_TO_FRAME <= watch_until) begin
@@ -1621,12 +1706,16 @@ module tfb_tb;
     moves[2] = 2;
     masks[3] = 24'hFF_FFFF;
     moves[3] = 0;
+    // A step that enables a lane moves the strobe in the realign that its write starts
     for (int step = 0; step < 4; step++) begin
+      enable_started_realign = 1'b0;
       if (masks[step] != enabled_lanes) begin
         lane_enable_write(masks[step]);
       end
-      fast_realign_clean(marker);
-      wait_aligned(3 * 3 * ORBIT + 200, $sformatf("realign step %0d", step));
+      if (!enable_started_realign) begin
+        fast_realign_clean(marker);
+        wait_aligned(3 * 3 * ORBIT + 200, $sformatf("realign step %0d", step));
+      end
       if (last_stretch != moves[step]) fail($sformatf("realign step %0d moved the strobe by %0d, expected %0d",
                                                      step, last_stretch, moves[step]));
       traffic(8);
@@ -2103,12 +2192,13 @@ module tfb_tb;
       wait_aligned(3 * 4 * ORBIT + 200, "realign during capture");
     end
 
-    // The realign ends the capture as its count would: the last crossing written is the one
-    // loaded at the edge that samples fast_realign, since the realign runs from that edge on,
-    // unless the count ended first. CAPTURE_OLDEST then follows from the number of crossings
-    // written since the capture start, wrapped or not.
+    // The realign ends the capture as its count would: the last crossing written is the last one
+    // loaded up to two edges after the edge that samples fast_realign, since those loads still go out
+    // as valid frames, unless the count ended first. CAPTURE_OLDEST then follows from the number of
+    // crossings written since the capture start, wrapped or not.
     captured_post = 0;
-    for (longint start = trigger_start + 1; start <= realign_edge + SOURCE_TO_FRAME; start++) begin
+    for (longint start = trigger_start + 1; start <= realign_edge + REALIGN_OLD_LOADS + SOURCE_TO_FRAME;
+         start++) begin
       if (source_cells.exists(start)) captured_post++;
     end
     if (captured_post > post) captured_post = post;
@@ -2116,8 +2206,8 @@ module tfb_tb;
                           captured_post < post ? "by the realign" : "by its count");
     check_capture(trigger_start, captured_post, start_request, trigger_start, first_captured);
 
-    // The crossing loaded after the edge that samples fast_realign is not written. The strobe keeps
-    // its phase until the realign collects, so that load comes three clocks after the last one written.
+    // The first crossing loaded after those is not written. The strobe keeps its phase until the
+    // realign collects, so that load comes three clocks after the last one written.
     if (captured_post < post) begin
       logic [767:0] cells;
       logic [95:0] maybe_zero;
@@ -2131,7 +2221,7 @@ module tfb_tb;
       longint next_start;
       written = 0;
       next_start = -1;
-      for (longint start = first_captured; start <= realign_edge + SOURCE_TO_FRAME; start++) begin
+      for (longint start = first_captured; start <= realign_edge + REALIGN_OLD_LOADS + SOURCE_TO_FRAME; start++) begin
         if (source_cells.exists(start)) begin
           written++;
           next_start = start + 3;
@@ -2141,11 +2231,11 @@ module tfb_tb;
                       enabled_high, crossing) && unchecked[3:0] == 4'h0 && maybe_zero[3:0] == 4'h0) begin
         sram_read_rows(0, 3 * int'(written % CAPTURE_SLOTS), 1, values);
         if (values[0] === cells[31:0]) begin
-          fail($sformatf("capture wrote the crossing loaded after fast_realign into slot %0d",
+          fail($sformatf("capture wrote the first crossing loaded in the realign into slot %0d",
                          written % CAPTURE_SLOTS));
         end
       end else begin
-        fail($sformatf("no crossing known for the load after fast_realign at %0d", next_start));
+        fail($sformatf("no crossing known for the first load in the realign at %0d", next_start));
       end
     end
     traffic(8);
@@ -2360,12 +2450,11 @@ module tfb_tb;
 
   // Fast commands against a realign
   // A register read takes about 60 clocks, too long for STATUS[1] to place a pulse, so the window
-  // comes from the bench's own marker timing. realigning rises at the capture unit two clocks after
-  // the edge that samples fast_realign, and falls at last_write(marker) + 2, the edge after the one
-  // that loads the top's copy of the latest marker_seen. A fast command sampled at edge E reaches
-  // the capture unit in the clock after E, so E from realign_edge + 2 to last_write(marker) + 1
-  // meets the realign. The "before" and "after" pulses check both ends of that window, and later
-  // moves the pulse that many clocks past the named position.
+  // comes from the bench's own marker timing. The realign refuses a playback start sampled from the
+  // edge that samples fast_realign on, and ignores fast_capture from two edges after that, in both
+  // cases up to last_write(marker) + 1, after which the collection ends the realign. The "before" and
+  // "after" pulses check both ends of that window, and later moves the pulse that many clocks past the
+  // named position.
   task automatic realign_meets_fast(int which, string position, output longint command_edge, input int later = 0);
     longint marker;
     longint realign_edge;
@@ -2373,7 +2462,7 @@ module tfb_tb;
     longint last;
     marker = next_marker_after(cycle + 30);
     realign_edge = first_write(marker) - 14;
-    first = realign_edge + 2;
+    first = which == 0 ? realign_edge + 2 : realign_edge;
     last = last_write(marker) + 1;
     case (position)
       "before": command_edge = first - 1;
@@ -2396,7 +2485,7 @@ module tfb_tb;
 
     // Both pulses from one loop, since fast_pulse would clear the other command's pulse
     @(negedge clk);
-    while (cycle < command_edge) begin
+    while (cycle < command_edge || cycle < realign_edge) begin
       fast_realign = cycle == realign_edge - 1;
       if (which == 0) fast_capture = cycle == command_edge - 1;
       else fast_playback = cycle == command_edge - 1;
@@ -2607,6 +2696,37 @@ module tfb_tb;
     return ((lane_clock_delay(latest_of(mask)) - lane_clock_delay(latest_lane)) % 3 + 3) % 3;
   endfunction
 
+  // Enable set for a strobe move in the next realign
+  // A write that enables a lane starts a realign of its own, so the move comes from disabling lanes
+  // alone. Where that cannot give it, every lane is enabled first and its realign waited for.
+  function automatic logic [23:0] move_mask(int move, output logic found);
+    logic [23:0] masks [3];
+    logic [23:0] mask;
+    masks = '{24'hFF_FFFF, 24'hFF_FFFF & ~(24'd1 << 5), 24'hFF_FFFF & ~(24'd3 << 5)};
+    found = 1'b0;
+    mask = enabled_lanes;
+    foreach (masks[i]) begin
+      if (!found && (masks[i] & ~enabled_lanes) == 24'd0 && strobe_move_to(masks[i]) == move) begin
+        mask = masks[i];
+        found = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  task automatic set_strobe_move(int move, string name);
+    logic [23:0] mask;
+    logic found;
+    mask = move_mask(move, found);
+    if (!found) begin
+      lane_enable_write(24'hFF_FFFF);
+      traffic(4);
+      mask = move_mask(move, found);
+    end
+    if (!found) fail($sformatf("%s: no enable set gives a strobe move of %0d", name, move));
+    if (mask != enabled_lanes) lane_enable_write(mask);
+  endtask
+
   function automatic string trial_entry(int source, logic [3:0] count);
     case (source)
       FROM_NOTHING: return "-";
@@ -2627,8 +2747,6 @@ module tfb_tb;
 
   task automatic playback_move_trial(int trial, int move, int later, int start_slot, int length, int marker_slot,
                                      inout int missed, inout string missed_trials);
-    logic [23:0] masks [3];
-    logic [23:0] mask;
     longint marker;
     longint expected_edge;
     longint command_edge;
@@ -2646,16 +2764,7 @@ module tfb_tb;
     string seen_frames;
     string slot_note;
 
-    // Enable set for the move
-    masks = '{24'hFF_FFFF, 24'hFF_FFFF & ~(24'd1 << 5), 24'hFF_FFFF & ~(24'd3 << 5)};
-    mask = enabled_lanes;
-    if (move != 0) begin
-      foreach (masks[i]) begin
-        if (strobe_move_to(masks[i]) == move) mask = masks[i];
-      end
-    end
-    if (strobe_move_to(mask) != move) fail($sformatf("no enable set gives a strobe move of %0d", move));
-    if (mask != enabled_lanes) lane_enable_write(mask);
+    set_strobe_move(move, $sformatf("playback trial %0d", trial));
     traffic(4);
 
     // Expected frames, from the marker that realign_meets_fast takes in this same clock
@@ -2939,6 +3048,14 @@ module tfb_tb;
   // one past that toggle. Orbit markers do not recur often enough for a request placed on sc_clk edges
   // to meet one, so every lane marks an extra crossing halfway between two orbit markers, and the
   // realign takes that one.
+  // Simulation time in picoseconds. $realtime goes through a variable, since Verilator drops its
+  // fraction of a nanosecond when it stands inside the conversion.
+  function automatic longint time_ps();
+    realtime now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
   function automatic longint access_edge_for(longint raise_ps);
     longint period_ps;
     longint toggle_ps;
@@ -2950,8 +3067,6 @@ module tfb_tb;
 
   task automatic capture_stretch_trial(string name, int move, int start_slot, int length, int marker_slot,
                                        inout int missed, inout int trials);
-    logic [23:0] masks [3];
-    logic [23:0] mask;
     longint now_ps;
     longint raise_ps;
     longint access_edge;
@@ -2978,20 +3093,13 @@ module tfb_tb;
     string expected_frames;
     string seen_frames;
 
-    // Enable set for the move
-    masks = '{24'hFF_FFFF, 24'hFF_FFFF & ~(24'd1 << 5), 24'hFF_FFFF & ~(24'd3 << 5)};
-    mask = enabled_lanes;
-    foreach (masks[i]) begin
-      if (strobe_move_to(masks[i]) == move) mask = masks[i];
-    end
-    if (strobe_move_to(mask) != move) fail($sformatf("%s: no enable set gives a strobe move of %0d", name, move));
-    if (mask != enabled_lanes) lane_enable_write(mask);
+    set_strobe_move(move, name);
     traffic(4);
 
     // Request time, and the extra marker that puts the collection on its access edge
     latest_delay = lane_clock_delay(latest_of(enabled_lanes));
     @(negedge sc_clk);
-    now_ps = longint'($realtime * 1000.0);
+    now_ps = time_ps();
     access_edge = -1;
     for (int j = 6; j < 200 && access_edge < 0; j++) begin
       raise_ps = now_ps + longint'(j * SC_PERIOD_NS * 1000.0);
@@ -3042,7 +3150,7 @@ module tfb_tb;
     fork
       fast_pulse(2, first_write(marker) - 14);
       begin
-        while (longint'($realtime * 1000.0) < raise_ps) @(negedge sc_clk);
+        while (time_ps() < raise_ps) @(negedge sc_clk);
         reg_access(1'b1, ADDR_COMMAND, 32'd1 << CMD_CAPTURE_START, rdata, error, acked, 1'b1);
       end
       begin
@@ -3655,6 +3763,996 @@ module tfb_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Take clock of a register request
+
+  // Register access with its take clock T measured from the port edges, as access_edge_for computes it
+  task automatic timed_access(input logic write, input logic [11:0] addr, input logic [31:0] data,
+                              output logic [31:0] rdata, output logic error, output logic acked,
+                              output longint take_edge, input logic at_once = 1'b0);
+    longint measured;
+    measured = -1;
+    fork
+      reg_access(write, addr, data, rdata, error, acked, at_once);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (2) @(posedge sc_clk);
+        @(posedge clk);
+        @(negedge clk);
+        measured = cycle + 3;
+      end
+    join
+    take_edge = measured;
+  endtask
+
+  function automatic void start_record(logic lanes);
+    record_valid.delete();
+    record_source.delete();
+    record_count.delete();
+    /* verilator unroll_disable */
+    for (int n = 0; n < LANE_COUNT; n++) record_lane[n].delete();
+    record_lanes = lanes;
+    record_on = 1'b1;
+  endfunction
+
+  function automatic string frame_state(longint load);
+    if (!record_valid.exists(load)) return "missing";
+    if (record_valid[load]) return "valid";
+    return "invalid";
+  endfunction
+
+  function automatic int recorded_count(longint load);
+    if (!record_count.exists(load)) return -1;
+    return int'(record_count[load]);
+  endfunction
+
+  function automatic string load_name(longint load);
+    if (load < 0) return "unknown";
+    return $sformatf("%0d", load);
+  endfunction
+
+  function automatic string lane_name(longint found);
+    if (found == LANE_ZERO) return "zero";
+    if (found == LANE_UNKNOWN) return "unknown";
+    if (found == LANE_UNMAPPED) return "unmapped";
+    return $sformatf("%0d", found);
+  endfunction
+
+  // Load whose lane 0 cells an SRAM 0 row holds, among the valid frames loaded between two edges
+  function automatic longint load_of_row(logic [31:0] value, longint from_edge, longint to_edge);
+    for (longint start = to_edge + SOURCE_TO_FRAME; start >= from_edge + SOURCE_TO_FRAME; start--) begin
+      if (source_cells.exists(start)) begin
+        if (source_cells[start][31:0] == value) return start - SOURCE_TO_FRAME;
+      end
+    end
+    return -1;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Realign against a running capture
+  // A fast_realign sampled at edge s leaves the loads up to s + 2 to the crossings before it. Their frames
+  // go out valid and capture writes them, and from s + 3 on frames are invalid and capture has stopped.
+  // Each trial runs capture past a wrap and samples fast_realign two, one and zero edges ahead of a load,
+  // which must then be the last valid frame and the newest slot, the one before CAPTURE_OLDEST, with the
+  // 169 loads before it in the slots before that.
+  task automatic realign_capture_trial(string name, int lead, inout int missed, inout int trials);
+    logic [31:0] status;
+    logic [31:0] oldest;
+    logic [31:0] values [$];
+    longint marker;
+    longint last_load;
+    longint realign_edge;
+    longint expected_load [3];
+    longint seen_load [3];
+    int slots [3];
+    logic miss;
+
+    command(CMD_CAPTURE_START);
+    traffic(200);
+    marker = next_marker_after(cycle + 40);
+    last_load = load_on_grid(first_write(marker) - 16);
+    realign_edge = last_load - lead;
+    start_record(1'b0);
+    expect_realign(last_load + SOURCE_TO_FRAME, marker + 2);
+    fast_pulse(2, realign_edge);
+    wait_aligned(3 * 3 * ORBIT + 200, name);
+    record_on = 1'b0;
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_CAPTURE_OLDEST, oldest);
+
+    // Newest slot, the one before it and the oldest, each named by the load whose lane 0 cells it holds
+    slots[0] = (int'(oldest[7:0]) + 2 * CAPTURE_SLOTS - 1) % CAPTURE_SLOTS;
+    slots[1] = (int'(oldest[7:0]) + 2 * CAPTURE_SLOTS - 2) % CAPTURE_SLOTS;
+    slots[2] = int'(oldest[7:0]) % CAPTURE_SLOTS;
+    expected_load[0] = last_load;
+    expected_load[1] = last_load - 3;
+    expected_load[2] = last_load - 3 * (CAPTURE_SLOTS - 1);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 3; i++) begin
+      sram_read_rows(0, 3 * slots[i], 1, values);
+      seen_load[i] = load_of_row(values[0], last_load - 3 * (CAPTURE_SLOTS + 40), last_load + 30);
+    end
+
+    miss = oldest[8] !== 1'b1 || status[ST_CAPTURE_RUNNING] !== 1'b0 || status[ST_CAPTURE_DONE] !== 1'b1 ||
+           frame_state(last_load) != "valid" || frame_state(last_load + 3) != "invalid";
+    for (int i = 0; i < 3; i++) begin
+      if (seen_load[i] != expected_load[i]) miss = 1'b1;
+    end
+    $display("TRIAL %s: capture wrapped, fast_realign at %0d, last load of the old crossings at %0d | expected: frame of load %0d valid, of load %0d invalid, CAPTURE_OLDEST wrapped, newest slot load %0d, slot before it load %0d, oldest slot load %0d, STATUS[3] 0 [5] 1 | seen: frames %s and %s, CAPTURE_OLDEST %03h, slot %0d load %s, slot %0d load %s, slot %0d load %s, STATUS[3] %b [5] %b | %s",
+             name, realign_edge, last_load, last_load, last_load + 3, expected_load[0], expected_load[1],
+             expected_load[2], frame_state(last_load), frame_state(last_load + 3), oldest[8:0], slots[0],
+             load_name(seen_load[0]), slots[1], load_name(seen_load[1]), slots[2], load_name(seen_load[2]),
+             status[ST_CAPTURE_RUNNING], status[ST_CAPTURE_DONE], either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  task automatic test_realign_ends_capture();
+    int missed;
+    int trials;
+    missed = 0;
+    trials = 0;
+    /* verilator unroll_disable */
+    for (int lead = 2; lead >= 0; lead--) begin
+      realign_capture_trial($sformatf("realign_ends_capture_last_load_at_s_plus_%0d", lead), lead, missed,
+                            trials);
+    end
+    if (missed > 0) fail($sformatf("realign against a running capture: %0d of %0d trials missed", missed, trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Capture started again while it runs
+  // The restart is a capture start sampled at T + 1, so the first load after that edge goes to slot 0 and
+  // the next one to slot 1, and CAPTURE_OLDEST and MARKER_ROW count the restarted capture alone. The stop
+  // is written 150 clocks after the restart is acknowledged, long before the buffer wraps.
+  task automatic capture_restart_trial(string name, int running, inout int missed, inout int trials);
+    logic [31:0] rdata;
+    logic [31:0] oldest;
+    logic [31:0] marker_row;
+    logic [31:0] values [$];
+    logic error;
+    logic acked;
+    logic stop_error;
+    logic stop_acked;
+    logic rows_ok [2];
+    longint take_edge;
+    longint stop_edge;
+    longint first_load;
+    longint seen_load [2];
+    int slot;
+    int expected_marker;
+    int late_marker;
+    logic miss;
+    string marker_text;
+
+    command(CMD_CAPTURE_START);
+    clocks(running);
+    timed_access(1'b1, ADDR_COMMAND, 32'd1 << CMD_CAPTURE_START, rdata, error, acked, take_edge);
+    clocks(150);
+    timed_access(1'b1, ADDR_COMMAND, 32'd1 << CMD_CAPTURE_STOP, rdata, stop_error, stop_acked, stop_edge);
+    traffic(4);
+    reg_read(ADDR_CAPTURE_OLDEST, oldest);
+    reg_read(ADDR_MARKER_ROW, marker_row);
+    sram_read_rows(0, 0, 6, values);
+
+    // Loads of the restarted capture and the slot of its last marker crossing. A marker crossing loaded
+    // within three clocks of the stop's take clock may or may not be written, so its slot counts as well.
+    first_load = load_after(take_edge + WRITE_TO_COMMAND_EDGE + SOURCE_TO_FRAME) - SOURCE_TO_FRAME;
+    expected_marker = -1;
+    late_marker = -1;
+    slot = 0;
+    for (longint load = first_load; load <= stop_edge + 3; load++) begin
+      if (!source_cells.exists(load + SOURCE_TO_FRAME)) continue;
+      if (source_restart[load + SOURCE_TO_FRAME]) begin
+        if (load < stop_edge) expected_marker = slot;
+        else late_marker = slot;
+      end
+      slot++;
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 2; i++) begin
+      seen_load[i] = load_of_row(values[3 * i], take_edge - running - 60, stop_edge + 30);
+      rows_ok[i] = source_cells.exists(first_load + 3 * i + SOURCE_TO_FRAME);
+      for (int j = 0; j < 3 && rows_ok[i]; j++) begin
+        if (values[3 * i + j] !== source_cells[first_load + 3 * i + SOURCE_TO_FRAME][32 * j +: 32]) begin
+          rows_ok[i] = 1'b0;
+        end
+      end
+    end
+
+    miss = !acked || !stop_acked || error !== 1'b0 || stop_error !== 1'b0 || oldest[8:0] !== 9'd0 || !rows_ok[0] ||
+           !rows_ok[1];
+    if (expected_marker >= 0 || late_marker >= 0) begin
+      if (marker_row[8] !== 1'b1 ||
+          (int'(marker_row[7:0]) != expected_marker && int'(marker_row[7:0]) != late_marker)) miss = 1'b1;
+    end
+    if (expected_marker >= 0 && late_marker >= 0) marker_text = $sformatf("%0d or %0d", expected_marker, late_marker);
+    else if (expected_marker >= 0) marker_text = $sformatf("%0d", expected_marker);
+    else if (late_marker >= 0) marker_text = $sformatf("%0d", late_marker);
+    else marker_text = "any";
+    $display("TRIAL %s: capture running for %0d clocks, started again at take clock %0d, stopped at take clock %0d | expected: reg_error 0, CAPTURE_OLDEST 000, slot 0 load %0d, slot 1 load %0d, MARKER_ROW slot %s valid | seen: reg_error %b, CAPTURE_OLDEST %03h, slot 0 load %s, slot 1 load %s, rows %s, MARKER_ROW %03h | %s",
+             name, running, take_edge, stop_edge, first_load, first_load + 3, marker_text, error, oldest[8:0],
+             load_name(seen_load[0]), load_name(seen_load[1]), either(rows_ok[0] && rows_ok[1], "equal", "differ"),
+             marker_row[8:0], either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  task automatic test_capture_restart();
+    int missed;
+    int trials;
+    for (int slot = 0; slot < CAPTURE_SLOTS; slot++) begin
+      for (int n = 0; n < LANE_COUNT; n++) row_known[n / 3][3 * slot + n % 3] = 1'b0;
+    end
+    missed = 0;
+    trials = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 10; i++) begin
+      capture_restart_trial($sformatf("capture_restart_after_%0d_clocks", 100 + 40 * i), 100 + 40 * i, missed,
+                            trials);
+    end
+    if (missed > 0) fail($sformatf("capture started again while it runs: %0d of %0d trials missed", missed, trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Register starts against a realign
+  // A realign refuses every start whose edge is the one that samples fast_realign or a later one, and a
+  // written start counts at T + 1. With fast_realign sampled at T - 1, T or T + 1 the start must be
+  // answered with reg_error, a playback start must set STATUS[9], and nothing may start. At T + 2 the start
+  // is taken and the realign stops it again, a capture after writing the one load from T + 2 to T + 4 into
+  // slot 0. A write that sets the realign bit with the start is refused as well.
+  task automatic start_realign_trial(string name, int command_bit, int offset, logic joint, inout logic wrapped,
+                                     inout int missed, inout int trials);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic [31:0] oldest_before;
+    logic [31:0] oldest;
+    logic [31:0] values [$];
+    logic error;
+    logic acked;
+    logic capture;
+    logic refused;
+    logic rows_ok;
+    logic miss;
+    longint take_edge;
+    longint realign_edge;
+    longint load;
+    string realign_text;
+    string expected_oldest;
+    string seen_oldest;
+
+    capture = command_bit == CMD_CAPTURE_START;
+    if (capture && !wrapped) wrap_capture();
+    reg_read(ADDR_CAPTURE_OLDEST, oldest_before);
+    traffic(4);
+    expect_realign(-1, -1);
+    take_edge = -1;
+    realign_edge = -1;
+    if (joint) begin
+      timed_access(1'b1, ADDR_COMMAND, (32'd1 << command_bit) | (32'd1 << CMD_REALIGN), rdata, error, acked,
+                   take_edge);
+      realign_edge = take_edge + WRITE_TO_COMMAND_EDGE;
+    end else begin
+      fork
+        reg_access(1'b1, ADDR_COMMAND, 32'd1 << command_bit, rdata, error, acked);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (2) @(posedge sc_clk);
+          @(posedge clk);
+          @(negedge clk);
+          take_edge = cycle + 3;
+          realign_edge = take_edge + offset;
+          while (cycle < realign_edge - 1) @(negedge clk);
+          fast_realign = 1'b1;
+          @(negedge clk);
+          fast_realign = 1'b0;
+        end
+      join
+    end
+    wait_aligned(3 * 4 * ORBIT + 200, name);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_CAPTURE_OLDEST, oldest);
+    refused = realign_edge <= take_edge + WRITE_TO_COMMAND_EDGE;
+
+    // A capture start that was taken has written the one load up to s + 2 into slot 0
+    miss = !acked || error !== refused || status[ST_CAPTURE_RUNNING] !== 1'b0 ||
+           status[ST_PLAYBACK_RUNNING] !== 1'b0 || status[ST_PLAYBACK_REFUSED] !== (!capture && refused);
+    expected_oldest = "";
+    seen_oldest = "";
+    if (capture && refused) begin
+      expected_oldest = $sformatf(", CAPTURE_OLDEST %03h as before", oldest_before[8:0]);
+      seen_oldest = $sformatf(", CAPTURE_OLDEST %03h", oldest[8:0]);
+      if (oldest[8:0] !== oldest_before[8:0]) miss = 1'b1;
+    end else if (capture) begin
+      load = load_after(take_edge + WRITE_TO_COMMAND_EDGE + SOURCE_TO_FRAME) - SOURCE_TO_FRAME;
+      sram_read_rows(0, 0, 3, values);
+      rows_ok = load <= realign_edge + REALIGN_OLD_LOADS && source_cells.exists(load + SOURCE_TO_FRAME);
+      for (int j = 0; j < 3 && rows_ok; j++) begin
+        if (values[j] !== source_cells[load + SOURCE_TO_FRAME][32 * j +: 32]) rows_ok = 1'b0;
+      end
+      expected_oldest = $sformatf(", CAPTURE_OLDEST 000 with load %0d in slot 0", load);
+      seen_oldest = $sformatf(", CAPTURE_OLDEST %03h with load %s in slot 0%s", oldest[8:0],
+                              load_name(load_of_row(values[0], take_edge - 60, realign_edge + 30)),
+                              either(rows_ok, "", " (rows differ)"));
+      if (oldest[8:0] !== 9'd0 || !rows_ok) miss = 1'b1;
+    end
+    if (joint) realign_text = "its own realign bit, acting at T + 1";
+    else if (offset < 0) realign_text = $sformatf("fast_realign at T - %0d", -offset);
+    else if (offset == 0) realign_text = "fast_realign at T";
+    else realign_text = $sformatf("fast_realign at T + %0d", offset);
+    $display("TRIAL %s: %s start taken at T = %0d, %s (edge %0d) | expected: reg_error %b, STATUS[3] 0 [6] 0 [9] %b%s | seen: reg_error %b, STATUS[3] %b [6] %b [9] %b%s | %s",
+             name, either(capture, "capture", "playback"), take_edge, realign_text, realign_edge, refused,
+             !capture && refused, expected_oldest, error, status[ST_CAPTURE_RUNNING], status[ST_PLAYBACK_RUNNING],
+             status[ST_PLAYBACK_REFUSED], seen_oldest, either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+
+    if (status[ST_PLAYBACK_RUNNING]) command(CMD_PLAYBACK_STOP);
+    if (status[ST_CAPTURE_RUNNING]) command(CMD_CAPTURE_STOP);
+    if (status[ST_PLAYBACK_REFUSED]) reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+    if (capture) begin
+      reg_read(ADDR_CAPTURE_OLDEST, oldest);
+      wrapped = oldest[8] === 1'b1;
+    end
+  endtask
+
+  task automatic test_start_meets_realign();
+    int bits [2];
+    string kinds [2];
+    string offsets [4];
+    logic wrapped;
+    int missed;
+    int trials;
+    bits = '{CMD_CAPTURE_START, CMD_PLAYBACK_START};
+    kinds = '{"capture", "playback"};
+    offsets = '{"take_minus_1", "take", "take_plus_1", "take_plus_2"};
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+    wrapped = 1'b0;
+    missed = 0;
+    trials = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 2; k++) begin
+      /* verilator unroll_disable */
+      for (int offset = -1; offset <= 2; offset++) begin
+        start_realign_trial($sformatf("%s_start_realign_at_%s", kinds[k], offsets[offset + 1]), bits[k], offset,
+                            1'b0, wrapped, missed, trials);
+      end
+      start_realign_trial($sformatf("%s_start_with_realign_bit", kinds[k]), bits[k], 1, 1'b1, wrapped, missed,
+                          trials);
+    end
+    if (missed > 0) fail($sformatf("register starts against a realign: %0d of %0d trials missed", missed, trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Playback start at the end of a triggered capture
+  // With CAPTURE_POST 4 capture writes its last crossing from the load Ls, 12 clocks after the trigger
+  // load. fast_playback sampled at Ls + 1 starts playback, so a written start with T + 1 = Ls + 1 must as
+  // well, with its first played load six or more clocks after T + 1. The request time is chosen so that T
+  // falls on a load, and fast_capture is sampled 13 clocks before T, so that the trigger load is T - 12.
+  task automatic playback_after_capture_trial(string name, inout int missed, inout int trials);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic error;
+    logic acked;
+    logic start_error;
+    logic start_acked;
+    longint start_take;
+    longint first_captured;
+    longint now_ps;
+    longint raise_ps;
+    longint planned;
+    longint take_edge;
+    longint last_load;
+    longint played_load;
+    longint load;
+    int frames;
+    int expect_source [WATCH_FRAMES];
+    logic miss;
+    string expected_frames;
+    string seen_frames;
+
+    reg_write_check(ADDR_CAPTURE_POST, 32'd4);
+    reg_write_check(ADDR_PLAYBACK_START, 32'd0);
+    reg_write_check(ADDR_PLAYBACK_LENGTH, 32'd4);
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+
+    // Request time with T on a load. T keeps its phase against the loads for about 40 sc_clk cycles at a
+    // time, so the search may run far ahead, and capture starts only twelve cycles before the request.
+    @(negedge sc_clk);
+    now_ps = time_ps();
+    planned = -1;
+    raise_ps = now_ps;
+    for (int j = 14; j < 200 && planned < 0; j++) begin
+      raise_ps = now_ps + longint'(j * SC_PERIOD_NS * 1000.0);
+      planned = access_edge_for(raise_ps);
+      if (planned >= 0 && load_on_grid(planned) != planned) planned = -1;
+    end
+    last_load = planned;
+    played_load = load_on_grid(planned + WRITE_TO_COMMAND_EDGE + PLAYBACK_START_DELAY);
+
+    // Capture from idle, whose first four slots take the first four loads after T + 1 of its start
+    while (time_ps() < raise_ps - longint'(12 * SC_PERIOD_NS * 1000.0)) @(negedge sc_clk);
+    timed_access(1'b1, ADDR_COMMAND, 32'd1 << CMD_CAPTURE_START, rdata, start_error, start_acked, start_take, 1'b1);
+    first_captured = load_after(start_take + WRITE_TO_COMMAND_EDGE + SOURCE_TO_FRAME) - SOURCE_TO_FRAME;
+    for (int slot = 0; slot < CAPTURE_SLOTS; slot++) begin
+      for (int n = 0; n < LANE_COUNT; n++) row_known[n / 3][3 * slot + n % 3] = 1'b0;
+    end
+    for (int slot = 0; slot < 4; slot++) begin
+      if (!source_cells.exists(first_captured + 3 * slot + SOURCE_TO_FRAME)) continue;
+      for (int n = 0; n < LANE_COUNT; n++) begin
+        row_image[n / 3][3 * slot + n % 3] = source_cells[first_captured + 3 * slot + SOURCE_TO_FRAME][32 * n +: 32];
+        row_known[n / 3][3 * slot + n % 3] = 1'b1;
+      end
+    end
+    frames = int'((played_load - last_load) / 3) + 2 + 10;
+    for (int k = 0; k < frames; k++) begin
+      load = last_load - 6 + 3 * k;
+      expect_source[k] = load < played_load ? FROM_LANES : int'((load - played_load) / 3) % 4;
+    end
+
+    // Trigger and playback start, every frame from two loads before Ls watched
+    trial_start_slot = 0;
+    trial_length = 4;
+    watch_off_grid = 0;
+    for (int k = 0; k < WATCH_FRAMES; k++) watch_seen[k] = 1'b0;
+    watch_from = last_load - 6;
+    watch_until = 64'h7FFF_FFFF_FFFF;
+    watch_on = 1'b1;
+    take_edge = -1;
+    fork
+      begin
+        while (time_ps() < raise_ps) @(negedge sc_clk);
+        timed_access(1'b1, ADDR_COMMAND, 32'd1 << CMD_PLAYBACK_START, rdata, error, acked, take_edge, 1'b1);
+      end
+      fast_pulse(0, last_load - 13);
+    join
+    wait_edge(played_load + 3 * 10 + SOURCE_TO_FRAME + 3);
+    reg_read(ADDR_STATUS, status);
+    command(CMD_PLAYBACK_STOP);
+    traffic(8);
+    watch_on = 1'b0;
+    playback_on = 1'b0;
+    if (status[ST_PLAYBACK_REFUSED]) reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+
+    // Judgement
+    miss = !start_acked || start_error !== 1'b0 || !acked || take_edge != planned || error !== 1'b0 ||
+           watch_off_grid != 0 || status[ST_CAPTURE_RUNNING] !== 1'b0 || status[ST_PLAYBACK_RUNNING] !== 1'b1 ||
+           status[ST_PLAYBACK_REFUSED] !== 1'b0;
+    expected_frames = "";
+    seen_frames = "";
+    for (int k = 0; k < frames; k++) begin
+      expected_frames = {expected_frames, " ", watch_entry(1'b1, expect_source[k], -1)};
+      seen_frames = {seen_frames, " ", watch_seen_entry(k)};
+      if (!watch_seen[k] || watch_valid[k] !== 1'b1 || watch_source[k] != expect_source[k]) miss = 1'b1;
+    end
+    $display("TRIAL %s: CAPTURE_POST 4, fast_capture at %0d, last load Ls %0d, playback start planned at T = %0d (T + 1 = Ls + 1) | expected: reg_error 0, first played load %0d, frames from load %0d%s, STATUS[3] 0 [6] 1 [9] 0 | seen: take clock %0d, reg_error %b, frames%s, %0d off the grid, STATUS[3] %b [6] %b [9] %b | %s",
+             name, last_load - 13, last_load, planned, played_load, watch_from, expected_frames, take_edge, error,
+             seen_frames, watch_off_grid, status[ST_CAPTURE_RUNNING], status[ST_PLAYBACK_RUNNING],
+             status[ST_PLAYBACK_REFUSED], either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  task automatic test_playback_after_capture_end();
+    int missed;
+    int trials;
+    missed = 0;
+    trials = 0;
+    playback_after_capture_trial("register_playback_start_after_capture_end", missed, trials);
+    if (missed > 0) fail($sformatf("register playback start at the end of a capture: %0d of %0d trials missed", missed,
+                                   trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Register starts at the end of a realign
+  // A written start counts as a fast command sampled at T + 1, so it follows the table of playback at the
+  // end of a realign with T + 1 in place of the pulse's edge: refused with reg_error and STATUS[9] at
+  // F - 10, playing the realign's first crossing with count 2 at F - 9, and playing from F at F - 8. A
+  // capture start is refused at F - 10 and taken at F - 9, and the first load after F - 9 goes to slot 0.
+  // The request is placed as in capture_in_stretch, with an extra marker on every lane that puts the
+  // collection where T needs it (F - 9 is last_write(marker) + 2), for strobe moves of 0, 1 and 2.
+  task automatic realign_end_start_trial(string name, logic capture, int move, int offset, int start_slot,
+                                         int length, int marker_slot, inout int missed, inout int trials);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic [31:0] values [$];
+    logic [767:0] cells;
+    logic [95:0] maybe_zero;
+    logic [95:0] unchecked;
+    int markers_low;
+    int markers_high;
+    int enabled_low;
+    int enabled_high;
+    longint crossing;
+    logic error;
+    logic acked;
+    logic refused;
+    logic rows_ok;
+    logic miss;
+    longint now_ps;
+    longint raise_ps;
+    longint planned;
+    longint take_edge;
+    longint marker;
+    longint edge_f;
+    longint start_edge;
+    longint first_load;
+    longint played_load;
+    longint load;
+    int latest_delay;
+    int before_first;
+    int frames;
+    int expect_slot [TRIAL_FRAMES];
+    logic [3:0] expect_count [TRIAL_FRAMES];
+    logic [3:0] count;
+    logic restart;
+    string expected_frames;
+    string seen_frames;
+    string expected_start;
+    string seen_start;
+
+    set_strobe_move(move, name);
+    traffic(4);
+
+    // Request time and the extra marker
+    latest_delay = lane_clock_delay(latest_of(enabled_lanes));
+    @(negedge sc_clk);
+    now_ps = time_ps();
+    planned = -1;
+    marker = 0;
+    raise_ps = now_ps;
+    for (int j = 6; j < 200 && planned < 0; j++) begin
+      raise_ps = now_ps + longint'(j * SC_PERIOD_NS * 1000.0);
+      planned = access_edge_for(raise_ps);
+      if (planned < 0) continue;
+      marker = planned - 4 - offset - latest_delay;
+      if (marker % 3 != 0 || (marker / 3) % ORBIT < 12 || (marker / 3) % ORBIT > 20) planned = -1;
+    end
+    marker = marker / 3;
+    for (int n = 0; n < LANE_COUNT; n++) fault[fault_key(n, marker)] = FAULT_MARKER;
+    edge_f = last_write(marker) + 11;
+    start_edge = planned + WRITE_TO_COMMAND_EDGE;
+    first_load = edge_f - 3;
+    refused = start_edge <= edge_f - 10;
+    played_load = first_load;
+    while (played_load < start_edge + PLAYBACK_START_DELAY) played_load += 3;
+
+    // Expected frames from the realign's first crossing on
+    frames = 2 * length + 2;
+    count = 4'd2;
+    for (int k = 0; k < frames; k++) begin
+      load = first_load + 3 * k;
+      if (!capture && !refused && load >= played_load) begin
+        expect_slot[k] = (start_slot + int'((load - played_load) / 3) % length) % CAPTURE_SLOTS;
+        restart = expect_slot[k] == marker_slot;
+      end else begin
+        expect_slot[k] = FROM_LANES;
+        restart = stream_marker(latest_of(enabled_lanes), marker + 2 + k);
+      end
+      if (k > 0) count = restart ? 4'd0 : count + 4'd1;
+      expect_count[k] = count;
+    end
+
+    // Realign and the written start, with the trial watching the frames
+    trial_first_load = first_load;
+    trial_start_slot = start_slot;
+    trial_length = length;
+    trial_first_start = -1;
+    trial_first_source = FROM_NOTHING;
+    trial_first_played = -1;
+    trial_off_grid = 0;
+    for (int k = 0; k < TRIAL_FRAMES; k++) trial_seen_slot[k] = FROM_NOTHING;
+    playback_start_slot = start_slot;
+    playback_slots = length;
+    playback_marker_slot = marker_slot;
+    trial_watch = 1'b1;
+    start_record(1'b0);
+    expect_realign(-1, marker + 2);
+    take_edge = -1;
+    fork
+      fast_pulse(2, first_write(marker) - 14);
+      begin
+        while (time_ps() < raise_ps) @(negedge sc_clk);
+        timed_access(1'b1, ADDR_COMMAND, 32'd1 << (capture ? CMD_CAPTURE_START : CMD_PLAYBACK_START), rdata, error,
+                     acked, take_edge, 1'b1);
+      end
+    join
+    wait_aligned(3 * 3 * ORBIT + 200, name);
+    wait_edge(first_load + 3 * frames + 6);
+    record_on = 1'b0;
+    reg_read(ADDR_STATUS, status);
+    command(capture ? CMD_CAPTURE_STOP : CMD_PLAYBACK_STOP);
+    traffic(8);
+    trial_watch = 1'b0;
+    playback_on = 1'b0;
+    if (status[ST_PLAYBACK_REFUSED]) reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+
+    // A capture taken at F - 9 writes the loads after F - 9 from slot 0, so F - 3 follows the ones between
+    rows_ok = 1'b1;
+    before_first = 0;
+    if (capture && !refused) begin
+      foreach (record_valid[recorded]) begin
+        if (recorded > start_edge && recorded < first_load) before_first++;
+      end
+      sram_read_rows(0, 3 * before_first, 6, values);
+      for (int i = 0; i < 2; i++) begin
+        if (!live_source(first_load + 3 * i + SOURCE_TO_FRAME, cells, maybe_zero, unchecked, markers_low, markers_high,
+                         enabled_low, enabled_high, crossing)) rows_ok = 1'b0;
+        for (int j = 0; j < 3; j++) begin
+          if (values[3 * i + j] !== cells[32 * j +: 32]) rows_ok = 1'b0;
+        end
+      end
+      for (int slot = 0; slot < CAPTURE_SLOTS; slot++) begin
+        for (int n = 0; n < LANE_COUNT; n++) row_known[n / 3][3 * slot + n % 3] = 1'b0;
+      end
+    end
+
+    // Judgement
+    miss = !acked || take_edge != planned || error !== refused || last_stretch != move || trial_off_grid != 0 ||
+           trial_first_start != first_load + SOURCE_TO_FRAME || trial_first_count !== 4'd2 || !rows_ok;
+    if (capture) begin
+      if (status[ST_CAPTURE_RUNNING] !== !refused || status[ST_PLAYBACK_REFUSED] !== 1'b0) miss = 1'b1;
+      expected_start = either(refused, "capture refused, STATUS[3] 0 [9] 0",
+                              $sformatf("capture taken, loads F - 3 and F in slots %0d and %0d after the %0d loads from T + 2, STATUS[3] 1 [9] 0",
+                                        before_first, before_first + 1, before_first));
+      seen_start = $sformatf("slots %0d and %0d %s, STATUS[3] %b [9] %b", before_first, before_first + 1,
+                             either(rows_ok, "hold loads F - 3 and F", "hold other rows"), status[ST_CAPTURE_RUNNING],
+                             status[ST_PLAYBACK_REFUSED]);
+    end else begin
+      if (status[ST_PLAYBACK_RUNNING] !== !refused || status[ST_PLAYBACK_REFUSED] !== refused ||
+          trial_first_played != (refused ? -1 : played_load)) miss = 1'b1;
+      expected_start = either(refused, "playback refused, STATUS[6] 0 [9] 1",
+                              $sformatf("first played load %0d, STATUS[6] 1 [9] 0", played_load));
+      seen_start = $sformatf("first played load %s, STATUS[6] %b [9] %b", load_name(trial_first_played),
+                             status[ST_PLAYBACK_RUNNING], status[ST_PLAYBACK_REFUSED]);
+    end
+    expected_frames = "";
+    seen_frames = "";
+    for (int k = 0; k < frames; k++) begin
+      expected_frames = {expected_frames, " ", trial_entry(expect_slot[k], expect_count[k])};
+      seen_frames = {seen_frames, " ", trial_entry(trial_seen_slot[k], trial_seen_count[k])};
+      if (trial_seen_slot[k] != expect_slot[k] || trial_seen_count[k] !== expect_count[k]) miss = 1'b1;
+    end
+    $display("TRIAL %s: move %0d, %s start planned at T = %0d, T + 1 = F - %0d, F = %0d | expected: reg_error %b, %s, first valid frame at %0d, frames%s | seen: take clock %0d, reg_error %b, move %0d, %s, first valid frame at %0d, frames%s, %0d off the grid | %s",
+             name, move, either(capture, "capture", "playback"), planned, edge_f - start_edge, edge_f, refused,
+             expected_start, first_load + SOURCE_TO_FRAME, expected_frames, take_edge, error, last_stretch, seen_start,
+             trial_first_start, seen_frames, trial_off_grid, either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  task automatic test_register_start_after_realign();
+    logic [31:0] marker_row;
+    int marker_slot;
+    int start_slot;
+    int missed;
+    int trials;
+    reg_read(ADDR_MARKER_ROW, marker_row);
+    marker_slot = marker_row[8] ? int'(marker_row[7:0]) : -1;
+    start_slot = 5;
+    while (start_slot < CAPTURE_SLOTS - 4 &&
+           !(played_known(start_slot) && played_known(start_slot + 1) && played_known(start_slot + 2) &&
+             played_known(start_slot + 3))) start_slot++;
+    reg_write_check(ADDR_PLAYBACK_START, start_slot);
+    reg_write_check(ADDR_PLAYBACK_LENGTH, 4);
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+    missed = 0;
+    trials = 0;
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 15; trial++) begin
+      int move;
+      int offset;
+      logic capture;
+      capture = trial >= 9;
+      move = capture ? (trial - 9) / 2 : trial / 3;
+      offset = capture ? (trial - 9) % 2 - 1 : trial % 3 - 1;
+      realign_end_start_trial($sformatf("register_%s_start_at_f_minus_%0d_move%0d", either(capture, "capture", "playback"),
+                                        9 - offset, move), capture, move, offset, start_slot, 4, marker_slot, missed,
+                              trials);
+    end
+    if (missed > 0) fail($sformatf("register starts at the end of a realign: %0d of %0d trials missed", missed, trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A lane enabled again after a realign that it took no part in
+  // Enabling a lane while every enabled lane is locked starts a realign, as fast_realign sampled at T + 1,
+  // so the loads from T + 4 on go out invalid until the realign's first crossing, and from there every lane
+  // carries the same crossing. Lane a ends its frames one clock after lane b and every other lane at or
+  // before b. The trial on lane a, the latest, spaces the markers 36 crossings apart, and the trial on
+  // another lane 40, for both realigns of the trial.
+  task automatic space_markers(int period);
+    longint from;
+    from = newest_crossing() + 4;
+    while (!is_marker_crossing(from) && from < newest_crossing() + 200) from++;
+    if (spacings == SPACINGS) begin
+      fail("too many marker spacings");
+      return;
+    end
+    spacing_from[spacings] = from;
+    spacing_period[spacings] = period;
+    spacings++;
+  endtask
+
+  task automatic realign_on_spaced_marker(string what);
+    longint marker;
+    longint at_edge;
+    marker = newest_crossing();
+    while (!is_marker_crossing(marker) || first_write(marker) <= cycle + 30) marker++;
+    at_edge = first_write(marker) - 14;
+    expect_realign(at_edge + 30, marker + 2);
+    fast_pulse(2, at_edge);
+    wait_aligned(3 * 3 * ORBIT + 200, what);
+  endtask
+
+  task automatic lane_enable_trial(string name, int lane, int other, int period, inout int missed, inout int trials);
+    logic [31:0] rdata;
+    logic error;
+    logic acked;
+    logic miss;
+    longint take_edge;
+    longint alignments_then;
+    longint limit;
+    longint before_load;
+    longint first_after;
+    longint first_valid;
+    longint wrong_load;
+    int wrong_lane;
+    int first_wrong;
+    int valid_after;
+    int wrong;
+    string wrong_note;
+
+    space_markers(period);
+    realign_on_spaced_marker($sformatf("%s: every lane, markers %0d crossings apart", name, period));
+    traffic(8);
+    lane_enable_write(24'hFF_FFFF & ~(24'd1 << lane));
+    realign_on_spaced_marker($sformatf("%s: without lane %0d", name, lane));
+    traffic(8);
+
+    // The lane enabled again, every frame recorded with the crossing of each lane
+    enable_view[lane] = VIEW_EITHER;
+    content_any[lane] = 1'b1;
+    enabled_lanes = 24'hFF_FFFF;
+    start_record(1'b1);
+    expect_realign(-1, -1);
+    alignments_then = alignments;
+    timed_access(1'b1, ADDR_LANE_ENABLE, 32'hFF_FFFF, rdata, error, acked, take_edge);
+    if (acked && !error) reference.register_write(ADDR_LANE_ENABLE, 32'hFF_FFFF);
+    clocks(16);
+    enable_view[lane] = VIEW_ON;
+    limit = cycle + 3 * 3 * period + 300;
+    while (alignments == alignments_then && cycle < limit) @(posedge clk);
+    traffic(12);
+    record_on = 1'b0;
+    record_lanes = 1'b0;
+
+    // The frame loaded before T + 4, the first one from there, and every valid frame after the write
+    before_load = -1;
+    first_after = -1;
+    first_valid = -1;
+    valid_after = 0;
+    wrong = 0;
+    wrong_load = -1;
+    wrong_lane = -1;
+    foreach (record_valid[load]) begin
+      if (load > take_edge && load < take_edge + LANE_ENABLE_TO_LOAD) before_load = load;
+      if (load < take_edge + LANE_ENABLE_TO_LOAD) continue;
+      if (first_after < 0) first_after = load;
+      if (!record_valid[load]) continue;
+      if (first_valid < 0) first_valid = load;
+      valid_after++;
+      first_wrong = -1;
+      for (int n = 0; n < LANE_COUNT; n++) begin
+        if (record_lane[n][load] >= 0 && record_lane[n][load] == record_lane[other][load]) continue;
+        if (first_wrong < 0 || n == lane) first_wrong = n;
+      end
+      if (first_wrong < 0) continue;
+      if (wrong == 0) begin
+        wrong_load = load;
+        wrong_lane = first_wrong;
+      end
+      wrong++;
+    end
+    wrong_note = "";
+    if (wrong_load >= 0) begin
+      wrong_note = $sformatf(" (first at load %0d: lane %0d on crossing %s, lane %0d on %s)", wrong_load, wrong_lane,
+                             lane_name(record_lane[wrong_lane][wrong_load]), other,
+                             lane_name(record_lane[other][wrong_load]));
+    end
+
+    miss = !acked || error !== 1'b0 || frame_state(before_load) != "valid" || frame_state(first_after) != "invalid" ||
+           alignments == alignments_then || valid_after < 10 || wrong != 0;
+    $display("TRIAL %s: markers every %0d crossings, lane %0d left out of a realign, then enabled by a LANE_ENABLE write taken at %0d | expected: reg_error 0, frame of load %s valid, frames invalid from load %s until a realign, then every lane on the crossing of lane %0d in every valid frame | seen: reg_error %b, frame of load %s %s, of load %s %s, %s, %0d valid frames after the write, %0d with a lane on another crossing%s | %s",
+             name, period, lane, take_edge, load_name(before_load), load_name(first_after), other, error,
+             load_name(before_load), frame_state(before_load), load_name(first_after), frame_state(first_after),
+             either(alignments != alignments_then, "a realign", "no realign"), valid_after, wrong, wrong_note,
+             either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  task automatic test_lane_enable_after_realign();
+    longint marker;
+    int a;
+    int b;
+    int c;
+    int lanes [2];
+    int periods [2];
+    string names [2];
+    int missed;
+    int trials;
+
+    // Lane a ends one clock after lane b, and every other lane at or before b, within a spread of 23
+    a = $urandom_range(0, LANE_COUNT - 1);
+    b = (a + 1 + $urandom_range(0, LANE_COUNT - 2)) % LANE_COUNT;
+    c = $urandom_range(0, LANE_COUNT - 1);
+    while (c == a || c == b) c = (c + 1) % LANE_COUNT;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (n == a) set_lane(n, 34, $urandom_range(0, 11));
+      else if (n == b) set_lane(n, 33, $urandom_range(0, 11));
+      else set_lane(n, 33 - $urandom_range(0, 22), $urandom_range(0, 11));
+    end
+    for (int n = 0; n < LANE_COUNT; n++) start_training(n, newest_crossing() - 2);
+    lanes_in_flux = 1'b1;
+    expect_realign(-1, -1);
+    command(CMD_ALIGN_RESTART);
+
+    // Every lane enabled while the lanes train, so that any realign that starts collects the first
+    // marker of the data
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      enable_view[n] = VIEW_ON;
+      content_any[n] = 1'b0;
+    end
+    enabled_lanes = 24'hFF_FFFF;
+    reg_write_check(ADDR_LANE_ENABLE, 32'hFF_FFFF);
+    clocks(30);
+    marker = start_data();
+    expected_first_valid = marker + 2;
+    wait_aligned(3 * 3 * ORBIT + 200, "lanes of the lane enable trials");
+    traffic(8);
+    if (latest_lane != a) fail($sformatf("lane %0d was meant to be the latest, lane %0d is", a, latest_lane));
+
+    lanes = '{a, c};
+    periods = '{36, 40};
+    names = '{"lane_enabled_after_realign_latest", "lane_enabled_after_realign_other"};
+    missed = 0;
+    trials = 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 2; i++) lane_enable_trial(names[i], lanes[i], b, periods[i], missed, trials);
+    if (missed > 0) fail($sformatf("lane enabled after a realign without it: %0d of %0d trials missed", missed,
+                                   trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // LANE_ENABLE write just ahead of a marker crossing's load
+  // A LANE_ENABLE write taken in clock T applies to the crossings loaded from T + 4 on. With eight lanes
+  // enabled and every lane marking a crossing loaded at T + 1, T + 2 or T + 3, that crossing is judged with
+  // the eight: the count restarts at 0, no agreement error is set, and the 16 lanes being enabled still
+  // send zero cells. The write enables locked lanes, so it also starts a realign at T + 1, and the crossing
+  // two after the next orbit marker is the first valid frame, with count 2. The request time is chosen so
+  // that the load falls where wanted, and every lane marks that crossing between two orbit markers.
+  task automatic enable_before_marker_trial(string name, int ahead, logic [23:0] few, inout int missed,
+                                            inout int trials);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic error;
+    logic acked;
+    logic miss;
+    longint now_ps;
+    longint raise_ps;
+    longint planned;
+    longint take_edge;
+    longint marker_load;
+    longint crossing;
+    longint next_marker;
+    longint first_load;
+    longint alignments_then;
+    longint limit;
+    int on_crossing;
+    int zero;
+    int valid_between;
+    int invalid_between;
+
+    lane_enable_write(few);
+    traffic(8);
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_AGREEMENT_ERROR);
+
+    // Request time, with the marker crossing loaded ahead of T by the trial's clocks
+    @(negedge sc_clk);
+    now_ps = time_ps();
+    planned = -1;
+    crossing = -1;
+    marker_load = -1;
+    raise_ps = now_ps;
+    for (int j = 6; j < 200 && planned < 0; j++) begin
+      raise_ps = now_ps + longint'(j * SC_PERIOD_NS * 1000.0);
+      planned = access_edge_for(raise_ps);
+      if (planned < 0) continue;
+      marker_load = planned + ahead;
+      crossing = floor_div(marker_load - (LATENCY - SOURCE_TO_FRAME) - lane_clock_delay(latest_lane), 3);
+      if (load_on_grid(marker_load) != marker_load || crossing % ORBIT < 12 || crossing % ORBIT > 20 ||
+          crossing % ORBIT == 16) planned = -1;
+    end
+    for (int n = 0; n < LANE_COUNT; n++) fault[fault_key(n, crossing)] = FAULT_MARKER;
+    next_marker = ORBIT * (floor_div(crossing, ORBIT) + 1);
+    first_load = end_edge(latest_lane, next_marker + 2) + LATENCY - SOURCE_TO_FRAME;
+
+    // Every lane enabled, with every frame recorded
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (!few[n]) begin
+        enable_view[n] = VIEW_EITHER;
+        content_any[n] = 1'b1;
+      end
+    end
+    enabled_lanes = 24'hFF_FFFF;
+    start_record(1'b1);
+    expect_realign(-1, next_marker + 2);
+    alignments_then = alignments;
+    while (time_ps() < raise_ps) @(negedge sc_clk);
+    timed_access(1'b1, ADDR_LANE_ENABLE, 32'hFF_FFFF, rdata, error, acked, take_edge, 1'b1);
+    if (acked && !error) reference.register_write(ADDR_LANE_ENABLE, 32'hFF_FFFF);
+    clocks(16);
+    for (int n = 0; n < LANE_COUNT; n++) enable_view[n] = VIEW_ON;
+    limit = cycle + 3 * 4 * ORBIT + 200;
+    while (alignments == alignments_then && cycle < limit) @(posedge clk);
+    wait_edge(first_load + 3 * 3 + SOURCE_TO_FRAME + 3);
+    record_on = 1'b0;
+    record_lanes = 1'b0;
+    reg_read(ADDR_STATUS, status);
+
+    // The marker crossing's frame with the old lanes, then invalid frames up to the realign's first one
+    on_crossing = 0;
+    zero = 0;
+    if (record_lane[0].exists(marker_load)) begin
+      for (int n = 0; n < LANE_COUNT; n++) begin
+        if (few[n] && record_lane[n][marker_load] == crossing) on_crossing++;
+        if (!few[n] && record_lane[n][marker_load] == LANE_ZERO) zero++;
+      end
+    end
+    valid_between = 0;
+    invalid_between = 0;
+    foreach (record_valid[load]) begin
+      if (load <= marker_load || load >= first_load) continue;
+      if (record_valid[load]) valid_between++;
+      else invalid_between++;
+    end
+
+    miss = !acked || error !== 1'b0 || take_edge != planned || frame_state(marker_load) != "valid" ||
+           recorded_count(marker_load) != 0 || on_crossing != 8 || zero != 16 || valid_between != 0 ||
+           invalid_between == 0 || frame_state(first_load) != "valid" || recorded_count(first_load) != 2 ||
+           status[ST_AGREEMENT_ERROR] !== 1'b0;
+    $display("TRIAL %s: eight lanes enabled, every lane marking crossing %0d, loaded at %0d, LANE_ENABLE write of ffffff planned at T = %0d (load at T + %0d) | expected: frame of load %0d valid with count 0, the eight lanes on crossing %0d and the other 16 zero, frames invalid from load %0d to %0d, frame of load %0d valid with count 2, STATUS[8] 0 | seen: take clock %0d, reg_error %b, frame of load %0d %s with count %0d, %0d of the eight on crossing %0d, %0d of the other 16 zero, %0d valid and %0d invalid frames from load %0d to %0d, frame of load %0d %s with count %0d, STATUS[8] %b | %s",
+             name, crossing, marker_load, planned, ahead, marker_load, crossing, marker_load + 3, first_load - 3,
+             first_load, take_edge, error, marker_load, frame_state(marker_load), recorded_count(marker_load),
+             on_crossing, crossing, zero, valid_between, invalid_between, marker_load + 3, first_load - 3, first_load,
+             frame_state(first_load), recorded_count(first_load), status[ST_AGREEMENT_ERROR], either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  task automatic test_enable_before_marker();
+    logic [23:0] few;
+    int missed;
+    int trials;
+    few = '0;
+    for (int n = 0; n < LANE_COUNT; n += 3) few[n] = 1'b1;
+    missed = 0;
+    trials = 0;
+    /* verilator unroll_disable */
+    for (int ahead = 3; ahead >= 1; ahead--) begin
+      enable_before_marker_trial($sformatf("lane_enable_%0d_before_marker_load", ahead), ahead, few, missed, trials);
+    end
+    if (missed > 0) fail($sformatf("LANE_ENABLE write ahead of a marker crossing: %0d of %0d trials missed", missed,
+                                   trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
 
   initial begin
     int model_errors;
@@ -3689,7 +4787,10 @@ module tfb_tb;
     case (test_name)
       "workload": fork test_workload(); join
       "latency": fork test_latency(); join
-      "deskew": fork test_deskew(); join
+      "deskew": begin
+        fork test_deskew(); join
+        fork test_lane_enable_after_realign(); join
+      end
       "realign": begin
         fork test_realign(); join
         fork test_playback_realign(1'b0); join
@@ -3699,18 +4800,30 @@ module tfb_tb;
         fork test_realign_against_playback(); join
         fork test_capture_in_stretch(); join
         fork test_playback_unaligned(); join
+        fork test_register_start_after_realign(); join
       end
       "remap": fork test_remap(); join
-      "capture": fork test_capture(); join
-      "sram_rules": fork test_sram_rules(); join
+      "capture": begin
+        fork test_capture(); join
+        fork test_capture_restart(); join
+      end
+      "sram_rules": begin
+        fork test_sram_rules(); join
+        fork test_realign_ends_capture(); join
+      end
       "command_race": begin
         fork test_command_race(); join
         fork test_sram_meets_playback(); join
+        fork test_start_meets_realign(); join
+        fork test_playback_after_capture_end(); join
       end
       "sc_reset": fork test_sc_reset(); join
       "main_reset": fork test_main_reset(); join
       "both_reset": fork test_both_reset(); join
-      "errors": fork test_errors(); join
+      "errors": begin
+        fork test_errors(); join
+        fork test_enable_before_marker(); join
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     clocks(12);
