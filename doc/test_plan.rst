@@ -29,6 +29,10 @@ Tests
      - Each lane in turn as the latest lane, at each frame phase, after an align restart: the latency stays 9 clocks. Then align restarts against four training frames: lane n+13 gets the stream of lane n, and the restart comes one clock later in each of 32 trials, so in some trials it cuts a match count. The two lanes of each pair must end alike. They sit at different places in their partitions, because the partition's mutants act on all four instances.
    * - ``deskew``
      - Spreads of 23, 24 and 25 clocks, a realign armed between two lanes' markers, the deskew error and the recovery from it. Then lanes 0, 1 and 4 lose lock and lock again while lane 23 holds off the realign. Lane 0 comes back at its old position, lane 1 one clock earlier and lane 4 one clock later. Each must still deliver its own crossing, and lane 4 then reads its entries 27 clocks after they were written, in their last clock.
+
+       From release 1.5 a ``LANE_ENABLE`` write that enables a lane while every lane then enabled is locked starts a realign. Every such write of the bench expects that realign and, where the spread lets it succeed, waits for its end, so the strobe-move trials of ``realign`` make their moves by disabling lanes alone and enable every lane first where they must.
+
+       The run ends with ``lane_enable_after_realign`` (design review G4). The lanes train again with lane a ending its frames one clock after lane b and every other lane at or before b, within a spread of 23 clocks. In two trials the markers are spaced 36 crossings apart (lane a, the latest) or 40 (another lane), the block realigns on that spacing, the lane is disabled, the block realigns without it, and a write enables it again. The frame loaded before T+4 must be valid, every frame from T+4 on invalid until a realign, and in each of at least ten valid frames after the write every lane's cells must belong to lane b's crossing. Each lane's cells are looked up among that lane's own crossings. On release 1.4's RTL both trials miss at seeds 1 to 3: no realign starts, lane a carries the crossing nine before lane b's, and the other lane the one after.
    * - ``realign``
      - Strobe moves of 0, 1 and 2 clocks from changing the latest enabled lane, a realign from the register port, and a realign in which every lane shows its marker on two crossings in a row (the first must count).
 
@@ -45,12 +49,18 @@ Tests
        It goes on with ``capture_in_stretch``. A realign moves the strobe by 1 clock, a register capture start reaches the capture unit two clocks after the collection, so that capture takes the stretched crossing, and ``fast_playback`` is sampled three clocks after the collection, while capture still writes that crossing. The first played crossing must come one crossing after the six-clock rule, the two crossings before it from the lanes with counts 2 and 3, and the next 2 x length frames from the played slots with their counts. Slot 0 must have been written again, and capture must have stopped. The bench places the request from the ``clk`` and ``sc_clk`` edge times and the handshake's depth (the request toggle at the second ``sc_clk`` edge that sees ``reg_req``, then three ``clk`` flops), and every lane marks an extra crossing halfway between two orbit markers so that the collection falls one clock before the register file takes the start. For a move of 2 the start would have to reach the capture unit one clock earlier. The register file takes it in the clock of the collection and refuses it because the realign still runs, so that case cannot be driven from the ports.
 
        The run ends with ``playback_unaligned``, two trials of playback while the lanes are not aligned. In ``playback_unaligned_failed_realign`` lane 12 is disabled, moved to 26 clocks ahead of lane 5, locked there again and enabled, and a ``fast_realign`` must then fail on the spread with the deskew error set, no valid frame and the strobe kept. In ``playback_unaligned_after_reset`` ``rst_n`` alone is asserted while the lanes send data, so that no lane locks and no realign starts, and ``MARKER_ROW`` must read invalid. Each trial then starts playback by ``fast_playback`` over six captured slots from two before the stored marker slot. The two frames before the first played load must be invalid, and the next 2 x length + 2 frames must be valid and carry the played slots. Their count goes on from the value that ``CROSSING_COUNT`` read before the pulse (0 after the reset) and restarts at the marker slot while ``MARKER_ROW`` is valid, so after the reset the old marker slot must not restart it. After the playback stop command six frames from the lanes must be invalid again. ``STATUS`` must show the block not aligned throughout, with playback running and not refused while it plays and stopped after the command. The frame monitor checks played frames in this state as in any playback and fails every valid frame from the lanes. The lanes then train again and the block realigns. On release 1.4's RTL both trials pass at seeds 1 to 3. A copy of the RTL in which a played crossing takes the lanes' valid bit misses both.
+
+       From release 1.5 the run ends with ``register_start_after_realign``, 15 trials of a written start at the end of a realign, at strobe moves of 0, 1 and 2 clocks (design review G3). A playback start that acts at T+1 = F-10, F-9 and F-8 of the interface's table must be refused with ``reg_error`` and ``STATUS[9]``, play the realign's first crossing with count 2, and play from F. A capture start must be refused at F-10 and taken at F-9, with the loads at F-3 and F in the slots after those loaded between F-9 and F-3. As in ``capture_in_stretch`` the request time is chosen from the clock edges, and an extra marker on every lane puts the collection where T needs it. The frames from the realign's first crossing are judged as in ``playback_after_strobe_move``. On release 1.4's RTL the six trials at F-9 miss at seeds 1 to 3, each start refused with ``reg_error``.
    * - ``remap``
      - Shadow map writes, commits during traffic with every frame on one whole map, and a sweep over twelve maps in which every selector reads a cell of every lane. Reads carry ``reg_wdata``, which must be ignored.
    * - ``capture``
      - Capture around ``fast_capture``, ``CAPTURE_OLDEST`` and ``MARKER_ROW``, playback started at each strobe phase with the marker regenerated, and a marker row overwritten by a wrapping capture.
+
+       From release 1.5 the run ends with ``capture_restart``, ten trials of a capture start while capture runs untriggered, 100 to 460 clocks after the first start in steps of 40 (design review G2). The stop is written 150 clocks after the restart is acknowledged. Slot 0 must hold the first load after edge T+1 of the restart and slot 1 the next one, ``CAPTURE_OLDEST`` must read ``0x000``, and ``MARKER_ROW`` must give the slot of the restarted capture's last marker crossing, where a marker crossing loaded within three clocks of the stop's take cycle counts either way. On release 1.4's RTL 6 or 7 of the ten trials miss at seeds 1 to 3, with slot 0 holding a crossing from before the restart and ``MARKER_ROW`` one slot late.
    * - ``sram_rules``
      - SRAM rows 510 and 511 and the address roll-over, and the commands that meet on the SRAMs, including a realign that ends a capture.
+
+       From release 1.5 a realign with ``fast_realign`` sampled at edge s ends a capture after the last load up to s+2, and the run ends with ``realign_ends_capture``, three trials against a capture that has wrapped (design review G1). ``fast_realign`` is sampled two, one and zero edges ahead of a source register load, so that this last load of the old crossings falls at s+2, s+1 and s. Its frame must be valid and the next one invalid, the newest slot (the one before ``CAPTURE_OLDEST``) must hold it, the slot before that the load three clocks earlier and the oldest slot the load 169 crossings earlier, and capture must have stopped as done. Each slot is named by the load whose lane 0 cells it holds. On release 1.4's RTL the trial at s+2 misses at seeds 1 to 3, with the newest slot holding the load three clocks earlier.
    * - ``sc_reset``
      - ``sc_rst_n`` at 32 points of a transfer. Traffic and configuration are kept. The first request after the release is acknowledged exactly two ``sc_clk`` cycles later than a plain access made just before, because the release passes two flops.
    * - ``main_reset``
@@ -59,10 +69,16 @@ Tests
      - Both resets at their shortest, at each ``sc_clk`` cycle of a transfer.
    * - ``errors``
      - A lane that never locks, parity errors, three and four bad sync headers, the agreement error, the marker majority, dead frames, training that slips by a bit, and the crossing counter held near 0 and 4,090. At the end every lane loses lock and gets exactly three training frames straight after, which must leave it unlocked, and then exactly four, which must lock it.
+
+       From release 1.5 the run ends with ``lane_enable_before_marker``, three trials of a ``LANE_ENABLE`` write against the counter (design review G5). With every third lane enabled, every lane marks a crossing between two orbit markers, and a write that enables all lanes is placed so that this crossing is loaded at T+3, T+2 and T+1. The old set of lanes holds for loads up to T+3, so the crossing must go out valid with count 0, the eight lanes' cells on it and the other 16 zero, and ``STATUS[8]`` must stay clear. The write enables locked lanes, so the frames from T+4 must be invalid up to the crossing two after the next orbit marker, which must carry count 2. On release 1.4's RTL the three trials miss at seeds 1 to 3, with the count running on and the agreement error set.
    * - ``command_race``
      - A ``COMMAND`` capture or playback start against each fast command that can refuse it, at every clock of a window around the clock where the write takes effect. The write must carry ``reg_error`` exactly when its start did not take effect.
 
        From release 1.4 the run ends with ``sram_meets_playback``, ten trials. A register-port ``SRAM_DATA`` write, and then a read, goes to row 510 of SRAM 0, and ``fast_playback`` is sampled two clocks and one clock before the clock in which the register file takes the access, in that clock, and one and two clocks after it. The bench computes that clock from the ``clk`` and ``sc_clk`` edges and the handshake's depth, as above, and reads no signal inside the block. When playback started before the access, the access must be answered with ``reg_error``, ``SRAM_ADDR`` and the row must stay as they were, and playback must run. From the clock of the access on, the access must be performed (the row read back, or the read data equal to what was written before) and acknowledged without ``reg_error``, ``SRAM_ADDR`` must advance, and ``fast_playback`` must be refused with the playback-refused bit set. In no trial may an access be acknowledged without ``reg_error`` and not be performed. Live frames are not checked in these trials, because playback may start in any of them. On release 1.3.1's RTL the write and the read in the clock of the access miss at seeds 1 to 3. Playback starts, the write is lost and the read returns other data, and both are acknowledged without ``reg_error`` (design review S2, F1).
+
+       From release 1.5 the run goes on with trials against the take cycle T of a written start (design review G3). The bench measures T during the access from the port edges, as above: the front end flips its request toggle at the second ``sc_clk`` edge that sees ``reg_req``, and the register file takes the request at the third ``clk`` edge after the first one past that toggle. Where a trial must place T ahead, it computes T from the request time in the same way and checks it against the measured one.
+
+       ``start_meets_realign`` has ten trials. A capture start and a playback start are each written with ``fast_realign`` sampled at T-1, T, T+1 and T+2, and once together with the realign bit. Up to T+1 and with the realign bit the start must be refused with ``reg_error``, a playback start must set ``STATUS[9]``, and ``CAPTURE_OLDEST`` must not change (a wrapping capture sets its bit 8 first). At T+2 the start is taken and the realign stops it, a capture after writing the one load from T+2 to T+4 into slot 0. The run ends with ``register_playback_start_after_capture_end``, a triggered capture with ``CAPTURE_POST`` 4 whose last load Ls falls at T. The written playback start acts at Ls+1 and must start playback from slot 0 at the first load at T+7 or later, without ``reg_error`` or ``STATUS[9]``. On release 1.4's RTL, at seeds 1 to 3, the starts with ``fast_realign`` at T or T+1 or with the realign bit are acknowledged without ``reg_error``, the playback start with ``fast_realign`` at T-1 leaves ``STATUS[9]`` clear, and the start after the capture is refused. The capture at T+2 misses there as well when its load falls at T+4 (G1).
 
 Mutants
 =======
