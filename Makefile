@@ -42,7 +42,7 @@ sim:
 	  echo $(PDK_DIR)/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v; \
 	  echo $(PDK_DIR)/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v; \
 	  for file in $(RTL_SOURCES) $(BENCH_FILES); do echo $$file; done; } > $(SIM_LIST)
-	$(call sim_command,$(SIM_LIST),tfb_tb,+test=$(TEST) +period_ns=8.316)
+	$(call sim_command,$(SIM_LIST),tfb_tb,+test=$(TEST) +seed=$(SIM_SEED) +period_ns=8.316)
 
 # The realign run against mutant 93 of the mutant draw, which the mutant check sets aside by rule:
 # the bench must fail on the RTL with tests/cases/mutant_realign_start.patch applied.
