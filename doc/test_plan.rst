@@ -46,7 +46,7 @@ Tests
 
        From release 1.4 the run goes on with ``realign_against_playback``, six trials in which a ``fast_realign`` meets a played crossing. ``realigning`` rises two edges after the edge that samples ``fast_realign``, so the bench samples the pulse four, three and two edges before a source register load, and ``realigning`` then rises in the clock before the load, in the clock of the load and in the clock after it. Each timing is driven once while playback runs steadily and once while playback has just started and its first crossing is staged but not yet loaded. A load up to the edge at which ``realigning`` rises still belongs to the old crossings and is sent as before. Every later load up to the realign's first crossing must be sent as an invalid frame. That first crossing must come from the lanes with count 2, the next four must count on from it, and playback must have stopped with the playback-refused bit clear. The trial watches every frame from two loads before the target load to four after the first crossing, valid or not. On release 1.3.1's RTL the two trials in the clock of the load miss at seeds 1 to 3, because the played crossing is sent as a valid frame during the realign (design review S3).
 
-       It goes on with ``capture_in_stretch``. A realign moves the strobe by 1 clock, a register capture start reaches the capture unit two clocks after the collection, so that capture takes the stretched crossing, and ``fast_playback`` is sampled three clocks after the collection, while capture still writes that crossing. The first played crossing must come one crossing after the six-clock rule, the two crossings before it from the lanes with counts 2 and 3, and the next 2 x length frames from the played slots with their counts. Slot 0 must have been written again, and capture must have stopped. The bench places the request from the ``clk`` and ``sc_clk`` edge times and the handshake's depth (the request toggle at the second ``sc_clk`` edge that sees ``reg_req``, then three ``clk`` flops), and every lane marks an extra crossing halfway between two orbit markers so that the collection falls one clock before the register file takes the start. For a move of 2 the start would have to reach the capture unit one clock earlier. The register file takes it in the clock of the collection and refuses it because the realign still runs, so that case cannot be driven from the ports.
+       It goes on with ``capture_in_stretch``. A realign moves the strobe by 1 clock, a register capture start reaches the capture unit two clocks after the collection, so that capture takes the stretched crossing, and ``fast_playback`` is sampled three clocks after the collection, while capture still writes that crossing. The first played crossing must come one crossing after the six-clock rule, the two crossings before it from the lanes with counts 2 and 3, and the next 2 x length frames from the played slots with their counts. Slot 0 must have been written again, and capture must have stopped. The bench places the request from the ``clk`` and ``sc_clk`` edge times and the handshake's depth (the request toggle at the second ``sc_clk`` edge that sees ``reg_req``, then three ``clk`` flops), and every lane marks an extra crossing halfway between two orbit markers so that the collection falls one clock before the register file takes the start. For a move of 2 the start must act one clock earlier. The ports can give that, since a written start acts at T+1, but the bench does not drive it.
 
        The run ends with ``playback_unaligned``, two trials of playback while the lanes are not aligned. In ``playback_unaligned_failed_realign`` lane 12 is disabled, moved to 26 clocks ahead of lane 5, locked there again and enabled, and a ``fast_realign`` must then fail on the spread with the deskew error set, no valid frame and the strobe kept. In ``playback_unaligned_after_reset`` ``rst_n`` alone is asserted while the lanes send data, so that no lane locks and no realign starts, and ``MARKER_ROW`` must read invalid. Each trial then starts playback by ``fast_playback`` over six captured slots from two before the stored marker slot. The two frames before the first played load must be invalid, and the next 2 x length + 2 frames must be valid and carry the played slots. Their count goes on from the value that ``CROSSING_COUNT`` read before the pulse (0 after the reset) and restarts at the marker slot while ``MARKER_ROW`` is valid, so after the reset the old marker slot must not restart it. After the playback stop command six frames from the lanes must be invalid again. ``STATUS`` must show the block not aligned throughout, with playback running and not refused while it plays and stopped after the command. The frame monitor checks played frames in this state as in any playback and fails every valid frame from the lanes. The lanes then train again and the block realigns. On release 1.4's RTL both trials pass at seeds 1 to 3. A copy of the RTL in which a played crossing takes the lanes' valid bit misses both.
 
@@ -172,10 +172,10 @@ Mutant 17 lets ``lock_now`` rise in a clock with ``restart``. The restart still 
 Known gaps
 ==========
 
-* A realign that starts in the clock of a source register load, while playback runs or while its first crossing is staged, sent that played crossing as a valid frame in releases 1.3 and 1.3.1 (design review S3), so such a meeting does leave a trace at the ports. ``realign`` now drives it with ``realigning`` rising in the clock before the load, in the clock of the load and in the clock after it, for steady and for staged playback, and judges every frame from two loads before the realign to four after its first crossing. ``command_race`` still drives ``fast_realign`` against a capture start only, and no run drives a register playback start that meets a realign in its first clock.
+* A realign that starts in the clock of a source register load, while playback runs or while its first crossing is staged, sent that played crossing as a valid frame in releases 1.3 and 1.3.1 (design review S3), so such a meeting does leave a trace at the ports. ``realign`` now drives it with ``realigning`` rising in the clock before the load, in the clock of the load and in the clock after it, for steady and for staged playback, and judges every frame from two loads before the realign to four after its first crossing. ``command_race`` drives written capture and playback starts against ``fast_realign`` from T-1 to T+2 and together with the realign bit (``start_meets_realign``).
 * In release 1.0 the playback-refused bit was not checked after a start refused during a realign, and ``fast_playback`` there did not set it. Release 1.1 sets it and ``realign`` checks both starts. Only one middle clock of a realign is driven, and ``fast_capture`` only in its first clock.
 * From release 1.3.1 ``playback_after_strobe_move`` drives playbacks after strobe moves of 1 and 2 clocks and a first played crossing at the stored marker slot. Its timings stop two clocks after the clock in which the realign ends. Later timings, the register-port playback start there and playback stops in the waiting clocks were worked only in the review's harness (design review, Playback after a strobe move).
-* The meetings of design review S1 and F1 are driven from release 1.4 (``capture_in_stretch``, ``sram_meets_playback``). S1 is driven for a strobe move of 1 only, since the register file refuses the capture start that a move of 2 needs (it takes it in the clock of the collection, while the realign still runs), so the move-2 case was worked only in the review's harness.
+* The meetings of design review S1 and F1 are driven from release 1.4 (``capture_in_stretch``, ``sram_meets_playback``). S1 is driven for a strobe move of 1 only. The move-2 case was worked only in the review's harness.
 * The trials of ``sram_meets_playback`` and ``capture_in_stretch`` place their pulses from the ``clk`` and ``sc_clk`` edge times and the handshake's depth, not from a signal inside the block. A change of the handshake's depth would shift them, and an ``sc_clk`` edge that falls exactly on a ``clk`` edge is not handled. Only SRAM 0 row 510 is used, and live frames are not checked in those trials.
 * In ``realign_against_playback`` a frame loaded at the edge at which ``realigning`` rises is taken as one of the old crossings and may be valid, which the specification does not state for that one clock. The strobe does not move in these trials, and they use one playback start slot and length. The realign run varies little with the seed, since its lane delays are fixed.
 * ``playback_unaligned`` drives one start slot, one length and one ``fast_playback`` timing, with a spread of 26 clocks on one lane, and the same edges at every seed. Playback while the lanes lock after a reset, a reset during such a playback and a register-port playback start in that state are not driven.
@@ -183,3 +183,5 @@ Known gaps
 * The ``sc_reset`` timing check compares two plain accesses. It relies on the ``clk`` side answering within one ``sc_clk`` period (8 or 9 clocks, about 75 ns, at the specified clocks). At a much slower ``clk`` the comparison would no longer hold.
 * The sustained workload (``workload``) without a variant runs no capture or playback, so no SRAM is selected there and sign-off's power figure has every SRAM clock gated off from release 1.3 on. The figures with the SRAMs working come from the capture and playback variants, which sign-off's bench check does not run (it runs the twelve runs of ``design.json``). Their frames and rows were checked in the simulator when the figures were made.
 * The gearbox's frame register holds a part frame between frame ticks from release 1.3, and no run looks at it there, since nothing else does. Its equality with the shifting register at every locked frame tick rests on the runs that lock lanes at every offset and phase and on the review of the change (design review P5); no sequential proof was run.
+* The capture checks expect ``CAPTURE_OLDEST[8]`` only after 171 writes, while the interface sets it once all 170 slots are written. No run captures exactly 170 crossings, so that boundary is not driven.
+* The new trials of release 1.5 use the default slot map when they compare a re-enabled lane with the others, one enable set (every third lane) for the write before a marker crossing, and one trial for a written playback start at the end of a triggered capture. Their extra markers come 12 to 20 crossings after an orbit marker, below the 18 crossings that the second collection needs, which is harmless because their realigns are armed well before the marker and never need a second collection. ``capture_restart`` accepts a marker crossing loaded within three clocks of the stop's take cycle in either slot.
