@@ -358,24 +358,24 @@ Release 1.4 was driven from the ports of ``tfb_top`` against the interface and t
      - Capture runs and a source register load falls at s+2. Its frame goes out valid, since the realign clears the valid bit one load later, but capture stops in the clock in which ``realigning`` rises and does not write it.
      - medium
      - Capture stops one clock after ``realigning`` rises, so the loads up to s+2 are valid, captured and played, and none after them.
-     - ``realign`` run (new trials of the testbench)
+     - ``sram_rules`` run, trials ``realign_ends_capture``
    * - G2
      - A capture start while capture runs clears the slot under a write of the earlier capture still in flight, which then advances it. Slot 0 keeps a crossing from before the restart and the new capture begins at slot 1.
      - medium
      - A restart takes nothing in its own clock, and a write in flight at the restart ends in its old rows without advancing the slot or touching ``MARKER_ROW``.
-     - ``capture`` run (new trials)
+     - ``capture`` run, trials ``capture_restart``
    * - G3
      - A written start was judged by the register file in T, a clock before the capture unit took it, against ``realigning``, which rises two clocks after s. A start with ``fast_realign`` at T+1 or T, or written together with a realign, was acknowledged without ``reg_error`` and stopped two clocks later. A written playback start refused by a realign left ``STATUS[9]`` clear, and starts were refused one clock after the realign or capture that refused them had ended.
      - medium
      - The capture unit judges every start, fast or written, in its own clock against a realign requested in that clock or the one before, or running. The register file refuses only conflicting command bits, and every refused playback start sets ``STATUS[9]``.
-     - ``command_race`` and ``realign`` runs (new trials)
+     - ``command_race`` run, trials ``start_meets_realign`` and ``register_playback_start_after_capture_end``; ``realign`` run, trials ``register_start_after_realign``
    * - G4
      - A lane left disabled through a realign and enabled after it read its deskew line through an old record, and one whose frames end after the latest enabled lane's is read in the clock of its write. It sent another crossing than the other lanes in valid frames, and no realign started.
      - high
      - A ``LANE_ENABLE`` write that enables a lane starts a realign when every lane then enabled is locked, so the lane takes part in the deskew before its cells reach a valid frame.
-     - ``deskew`` run (new trials)
+     - ``deskew`` run, trials ``lane_enable_after_realign``
    * - G5
      - A ``LANE_ENABLE`` write in the three clocks before the load of a marker crossing. The source register counted markers against the new enable, while the partitions had made them with the old one, so the counter did not restart and the agreement error was set.
      - medium
      - The source register counts markers against the enable delayed by three clocks, the one that the partitions applied to the loaded crossing.
-     - ``deskew`` run (new trials)
+     - ``errors`` run, trials ``lane_enable_before_marker``

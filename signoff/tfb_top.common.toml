@@ -88,7 +88,7 @@ reason = "the asynchronous slow-control reset into its reset synchronizer, which
 scheme = "reset"
 from = ["u_reset_sync_control.stage[1]", "u_reset_sync_main.stage[1]"]
 modes = ["func"]
-reason = "each domain's synchronized reset reaches the other domain through a synchronizer that asserts asynchronously"
+reason = "each domain's synchronized reset reaches the other domain as data through a two-flop tfb_sync (RESET_CROSS_STAGES), whose output clears that side's handshake"
 
 [[crossing]]
 scheme = "qualified"
