@@ -9,7 +9,7 @@
 // flight, its read data is in the read register three clocks after issue, and it is passed on
 // to the register file one clock later.
 // Fast commands and their register-port twins are resolved here by the same rules, in the clock in
-// which they arrive. A realign refuses starts from the clock of its request, and stops capture one
+// which they arrive. A realign refuses starts from the clock of its trigger, and stops capture one
 // clock after it begins, so that capture takes the last crossing that goes out valid.
 module tfb_capture
   import tfb_pkg::*;
@@ -17,7 +17,7 @@ module tfb_capture
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          source_load,
-  input  logic                          realign_request,
+  input  logic                          realign_trigger,
   input  logic                          realign_start,
   input  logic                          realigning,
   input  logic                          crossing_restart,
@@ -100,7 +100,7 @@ module tfb_capture
   logic realign_blocking;
   logic realign_stop;
 
-  assign realign_blocking = realign_request || realign_start || realigning;
+  assign realign_blocking = realign_trigger || realign_start || realigning;
 
   // The load in the clock in which realigning rises still takes a valid crossing.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -131,7 +131,7 @@ module tfb_capture
   assign playback_end = playback_running && (playback_stop || realigning);
 
   assign capture_end = capture_running && (capture_stop || realign_stop || playback_begin);
-  assign capture_begin = capture_start && !realign_blocking && !playback_running;
+  assign capture_begin = capture_start && !realign_blocking && !playback_running && !capture_trigger;
 
   // A written start refused here is answered with an error by the register file.
   assign start_refused = (capture_start && !capture_begin)
@@ -220,7 +220,7 @@ module tfb_capture
       marker_row <= '0;
     end else if (marker_row_write) begin
       marker_row <= marker_row_value;
-    end else if (write_active && write_counted && (phase == 2'd2)) begin
+    end else if (write_active && write_counted && !capture_begin && (phase == 2'd2)) begin
       if (crossing_restart) begin
         marker_row <= {1'b1, capture_slot};
       end else if (marker_row[SLOT_BITS-1:0] == capture_slot) begin

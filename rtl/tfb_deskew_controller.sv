@@ -13,6 +13,7 @@ module tfb_deskew_controller
   input  logic [LANE_COUNT-1:0] lane_locked,
   input  logic [LANE_COUNT-1:0] marker_seen,
   input  logic                  realign_request,
+  output logic                  realign_trigger,
   output logic                  realign_start,
   output logic                  deskew_arm,
   output logic                  deskew_set,
@@ -50,6 +51,7 @@ module tfb_deskew_controller
   // Realign triggers
   assign all_locked = ((lane_locked | ~lane_enable) == '1) & (lane_enable != '0);
   assign lane_added = (lane_enable & ~lane_enable_previous) != '0;
+  assign realign_trigger = realign_request | (all_locked & (~all_locked_previous | lane_added));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,7 +61,7 @@ module tfb_deskew_controller
     end else begin
       all_locked_previous <= all_locked;
       lane_enable_previous <= lane_enable;
-      realign_start <= realign_request | (all_locked & (~all_locked_previous | lane_added));
+      realign_start <= realign_trigger;
     end
   end
 

@@ -196,7 +196,8 @@ module tfb_source_register
   logic                  update_first;
   logic                  update_played;
 
-  assign marked = markers & load_enable;
+  // A played crossing carries the marker on every lane, enabled or not.
+  assign marked = markers & (load_enable | {LANE_COUNT{source_played}});
   assign unmarked = ~markers & load_enable;
 
   always_ff @(posedge clk) begin

@@ -330,6 +330,7 @@ module tfb_top
 
   // Deskew controller
   logic realign_request;
+  logic realign_trigger;
   logic realign_start;
   logic source_load;
   logic source_load_next;
@@ -345,6 +346,7 @@ module tfb_top
     .lane_locked     (lane_locked),
     .marker_seen     (marker_seen),
     .realign_request (realign_request),
+    .realign_trigger (realign_trigger),
     .realign_start   (realign_start),
     .deskew_arm      (deskew_arm),
     .deskew_set      (deskew_set),
@@ -462,7 +464,7 @@ module tfb_top
     .clk              (clk),
     .rst_n            (main_rst_n),
     .source_load      (source_load),
-    .realign_request  (realign_request),
+    .realign_trigger  (realign_trigger),
     .realign_start    (realign_start),
     .realigning       (realigning),
     .crossing_restart (crossing_restart),
