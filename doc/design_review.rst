@@ -379,3 +379,35 @@ Release 1.4 was driven from the ports of ``tfb_top`` against the interface and t
      - medium
      - The source register counts markers against the enable delayed by three clocks, the one that the partitions applied to the loaded crossing.
      - ``errors`` run, trials ``lane_enable_before_marker``
+
+The mended RTL was then reviewed by a reviewer who had only the specification, the interface and the changed RTL, and who worked the cases clock by clock with a harness of directed trials around ``tfb_top``: starts, fast and written, from two clocks before to three after ``fast_realign`` and a written realign, the table "Playback at the end of a realign" at strobe moves of 0 to 2 with its exempt case, capture restarts at each phase with and without a pending trigger, post counts ending near a realign, ``LANE_ENABLE`` writes that add and drop lanes near marker crossings, during a realign and with unlocked lanes, and resets in these clocks, about 130 trials in all. Not worked were spreads above 0, failed and second collections against starts, realigns started by lanes becoming locked, ``sc_rst_n``, ``SRAM_DATA`` accesses against starts, the slot-map commit, scan and the netlists. The faults shown are below. G9 is older than the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G6
+     - A ``LANE_ENABLE`` write that enables a lane, with every lane locked, and ``fast_playback`` sampled at T+1. The realign reached the start rules only through ``realign_start``, a clock later, so playback started, ended a running capture, and lost the load at T+1 from it.
+     - medium
+     - The deskew controller gives the capture unit its realign trigger of every kind, so that starts are refused from the clock of the trigger.
+     - testbench trials of release 1.5 (test plan)
+   * - G7
+     - A capture restart whose T+1 is the last clock of an earlier crossing's write, where that crossing carries the marker. The write set ``MARKER_ROW`` to its old slot, though it did not count.
+     - low
+     - ``MARKER_ROW`` ignores a write in flight in the clock of the restart.
+     - testbench trials of release 1.5 (test plan)
+   * - G8
+     - ``fast_capture`` sampled at T+1 of a capture-start write while capture runs untriggered. The write restarted capture and the trigger was lost, without ``reg_error``, where the interface lets ``fast_capture`` win over the write.
+     - low
+     - A capture start is refused in the clock of a trigger, and the port answers with ``reg_error``.
+     - testbench trials of release 1.5 (test plan)
+   * - G9
+     - Playback with no lane enabled and ``MARKER_ROW`` valid. The played marker crossing did not restart the counter, since the markers were counted against the lane enables.
+     - low
+     - A played crossing's markers count on every lane.
+     - testbench trials of release 1.5 (test plan)

@@ -324,12 +324,12 @@ Requests that meet
      - capture starts, and ``fast_playback`` is refused with the playback refused bit set, also when capture was idle
    * - ``fast_playback`` and a capture stop in the same clock
      - ``fast_playback`` is judged before the stop, as if capture still ran (rows above)
-   * - ``fast_playback`` or a playback start while playback runs
+   * - ``fast_playback`` or a playback start while playback runs, outside a realign
      - ignored, without ``reg_error`` or the playback refused bit
    * - ``fast_playback`` in the clock of a playback stop
      - ignored, without the playback refused bit
    * - capture start while capture runs
-     - capture starts again at slot 0 with the next load, as from idle; a write of the earlier capture still in flight is not counted
+     - capture starts again at slot 0 with the first load after T+1, as from idle; the crossings of the earlier capture loaded at T-1 and T are written to their old rows without counting. A ``fast_capture`` that triggers the capture at T+1 wins, and the start is answered with ``reg_error``
    * - ``LANE_ENABLE`` write that enables a lane
      - a realign starts as ``fast_realign`` sampled at T+1, when every lane then enabled is locked, and otherwise once they are all locked. Frames are invalid until it ends, and then every enabled lane carries the same crossing
    * - ``LANE_ENABLE`` write near a crossing

@@ -171,7 +171,7 @@ SRAM m stores lanes 3m to 3m+2. A crossing takes one row per lane, so crossing s
 Capture
 -------
 
-The capture start command starts capture at slot 0, with the crossing of the first source register load at an edge after the one at which the command acts (T+1 of the write). Capture writes the crossing of every later load into the next slot, as a circular buffer of 170 crossings. A capture start while capture runs restarts it in the same way. A write of the earlier capture still in flight then ends in its old rows without counting, so ``CAPTURE_OLDEST`` and ``MARKER_ROW`` count only the crossings of the new one. The first crossing loaded at an edge after the one that samples ``fast_capture`` is the trigger crossing. Capture writes it and ``CAPTURE_POST`` further crossings (0 to 169), then stops. ``CAPTURE_OLDEST`` then gives the oldest slot and whether the buffer wrapped.
+The capture start command starts capture at slot 0, with the crossing of the first source register load at an edge after the one at which the command acts (T+1 of the write). Capture writes the crossing of every later load into the next slot, as a circular buffer of 170 crossings. A capture start while capture runs restarts it in the same way. The crossings of the earlier capture loaded at T-1 and T are still being written then, and they end in their old rows without advancing the slot or setting ``MARKER_ROW``. A start does not clear ``MARKER_ROW``. A ``fast_capture`` that triggers a running capture at T+1 of a capture start wins, and the start is refused. The first crossing loaded at an edge after the one that samples ``fast_capture`` is the trigger crossing. Capture writes it and ``CAPTURE_POST`` further crossings (0 to 169), then stops. ``CAPTURE_OLDEST`` then gives the oldest slot and whether the buffer wrapped.
 
 Capture records the slot of each crossing whose marker restarts the crossing counter in ``MARKER_ROW`` with its valid bit set, and clears that valid bit when it writes the recorded slot with a crossing that has no marker. The register port can write ``MARKER_ROW`` for a stream that it loaded itself.
 
