@@ -21,6 +21,10 @@ package tfb_model;
   localparam int REALIGN_OLD_LOADS = 2;
   localparam int LANE_ENABLE_TO_LOAD = 4;
 
+  // Capture writes the rows of a crossing loaded at edge L in clocks L to L + CAPTURE_WRITE_LAST, so a
+  // restart that acts at T + 1 meets the writes of the crossings loaded at T - 1 and T
+  localparam int CAPTURE_WRITE_LAST = 2;
+
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_COMMAND = 12'h001;

@@ -4753,6 +4753,525 @@ module tfb_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Shared by the trials below
+
+  // Register write with its take clock T measured from the port edges, and a fast command (0 capture,
+  // 1 playback, 2 realign) sampled at T + offset
+  task automatic write_with_pulse(logic [11:0] addr, logic [31:0] data, int which, int offset, output logic error,
+                                  output logic acked, output longint take_edge, input logic at_once = 1'b0);
+    logic [31:0] rdata;
+    longint measured;
+    measured = -1;
+    fork
+      reg_access(1'b1, addr, data, rdata, error, acked, at_once);
+      begin
+        wait (reg_req === 1'b1);
+        repeat (2) @(posedge sc_clk);
+        @(posedge clk);
+        @(negedge clk);
+        measured = cycle + 3;
+        while (cycle < measured + offset - 1) @(negedge clk);
+        case (which)
+          0: fast_capture = 1'b1;
+          1: fast_playback = 1'b1;
+          default: fast_realign = 1'b1;
+        endcase
+        @(negedge clk);
+        fast_capture = 1'b0;
+        fast_playback = 1'b0;
+        fast_realign = 1'b0;
+      end
+    join
+    take_edge = measured;
+  endtask
+
+  // Whether a slot's rows in SRAMs 0 and 7 hold the crossing of a load, and the load whose lane 0 cells
+  // the slot holds, among the valid frames loaded between two edges
+  task automatic slot_holds(int slot, longint load, longint from_edge, longint to_edge, output logic equal,
+                            output longint seen);
+    logic [31:0] values [$];
+    equal = source_cells.exists(load + SOURCE_TO_FRAME);
+    seen = -1;
+    for (int sram = 0; sram < 8; sram += 7) begin
+      sram_read_rows(sram, 3 * slot, 3, values);
+      if (sram == 0) seen = load_of_row(values[0], from_edge, to_edge);
+      for (int j = 0; j < 3 && equal; j++) begin
+        if (values[j] !== source_cells[load + SOURCE_TO_FRAME][32 * (3 * sram + j) +: 32]) equal = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic string slot_entry(int slot, longint seen, logic equal);
+    return $sformatf("slot %0d load %s%s", slot, load_name(seen), either(equal, "", " (rows differ)"));
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Starts against the realign of a LANE_ENABLE write
+  // A write that enables a lane while every lane then enabled is locked starts a realign as fast_realign
+  // sampled at s = T + 1 would. fast_playback sampled at T starts playback, which that realign stops before
+  // its first played load, and one sampled at s or s + 1 is refused and sets STATUS[9]. The loads up to
+  // s + 2 are valid and captured, and a running capture is stopped by the realign alone, so its newest
+  // slot holds the last load up to T + 3. Each trial first disables lane 5, which starts no realign.
+  localparam int LANE_ENABLED_AGAIN = 5;
+
+  task automatic lane_enable_realign_trial(string name, int offset, logic capture, int phase, inout int missed,
+                                           inout int trials);
+    logic [31:0] locked;
+    logic [31:0] status;
+    logic [31:0] oldest;
+    logic [23:0] fewer;
+    logic error;
+    logic acked;
+    logic refused;
+    logic miss;
+    longint now_ps;
+    longint raise_ps;
+    longint planned;
+    longint take_edge;
+    longint last_load;
+    longint alignments_then;
+    longint expected_load [3];
+    longint seen_load [3];
+    logic equal [3];
+    int slots [3];
+    string expected_capture;
+    string seen_capture;
+
+    fewer = 24'hFF_FFFF & ~(24'd1 << LANE_ENABLED_AGAIN);
+    if (enabled_lanes != fewer) lane_enable_write(fewer);
+    traffic(4);
+    reg_write_check(ADDR_PLAYBACK_START, 32'd0);
+    reg_write_check(ADDR_PLAYBACK_LENGTH, 32'd4);
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+    reg_read(ADDR_LANE_LOCKED, locked);
+
+    // Request time. With capture, the last load up to T + 3 falls at T + phase, and the capture starts
+    // 48 sc_clk cycles ahead, so that it has wrapped by then.
+    @(negedge sc_clk);
+    now_ps = time_ps();
+    planned = -1;
+    raise_ps = now_ps;
+    /* verilator unroll_disable */
+    for (int j = capture ? 52 : 4; j < 300 && planned < 0; j++) begin
+      raise_ps = now_ps + longint'(j * SC_PERIOD_NS * 1000.0);
+      planned = access_edge_for(raise_ps);
+      if (capture && planned >= 0 && load_on_grid(planned + 1) != planned + phase) planned = -1;
+    end
+    // The last load up to s + 2 is the first one at or after s
+    last_load = load_on_grid(planned + WRITE_TO_COMMAND_EDGE);
+    if (capture) begin
+      while (time_ps() < raise_ps - longint'(48 * SC_PERIOD_NS * 1000.0)) @(negedge sc_clk);
+      reg_write_check(ADDR_COMMAND, 32'd1 << CMD_CAPTURE_START, 1'b0, 1'b1);
+    end
+
+    // The enabling write with fast_playback, every frame recorded
+    enable_view[LANE_ENABLED_AGAIN] = VIEW_EITHER;
+    content_any[LANE_ENABLED_AGAIN] = 1'b1;
+    enabled_lanes = 24'hFF_FFFF;
+    start_record(1'b0);
+    expect_realign(-1, -1);
+    alignments_then = alignments;
+    while (time_ps() < raise_ps) @(negedge sc_clk);
+    write_with_pulse(ADDR_LANE_ENABLE, 32'hFF_FFFF, 1, offset, error, acked, take_edge, 1'b1);
+    if (acked && !error) reference.register_write(ADDR_LANE_ENABLE, 32'hFF_FFFF);
+    clocks(16);
+    enable_view[LANE_ENABLED_AGAIN] = VIEW_ON;
+    wait_aligned(3 * 4 * ORBIT + 200, name);
+    traffic(4);
+    record_on = 1'b0;
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_CAPTURE_OLDEST, oldest);
+    refused = offset >= WRITE_TO_COMMAND_EDGE;
+
+    // Newest slot, the one before it and the oldest, each named by the load whose lane 0 cells it holds
+    expected_capture = "";
+    seen_capture = "";
+    if (capture) begin
+      slots[0] = (int'(oldest[7:0]) + 2 * CAPTURE_SLOTS - 1) % CAPTURE_SLOTS;
+      slots[1] = (int'(oldest[7:0]) + 2 * CAPTURE_SLOTS - 2) % CAPTURE_SLOTS;
+      slots[2] = int'(oldest[7:0]) % CAPTURE_SLOTS;
+      expected_load[0] = last_load;
+      expected_load[1] = last_load - 3;
+      expected_load[2] = last_load - 3 * (CAPTURE_SLOTS - 1);
+      /* verilator unroll_disable */
+      for (int i = 0; i < 3; i++) begin
+        slot_holds(slots[i], expected_load[i], last_load - 3 * (CAPTURE_SLOTS + 40), last_load + 30, equal[i],
+                   seen_load[i]);
+      end
+      expected_capture = $sformatf(", CAPTURE_OLDEST wrapped, newest slot load %0d, slot before it load %0d, oldest slot load %0d, STATUS[3] 0 [5] 1",
+                                   expected_load[0], expected_load[1], expected_load[2]);
+      seen_capture = $sformatf(", CAPTURE_OLDEST %03h, %s, %s, %s, STATUS[3] %b [5] %b", oldest[8:0],
+                               slot_entry(slots[0], seen_load[0], equal[0]),
+                               slot_entry(slots[1], seen_load[1], equal[1]),
+                               slot_entry(slots[2], seen_load[2], equal[2]), status[ST_CAPTURE_RUNNING],
+                               status[ST_CAPTURE_DONE]);
+    end
+
+    // Judgement
+    miss = locked[23:0] !== 24'hFF_FFFF || !acked || error !== 1'b0 || take_edge != planned ||
+           alignments == alignments_then || frame_state(last_load) != "valid" ||
+           frame_state(last_load + 3) != "invalid" || status[ST_PLAYBACK_RUNNING] !== 1'b0 ||
+           status[ST_PLAYBACK_REFUSED] !== refused || status[ST_CAPTURE_RUNNING] !== 1'b0;
+    if (capture) begin
+      if (oldest[8] !== 1'b1 || status[ST_CAPTURE_DONE] !== 1'b1) miss = 1'b1;
+      for (int i = 0; i < 3; i++) begin
+        if (seen_load[i] != expected_load[i] || !equal[i]) miss = 1'b1;
+      end
+    end
+    $display("TRIAL %s: LANE_ENABLE %06h, every lane locked, write of ffffff planned at T = %0d%s, fast_playback at T%s | expected: reg_error 0, realign from T + 1, frame of load %0d valid and of load %0d invalid, STATUS[6] 0 [9] %b%s | seen: LANE_LOCKED %06h, take clock %0d, reg_error %b, %s, frames %s and %s, STATUS[6] %b [9] %b%s | %s",
+             name, fewer, planned, either(capture, " while a wrapped capture runs", ""),
+             either(offset > 0, $sformatf(" + %0d", offset), ""), last_load, last_load + 3, refused, expected_capture,
+             locked[23:0], take_edge, error, either(alignments != alignments_then, "a realign", "no realign"),
+             frame_state(last_load), frame_state(last_load + 3), status[ST_PLAYBACK_RUNNING],
+             status[ST_PLAYBACK_REFUSED], seen_capture, either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+
+    if (status[ST_PLAYBACK_RUNNING]) command(CMD_PLAYBACK_STOP);
+    if (status[ST_CAPTURE_RUNNING]) command(CMD_CAPTURE_STOP);
+    if (status[ST_PLAYBACK_REFUSED]) reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+  endtask
+
+  task automatic test_lane_enable_realign();
+    int missed;
+    int trials;
+    missed = 0;
+    trials = 0;
+    /* verilator unroll_disable */
+    for (int offset = 0; offset <= 2; offset++) begin
+      lane_enable_realign_trial(either(offset == 0, "lane_enable_realign_playback_at_take",
+                                       $sformatf("lane_enable_realign_playback_at_take_plus_%0d", offset)),
+                                offset, 1'b0, 0, missed, trials);
+    end
+    /* verilator unroll_disable */
+    for (int phase = 1; phase <= 3; phase++) begin
+      lane_enable_realign_trial($sformatf("lane_enable_realign_capture_last_load_at_take_plus_%0d", phase), 1, 1'b1,
+                                phase, missed, trials);
+    end
+    if (missed > 0) fail($sformatf("starts against the realign of a LANE_ENABLE write: %0d of %0d trials missed",
+                                   missed, trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // fast_capture against a capture restart
+  // fast_capture sampled at T + 1 of a capture start, while capture runs untriggered, wins over the write:
+  // the first load after T + 1 is the trigger crossing, capture writes it and CAPTURE_POST further crossings
+  // and stops, and the start is answered with reg_error. The capture has wrapped by then, so CAPTURE_OLDEST
+  // and the slots follow from its first load. The first load after T + 1 falls at T + 2, T + 3 and T + 4.
+  localparam int TRIGGER_POST = 100;
+
+  task automatic fast_capture_restart_trial(string name, int phase, inout int missed, inout int trials);
+    logic [31:0] rdata;
+    logic [31:0] early;
+    logic [31:0] status;
+    logic [31:0] oldest;
+    logic error;
+    logic acked;
+    logic start_error;
+    logic start_acked;
+    logic wrapped;
+    logic miss;
+    longint now_ps;
+    longint raise_ps;
+    longint planned;
+    longint start_take;
+    longint take_edge;
+    longint first_load;
+    longint trigger_load;
+    longint expected_load [3];
+    longint seen_load [3];
+    logic equal [3];
+    int trigger_index;
+    int last_index;
+    int expected_oldest;
+    int slots [3];
+
+    reg_write_check(ADDR_CAPTURE_POST, TRIGGER_POST);
+
+    // Request time with the first load after T + 1 at T + 1 + phase, and a capture 48 sc_clk cycles ahead
+    @(negedge sc_clk);
+    now_ps = time_ps();
+    planned = -1;
+    raise_ps = now_ps;
+    /* verilator unroll_disable */
+    for (int j = 52; j < 300 && planned < 0; j++) begin
+      raise_ps = now_ps + longint'(j * SC_PERIOD_NS * 1000.0);
+      planned = access_edge_for(raise_ps);
+      if (planned >= 0 && load_on_grid(planned + WRITE_TO_COMMAND_EDGE + 1) != planned + 1 + phase) planned = -1;
+    end
+    trigger_load = planned + 1 + phase;
+    while (time_ps() < raise_ps - longint'(48 * SC_PERIOD_NS * 1000.0)) @(negedge sc_clk);
+    timed_access(1'b1, ADDR_COMMAND, 32'd1 << CMD_CAPTURE_START, rdata, start_error, start_acked, start_take, 1'b1);
+    first_load = load_on_grid(start_take + WRITE_TO_COMMAND_EDGE + 1);
+
+    // The restart with fast_capture at T + 1
+    while (time_ps() < raise_ps) @(negedge sc_clk);
+    write_with_pulse(ADDR_COMMAND, 32'd1 << CMD_CAPTURE_START, 0, WRITE_TO_COMMAND_EDGE, error, acked, take_edge,
+                     1'b1);
+    reg_read(ADDR_STATUS, early);
+    wait_edge(trigger_load + 3 * TRIGGER_POST + 30);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_CAPTURE_OLDEST, oldest);
+
+    // Trigger slot, newest slot and oldest slot
+    trigger_index = int'((trigger_load - first_load) / 3);
+    last_index = trigger_index + TRIGGER_POST;
+    wrapped = last_index >= CAPTURE_SLOTS;
+    expected_oldest = wrapped ? (last_index + 1) % CAPTURE_SLOTS : 0;
+    slots[0] = trigger_index % CAPTURE_SLOTS;
+    slots[1] = last_index % CAPTURE_SLOTS;
+    slots[2] = expected_oldest;
+    expected_load[0] = trigger_load;
+    expected_load[1] = trigger_load + 3 * TRIGGER_POST;
+    expected_load[2] = wrapped ? expected_load[1] - 3 * (CAPTURE_SLOTS - 1) : first_load;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 3; i++) begin
+      slot_holds(slots[i], expected_load[i], first_load - 30, expected_load[1] + 60, equal[i], seen_load[i]);
+    end
+
+    // Judgement
+    miss = !start_acked || start_error !== 1'b0 || !acked || error !== 1'b1 || take_edge != planned ||
+           early[ST_CAPTURE_RUNNING] !== 1'b1 || early[ST_CAPTURE_TRIGGERED] !== 1'b1 ||
+           status[ST_CAPTURE_RUNNING] !== 1'b0 || status[ST_CAPTURE_TRIGGERED] !== 1'b0 ||
+           status[ST_CAPTURE_DONE] !== 1'b1 || oldest[8:0] !== {wrapped, 8'(expected_oldest)};
+    for (int i = 0; i < 3; i++) begin
+      if (seen_load[i] != expected_load[i] || !equal[i]) miss = 1'b1;
+    end
+    $display("TRIAL %s: capture running untriggered from its first load %0d, CAPTURE_POST %0d, capture start planned at T = %0d with fast_capture at T + 1, trigger load %0d | expected: reg_error 1, STATUS[3] 1 [4] 1 after the write, then [3] 0 [4] 0 [5] 1, CAPTURE_OLDEST %03h, trigger slot %0d load %0d, newest slot %0d load %0d, oldest slot %0d load %0d | seen: take clock %0d, reg_error %b, STATUS[3] %b [4] %b after the write, then [3] %b [4] %b [5] %b, CAPTURE_OLDEST %03h, %s, %s, %s | %s",
+             name, first_load, TRIGGER_POST, planned, trigger_load, {wrapped, 8'(expected_oldest)}, slots[0],
+             expected_load[0], slots[1], expected_load[1], slots[2], expected_load[2], take_edge, error,
+             early[ST_CAPTURE_RUNNING], early[ST_CAPTURE_TRIGGERED], status[ST_CAPTURE_RUNNING],
+             status[ST_CAPTURE_TRIGGERED], status[ST_CAPTURE_DONE], oldest[8:0],
+             slot_entry(slots[0], seen_load[0], equal[0]), slot_entry(slots[1], seen_load[1], equal[1]),
+             slot_entry(slots[2], seen_load[2], equal[2]), either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+
+    if (status[ST_CAPTURE_RUNNING]) command(CMD_CAPTURE_STOP);
+  endtask
+
+  task automatic test_fast_capture_meets_capture_restart();
+    int missed;
+    int trials;
+    missed = 0;
+    trials = 0;
+    /* verilator unroll_disable */
+    for (int phase = 1; phase <= 3; phase++) begin
+      fast_capture_restart_trial($sformatf("fast_capture_meets_capture_restart_trigger_load_at_take_plus_%0d",
+                                           phase + 1), phase, missed, trials);
+    end
+    if (missed > 0) fail($sformatf("fast_capture against a capture restart: %0d of %0d trials missed", missed, trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Capture restart against the write of a marker crossing
+  // A crossing loaded at edge L is written in clocks L to L + 2, and a restart that acts at T + 1 leaves
+  // the crossings loaded at T - 1 and T in their old rows without counting them. The marker crossing is
+  // loaded so that T + 1 is the last clock of its write, or its middle clock. MARKER_ROW is written 0 before
+  // the restart, no other crossing from there to the stop carries a marker, and the restarted capture stops
+  // two crossings after a trigger, so MARKER_ROW must still read 000.
+  task automatic capture_restart_marker_trial(string name, int write_clock, inout int missed, inout int trials);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic [31:0] oldest;
+    logic [31:0] marker_row;
+    logic error;
+    logic acked;
+    logic start_error;
+    logic start_acked;
+    logic restarted;
+    logic miss;
+    longint now_ps;
+    longint raise_ps;
+    longint planned;
+    longint start_take;
+    longint take_edge;
+    longint first_load;
+    longint marker_load;
+    longint crossing;
+    longint from;
+    longint trigger_load;
+    longint restart_load;
+    longint seen_load [2];
+    logic equal [2];
+    int old_slot;
+
+    reg_write_check(ADDR_CAPTURE_POST, 32'd2);
+
+    // Request time with T + 1 in the given clock of the marker crossing's write
+    @(negedge sc_clk);
+    now_ps = time_ps();
+    planned = -1;
+    marker_load = -1;
+    raise_ps = now_ps;
+    /* verilator unroll_disable */
+    for (int j = 34; j < 300 && planned < 0; j++) begin
+      raise_ps = now_ps + longint'(j * SC_PERIOD_NS * 1000.0);
+      planned = access_edge_for(raise_ps);
+      if (planned < 0) continue;
+      marker_load = planned + WRITE_TO_COMMAND_EDGE - write_clock;
+      if (load_on_grid(marker_load) != marker_load) planned = -1;
+    end
+    crossing = floor_div(marker_load - (LATENCY - SOURCE_TO_FRAME) - lane_clock_delay(latest_lane), 3);
+    restart_load = load_on_grid(planned + WRITE_TO_COMMAND_EDGE + 1);
+    trigger_load = load_on_grid(planned + 13);
+
+    // The marker on every lane at that crossing, and none on the crossings around it
+    from = crossing - 70;
+    if (from < newest_crossing() + 2) from = newest_crossing() + 2;
+    for (longint k = from; k <= crossing + 16; k++) begin
+      if ((k == crossing) != is_marker_crossing(k)) begin
+        for (int n = 0; n < LANE_COUNT; n++) fault[fault_key(n, k)] = FAULT_MARKER;
+      end
+    end
+
+    // Capture of the crossings before, MARKER_ROW cleared, then the restart and a trigger soon after it
+    while (time_ps() < raise_ps - longint'(30 * SC_PERIOD_NS * 1000.0)) @(negedge sc_clk);
+    timed_access(1'b1, ADDR_COMMAND, 32'd1 << CMD_CAPTURE_START, rdata, start_error, start_acked, start_take, 1'b1);
+    first_load = load_on_grid(start_take + WRITE_TO_COMMAND_EDGE + 1);
+    while (time_ps() < raise_ps - longint'(14 * SC_PERIOD_NS * 1000.0)) @(negedge sc_clk);
+    reg_write_check(ADDR_MARKER_ROW, 32'd0, 1'b0, 1'b1);
+    while (time_ps() < raise_ps) @(negedge sc_clk);
+    fork
+      timed_access(1'b1, ADDR_COMMAND, 32'd1 << CMD_CAPTURE_START, rdata, error, acked, take_edge, 1'b1);
+      fast_pulse(0, planned + 12);
+    join
+    wait_edge(trigger_load + 3 * 2 + 30);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_CAPTURE_OLDEST, oldest);
+    reg_read(ADDR_MARKER_ROW, marker_row);
+
+    // Slot 0 holds the restart's first load, and the marker crossing stays in its old slot
+    old_slot = int'((marker_load - first_load) / 3) % CAPTURE_SLOTS;
+    slot_holds(0, restart_load, first_load - 30, trigger_load + 30, equal[0], seen_load[0]);
+    slot_holds(old_slot, marker_load, first_load - 30, trigger_load + 30, equal[1], seen_load[1]);
+
+    // Judgement
+    restarted = 1'b0;
+    if (source_restart.exists(marker_load + SOURCE_TO_FRAME)) restarted = source_restart[marker_load + SOURCE_TO_FRAME];
+    miss = !start_acked || start_error !== 1'b0 || !acked || error !== 1'b0 || take_edge != planned || !restarted ||
+           marker_row[8:0] !== 9'd0 || oldest[8:0] !== 9'd0 || status[ST_CAPTURE_RUNNING] !== 1'b0 ||
+           status[ST_CAPTURE_DONE] !== 1'b1 || seen_load[0] != restart_load || !equal[0] ||
+           seen_load[1] != marker_load || !equal[1];
+    $display("TRIAL %s: capture from its first load %0d, MARKER_ROW written 000, marker crossing %0d loaded at %0d, written in clocks %0d to %0d, restart planned at T = %0d (T + 1 = %0d), fast_capture at %0d, CAPTURE_POST 2 | expected: reg_error 0, the marker crossing restarting the count, MARKER_ROW 000, CAPTURE_OLDEST 000, STATUS[3] 0 [5] 1, slot 0 load %0d, slot %0d load %0d | seen: take clock %0d, reg_error %b, count %s, MARKER_ROW %03h, CAPTURE_OLDEST %03h, STATUS[3] %b [5] %b, %s, %s | %s",
+             name, first_load, crossing, marker_load, marker_load, marker_load + CAPTURE_WRITE_LAST, planned,
+             planned + WRITE_TO_COMMAND_EDGE, planned + 12, restart_load, old_slot, marker_load, take_edge, error,
+             either(restarted, "restarted", "not restarted"), marker_row[8:0], oldest[8:0],
+             status[ST_CAPTURE_RUNNING], status[ST_CAPTURE_DONE],
+             slot_entry(0, seen_load[0], equal[0]), slot_entry(old_slot, seen_load[1], equal[1]),
+             either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+
+    if (status[ST_CAPTURE_RUNNING]) command(CMD_CAPTURE_STOP);
+  endtask
+
+  task automatic test_capture_restart_in_marker_write();
+    int missed;
+    int trials;
+    missed = 0;
+    trials = 0;
+    capture_restart_marker_trial("capture_restart_in_marker_write_last_clock", CAPTURE_WRITE_LAST, missed, trials);
+    capture_restart_marker_trial("capture_restart_in_marker_write_middle_clock", CAPTURE_WRITE_LAST - 1, missed,
+                                 trials);
+    if (missed > 0) fail($sformatf("capture restart against a marker crossing's write: %0d of %0d trials missed",
+                                   missed, trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Playback over the marker slot with few lanes enabled
+  // Playback sets every lane's marker at the slot in MARKER_ROW, and the counter restarts there whatever
+  // the lane enables, so the marker slot's frame carries count 0 and the frames after it count on. Played
+  // frames are valid whatever the state of the lanes. One trial has no lane enabled, one has lane 0.
+  task automatic playback_marker_trial(string name, logic [23:0] lanes, int marker_slot, inout int missed,
+                                       inout int trials);
+    logic [31:0] status;
+    logic miss;
+    longint play_edge;
+    longint first_load;
+    longint load;
+    int start_slot;
+    int length;
+    int frames;
+    int slot;
+    int count;
+    string expected_frames;
+    string seen_frames;
+
+    start_slot = marker_slot - 2;
+    length = 6;
+    if (enabled_lanes != lanes) lane_enable_write(lanes);
+    traffic(4);
+    reg_write_check(ADDR_MARKER_ROW, {23'd0, 1'b1, 8'(marker_slot)});
+    reg_write_check(ADDR_PLAYBACK_START, start_slot);
+    reg_write_check(ADDR_PLAYBACK_LENGTH, length);
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+
+    // Playback, every frame recorded by its load
+    trial_start_slot = start_slot;
+    trial_length = length;
+    play_edge = cycle + 12;
+    first_load = load_on_grid(play_edge + PLAYBACK_START_DELAY);
+    frames = 2 * length + 2;
+    start_record(1'b0);
+    start_playback_fast(play_edge, start_slot, length, marker_slot);
+    wait_edge(first_load + 3 * frames + SOURCE_TO_FRAME + 3);
+    record_on = 1'b0;
+    reg_read(ADDR_STATUS, status);
+    stop_playback_command();
+
+    // Judgement: the slots from the first played load, and the count from the first marker slot on
+    miss = status[ST_PLAYBACK_RUNNING] !== 1'b1 || status[ST_PLAYBACK_REFUSED] !== 1'b0;
+    expected_frames = "";
+    seen_frames = "";
+    count = -1;
+    for (int k = 0; k < frames; k++) begin
+      load = first_load + 3 * k;
+      slot = (start_slot + k % length) % CAPTURE_SLOTS;
+      if (slot == marker_slot) count = 0;
+      else if (count >= 0) count++;
+      expected_frames = {expected_frames, " ", watch_entry(1'b1, slot, count)};
+      seen_frames = {seen_frames, " ", record_entry(load)};
+      if (!record_valid.exists(load) || !record_valid[load] || record_source[load] != slot) miss = 1'b1;
+      else if (count >= 0 && int'(record_count[load]) != count % 16) miss = 1'b1;
+    end
+    $display("TRIAL %s: LANE_ENABLE %06h, MARKER_ROW slot %0d valid, fast_playback at %0d from slot %0d, length %0d | expected: frames from load %0d%s, STATUS[6] 1 [9] 0 | seen: frames%s, STATUS[6] %b [9] %b | %s",
+             name, lanes, marker_slot, play_edge, start_slot, length, first_load, expected_frames, seen_frames,
+             status[ST_PLAYBACK_RUNNING], status[ST_PLAYBACK_REFUSED], either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  task automatic test_playback_marker_slot();
+    longint trigger_start;
+    longint start_request;
+    longint first_captured;
+    int missed;
+    int trials;
+
+    // Known rows from slot 0 on
+    for (int slot = 0; slot < CAPTURE_SLOTS; slot++) begin
+      for (int n = 0; n < LANE_COUNT; n++) row_known[n / 3][3 * slot + n % 3] = 1'b0;
+    end
+    capture_around_trigger(20, 10, trigger_start, start_request);
+    traffic(26);
+    status_check(ST_CAPTURE_DONE, 1'b1, "capture done before the marker slot trials");
+    check_capture(trigger_start, 20, start_request, trigger_start, first_captured);
+
+    missed = 0;
+    trials = 0;
+    playback_marker_trial("playback_marker_slot_with_lane_0", 24'h00_0001, 10, missed, trials);
+    playback_marker_trial("playback_marker_slot_without_lanes", 24'h00_0000, 10, missed, trials);
+    lane_enable_write(24'hFF_FFFF);
+    if (missed > 0) fail($sformatf("playback over the marker slot with few lanes: %0d of %0d trials missed", missed,
+                                   trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
 
   initial begin
     int model_errors;
@@ -4806,6 +5325,8 @@ module tfb_tb;
       "capture": begin
         fork test_capture(); join
         fork test_capture_restart(); join
+        fork test_capture_restart_in_marker_write(); join
+        fork test_playback_marker_slot(); join
       end
       "sram_rules": begin
         fork test_sram_rules(); join
@@ -4816,6 +5337,8 @@ module tfb_tb;
         fork test_sram_meets_playback(); join
         fork test_start_meets_realign(); join
         fork test_playback_after_capture_end(); join
+        fork test_lane_enable_realign(); join
+        fork test_fast_capture_meets_capture_restart(); join
       end
       "sc_reset": fork test_sc_reset(); join
       "main_reset": fork test_main_reset(); join
