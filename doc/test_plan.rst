@@ -56,7 +56,11 @@ Tests
    * - ``capture``
      - Capture around ``fast_capture``, ``CAPTURE_OLDEST`` and ``MARKER_ROW``, playback started at each strobe phase with the marker regenerated, and a marker row overwritten by a wrapping capture.
 
-       From release 1.5 the run ends with ``capture_restart``, ten trials of a capture start while capture runs untriggered, 100 to 460 clocks after the first start in steps of 40 (design review G2). The stop is written 150 clocks after the restart is acknowledged. Slot 0 must hold the first load after edge T+1 of the restart and slot 1 the next one, ``CAPTURE_OLDEST`` must read ``0x000``, and ``MARKER_ROW`` must give the slot of the restarted capture's last marker crossing, where a marker crossing loaded within three clocks of the stop's take cycle counts either way. On release 1.4's RTL 6 or 7 of the ten trials miss at seeds 1 to 3, with slot 0 holding a crossing from before the restart and ``MARKER_ROW`` one slot late.
+       From release 1.5 the run goes on with ``capture_restart``, ten trials of a capture start while capture runs untriggered, 100 to 460 clocks after the first start in steps of 40 (design review G2). The stop is written 150 clocks after the restart is acknowledged. Slot 0 must hold the first load after edge T+1 of the restart and slot 1 the next one, ``CAPTURE_OLDEST`` must read ``0x000``, and ``MARKER_ROW`` must give the slot of the restarted capture's last marker crossing, where a marker crossing loaded within three clocks of the stop's take cycle counts either way. On release 1.4's RTL 6 or 7 of the ten trials miss at seeds 1 to 3, with slot 0 holding a crossing from before the restart and ``MARKER_ROW`` one slot late.
+
+       It goes on with ``capture_restart_in_marker_write``, two trials of a restart against the write of a marker crossing of the running capture (design review G7). A crossing loaded at edge L is written in clocks L to L+2, so a restart that acts at T+1 meets the writes of the crossings loaded at T-1 and T, which end in their old rows without counting. Every lane marks one crossing, the crossings around it carry no marker, and ``MARKER_ROW`` is written 0 while the first capture runs. The restart is placed so that T+1 is the last clock of the marked crossing's write, and in a control trial its middle clock. A ``fast_capture`` sampled at T+12 with ``CAPTURE_POST`` 2 stops the new capture before any marked crossing. ``MARKER_ROW`` must read ``0x000``, since a start does not clear it and no crossing of the new capture sets it. ``CAPTURE_OLDEST`` must read ``0x000``, slot 0 must hold the first load after T+1, and the old slot the marked crossing. On the RTL of commit ``67a8456`` the trial in the last clock misses at seeds 1 to 3 with ``MARKER_ROW`` valid at the old slot, and the control passes. On release 1.4's RTL both miss, the control with ``MARKER_ROW`` valid at slot 0 and slot 0 holding a crossing from before the restart.
+
+       The run ends with ``playback_marker_slot``, two trials of playback over six captured slots from two before the slot in ``MARKER_ROW``, once with lane 0 alone enabled and once with no lane enabled (design review G9). Playback sets the marker of every lane at that slot, and the counter restarts there whatever the lane enables, so the frame of the marker slot must carry count 0 and the next ones 1, 2 and so on. Every played frame must be valid and carry its slot. Neither ``LANE_ENABLE`` write starts a realign, and the write that enables every lane again at the end does. On release 1.4's RTL and on the RTL of commit ``67a8456`` the trial without lanes misses at seeds 1 to 3 with the count running on through the marker slot, and the trial with lane 0 passes.
    * - ``sram_rules``
      - SRAM rows 510 and 511 and the address roll-over, and the commands that meet on the SRAMs, including a realign that ends a capture.
 
@@ -78,7 +82,11 @@ Tests
 
        From release 1.5 the run goes on with trials against the take cycle T of a written start (design review G3). The bench measures T during the access from the port edges, as above: the front end flips its request toggle at the second ``sc_clk`` edge that sees ``reg_req``, and the register file takes the request at the third ``clk`` edge after the first one past that toggle. Where a trial must place T ahead, it computes T from the request time in the same way and checks it against the measured one.
 
-       ``start_meets_realign`` has ten trials. A capture start and a playback start are each written with ``fast_realign`` sampled at T-1, T, T+1 and T+2, and once together with the realign bit. Up to T+1 and with the realign bit the start must be refused with ``reg_error``, a playback start must set ``STATUS[9]``, and ``CAPTURE_OLDEST`` must not change (a wrapping capture sets its bit 8 first). At T+2 the start is taken and the realign stops it, a capture after writing the one load from T+2 to T+4 into slot 0. The run ends with ``register_playback_start_after_capture_end``, a triggered capture with ``CAPTURE_POST`` 4 whose last load Ls falls at T. The written playback start acts at Ls+1 and must start playback from slot 0 at the first load at T+7 or later, without ``reg_error`` or ``STATUS[9]``. On release 1.4's RTL, at seeds 1 to 3, the starts with ``fast_realign`` at T or T+1 or with the realign bit are acknowledged without ``reg_error``, the playback start with ``fast_realign`` at T-1 leaves ``STATUS[9]`` clear, and the start after the capture is refused. The capture at T+2 misses there as well when its load falls at T+4 (G1).
+       ``start_meets_realign`` has ten trials. A capture start and a playback start are each written with ``fast_realign`` sampled at T-1, T, T+1 and T+2, and once together with the realign bit. Up to T+1 and with the realign bit the start must be refused with ``reg_error``, a playback start must set ``STATUS[9]``, and ``CAPTURE_OLDEST`` must not change (a wrapping capture sets its bit 8 first). At T+2 the start is taken and the realign stops it, a capture after writing the one load from T+2 to T+4 into slot 0. It goes on with ``register_playback_start_after_capture_end``, a triggered capture with ``CAPTURE_POST`` 4 whose last load Ls falls at T. The written playback start acts at Ls+1 and must start playback from slot 0 at the first load at T+7 or later, without ``reg_error`` or ``STATUS[9]``. On release 1.4's RTL, at seeds 1 to 3, the starts with ``fast_realign`` at T or T+1 or with the realign bit are acknowledged without ``reg_error``, the playback start with ``fast_realign`` at T-1 leaves ``STATUS[9]`` clear, and the start after the capture is refused. The capture at T+2 misses there as well when its load falls at T+4 (G1).
+
+       ``lane_enable_realign`` has six trials of a ``LANE_ENABLE`` write that enables lane 5 again while every lane is locked, after a write of ``0xFFFFDF`` that disabled it and started no realign (design review G6). The write starts a realign as ``fast_realign`` sampled at s = T+1 would. In three trials ``fast_playback`` is sampled at T, T+1 and T+2. At T playback starts and the realign stops it before its first played load, so ``STATUS[9]`` must stay clear. At T+1 and T+2 playback must be refused with ``STATUS[9]`` set. In the other three a capture that has wrapped runs untriggered, ``fast_playback`` is sampled at T+1, and the last load up to T+3 falls at T+1, T+2 and T+3. The start must be refused with ``STATUS[9]`` and leave the capture running, and the realign then stops it as done. Its newest slot, the one before ``CAPTURE_OLDEST``, must hold that last load in the rows of SRAMs 0 and 7, the slot before it the load three clocks earlier and the oldest slot the load 169 crossings earlier. In every trial the frame of the last load up to T+3 must be valid and the next one invalid, and playback must not run after the realign. On the RTL of commit ``67a8456`` the four trials at T+1 miss at seeds 1 to 3. ``STATUS[9]`` stays clear, and the newest slot holds the last load up to T, so the capture lost the loads from T+1 on. On release 1.4's RTL all six miss, since the write starts no realign (G4).
+
+       The run ends with ``fast_capture_meets_capture_restart``, three trials of a capture start written while a capture that has wrapped runs untriggered, with ``fast_capture`` sampled at T+1 and ``CAPTURE_POST`` 100 (design review G8). ``fast_capture`` wins over the write, so the start must be answered with ``reg_error`` and ``STATUS[4]`` must read 1 after the write. The trigger crossing is the first load after T+1, which falls at T+2, T+3 and T+4. Capture must write it and 100 more crossings and stop as done, and ``CAPTURE_OLDEST``, the trigger slot, the newest slot and the oldest slot must follow from the capture's first load. On release 1.4's RTL and on the RTL of commit ``67a8456`` the three trials miss at seeds 1 to 3. The write restarts capture without ``reg_error``, ``STATUS[4]`` stays clear and capture still runs.
 
 Mutants
 =======
