@@ -403,6 +403,8 @@ The frames after the first count on from 2, whether played or from the lanes, an
 Changes between releases
 ========================
 
+Release 1.5 changes these outcomes at the ports and registers. A realign refuses capture and playback starts from the edge that samples ``fast_realign`` (or T+1 of a written realign, or of a ``LANE_ENABLE`` write that starts one), where release 1.4 refused them two clocks later, and a written start is judged in the same clock as a fast command at T+1, where release 1.4 judged it a clock earlier. A refused written playback start sets the playback-refused bit, and a start written together with a realign is refused with ``reg_error``. The load at s+2 is captured as well as sent valid. A capture restart begins at slot 0 with its own first crossing, and ``fast_capture`` at T+1 wins over it. A ``LANE_ENABLE`` write that enables a lane starts a realign when every lane then enabled is locked, and the crossing counter judges each crossing with the lane enables that the partitions applied to it. A played marker crossing restarts the counter also with no lane enabled. Ports and registers are unchanged.
+
 Release 1.4 is a new base with release 1.3.1's behaviour and two changes at the ports. A ``fast_realign`` whose realign starts in the clock of a source register load, while playback runs or waits with a staged crossing, no longer sends that played crossing as a valid frame: the load takes the lanes' crossing, and its frame is invalid like every frame of the realign. In release 1.3.1 one played frame went out as valid there. A ``fast_playback`` sampled in the clock in which the register file takes an ``SRAM_DATA`` access is now refused with the playback-refused bit, and the access is performed. In release 1.3.1 playback started and the access could be lost while it was acknowledged without ``reg_error``. Release 1.4 also states that played frames are valid while the lanes are not aligned, which every release did. Ports, registers and every other outcome are unchanged.
 
 Release 1.3.1 is release 1.3's top with the ECO ``playback_after_strobe_move``. After a realign that moved the strobe by one or two clocks, a playback started by ``fast_playback`` or by the register port in the clocks after the realign ends now plays its first crossing at the load that the table gives. In release 1.3 many of those starts played one crossing later, and some played a first crossing that held rows of two slots. Ports, registers and every other outcome are unchanged.
