@@ -411,3 +411,8 @@ The mended RTL was then reviewed by a reviewer who had only the specification, t
      - low
      - A played crossing's markers count on every lane.
      - testbench trials of release 1.5 (test plan)
+   * - G10
+     - A ``PLAYBACK_START`` write taken in the clock before a playback start or a loop's end. The sequencer takes the slot from the register and the first row from a copy that follows it a clock late, so that fetch reads the rows of the old slot under the new slot's number.
+     - low
+     - Not changed in release 1.5, whose change is limited to G1 to G9. Seen by reading the RTL. A write a clock or more before the start is taken whole.
+     - not driven (test plan, known gaps)
