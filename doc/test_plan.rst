@@ -193,4 +193,4 @@ Known gaps
 * The gearbox's frame register holds a part frame between frame ticks from release 1.3, and no run looks at it there, since nothing else does. Its equality with the shifting register at every locked frame tick rests on the runs that lock lanes at every offset and phase and on the review of the change (design review P5); no sequential proof was run.
 * The capture checks expect ``CAPTURE_OLDEST[8]`` only after 171 writes, while the interface sets it once all 170 slots are written. No run captures exactly 170 crossings, so that boundary is not driven.
 * The new trials of release 1.5 use the default slot map when they compare a re-enabled lane with the others, one enable set (every third lane) for the write before a marker crossing, and one trial for a written playback start at the end of a triggered capture. Their extra markers come 12 to 20 crossings after an orbit marker, below the 18 crossings that the second collection needs, which is harmless because their realigns are armed well before the marker and never need a second collection. ``capture_restart`` accepts a marker crossing loaded within three clocks of the stop's take cycle in either slot.
-* A ``PLAYBACK_START`` write in the clock before a playback start or a loop's end mixes the old and new slot (design review G10). No run drives it.
+* A ``PLAYBACK_START`` write taken in clock T, with a playback start or a loop's end in clock T+1, mixes the old and new slot (design review G10). No run drives it.
