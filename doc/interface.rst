@@ -332,6 +332,8 @@ Requests that meet
      - capture starts again at slot 0 with the first load after T+1, as from idle; the crossings of the earlier capture loaded at T-1 and T are written to their old rows without counting. A ``fast_capture`` that triggers the capture at T+1 wins, and the start is answered with ``reg_error``
    * - ``LANE_ENABLE`` write that enables a lane
      - a realign starts as ``fast_realign`` sampled at T+1, when every lane then enabled is locked, and otherwise once they are all locked. Frames are invalid until it ends, and then every enabled lane carries the same crossing
+   * - ``PLAYBACK_START`` write with a playback start or a loop's end in clock T+1
+     - that fetch reads the rows of the old start slot and continues from the new slot's number; a start or loop end from T+2 on takes the new value whole (a known fault, design review G10)
    * - ``LANE_ENABLE`` write near a crossing
      - the crossings loaded at T+3 and earlier keep the old set of lanes in their cells, markers, counter restart and agreement check, and those loaded at T+4 and later have the new set
    * - ``COMMAND`` write with a capture or playback start, with T+1 the edge of a fast command
