@@ -412,7 +412,7 @@ The mended RTL was then reviewed by a reviewer who had only the specification, t
      - A played crossing's markers count on every lane.
      - testbench trials of release 1.5 (test plan)
    * - G10
-     - A ``PLAYBACK_START`` write taken in clock T, and a playback start (``fast_playback`` sampled at T+1) or a loop's end in clock T+1. The sequencer takes the slot from the register and the first row from a copy that follows it a clock late, so that fetch reads the rows of the old slot under the new slot's number.
+     - A ``PLAYBACK_START`` write taken in clock T, and a playback start (``fast_playback`` sampled at T+1) or a loop's end in clock T+1. The sequencer takes the slot from the register and the first row from a copy that follows it a clock late, so that loop reads the rows of the old start slot on while it counts the new slot's numbers.
      - low
      - Not changed in release 1.5, whose change is limited to G1 to G9. Seen by reading the RTL. A start or loop end from T+2 on takes the new value whole.
      - not driven (test plan, known gaps)
