@@ -333,7 +333,7 @@ Requests that meet
    * - ``LANE_ENABLE`` write that enables a lane
      - a realign starts as ``fast_realign`` sampled at T+1, when every lane then enabled is locked, and otherwise once they are all locked. Frames are invalid until it ends, and then every enabled lane carries the same crossing
    * - ``PLAYBACK_START`` write with a playback start or a loop's end in clock T+1
-     - the next loop reads its rows from the old start slot on, while it counts slots from the new one (for the wrap after slot 169, the loop length and ``MARKER_ROW``); a start or loop end from T+2 on takes the new value whole (a known fault, design review G10)
+     - the next loop reads its rows from the old start slot on, while it counts slots from the new one (for the wrap after slot 169 and for ``MARKER_ROW``); a start or loop end from T+2 on takes the new value whole (a known fault, design review G10)
    * - ``LANE_ENABLE`` write near a crossing
      - the crossings loaded at T+3 and earlier keep the old set of lanes in their cells, markers, counter restart and agreement check, and those loaded at T+4 and later have the new set
    * - ``COMMAND`` write with a capture or playback start, with T+1 the edge of a fast command
