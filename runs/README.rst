@@ -358,3 +358,30 @@ Every run that decided something has a record beside this page. Figures are from
      - not read
      - 0
      - 112,405 / 640,349
+   * - `V2 <v2_release15_cases.rst>`_
+     - ``tfb_top``
+     - bench on release 1.4's RTL with release 1.5's trials: every new group misses at seeds 1 to 3; all runs pass on the mended RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `T16 <t16_release15_top.rst>`_
+     - ``tfb_top``
+     - release 1.5's top from synthesis in a working build, its closure ECO, sign-off's timing checks and the record
+     - +0.270 (sign-off)
+     - 0
+     - +0.106 (sign-off)
+     - not read
+     - 0
+     - 636,150
+   * - `S11 <s11_release_15.rst>`_
+     - all
+     - make signoff from a clean clone, release 1.5: SIGNOFF PASS for the partition and the top, 30 of 30 steps
+     - +1.456 / +0.270 (sign-off)
+     - 0
+     - +0.139 / +0.106 (sign-off)
+     - not read
+     - 0
+     - 112,405 / 636,150
