@@ -168,7 +168,7 @@ The mutant check of run M1 (``signoff run signoff/tfb_top.toml --only mutants`` 
 
 In the simulator the mutant also fails the run at seeds 2 to 8, which the RTL as it is passes.
 
-That hand patch is wider than the mutant that the check drew in run S8. The check's mutant 93 holds ``realign_start`` at 0 only in the select of ``strobe_first``'s multiplexer (``mutated.v`` of S8: ``assign _21393_ = _17351_ & ~(_21457_[93]);`` ahead of ``strobe_first``'s D input), while the other four registers still clear. Run E4 repeated the check's own run of it (``runs/93.log.cmd``, the ``remap`` run with ``+signoff_mutant=93``), which printed BENCH PASS as in S8, and ran the other eleven runs the same way: all twelve pass, with the same printed lines as without the mutant. A copy of the RTL with only that change (``strobe_first <= strobe_due & first_pending`` in the clear) passes all twelve runs in the simulator too. The mutant differs only when a realign starts exactly three clocks after a collection. Its stale first flag then reaches the source register at a load where ``crossing_valid`` is already 0 and the staged crossing has been dropped, so no frame is valid and the counter does not move. A probe bench that printed every output of ``tfb_top`` in every clock saw identical traces with and without the mutant over 14,682 clocks, with that state reached. The mutant changes no output, so no test can catch it. The check's proof of it ran out of frames (``No output failed in 7 frames``, ``Reached limit on the number of timeframes (8)``) and its second proof ended without a verdict, so the check counted a survivor. ``make bench-mutant`` stays as the check of the wider hand patch.
+That hand patch is wider than the mutant that the check drew in run S8. The check's mutant 93 holds ``realign_start`` at 0 only in the select of ``strobe_first``'s multiplexer (``mutated.v`` of S8: ``assign _21393_ = _17351_ & ~(_21457_[93]);`` ahead of ``strobe_first``'s D input), while the other four registers still clear. Run E4 repeated the check's own run of it (``runs/93.log.cmd``, the ``remap`` run with ``+signoff_mutant=93``), which printed BENCH PASS as in S8, and ran the other eleven runs the same way: all twelve pass, with the same printed lines as without the mutant. A copy of the RTL with only that change (``strobe_first <= strobe_due & first_pending`` in the clear) passes all twelve runs in the simulator too. The mutant differs only when a realign starts exactly three clocks after a collection. Its stale first flag then reaches the source register at a load where ``crossing_valid`` is already 0 and the staged crossing has been dropped, so no frame is valid and the counter does not move. A probe bench that printed every output of ``tfb_top`` in every clock saw identical traces with and without the mutant over 14,682 clocks, with that state reached. The mutant changes no output, so no test can catch it. The check's proof of it ran out of frames (``No output failed in 7 frames``, ``Reached limit on the number of timeframes (8)``) and its second proof ended without a verdict, so the check counted a survivor. In run S11 (release 1.5) the check drew the same mutant as number 94 and proved it equivalent, so it counts no survivor. ``make bench-mutant`` stays as the check of the wider hand patch.
 
 Mutants that cannot be caught
 -----------------------------
