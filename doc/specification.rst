@@ -500,3 +500,5 @@ Release 1.3.1 is release 1.3's top with the ECO ``playback_after_strobe_move``. 
 Release 1.3 is a new base with release 1.2.1's function, its fix now in the RTL and the testbench, and less power. Its changes are clock gates on the SRAM macros' clocks, the source register, the lanes' output registers and, word by word, the gearbox frame register (see Clock gating and Power), and the ECO stage's rule for the partitions' clock pins. Both levels are placed, routed and closed again from synthesis. The units that keep their registers and next-state functions (word aligner, deskew line, source register) are proven equal to release 1.2.1's with ``make unit-equiv``.
 
 Release 1.4 is a new base with release 1.3.1's change in the RTL and the testbench, and two fixes of function. In release 1.3.1 a realign that started in the clock of a source register load, while playback ran or waited with a staged crossing, ended playback in that clock, but the load still took the staged crossing and marked it valid, so one played frame was sent as valid during the realign (design review S3). The sequencer now selects the staged crossing only while playback does not end, so that load takes the lanes and its frame is invalid like every frame of the realign. A register-port ``SRAM_DATA`` access taken in the clock that sampled ``fast_playback`` let playback start, and the first fetch could take the SRAM cycle of the access, which was then dropped but acknowledged without an error (design review F1). The access now counts as in flight from that clock, so that ``fast_playback`` is refused (see Commands that meet on the SRAMs). Ports and registers are unchanged. Both levels are placed, routed and closed again from synthesis on release 1.3's floorplan and spare plan. The partition's RTL is unchanged, and the partition and every unit that the change does not touch are proven equal to release 1.3.1's with ``make unit-equiv``. Commit ``670e0a9`` rebuilds release 1.3.1 (``make signoff`` there makes its ECO). Release 1.4 is commit ``cf3a191``, signed off by run S10.
+
+Release 1.5 is a new base with nine fixes of function (design review G1 to G9). A written command acts at edge T+1 of its take cycle, judged by the capture unit with the fast commands, and a realign refuses starts from the edge that samples it. Capture takes the loads up to s+2, which go out valid, a capture restart begins at slot 0 with its own crossings, and ``fast_capture`` wins over a restart of its clock. A ``LANE_ENABLE`` write that enables a lane starts a realign when every lane then enabled is locked, and the crossing counter counts markers against the enables that the partitions applied to each crossing, and on every lane for a played crossing. Ports and registers are unchanged. Both levels are placed, routed and closed again from synthesis on release 1.4's floorplan and spare plan. The partition's RTL is unchanged, its GDS is byte-identical to release 1.4's, and every unit that the change does not touch is proven equal to release 1.4's with ``make unit-equiv``. Commit ``cf3a191`` rebuilds release 1.4. Release 1.5 is commit ``c4cd195``, signed off by run S11.
