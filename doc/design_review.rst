@@ -395,22 +395,22 @@ The mended RTL was then reviewed by a reviewer who had only the specification, t
      - A ``LANE_ENABLE`` write that enables a lane, with every lane locked, and ``fast_playback`` sampled at T+1. The realign reached the start rules only through ``realign_start``, a clock later, so playback started, ended a running capture, and lost the load at T+1 from it.
      - medium
      - The deskew controller gives the capture unit its realign trigger of every kind, so that starts are refused from the clock of the trigger.
-     - testbench trials of release 1.5 (test plan)
+     - ``command_race`` run, trials ``lane_enable_realign``
    * - G7
      - A capture restart whose T+1 is the last clock of an earlier crossing's write, where that crossing carries the marker. The write set ``MARKER_ROW`` to its old slot, though it did not count.
      - low
      - ``MARKER_ROW`` ignores a write in flight in the clock of the restart.
-     - testbench trials of release 1.5 (test plan)
+     - ``capture`` run, trials ``capture_restart_in_marker_write``
    * - G8
      - ``fast_capture`` sampled at T+1 of a capture-start write while capture runs untriggered. The write restarted capture and the trigger was lost, without ``reg_error``, where the interface lets ``fast_capture`` win over the write.
      - low
      - A capture start is refused in the clock of a trigger, and the port answers with ``reg_error``.
-     - testbench trials of release 1.5 (test plan)
+     - ``command_race`` run, trials ``fast_capture_meets_capture_restart``
    * - G9
      - Playback with no lane enabled and ``MARKER_ROW`` valid. The played marker crossing did not restart the counter, since the markers were counted against the lane enables.
      - low
      - A played crossing's markers count on every lane.
-     - testbench trials of release 1.5 (test plan)
+     - ``capture`` run, trials ``playback_marker_slot``
    * - G10
      - A ``PLAYBACK_START`` write taken in clock T, and a playback start (``fast_playback`` sampled at T+1) or a loop's end in clock T+1. The sequencer takes the slot from the register and the first row from a copy that follows it a clock late, so that loop reads the rows of the old start slot on while it counts the new slot's numbers.
      - low
