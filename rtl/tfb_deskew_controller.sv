@@ -3,7 +3,9 @@
 // every enabled lane. A spread of at most 24 clocks sends deskew_set and restarts the
 // strobe count so that the next strobe comes three clocks later. A failed collection
 // is repeated once before the realign ends with a deskew error. A lane that is
-// enabled while every enabled lane is locked starts a realign, so that it takes part.
+// enabled while every enabled lane is locked starts a realign, so that it takes part;
+// with an enabled lane unlocked the frames go invalid until the realign that follows the
+// lock. A change of the lane set during a realign starts the collection again.
 module tfb_deskew_controller
   import tfb_pkg::*;
 (
@@ -32,6 +34,9 @@ module tfb_deskew_controller
   logic       all_locked_previous;
   logic [LANE_COUNT-1:0] lane_enable_previous;
   logic       lane_added;
+  logic       enable_changed;
+  logic       collection_restart;
+  logic       added_unlocked;
   logic [1:0] arm_delay;
   logic       listening;
   logic       any_seen;
@@ -53,15 +58,22 @@ module tfb_deskew_controller
   assign lane_added = (lane_enable & ~lane_enable_previous) != '0;
   assign realign_trigger = realign_request | (all_locked & (~all_locked_previous | lane_added));
 
+  // A collection judged against a lane set that changed under it would place the strobe from
+  // the clock of the change, so the change restarts it instead.
+  assign enable_changed = lane_enable != lane_enable_previous;
+  assign collection_restart = realigning & enable_changed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       all_locked_previous <= 1'b0;
       lane_enable_previous <= '1;
       realign_start <= 1'b0;
+      added_unlocked <= 1'b0;
     end else begin
       all_locked_previous <= all_locked;
       lane_enable_previous <= lane_enable;
-      realign_start <= realign_trigger;
+      realign_start <= realign_trigger | collection_restart;
+      added_unlocked <= lane_added & ~all_locked;
     end
   end
 
@@ -71,8 +83,8 @@ module tfb_deskew_controller
   assign listening = realigning & deskew_arm & (arm_delay == 2'b11);
   assign any_seen = (marker_seen & lane_enable) != '0;
   assign all_seen = (marker_seen | ~lane_enable) == '1;
-  assign spread_exceeded = listening & (spread_count > 5'(DESKEW_MAX_SPREAD));
-  assign collected = listening & any_seen & all_seen & ~spread_exceeded;
+  assign spread_exceeded = listening & ~enable_changed & (spread_count > 5'(DESKEW_MAX_SPREAD));
+  assign collected = listening & ~enable_changed & any_seen & all_seen & ~spread_exceeded;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,6 +126,8 @@ module tfb_deskew_controller
       end else if (spread_exceeded) begin
         realigning <= ~second_collection;
         second_collection <= 1'b1;
+      end else if (added_unlocked) begin
+        aligned <= 1'b0;
       end
     end
   end
@@ -153,7 +167,7 @@ module tfb_deskew_controller
       strobe_first <= 1'b0;
       first_delay <= 1'b0;
       crossing_first <= 1'b0;
-    end else if (realign_start) begin
+    end else if (realign_start || added_unlocked) begin
       valid_delay <= '0;
       first_pending <= 1'b0;
       strobe_first <= 1'b0;

@@ -25,6 +25,7 @@ module tfb_playback
 );
 
   logic [SLOT_BITS-1:0] slot;
+  logic [SLOT_BITS-1:0] start_slot;
   logic [SLOT_BITS-1:0] fetch_slot;
   logic [8:0]           row;
   logic [8:0]           start_row;
@@ -37,7 +38,7 @@ module tfb_playback
 
   // Fetch decision, in the clock after a source load
   assign fetch = (phase == 2'd0) && (playback_running || playback_begin) && !playback_end;
-  assign fetch_slot = playback_running ? slot : playback_start_slot;
+  assign fetch_slot = playback_running ? slot : start_slot;
   assign fetch_row = playback_running ? row : start_row;
   assign fetch_remaining = playback_running ? remaining : playback_length;
 
@@ -46,9 +47,13 @@ module tfb_playback
       playback_running <= 1'b0;
       slot <= '0;
       row <= '0;
+      start_slot <= '0;
       start_row <= '0;
       remaining <= '0;
     end else begin
+      // The start slot is taken a clock late together with its row, which keeps the multiply
+      // off the SRAM address path, so a start or a loop end reads both from one value.
+      start_slot <= playback_start_slot;
       start_row <= 9'(playback_start_slot) * 9'd3;
 
       if (playback_end) begin
@@ -59,7 +64,7 @@ module tfb_playback
 
       if (fetch) begin
         if (fetch_remaining == SLOT_BITS'(1)) begin
-          slot <= playback_start_slot;
+          slot <= start_slot;
           row <= start_row;
           remaining <= playback_length;
         end else if (fetch_slot == SLOT_BITS'(CAPTURE_SLOTS - 1)) begin
@@ -72,7 +77,7 @@ module tfb_playback
           remaining <= fetch_remaining - 1'b1;
         end
       end else if (playback_begin) begin
-        slot <= playback_start_slot;
+        slot <= start_slot;
         row <= start_row;
         remaining <= playback_length;
       end
