@@ -175,7 +175,7 @@ module tfb_tb;
   longint marker_pause_until = -1;
 
   // Marker spacings other than the orbit, each from a marker crossing on
-  localparam int SPACINGS = 4;
+  localparam int SPACINGS = 16;
   longint spacing_from [SPACINGS];
   int spacing_period [SPACINGS];
   int spacings = 0;
@@ -399,7 +399,9 @@ module tfb_tb;
   // A write that enables a lane while every lane then enabled is locked starts a realign, as fast_realign
   // sampled one edge after the write's take clock would. The bench expects that realign and, where the
   // spread lets it succeed, waits for its end, so that a caller's own realign starts from the strobe
-  // phase that it left. Disabling lanes starts none.
+  // phase that it left. With an enabled lane unlocked the write starts none yet, but the frames from
+  // T + 4 go out invalid until a realign ends, which starts once every enabled lane is locked, so the
+  // monitor expects a realign then too. Disabling lanes starts none.
   logic enable_started_realign = 1'b0;
 
   task automatic lane_enable_write(logic [23:0] value);
@@ -420,7 +422,7 @@ module tfb_tb;
       end
     end
     enabled_lanes = value;
-    if (enable_started_realign) expect_realign(-1, -1);
+    if (enabling != 24'd0) expect_realign(-1, -1);
     reg_write_check(ADDR_LANE_ENABLE, 32'(value));
     clocks(16);
     for (int n = 0; n < LANE_COUNT; n++) begin
@@ -521,7 +523,7 @@ module tfb_tb;
   // Realign trials against playback
   // While a watch runs, every frame loaded in its window is recorded, valid or not, and bypasses the
   // frame checks, so that a trial judges the frames around the realign itself.
-  localparam int WATCH_FRAMES = 32;
+  localparam int WATCH_FRAMES = 96;
   logic watch_on = 1'b0;
   longint watch_from = -1;
   longint watch_until = -1;
@@ -4464,10 +4466,7 @@ module tfb_tb;
   // carries the same crossing. Lane a ends its frames one clock after lane b and every other lane at or
   // before b. The trial on lane a, the latest, spaces the markers 36 crossings apart, and the trial on
   // another lane 40, for both realigns of the trial.
-  task automatic space_markers(int period);
-    longint from;
-    from = newest_crossing() + 4;
-    while (!is_marker_crossing(from) && from < newest_crossing() + 200) from++;
+  function automatic void spacing_at(longint from, int period);
     if (spacings == SPACINGS) begin
       fail("too many marker spacings");
       return;
@@ -4475,6 +4474,13 @@ module tfb_tb;
     spacing_from[spacings] = from;
     spacing_period[spacings] = period;
     spacings++;
+  endfunction
+
+  task automatic space_markers(int period);
+    longint from;
+    from = newest_crossing() + 4;
+    while (!is_marker_crossing(from) && from < newest_crossing() + 200) from++;
+    spacing_at(from, period);
   endtask
 
   task automatic realign_on_spaced_marker(string what);
@@ -4625,6 +4631,425 @@ module tfb_tb;
     for (int i = 0; i < 2; i++) lane_enable_trial(names[i], lanes[i], b, periods[i], missed, trials);
     if (missed > 0) fail($sformatf("lane enabled after a realign without it: %0d of %0d trials missed", missed,
                                    trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // A lane enabled while an enabled lane is unlocked
+  // With a lane then enabled unlocked, a write that enables a lane starts no realign yet. The loads from
+  // T + 4 on go out invalid and STATUS[0] reads 0 until a realign ends, and that realign starts by itself
+  // once every enabled lane is locked. From its first crossing on every lane carries the same crossing.
+  // The lanes are placed as in lane_enable_after_realign, with the markers 36 crossings apart. In one trial
+  // another lane loses lock on four dead frames (sync bits 00) and gets data without training, in the
+  // other the lane being enabled does so while it is disabled. The unlocked lane trains again in a stretch
+  // clear of markers, so that the realign collects the marker after it.
+
+  // Every lane trains again after an align restart, and sends data from the next marker crossing on
+  task automatic train_all_lanes(string what);
+    longint marker;
+    for (int n = 0; n < LANE_COUNT; n++) start_training(n, newest_crossing() - 2);
+    lanes_in_flux = 1'b1;
+    expect_realign(-1, -1);
+    command(CMD_ALIGN_RESTART);
+    if (enabled_lanes != 24'hFF_FFFF) begin
+      for (int n = 0; n < LANE_COUNT; n++) begin
+        enable_view[n] = VIEW_ON;
+        content_any[n] = 1'b0;
+      end
+      enabled_lanes = 24'hFF_FFFF;
+      reg_write_check(ADDR_LANE_ENABLE, 32'hFF_FFFF);
+    end
+    clocks(30);
+    marker = newest_crossing() + 4;
+    while (!is_marker_crossing(marker)) marker++;
+    for (int n = 0; n < LANE_COUNT; n++) train_until[n] = marker;
+    expected_first_valid = marker + 2;
+    // Markers come at most 40 crossings apart in these runs
+    wait_aligned(3 * 3 * 40 + 300, what);
+  endtask
+
+  task automatic lane_enable_unlocked_trial(string name, int lane, int unlocked, int other, inout int missed,
+                                            inout int trials);
+    logic [31:0] rdata;
+    logic [31:0] locked_before;
+    logic [31:0] locked_after;
+    logic [31:0] status_before;
+    logic [31:0] status_after;
+    logic [23:0] locked_expected;
+    logic error;
+    logic acked;
+    logic miss;
+    logic clear;
+    longint dead_from;
+    longint train_at;
+    longint take_edge;
+    longint relock_edge;
+    longint alignments_then;
+    longint limit;
+    longint before_load;
+    longint first_after;
+    longint first_valid;
+    longint wrong_load;
+    int wrong_lane;
+    int first_wrong;
+    int valid_after;
+    int lane_wrong;
+    int wrong;
+    string wrong_note;
+
+    // Aligned with every lane, then with every lane but the one to be enabled
+    if (enabled_lanes != 24'hFF_FFFF) lane_enable_write(24'hFF_FFFF);
+    traffic(8);
+    lane_enable_write(24'hFF_FFFF & ~(24'd1 << lane));
+    realign_on_spaced_marker($sformatf("%s: without lane %0d", name, lane));
+    traffic(8);
+
+    // Four dead frames and then data: the lane loses lock and stays unlocked
+    dead_from = newest_crossing() + 3;
+    for (int i = 0; i < 4; i++) fault[fault_key(unlocked, dead_from + i)] = FAULT_DEAD;
+    set_lane_view(unlocked, dead_from, VIEW_ANY);
+    set_lane_view(unlocked, dead_from + 5, VIEW_OFF);
+    traffic(20);
+    reg_read(ADDR_LANE_LOCKED, locked_before);
+    reg_read(ADDR_STATUS, status_before);
+
+    // The enabling write, with every frame recorded with the crossing of each lane
+    enable_view[lane] = VIEW_EITHER;
+    content_any[lane] = 1'b1;
+    enabled_lanes = 24'hFF_FFFF;
+    start_record(1'b1);
+    expect_realign(-1, -1);
+    alignments_then = alignments;
+    timed_access(1'b1, ADDR_LANE_ENABLE, 32'hFF_FFFF, rdata, error, acked, take_edge);
+    if (acked && !error) reference.register_write(ADDR_LANE_ENABLE, 32'hFF_FFFF);
+    clocks(16);
+    enable_view[lane] = VIEW_ON;
+    reg_read(ADDR_STATUS, status_after);
+    reg_read(ADDR_LANE_LOCKED, locked_after);
+
+    // Training again, ten crossings clear of any marker
+    train_at = newest_crossing() + 2;
+    clear = 1'b0;
+    while (!clear) begin
+      clear = 1'b1;
+      for (longint i = train_at; i <= train_at + 10; i++) begin
+        if (is_marker_crossing(i)) clear = 1'b0;
+      end
+      if (!clear) train_at++;
+    end
+    start_training(unlocked, train_at);
+    train_until[unlocked] = train_at + 8;
+    set_lane_view(unlocked, train_at, VIEW_ANY);
+    set_lane_view(unlocked, train_at + 8, VIEW_ON);
+    relock_edge = end_edge(unlocked, train_at + 3);
+    limit = cycle + 3 * 3 * 36 + 300;
+    while (alignments == alignments_then && cycle < limit) @(posedge clk);
+    traffic(14);
+    record_on = 1'b0;
+    record_lanes = 1'b0;
+
+    // The frame loaded before T + 4, the first one from there, and every valid frame after the write
+    before_load = -1;
+    first_after = -1;
+    first_valid = -1;
+    valid_after = 0;
+    lane_wrong = 0;
+    wrong = 0;
+    wrong_load = -1;
+    wrong_lane = -1;
+    foreach (record_valid[load]) begin
+      if (load > take_edge && load < take_edge + LANE_ENABLE_TO_LOAD) before_load = load;
+      if (load < take_edge + LANE_ENABLE_TO_LOAD) continue;
+      if (first_after < 0) first_after = load;
+      if (!record_valid[load]) continue;
+      if (first_valid < 0) first_valid = load;
+      valid_after++;
+      if (record_lane[lane][load] < 0 || record_lane[lane][load] != record_lane[other][load]) lane_wrong++;
+      first_wrong = -1;
+      /* verilator unroll_disable */
+      for (int n = 0; n < LANE_COUNT; n++) begin
+        if (record_lane[n][load] >= 0 && record_lane[n][load] == record_lane[other][load]) continue;
+        if (first_wrong < 0 || n == lane) first_wrong = n;
+      end
+      if (first_wrong < 0) continue;
+      if (wrong == 0) begin
+        wrong_load = load;
+        wrong_lane = first_wrong;
+      end
+      wrong++;
+    end
+    wrong_note = "";
+    if (wrong_load >= 0) begin
+      wrong_note = $sformatf(" (first at load %0d: lane %0d on crossing %s, lane %0d on %s)", wrong_load, wrong_lane,
+                             lane_name(record_lane[wrong_lane][wrong_load]), other,
+                             lane_name(record_lane[other][wrong_load]));
+    end
+
+    locked_expected = 24'hFF_FFFF & ~(24'd1 << unlocked);
+    miss = locked_before[23:0] !== locked_expected || status_before[ST_ALIGNED] !== 1'b1 || !acked || error !== 1'b0 ||
+           frame_state(before_load) != "valid" || frame_state(first_after) != "invalid" ||
+           status_after[ST_ALIGNED] !== 1'b0 || alignments == alignments_then || first_valid <= relock_edge ||
+           recorded_count(first_valid) != 2 || valid_after < 10 || wrong != 0;
+    $display("TRIAL %s: markers every 36 crossings, lane %0d left out of a realign, lane %0d given dead frames from crossing %0d, LANE_ENABLE write of ffffff taken at %0d, lane %0d trained from crossing %0d and locked by edge %0d | expected: LANE_LOCKED %06h and STATUS[0] 1 before the write, reg_error 0, frame of load %s valid, frames invalid from load %s, STATUS[0] 0 after the write, a realign whose first valid frame comes after edge %0d with count 2, then every lane on the crossing of lane %0d in each of at least 10 valid frames | seen: LANE_LOCKED %06h and STATUS[0] %b before the write, reg_error %b, frame of load %s %s, of load %s %s, STATUS[0] %b and LANE_LOCKED %06h after the write, %s, first valid frame from load %s on at load %s with count %0d, %0d valid frames, %0d with lane %0d on another crossing than lane %0d, %0d with some lane on another crossing%s | %s",
+             name, lane, unlocked, dead_from, take_edge, unlocked, train_at, relock_edge, locked_expected,
+             load_name(before_load), load_name(first_after), relock_edge, other, locked_before[23:0],
+             status_before[ST_ALIGNED], error, load_name(before_load), frame_state(before_load), load_name(first_after),
+             frame_state(first_after), status_after[ST_ALIGNED], locked_after[23:0],
+             either(alignments != alignments_then, "a realign", "no realign"), load_name(first_after),
+             load_name(first_valid), recorded_count(first_valid), valid_after, lane_wrong, lane, other, wrong, wrong_note,
+             either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  task automatic test_lane_enable_while_unlocked();
+    int a;
+    int b;
+    int q;
+    int missed;
+    int trials;
+
+    // Lane a ends one clock after lane b, and every other lane at or before b, within a spread of 24
+    a = $urandom_range(0, LANE_COUNT - 1);
+    b = (a + 1 + $urandom_range(0, LANE_COUNT - 2)) % LANE_COUNT;
+    q = $urandom_range(0, LANE_COUNT - 1);
+    while (q == a || q == b) q = (q + 1) % LANE_COUNT;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (n == a) set_lane(n, 34, $urandom_range(0, 11));
+      else if (n == b) set_lane(n, 33, $urandom_range(0, 11));
+      else set_lane(n, 33 - $urandom_range(0, 23), $urandom_range(0, 11));
+    end
+    space_markers(36);
+    train_all_lanes("lanes of the trials with an unlocked lane");
+    traffic(8);
+    if (latest_lane != a) fail($sformatf("lane %0d was meant to be the latest, lane %0d is", a, latest_lane));
+
+    missed = 0;
+    trials = 0;
+    lane_enable_unlocked_trial("lane_enabled_while_another_lane_unlocked", a, q, b, missed, trials);
+    lane_enable_unlocked_trial("lane_enabled_while_itself_unlocked", a, a, b, missed, trials);
+    if (missed > 0) fail($sformatf("lane enabled while an enabled lane is unlocked: %0d of %0d trials missed", missed,
+                                   trials));
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_AGREEMENT_ERROR);
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // LANE_ENABLE write during a collection
+  // A write that changes the enabled set while a realign runs, up to the clock in which its collection
+  // succeeds, starts the collection again with the new set at the next marker, as fast_realign does during
+  // a realign. Group E is 20 lanes that end their frames within 4 clocks and group L four lanes that end
+  // theirs 24 clocks after the earliest, with the markers 40 crossings apart. fast_realign is sampled 14
+  // clocks ahead of the earliest marker write m, group E writes its markers from m to m + 4 and group L at
+  // m + 24, and the write acts at an edge from m + 10 to m + 15. It either drops group L, or enables the
+  // one lane of group L that was left out, so that the collection still waits for the markers of group L
+  // when the write acts. The realign must end at the next marker with the new set: first valid crossing
+  // two after it, count 2, latency 9 from then on, and DESKEW_SPREAD the spread of the new set. The
+  // request time is chosen first, and the trial starts a marker spacing of its own on the crossing that
+  // puts m where T needs it.
+  localparam int COLLECTION_SPACING = 40;
+
+  task automatic collection_enable_trial(string name, logic [23:0] old_set, logic [23:0] new_set, int acting,
+                                         inout int missed, inout int trials);
+    logic [31:0] rdata;
+    logic [31:0] spread;
+    logic [31:0] status;
+    logic error;
+    logic acked;
+    logic miss;
+    logic astray_here;
+    longint now_ps;
+    longint raise_ps;
+    longint planned;
+    longint take_edge;
+    longint marker;
+    longint previous;
+    longint first_edge;
+    longint realign_edge;
+    longint first_load;
+    longint alignments_then;
+    longint limit;
+    longint first_valid;
+    longint crossing;
+    longint seen_crossing;
+    int earliest_delay;
+    int latest;
+    int valid_early;
+    int first_latency;
+    int latency;
+    int checked;
+    int late;
+    int astray;
+
+    if (enabled_lanes != old_set) begin
+      lane_enable_write(old_set);
+      if (!enable_started_realign) realign_on_spaced_marker($sformatf("%s: lanes %06h", name, old_set));
+      traffic(8);
+    end
+
+    // Request time, and the marker crossing whose earliest write m puts T + 1 at m + acting
+    earliest_delay = 1 << 20;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (old_set[n] && lane_clock_delay(n) < earliest_delay) earliest_delay = lane_clock_delay(n);
+    end
+    @(negedge sc_clk);
+    now_ps = time_ps();
+    planned = -1;
+    marker = -1;
+    first_edge = -1;
+    raise_ps = now_ps;
+    /* verilator unroll_disable */
+    for (int j = 8; j < 300 && planned < 0; j++) begin
+      raise_ps = now_ps + longint'(j * SC_PERIOD_NS * 1000.0);
+      planned = access_edge_for(raise_ps);
+      if (planned < 0) continue;
+      first_edge = planned + WRITE_TO_COMMAND_EDGE - acting;
+      if ((first_edge - earliest_delay - 3) % 3 != 0) begin
+        planned = -1;
+        continue;
+      end
+      marker = (first_edge - earliest_delay - 3) / 3;
+      previous = marker - 1;
+      while (previous > marker - 2 * COLLECTION_SPACING && !is_marker_crossing(previous)) previous--;
+      if (marker < newest_crossing() + 8 || marker - previous < 14) planned = -1;
+    end
+    if (planned < 0) begin
+      fail($sformatf("%s: no request time puts T + 1 at m + %0d", name, acting));
+      trials++;
+      missed++;
+      return;
+    end
+    spacing_at(marker, COLLECTION_SPACING);
+    if (first_write(marker) != first_edge) fail($sformatf("%s: marker crossing %0d written first at %0d, not %0d", name,
+                                                          marker, first_write(marker), first_edge));
+    realign_edge = first_edge - 14;
+    latest = latest_of(new_set);
+    crossing = marker + COLLECTION_SPACING + 2;
+    first_load = end_edge(latest, crossing) + LATENCY - SOURCE_TO_FRAME;
+
+    // fast_realign and the write, every frame recorded with the crossing of each lane
+    /* verilator unroll_disable */
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (old_set[n] != new_set[n]) enable_view[n] = VIEW_EITHER;
+      if (new_set[n] && !old_set[n]) content_any[n] = 1'b1;
+    end
+    enabled_lanes = new_set;
+    start_record(1'b1);
+    expect_realign(-1, crossing);
+    alignments_then = alignments;
+    take_edge = -1;
+    fork
+      fast_pulse(2, realign_edge);
+      begin
+        while (time_ps() < raise_ps) @(negedge sc_clk);
+        timed_access(1'b1, ADDR_LANE_ENABLE, 32'(new_set), rdata, error, acked, take_edge, 1'b1);
+      end
+    join
+    if (acked && !error) reference.register_write(ADDR_LANE_ENABLE, 32'(new_set));
+    clocks(16);
+    for (int n = 0; n < LANE_COUNT; n++) enable_view[n] = new_set[n] ? VIEW_ON : VIEW_OFF;
+    limit = cycle + 3 * 2 * COLLECTION_SPACING + 200;
+    while (alignments == alignments_then && cycle < limit) @(posedge clk);
+    if (cycle < first_load) wait_edge(first_load);
+    traffic(14);
+    record_on = 1'b0;
+    record_lanes = 1'b0;
+    reg_read(ADDR_DESKEW_SPREAD, spread);
+    reg_read(ADDR_STATUS, status);
+
+    // Frames from s + 3 on: none valid before the first crossing of the new collection, then twelve valid
+    // frames, each with every enabled lane on the latest lane's crossing at latency 9 and the other lanes zero
+    valid_early = 0;
+    first_valid = -1;
+    first_latency = -1;
+    seen_crossing = LANE_UNKNOWN;
+    checked = 0;
+    late = 0;
+    astray = 0;
+    foreach (record_valid[load]) begin
+      if (load < realign_edge + REALIGN_OLD_LOADS + 1 || !record_valid[load]) continue;
+      if (load < first_load) valid_early++;
+      if (checked == 12) continue;
+      latency = -1;
+      if (record_lane[latest][load] >= 0) latency = int'(load + SOURCE_TO_FRAME - end_edge(latest, record_lane[latest][load]));
+      if (first_valid < 0) begin
+        first_valid = load;
+        first_latency = latency;
+        seen_crossing = record_lane[latest][load];
+      end
+      checked++;
+      if (latency != LATENCY) late++;
+      astray_here = 1'b0;
+      /* verilator unroll_disable */
+      for (int n = 0; n < LANE_COUNT; n++) begin
+        if (new_set[n] && record_lane[n][load] != record_lane[latest][load]) astray_here = 1'b1;
+        if (!new_set[n] && record_lane[n][load] != LANE_ZERO) astray_here = 1'b1;
+      end
+      if (astray_here) astray++;
+    end
+
+    miss = !acked || error !== 1'b0 || take_edge != planned || alignments == alignments_then || valid_early != 0 ||
+           first_valid != first_load || recorded_count(first_load) != 2 || seen_crossing != crossing ||
+           first_latency != LATENCY || checked < 12 || late != 0 || astray != 0 ||
+           spread[4:0] !== 5'(spread_of(new_set)) || status[ST_ALIGNED] !== 1'b1 || status[ST_DESKEW_ERROR] !== 1'b0;
+    $display("TRIAL %s: markers every %0d crossings, lanes %06h aligned, fast_realign at %0d, earliest marker write m = %0d of crossing %0d (group L at m + %0d), LANE_ENABLE write of %06h planned at T = %0d, acting at m + %0d | expected: reg_error 0, frames invalid from load %0d, collection started again at crossing %0d, first valid frame at load %0d with crossing %0d, count 2 and latency %0d, latency %0d and every enabled lane on one crossing in it and the next 11 valid frames, DESKEW_SPREAD %0d, STATUS[0] 1 [7] 0 | seen: take clock %0d, reg_error %b, %s, %0d valid frames before load %0d, first valid frame at load %s with crossing %s, count %0d and latency %0d, %0d of %0d valid frames at another latency, %0d with a lane astray, DESKEW_SPREAD %0d, STATUS[0] %b [7] %b | %s",
+             name, COLLECTION_SPACING, old_set, realign_edge, first_edge, marker,
+             lane_clock_delay(latest_of(old_set | new_set)) - earliest_delay, new_set, planned, acting,
+             realign_edge + REALIGN_OLD_LOADS + 1, marker + COLLECTION_SPACING, first_load, crossing, LATENCY, LATENCY,
+             spread_of(new_set), take_edge, error, either(alignments != alignments_then, "a realign", "no realign"),
+             valid_early, first_load, load_name(first_valid), lane_name(seen_crossing), recorded_count(first_valid),
+             first_latency, late, checked, astray, spread[4:0], status[ST_ALIGNED], status[ST_DESKEW_ERROR],
+             either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  task automatic test_lane_enable_in_collection();
+    logic [23:0] late_group;
+    logic [23:0] early_group;
+    int low;
+    int high;
+    int left_out;
+    int missed;
+    int trials;
+
+    // Group L: four lanes 24 clocks after the earliest. Group E: the other 20 within 4 clocks.
+    late_group = '0;
+    while ($countones(late_group) < 4) late_group[$urandom_range(0, LANE_COUNT - 1)] = 1'b1;
+    early_group = 24'hFF_FFFF & ~late_group;
+    left_out = latest_of(late_group);
+    low = -1;
+    high = -1;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (!early_group[n]) continue;
+      if (low < 0) low = n;
+      else if (high < 0) high = n;
+    end
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      if (late_group[n]) set_lane(n, 38, $urandom_range(0, 11));
+      else if (n == low) set_lane(n, 14, $urandom_range(0, 11));
+      else if (n == high) set_lane(n, 18, $urandom_range(0, 11));
+      else set_lane(n, 14 + $urandom_range(0, 4), $urandom_range(0, 11));
+    end
+    space_markers(COLLECTION_SPACING);
+    train_all_lanes("lanes of the trials against a collection");
+    traffic(8);
+    reg_read_check(ADDR_DESKEW_SPREAD, 32'd24, 32'h1F);
+
+    missed = 0;
+    trials = 0;
+    /* verilator unroll_disable */
+    for (int acting = 10; acting <= 15; acting++) begin
+      collection_enable_trial($sformatf("lane_enable_drops_lanes_in_collection_at_m_plus_%0d", acting), 24'hFF_FFFF,
+                              early_group, acting, missed, trials);
+    end
+    /* verilator unroll_disable */
+    for (int acting = 10; acting <= 15; acting += 5) begin
+      collection_enable_trial($sformatf("lane_enable_adds_lane_in_collection_at_m_plus_%0d", acting),
+                              24'hFF_FFFF & ~(24'd1 << left_out), 24'hFF_FFFF, acting, missed, trials);
+    end
+    if (enabled_lanes != 24'hFF_FFFF) lane_enable_write(24'hFF_FFFF);
+    if (missed > 0) fail($sformatf("LANE_ENABLE write during a collection: %0d of %0d trials missed", missed, trials));
     traffic(8);
   endtask
 
@@ -5272,6 +5697,331 @@ module tfb_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // PLAYBACK_START written against a playback start or a loop's end
+  // The sequencer reads PLAYBACK_START one clock after the register takes the write, so a playback start
+  // sampled at T + 1 or earlier plays from the old slot and one sampled at T + 2 or later from the new one.
+  // A loop's end reads it when the sequencer fetches the loop's last crossing, about six clocks ahead of
+  // that crossing's load L, and the next loop takes the new slot when T + 2 is at or before that fetch.
+  // Every loop plays the rows of one start slot whole, and its count (the wrap after slot 169 and the
+  // restart at MARKER_ROW) follows the slot played. The loops are 40 slots long, from slot 0 (old) or
+  // slot 150 (new, wrapping to slot 19), and MARKER_ROW holds slot 0, so the count restarts in both.
+  // Taking "about six" as six give or take two, a write with T + 1 at L - 9 or earlier must give the new
+  // slot and one at L - 4 or later the old one, and the sweep must change once between them.
+  localparam int LOOP_SLOTS = 40;
+  localparam int OLD_START = 0;
+  localparam int NEW_START = 150;
+  localparam int LOOP_MARKER_SLOT = 0;
+  localparam int LOOP_TRIAL_FRAMES = 2 + 2 * LOOP_SLOTS + 2;
+
+  function automatic string offset_text(string base, int offset);
+    if (offset == 0) return base;
+    if (offset < 0) return $sformatf("%s - %0d", base, -offset);
+    return $sformatf("%s + %0d", base, offset);
+  endfunction
+
+  function automatic string offset_name(string base, int offset);
+    if (offset == 0) return base;
+    if (offset < 0) return $sformatf("%s_minus_%0d", base, -offset);
+    return $sformatf("%s_plus_%0d", base, offset);
+  endfunction
+
+  // Slot of a loop's frame, for a loop from the old slot (O), from the new one (N), or the rows of the old
+  // slot counted from the new one (M)
+  function automatic int loop_slot(string outcome, int index);
+    if (outcome == "O") return (OLD_START + index) % CAPTURE_SLOTS;
+    if (outcome == "N") return (NEW_START + index) % CAPTURE_SLOTS;
+    return (OLD_START + index % (CAPTURE_SLOTS - NEW_START)) % CAPTURE_SLOTS;
+  endfunction
+
+  // Outcome of the loop whose first frame is watched at the given index
+  function automatic string seen_loop(int first);
+    string outcomes [3];
+    logic same;
+    outcomes = '{"O", "N", "M"};
+    /* verilator unroll_disable */
+    for (int k = 0; k < 3; k++) begin
+      same = 1'b1;
+      /* verilator unroll_disable */
+      for (int i = 0; i < LOOP_SLOTS && same; i++) begin
+        if (!watch_seen[first + i] || watch_valid[first + i] !== 1'b1 ||
+            watch_source[first + i] != loop_slot(outcomes[k], i)) same = 1'b0;
+      end
+      if (same) return outcomes[k];
+    end
+    return "?";
+  endfunction
+
+  // Watched frames as runs of slots, with L for a frame from the lanes, x for an invalid one, ? for one of
+  // neither and - for none
+  function automatic string slot_runs(int sources [$]);
+    string text;
+    string item;
+    int run_from;
+    text = "";
+    run_from = -1;
+    /* verilator unroll_disable */
+    for (int i = 0; i < sources.size(); i++) begin
+      if (sources[i] >= 0 && i + 1 < sources.size() && sources[i + 1] == (sources[i] + 1) % CAPTURE_SLOTS) begin
+        if (run_from < 0) run_from = sources[i];
+        continue;
+      end
+      if (sources[i] >= 0 && run_from >= 0) item = $sformatf("%0d-%0d", run_from, sources[i]);
+      else if (sources[i] >= 0) item = $sformatf("%0d", sources[i]);
+      else if (sources[i] == FROM_LANES) item = "L";
+      else if (sources[i] == FROM_NEITHER) item = "?";
+      else if (sources[i] == FROM_NOTHING) item = "x";
+      else item = "-";
+      run_from = -1;
+      if (text.len() == 0) text = item;
+      else text = {text, " ", item};
+    end
+    return text;
+  endfunction
+
+  // One trial. With at_loop_end clear, fast_playback is sampled at T + offset and the first loop is judged.
+  // With it set, playback starts from the old slot and T + 1 falls at L + offset, L the first loop's last
+  // load, and the second loop is judged. Returns the judged loop's outcome.
+  task automatic playback_start_write_trial(string name, logic at_loop_end, int offset, inout int missed,
+                                            inout int trials, output string outcome);
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic error;
+    logic acked;
+    logic miss;
+    longint now_ps;
+    longint raise_ps;
+    longint planned;
+    longint take_edge;
+    longint play_edge;
+    longint first_load;
+    longint last_load;
+    int loops;
+    int frames;
+    int base;
+    int count;
+    int counts_off;
+    int first_off;
+    int slot;
+    int expected_count [LOOP_TRIAL_FRAMES];
+    int expected_source [$];
+    int seen_source [$];
+    string expected [3];
+    string seen [3];
+    string judged;
+    string off_note;
+
+    reg_write_check(ADDR_PLAYBACK_START, OLD_START);
+    reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+    loops = at_loop_end ? 2 : 1;
+    frames = 2 + loops * LOOP_SLOTS + 2;
+
+    // Request time, and the fast_playback edge that puts the start or the loop's end where wanted
+    @(negedge sc_clk);
+    now_ps = time_ps();
+    planned = -1;
+    raise_ps = now_ps;
+    play_edge = -1;
+    first_load = -1;
+    /* verilator unroll_disable */
+    for (int j = 14; j < 400 && planned < 0; j++) begin
+      raise_ps = now_ps + longint'(j * SC_PERIOD_NS * 1000.0);
+      planned = access_edge_for(raise_ps);
+      if (planned < 0) continue;
+      if (!at_loop_end) begin
+        play_edge = planned + offset;
+        first_load = load_on_grid(play_edge + PLAYBACK_START_DELAY);
+      end else begin
+        last_load = planned + WRITE_TO_COMMAND_EDGE - offset;
+        first_load = last_load - 3 * (LOOP_SLOTS - 1);
+        play_edge = first_load - PLAYBACK_START_DELAY;
+        if (load_on_grid(last_load) != last_load || play_edge < cycle + 8) planned = -1;
+      end
+    end
+    if (planned < 0) begin
+      fail($sformatf("%s: no request time found", name));
+      trials++;
+      missed++;
+      outcome = "?";
+      return;
+    end
+    last_load = first_load + 3 * (LOOP_SLOTS - 1);
+
+    // Expected loops: the first from the old slot when it is judged at the loop's end, then the judged
+    // loop, then the new slot
+    expected[0] = "O";
+    expected[1] = "N";
+    expected[2] = "N";
+    if (!at_loop_end) begin
+      expected[0] = offset <= WRITE_TO_COMMAND_EDGE ? "O" : "N";
+      judged = expected[0];
+    end else begin
+      if (planned + WRITE_TO_COMMAND_EDGE >= last_load - 4) expected[1] = "O";
+      else if (planned + WRITE_TO_COMMAND_EDGE > last_load - 9) expected[1] = "*";
+      judged = expected[1];
+    end
+
+    // Playback and the write, every frame from two loads before the first played one watched
+    trial_start_slot = NEW_START;
+    trial_length = CAPTURE_SLOTS - NEW_START + LOOP_SLOTS;
+    watch_off_grid = 0;
+    for (int k = 0; k < WATCH_FRAMES; k++) watch_seen[k] = 1'b0;
+    watch_from = first_load - 6;
+    watch_until = 64'h7FFF_FFFF_FFFF;
+    watch_on = 1'b1;
+    take_edge = -1;
+    fork
+      fast_pulse(1, play_edge);
+      begin
+        while (time_ps() < raise_ps) @(negedge sc_clk);
+        timed_access(1'b1, ADDR_PLAYBACK_START, NEW_START, rdata, error, acked, take_edge, 1'b1);
+      end
+    join
+    if (acked && !error) reference.register_write(ADDR_PLAYBACK_START, NEW_START);
+    wait_edge(first_load + 3 * (frames - 3) + SOURCE_TO_FRAME + 3);
+    reg_read(ADDR_STATUS, status);
+    command(CMD_PLAYBACK_STOP);
+    traffic(8);
+    watch_on = 1'b0;
+    playback_on = 1'b0;
+    if (status[ST_PLAYBACK_REFUSED]) reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+
+    // Outcome of each loop, the seen one standing for an either-way loop when it is O or N
+    for (int k = 0; k < 3; k++) seen[k] = "?";
+    for (int k = 0; k < loops; k++) seen[k] = seen_loop(2 + k * LOOP_SLOTS);
+    outcome = seen[loops - 1];
+    if (judged == "*") expected[1] = either(outcome == "O" || outcome == "N", outcome, "N");
+    expected_source.delete();
+    seen_source.delete();
+    /* verilator unroll_disable */
+    for (int i = 0; i < frames; i++) begin
+      if (i < 2) expected_source.push_back(FROM_LANES);
+      else if (i < 2 + loops * LOOP_SLOTS) expected_source.push_back(loop_slot(expected[(i - 2) / LOOP_SLOTS],
+                                                                             (i - 2) % LOOP_SLOTS));
+      else expected_source.push_back(loop_slot("N", i - 2 - loops * LOOP_SLOTS));
+      if (!watch_seen[i]) seen_source.push_back(-9);
+      else if (watch_valid[i] !== 1'b1) seen_source.push_back(FROM_NOTHING);
+      else seen_source.push_back(watch_source[i]);
+    end
+
+    // Counts from the frame before the first played one: 0 at the marker slot, one more elsewhere
+    base = watch_seen[1] && watch_valid[1] === 1'b1 ? int'(watch_count[1]) : -1;
+    count = base;
+    counts_off = 0;
+    first_off = -1;
+    /* verilator unroll_disable */
+    for (int i = 2; i < frames; i++) begin
+      slot = expected_source[i];
+      count = slot == LOOP_MARKER_SLOT ? 0 : (count + 1) % 16;
+      expected_count[i] = count;
+      if (base < 0 || !watch_seen[i] || int'(watch_count[i]) != count) begin
+        counts_off++;
+        if (first_off < 0) first_off = i;
+      end
+    end
+
+    off_note = "";
+    if (first_off >= 0) begin
+      off_note = $sformatf(" (first at frame %0d: %0d, expected %0d)", first_off,
+                           watch_seen[first_off] ? int'(watch_count[first_off]) : -1, expected_count[first_off]);
+    end
+
+    miss = !acked || error !== 1'b0 || take_edge != planned || watch_off_grid != 0 ||
+           status[ST_PLAYBACK_RUNNING] !== 1'b1 || status[ST_PLAYBACK_REFUSED] !== 1'b0 || counts_off != 0;
+    /* verilator unroll_disable */
+    for (int i = 0; i < frames; i++) begin
+      if (seen_source[i] != expected_source[i]) miss = 1'b1;
+    end
+    if (judged == "*" && outcome != "O" && outcome != "N") miss = 1'b1;
+    $display("TRIAL %s: PLAYBACK_START %0d written with %0d, planned at T = %0d, %s, loops of %0d slots, MARKER_ROW slot %0d valid | expected: reg_error 0, frames from load %0d: %s (%s, then slot %0d on), count 0 at slot %0d and one more at every other played frame, STATUS[6] 1 [9] 0 | seen: take clock %0d, reg_error %b, frames %s (%s), %0d counts off%s, %0d off the grid, STATUS[6] %b [9] %b | %s",
+             name, OLD_START, NEW_START, planned,
+             either(at_loop_end, $sformatf("fast_playback at %0d from slot %0d, T + 1 at %s (L = %0d)", play_edge,
+                                           OLD_START, offset_text("L", offset), last_load),
+                    $sformatf("fast_playback at %s", offset_text("T", offset))),
+             LOOP_SLOTS, LOOP_MARKER_SLOT, first_load - 6, slot_runs(expected_source),
+             either(at_loop_end, {"loops O and ", either(judged == "*", "O or N", judged)}, {"loop ", judged}), NEW_START,
+             LOOP_MARKER_SLOT, take_edge, error, slot_runs(seen_source),
+             either(at_loop_end, {"loops ", seen[0], " and ", seen[1]}, {"loop ", seen[0]}), counts_off, off_note,
+             watch_off_grid, status[ST_PLAYBACK_RUNNING], status[ST_PLAYBACK_REFUSED], either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+  endtask
+
+  task automatic test_playback_start_meets_loop();
+    longint trigger_start;
+    longint start_request;
+    longint first_captured;
+    int missed;
+    int trials;
+    int changes;
+    logic order_ok;
+    string outcome;
+    string expected_sweep;
+    string seen_sweep;
+
+    // Every slot written by a capture that wraps
+    for (int slot = 0; slot < CAPTURE_SLOTS; slot++) begin
+      for (int n = 0; n < LANE_COUNT; n++) row_known[n / 3][3 * slot + n % 3] = 1'b0;
+    end
+    capture_around_trigger(169, 10, trigger_start, start_request);
+    traffic(CAPTURE_SLOTS + 6);
+    status_check(ST_CAPTURE_DONE, 1'b1, "capture done before the PLAYBACK_START trials");
+    check_capture(trigger_start, 169, start_request, trigger_start, first_captured);
+    for (int i = 0; i < CAPTURE_SLOTS - NEW_START + LOOP_SLOTS; i++) begin
+      if (!played_known((NEW_START + i) % CAPTURE_SLOTS)) fail($sformatf("slot %0d not written by the capture",
+                                                                         (NEW_START + i) % CAPTURE_SLOTS));
+    end
+    reg_write_check(ADDR_MARKER_ROW, {23'd0, 1'b1, 8'(LOOP_MARKER_SLOT)});
+    reg_write_check(ADDR_PLAYBACK_LENGTH, LOOP_SLOTS);
+    missed = 0;
+    trials = 0;
+
+    // fast_playback from T - 4 to T + 5
+    expected_sweep = "";
+    seen_sweep = "";
+    /* verilator unroll_disable */
+    for (int offset = -4; offset <= 5; offset++) begin
+      playback_start_write_trial({"playback_start_write_fast_playback_at_", offset_name("take", offset)}, 1'b0, offset,
+                                 missed, trials, outcome);
+      expected_sweep = {expected_sweep, either(offset <= WRITE_TO_COMMAND_EDGE, "O", "N")};
+      seen_sweep = {seen_sweep, outcome};
+    end
+    $display("TRIAL playback_start_write_fast_playback_sweep: fast_playback from T - 4 to T + 5, first loop from slot %0d (O) or %0d (N) | expected: %s | seen: %s | %s",
+             OLD_START, NEW_START, expected_sweep, seen_sweep, either(expected_sweep == seen_sweep, "PASS", "MISS"));
+    trials++;
+    if (expected_sweep != seen_sweep) missed++;
+
+    // The write against a loop's end, T + 1 from L - 14 to L + 1
+    expected_sweep = "";
+    seen_sweep = "";
+    /* verilator unroll_disable */
+    for (int offset = -14; offset <= 1; offset++) begin
+      playback_start_write_trial({"playback_start_write_at_", offset_name("last_load", offset)}, 1'b1, offset, missed,
+                                 trials, outcome);
+      if (offset <= -9) expected_sweep = {expected_sweep, "N"};
+      else if (offset >= -4) expected_sweep = {expected_sweep, "O"};
+      else expected_sweep = {expected_sweep, "*"};
+      seen_sweep = {seen_sweep, outcome};
+    end
+    changes = 0;
+    order_ok = seen_sweep[0] == "N";
+    /* verilator unroll_disable */
+    for (int i = 0; i < seen_sweep.len(); i++) begin
+      if (seen_sweep[i] != "N" && seen_sweep[i] != "O") order_ok = 1'b0;
+      if (i > 0 && seen_sweep[i] != seen_sweep[i - 1]) changes++;
+    end
+    if (changes != 1) order_ok = 1'b0;
+    $display("TRIAL playback_start_write_loop_end_sweep: T + 1 from L - 14 to L + 1, second loop from slot %0d (O) or %0d (N) | expected: %s (* either), N then O with one change | seen: %s, %0d %s | %s",
+             OLD_START, NEW_START, expected_sweep, seen_sweep, changes, either(changes == 1, "change", "changes"),
+             either(order_ok, "PASS", "MISS"));
+    trials++;
+    if (!order_ok) missed++;
+
+    if (missed > 0) fail($sformatf("PLAYBACK_START against a playback start or a loop's end: %0d of %0d trials missed",
+                                   missed, trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
 
   initial begin
     int model_errors;
@@ -5309,6 +6059,8 @@ module tfb_tb;
       "deskew": begin
         fork test_deskew(); join
         fork test_lane_enable_after_realign(); join
+        fork test_lane_enable_while_unlocked(); join
+        fork test_lane_enable_in_collection(); join
       end
       "realign": begin
         fork test_realign(); join
@@ -5327,6 +6079,7 @@ module tfb_tb;
         fork test_capture_restart(); join
         fork test_capture_restart_in_marker_write(); join
         fork test_playback_marker_slot(); join
+        fork test_playback_start_meets_loop(); join
       end
       "sram_rules": begin
         fork test_sram_rules(); join
