@@ -414,5 +414,30 @@ The mended RTL was then reviewed by a reviewer who had only the specification, t
    * - G10
      - A ``PLAYBACK_START`` write taken in clock T, and a playback start (``fast_playback`` sampled at T+1) or a loop's end in clock T+1. The sequencer takes the slot from the register and the first row from a copy that follows it a clock late, so that loop reads the rows of the old start slot on while it counts the new slot's numbers.
      - low
-     - Not changed in release 1.5, whose change is limited to G1 to G9. Seen by reading the RTL. A start or loop end from T+2 on takes the new value whole.
-     - not driven (test plan, known gaps)
+     - From release 1.6 the sequencer takes the start slot into a copy beside its row, both a clock after the register, so a start or a loop's end reads one value for both. A start sampled at T+1 or earlier, or a loop's end fetched in clock T+1 or earlier, plays the old start slot whole.
+     - ``capture`` run, trials ``playback_start_meets_loop``
+
+Release 1.6
+===========
+
+Release 1.5 was driven from the ports of ``tfb_top`` against the interface, the specification and the requirements, and two more faults of the deskew controller were shown with legal input, besides G10. W is the latest enabled lane's marker write of a collection (specification, Deskew).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G11
+     - A ``LANE_ENABLE`` write that enables lane a while another enabled lane q is unlocked. The controller counted an added lane only while every enabled lane was locked, so no realign started, the frames stayed valid, and lane a was read through the pointer of its last record, nine crossings off the other lanes in 111 of 126 valid frames until the realign after q locked again. An added lane that is itself unlocked did the same once it locked.
+     - high
+     - Such a write clears ``aligned`` and the valid pipeline as a realign start does, so the frames loaded from T+4 are invalid. The realign that follows when every enabled lane is locked sets the lane's pointer with the others'.
+     - ``deskew`` run, trials ``lane_enable_while_unlocked``
+   * - G12
+     - A ``LANE_ENABLE`` write that drops the lanes still missing from a collection, after the other lanes' markers. The collection was judged each clock against the present lane set, so it ended in the write's clock and the strobe was placed from there: a latency of 14 to 19 clocks against 9, and ``DESKEW_SPREAD`` of 9 to 14 against 4, until the next realign.
+     - high
+     - A change of the lane set while a realign runs, with T+1 up to W+1, voids that clock's result and restarts the collection with the new set and two attempts of its own.
+     - ``deskew`` run, trials ``lane_enable_in_collection``

@@ -176,7 +176,9 @@ The main domain takes a request in one ``clk`` cycle, its take cycle T, in which
    * - ``SRAM_DATA`` access
      - in flight from T, so a ``fast_playback`` sampled at T or later is refused until the access returns (specification, Commands that meet on the SRAMs)
    * - ``LANE_ENABLE`` write
-     - the crossings loaded at edge T+4 and later carry the new set of lanes. A write that enables a lane, with every lane then enabled locked, also starts a realign as ``fast_realign`` sampled at T+1 would
+     - the crossings loaded at edge T+4 and later carry the new set of lanes. A write that enables a lane, with every lane then enabled locked, also starts a realign as ``fast_realign`` sampled at T+1 would. With a lane then enabled unlocked, it makes the crossings loaded at edge T+4 and later invalid until a realign ends
+   * - ``PLAYBACK_START`` write
+     - the playback sequencer takes the new value at edge T+2, so a playback start sampled at T+2 or later, and the end of a loop whose last crossing is fetched in clock T+2 or later, take the new start slot
 
 ``reg_error`` is set with the acknowledge when:
 
@@ -258,12 +260,12 @@ Addresses are 12-bit word addresses. Fields not listed read 0 and ignore writes.
      - ``PLAYBACK_START``
      - RW
      - 0
-     - [7:0] first slot played, read when playback starts and at the end of each loop; values above 169 act as 0
+     - [7:0] first slot played, read when playback starts and at the end of each loop (a clock after a write, see the take-cycle table); values above 169 act as 0
    * - ``0x014``
      - ``PLAYBACK_LENGTH``
      - RW
      - 170
-     - [7:0] slots per loop, read with ``PLAYBACK_START``; 0 acts as 1 and values above 170 as 170. A loop runs on from slot 169 to slot 0
+     - [7:0] slots per loop, read when playback starts and at the end of each loop; 0 acts as 1 and values above 170 as 170. A loop runs on from slot 169 to slot 0
    * - ``0x018``
      - ``SRAM_ADDR``
      - RW
@@ -331,9 +333,11 @@ Requests that meet
    * - capture start while capture runs
      - capture starts again at slot 0 with the first load after T+1, as from idle; the crossings of the earlier capture loaded at T-1 and T are written to their old rows without counting. A ``fast_capture`` that triggers the capture at T+1 wins, and the start is answered with ``reg_error``
    * - ``LANE_ENABLE`` write that enables a lane
-     - a realign starts as ``fast_realign`` sampled at T+1, when every lane then enabled is locked, and otherwise once they are all locked. Frames are invalid until it ends, and then every enabled lane carries the same crossing
-   * - ``PLAYBACK_START`` write with a playback start or a loop's end in clock T+1
-     - the next loop reads its rows from the old start slot on, while it counts slots from the new one (for the wrap after slot 169 and for ``MARKER_ROW``); a start or loop end from T+2 on takes the new value whole (a known fault, design review G10)
+     - a realign starts as ``fast_realign`` sampled at T+1, when every lane then enabled is locked, and otherwise once they are all locked. Frames loaded at T+4 and later are invalid until it ends, also while it waits for the lanes to lock. Meanwhile ``STATUS[0]`` (aligned) reads 0, and ``STATUS[1]`` (realign running) reads 1 only once the realign has started. After it every enabled lane carries the same crossing
+   * - ``LANE_ENABLE`` write that changes the set of lanes while a realign runs, with T+1 from s+2 to the clock after the successful collection's last marker write (W+1)
+     - the collection starts again with the new set at the next marker, with two attempts of its own, and frames stay invalid until it succeeds. With T+1 at s+1 or earlier the realign collects the new set from the start, and with T+1 at W+2 or later the realign has ended
+   * - ``PLAYBACK_START`` write with a playback start or a loop's end near T+1
+     - a start sampled at T+1 or earlier, or a loop whose last crossing is fetched in clock T+1 or earlier, takes the old start slot, and later ones take the new value. Every loop plays the crossings of one start slot whole, counting slots (for the wrap after slot 169 and for ``MARKER_ROW``) from that slot. The last crossing of a loop is fetched in the clock after the source register load that comes two loads before its own
    * - ``LANE_ENABLE`` write near a crossing
      - the crossings loaded at T+3 and earlier keep the old set of lanes in their cells, markers, counter restart and agreement check, and those loaded at T+4 and later have the new set
    * - ``COMMAND`` write with a capture or playback start, with T+1 the edge of a fast command
@@ -404,6 +408,8 @@ The frames after the first count on from 2, whether played or from the lanes, an
 
 Changes between releases
 ========================
+
+Release 1.6 changes three outcomes at the ports and registers. A ``LANE_ENABLE`` write that enables a lane while an enabled lane is unlocked makes the frames invalid from the load at T+4 until the realign that follows the lock has ended, where release 1.5 sent the added lane in valid frames from its old read pointer. A ``LANE_ENABLE`` write that changes the set of lanes while a realign runs restarts the collection, where release 1.5 judged the running collection against the new set and could place the strobe from the write's clock, with a latency of up to 19 clocks. The playback sequencer takes ``PLAYBACK_START`` a clock after the register, for the rows and the slot count alike, so a start or a loop's end in clock T+1 of the write plays the old start slot whole, where release 1.5 read the old slot's rows under the new slot's numbers. Ports and registers are unchanged.
 
 Release 1.5 changes these outcomes at the ports and registers. A realign refuses capture and playback starts from the edge that samples ``fast_realign`` (or T+1 of a written realign, or of a ``LANE_ENABLE`` write that starts one), where release 1.4 refused them two clocks later, and a written start is judged in the same clock as a fast command at T+1, where release 1.4 judged it a clock earlier. A refused written playback start sets the playback-refused bit, and a start written together with a realign is refused with ``reg_error``. The load at s+2 is captured as well as sent valid. A capture restart begins at slot 0 with its own first crossing, and ``fast_capture`` at T+1 wins over it. A ``LANE_ENABLE`` write that enables a lane starts a realign when every lane then enabled is locked, and the crossing counter judges each crossing with the lane enables that the partitions applied to it. A played marker crossing restarts the counter also with no lane enabled. Ports and registers are unchanged.
 

@@ -82,7 +82,7 @@ The deskew controller in the top sets the read pointers once per realign from th
 
 1. It raises ``deskew_arm`` to every partition. Each enabled lane records the write pointer of the first marker frame that it writes while armed, and raises its ``marker_seen`` (a level, until the arm drops). A disabled lane records nothing.
 2. The controller waits for ``marker_seen`` from every enabled lane. It counts clocks from the first one. If every enabled lane has shown its marker within 24 clocks of the first (a spread of at most 24 clocks), it sends one ``deskew_set`` pulse to all partitions.
-3. On ``deskew_set`` each lane loads its read pointer with its last recorded marker entry plus two. For a lane that was disabled during the collection this is an old record, or the reset value, which does no harm, because a disabled lane sends zero cells and no marker, and enabling it starts a realign. At the same time the common crossing strobe is rephased so that it comes one clock after the latest lane's marker write, plus a whole number of crossings.
+3. On ``deskew_set`` each lane loads its read pointer with its last recorded marker entry plus two. For a lane that was disabled during the collection this is an old record, or the reset value, which does no harm, because a disabled lane sends zero cells and no marker, and no valid frame carries it again before a realign in which it takes part has ended. At the same time the common crossing strobe is rephased so that it comes one clock after the latest lane's marker write, plus a whole number of crossings.
 
 The fixed round trip is ``DESKEW_ROUND_TRIP`` = 4 clocks in the RTL package, from the latest lane's marker write (edge W) to the edge at which the lanes load their read pointers (W+4): the partition's ``marker_seen`` register loads at W, the top's input register at W+1, its ``deskew_set`` register at W+2 and the partition's input register at W+3. The first strobe of the new phase is therefore at W+7, two crossings after the one-clock point W+1, and every lane reads the crossing two after its marker crossing there. The latest lane reads in the clock after its write, whatever the spread.
 
@@ -90,7 +90,7 @@ The strobe only moves later. The strobe that was due in the controller's clock o
 
 A spread above 24 clocks fails the collection. The controller then drops the arm for one clock and collects once more, because an arm that falls between two lanes' markers sees one lane's marker a whole orbit late. If the second collection also fails, the controller sets the sticky deskew error and ends the realign, with the read pointers and the strobe unchanged. A realign that was started between two lanes' markers therefore succeeds on the second collection. The marker must recur no more often than every 18 crossings for this to hold, because the second collection's arm must be up again before the earliest lane's next marker. The LHC orbit of 3,564 crossings is far above that.
 
-A realign starts on ``fast_realign``, on the realign command, and when every enabled lane is locked (and at least one is enabled) where this was not so in the previous clock, for example after reset or after ``LANE_ENABLE`` drops a lane that never locks. A ``LANE_ENABLE`` write that enables a lane starts a realign as well, when every lane then enabled is locked, so that a lane never sends valid frames from a read pointer that no realign set for it. The realign then starts as if ``fast_realign`` were sampled at edge T+1 of the write (the take cycle T is defined in ``interface.rst``), and disabling a lane starts none. A realign started while another runs restarts the collection. At the end of a successful collection, a ``fast_realign`` sampled at W or earlier still restarts it, and one sampled at W+1 or later starts a new realign after the ``deskew_set``. With ``fast_realign`` sampled at edge s, the source register loads up to edge s+2 go on as before the realign: their frames are valid if the block was aligned, capture writes them and playback plays them. From the load at s+3 until the realign ends, every frame is marked invalid, and capture and playback have stopped. Capture and playback starts whose edge is s or later are refused, and ``fast_capture`` sampled at s+2 or later is ignored. A realign ends only when a collection succeeds or the second one fails. Without a marker from an enabled lane, or with no lane enabled, it therefore runs until a marker comes or ``rst_n`` asserts, and capture and playback starts are refused meanwhile. The first valid frame after a successful realign is the frame of the crossing two after the marker crossing that the realign used (the first crossing at the new strobe phase), and it carries crossing count 2. This holds when playback sends that frame as well: a ``fast_playback`` sampled in the clock after the realign ends starts playback in time for the realign's first crossing, and the played frame carries count 2 too (from release 1.2.1, see Releases and ECOs). This holds for strobe moves of 0, 1 and 2 clocks from release 1.3.1. After a failed realign, frames from the lanes stay invalid until a realign succeeds. A lane that loses lock, or an align restart, changes neither ``STATUS.aligned`` nor the valid bit. An unlocked lane sends zero cells and no marker until it locks again and the block realigns. Played frames are valid whatever the state of the lanes (see Playback).
+A realign starts on ``fast_realign``, on the realign command, and when every enabled lane is locked (and at least one is enabled) where this was not so in the previous clock, for example after reset or after ``LANE_ENABLE`` drops a lane that never locks. A ``LANE_ENABLE`` write that enables a lane starts a realign as well, when every lane then enabled is locked, so that a lane never sends valid frames from a read pointer that no realign set for it. The realign then starts as if ``fast_realign`` were sampled at edge T+1 of the write (the take cycle T is defined in ``interface.rst``). When an enabled lane is unlocked, the added lane or another, no realign can succeed yet, so the controller only clears ``STATUS.aligned`` and the valid bit as a realign start does, and the frames of the crossings loaded at edge T+4 and later are invalid. The realign follows when every enabled lane is locked, or on a realign command. Disabling a lane starts no realign and leaves the frames valid. A realign started while another runs restarts the collection, and so does a ``LANE_ENABLE`` write that changes the set of lanes while the realign runs, up to T+1 at W+1 of the successful collection (``interface.rst`` gives the clocks), because a collection judged against a set that changed under it would end in the write's clock and place the strobe from there. The restarted collection takes the new set at the next marker, with two attempts of its own. At the end of a successful collection, a ``fast_realign`` sampled at W or earlier still restarts it, and one sampled at W+1 or later starts a new realign after the ``deskew_set``. With ``fast_realign`` sampled at edge s, the source register loads up to edge s+2 go on as before the realign: their frames are valid if the block was aligned, capture writes them and playback plays them. From the load at s+3 until the realign ends, every frame is marked invalid, and capture and playback have stopped. Capture and playback starts whose edge is s or later are refused, and ``fast_capture`` sampled at s+2 or later is ignored. A realign ends only when a collection succeeds or the second one fails. Without a marker from an enabled lane, or with no lane enabled, it therefore runs until a marker comes or ``rst_n`` asserts, and capture and playback starts are refused meanwhile. The first valid frame after a successful realign is the frame of the crossing two after the marker crossing that the realign used (the first crossing at the new strobe phase), and it carries crossing count 2. This holds when playback sends that frame as well: a ``fast_playback`` sampled in the clock after the realign ends starts playback in time for the realign's first crossing, and the played frame carries count 2 too (from release 1.2.1, see Releases and ECOs). This holds for strobe moves of 0, 1 and 2 clocks from release 1.3.1. After a failed realign, frames from the lanes stay invalid until a realign succeeds. A lane that loses lock, or an align restart, changes neither ``STATUS.aligned`` nor the valid bit. An unlocked lane sends zero cells and no marker until it locks again and the block realigns. Played frames are valid whatever the state of the lanes (see Playback).
 
 Top data path
 -------------
@@ -178,7 +178,7 @@ Capture records the slot of each crossing whose marker restarts the crossing cou
 Playback
 --------
 
-The playback start command or ``fast_playback`` starts playback. The source register is then loaded from the SRAMs, from slot ``PLAYBACK_START`` on, looping over ``PLAYBACK_LENGTH`` slots (1 to 170) until the playback stop command, a realign or a reset. The first played crossing is the one loaded at the first source register load that is six or more clocks after the edge that samples ``fast_playback``, or after edge T+1 of a playback start command. The sequencer counts these clocks from the crossing strobe, which schedules the loads, so the rule also holds right after a realign that moved the strobe (from release 1.3.1). One case is exempt: a ``fast_playback`` that stops capture while capture still writes the crossing that it took, which only the crossing stretched by a realign allows, must wait for that write, since the SRAMs have one port, and its first played crossing comes one crossing later (``interface.rst`` gives the clocks under Playback at the end of a realign). At the slot in ``MARKER_ROW``, if its valid bit is set, every lane's marker is set. Frames sent during playback are valid, also while the lanes are not aligned (after a reset before any realign, or after a failed realign), because playback serves the back end's commissioning without the front end. The crossing count then counts on from the value it holds and restarts at the marker slot.
+The playback start command or ``fast_playback`` starts playback. The source register is then loaded from the SRAMs, from slot ``PLAYBACK_START`` on, looping over ``PLAYBACK_LENGTH`` slots (1 to 170) until the playback stop command, a realign or a reset. The sequencer keeps a copy of ``PLAYBACK_START`` and of its first row (three times the slot), taken a clock after the register so that the multiply stays off the SRAM address path, and reads both at a start and at the fetch of a loop's last crossing. A write therefore reaches starts sampled at T+2 or later and loops whose last crossing is fetched in clock T+2 or later, and every loop plays one start slot whole. The first played crossing is the one loaded at the first source register load that is six or more clocks after the edge that samples ``fast_playback``, or after edge T+1 of a playback start command. The sequencer counts these clocks from the crossing strobe, which schedules the loads, so the rule also holds right after a realign that moved the strobe (from release 1.3.1). One case is exempt: a ``fast_playback`` that stops capture while capture still writes the crossing that it took, which only the crossing stretched by a realign allows, must wait for that write, since the SRAMs have one port, and its first played crossing comes one crossing later (``interface.rst`` gives the clocks under Playback at the end of a realign). At the slot in ``MARKER_ROW``, if its valid bit is set, every lane's marker is set. Frames sent during playback are valid, also while the lanes are not aligned (after a reset before any realign, or after a failed realign), because playback serves the back end's commissioning without the front end. The crossing count then counts on from the value it holds and restarts at the marker slot.
 
 The sequencer reads three rows per crossing from each SRAM, one per clock, stages two of them and loads the source register with the whole crossing at the strobe. SRAM read data leaves the macro after the falling edge of its clock and is registered beside the macro at the next rising edge, so this path has about half a period.
 

@@ -34,9 +34,9 @@ Tests
 
        It goes on with ``lane_enable_after_realign`` (design review G4). The lanes train again with lane a ending its frames one clock after lane b and every other lane at or before b, within a spread of 23 clocks. In two trials the markers are spaced 36 crossings apart (lane a, the latest) or 40 (another lane), the block realigns on that spacing, the lane is disabled, the block realigns without it, and a write enables it again. The frame loaded before T+4 must be valid, every frame from T+4 on invalid until a realign, and in each of at least ten valid frames after the write every lane's cells must belong to lane b's crossing. Each lane's cells are looked up among that lane's own crossings. On release 1.4's RTL both trials miss at seeds 1 to 3: no realign starts, lane a carries the crossing nine before lane b's, and the other lane the one after.
 
-       It goes on with ``lane_enable_while_unlocked``, two trials of a ``LANE_ENABLE`` write that enables a lane while a lane then enabled is unlocked. The lanes are placed as for ``lane_enable_after_realign``, within a spread of 24 clocks, with the markers 36 crossings apart. The block aligns with every lane, lane a is disabled and the block realigns without it. A lane then loses lock on four dead frames (sync bits 00) and gets data without training, another lane q in the first trial and lane a itself in the second. ``LANE_LOCKED`` must show that lane clear and ``STATUS[0]`` must still read 1. The write of ``0xFFFFFF`` starts no realign while the lane is unlocked, but the frame loaded before T+4 must be valid, every frame from T+4 on invalid, and ``STATUS[0]`` must read 0 after the write. The lane then trains in a stretch clear of markers and locks, a realign must start by itself, and the first valid frame from T+4 on must be that realign's first, after the lock and with count 2. In each of at least ten valid frames from there every lane's cells must belong to lane b's crossing. T is measured from the port edges, as in ``command_race``. On release 1.5's RTL both trials miss at seeds 1 to 3. The frames stay valid and ``STATUS[0]`` stays 1, and until the realign after the lock lane a carries the crossing nine before lane b's in the first trial and zero cells in the second.
+       It goes on with ``lane_enable_while_unlocked``, two trials of a ``LANE_ENABLE`` write that enables a lane while a lane then enabled is unlocked (design review G11). The lanes are placed as for ``lane_enable_after_realign``, within a spread of 24 clocks, with the markers 36 crossings apart. The block aligns with every lane, lane a is disabled and the block realigns without it. A lane then loses lock on four dead frames (sync bits 00) and gets data without training, another lane q in the first trial and lane a itself in the second. ``LANE_LOCKED`` must show that lane clear and ``STATUS[0]`` must still read 1. The write of ``0xFFFFFF`` starts no realign while the lane is unlocked, but the frame loaded before T+4 must be valid, every frame from T+4 on invalid, and ``STATUS[0]`` must read 0 after the write. The lane then trains in a stretch clear of markers and locks, a realign must start by itself, and the first valid frame from T+4 on must be that realign's first, after the lock and with count 2. In each of at least ten valid frames from there every lane's cells must belong to lane b's crossing. T is measured from the port edges, as in ``command_race``. On release 1.5's RTL both trials miss at seeds 1 to 3. The frames stay valid and ``STATUS[0]`` stays 1, and until the realign after the lock lane a carries the crossing nine before lane b's in the first trial and zero cells in the second.
 
-       The run ends with ``lane_enable_in_collection``, eight trials of a ``LANE_ENABLE`` write that changes the set of lanes during a collection. Group E is 20 lanes that end their frames within 4 clocks, group L is four lanes that end theirs 24 clocks after the earliest, and the markers come 40 crossings apart. ``fast_realign`` is sampled 14 clocks ahead of the earliest marker write m, group E writes its markers from m to m+4 and group L at m+24, and the write acts (T+1) at an edge from m+10 to m+15. Six trials drop group L, one at each of those edges. Two trials, at m+10 and m+15, enable the one lane of group L that was left out, so that the collection still waits for group L when the write acts. The collection must start again with the new set at the next marker. Every frame from s+3 must be invalid up to the crossing two after that marker, which must be the first valid frame, with count 2 and latency 9. In it and in the next 11 valid frames every enabled lane must carry the latest lane's crossing at latency 9 and every disabled lane zero cells, and ``DESKEW_SPREAD`` must read the spread of the new set (4 or 24). Each trial starts a marker spacing of its own on the crossing that puts m where T needs it. T is planned from the request time and checked against the one measured from the port edges, as in ``command_race``. On release 1.5's RTL the six trials that drop group L miss at seeds 1 to 3. The collection ends in the write's clock, and the first valid frame comes at a latency of 14 to 19 clocks with ``DESKEW_SPREAD`` reading 9 to 14. The two trials that enable a lane pass there.
+       The run ends with ``lane_enable_in_collection``, eight trials of a ``LANE_ENABLE`` write that changes the set of lanes during a collection (design review G12). Group E is 20 lanes that end their frames within 4 clocks, group L is four lanes that end theirs 24 clocks after the earliest, and the markers come 40 crossings apart. ``fast_realign`` is sampled 14 clocks ahead of the earliest marker write m, group E writes its markers from m to m+4 and group L at m+24, and the write acts (T+1) at an edge from m+10 to m+15. Six trials drop group L, one at each of those edges. Two trials, at m+10 and m+15, enable the one lane of group L that was left out, so that the collection still waits for group L when the write acts. The collection must start again with the new set at the next marker. Every frame from s+3 must be invalid up to the crossing two after that marker, which must be the first valid frame, with count 2 and latency 9. In it and in the next 11 valid frames every enabled lane must carry the latest lane's crossing at latency 9 and every disabled lane zero cells, and ``DESKEW_SPREAD`` must read the spread of the new set (4 or 24). Each trial starts a marker spacing of its own on the crossing that puts m where T needs it. T is planned from the request time and checked against the one measured from the port edges, as in ``command_race``. On release 1.5's RTL the six trials that drop group L miss at seeds 1 to 3. The collection ends in the write's clock, and the first valid frame comes at a latency of 14 to 19 clocks with ``DESKEW_SPREAD`` reading 9 to 14. The two trials that enable a lane pass there.
    * - ``realign``
      - Strobe moves of 0, 1 and 2 clocks from changing the latest enabled lane, a realign from the register port, and a realign in which every lane shows its marker on two crossings in a row (the first must count).
 
