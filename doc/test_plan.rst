@@ -34,7 +34,7 @@ Tests
 
        It goes on with ``lane_enable_after_realign`` (design review G4). The lanes train again with lane a ending its frames one clock after lane b and every other lane at or before b, within a spread of 23 clocks. In two trials the markers are spaced 36 crossings apart (lane a, the latest) or 40 (another lane), the block realigns on that spacing, the lane is disabled, the block realigns without it, and a write enables it again. The frame loaded before T+4 must be valid, every frame from T+4 on invalid until a realign, and in each of at least ten valid frames after the write every lane's cells must belong to lane b's crossing. Each lane's cells are looked up among that lane's own crossings. On release 1.4's RTL both trials miss at seeds 1 to 3: no realign starts, lane a carries the crossing nine before lane b's, and the other lane the one after.
 
-       It goes on with ``lane_enable_while_unlocked``, two trials of a ``LANE_ENABLE`` write that enables a lane while a lane then enabled is unlocked (design review G11). The lanes are placed as for ``lane_enable_after_realign``, within a spread of 24 clocks, with the markers 36 crossings apart. The block aligns with every lane, lane a is disabled and the block realigns without it. A lane then loses lock on four dead frames (sync bits 00) and gets data without training, another lane q in the first trial and lane a itself in the second. ``LANE_LOCKED`` must show that lane clear and ``STATUS[0]`` must still read 1. The write of ``0xFFFFFF`` starts no realign while the lane is unlocked, but the frame loaded before T+4 must be valid, every frame from T+4 on invalid, and ``STATUS[0]`` must read 0 after the write. The lane then trains in a stretch clear of markers and locks, a realign must start by itself, and the first valid frame from T+4 on must be that realign's first, after the lock and with count 2. In each of at least ten valid frames from there every lane's cells must belong to lane b's crossing. T is measured from the port edges, as in ``command_race``. On release 1.5's RTL both trials miss at seeds 1 to 3. The frames stay valid and ``STATUS[0]`` stays 1, and until the realign after the lock lane a carries the crossing nine before lane b's in the first trial and zero cells in the second.
+       It goes on with ``lane_enable_while_unlocked``, two trials of a ``LANE_ENABLE`` write that enables a lane while a lane then enabled is unlocked (design review G11). The lanes are placed as for ``lane_enable_after_realign``, within a spread of 24 clocks, with the markers 36 crossings apart. The block aligns with every lane, lane a is disabled and the block realigns without it. A lane then loses lock on four dead frames (sync bits 00) and gets data without training, another lane q in the first trial and lane a itself in the second. ``LANE_LOCKED`` must show that lane clear and ``STATUS[0]`` must still read 1. The write of ``0xFFFFFF`` starts no realign while the lane is unlocked, but the frame loaded before T+4 must be valid, every frame from T+4 on invalid, and after the write ``STATUS[0]`` and ``STATUS[1]`` must both read 0, because the realign cannot start while the lane is unlocked. The lane then trains in a stretch clear of markers and locks, a realign must start by itself, and the first valid frame from T+4 on must be that realign's first, after the lock and with count 2. In each of at least ten valid frames from there every lane's cells must belong to lane b's crossing. T is measured from the port edges, as in ``command_race``. On release 1.5's RTL both trials miss at seeds 1 to 3. The frames stay valid and ``STATUS[0]`` stays 1 (``STATUS[1]`` reads 0 there as well), and until the realign after the lock lane a carries the crossing nine before lane b's in the first trial and zero cells in the second.
 
        The run ends with ``lane_enable_in_collection``, eight trials of a ``LANE_ENABLE`` write that changes the set of lanes during a collection (design review G12). Group E is 20 lanes that end their frames within 4 clocks, group L is four lanes that end theirs 24 clocks after the earliest, and the markers come 40 crossings apart. ``fast_realign`` is sampled 14 clocks ahead of the earliest marker write m, group E writes its markers from m to m+4 and group L at m+24, and the write acts (T+1) at an edge from m+10 to m+15. Six trials drop group L, one at each of those edges. Two trials, at m+10 and m+15, enable the one lane of group L that was left out, so that the collection still waits for group L when the write acts. The collection must start again with the new set at the next marker. Every frame from s+3 must be invalid up to the crossing two after that marker, which must be the first valid frame, with count 2 and latency 9. In it and in the next 11 valid frames every enabled lane must carry the latest lane's crossing at latency 9 and every disabled lane zero cells, and ``DESKEW_SPREAD`` must read the spread of the new set (4 or 24). Each trial starts a marker spacing of its own on the crossing that puts m where T needs it. T is planned from the request time and checked against the one measured from the port edges, as in ``command_race``. On release 1.5's RTL the six trials that drop group L miss at seeds 1 to 3. The collection ends in the write's clock, and the first valid frame comes at a latency of 14 to 19 clocks with ``DESKEW_SPREAD`` reading 9 to 14. The two trials that enable a lane pass there.
    * - ``realign``
@@ -66,7 +66,7 @@ Tests
 
        It goes on with ``playback_marker_slot``, two trials of playback over six captured slots from two before the slot in ``MARKER_ROW``, once with lane 0 alone enabled and once with no lane enabled (design review G9). Playback sets the marker of every lane at that slot, and the counter restarts there whatever the lane enables, so the frame of the marker slot must carry count 0 and the next ones 1, 2 and so on. Every played frame must be valid and carry its slot. Neither ``LANE_ENABLE`` write starts a realign, and the write that enables every lane again at the end does. On release 1.4's RTL and on the RTL of commit ``67a8456`` the trial without lanes misses at seeds 1 to 3 with the count running on through the marker slot, and the trial with lane 0 passes.
 
-       The run ends with ``playback_start_meets_loop``, 28 trials of a ``PLAYBACK_START`` write from slot 0 to slot 150 against a playback start or a loop's end (design review G10). The sequencer reads the register a clock after it takes the write. A wrapping capture writes every slot first, ``PLAYBACK_LENGTH`` is 40 and ``MARKER_ROW`` holds slot 0 valid. A loop from the old slot thus plays slots 0 to 39 (O) and one from the new slot plays 150 to 169 and 0 to 19 (N), and the count restarts at slot 0 in both. In ten trials ``fast_playback`` is sampled at each edge from T-4 to T+5, and the first loop must be O up to T+1 and N from T+2. In 16 trials playback starts from slot 0 and T+1 falls at each edge from L-14 to L+1, where L is the first loop's last load. A loop's end reads the register when the sequencer fetches its last crossing, about six clocks ahead of L, so the second loop must be N with T+1 at L-9 or earlier and O at L-4 or later, and the sweep must change once from N to O. Each trial checks every played frame's rows against the captured slot and its count, the two lane frames before the first played load, and the first two frames of the next loop (slots 150 and 151), and two more trials judge the two sweeps. T is planned from the request time and checked against the measured one, as in ``command_race``. On release 1.5's RTL the trial at T+1 and the one at L-6 miss at seeds 1 to 3, each playing slots 0 to 19 twice, and so do both sweeps.
+       The run ends with ``playback_start_meets_loop``, 28 trials of a ``PLAYBACK_START`` write from slot 0 to slot 150 against a playback start or a loop's end (design review G10). The sequencer reads the register a clock after it takes the write. A wrapping capture writes every slot first, ``PLAYBACK_LENGTH`` is 40 and ``MARKER_ROW`` holds slot 0 valid. A loop from the old slot thus plays slots 0 to 39 (O) and one from the new slot plays 150 to 169 and 0 to 19 (N), and the count restarts at slot 0 in both. In ten trials ``fast_playback`` is sampled at each edge from T-4 to T+5, and the first loop must be O up to T+1 and N from T+2. In 16 trials playback starts from slot 0 and T+1 falls at each edge from L-14 to L+1, where L is the first loop's last load. A loop's end reads the register when the sequencer fetches its last crossing, which happens in the clock after the load two before L. The trial's crossings are not stretched, so that is clock L-6, and the second loop must be N with T+1 at L-7 or earlier and O from L-6 on. Each trial checks every played frame's rows against the captured slot and its count, the two lane frames before the first played load, and the first two frames of the next loop (slots 150 and 151), and two more trials judge the two sweeps. T is planned from the request time and checked against the measured one, as in ``command_race``. On release 1.5's RTL the trial at T+1 and the one at L-6 miss at seeds 1 to 3, each playing slots 0 to 19 twice, and so do both sweeps.
    * - ``sram_rules``
      - SRAM rows 510 and 511 and the address roll-over, and the commands that meet on the SRAMs, including a realign that ends a capture.
 
@@ -199,4 +199,4 @@ Known gaps
 * The gearbox's frame register holds a part frame between frame ticks from release 1.3, and no run looks at it there, since nothing else does. Its equality with the shifting register at every locked frame tick rests on the runs that lock lanes at every offset and phase and on the review of the change (design review P5); no sequential proof was run.
 * The capture checks expect ``CAPTURE_OLDEST[8]`` only after 171 writes, while the interface sets it once all 170 slots are written. No run captures exactly 170 crossings, so that boundary is not driven.
 * The new trials of release 1.5 use the default slot map when they compare a re-enabled lane with the others, one enable set (every third lane) for the write before a marker crossing, and one trial for a written playback start at the end of a triggered capture. Their extra markers come 12 to 20 crossings after an orbit marker, below the 18 crossings that the second collection needs, which is harmless because their realigns are armed well before the marker and never need a second collection. ``capture_restart`` accepts a marker crossing loaded within three clocks of the stop's take cycle in either slot.
-* ``playback_start_meets_loop`` accepts either loop for T+1 from L-8 to L-5, because the fetch of a loop's last crossing is placed only about six clocks ahead of its load, and it drives one loop length and one pair of start slots. ``lane_enable_while_unlocked`` does not read ``STATUS[1]`` while the block waits for the lock. ``lane_enable_in_collection`` places its writes after the markers of group E alone, and does not drive a write between s and the first marker or in the clocks around W.
+* ``playback_start_meets_loop`` drives one loop length and one pair of start slots, and no loop's end near a crossing that a realign stretches. ``lane_enable_while_unlocked`` reads ``STATUS`` once while the block waits for the lock, shortly after the write. ``lane_enable_in_collection`` places its writes after the markers of group E alone, and does not drive a write between s and the first marker or in the clocks around W.

@@ -4638,11 +4638,12 @@ module tfb_tb;
   // A lane enabled while an enabled lane is unlocked
   // With a lane then enabled unlocked, a write that enables a lane starts no realign yet. The loads from
   // T + 4 on go out invalid and STATUS[0] reads 0 until a realign ends, and that realign starts by itself
-  // once every enabled lane is locked. From its first crossing on every lane carries the same crossing.
-  // The lanes are placed as in lane_enable_after_realign, with the markers 36 crossings apart. In one trial
-  // another lane loses lock on four dead frames (sync bits 00) and gets data without training, in the
-  // other the lane being enabled does so while it is disabled. The unlocked lane trains again in a stretch
-  // clear of markers, so that the realign collects the marker after it.
+  // once every enabled lane is locked, so STATUS[1] reads 0 while the lane is still unlocked. From its
+  // first crossing on every lane carries the same crossing. The lanes are placed as in
+  // lane_enable_after_realign, with the markers 36 crossings apart. In one trial another lane loses lock
+  // on four dead frames (sync bits 00) and gets data without training, in the other the lane being
+  // enabled does so while it is disabled. The unlocked lane trains again in a stretch clear of markers,
+  // so that the realign collects the marker after it.
 
   // Every lane trains again after an align restart, and sends data from the next marker crossing on
   task automatic train_all_lanes(string what);
@@ -4788,13 +4789,14 @@ module tfb_tb;
     locked_expected = 24'hFF_FFFF & ~(24'd1 << unlocked);
     miss = locked_before[23:0] !== locked_expected || status_before[ST_ALIGNED] !== 1'b1 || !acked || error !== 1'b0 ||
            frame_state(before_load) != "valid" || frame_state(first_after) != "invalid" ||
-           status_after[ST_ALIGNED] !== 1'b0 || alignments == alignments_then || first_valid <= relock_edge ||
-           recorded_count(first_valid) != 2 || valid_after < 10 || wrong != 0;
-    $display("TRIAL %s: markers every 36 crossings, lane %0d left out of a realign, lane %0d given dead frames from crossing %0d, LANE_ENABLE write of ffffff taken at %0d, lane %0d trained from crossing %0d and locked by edge %0d | expected: LANE_LOCKED %06h and STATUS[0] 1 before the write, reg_error 0, frame of load %s valid, frames invalid from load %s, STATUS[0] 0 after the write, a realign whose first valid frame comes after edge %0d with count 2, then every lane on the crossing of lane %0d in each of at least 10 valid frames | seen: LANE_LOCKED %06h and STATUS[0] %b before the write, reg_error %b, frame of load %s %s, of load %s %s, STATUS[0] %b and LANE_LOCKED %06h after the write, %s, first valid frame from load %s on at load %s with count %0d, %0d valid frames, %0d with lane %0d on another crossing than lane %0d, %0d with some lane on another crossing%s | %s",
+           status_after[ST_ALIGNED] !== 1'b0 || status_after[ST_REALIGNING] !== 1'b0 ||
+           alignments == alignments_then || first_valid <= relock_edge || recorded_count(first_valid) != 2 ||
+           valid_after < 10 || wrong != 0;
+    $display("TRIAL %s: markers every 36 crossings, lane %0d left out of a realign, lane %0d given dead frames from crossing %0d, LANE_ENABLE write of ffffff taken at %0d, lane %0d trained from crossing %0d and locked by edge %0d | expected: LANE_LOCKED %06h and STATUS[0] 1 before the write, reg_error 0, frame of load %s valid, frames invalid from load %s, STATUS[0] 0 and STATUS[1] 0 after the write, a realign whose first valid frame comes after edge %0d with count 2, then every lane on the crossing of lane %0d in each of at least 10 valid frames | seen: LANE_LOCKED %06h and STATUS[0] %b before the write, reg_error %b, frame of load %s %s, of load %s %s, STATUS[0] %b, STATUS[1] %b and LANE_LOCKED %06h after the write, %s, first valid frame from load %s on at load %s with count %0d, %0d valid frames, %0d with lane %0d on another crossing than lane %0d, %0d with some lane on another crossing%s | %s",
              name, lane, unlocked, dead_from, take_edge, unlocked, train_at, relock_edge, locked_expected,
              load_name(before_load), load_name(first_after), relock_edge, other, locked_before[23:0],
              status_before[ST_ALIGNED], error, load_name(before_load), frame_state(before_load), load_name(first_after),
-             frame_state(first_after), status_after[ST_ALIGNED], locked_after[23:0],
+             frame_state(first_after), status_after[ST_ALIGNED], status_after[ST_REALIGNING], locked_after[23:0],
              either(alignments != alignments_then, "a realign", "no realign"), load_name(first_after),
              load_name(first_valid), recorded_count(first_valid), valid_after, lane_wrong, lane, other, wrong, wrong_note,
              either(miss, "MISS", "PASS"));
@@ -5698,15 +5700,16 @@ module tfb_tb;
 
   //--------------------------------------------------------------------------
   // PLAYBACK_START written against a playback start or a loop's end
-  // The sequencer reads PLAYBACK_START one clock after the register takes the write, so a playback start
+  // The sequencer takes PLAYBACK_START at edge T + 2, one clock after the register, so a playback start
   // sampled at T + 1 or earlier plays from the old slot and one sampled at T + 2 or later from the new one.
-  // A loop's end reads it when the sequencer fetches the loop's last crossing, about six clocks ahead of
-  // that crossing's load L, and the next loop takes the new slot when T + 2 is at or before that fetch.
+  // A loop's end reads it when the sequencer fetches the loop's last crossing, in the clock after the load
+  // two before that crossing's load L. With unstretched crossings that is clock L - 6, so the next loop
+  // takes the new slot with T + 1 at L - 7 or earlier and the old one with T + 1 at L - 6 or later.
   // Every loop plays the rows of one start slot whole, and its count (the wrap after slot 169 and the
   // restart at MARKER_ROW) follows the slot played. The loops are 40 slots long, from slot 0 (old) or
   // slot 150 (new, wrapping to slot 19), and MARKER_ROW holds slot 0, so the count restarts in both.
-  // Taking "about six" as six give or take two, a write with T + 1 at L - 9 or earlier must give the new
-  // slot and one at L - 4 or later the old one, and the sweep must change once between them.
+  localparam int SEQUENCER_TAKE_EDGE = 2;
+  localparam int LAST_FETCH_LEAD = 2 * 3;
   localparam int LOOP_SLOTS = 40;
   localparam int OLD_START = 0;
   localparam int NEW_START = 150;
@@ -5855,8 +5858,7 @@ module tfb_tb;
       expected[0] = offset <= WRITE_TO_COMMAND_EDGE ? "O" : "N";
       judged = expected[0];
     end else begin
-      if (planned + WRITE_TO_COMMAND_EDGE >= last_load - 4) expected[1] = "O";
-      else if (planned + WRITE_TO_COMMAND_EDGE > last_load - 9) expected[1] = "*";
+      expected[1] = last_load - LAST_FETCH_LEAD >= planned + SEQUENCER_TAKE_EDGE ? "N" : "O";
       judged = expected[1];
     end
 
@@ -5885,11 +5887,10 @@ module tfb_tb;
     playback_on = 1'b0;
     if (status[ST_PLAYBACK_REFUSED]) reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
 
-    // Outcome of each loop, the seen one standing for an either-way loop when it is O or N
+    // Outcome of each loop
     for (int k = 0; k < 3; k++) seen[k] = "?";
     for (int k = 0; k < loops; k++) seen[k] = seen_loop(2 + k * LOOP_SLOTS);
     outcome = seen[loops - 1];
-    if (judged == "*") expected[1] = either(outcome == "O" || outcome == "N", outcome, "N");
     expected_source.delete();
     seen_source.delete();
     /* verilator unroll_disable */
@@ -5931,14 +5932,13 @@ module tfb_tb;
     for (int i = 0; i < frames; i++) begin
       if (seen_source[i] != expected_source[i]) miss = 1'b1;
     end
-    if (judged == "*" && outcome != "O" && outcome != "N") miss = 1'b1;
     $display("TRIAL %s: PLAYBACK_START %0d written with %0d, planned at T = %0d, %s, loops of %0d slots, MARKER_ROW slot %0d valid | expected: reg_error 0, frames from load %0d: %s (%s, then slot %0d on), count 0 at slot %0d and one more at every other played frame, STATUS[6] 1 [9] 0 | seen: take clock %0d, reg_error %b, frames %s (%s), %0d counts off%s, %0d off the grid, STATUS[6] %b [9] %b | %s",
              name, OLD_START, NEW_START, planned,
              either(at_loop_end, $sformatf("fast_playback at %0d from slot %0d, T + 1 at %s (L = %0d)", play_edge,
                                            OLD_START, offset_text("L", offset), last_load),
                     $sformatf("fast_playback at %s", offset_text("T", offset))),
              LOOP_SLOTS, LOOP_MARKER_SLOT, first_load - 6, slot_runs(expected_source),
-             either(at_loop_end, {"loops O and ", either(judged == "*", "O or N", judged)}, {"loop ", judged}), NEW_START,
+             either(at_loop_end, {"loops O and ", judged}, {"loop ", judged}), NEW_START,
              LOOP_MARKER_SLOT, take_edge, error, slot_runs(seen_source),
              either(at_loop_end, {"loops ", seen[0], " and ", seen[1]}, {"loop ", seen[0]}), counts_off, off_note,
              watch_off_grid, status[ST_PLAYBACK_RUNNING], status[ST_PLAYBACK_REFUSED], either(miss, "MISS", "PASS"));
@@ -5952,8 +5952,6 @@ module tfb_tb;
     longint first_captured;
     int missed;
     int trials;
-    int changes;
-    logic order_ok;
     string outcome;
     string expected_sweep;
     string seen_sweep;
@@ -5997,24 +5995,15 @@ module tfb_tb;
     for (int offset = -14; offset <= 1; offset++) begin
       playback_start_write_trial({"playback_start_write_at_", offset_name("last_load", offset)}, 1'b1, offset, missed,
                                  trials, outcome);
-      if (offset <= -9) expected_sweep = {expected_sweep, "N"};
-      else if (offset >= -4) expected_sweep = {expected_sweep, "O"};
-      else expected_sweep = {expected_sweep, "*"};
+      expected_sweep = {expected_sweep, either(-LAST_FETCH_LEAD >= offset - WRITE_TO_COMMAND_EDGE + SEQUENCER_TAKE_EDGE,
+                                               "N", "O")};
       seen_sweep = {seen_sweep, outcome};
     end
-    changes = 0;
-    order_ok = seen_sweep[0] == "N";
-    /* verilator unroll_disable */
-    for (int i = 0; i < seen_sweep.len(); i++) begin
-      if (seen_sweep[i] != "N" && seen_sweep[i] != "O") order_ok = 1'b0;
-      if (i > 0 && seen_sweep[i] != seen_sweep[i - 1]) changes++;
-    end
-    if (changes != 1) order_ok = 1'b0;
-    $display("TRIAL playback_start_write_loop_end_sweep: T + 1 from L - 14 to L + 1, second loop from slot %0d (O) or %0d (N) | expected: %s (* either), N then O with one change | seen: %s, %0d %s | %s",
-             OLD_START, NEW_START, expected_sweep, seen_sweep, changes, either(changes == 1, "change", "changes"),
-             either(order_ok, "PASS", "MISS"));
+    $display("TRIAL playback_start_write_loop_end_sweep: T + 1 from L - 14 to L + 1, second loop from slot %0d (O) or %0d (N), last crossing fetched in clock %s | expected: %s | seen: %s | %s",
+             OLD_START, NEW_START, offset_text("L", -LAST_FETCH_LEAD), expected_sweep, seen_sweep,
+             either(expected_sweep == seen_sweep, "PASS", "MISS"));
     trials++;
-    if (!order_ok) missed++;
+    if (expected_sweep != seen_sweep) missed++;
 
     if (missed > 0) fail($sformatf("PLAYBACK_START against a playback start or a loop's end: %0d of %0d trials missed",
                                    missed, trials));
