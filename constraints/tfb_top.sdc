@@ -132,6 +132,14 @@ if {$shift} {
     # test_mode is static in both modes, where sign-off holds it by case analysis. Timed at the
     # function's period, its way to the bypasses of the far resets missed by 2.1 ns (run T8).
     set_false_path -from [get_ports test_mode]
+
+    # scan_en reaches the scan enables of the sc_clk registers as a crossing. It is static in
+    # function, where sign-off holds it by case analysis, and in shift it meets the 40 ns crossing
+    # bound 4.0 ns after the mean arrival, so the flow bounds it there as it bounds the reset pins.
+    # Under the function's 8.0 ns bound, counted from the mean arrival, it missed by 0.55 ns at the
+    # register port (run T17), and the ECO's rounds, judged against that path, kept one that put a
+    # reset pin on a 2.8 mm detour.
+    set_max_delay -ignore_clock_latency 36.0 -from [get_ports scan_en] -to [get_clocks sc_clk]
 }
 
 # Clock-domain crossings
