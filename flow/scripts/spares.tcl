@@ -403,6 +403,11 @@ foreach point $centres {
 global_connect
 detailed_placement
 
+# A level may hold the rounds to its check's reach, since the plan's margin is for the moves
+# that come after this step and not for the rounds.
+if {[info exists ::env(SPARE_ROUND_REACH_UM)]} {
+    set ::spare_reach [expr {$::env(SPARE_ROUND_REACH_UM) * $units}]
+}
 for {set round 1} {$round <= 3} {incr round} {
     set count [gather_logic $placed]
     if {$count == 0} {

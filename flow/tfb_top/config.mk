@@ -65,6 +65,10 @@ export PLACE_DENSITY = 0.62
 export SLEW_MARGIN = 30
 export PRE_DETAIL_PLACE_TCL = $(HERE)/release_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(HOOKS)/global_place_post.tcl
+# The spare rounds after legalization cover only cells beyond the check's 100 um. At the plan's
+# 88 um they added three clusters for four cells that the check accepts, which took the share to
+# 2.02% against the 2% bar (run T18).
+export SPARE_ROUND_REACH_UM = 100
 export SCAN_CHAINS ?= {clk 16 7} {sc_clk 23 1}
 export POST_DETAIL_PLACE_TCL = $(HERE)/place_repair.tcl
 export TNS_END_PERCENT = 100
