@@ -81,7 +81,14 @@ export TNS_END_PERCENT = 100
 # partitions 2.4 ns off their target.
 # The register clock pins aim at 0.15 ns of slew at ss: with the builder's own aim the slot map's
 # gated nets reached 0.20 ns at ss and 0.164 ns at tt, over sign-off's 0.15 ns (run T5).
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.3 -max_sink_slew 0.15
+# Left to itself, the builder keeps the whole tree to one cell family of its choice: the clock
+# buffers with inverters in release 1.5 and run T18, plain buffers in runs T17 and T19, where the
+# latency grew by a third (5.88 ns of insertion at ss in run T19 against 4.36 ns in release 1.5).
+# The tree is therefore built from the clock buffers and inverters that release 1.5's tree took.
+CTS_CELLS = $(foreach size,1 2 4 8 16,sky130_fd_sc_hd__clkbuf_$(size)) \
+    $(foreach size,1 2 4 6 8 12 16,sky130_fd_sc_hd__inv_$(size))
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.3 -max_sink_slew 0.15 \
+    -buf_list {$(CTS_CELLS)}
 export PRE_CTS_TCL = $(HERE)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(HERE)/cts_post.tcl
