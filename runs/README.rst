@@ -385,3 +385,48 @@ Every run that decided something has a record beside this page. Figures are from
      - not read
      - 0
      - 112,405 / 636,150
+   * - `V3 <v3_release16_cases.rst>`_
+     - ``tfb_top``
+     - bench on release 1.5's RTL with release 1.6's trials: every new group misses at seeds 1 to 3; all runs pass on the mended RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `T17 <t20_release16_top.rst>`_
+     - ``tfb_top``
+     - release 1.6's top from synthesis, closure ECO and sign-off's timing checks; the ECO's rounds, held by a flow-only ``scan_en`` path, put a reset pin on a detour
+     - -0.034 (flow), +0.120 (sign-off)
+     - -0.034 (flow)
+     - +0.032 (sign-off)
+     - not read
+     - 0
+     - 
+   * - `T18 <t20_release16_top.rst>`_
+     - ``tfb_top``
+     - as T17 with ``scan_en`` bounded at 36 ns in the flow; the spare share failed the floorplan check (2.02%)
+     - +0.713 (sign-off)
+     - 0
+     - +0.067 (sign-off)
+     - not read
+     - 0
+     - 
+   * - `T19 <t20_release16_top.rst>`_
+     - ``tfb_top``
+     - as T18 with the spare rounds at the check's reach; the tree builder took plain buffers, insertion 5.877 ns
+     - +0.207 (sign-off)
+     - 0
+     - +0.011 (sign-off)
+     - not read
+     - 0
+     - 630,070
+   * - `T20 <t20_release16_top.rst>`_
+     - ``tfb_top``
+     - release 1.6's top on T19's placement with the tree's cells named, its closure ECO, sign-off's timing checks and the record
+     - +0.345 (sign-off)
+     - 0
+     - +0.074 (sign-off)
+     - not read
+     - 0
+     - 617,335

@@ -15,20 +15,20 @@ tfb_lane_partition,timed_endpoints,13106
 tfb_lane_partition,wire_length_um,367374
 tfb_top,bench_clocks_per_frame,3
 tfb_top,bench_latency_clocks,9
-tfb_top,cell_area_um2,636150
+tfb_top,cell_area_um2,617335
 tfb_top,core_area_um2,6.54336e+06
 tfb_top,die_area_um2,6.60283e+06
 tfb_top,die_aspect_ratio,2.00004
 tfb_top,excepted_endpoints,336
 tfb_top,exceptions,10
-tfb_top,hold_slack_ns,0.10623
+tfb_top,hold_slack_ns,0.07437
 tfb_top,max_delays_ns,52
 tfb_top,period_ns,8.316
-tfb_top,power_mw,198.833
-tfb_top,setup_slack_ns,0.269729
-tfb_top,synth_cells,41109
-tfb_top,timed_endpoints,35638
-tfb_top,wire_length_um,7.87039e+06
+tfb_top,power_mw,193.424
+tfb_top,setup_slack_ns,0.345089
+tfb_top,synth_cells,42719
+tfb_top,timed_endpoints,35692
+tfb_top,wire_length_um,7.53572e+06
 tfb_top_eco,bench_clocks_per_frame,3
 tfb_top_eco,bench_latency_clocks,9
 tfb_top_eco,cell_area_um2,609515
