@@ -6,12 +6,9 @@ Runs T17 to T20 built the top of commit c2ef1f2 (the mend of design review G10 t
 T17: a flow-only path and a reset detour
 ----------------------------------------
 
-The routed top entered the closure ECO at -0.554 ns in the flow's view. The worst path was not one that sign-off times: ``scan_en`` into the scan enables of the register port's ``sc_clk`` registers, under the 8.0 ns crossing bound from the port's mean arrival, which leaves about 1.4 ns to cross the die. Sign-off holds ``scan_en`` by case analysis in function and gives it the 40 ns crossing bound in shift. The ECO's rounds, judged against that path, kept a round that rebuffered the main reset's tree for slew and sent ``lane_locked[22]``, 200 um from the reset synchronizer, through a 2.8 mm detour of 25 repeaters:
+The routed top entered the closure ECO at -0.554 ns in the flow's view. The worst path was not one that sign-off times: ``scan_en`` into the scan enables of the register port's ``sc_clk`` registers, under the 8.0 ns crossing bound from the port's mean arrival, which leaves about 1.4 ns to cross the die. Sign-off holds ``scan_en`` by case analysis in function and gives it the 40 ns crossing bound in shift. The ECO's rounds, judged against that path, kept a first round (-0.554 ns to -0.429 ns, pins at or over a limit from 140 to 7) that rebuffered the main reset's tree for slew and sent ``lane_locked[22]``, 200 um from the reset synchronizer, through a 2.8 mm detour of 25 repeaters (the router's lines are in ``tools/log_excerpts.rst``):
 
 ::
-
-   [INFO RCX-0910] Routed: setup slack -0.554, total -5.295, hold slack 0.066, pins at or over limits 140.
-   [INFO RCX-0911] Round 1 kept: setup slack -0.429, total -4.750, hold slack 0.100, pins at or over limits 7.
 
    lane_locked[22]$_DFF_PP0_/RESET_B (sky130_fd_sc_hd__sdfrtp_1)   13.881   13.915   -0.034 (VIOLATED)
 
@@ -25,27 +22,14 @@ With that bound the routed top had +0.658 ns of setup and +0.119 ns of hold at f
 T19: the tree builder's cell family
 -----------------------------------
 
-T19 placed 128 clusters (1.96%) and passed the floorplan check. Its clock tree came out of plain buffers, where release 1.5's was built of clock buffers and inverters. The builder picks one family for the whole tree by itself, and took plain buffers in T17 as well:
-
-::
-
-   T19  [INFO CTS-0934] ... the tree keeps to the families of sky130_fd_sc_hd__buf_1.
-        [WARNING CTS-0946] These families add 32 % to the latency of the tree.
-        [INFO CTS-0901]  Latency 3381.2 - 5035.4 ps, skew 1654.2 ps
-   T18  [INFO CTS-0934] ... the tree keeps to the families of sky130_fd_sc_hd__clkbuf_1 and sky130_fd_sc_hd__inv_1.
-        [INFO CTS-0901]  Latency 2180.6 - 3838.3 ps, skew 1657.7 ps
+T19 placed 128 clusters (1.96%) and passed the floorplan check. Its clock tree came out of plain buffers (``buf_1`` to ``buf_16``), where release 1.5's was built of clock buffers and inverters. The builder picks one family for the whole tree by itself, took plain buffers in T17 as well, and said that the family added 32% to the tree's latency: 3.38 to 5.04 ns before routing in T19, against 2.18 to 3.84 ns in T18 with the clock buffers (``tools/log_excerpts.rst``).
 
 Insertion at ss grew to 5.877 ns (release 1.5: 4.363 ns), and sign-off's hold margin fell to +0.011 ns, on ``lane_data[22]`` into ``u_partition_0``, whose budget counts from a register with the mean clock arrival. The top now names the tree's cells, the clock buffers and inverters that release 1.5's tree took (commit 2ebc99e).
 
 T20: the release layout
 -----------------------
 
-T20 shares T19's synthesis and placement. Its tree has a latency of 1.97 to 3.44 ns before routing, and the closure ECO needed one kept round:
-
-::
-
-   [INFO CTS-0901]  Latency 1971.2 - 3443.2 ps, skew 1472.1 ps, largest slew at a register 198.7 ps, wire 232088 um
-   worst slack max 0.243 / worst slack min 0.122 (before the ECO), 0.247 / 0.102 (after)
+T20 shares T19's synthesis and placement. Its tree has a latency of 1.97 to 3.44 ns before routing. The routed top entered the closure ECO with +0.243 ns of setup and +0.122 ns of hold in the flow's view and left it with +0.247 ns and +0.102 ns, after two kept rounds.
 
 .. list-table::
    :header-rows: 1
