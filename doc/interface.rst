@@ -337,7 +337,7 @@ Requests that meet
    * - ``LANE_ENABLE`` write that changes the set of lanes while a realign runs, with T+1 from s+2 to the clock after the successful collection's last marker write (W+1)
      - the collection starts again with the new set at the next marker, with two attempts of its own, and frames stay invalid until it succeeds. With T+1 at s+1 or earlier the realign collects the new set from the start, and with T+1 at W+2 or later the realign has ended
    * - ``PLAYBACK_START`` write with a playback start or a loop's end near T+1
-     - a start sampled at T+1 or earlier, or a loop whose last crossing is fetched in clock T+1 or earlier, takes the old start slot, and later ones take the new value. Every loop plays the crossings of one start slot whole, counting slots (for the wrap after slot 169 and for ``MARKER_ROW``) from that slot. The last crossing of a loop is fetched in the clock after the source register load that comes two loads before its own
+     - a start sampled at T+1 or earlier, or the end of a loop whose last crossing is fetched in clock T+1 or earlier, gives the loop that it begins the old start slot, and later ones give it the new value. Every loop plays the crossings of one start slot whole, counting slots (for the wrap after slot 169 and for ``MARKER_ROW``) from that slot. The last crossing of a loop is fetched in the clock after the source register load that comes two loads before its own
    * - ``LANE_ENABLE`` write near a crossing
      - the crossings loaded at T+3 and earlier keep the old set of lanes in their cells, markers, counter restart and agreement check, and those loaded at T+4 and later have the new set
    * - ``COMMAND`` write with a capture or playback start, with T+1 the edge of a fast command
