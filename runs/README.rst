@@ -430,3 +430,21 @@ Every run that decided something has a record beside this page. Figures are from
      - not read
      - 0
      - 617,335
+   * - `S12 <s13_release_16.rst>`_
+     - all
+     - make signoff from a clean clone of commit d461b6b: SIGNOFF PASS for the partition and the top, 29 of 30 steps; the hand patch of mutant 93 no longer applied
+     - +1.456 / +0.345 (sign-off)
+     - 0
+     - +0.139 / +0.074 (sign-off)
+     - not read
+     - 0
+     - 112,405 / 617,335
+   * - `S13 <s13_release_16.rst>`_
+     - all
+     - make signoff from a clean clone, release 1.6: SIGNOFF PASS for the partition and the top, 30 of 30 steps
+     - +1.456 / +0.345 (sign-off)
+     - 0
+     - +0.139 / +0.074 (sign-off)
+     - not read
+     - 0
+     - 112,405 / 617,335
