@@ -7,7 +7,7 @@ Keszthely-TFB is delivered as one hard macro, ``tfb_top``, 3,634.0 x 1,816.96 um
 Hand-off views
 ==============
 
-``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it). The views of release 1.5 come from the final layouts in ``build/tfb_lane_partition/`` and ``build/tfb_top/``. Release 1.4's come from commit ``cf3a191`` in the same way. Release 1.3.1's views come from commit ``670e0a9``, where plain ``make handoff`` takes the top after its ECO, and release 1.3's with ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` there. Release 1.2.1's views come from commit ``aea9743`` in the same way, and release 1.2's with ``HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` there. Releases 1.0.1 and 1.1 come from commit ``255609c``: there plain ``make handoff`` writes release 1.1's views (the top after its functional ECO), and ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` release 1.0.1's. Liberty and LEF come from the abstract that ``make LEVEL=... abstract`` writes from each final layout. The views of ``tfb_top`` are the ones to place. The partition's own views come along for a team that wants to time or check the top hierarchically.
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/`` (``HANDOFF_DIR`` moves it). The views of release 1.6 come from the final layouts in ``build/tfb_lane_partition/`` and ``build/tfb_top/``. Release 1.5's come from commit ``c4cd195`` in the same way, and release 1.4's from commit ``cf3a191``. Release 1.3.1's views come from commit ``670e0a9``, where plain ``make handoff`` takes the top after its ECO, and release 1.3's with ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` there. Release 1.2.1's views come from commit ``aea9743`` in the same way, and release 1.2's with ``HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` there. Releases 1.0.1 and 1.1 come from commit ``255609c``: there plain ``make handoff`` writes release 1.1's views (the top after its functional ECO), and ``make handoff HANDOFF_TOP_DIR=build/tfb_top HANDOFF_TOP_SIGNOFF=tfb_top`` release 1.0.1's. Liberty and LEF come from the abstract that ``make LEVEL=... abstract`` writes from each final layout. The views of ``tfb_top`` are the ones to place. The partition's own views come along for a team that wants to time or check the top hierarchically.
 
 .. list-table:: Views of each level
    :header-rows: 1
@@ -143,11 +143,11 @@ The grid has met1 rails, met4 vertical straps on a 27.14 um pitch and met5 horiz
      - 2.0%
      - 0.80% on VDD and 0.31% on VSS (run S4)
 
-The IR drop run takes each SRAM at 5 mW, an estimate (see below). In release 1.5 (run S11) the top's drop is 0.556% on ``VDD`` and 0.283% on ``VSS``, and the partition's 0.010% and 0.006%.
+The IR drop run takes each SRAM at 5 mW, an estimate (see below). In release 1.6 (run S13) the top's drop is 0.552% on ``VDD`` and 0.275% on ``VSS``, and the partition's 0.010% and 0.006%.
 
-Both supplies carry the same current. Sign-off's power figure is taken on the sustained workload, which never selects an SRAM, so that it compares across releases. For supply planning take the figures with the SRAMs working, from the workload's capture and playback variants on sustained traffic (``make power-modes``, run S11). In capture, a register capture start is followed by ``fast_capture`` with ``CAPTURE_POST`` 100, and the SRAMs write on every clock of the window. In playback, ``fast_playback`` loops over all 170 slots. Each figure is the breakdown of sign-off's power check over the variant's window, at the typical corner (1.80 V):
+Both supplies carry the same current. Sign-off's power figure is taken on the sustained workload, which never selects an SRAM, so that it compares across releases. For supply planning take the figures with the SRAMs working, from the workload's capture and playback variants on sustained traffic (``make power-modes``, run S13). In capture, a register capture start is followed by ``fast_capture`` with ``CAPTURE_POST`` 100, and the SRAMs write on every clock of the window. In playback, ``fast_playback`` loops over all 170 slots. Each figure is the breakdown of sign-off's power check over the variant's window, at the typical corner (1.80 V):
 
-.. list-table:: Power on ``VDD`` (1.80 V), typical corner, release 1.5 (run S11)
+.. list-table:: Power on ``VDD`` (1.80 V), typical corner, release 1.6 (run S13)
    :header-rows: 1
 
    * - part
@@ -155,21 +155,21 @@ Both supplies carry the same current. Sign-off's power figure is taken on the su
      - capture, mW
      - playback, mW
    * - clock network: tree, clock gates, registers' clock pins
-     - 45.26
-     - 50.27
-     - 49.18
+     - 43.57
+     - 47.94
+     - 47.07
    * - registers, without their clock pins
-     - 10.33
-     - 14.40
-     - 14.22
+     - 9.72
+     - 13.64
+     - 13.56
    * - logic and repeaters
-     - 57.92
-     - 95.95
-     - 102.23
+     - 55.00
+     - 91.78
+     - 97.94
    * - hold buffers
-     - 0.51
-     - 0.78
-     - 0.75
+     - 0.32
+     - 0.46
+     - 0.47
    * - SRAM macros by their Liberty
      - 0.14
      - 26.71
@@ -183,11 +183,11 @@ Both supplies carry the same current. Sign-off's power figure is taken on the su
      - 48.59
      - 48.48
    * - total
-     - 198.85
-     - 236.70
-     - 241.94
+     - 193.44
+     - 229.12
+     - 234.59
 
-For supply planning take playback, the highest: 241.9 mW, or 134.4 mA from ``VDD`` to ``VSS``. In the sustained workload every SRAM clock is gated off, and sign-off adds the specification's 5 mW per macro. With the SRAMs working each macro is taken from its Liberty with the variant's activity and the 5 mW is left out, since it would count the macro twice. The Liberty is typical only and charges 13.8 pJ for every clock edge, read, write or idle, so 3.34 mW for a macro clocked on every cycle. The SRAM rows are therefore estimates, and the IR drop run keeps the 5 mW per macro. In the variants the partitions carry steady traffic for the whole window, where the sustained workload's average includes bring-up and training, so each draws about 12.1 mW there.
+For supply planning take playback, the highest: 234.6 mW, or 130.3 mA from ``VDD`` to ``VSS``. In the sustained workload every SRAM clock is gated off, and sign-off adds the specification's 5 mW per macro. With the SRAMs working each macro is taken from its Liberty with the variant's activity and the 5 mW is left out, since it would count the macro twice. The Liberty is typical only and charges 13.8 pJ for every clock edge, read, write or idle, so 3.34 mW for a macro clocked on every cycle. The SRAM rows are therefore estimates, and the IR drop run keeps the 5 mW per macro. In the variants the partitions carry steady traffic for the whole window, where the sustained workload's average includes bring-up and training, so each draws about 12.1 mW there.
 
 Clocks and resets
 =================
@@ -202,7 +202,7 @@ Clocks and resets
    * - ``clk``
      - 8.316 ns (120.24 MHz)
      - 40 ns (25 MHz)
-     - insertion delay from the pin at most 6.8 ns to any flop or SRAM clock pin, 4.363 ns at ss in run S11 (``clock_report.rst``)
+     - insertion delay from the pin at most 6.8 ns to any flop or SRAM clock pin, 4.201 ns at ss in run S13 (``clock_report.rst``)
    * - ``sc_clk``
      - 100 ns (10 MHz)
      - 40 ns (25 MHz)
@@ -296,14 +296,14 @@ The port budgets of the constraints are counted from the mean clock arrival at t
      - asynchronous, 4.0 ns bound to the synchronizers
      - 4.0 ns
 
-Every output is loaded with 10 fF and every input driven by ``sky130_fd_sc_hd__buf_4`` in both modes. In run S11 (release 1.5) sign-off read a setup slack of +1.456 ns (partition) and +0.270 ns (top) at ss and a hold slack of +0.139 ns and +0.106 ns at ff, and flat timing across both levels +0.173 ns and +0.112 ns. Release 1.4's top had +0.411 ns of setup and +0.043 ns of hold (run S10).
+Every output is loaded with 10 fF and every input driven by ``sky130_fd_sc_hd__buf_4`` in both modes. In run S13 (release 1.6) sign-off read a setup slack of +1.456 ns (partition) and +0.345 ns (top) at ss and a hold slack of +0.139 ns and +0.074 ns at ff, and flat timing across both levels +0.247 ns and +0.078 ns. Release 1.5's top had +0.270 ns of setup and +0.106 ns of hold (run S11).
 
 Spare cells
 ===========
 
 From release 1.2 both levels carry clusters of spare cells for a fix in metal and vias alone. Each cluster holds a 2-input NAND and NOR, two inverters, an AND-OR-invert, a 2:1 mux, a ``buf_4`` and two flops with asynchronous reset, all with their inputs on the cluster's tie cell and their outputs open. Their names are ``spare_NNN_*``, and the specification's spare cell section lists them and tells how a fix uses them.
 
-A chip-level metal fix may use the top's clusters (129 of them in release 1.5, every logic cell of the top within 100 um of one except two that the repair made after the spare plan, 106.2 and 113.8 um away). All 1,161 spare cells of release 1.5's top are free. It cuts a spare input from its tie net, routes it to the signals that it needs and routes the spare's output to its load. A spare flop is clocked from the nearest leaf net of the top's clock tree that is not behind a clock gate, and reset from the top's reset tree or tied high. The clock report, hold at ff and the block's timing views must then be made again. The partition's 16 clusters lie inside the hardened partition, which is one layout placed four times, so a fix that uses them is a new partition layout and changes all four. The spare outputs are open nets in the netlist, and the hand-off SPEF and Liberty hold the spares as they are. ``flow/eco/spares.tcl`` maps a combinational change onto the top's spares by script (specification, a metal-only fix), and a chip team may use it on the top's final database as release 1.2.1 did.
+A chip-level metal fix may use the top's clusters (128 of them in release 1.6, every logic cell of the top within 100 um of one except four that the repair made after the spare plan, 102.9 to 161.1 um away). All 1,152 spare cells of release 1.6's top are free. It cuts a spare input from its tie net, routes it to the signals that it needs and routes the spare's output to its load. A spare flop is clocked from the nearest leaf net of the top's clock tree that is not behind a clock gate, and reset from the top's reset tree or tied high. The clock report, hold at ff and the block's timing views must then be made again. The partition's 16 clusters lie inside the hardened partition, which is one layout placed four times, so a fix that uses them is a new partition layout and changes all four. The spare outputs are open nets in the netlist, and the hand-off SPEF and Liberty hold the spares as they are. ``flow/eco/spares.tcl`` maps a combinational change onto the top's spares by script (specification, a metal-only fix), and a chip team may use it on the top's final database as release 1.2.1 did.
 
 Estimates
 =========

@@ -379,7 +379,7 @@ The workload never selects an SRAM, so the SRAM clock gates save the macros' who
 Clock tree
 ==========
 
-The partition builds its own tree from its ``clk`` pin. At the top one tree from the ``clk`` pin takes the registers, the SRAM clock pins and the partition clock pins as its sinks. The tree builder reads each partition's insertion delay from its Liberty view (its clock tree path, 1.28 ns at ss with the partition's extracted wires) and feeds the partition's clock pin that much earlier, so that the partition's flops come level with the top's registers. The SRAM clock pins are balanced with the registers around them. The register clock pins aim at 0.15 ns of slew at ss. The capture-late skew across a boundary (partition to source register, top to SRAM, logic column to link register) is budgeted at 0.4 ns at ss, which lets hold close at ff by balancing rather than by delay cells. In run T5 the partitions' flops came 0.06 to 0.17 ns after the mean of the top's registers and the SRAM clock pins within 0.18 ns of it. On the routed wires the top's registers are clocked later than at the tree (a mean of 3.40 ns at the tree and 3.64 ns after routing in run T9), while the partition clock pins near the root hardly move, so the ECO stage puts a clock buffer (``clkbuf_4``) in front of a partition's clock pin while that narrows the skew of the partition's port group, counting the partition's flops between its view's minimum and maximum clock tree path, up to two buffers (one each in runs R1 and S8). Release 1.3's partition spreads its flops over 0.27 ns of clock tree path, against 0.12 ns before, because of its new clock gates. The ECO also gives a clock buffer to the top's registers that face a partition's pins and stand more than 0.40 ns ahead of the latest of them, since the skew within a partition counts those registers with the partition's flops (two buffers in run S2, which leaves 0.418 ns at ss).
+The partition builds its own tree from its ``clk`` pin. At the top one tree from the ``clk`` pin takes the registers, the SRAM clock pins and the partition clock pins as its sinks. The tree builder reads each partition's insertion delay from its Liberty view (its clock tree path, 1.28 ns at ss with the partition's extracted wires) and feeds the partition's clock pin that much earlier, so that the partition's flops come level with the top's registers. The SRAM clock pins are balanced with the registers around them. The register clock pins aim at 0.15 ns of slew at ss. The top's tree is built from the clock buffers (``clkbuf_1`` to ``clkbuf_16``) and inverters (``inv_1`` to ``inv_16``), because the builder otherwise keeps the tree to one cell family of its own choice, and its choice of plain buffers in runs T17 and T19 added a third to the latency (5.88 ns of insertion at ss in run T19, 4.20 ns with the clock buffers in run T20). The capture-late skew across a boundary (partition to source register, top to SRAM, logic column to link register) is budgeted at 0.4 ns at ss, which lets hold close at ff by balancing rather than by delay cells. In run T5 the partitions' flops came 0.06 to 0.17 ns after the mean of the top's registers and the SRAM clock pins within 0.18 ns of it. On the routed wires the top's registers are clocked later than at the tree (a mean of 3.40 ns at the tree and 3.64 ns after routing in run T9), while the partition clock pins near the root hardly move, so the ECO stage puts a clock buffer (``clkbuf_4``) in front of a partition's clock pin while that narrows the skew of the partition's port group, counting the partition's flops between its view's minimum and maximum clock tree path, up to two buffers (one each in runs R1 and S8). Release 1.3's partition spreads its flops over 0.27 ns of clock tree path, against 0.12 ns before, because of its new clock gates. The ECO also gives a clock buffer to the top's registers that face a partition's pins and stand more than 0.40 ns ahead of the latest of them, since the skew within a partition counts those registers with the partition's flops (two buffers in run S2, which leaves 0.418 ns at ss).
 
 Port budgets
 ============
@@ -441,7 +441,7 @@ Placement and reach
 
 ``flow/scripts/spares.tcl`` places the clusters right after global placement, after the scan chains are stitched (both in the flow's hook that follows global placement). It finds the logic on the database by query. Logic cells are the standard cells other than taps, fill, decap, tie cells, antenna diodes, buffers and inverters. Global placement leaves some cells over the macros and in the channels, and legalization moves them by up to 250 um, so the script legalizes the placement before it plans. The legal positions are gathered in 25 um bins, and the centroid of each bin is a candidate centre, so a centre always stands on logic. The script chooses centres greedily, each time the candidate that reaches the most logic cells that no chosen centre reaches yet, until every logic cell lies within 88 um of a centre. Candidates within 50 um of a chosen centre are skipped, so clusters stand apart, and a centre whose cells all lie within reach of other centres is then dropped.
 
-Each cluster's cells go on the free sites nearest its centre that no tap or earlier spare holds, largest first, with a free site on each side of the tie cell for the npc.2 rule. They are set FIRM, so legalization moves the other cells off them and no later legalization pulls a cluster apart. A cluster whose centre lies in a placement region joins that region's group and stays inside it, and any other cluster stays outside every region. The top's inclusive groups keep their spares when their buffers are released before each legalization. The placement is then legalized again with the spares in, and a logic cell that this moved beyond 88 um of every centre gets a cluster of its own, for up to three rounds. The 12 um kept back from the 100 um target are for the placement repair, which still moves logic cells and makes new ones. Runs R1 to R3 planned on a trial legalization and then put every cell back where global placement had left it, so legalization and repair moved them afresh. R1 planned at 90 um and ended with three logic cells at up to 103.4 um, R2 at 85 um with one at 104.7 um, and R3 at 88 um over both positions of each cell with three at up to 105.8 um. Run R4 keeps the legalized placement and adds the rounds above.
+Each cluster's cells go on the free sites nearest its centre that no tap or earlier spare holds, largest first, with a free site on each side of the tie cell for the npc.2 rule. They are set FIRM, so legalization moves the other cells off them and no later legalization pulls a cluster apart. A cluster whose centre lies in a placement region joins that region's group and stays inside it, and any other cluster stays outside every region. The top's inclusive groups keep their spares when their buffers are released before each legalization. The placement is then legalized again with the spares in, and a logic cell that this moved beyond the reach of every centre gets a cluster of its own, for up to three rounds. The 12 um kept back from the 100 um target are for the placement repair, which still moves logic cells and makes new ones. The rounds need no such margin, since they come after the legalization that they check, so the top holds them to the 100 um of its check (``SPARE_ROUND_REACH_UM``). At 88 um they added three clusters for four cells within 100 um in run T18, which took the share to 2.02% against the 2% bar. The partition's rounds keep 88 um. Runs R1 to R3 planned on a trial legalization and then put every cell back where global placement had left it, so legalization and repair moved them afresh. R1 planned at 90 um and ended with three logic cells at up to 103.4 um, R2 at 85 um with one at 104.7 um, and R3 at 88 um over both positions of each cell with three at up to 105.8 um. Run R4 keeps the legalized placement and adds the rounds above.
 
 Buffers and inverters are left out of the reach because the top's repair strings them along the wires in the pin channels, the middle channel and the SRAM field, where nothing else stands. A greedy cover of the same kind that also reached each of them within 100 um, computed outside the flow on run S5's layout of release 1.1, took 203 clusters on the placed top and about 300 on its global placement, before the repair has put them there (the review of this plan found 205 on run R1's top). That is 19,000 to 28,000 um2, 3.0% to 4.5% of the cell area, against the 2% bar, so the two bars cannot both hold for them. A fix at a buffer takes the buffer of the nearest cluster and its 200 um of drive. The floorplan check reports how many buffers and inverters lie beyond 100 um.
 
@@ -502,3 +502,5 @@ Release 1.3 is a new base with release 1.2.1's function, its fix now in the RTL 
 Release 1.4 is a new base with release 1.3.1's change in the RTL and the testbench, and two fixes of function. In release 1.3.1 a realign that started in the clock of a source register load, while playback ran or waited with a staged crossing, ended playback in that clock, but the load still took the staged crossing and marked it valid, so one played frame was sent as valid during the realign (design review S3). The sequencer now selects the staged crossing only while playback does not end, so that load takes the lanes and its frame is invalid like every frame of the realign. A register-port ``SRAM_DATA`` access taken in the clock that sampled ``fast_playback`` let playback start, and the first fetch could take the SRAM cycle of the access, which was then dropped but acknowledged without an error (design review F1). The access now counts as in flight from that clock, so that ``fast_playback`` is refused (see Commands that meet on the SRAMs). Ports and registers are unchanged. Both levels are placed, routed and closed again from synthesis on release 1.3's floorplan and spare plan. The partition's RTL is unchanged, and the partition and every unit that the change does not touch are proven equal to release 1.3.1's with ``make unit-equiv``. Commit ``670e0a9`` rebuilds release 1.3.1 (``make signoff`` there makes its ECO). Release 1.4 is commit ``cf3a191``, signed off by run S10.
 
 Release 1.5 is a new base with nine fixes of function (design review G1 to G9). A written command acts at edge T+1 of its take cycle, judged by the capture unit with the fast commands, and a realign refuses starts from the edge that samples it. Capture takes the loads up to s+2, which go out valid, a capture restart begins at slot 0 with its own crossings, and ``fast_capture`` wins over a restart of its clock. A ``LANE_ENABLE`` write that enables a lane starts a realign when every lane then enabled is locked, and the crossing counter counts markers against the enables that the partitions applied to each crossing, and on every lane for a played crossing. Ports and registers are unchanged. Both levels are placed, routed and closed again from synthesis on release 1.4's floorplan and spare plan. The partition's RTL is unchanged, its GDS is byte-identical to release 1.4's, and every unit that the change does not touch is proven equal to release 1.4's with ``make unit-equiv``. Commit ``cf3a191`` rebuilds release 1.4. Release 1.5 is commit ``c4cd195``, signed off by run S11.
+
+Release 1.6 is a new base with three fixes of function (design review G10 to G12). A ``LANE_ENABLE`` write that enables a lane while an enabled lane is unlocked makes the frames invalid until the realign that follows the lock has ended, a change of the lane set during a realign restarts its collection, and the playback sequencer takes ``PLAYBACK_START`` a clock after the register for a loop's rows and slots alike. Ports and registers are unchanged. The top is placed, routed and closed again from synthesis on release 1.5's floorplan and spare plan, with the layout flow's bound on ``scan_en``, the top's spare rounds and its clock tree cells set as the constraints, Clock tree and Spare cells say. The partition's RTL is unchanged and its GDS is byte-identical to release 1.5's. Commit ``c4cd195`` rebuilds release 1.5. Release 1.6 is commit ``dba9bc4``, signed off by run S13.
