@@ -6011,6 +6011,164 @@ module tfb_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Slot limits of CAPTURE_POST and PLAYBACK_START
+  // Both registers read back as written, but a CAPTURE_POST above 169 acts as 169 and a PLAYBACK_START
+  // above 169 as 0. The captures run with 170, 171 and 255 and then with 169, so that the last one, whose
+  // image the playback trials use, stays right on a block that gets the limit wrong. Each capture wraps
+  // and must leave the trigger crossing in its slot and the newest crossing in the slot before it.
+  localparam int LIMIT_UNTRIGGERED = 4;
+  localparam int LIMIT_LENGTH = 4;
+  localparam int LIMIT_LOOPS = 3;
+
+  task automatic capture_post_limit_trial(logic [7:0] value, inout int missed, inout int trials);
+    logic [31:0] readback;
+    logic [31:0] status;
+    logic [31:0] oldest;
+    logic [31:0] rows [$];
+    longint trigger_start;
+    longint start_request;
+    longint first_captured;
+    longint expected_load [2];
+    longint seen_load [2];
+    int post;
+    int trigger_index;
+    int last_index;
+    int slots [2];
+    logic [8:0] expected_oldest;
+    int errors_before;
+    int check_errors;
+    logic miss;
+
+    post = capture_post_used(value);
+    capture_around_trigger(value, LIMIT_UNTRIGGERED, trigger_start, start_request);
+    traffic(CAPTURE_SLOTS + 6);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_CAPTURE_POST, readback);
+    errors_before = errors;
+    check_capture(trigger_start, post, start_request, trigger_start, first_captured);
+    check_errors = errors - errors_before;
+    reg_read(ADDR_CAPTURE_OLDEST, oldest);
+
+    // Trigger slot and newest slot, each named by the load whose lane 0 cells it holds
+    expected_load[0] = trigger_start - SOURCE_TO_FRAME;
+    expected_load[1] = expected_load[0] + 3 * post;
+    trigger_index = first_captured < 0 ? 0 : int'((trigger_start - first_captured) / 3);
+    last_index = trigger_index + post;
+    expected_oldest = {last_index >= CAPTURE_SLOTS,
+                       8'(last_index >= CAPTURE_SLOTS ? (last_index + 1) % CAPTURE_SLOTS : 0)};
+    slots[0] = trigger_index % CAPTURE_SLOTS;
+    slots[1] = last_index % CAPTURE_SLOTS;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 2; i++) begin
+      sram_read_rows(0, 3 * slots[i], 1, rows);
+      seen_load[i] = load_of_row(rows[0], start_request, expected_load[1] + 60);
+    end
+
+    miss = first_captured < 0 || readback !== reference.register_read(ADDR_CAPTURE_POST) ||
+           status[ST_CAPTURE_RUNNING] !== 1'b0 || status[ST_CAPTURE_TRIGGERED] !== 1'b0 ||
+           status[ST_CAPTURE_DONE] !== 1'b1 || oldest[8:0] !== expected_oldest || check_errors != 0;
+    for (int i = 0; i < 2; i++) begin
+      if (seen_load[i] != expected_load[i]) miss = 1'b1;
+    end
+    $display("TRIAL slot_limits_capture_post_%0d: CAPTURE_POST written with %0d, capture start requested at %0d, trigger load %0d | expected: read back %0d, trigger crossing and %0d more captured, STATUS[3] 0 [4] 0 [5] 1, CAPTURE_OLDEST %03h, trigger slot %0d load %0d, newest slot %0d load %0d, no capture check errors | seen: read back %0d, STATUS[3] %b [4] %b [5] %b, CAPTURE_OLDEST %03h, slot %0d load %s, slot %0d load %s, %0d capture check errors | %s",
+             value, value, start_request, expected_load[0], value, post, expected_oldest, slots[0],
+             expected_load[0], slots[1], expected_load[1], readback, status[ST_CAPTURE_RUNNING],
+             status[ST_CAPTURE_TRIGGERED], status[ST_CAPTURE_DONE], oldest[8:0], slots[0], load_name(seen_load[0]),
+             slots[1], load_name(seen_load[1]), check_errors, either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+    if (status[ST_CAPTURE_RUNNING]) command(CMD_CAPTURE_STOP);
+  endtask
+
+  // Playback by fast_playback over LIMIT_LENGTH slots, every frame from two loads before the first played
+  // one watched, for LIMIT_LOOPS loops. Every loop after the first takes its start slot at a loop's end.
+  task automatic playback_start_limit_trial(logic [7:0] value, inout int missed, inout int trials);
+    logic [31:0] readback;
+    logic [31:0] status;
+    longint play_edge;
+    longint first_load;
+    int first_slot;
+    int frames;
+    int expected_source [$];
+    int seen_source [$];
+    logic miss;
+
+    first_slot = playback_start_used(value);
+    frames = 2 + LIMIT_LOOPS * LIMIT_LENGTH;
+    reg_write_check(ADDR_PLAYBACK_START, value);
+    reg_read(ADDR_PLAYBACK_START, readback);
+
+    trial_start_slot = 0;
+    trial_length = CAPTURE_SLOTS;
+    watch_off_grid = 0;
+    for (int k = 0; k < WATCH_FRAMES; k++) watch_seen[k] = 1'b0;
+    play_edge = cycle + 8;
+    first_load = load_on_grid(play_edge + PLAYBACK_START_DELAY);
+    watch_from = first_load - 6;
+    watch_until = 64'h7FFF_FFFF_FFFF;
+    watch_on = 1'b1;
+    fast_pulse(1, play_edge);
+    wait_edge(first_load + 3 * (frames - 3) + SOURCE_TO_FRAME + 3);
+    reg_read(ADDR_STATUS, status);
+    command(CMD_PLAYBACK_STOP);
+    traffic(8);
+    watch_on = 1'b0;
+    playback_on = 1'b0;
+
+    expected_source.delete();
+    seen_source.delete();
+    /* verilator unroll_disable */
+    for (int i = 0; i < frames; i++) begin
+      if (i < 2) expected_source.push_back(FROM_LANES);
+      else expected_source.push_back((first_slot + (i - 2) % LIMIT_LENGTH) % CAPTURE_SLOTS);
+      if (!watch_seen[i]) seen_source.push_back(-9);
+      else if (watch_valid[i] !== 1'b1) seen_source.push_back(FROM_NOTHING);
+      else seen_source.push_back(watch_source[i]);
+    end
+
+    miss = readback !== reference.register_read(ADDR_PLAYBACK_START) || watch_off_grid != 0 ||
+           status[ST_PLAYBACK_RUNNING] !== 1'b1 || status[ST_PLAYBACK_REFUSED] !== 1'b0;
+    for (int i = 0; i < frames; i++) begin
+      if (seen_source[i] != expected_source[i]) miss = 1'b1;
+    end
+    $display("TRIAL slot_limits_playback_start_%0d: PLAYBACK_START written with %0d, PLAYBACK_LENGTH %0d, fast_playback at %0d | expected: read back %0d, frames from load %0d: %s (%0d loops from slot %0d), STATUS[6] 1 [9] 0 | seen: read back %0d, frames %s, %0d off the grid, STATUS[6] %b [9] %b | %s",
+             value, value, LIMIT_LENGTH, play_edge, value, first_load - 6, slot_runs(expected_source), LIMIT_LOOPS,
+             first_slot, readback, slot_runs(seen_source), watch_off_grid, status[ST_PLAYBACK_RUNNING],
+             status[ST_PLAYBACK_REFUSED], either(miss, "MISS", "PASS"));
+    trials++;
+    if (miss) missed++;
+    if (status[ST_PLAYBACK_REFUSED]) reg_write_check(ADDR_STATUS, 32'd1 << ST_PLAYBACK_REFUSED);
+  endtask
+
+  task automatic test_slot_limits();
+    logic [7:0] values [4];
+    int missed;
+    int trials;
+    values = '{8'd170, 8'd171, 8'd255, 8'd169};
+    missed = 0;
+    trials = 0;
+
+    // CAPTURE_POST
+    for (int slot = 0; slot < CAPTURE_SLOTS; slot++) begin
+      for (int n = 0; n < LANE_COUNT; n++) row_known[n / 3][3 * slot + n % 3] = 1'b0;
+    end
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) capture_post_limit_trial(values[i], missed, trials);
+
+    // PLAYBACK_START over the slots of the last capture
+    for (int slot = 0; slot < CAPTURE_SLOTS; slot++) begin
+      if (!played_known(slot)) fail($sformatf("slot %0d not written by the capture", slot));
+    end
+    reg_write_check(ADDR_PLAYBACK_LENGTH, LIMIT_LENGTH);
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) playback_start_limit_trial(values[i], missed, trials);
+
+    if (missed > 0) fail($sformatf("CAPTURE_POST and PLAYBACK_START above slot 169: %0d of %0d trials missed", missed,
+                                   trials));
+    traffic(8);
+  endtask
+
+  //--------------------------------------------------------------------------
 
   initial begin
     int model_errors;
@@ -6069,6 +6227,7 @@ module tfb_tb;
         fork test_capture_restart_in_marker_write(); join
         fork test_playback_marker_slot(); join
         fork test_playback_start_meets_loop(); join
+        fork test_slot_limits(); join
       end
       "sram_rules": begin
         fork test_sram_rules(); join
