@@ -44,19 +44,22 @@ sim:
 	  for file in $(RTL_SOURCES) $(BENCH_FILES); do echo $$file; done; } > $(SIM_LIST)
 	$(call sim_command,$(SIM_LIST),tfb_tb,+test=$(TEST) +seed=$(SIM_SEED) +period_ns=8.316)
 
-# The realign run against mutant 93 of the mutant draw, which the mutant check sets aside by rule:
-# the bench must fail on the RTL with tests/cases/mutant_realign_start.patch applied.
-MUTANT_DIR = $(BUILD_DIR)/mutant_realign_start
+# Runs against hand patches of the RTL in tests/cases, each of which the bench must fail: mutant 93
+# of the mutant draw, which the mutant check sets aside by rule, and the slot limit moved to 171
+MUTANT_TEST_realign_start = realign
+MUTANT_TEST_last_slot = capture
 .PHONY: bench-mutant
-bench-mutant:
-	rm -rf $(MUTANT_DIR)
-	mkdir -p $(MUTANT_DIR)
-	cp -r rtl $(MUTANT_DIR)/
-	patch --quiet -p1 -d $(MUTANT_DIR) < tests/cases/mutant_realign_start.patch
-	-$(MAKE) --no-print-directory sim TEST=realign RTL_DIR=$(abspath $(MUTANT_DIR))/rtl \
-	    SIM_LIST=$(MUTANT_DIR)/files.f > $(MUTANT_DIR)/sim.log 2>&1
-	! grep -q "BENCH PASS" $(MUTANT_DIR)/sim.log
-	grep -m1 "BENCH FAIL" $(MUTANT_DIR)/sim.log
+bench-mutant: bench-mutant-realign_start bench-mutant-last_slot
+
+bench-mutant-%:
+	rm -rf $(BUILD_DIR)/mutant_$*
+	mkdir -p $(BUILD_DIR)/mutant_$*
+	cp -r rtl $(BUILD_DIR)/mutant_$*/
+	patch --quiet -p1 -d $(BUILD_DIR)/mutant_$* < tests/cases/mutant_$*.patch
+	-$(MAKE) --no-print-directory sim TEST=$(MUTANT_TEST_$*) RTL_DIR=$(abspath $(BUILD_DIR)/mutant_$*)/rtl \
+	    SIM_LIST=$(BUILD_DIR)/mutant_$*/files.f > $(BUILD_DIR)/mutant_$*/sim.log 2>&1
+	! grep -q "BENCH PASS" $(BUILD_DIR)/mutant_$*/sim.log
+	grep -m1 "BENCH FAIL" $(BUILD_DIR)/mutant_$*/sim.log
 
 # Own checks against inputs that must fail
 # The routed reports fail on hold at ff in shift mode alone: listed as pending they pass, and

@@ -64,7 +64,7 @@ step "four-state reset" make --no-print-directory check-four-state
 step "four-state reset netlists" make --no-print-directory check-four-state FOUR_STATE_NETLIST=eco
 step "scan shift tfb_lane_partition" make --no-print-directory LEVEL=tfb_lane_partition check-scan-shift NETLIST=final
 step "scan shift tfb_top" make --no-print-directory LEVEL=tfb_top check-scan-shift NETLIST=eco
-step "bench on mutant 93" make --no-print-directory bench-mutant
+step "bench on hand mutants" make --no-print-directory bench-mutant
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
     check-handoff-scripts check-report-scripts check-power-scripts
 

@@ -75,7 +75,7 @@ step "layout picture" make --no-print-directory LEVEL=tfb_top layout
 RUN=${RUN:-"make signoff"}
 step "budget tables" make --no-print-directory budget-tables RUN="$RUN"
 step "clock report document" make --no-print-directory LEVEL=tfb_top clock-report-doc STAGE=final RUN="$RUN"
-step "bench on mutant 93" make --no-print-directory bench-mutant
+step "bench on hand mutants" make --no-print-directory bench-mutant
 step "own checks on bad inputs" make --no-print-directory check-scripts check-sim-scripts check-layout-scripts \
     check-flat-timing-scripts check-handoff-scripts check-report-scripts check-power-scripts
 

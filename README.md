@@ -79,7 +79,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the partition from RTL to GDS and views, the top through detailed routing, its closure ECO stage and its final stage, the early sign-off on each placed DEF, the placed slack (setup at ss) and the routed slack (setup at ss, hold at ss and ff, function and shift mode), router DRC and floorplan checks (the spare cells among them), equivalence of each level's last netlist with the RTL, the four-state reset simulation of the RTL and of the gate netlists, the scan shift simulation of both levels' netlists, the `realign` run against mutant 93, and the project's own checks on inputs that must fail. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant checks at both levels, the partition from RTL to GDS and views, the top through detailed routing, its closure ECO stage and its final stage, the early sign-off on each placed DEF, the placed slack (setup at ss) and the routed slack (setup at ss, hold at ss and ff, function and shift mode), router DRC and floorplan checks (the spare cells among them), equivalence of each level's last netlist with the RTL, the four-state reset simulation of the RTL and of the gate netlists, the scan shift simulation of both levels' netlists, the bench runs against the hand patches of the RTL in `tests/cases` (mutant 93 and a slot limit moved to 171), and the project's own checks on inputs that must fail. Other targets:
 
     make sim TEST=workload [SIM_SEED=2]             one testbench run in the simulator
     make LEVEL=tfb_lane_partition synth floorplan place cts route final abstract layout
@@ -90,7 +90,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks a
     make eco-equiv [ECO_NAME=NAME] [ECO_NETLIST=eco]  its netlist against the patched RTL
     make LEVEL=tfb_top check-floorplan FLOORPLAN_STAGE=final FLOORPLAN_DEF=build/tfb_top/final.def
                                                     the floorplan check on the final layout, used spares counted
-    make bench-mutant                               the realign run against the hand patch of mutant 93, which must fail
+    make bench-mutant                               the realign and capture runs against the RTL's hand patches
+                                                    in tests/cases, each of which must fail
     make LEVEL=tfb_top check-floorplan
     make check-scripts check-sim-scripts check-layout-scripts check-handoff-scripts check-report-scripts check-power-scripts
                                                     own checks on inputs that must fail
