@@ -66,7 +66,9 @@ Tests
 
        It goes on with ``playback_marker_slot``, two trials of playback over six captured slots from two before the slot in ``MARKER_ROW``, once with lane 0 alone enabled and once with no lane enabled (design review G9). Playback sets the marker of every lane at that slot, and the counter restarts there whatever the lane enables, so the frame of the marker slot must carry count 0 and the next ones 1, 2 and so on. Every played frame must be valid and carry its slot. Neither ``LANE_ENABLE`` write starts a realign, and the write that enables every lane again at the end does. On release 1.4's RTL and on the RTL of commit ``67a8456`` the trial without lanes misses at seeds 1 to 3 with the count running on through the marker slot, and the trial with lane 0 passes.
 
-       The run ends with ``playback_start_meets_loop``, 28 trials of a ``PLAYBACK_START`` write from slot 0 to slot 150 against a playback start or a loop's end (design review G10). The sequencer reads the register a clock after it takes the write. A wrapping capture writes every slot first, ``PLAYBACK_LENGTH`` is 40 and ``MARKER_ROW`` holds slot 0 valid. A loop from the old slot thus plays slots 0 to 39 (O) and one from the new slot plays 150 to 169 and 0 to 19 (N), and the count restarts at slot 0 in both. In ten trials ``fast_playback`` is sampled at each edge from T-4 to T+5, and the first loop must be O up to T+1 and N from T+2. In 16 trials playback starts from slot 0 and T+1 falls at each edge from L-14 to L+1, where L is the first loop's last load. A loop's end reads the register when the sequencer fetches its last crossing, which happens in the clock after the load two before L. The trial's crossings are not stretched, so that is clock L-6, and the second loop must be N with T+1 at L-7 or earlier and O from L-6 on. Each trial checks every played frame's rows against the captured slot and its count, the two lane frames before the first played load, and the first two frames of the next loop (slots 150 and 151), and two more trials judge the two sweeps. T is planned from the request time and checked against the measured one, as in ``command_race``. On release 1.5's RTL the trial at T+1 and the one at L-6 miss at seeds 1 to 3, each playing slots 0 to 19 twice, and so do both sweeps.
+       It goes on with ``playback_start_meets_loop``, 28 trials of a ``PLAYBACK_START`` write from slot 0 to slot 150 against a playback start or a loop's end (design review G10). The sequencer reads the register a clock after it takes the write. A wrapping capture writes every slot first, ``PLAYBACK_LENGTH`` is 40 and ``MARKER_ROW`` holds slot 0 valid. A loop from the old slot thus plays slots 0 to 39 (O) and one from the new slot plays 150 to 169 and 0 to 19 (N), and the count restarts at slot 0 in both. In ten trials ``fast_playback`` is sampled at each edge from T-4 to T+5, and the first loop must be O up to T+1 and N from T+2. In 16 trials playback starts from slot 0 and T+1 falls at each edge from L-14 to L+1, where L is the first loop's last load. A loop's end reads the register when the sequencer fetches its last crossing, which happens in the clock after the load two before L. The trial's crossings are not stretched, so that is clock L-6, and the second loop must be N with T+1 at L-7 or earlier and O from L-6 on. Each trial checks every played frame's rows against the captured slot and its count, the two lane frames before the first played load, and the first two frames of the next loop (slots 150 and 151), and two more trials judge the two sweeps. T is planned from the request time and checked against the measured one, as in ``command_race``. On release 1.5's RTL the trial at T+1 and the one at L-6 miss at seeds 1 to 3, each playing slots 0 to 19 twice, and so do both sweeps.
+
+       The run ends with ``slot_limits``, eight trials of ``CAPTURE_POST`` and ``PLAYBACK_START`` written with 170, 171 and 255, and with 169 as the in-range reference. Every value must read back as written. For ``CAPTURE_POST`` a register capture start and ``fast_capture`` follow each write, and the capture must stop after the trigger crossing and 169 more, with ``CAPTURE_OLDEST`` at the trigger slot and bit 8 set, the trigger crossing in its slot and the newest crossing in the slot before it. The capture with 169 runs last and fills all 170 slots for the playback trials, in which ``fast_playback`` plays three loops of ``PLAYBACK_LENGTH`` 4 that must come from slots 0 to 3, or from slots 169, 0, 1 and 2 for the reference. On a copy of the RTL whose last slot is 171 (``tests/cases/mutant_last_slot.patch``, run by ``make bench-mutant``) the captures with 170, 171 and 255 miss at seeds 1 to 3, with the trigger slot overwritten and ``CAPTURE_OLDEST`` one or two slots late, and so do the playbacks from 170 and 171, which play rows that hold no captured slot. On a copy in which a ``PLAYBACK_START`` above 169 acts as 169, the three playbacks above 169 miss, each playing slots 169, 0, 1 and 2.
    * - ``sram_rules``
      - SRAM rows 510 and 511 and the address roll-over, and the commands that meet on the SRAMs, including a realign that ends a capture.
 
@@ -174,7 +176,7 @@ The mutant check of run M1 (``signoff run signoff/tfb_top.toml --only mutants`` 
 
 In the simulator the mutant also fails the run at seeds 2 to 8, which the RTL as it is passes.
 
-That hand patch is wider than the mutant that the check drew in run S8. The check's mutant 93 holds ``realign_start`` at 0 only in the select of ``strobe_first``'s multiplexer (``mutated.v`` of S8: ``assign _21393_ = _17351_ & ~(_21457_[93]);`` ahead of ``strobe_first``'s D input), while the other four registers still clear. Run E4 repeated the check's own run of it (``runs/93.log.cmd``, the ``remap`` run with ``+signoff_mutant=93``), which printed BENCH PASS as in S8, and ran the other eleven runs the same way: all twelve pass, with the same printed lines as without the mutant. A copy of the RTL with only that change (``strobe_first <= strobe_due & first_pending`` in the clear) passes all twelve runs in the simulator too. The mutant differs only when a realign starts exactly three clocks after a collection. Its stale first flag then reaches the source register at a load where ``crossing_valid`` is already 0 and the staged crossing has been dropped, so no frame is valid and the counter does not move. A probe bench that printed every output of ``tfb_top`` in every clock saw identical traces with and without the mutant over 14,682 clocks, with that state reached. The mutant changes no output, so no test can catch it. The check's proof of it ran out of frames (``No output failed in 7 frames``, ``Reached limit on the number of timeframes (8)``) and its second proof ended without a verdict, so the check counted a survivor. In run S11 (release 1.5) the check drew the same mutant as number 94 and proved it equivalent, so it counts no survivor. ``make bench-mutant`` stays as the check of the wider hand patch.
+That hand patch is wider than the mutant that the check drew in run S8. The check's mutant 93 holds ``realign_start`` at 0 only in the select of ``strobe_first``'s multiplexer (``mutated.v`` of S8: ``assign _21393_ = _17351_ & ~(_21457_[93]);`` ahead of ``strobe_first``'s D input), while the other four registers still clear. Run E4 repeated the check's own run of it (``runs/93.log.cmd``, the ``remap`` run with ``+signoff_mutant=93``), which printed BENCH PASS as in S8, and ran the other eleven runs the same way: all twelve pass, with the same printed lines as without the mutant. A copy of the RTL with only that change (``strobe_first <= strobe_due & first_pending`` in the clear) passes all twelve runs in the simulator too. The mutant differs only when a realign starts exactly three clocks after a collection. Its stale first flag then reaches the source register at a load where ``crossing_valid`` is already 0 and the staged crossing has been dropped, so no frame is valid and the counter does not move. A probe bench that printed every output of ``tfb_top`` in every clock saw identical traces with and without the mutant over 14,682 clocks, with that state reached. The mutant changes no output, so no test can catch it. The check's proof of it ran out of frames (``No output failed in 7 frames``, ``Reached limit on the number of timeframes (8)``) and its second proof ended without a verdict, so the check counted a survivor. In run S11 (release 1.5) the check drew the same mutant as number 94 and proved it equivalent, so it counts no survivor. ``make bench-mutant`` stays as the check of the wider hand patch. It also runs the ``capture`` run against the hand patch that moves the register file's last slot to 171 (``slot_limits`` above), which must fail as well.
 
 Mutants that cannot be caught
 -----------------------------
@@ -200,3 +202,4 @@ Known gaps
 * The capture checks expect ``CAPTURE_OLDEST[8]`` only after 171 writes, while the interface sets it once all 170 slots are written. No run captures exactly 170 crossings, so that boundary is not driven.
 * The new trials of release 1.5 use the default slot map when they compare a re-enabled lane with the others, one enable set (every third lane) for the write before a marker crossing, and one trial for a written playback start at the end of a triggered capture. Their extra markers come 12 to 20 crossings after an orbit marker, below the 18 crossings that the second collection needs, which is harmless because their realigns are armed well before the marker and never need a second collection. ``capture_restart`` accepts a marker crossing loaded within three clocks of the stop's take cycle in either slot.
 * ``playback_start_meets_loop`` drives one loop length and one pair of start slots, and no loop's end near a crossing that a realign stretches. ``lane_enable_while_unlocked`` reads ``STATUS`` once while the block waits for the lock, shortly after the write. ``lane_enable_in_collection`` places its writes after the markers of group E alone, and does not drive a write between s and the first marker or in the clocks around W.
+* ``slot_limits`` writes 170, 171 and 255 above the limit, not 172 to 254, and writes ``PLAYBACK_START`` only while playback is stopped, so no loop's end takes a value above 169 that was written during playback. Its playbacks judge the played slots but not the crossing counts or the regenerated markers, and its triggers fall at slot 29 or 30 at every seed. No run writes ``PLAYBACK_LENGTH`` with 0 or a value above 170, so the limits of that register (0 acts as 1, above 170 as 170) are not driven. A copy of the RTL whose longest loop is 171 slots passed all twelve runs at seed 1 (run V4). The interface also gives no rule for a ``MARKER_ROW`` slot above 169.

@@ -448,3 +448,12 @@ Every run that decided something has a record beside this page. Figures are from
      - not read
      - 0
      - 112,405 / 617,335
+   * - `V4 <v4_slot_limits.rst>`_
+     - ``tfb_top``
+     - bench with ``slot_limits`` on release 1.6's RTL and on two hand patches of the slot limits: all runs pass on the RTL, the ``capture`` run fails on both patches at seeds 1 to 3
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
