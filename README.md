@@ -31,7 +31,7 @@ Power is still signed off on the sustained workload, so that it compares across 
 
 The SRAM rows are estimates from the macro's typical-only Liberty, which charges 13.8 pJ for every clock edge, read, write or idle. The IR drop run keeps the specification's 5 mW per macro. [doc/integration.rst](doc/integration.rst) gives the currents.
 
-The repository contains the RTL and testbench, the constraints of both modes, the layout flow of both levels with its spare cells and ECO stages, the sign-off configurations of the partition and the top, the project's own checks, and the hand-off (`make handoff`): each level's GDS, LEF, Liberty at slow, typical and fast, SPEF per corner, netlist and SDC per mode, listed in [doc/integration.rst](doc/integration.rst). The figures below come from run S13, `make signoff` with `SIGNOFF_FLAGS="--release -j 6"` from a fresh clone of commit `dba9bc4` with an empty build folder, which rebuilt both levels from synthesis, signed off the partition and the top with the release bars, wrote and timed the hand-off views and ran every own check. S13 passed all 30 of its steps in 75 minutes: `SIGNOFF PASS` for the partition (29 checks) and the top (31 checks), and every own check. Release 1.6 is signed off. Later commits hold only records and documents. Run S12, the same run on commit `d461b6b`, passed every step but the `realign` run against mutant 93, whose hand patch no longer applied to the mended deskew controller ([runs/s13_release_16.rst](runs/s13_release_16.rst)).
+The repository contains the RTL and testbench, the constraints of both modes, the layout flow of both levels with its spare cells and ECO stages, the sign-off configurations of the partition and the top, the project's own checks, and the hand-off (`make handoff`): each level's GDS, LEF, Liberty at slow, typical and fast, SPEF per corner, netlist and SDC per mode, listed in [doc/integration.rst](doc/integration.rst). The figures below come from run S13, `make signoff` with `SIGNOFF_FLAGS="--release -j 6"` from a fresh clone of commit `dba9bc4` with an empty build folder, which rebuilt both levels from synthesis, signed off the partition and the top with the release bars, wrote and timed the hand-off views and ran every own check. S13 passed all 30 of its steps in 75 minutes: `SIGNOFF PASS` for the partition (29 checks) and the top (31 checks), and every own check. Release 1.6 is signed off. Later commits change no RTL, constraint or layout script. They add records, documents and the `capture` run's `slot_limits` trials with their hand patch in `make bench-mutant` ([runs/v4_slot_limits.rst](runs/v4_slot_limits.rst)). Run S12, the same run on commit `d461b6b`, passed every step but the `realign` run against mutant 93, whose hand patch no longer applied to the mended deskew controller ([runs/s13_release_16.rst](runs/s13_release_16.rst)).
 
 ## Targets and results
 
